@@ -1,0 +1,529 @@
+Balingen-MMU interface
+======================
+
+Balingen-MMU admits or drops the packet descriptors that the ingress pipeline offers, queues the admitted ones in 32 queues (four egress ports of eight classes), hands them to egress one per cycle, and frees them when egress releases their cells. The cells themselves are kept by the neighboring buffer block, so the block sees only descriptors. This document gives every port, field and register, and the outcome wherever two requests meet on one counter, queue or memory word. The packages and the testbench use the same names.
+
+Clocks and transfers
+--------------------
+
+All ports except the credit ports are on ``core_clk``. The credit ports are on ``mac_clk``, which is asynchronous to ``core_clk``. A transfer on a valid/ready port happens at a rising edge at which both valid and ready are 1. The response, release and credit channels have no ready: a transfer happens at every edge at which valid is 1, and the receiver must take it.
+
+In the rules below an *edge* is a rising edge of ``core_clk``, counted from an arbitrary origin, and "the request taken at edge k" is the enqueue transfer at edge k.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - mac_clk
+     - in
+     - 1
+     -
+     - MAC clock, 805.66 MHz
+   * - mac_rst_n
+     - in
+     - 1
+     - async
+     - MAC domain reset, active low
+   * - enq_valid, enq_ready, enq_data
+     - in, out, in
+     - 1, 1, 96
+     - core_clk
+     - enqueue requests and configuration packets
+   * - rsp_valid, rsp_data
+     - out
+     - 1, 24
+     - core_clk
+     - admit/drop response or configuration answer
+   * - deq_valid, deq_ready, deq_data
+     - out, in, out
+     - 1, 1, 64
+     - core_clk
+     - dequeued descriptors
+   * - rel_valid, rel_data
+     - in
+     - 1, 32
+     - core_clk
+     - descriptor release from egress
+   * - crd_in_valid, crd_in_data
+     - in
+     - 1, 32
+     - mac_clk
+     - credit messages from the link partners
+   * - crd_out_valid, crd_out_data
+     - out
+     - 1, 32
+     - mac_clk
+     - credit messages to the link partners
+   * - scan_en, scan_in, scan_out
+     - in, in, out
+     - 1, 12, 12
+     - shift clock
+     - scan; hold scan_en at 0 in functional mode
+
+Every data input and output is registered next to its pin. ``enq_ready``, ``rsp_valid``, ``deq_valid`` and ``crd_out_valid`` are 0 while their domain's reset is asserted; they fall combinationally when the reset pin falls, not at the next edge.
+
+Queues, classes and virtual channels
+------------------------------------
+
+A queue number is ``{port, class}`` (port in bits 4:3). Classes 0 to ``LOSSLESS_VCS-1`` are lossless, and class ``c`` of a port uses virtual channel (VC) ``c`` on that port's link, in both directions. The remaining classes are drop-eligible. ``LOSSLESS_VCS`` is 4 in this revision. A cell is 256 bytes, and a packet of ``length`` bytes holds ``ceil(length / 256)`` cells (1 to 64).
+
+Each port's link partner is both upstream (it sends packets that ingress offers on the enqueue port with that ``source_port``) and downstream (it receives the packets that egress sends on that egress port).
+
+Enqueue request (enq_data)
+--------------------------
+
+Bits 95:94 give the request type: 00 packet, 01 configuration write, 10 configuration read, 11 malformed.
+
+.. list-table:: Packet request
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:94
+     - kind
+     - 00
+   * - 93:92
+     - port
+     - egress port
+   * - 91:89
+     - class_id
+     - class
+   * - 88:87
+     - source_port
+     - port whose link partner sent the packet
+   * - 86:73
+     - length
+     - bytes, 1 to 16,383; 0 is malformed
+   * - 72:57
+     - pointer
+     - first cell in the buffer, carried to egress
+   * - 56:44
+     - tag
+     - carried to egress
+   * - 43:40
+     - spare
+     - ignored
+   * - 39:24
+     - request_id
+     - returned in the response
+   * - 23:0
+     - ignored
+     -
+
+.. list-table:: Configuration request
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:94
+     - kind
+     - 01 write, 10 read
+   * - 93:82
+     - address
+     - register address
+   * - 81:58
+     - data
+     - write data, ignored on a read
+   * - 57:0
+     - ignored
+     -
+
+Response (rsp_data)
+-------------------
+
+Every enqueue transfer gets exactly one response, in request order, exactly three edges later: the request taken at edge k is answered with ``rsp_valid`` = 1 in the cycle that follows edge k+3. ``rsp_valid`` is 0 in every other cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Packet response (bit 23 = 0)
+     - Configuration response (bit 23 = 1)
+   * - 23
+     - 0
+     - 1
+   * - 22
+     - admit: 1 admitted, 0 dropped
+     - data bit 22
+   * - 21:19
+     - reason (table below)
+     - data bits 21:19
+   * - 18:17
+     - charge: 0 shared, 1 reserve, 2 headroom (0 when dropped)
+     - data bits 18:17
+   * - 16
+     - 0
+     - data bit 16
+   * - 15:0
+     - request_id of the request
+     - data bits 15:0
+
+A configuration read returns the register in bits 22:0 (zero-extended). A configuration write returns all zeros in bits 22:0. A malformed request (kind 11, or a packet of length 0) is answered as a dropped packet with reason 5 and its request_id, and changes no state except the malformed-request counter.
+
+.. list-table:: Drop reasons
+   :header-rows: 1
+
+   * - Code
+     - Reason
+   * - 0
+     - admitted
+   * - 1
+     - cell threshold (drop-eligible)
+   * - 2
+     - descriptor threshold (drop-eligible)
+   * - 3
+     - not enough shared cells for the packet (drop-eligible)
+   * - 4
+     - lossless overrun: neither reserve nor headroom holds the packet
+   * - 5
+     - malformed request
+
+Admission
+---------
+
+The block keeps these counters, all cleared by a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Meaning
+   * - depth[q]
+     - cells of queue q admitted and not yet dequeued
+   * - packets[q]
+     - packets of queue q admitted and not yet dequeued
+   * - shared_cells_used
+     - cells of drop-eligible packets admitted and not yet released
+   * - shared_descriptors_used
+     - drop-eligible packets admitted and not yet released
+   * - reserve_used[s][v]
+     - cells charged to the reserve of VC v of source port s, not yet released
+   * - headroom_used[s][v]
+     - cells charged to the headroom of VC v of source port s, not yet released
+
+With ``R`` the sum over all 16 (source port, VC) pairs of ``VC_RESERVE + VC_HEADROOM`` (the lossless allowance, kept back in full):
+
+* shared_free_cells = max(0, POOL_CELLS - R - shared_cells_used)
+* shared_free_descriptors = max(0, 2016 - R - shared_descriptors_used)
+
+A drop-eligible packet of queue q, class c, ``cells`` cells, is admitted when all of these hold, and is checked in this order for the reason:
+
+1. depth[q] < (shared_free_cells >> CLASS_EXPONENT[c]), else reason 1;
+2. packets[q] < (shared_free_descriptors >> CLASS_EXPONENT[c]), else reason 2;
+3. cells <= shared_free_cells, else reason 3.
+
+An admitted drop-eligible packet adds ``cells`` to depth[q] and shared_cells_used, and 1 to packets[q] and shared_descriptors_used, and is charged ``shared``.
+
+A lossless packet from source port s of class v is charged to the reserve when reserve_used[s][v] + cells <= VC_RESERVE[s][v], else to the headroom when headroom_used[s][v] + cells <= VC_HEADROOM[s][v], else it is dropped with reason 4 and the lossless-overrun counter counts it. An admitted lossless packet adds ``cells`` to depth[q] and to the counter it was charged to, and 1 to packets[q].
+
+Every decision sees the effect of every earlier request. A release or a dequeue transferred at edge e is seen by the decision for every request taken at edge e+1 or later, and by none taken at edge e or earlier. When a release, a dequeue and a decision change the same counter in one cycle, all three changes are applied. A dequeue subtracts the packet's cells from depth[q] and 1 from packets[q]. A release subtracts the cells from the counter named by its charge (shared_cells_used and shared_descriptors_used, or reserve_used or headroom_used of its source port and class).
+
+A configuration write taken at edge k is seen by every request taken at edge k+1 or later, except that writes to VC_RESERVE, VC_HEADROOM and POOL_CELLS reach R and the free counts at most four edges later. The allowance should be changed only while the VC is idle; its effect on upstream credit is given under Credits.
+
+Enqueue ready
+-------------
+
+``enq_ready`` is 1 unless the core domain is in reset or in its first 8 cycles after reset, or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment.
+
+Dequeue (deq_data)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - mark
+     - ECN mark; reserved, 0 in this revision
+   * - 62:61
+     - port
+     - egress port
+   * - 60:58
+     - class_id
+     - class
+   * - 57:56
+     - source_port
+     - from the request
+   * - 55:54
+     - charge
+     - as in the response
+   * - 53:43
+     - index
+     - descriptor index, returned on release
+   * - 42:29
+     - length
+     - bytes
+   * - 28:13
+     - pointer
+     - from the request
+   * - 12:0
+     - tag
+     - from the request
+
+``deq_valid`` stays 1 and ``deq_data`` stays unchanged until the transfer. Packets of one queue leave in the order they were admitted. Each admitted packet leaves exactly once, and no dropped one leaves.
+
+Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets dequeued and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified; over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet of its quantum's share.
+
+The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single queue is served at least once every five cycles.
+
+Release (rel_data)
+------------------
+
+Egress returns each dequeued descriptor once, when the buffer has freed its cells, echoing fields of the dequeue word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - port
+   * - 29:27
+     - class_id
+   * - 26:25
+     - source_port
+   * - 24:23
+     - charge
+   * - 22:12
+     - index
+   * - 11:5
+     - cells (1 to 64)
+   * - 4:0
+     - spare, ignored
+
+A release taken at edge e is valid when the number of dequeue transfers of its port at edges before e exceeds the number of valid releases of that port before e. An invalid release changes nothing except the stale-release counter. A valid release frees the descriptor, subtracts its cells as given under Admission, and, when the charge is reserve or headroom, adds its cells to the upstream credit total of (source_port, class_id). Releases may come in any order.
+
+Credits
+-------
+
+Credit messages carry running totals in cells, modulo 2^16, one message per ``mac_clk`` cycle at most.
+
+.. list-table:: crd_in_data and crd_out_data
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:30
+     - kind
+     - 00 total, 01 init, 10 init acknowledge
+   * - 29:28
+     - port
+     - link
+   * - 27:25
+     - vc
+     - 0 to LOSSLESS_VCS-1
+   * - 24:16
+     - spare
+     - 0
+   * - 15:0
+     - total
+     - running total
+
+Downstream credit. A ``total`` message on crd_in gives G[p][v], the cells that the partner on port p has granted for VC v since the last initialization. The block counts S[p][v], the cells of packets of port p, class v that it has scheduled since then, and schedules a lossless packet only while G - S (modulo 2^16, read as unsigned) is at least its cells. A total that would make G - S exceed 32,767 is ignored. Totals are applied in arrival order.
+
+Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and sends it in a ``total`` message on crd_out, with port = s, whenever it has changed since the last message for that pair. The partner may send cells of VC v while U minus the cells it has sent since the last initialization is positive, so U starts at the allowance and grows by every released lossless cell. Changes that arrive while the outbound path is busy are coalesced, so a message always carries the latest total.
+
+Initialization exchange. After the core domain leaves reset, after a reset of the MAC domain alone, and on a write to CREDIT_INIT, the block, for each port concerned:
+
+1. stops sending upstream totals for the port, and treats its downstream credit as zero, so its lossless queues are not eligible;
+2. sends ``init`` (vc = 0, total = 0) for the port;
+3. on receiving ``init acknowledge`` for the port, sets G and S of each VC of the port to 0, and sets U[s][v] = VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v], and sends a ``total`` for each VC of the port.
+
+The partner answers ``init`` by zeroing its count of cells sent, sending ``init acknowledge``, and then sending a ``total`` for each VC that equals the space it has free. An ``init acknowledge`` for a port with no init outstanding, a ``total`` for a port whose init is outstanding, a vc at or above LOSSLESS_VCS, and a message of kind 11 are ignored and counted as credit errors.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n alone
+     - Clears every queue, counter, configuration register (to its default) and statistic. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port.
+   * - mac_rst_n alone
+     - Clears both halves of both credit FIFOs and the MAC-side registers; messages in flight are lost. The core keeps its queues, counters and credit totals. crd_out_valid is 0 from the assertion. Once the MAC domain runs again the initialization exchange runs for every port.
+
+A reset may assert at any time, not aligned to either clock. The first transfer after a reset may come in the first cycle in which the ready or valid allows it.
+
+Statistics
+----------
+
+For each queue the block counts the bytes of dropped packets (the drop counter, at the response) and of dequeued packets (the transmit counter, at the dequeue transfer), 46 bits each, wrapping. They read 0 after a core reset. A counter is read in two configuration reads: the low half (bits 22:0) and then the high half (bits 45:23). Reading the low half of a counter latches its high half, and a later read of the high half of any counter of the same kind returns the latched value, so the pair is consistent. An update that lands in the same cycle as a read is counted exactly once, either in the value read or in a later one.
+
+Configuration registers
+-----------------------
+
+Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them are ignored. Write-only fields read as 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Default
+     - Meaning
+   * - 0x000
+     - BLOCK_ID
+     - 22:0
+     - RO
+     - 0x0B1001
+     - identifies the block and revision
+   * - 0x001
+     - POOL_CELLS
+     - 12:0
+     - RW
+     - 4096
+     - cells of the buffer given to this port group
+   * - 0x002
+     - CLASS_STRICT
+     - 7:0
+     - RW
+     - 0x00
+     - bit c: class c is served by strict priority
+   * - 0x003
+     - CREDIT_INIT
+     - 3:0
+     - WO
+     - 0
+     - bit p: run the initialization exchange for port p
+   * - 0x004
+     - LOSSLESS_OVERRUNS
+     - 15:0
+     - RO
+     - 0
+     - lossless packets dropped (reason 4), saturating
+   * - 0x005
+     - STALE_RELEASES
+     - 15:0
+     - RO
+     - 0
+     - invalid releases, saturating
+   * - 0x006
+     - MALFORMED
+     - 15:0
+     - RO
+     - 0
+     - malformed requests, saturating
+   * - 0x007
+     - CREDIT_ERRORS
+     - 15:0
+     - RO
+     - 0
+     - ignored credit messages, saturating
+   * - 0x010 + c
+     - CLASS_EXPONENT[c]
+     - 2:0
+     - RW
+     - 1
+     - threshold is free space >> exponent
+   * - 0x018 + c
+     - CLASS_QUANTUM[c]
+     - 13:0
+     - RW
+     - 2048
+     - DWRR quantum in bytes
+   * - 0x020 + p
+     - PORT_LIMIT[p]
+     - 10:0
+     - RW
+     - 64
+     - packets dequeued and not released, per egress port
+   * - 0x040 + 8s + v
+     - VC_RESERVE[s][v]
+     - 11:0
+     - RW
+     - 32
+     - reserve cells of VC v of source port s
+   * - 0x080 + 8s + v
+     - VC_HEADROOM[s][v]
+     - 11:0
+     - RW
+     - 32
+     - headroom cells
+   * - 0x0C0 + 8p + v
+     - DOWNSTREAM_CREDIT[p][v]
+     - 15:0
+     - RO
+     - 0
+     - G - S
+   * - 0x0E0 + 8s + v
+     - UPSTREAM_TOTAL[s][v]
+     - 15:0
+     - RO
+     - 0
+     - U
+   * - 0x100 + 2q + h
+     - DROP_BYTES[q]
+     - 22:0
+     - RO
+     - 0
+     - drop counter, half h (0 low, 1 high)
+   * - 0x140 + 2q + h
+     - TRANSMIT_BYTES[q]
+     - 22:0
+     - RO
+     - 0
+     - transmit counter, half h
+   * - 0x200 + q
+     - QUEUE_DEPTH[q]
+     - 12:0
+     - RO
+     - 0
+     - depth[q] in cells
+   * - 0x220 + q
+     - QUEUE_PACKETS[q]
+     - 10:0
+     - RO
+     - 0
+     - packets[q]
+   * - 0x240
+     - SHARED_CELLS_USED
+     - 12:0
+     - RO
+     - 0
+     -
+   * - 0x241
+     - SHARED_DESCRIPTORS_USED
+     - 10:0
+     - RO
+     - 0
+     -
+   * - 0x280 + 8s + v
+     - RESERVE_USED[s][v]
+     - 11:0
+     - RO
+     - 0
+     -
+   * - 0x2C0 + 8s + v
+     - HEADROOM_USED[s][v]
+     - 11:0
+     - RO
+     - 0
+     -
+
+Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side and may be up to four edges old. A counter read follows the rule under Statistics.
