@@ -1,0 +1,587 @@
+Balingen-MMU plan
+=================
+
+Balingen-MMU admits or drops the packet descriptors of one 400G port group, keeps the admitted ones in 32 queues (four egress ports of eight classes), hands one of them to egress in every cycle, and frees each descriptor when egress releases its cells. It makes one admission and one dequeue decision in every cycle of core_clk at 900 MHz in ASAP7. Descriptors are held in eight single-port SRAM banks, the per-queue statistics in two small two-port SRAMs, and everything else in flops. Link credits are exchanged with the MAC on mac_clk, which is asynchronous to core_clk. The block is built flat, as the single level ``balingen_mmu``, in a base revision and an ECN revision that share one outline and pin placement.
+
+What is seen at the ports and registers is specified in *Balingen-MMU interface*. This plan specifies how the block is built, and you should read the two together. A rule that came from the design review carries its row there (R1 to R12, S1 to S6) in parentheses.
+
+Design and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 52 18
+
+   * - Unit
+     - Region
+     - Contents
+     - Storage
+   * - Ingress
+     - west
+     - E0 input register at the pins, E1 decode (request kind, queue, cell count, one-hot queue select), enq_ready
+     - flops
+   * - Admission
+     - west
+     - E2 decision loop, depth and packet counters, shared free counts, reserve and headroom counters, tail index and byte count of each queue
+     - flops
+   * - Configuration
+     - west
+     - registers written and read by configuration requests, answered from E3
+     - flops
+   * - Descriptor store
+     - band under the bank row
+     - eight bank controllers, per-bank write queues and prefetch FIFOs, free lists, bank crossbar
+     - 8 x fakeram_256x64
+   * - Scheduler
+     - east
+     - per-port strict priority and DWRR, port round robin, head-descriptor cache, deficits, refill state, downstream credit counters
+     - flops
+   * - Egress
+     - east
+     - dequeue output register and skid buffer, release input register
+     - flops
+   * - Credit manager
+     - east and south centre
+     - upstream credit accrual and coalescing (east), both asynchronous FIFOs and the mac_clk registers (south centre)
+     - flops
+   * - Statistics
+     - south-west and south-east corners
+     - drop counters (west) and transmit counters (east), pending counts, latched high halves, valid bits
+     - 2 x fakeregfile_32x46
+   * - ECN (ECN revision only)
+     - west
+     - per-class marking thresholds and probability ramp beside E2
+     - flops
+
+An enqueue request taken at edge k is held in the E0 register at the west pins from edge k, decoded into E1 at edge k+1 and decided at edge k+2, when the loop registers take its updates. The E3 register at the west pins takes the response at edge k+3, and the same stage posts the descriptor write to its bank's write queue and the drop-counter update. The response therefore leaves three cycles after the request, within the specification's limit of five. Configuration requests use the same stages.
+
+On the dequeue side the scheduler's pick is registered, and the next cycle moves the picked queue's cached head descriptor into the egress register at the east pins and issues the read that refills the cache. deq_valid holds until deq_ready, and the skid buffer keeps deq_ready out of the pick logic.
+
+Every signal between regions is registered at both ends and lies outside the two loops: the enqueue notice (west to east), the dequeue notice and releases (east to west), credit totals (south to east) and upstream totals (east to south). A release or dequeue transferred at edge e reaches the west at edge e+1 and is applied at edge e+2, in the same update as the decision for the request taken at edge e, which gives the visibility rule of the interface (Admission).
+
+Cycle budget
+~~~~~~~~~~~~
+
+Both loops are closed at SS (0.63 V, 100 C) with 5% OCV and 33 ps of uncertainty. Every loop register is a scan flop after insertion, so the budget uses SDFHx1_ASAP7_75t_R from the kit's SS sequential Liberty (RVT), read at 20 ps clock slew, 40 ps data slew and 2.88 fF load. The setup figure is the worse of the rising and falling tables.
+
+==============================================  =====
+Item                                            ps
+==============================================  =====
+core_clk period                                 1,111
+setup uncertainty                               -33
+SDFHx1 setup at D                               -37
+5% OCV on the launching path (1,041 / 1.05)     -50
+SDFHx1 clock to QN (96.6 rising, 98.7 falling)  -99
+OCV on the unshared clock tree, local skew      -15
+left for logic and wire                         877
+==============================================  =====
+
+From the kit's SS combinational Liberty at 40 ps input slew and 2.88 fF, a NAND2x1 takes 42 ps in RVT and 30 ps in SLVT, and an INVx1 37 ps and 25 ps. At about 40 ps a level, 20 levels take 800 ps and leave about 75 ps for wire, which covers a loop inside one region (about 50 um across) but not a trip to another region. SLVT cells go on the loops' longest paths, within the specification's limit of 35% SLVT cells.
+
+Admission loop
+~~~~~~~~~~~~~~
+
+A decision reads the depth and packet count of its queue, the shared free counts and the source VC's reserve and headroom counters, and writes them back at the same edge. The free counts are held as signed registers of POOL_CELLS - R - used, so the threshold needs no subtraction, and a write to POOL_CELLS, VC_RESERVE or VC_HEADROOM is folded into them as a change within four edges, as the interface allows.
+
+The loop is shortened by working one request ahead. In E1 the next request's depth, packet count, reserve and headroom entries are selected from the 32 queues and 16 pairs, and the next request's thresholds are formed for both outcomes of the current decision (the free count with and without the current packet, clamped at 0 and shifted by the next request's CLASS_EXPONENT). Every counter's next value is likewise formed for both outcomes. The decision therefore compares registered values and only selects among results that are ready, and when the next request repeats the current queue or VC the updated entry is forwarded to it.
+
+=======================================================================  ======
+Step on the longest path                                                 Levels
+=======================================================================  ======
+compares of the registered entries against the registered thresholds     5
+decision, reason and charge from the four checks                         3
+select of the precomputed next values and the next request's thresholds  2
+forwarding when the next request repeats the queue or VC                 2
+fan-out of the decision to the written registers                         3
+total                                                                    15
+=======================================================================  ======
+
+The longest path that does not pass through the decision (free count less the packet's cells, clamp and shift) takes about 12 levels before the same select, so both stay under 20 levels with the buffering that placement adds.
+
+The ECN mark reads the selected depth but writes no loop register, so it adds no level to the loop.
+
+Scheduler loop
+~~~~~~~~~~~~~~
+
+Each port picks among its eligible queues, one port is granted per cycle, and the deficit, credit and round-robin updates of the pick are seen by the next pick. Downstream credit is held per (port, VC) as S, the cells scheduled since the last initialization, and C = G - S, so eligibility is a single compare. A pick subtracts its cells from C and adds them to S. A total G from the credit FIFO arrives as a registered update and sets C to G - S directly.
+
+=================================================================  ======
+Step on the longest path                                           Levels
+=================================================================  ======
+deficit against head length and C against head cells, per queue    6
+strict priority, then DWRR from the round-robin pointer, per port  4
+round robin over the ports with an eligible queue                  3
+select of the precomputed deficit, credit and pointer updates      2
+fan-out of the grant                                               3
+total                                                              18
+=================================================================  ======
+
+A register written by either loop is gated only by an enable known at the start of the cycle (a valid stage with its queue index), never by the loop's own decision. ICGx1's enable setup is 66 ps against 37 ps at a flop's D, and the gate is clocked about 35 ps ahead of the registers behind it, so a gated loop register would cost about 60 ps (R10).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 10 44
+
+   * - Clock
+     - Pin
+     - func period
+     - shift period
+     - Domain (registers are estimates)
+   * - core_clk
+     - south edge, centre
+     - 1.111 ns
+     - 10 ns
+     - all logic except the MAC side of the credit FIFOs, with about 10,000 registers, 300 clock gates and 12 SRAM clock pins
+   * - mac_clk
+     - south edge, beside core_clk
+     - 1.2412 ns
+     - 10 ns
+     - crd_in capture, crd_out launch and the MAC halves of both credit FIFOs, with about 400 registers
+
+The two clocks are asynchronous. A multi-bit value crosses only through an asynchronous FIFO with Gray-coded pointers, and a single control bit through a two-stage ``mmu_sync``. Every crossing path is bounded by set_max_delay of one core_clk period (1.111 ns), so that the bits of a Gray pointer arrive within one period of each other. No crossing is declared false.
+
+In ``func`` both clocks run at speed and scan_en is set to 0 by case analysis. In ``shift`` both clocks run at 10 ns and scan_en is an input with 40% of the period as its outside delay, so its tree to every scan flop and clock gate is timed (R7). Capture cycles use the functional clocks and are covered by ``func``.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin, asserted asynchronously and released through ``mmu_reset_sync`` in its own domain two edges after the pin rises. The kit's scan flops have no asynchronous clear, so every register except those of the reset synchronizers clears synchronously from the synchronized reset. The domain's clock must run while its reset is asserted, and the synchronizer gives at least two edges of reset for a pulse of any length. The handshake outputs (enq_ready, rsp_valid and deq_valid for core_rst_n, crd_out_valid for mac_rst_n) are gated by the reset pin itself, so they fall as soon as it asserts and no port completes a transfer with the logic behind it in reset (R8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - core domain
+     - MAC domain
+   * - core_rst_n alone
+     - Clears queues, counters, configuration, free lists and the counters' valid bits. enq_ready stays 0 for 8 cycles after the release, while the prefetch FIFOs are loaded from the fresh-index counters. The initialization exchange then runs for every port.
+     - Sees the core reset through its own synchronizer, stops, clears its FIFO halves and waits for the handshake below.
+   * - mac_rst_n alone
+     - Keeps queues, counters and credit totals. Sees the MAC reset through its own synchronizer, stops, clears its FIFO halves, and after the restart runs the initialization exchange for every port.
+     - Clears its registers and FIFO halves. crd_out_valid is 0 from the assertion.
+
+The counter memories are not cleared by reset. Each counter has a valid bit in flops, cleared by core reset, and a counter whose bit is clear reads as 0 and is written whole at its first update (S5).
+
+Credit FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each credit FIFO has a write half in one domain and a read half in the other. A reset must never clear the live domain's half asynchronously, because a pointer that changes under the live domain can show an entry that was never written and inject a credit (S6). The halves are cleared by a handshake instead. Each side holds its FIFO halves cleared and idle unless it is running, and sees the other side's reset and handshake state only through its own synchronizers. The core side holds a run request, and the MAC side a state that steps through idle, run, stopping and waiting, Gray-coded so that the core never reads a false state across the crossing.
+
+1. The core side raises its request only when it sees the MAC side idle and out of reset.
+2. The MAC side goes from idle to run when it sees the request with the core out of reset, and the core side runs once it sees the MAC side in run.
+3. A side stops and clears its halves as soon as it sees the other side in reset or no longer running. The core side drops its request when it stops.
+4. The MAC side passes through stopping and then waits until it sees the request low, which shows that the core side has stopped and cleared its halves, before it returns to idle.
+5. Both sides therefore restart from zero pointers only when both halves are clear. Messages in the FIFOs are lost, and the running totals they carried are restored by the initialization exchange, which starts after the restart.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 7 16 10 21 12
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Signal pins
+     - Clock pins
+   * - Descriptor banks
+     - fakeram_256x64
+     - 8
+     - 16.72 x 42.00
+     - 702.2
+     - 139, left edge, M4, every 0.288 um
+     - clk
+   * - Drop and transmit counters
+     - fakeregfile_32x46
+     - 2
+     - 6.08 x 16.80
+     - 102.1
+     - 152, left edge, M4
+     - rclk, wclk
+
+The ten macros cover 5,822 um2. Both have a typical-corner Liberty only (0.7 V, 25 C), with one flat value in every table. Their timing at SS and FF is therefore an estimate, and the constraints derate their delays and checks by 10% at every corner. Every result that rests on these figures (the read path, hold at the macro inputs, macro power) is marked as an estimate where it is reported.
+
+=====================  ============  =====================
+Figure                 Liberty (TT)  used, +10% (estimate)
+=====================  ============  =====================
+clock to read data     218 ps        240 ps
+setup at every input   50 ps         55 ps
+hold at every input    50 ps         55 ps
+minimum clock period   157 ps        173 ps
+clock pin capacitance  25 fF         25 fF
+=====================  ============  =====================
+
+The testbench uses the project's own models of both macros, written from their LEF pins. The kit's fakeregfile_32x46 model does not compile (a trailing comma leaves a null port, and an ``else`` follows the end of its block), and it ignores the write mask. Both kit models also OR the write data into the stored word instead of replacing it. The 32x46 wrapper ties the mask to all ones and both clocks to core_clk.
+
+Descriptor store
+----------------
+
+The 2,048 descriptors are interleaved over the eight banks by index bits 2:0, with bits 10:3 as the row. Each queue owns one placeholder at its tail, so 2,016 descriptors are usable. An enqueue is one full-word write into the tail placeholder, with its next link set to a newly allocated placeholder, so no read-modify-write is needed.
+
+The new placeholder comes from the bank after the tail's bank ((tail bank + 1) mod 8). Consecutive descriptors of one queue therefore sit in consecutive banks, and a queue at line rate spreads its enqueue writes and refill reads over all eight banks (S3). If that bank has no prefetched index, the next bank in order that has one is used. Each bank keeps up to four free indices in a prefetch FIFO in flops, refilled by a free-list pop in an idle cycle of that bank. A released index goes straight into its bank's prefetch FIFO when there is room, and is otherwise linked onto the bank's free list by one write. A release to a bank whose pop is still in flight is held until the pop's next link returns, so the list head is never written twice (R2). After reset a fresh-index counter per bank hands out that bank's rows once, so no memory sweep is needed.
+
+Per cycle the store sees at most two reads (a refill and a pop) and two writes (an enqueue and a free-list link) over eight single-port banks. Reads go first, and writes wait in per-bank write queues. A read of a descriptor whose write is still queued is answered from the write queue. When a write queue reaches its high-water mark, enq_ready falls and the scheduler skips queues whose next read falls in that bank, so a release is never refused.
+
+The ownership and ordering rules (free lists, placeholders, posted writes, forwarding and pops in flight) are checked in a Murphi model of the store before its RTL is written.
+
+Credit protocol
+---------------
+
+Credits move as running totals per (port, VC) modulo 2^16, so a lost or coalesced message loses no credit. The fields, the rules for each direction and the initialization exchange are given in *Balingen-MMU interface*, sections Credits and Resets.
+
+Downstream, a total arriving on crd_in crosses the inbound FIFO to the east, where it sets C = G - S from the stored S, and every lossless pick subtracts its cells from C. Upstream, U of each (source port, VC) grows by the cells of every valid release charged to reserve or headroom, and a changed flag marks the pair. The core side pushes the current total of a flagged pair whenever the outbound FIFO has room, and while it is full further releases only update U. Returns are thereby coalesced, and the mac_clk side sends at most one message a cycle (805.66 M/s). Reserve and upstream credit follow the source VC, downstream credit the egress VC, and source_port is carried through enqueue, descriptor, dequeue and release for that purpose (S4).
+
+The initialization exchange runs after a core reset, after a MAC reset alone and on a write to CREDIT_INIT, once the FIFOs have restarted. The protocol, with its reset handshake and initialization exchange, is checked in a second Murphi model before its RTL is written.
+
+Size
+----
+
+LOSSLESS_VCS (per port, accepted 2 to 6) moves the size most. One step adds four (port, VC) pairs, each with reserve and headroom counters and limits, G, C and U, and their adders and compares. The figures below are estimates until the first synthesis.
+
+=========================  ===========  ==============  ===================
+Unit                       Region       Cells at 4 VCs  Cells a step of VCs
+=========================  ===========  ==============  ===================
+Ingress and configuration  west         6,500           400
+Admission                  west         4,000           500
+Descriptor store           band         9,000           0
+Scheduler and head cache   east         14,000          200
+Egress                     east         1,500           0
+Credit manager             east, south  6,000           700
+Statistics                 corners      2,500           0
+Total                      all          43,500          1,800
+=========================  ===========  ==============  ===================
+
+On this estimate the block has about 39,900 cells at 2 VCs and 47,100 at 6. The first synthesis runs at 4 (N4 cells) and once at 6 (N6), which measures the step s = (N6 - N4) / 2. LOSSLESS_VCS is then set to 4 + (48,000 - N4) / s, rounded to the nearest integer and held within 2 to 6, the block is synthesized once more at that value, and the value is written into the package and the interface. No logic is added or removed to reach a count. The ECN revision adds about 8% (about 51,800 cells at 48,000).
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The first core is sized from an estimate of the routed cell area at 48,000 cells.
+
+=======================================================================  ======
+Item                                                                     um2
+=======================================================================  ======
+scan flops, about 10,000 x 0.3645 (SDFHx1)                               3,645
+clock gates, about 300 x 0.262 (ICGx1)                                   79
+other cells, about 37,700 x 0.09 (two-input gates, AOIs, XORs, buffers)  3,393
+taps, about 4,300 x 0.029                                                125
+buffers and sizing from placement, the tree and repair, 20%              1,448
+cell area                                                                8,690
+core less macros at 52% (8,690 / 0.52)                                   16,712
+macros                                                                   5,822
+core                                                                     22,534
+=======================================================================  ======
+
+At 3:2 that is 183.9 x 122.6 um, and the first core is 186 x 124 um (23,064 um2), snapped to rows of 0.27 um and sites of 0.054 um. The die adds 2 um on each side (190 x 128 um) for pin access and the first wire from each pin to its port register.
+
+Bank row
+~~~~~~~~
+
+The eight banks form one row along the north edge, which carries no pins. They form four pairs. In each pair the west bank is mirrored (MY) and the east bank is not (R0), so both pin edges face a shared channel, and adjacent pairs abut back to back. The row is 8 x 16.72 + 4 x 8 = 165.76 um wide against a 186 um core, and 42 um tall, which leaves 82 um of core height below it.
+
+Each channel carries the 278 signal pins of its two banks (139 each, every 0.288 um on M4). In a channel the vertical tracks are M3, M5 and M7 at 36, 48 and 64 nm, 64.2 tracks per um, of which the straps take about 5%. At a routing use of 60%, 278 nets need 278 / (64.2 x 0.95 x 0.6) = 7.6 um, so the channel is 8 um. The channels are soft placement blockages. Logic is kept out of them, but hold buffers for the macro inputs may be placed there.
+
+The row is flush with the north and west core edges, and the remaining 20.24 um of width lies at the east end. Centred, it would leave 10.12 um at each end, and rows that short beside a macro get no tap cells. At the east end the 20.24 x 42 um strip holds rows with taps and adds 850 um2 to the east region, which is the larger one. If you change the core, keep its width at least 180 um (165.76 um plus a 14 um strip).
+
+The bank controllers and write queues sit in a band just south of the row, each pair at the mouth of its channel. At the first core's density the descriptor store's 9,000 cells fill about 3,000 um2, a band about 18 um tall across the row.
+
+Counter memories
+~~~~~~~~~~~~~~~~
+
+The drop counters sit in the south-west corner, mirrored (MY) so that their pins face east into the west region. The transmit counters sit in the south-east corner (R0) with their pins facing west into the east region. Both are flush with the south edge and their side edge, and each is 6.08 um wide and 16.8 um tall.
+
+Logic regions
+~~~~~~~~~~~~~
+
+The cell areas below are at the first core's average of 0.33 um2 of core a cell (0.187 um2 of cell area at a placement density of 56%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 12 16
+
+   * - Region
+     - Units
+     - Cells
+     - Area (um2)
+     - Place
+   * - West
+     - ingress, configuration, admission, enqueue-side queue state, drop-counter logic
+     - 11,750
+     - 3,900
+     - x 0 to 63 um, below the band
+   * - Band
+     - descriptor store
+     - 9,000
+     - 3,000
+     - y 62 to 80 um
+   * - South centre
+     - credit FIFOs, mac_clk registers
+     - 1,500
+     - 500
+     - at the south pins, about 23 x 20 um
+   * - East
+     - scheduler, head cache, credit counters and accrual, egress, transmit-counter logic
+     - 21,250
+     - 7,000
+     - x 87 to 186 um below the band, and the strip east of the row
+
+The regions are not fenced. The port registers at the pins, the bank controllers under the channels and the counter memories pull each unit to its side, and the placed timing run confirms where the loops land. No one-cycle loop spans two regions (R9). The admission loop's registers are all in the west. The scheduler loop's registers, including the downstream credit counters, are all in the east, and only the FIFO halves sit at the south centre. A round trip of about 90 um between regions costs 130 to 170 ps at SS, which the loop's 75 ps wire allowance cannot absorb, so every signal between regions is registered.
+
+Pins
+~~~~
+
+The north edge carries no pin. The counts below follow the port list, and the pins are placed by script at fixed positions, identical in both revisions. Horizontal pins (west and east) alternate between M4 (48 nm pitch) and M6 (64 nm), vertical pins (south) between M5 (48 nm) and M7 (64 nm).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 26 36
+
+   * - Edge
+     - Pins
+     - Span
+     - Spacing
+   * - West
+     - 123 (enqueue 98, response 25)
+     - 61 um, from y 19 (above the drop counters' halo) to y 80 (below the bank row's halo)
+     - 0.384 um, 47 um in all. Each layer has a pin every 0.768 um (16 M4 or 12 M6 tracks).
+   * - East
+     - 99 (dequeue 66, release 33)
+     - 61 um, the same span as the west edge
+     - 0.384 um, 38 um in all.
+   * - South
+     - 95 (credits 66, clocks and resets 4, scan 25)
+     - 170 um between the counter memories' halos
+     - Credits at 0.48 um in the centre, 32 um in all, with clocks and resets beside them. Each chain's scan_in and scan_out at the west or east end.
+   * - North
+     - 0
+     -
+     -
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In this plan utilization is standard-cell area (taps included, fill and decap excluded) over core area less macro area. At RTL freeze the outline is set from the first routed base revision. The core less macros is its routed cell area divided by 0.52, the macros' 5,822 um2 are added, and the result is drawn at 3:2, snapped to rows and sites and no narrower than 180 um. The ECN revision then uses the same outline and lands near 52% x 1.08 = 56%.
+
+The channels (4 x 8 x 42 = 1,344 um2) hold only buffers, so the placement density in the rest of the core is higher than the utilization. Sign-off's utilisation_pct counts cells, taps and macros over the whole core, about 12 points above this plan's figure. The floorplan check script reports both figures (R12).
+
+==============================  =======================  =======================
+First core (23,064 um2)         base, 52%                ECN, 56%
+==============================  =======================  =======================
+cell area                       0.52 x 17,242 = 8,966    0.56 x 17,242 = 9,655
+placement density off channels  8,966 / 15,898 = 56.4%   9,655 / 15,898 = 60.7%
+sign-off utilisation_pct        14,788 / 23,064 = 64.1%  15,477 / 23,064 = 67.1%
+==============================  =======================  =======================
+
+Margins
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - Margin
+     - Size
+     - Reason
+   * - die to core, each side
+     - 2 um
+     - pin access and the wire from each pin to its port register
+   * - bank row to the north and west core edges
+     - 0
+     - no short rows beside the row
+   * - east end of the bank row
+     - 20.24 um
+     - the rest of the core width, kept in one strip long enough for taps
+   * - channels
+     - 8 um
+     - escape of 278 macro pins
+   * - halo on macro edges that face logic
+     - 2 um
+     - pin access and the macro grid's connections
+   * - counter memories to their corners
+     - 0
+     - no short rows beside them
+
+Power plan
+----------
+
+The supply enters through a mesh on M8 and M9, which carry no signals, and reaches the cells through straps on M7, M6 and M5 and the follow-pin rails on M1 and M2. Over the macros the M5 straps run at full density and connect to the macros' M4 rails (the macro grid). Signals route on M2 to M7 only.
+
+======  ==========  ======================  ===================  ============================
+Layer   Direction   Width (um)              Pitch a net (um)     Use
+======  ==========  ======================  ===================  ============================
+M1, M2  along rows  0.018                   0.54                 follow-pin rails, every row
+M5      vertical    0.12                    5.4                  straps, also over the macros
+M6      horizontal  0.288                   5.4                  straps
+M7      vertical    0.544                   10.8                 straps
+M8      horizontal  1.6 (2.0 over the row)  10.8 (7.2 over row)  mesh
+M9      vertical    1.6                     10.8                 mesh, bump feed points
+======  ==========  ======================  ===================  ============================
+
+The straps take about 7% of the M5 tracks, 14% of M6 and 12% of M7.
+
+Power density
+~~~~~~~~~~~~~
+
+At the assumed 4 mW a bank, the row draws 8 x 4 = 32 mW over 165.76 x 42 = 6,962 um2, or 4.6 W/mm2 (5.7 W/mm2 over a bank alone). The logic is estimated at about 15 mW over the rest of the core, about 0.9 W/mm2, so the row draws about five times the logic's density. A counter memory concentrates 1.5 mW in 102 um2 (14.7 W/mm2), but its 2.1 mA is a fifth of a bump's share under the row. These logic figures are estimates until the first workload run.
+
+IR drop
+~~~~~~~
+
+The limit is 2% per rail. Sign-off computes power at the typical corner (0.7 V), so the limit is 14 mV on VDD and 14 mV on VSS. The design is flat, so the whole limit belongs to this level. The supply is fed at C4 bump sites on a 40 um pitch per rail (VDD from (20, 20) um, VSS shifted by 20 um in x and y). Each site feeds the straps of its rail under a 16 um square pad, with feed points along every M9 strap inside the pad, not at one point. The feed points are listed in the sign-off configuration.
+
+Under the row a bump cell of 40 x 40 um carries 4.6 W/mm2 x 1,600 um2 / 0.7 V = 10.5 mA a rail. The drop in a mesh fed at points is about k x I x Rs, with I the current of one bump cell and Rs the mesh's sheet resistance. A resistive-sheet calculation of a periodic 40 um cell gives k = 0.45 for a single 1.6 um feed point and 0.20 for a feed along one strap over a 16 um pad. M8 and M9 are taken at about 0.4 ohm a square, so the mesh is 0.4 x 10.8 / 1.6 = 2.7 ohm a square over the logic, and about 2.0 ohm a square over the row (M8 at 0.4 x 7.2 / 2.0 = 1.44, M9 at 2.7).
+
+======================================  ===========================  ==========================  ==========================
+Part of the path under the row          one point, uniform mesh      spread feed, uniform mesh   spread feed, wider M8
+======================================  ===========================  ==========================  ==========================
+M8 and M9 mesh, bump to farthest point  0.45 x 10.5 x 2.7 = 12.8 mV  0.20 x 10.5 x 2.7 = 5.7 mV  0.20 x 10.5 x 2.0 = 4.2 mV
+M7 to M5 straps and their vias          1.4 mV                       1.4 mV                      1.4 mV
+macro grid, M4-M5 vias, macro M4 rails  0.5 mV                       0.5 mV                      0.5 mV
+total (estimate)                        14.7 mV (2.1%)               7.6 mV (1.1%)               6.1 mV (0.9%)
+======================================  ===========================  ==========================  ==========================
+
+A single feed point a bump would miss the limit. The spread feed brings the drop to about half of it, and the wider M8 straps over the row keep a margin for the uncertainty of this estimate (R11). IR drop is first run on the first placed database, and then at every sign-off.
+
+Macro power in the power and IR checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification assumes 4 mW for each 256x64 and 1.5 mW for each 32x46. Sign-off charges each macro its Liberty power at the workload's activity and adds macro_mw on top, so the check is set up so that each macro counts exactly the assumed figure, whatever the workload.
+
+* The kit's Liberty charges 1.345 pJ on each edge of a clock pin and 128.9 uW of leakage. One clock pin at 900 MHz costs 2 x 1.345 pJ x 0.9 GHz = 2.421 mW, so a 256x64 (one clock pin) counts 2.550 mW and a 32x46 (two clock pins) 4.971 mW before any data activity.
+* The data and address pins add 0.013 pJ a transition, which depends on the workload (up to 74 x 0.013 pJ x 0.9 GHz = 0.87 mW for a 256x64 whose inputs all toggle every cycle).
+* make writes a power view of each macro into the build folder from the kit's Liberty, with the internal power of the data and address pins set to 0 and, for the 32x46, the clock energy set to 0.3809 pJ an edge. The timing tables are copied unchanged. The sign-off configuration names these views for the two macros.
+* macro_mw adds 1.45 mW to each 256x64 and nothing to the 32x46.
+* The twelve SRAM clock pins are never gated, so the clock term is the same in every workload.
+
+=================  ================================  ==========  =======  =========  ========  ========
+Macro              clock                             clock (mW)  leakage  data pins  macro_mw  counted
+=================  ================================  ==========  =======  =========  ========  ========
+fakeram_256x64     1 pin x 2 x 1.345 pJ x 0.9 GHz    2.421       0.129    0          1.450     4.000 mW
+fakeregfile_32x46  2 pins x 2 x 0.3809 pJ x 0.9 GHz  1.371       0.129    0          0         1.500 mW
+=================  ================================  ==========  =======  =========  ========  ========
+
+The clock energy of the 32x46 view is (1.5 - 0.1289) mW / (4 edges x 0.9 GHz) = 0.3809 pJ. A macro_mw of -3.47 mW would reach 1.5 mW on average too, but it leaves the data pins' share to the workload, and sign-off documents macro_mw only as an addition.
+
+Clock tree
+----------
+
+core_clk is one balanced tree from the south-centre pin over the registers, the clock gates and the twelve SRAM clock pins (clk on each bank, rclk and wclk on each counter memory). The SRAM clock pins are taken off the clock net before the tree is built and joined to leaf nets of the register tree near each macro afterwards, so each SRAM is clocked with the registers that launch into it and capture from it. Left on their own, they would form a separate macro tree clocked early, and hold repair at their inputs would grow. An SRAM clock pin loads 25 fF, as much as 56 flop clock pins (0.448 fF each), so each gets its own leaf buffer. The target is under 40 ps of skew at SS.
+
+Clock gates (ICGx1, SE tied to scan_en) cover every register group with a common enable: queue-state entries, counters, configuration registers and the head cache. The SRAM clock pins are on ungated branches, and loop registers follow the rule under Scheduler loop.
+
+mac_clk has its own small tree from its south pin over about 400 registers within about 30 um of the pin, with the same skew target.
+
+Test
+----
+
+Full scan uses 12 chains. Eleven are on core_clk and balanced within a few flops (about 910 flops each at 10,000 registers), and one holds the mac_clk registers (about 400). No chain mixes clocks, so no lockup latch is needed. Chains are stitched by location after a first global placement, so each chain takes flops from one part of the die and its scan_in and scan_out sit at the nearer end of the south edge. No chain ends on a synchronizer's first stage. The reset synchronizers' flops have an asynchronous clear, for which the kit has no scan flop, and stay out of the chains. The kit's scan flop (SDFHx1) has only an inverted output, so every stage inverts, and the scan shift simulation through every chain expects it.
+
+scan_en drives every scan flop's SE (1.02 fF each, about 10 pF in all) and every clock gate's SE through a buffer tree that is timed in shift mode with 40% of the 10 ns period outside the block (R7). In func mode scan_en is 0 by case analysis.
+
+Timing budgets
+--------------
+
+Every data port is registered next to its pin. The outside delays are the specification's limits, and what is left inside is the period less the outside delay and the uncertainty.
+
+============  ========  =====================  ==============================
+Ports         Clock     Outside delay (limit)  Left inside
+============  ========  =====================  ==============================
+enq_*, rsp_*  core_clk  445 ps                 1,111 - 445 - 33 = 633 ps
+deq_*, rel_*  core_clk  500 ps                 1,111 - 500 - 33 = 578 ps
+crd_*         mac_clk   680 ps                 1,241 - 680 - 33 = 528 ps
+scan_*        shift     40% of 10 ns           10,000 - 4,000 - 33 = 5,967 ps
+============  ========  =====================  ==============================
+
+An output path is the clock's insertion delay (an estimated 250 to 300 ps for core_clk, less for mac_clk), clock to QN (99 ps) and a short wire, about 400 ps. An input path is a short wire and the setup, with the capture clock's insertion delay in its favour. Because the neighbours' minimum outside delay is 0, each of the 164 functional inputs needs about its clock's insertion delay at FF in hold buffers.
+
+A descriptor read takes three cycles from the pick to the head cache. The budget of a launching path is (1,111 - 33 - setup) / 1.05 - 15 ps, with 37 ps of setup at a flop and 55 ps at a macro input. The figures that rest on the SRAM model are estimates.
+
+=====  =============================================================  ====================  ======
+Cycle  Path                                                           Launching path at SS  Budget
+=====  =============================================================  ====================  ======
+1      pick register (east) to the address register beside the bank,  99 + about 400 ps     976 ps
+       up to about 150 um with repeaters
+2      address register to the macro's inputs                         99 + a short wire     959 ps
+3      macro read, return wire, 8:1 bank select, head-cache register  240 + about 370 ps    976 ps
+=====  =============================================================  ====================  ======
+
+A queue is ineligible from its pick until its refill arrives, about four cycles, so one queue reaches about 225 Mpps, above the 149 Mpps that one 100G port needs.
+
+At placement, with scan flops, clock gates, OCV and uncertainty in, the worst slack must be no worse than -55 ps on core_clk and -62 ps on mac_clk, 5% of their periods (1,111 and 1,241 ps).
+
+The design is one level, so there is no boundary between levels to budget and no flat-timing script across a hierarchy. Sign-off times the whole block.
+
+Revisions
+---------
+
+The base revision is the frozen RTL and testbench. The ECN revision is a patch in ``eco/`` that make applies to a copy of them in the build folder, so the frozen files are never edited and make rebuilds the base database unchanged. The ECN logic uses the reserved descriptor bit and dequeue bit 63, so the port list does not change.
+
+The ECN revision is placed and routed from the base revision's floorplan database (die, rows, pins, macros, taps and power grid), made by the same floorplan script, so its outline, pins and macro placement are the base revision's by construction. Its sign-off configuration (``signoff/balingen_mmu_ecn.toml``) includes the same limits and has a ``[frozen]`` table that starts from the base revision's floorplan DEF and keeps ports, pins, pin order and outline. It has its own targets, among them 56% utilization by this plan's definition and its own bench figures. Both revisions are signed off and handed off in the one outline.
+
+Hazards
+-------
+
+Where requests meet on one counter, queue or memory word, the outcome is settled as below. The last column names the section of *Balingen-MMU interface* that gives the outcome, or the section of this plan where the interface leaves it inside the block. Each row has a test in the testbench, and the store and credit rows are also covered by the Murphi models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Hazard
+     - Outcome
+     - Given in
+   * - A release and a decision on the same counter in one cycle
+     - All changes are applied. A release at edge e is seen by requests taken at edge e+1 or later.
+     - Admission
+   * - An enqueue to a queue whose head refill is in flight
+     - The enqueue writes only the tail placeholder, and the scheduler learns of it by the registered enqueue notice. Order within the queue is kept.
+     - Dequeue (deq_data)
+   * - A refill read of a descriptor still in a write queue
+     - The read is answered from the write queue.
+     - Descriptor store (this plan)
+   * - A release that meets a free-list pop in flight on its bank
+     - The release is held until the pop's link returns. Nothing is lost or allocated twice, and the release is taken.
+     - Descriptor store (this plan)
+   * - Free list and prefetch FIFO empty
+     - Allocation takes the next bank with an index. enq_ready falls with fewer than 8 prefetched indices and more to come. With none to come, the descriptor threshold drops (reason 2).
+     - Enqueue ready and Admission
+   * - Free list and prefetch FIFO full
+     - A released index is linked onto its bank's free list by one write.
+     - Descriptor store (this plan)
+   * - Descriptors exhausted before cells, with a lossless VC inside its reserve
+     - Drop-eligible packets are dropped (reason 2). The full allowance is kept back, so the lossless packet is admitted.
+     - Admission
+   * - A write queue at its high-water mark while releases keep arriving
+     - enq_ready falls and the scheduler skips reads to that bank. Releases are always taken.
+     - Enqueue ready
+   * - A port at its outstanding limit while other ports are backlogged
+     - The port is not eligible, and the others are served.
+     - Dequeue (deq_data)
+   * - A configuration write to a threshold while traffic flows
+     - A write taken at edge k is seen by requests taken at edge k+1 or later. POOL_CELLS, VC_RESERVE and VC_HEADROOM reach the free counts within four edges.
+     - Admission
+   * - A counter read that meets an increment at full rate
+     - The increment is counted exactly once, in the value read or a later one.
+     - Statistics
+   * - A two-part counter read across a carry
+     - Reading the low half latches the high half, so the pair is consistent.
+     - Statistics
+   * - A reset of either domain alone in mid-traffic, asserted mid-cycle
+     - Handshake outputs fall at once. The other domain stops, the FIFO halves are cleared by handshake, and the initialization exchange restores credit.
+     - Resets and Credits
+   * - An access in the first cycle after each reset ends
+     - Allowed in the first cycle in which ready or valid allows it. enq_ready is 0 until 8 cycles after a core reset.
+     - Resets and Enqueue ready
+   * - A release with nothing outstanding
+     - Discarded and counted in STALE_RELEASES.
+     - Release (rel_data)
