@@ -343,15 +343,25 @@ Credit messages carry running totals in cells, modulo 2^16, one message per ``ma
 
 Downstream credit. A ``total`` message on crd_in gives G[p][v], the cells that the partner on port p has granted for VC v since the last initialization. The block counts S[p][v], the cells of packets of port p, class v that it has scheduled since then, and schedules a lossless packet only while G - S (modulo 2^16, read as unsigned) is at least its cells. A total that would make G - S exceed 32,767 is ignored. Totals are applied in arrival order.
 
-Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and sends it in a ``total`` message on crd_out, with port = s, whenever it has changed since the last message for that pair. The partner may send cells of VC v while U minus the cells it has sent since the last initialization is positive, so U starts at the allowance and grows by every released lossless cell. Changes that arrive while the outbound path is busy are coalesced, so a message always carries the latest total.
+Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and sends it in a ``total`` message on crd_out, with port = s, whenever it has changed since the last message for that pair. The partner may send a packet of VC v while U minus the cells it has sent since the last initialization is at least the packet's cells, so U starts at the allowance and grows by every released lossless cell. Changes that arrive while the outbound path is busy are coalesced, so a message always carries the latest total. U is not changed by releases while an exchange for its port is outstanding; it is recomputed at the acknowledge.
 
 Initialization exchange. After the core domain leaves reset, after a reset of the MAC domain alone, and on a write to CREDIT_INIT, the block, for each port concerned:
 
 1. stops sending upstream totals for the port, and treats its downstream credit as zero, so its lossless queues are not eligible;
-2. sends ``init`` (vc = 0, total = 0) for the port;
-3. on receiving ``init acknowledge`` for the port, sets G and S of each VC of the port to 0, and sets U[s][v] = VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v], and sends a ``total`` for each VC of the port.
+2. waits until no lossless packet of the port is dequeued and not yet released, and, after a core reset, until 1,024 cycles have passed since the reset ended;
+3. sends ``init`` (vc = 0) with the port's exchange number in ``total``; the exchange number is kept per port, starts at 0 after a core reset and is incremented before each init;
+4. on receiving ``init acknowledge`` for the port whose ``total`` equals the number of its outstanding init, sets G and S of each VC of the port to 0, sets U[s][v] = VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v], and sends a ``total`` for each VC of the port.
 
-The partner answers ``init`` by zeroing its count of cells sent, sending ``init acknowledge``, and then sending a ``total`` for each VC that equals the space it has free. An ``init acknowledge`` for a port with no init outstanding, a ``total`` for a port whose init is outstanding, a vc at or above LOSSLESS_VCS, and a message of kind 11 are ignored and counted as credit errors.
+A further CREDIT_INIT, or a MAC reset, while an exchange is outstanding starts a new exchange with the next number, and the acknowledge of the older one is then ignored.
+
+The partner must keep these rules, which the block can't enforce:
+
+* It answers ``init`` within 512 core_clk cycles with ``init acknowledge`` carrying the same number, handles the block's messages in order, and acknowledges before it takes the next message.
+* From taking ``init`` until the first ``total`` that follows its acknowledge, it sends no lossless cell (its upstream credit is zero), and it counts cells sent from 0 again.
+* Every cell it sent before its acknowledge reaches the enqueue port before the acknowledge reaches crd_in.
+* After its acknowledge it sends, for each VC, a ``total`` equal to the space it has free.
+
+Messages on crd_in that the block ignores: a ``total`` or ``init acknowledge`` for a port whose exchange is outstanding and that does not complete it, and any message before the first exchange after a reset has been sent. These are normal during an exchange and are not errors. A message of kind 11 or with a vc at or above LOSSLESS_VCS is ignored and counted in CREDIT_ERRORS.
 
 Resets
 ------
