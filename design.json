@@ -7,6 +7,24 @@
     "rtl/mmu_clock_gate.sv",
     "rtl/mmu_sync.sv",
     "rtl/mmu_reset_sync.sv",
+    "rtl/mmu_write_queue.sv",
+    "rtl/mmu_free_list.sv",
+    "rtl/mmu_bank_ctrl.sv",
+    "rtl/mmu_post_queue.sv",
+    "rtl/mmu_desc_store.sv",
+    "rtl/mmu_port_picker.sv",
+    "rtl/mmu_queue_head.sv",
+    "rtl/mmu_scheduler.sv",
+    "rtl/mmu_egress.sv",
+    "rtl/mmu_fifo_write.sv",
+    "rtl/mmu_fifo_read.sv",
+    "rtl/mmu_credit_mac.sv",
+    "rtl/mmu_credit.sv",
+    "rtl/mmu_ingress.sv",
+    "rtl/mmu_admission.sv",
+    "rtl/mmu_config_register.sv",
+    "rtl/mmu_config.sv",
+    "rtl/mmu_statistics.sv",
     "rtl/balingen_mmu.sv"
   ],
   "inc": [],
@@ -19,11 +37,22 @@
   "bench": {
     "top": "balingen_mmu_tb",
     "files": ["model/mmu_model_pkg.sv", "tb/balingen_mmu_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=admission",
+      "+test=store",
+      "+test=scheduler",
+      "+test=credit",
+      "+test=statistics",
+      "+test=core_reset",
+      "+test=mac_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mmu_model_pkg.sv",

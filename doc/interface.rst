@@ -82,7 +82,7 @@ Every data input and output is registered next to its pin. ``enq_ready``, ``rsp_
 Queues, classes and virtual channels
 ------------------------------------
 
-A queue number is ``{port, class}`` (port in bits 4:3). Classes 0 to ``LOSSLESS_VCS-1`` are lossless, and class ``c`` of a port uses virtual channel (VC) ``c`` on that port's link, in both directions. The remaining classes are drop-eligible. ``LOSSLESS_VCS`` is 4 in this revision. A cell is 256 bytes, and a packet of ``length`` bytes holds ``ceil(length / 256)`` cells (1 to 64).
+A queue number is ``{port, class}`` (port in bits 4:3). Classes 0 to ``LOSSLESS_VCS-1`` are lossless, and class ``c`` of a port uses virtual channel (VC) ``c`` on that port's link, in both directions. The remaining classes are drop-eligible. ``LOSSLESS_VCS`` is 2 in this revision, set at the first synthesis as the value that puts the block nearest its planned size. A cell is 256 bytes, and a packet of ``length`` bytes holds ``ceil(length / 256)`` cells (1 to 64).
 
 Each port's link partner is both upstream (it sends packets that ingress offers on the enqueue port with that ``source_port``) and downstream (it receives the packets that egress sends on that egress port).
 

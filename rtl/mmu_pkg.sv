@@ -3,7 +3,7 @@
 package mmu_pkg;
 
   // Sizing
-  parameter int LOSSLESS_VCS = 4;
+  parameter int LOSSLESS_VCS = 2;
   parameter int PORTS = 4;
   parameter int CLASSES = 8;
   parameter int QUEUES = PORTS * CLASSES;
