@@ -242,7 +242,7 @@ A configuration write taken at edge k is seen by every request taken at edge k+1
 Enqueue ready
 -------------
 
-``enq_ready`` is 1 unless the core domain is in reset or in its first 8 cycles after reset, or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment.
+``enq_ready`` is 1 unless the core domain is in reset or in its first 8 cycles after reset, or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment. When the store has held enq_ready low for 8 cycles without freeing an index, while every prefetched index is still unused, it raises enq_ready for one cycle, so that an admission can take a prefetched index and the free-list reads that wait for a free prefetch place can start; otherwise a nearly full store with egress stalled would never move.
 
 Dequeue (deq_data)
 ------------------
@@ -348,7 +348,7 @@ Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and send
 Initialization exchange. After the core domain leaves reset, after a reset of the MAC domain alone, and on a write to CREDIT_INIT, the block, for each port concerned:
 
 1. stops sending upstream totals for the port, and treats its downstream credit as zero, so its lossless queues are not eligible;
-2. waits until no lossless packet of the port is dequeued and not yet released, and, after a core reset, until 1,024 cycles have passed since the reset ended;
+2. waits until no lossless packet of the port has been scheduled and not yet released (a packet counts from the cycle the scheduler picks it, which is at or before its dequeue transfer), and, after a core reset, until 1,024 cycles have passed since the reset ended;
 3. sends ``init`` (vc = 0) with the port's exchange number in ``total``; the exchange number is kept per port, starts at 0 after a core reset and is incremented before each init;
 4. on receiving ``init acknowledge`` for the port whose ``total`` equals the number of its outstanding init, sets G and S of each VC of the port to 0, sets U[s][v] = VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v], and sends a ``total`` for each VC of the port.
 

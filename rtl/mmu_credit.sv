@@ -319,10 +319,11 @@ module mmu_credit
 
   // A release reaches U at the edge at which lossless_used drops by it, so
   // the reload at an acknowledge counts every release exactly once
-  logic               release_lossless;
-  logic [VC_W-1:0]    release_vc;
-  logic [1:0]         accrue_valid;
-  logic [1:0][VC_W-1:0] accrue_vc;
+  logic                    release_lossless;
+  logic [VC_W-1:0]         release_vc;
+  logic                    accrue_valid;
+  logic [VC_W-1:0]         accrue_vc;
+  logic [VC_COUNT-1:0]     accrue_hit;
   logic [1:0][CELLS_W-1:0] accrue_cells;
 
   assign release_lossless = rel_notice_valid
@@ -330,16 +331,21 @@ module mmu_credit
                          && (rel_notice_charge == CHARGE_RESERVE || rel_notice_charge == CHARGE_HEADROOM);
   assign release_vc = VC_W'(32'(rel_notice_source_port) * LOSSLESS_VCS + 32'(rel_notice_class));
 
+  // Decode the VC in the second stage, so the totals start from flops
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      accrue_valid <= '0;
+      accrue_valid <= 1'b0;
+      accrue_hit <= '0;
     end else begin
-      accrue_valid <= {accrue_valid[0], release_lossless};
+      accrue_valid <= release_lossless;
+      for (int v = 0; v < VC_COUNT; v++) begin
+        accrue_hit[v] <= accrue_valid && accrue_vc == VC_W'(v);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    accrue_vc <= {accrue_vc[0], release_vc};
+    accrue_vc <= release_vc;
     accrue_cells <= {accrue_cells[0], rel_notice_cells};
   end
 
@@ -363,7 +369,7 @@ module mmu_credit
       logic [CREDIT_W-1:0] total;
 
       // U holds still from the trigger to the acknowledge, which reloads it
-      assign arriving = accrue_valid[1] && accrue_vc[1] == VC_W'(VC);
+      assign arriving = accrue_hit[VC];
       assign accrue_here = arriving && !downstream_hold[s];
       assign reload = acknowledged[s];
       assign accrued = arriving ? CREDIT_W'(accrue_cells[1]) : '0;

@@ -239,13 +239,51 @@ module mmu_desc_store
     end
   end
 
+  // A bank keeps its free-list entries back until its prefetch falls below
+  // the pop level, so near exhaustion the prefetch can stop short of the mark
+  // and wait for allocations that the stall itself holds off. Once the stall
+  // has held for a while with no post and no prefetch progress, it lifts for
+  // one cycle, which lets exactly one request in against an index that is
+  // already prefetched.
+  localparam int QUIET_CYCLES = 8;
+  localparam int QUIET_W = $clog2(QUIET_CYCLES + 1);
+
+  logic               short_of_indices;
+  logic               quiet;
+  logic               let_one_in;
+  logic [QUIET_W-1:0] quiet_count;
+  logic [5:0]         prefetch_total_seen;
+
+  assign short_of_indices = 32'(prefetch_total) < PREFETCH_LOW && |more_to_come;
+  assign quiet = store_stall
+              && short_of_indices
+              && !enq_post_valid
+              && !post_valid
+              && prefetch_total == prefetch_total_seen
+              && prefetch_total != '0;
+  assign let_one_in = 32'(quiet_count) == QUIET_CYCLES;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+      prefetch_total_seen <= '0;
+    end else begin
+      prefetch_total_seen <= prefetch_total;
+      if (quiet && !let_one_in) begin
+        quiet_count <= quiet_count + QUIET_W'(1);
+      end else begin
+        quiet_count <= '0;
+      end
+    end
+  end
+
   // Up to five more posts arrive after the stall is seen, one more sits in the post stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_stall <= 1'b1;
     end else begin
       store_stall <= 32'(waiting_count_next) > POST_DEPTH - 6
-                  || (32'(prefetch_total) < PREFETCH_LOW && |more_to_come);
+                  || (short_of_indices && !let_one_in);
     end
   end
 

@@ -71,6 +71,7 @@ module mmu_scheduler
   // Loop state of ports and egress
   logic [PORTS-1:0]                  port_ok;
   logic                              egress_ok;
+  logic [CLASSES-1:0]                strict_barred;
   logic                              link_free;
   logic [PORT_W-1:0]                 last_port;
   logic [PORTS-1:0][CLASS_W-1:0]     last_served;
@@ -148,6 +149,7 @@ module mmu_scheduler
     logic [CLASSES-1:0] candidate;
 
     assign candidate = base_eligible[p*CLASSES +: CLASSES]
+                     & ~strict_barred
                      & {CLASSES{port_ok[p] && egress_ok}};
 
     // A deficit queue alone on its port needs no deficit to be served
@@ -337,8 +339,10 @@ module mmu_scheduler
 
   // Queues waiting for a first refill. One is offered per cycle, round robin,
   // and reads in the next cycle unless a pick takes that read slot. A queue
-  // that has lost the slot for a while takes it from the picks, decided
-  // early, so no queue waits for ever.
+  // that has lost the slot for a while takes it from the pick of one cycle,
+  // decided a cycle early, so no queue waits for ever. The queue so robbed
+  // waits in turn, and under full load this repeats, so strict classes are
+  // kept out of that cycle's pick and never are the ones left waiting.
   localparam int PATIENCE = 8;
   localparam int PATIENCE_W = $clog2(PATIENCE + 1);
 
@@ -351,12 +355,15 @@ module mmu_scheduler
   logic [INDEX_W-1:0]     offer_index;
   logic                   offer_issued;
   logic [PATIENCE_W-1:0]  offer_lost;
+  logic [PATIENCE_W-1:0]  offer_lost_next;
   logic                   offer_forced;
+  logic                   offer_forced_next;
 
-  // The queue on offer is settled only in the next cycle. A first refill does
-  // not look at blocked banks: it is rare, and a refused read is repeated.
+  // The queue whose read is issued is settled only in the next cycle. A first
+  // refill does not look at blocked banks: it is rare, and a refused read is
+  // repeated.
   for (genvar q = 0; q < QUEUES; q++) begin : gen_waiting
-    assign waiting[q] = need_refill[q] && !(offer_valid && offer_queue == QUEUE_W'(q));
+    assign waiting[q] = need_refill[q] && !(offer_issued && offer_queue == QUEUE_W'(q));
   end
 
   always_comb begin
@@ -369,7 +376,6 @@ module mmu_scheduler
   end
 
   assign waiting_any = |waiting;
-  assign offer_forced = 32'(offer_lost) >= PATIENCE && waiting_any;
   assign pick_refill = offer_forced ? '0 : grant & has_pending;
 
   logic [PORTS-1:0]              refill_port;
@@ -382,20 +388,34 @@ module mmu_scheduler
     assign other_refill[q] = offer_issued && offer_queue == QUEUE_W'(q);
   end
 
+  always_comb begin
+    if (offer_issued) begin
+      offer_lost_next = '0;
+    end else if (offer_valid && 32'(offer_lost) < PATIENCE) begin
+      offer_lost_next = offer_lost + PATIENCE_W'(1);
+    end else begin
+      offer_lost_next = offer_lost;
+    end
+  end
+
+  assign offer_forced_next = 32'(offer_lost_next) >= PATIENCE && waiting_any && !offer_forced;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_lost <= '0;
+      offer_forced <= 1'b0;
+      strict_barred <= '0;
       refill_port <= '0;
       last_waiting <= '0;
     end else begin
       offer_valid <= waiting_any;
+      offer_lost <= offer_lost_next;
+      offer_forced <= offer_forced_next;
+      strict_barred <= offer_forced_next ? class_strict : '0;
       refill_port <= offer_forced ? '0 : port_grant & port_pending;
       if (offer_issued) begin
         last_waiting <= offer_queue;
-        offer_lost <= '0;
-      end else if (offer_valid && 32'(offer_lost) < PATIENCE) begin
-        offer_lost <= offer_lost + PATIENCE_W'(1);
       end
     end
   end
