@@ -1,0 +1,40 @@
+# Macro placement
+
+source $::env(WORK_HOME)/floorplan/floorplan.tcl
+set block [ord::get_db_block]
+
+proc instances_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc place_at {block name slot} {
+  lassign $slot x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "macros: $name at $x $y $orientation"
+}
+
+# Place the descriptor banks west to east in bank order
+set banks [instances_of $block fakeram_256x64]
+if {[llength $banks] != [llength $floorplan_bank_slots]} {
+  utl::error FLW 911 "macros: [llength $banks] banks for [llength $floorplan_bank_slots] slots"
+}
+foreach name $banks slot $floorplan_bank_slots {
+  place_at $block $name $slot
+}
+
+# Place the drop counters south-west and the transmit counters south-east
+set counters [instances_of $block fakeregfile_32x46]
+set drop [lsearch -all -inline -glob $counters *drop*]
+set transmit [lsearch -all -inline -not -glob $counters *drop*]
+if {[llength $drop] != 1 || [llength $transmit] != 1} {
+  utl::error FLW 912 "macros: cannot tell drop from transmit counters among $counters"
+}
+place_at $block [lindex $drop 0] $floorplan_drop_counters
+place_at $block [lindex $transmit 0] $floorplan_transmit_counters
