@@ -258,7 +258,7 @@ Statistics                 corners      2,500           0
 Total                      all          43,500          1,800
 =========================  ===========  ==============  ===================
 
-On this estimate the block has about 39,900 cells at 2 VCs and 47,100 at 6. The first synthesis runs at 4 (N4 cells) and once at 6 (N6), which measures the step s = (N6 - N4) / 2. LOSSLESS_VCS is then set to 4 + (48,000 - N4) / s, rounded to the nearest integer and held within 2 to 6, the block is synthesized once more at that value, and the value is written into the package and the interface. No logic is added or removed to reach a count. The ECN revision adds about 8% (about 51,800 cells at 48,000).
+The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The ECN revision adds about 8%, which is about 52,500 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
 
 Floorplan
 ---------
