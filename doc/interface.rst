@@ -220,7 +220,7 @@ The block keeps these counters, all cleared by a core reset:
    * - headroom_used[s][v]
      - cells charged to the headroom of VC v of source port s, not yet released
 
-With ``R`` the sum over all 16 (source port, VC) pairs of ``VC_RESERVE + VC_HEADROOM`` (the lossless allowance, kept back in full):
+With ``R`` the sum over all 4 x LOSSLESS_VCS (source port, VC) pairs of ``VC_RESERVE + VC_HEADROOM`` (the lossless allowance, kept back in full):
 
 * shared_free_cells = max(0, POOL_CELLS - R - shared_cells_used)
 * shared_free_descriptors = max(0, 2016 - R - shared_descriptors_used)

@@ -49,6 +49,13 @@ package mmu_model_pkg;
     bit          reported;
   } outcome_t;
 
+  // POOL_CELLS and total allowance from one write on
+  typedef struct {
+    longint at_edge;
+    int     pool;
+    int     allowance;
+  } setting_t;
+
   // Counter update kept for read bounds
   typedef struct {
     longint at_edge;
@@ -66,10 +73,8 @@ package mmu_model_pkg;
     int vc_reserve[PORTS][LOSSLESS_VCS];
     int vc_headroom[PORTS][LOSSLESS_VCS];
 
-    // Free-count inputs before the last pool or allowance write
-    int     old_pool_cells;
-    int     old_allowance;
-    longint allowance_window_end;
+    // Pool and allowance as written; a request may see any of those of its last four edges
+    setting_t settings[$];
 
     // Admission state
     int depth[QUEUES];
@@ -119,9 +124,8 @@ package mmu_model_pkg;
           headroom_used[p][v] = 0;
         end
       end
-      old_pool_cells = pool_cells;
-      old_allowance = allowance_sum();
-      allowance_window_end = -1;
+      settings.delete();
+      settings.push_back('{at_edge: -1000, pool: pool_cells, allowance: allowance_sum()});
       for (int q = 0; q < QUEUES; q++) begin
         depth[q] = 0;
         packets[q] = 0;
@@ -170,30 +174,30 @@ package mmu_model_pkg;
       return sum;
     endfunction
 
-    // Free shared cells and descriptors, from current or previous allowance
-    function int shared_free_cells(bit use_old);
+    // Free shared cells and descriptors for a pool and a total allowance
+    function int free_cells_with(int pool, int allowance);
       int free_cells;
-      if (use_old) begin
-        free_cells = old_pool_cells - old_allowance - shared_cells_used;
-      end else begin
-        free_cells = pool_cells - allowance_sum() - shared_cells_used;
-      end
+      free_cells = pool - allowance - shared_cells_used;
       return (free_cells < 0) ? 0 : free_cells;
     endfunction
 
-    function int shared_free_descriptors(bit use_old);
+    function int free_descriptors_with(int allowance);
       int free_descriptors;
-      if (use_old) begin
-        free_descriptors = USABLE_DESCRIPTORS - old_allowance - shared_descriptors_used;
-      end else begin
-        free_descriptors = USABLE_DESCRIPTORS - allowance_sum() - shared_descriptors_used;
-      end
+      free_descriptors = USABLE_DESCRIPTORS - allowance - shared_descriptors_used;
       return (free_descriptors < 0) ? 0 : free_descriptors;
     endfunction
 
-    // True while a request at this edge may still see the old free counts
+    function int shared_free_cells();
+      return free_cells_with(pool_cells, allowance_sum());
+    endfunction
+
+    function int shared_free_descriptors();
+      return free_descriptors_with(allowance_sum());
+    endfunction
+
+    // True while a request at this edge may still see an older pool or allowance
     function bit in_allowance_window(longint at_edge);
-      return at_edge <= allowance_window_end;
+      return settings.size() > 1 && settings[$].at_edge > at_edge - 5;
     endfunction
 
     static function int cells_of_length(int length);
@@ -201,7 +205,7 @@ package mmu_model_pkg;
     endfunction
 
     // Decide a packet without changing state
-    function outcome_t evaluate(bit [95:0] word, longint at_edge, bit use_old);
+    function outcome_t evaluate(bit [95:0] word, longint at_edge, int pool, int allowance);
       outcome_t outcome;
       int q;
       int c;
@@ -242,8 +246,8 @@ package mmu_model_pkg;
         end
         return outcome;
       end
-      free_cells = shared_free_cells(use_old);
-      free_descriptors = shared_free_descriptors(use_old);
+      free_cells = free_cells_with(pool, allowance);
+      free_descriptors = free_descriptors_with(allowance);
       if (!(depth[q] < (free_cells >> class_exponent[c]))) begin
         outcome.reason = REASON_CELL_THRESHOLD;
       end else if (!(packets[q] < (free_descriptors >> class_exponent[c]))) begin
@@ -257,16 +261,24 @@ package mmu_model_pkg;
       return outcome;
     endfunction
 
-    // True when the previous free counts would give another outcome
+    // True when a pool or allowance still visible to this request gives another outcome
     function bit ambiguous(bit [95:0] word, longint at_edge);
       outcome_t now_outcome;
-      outcome_t old_outcome;
+      outcome_t other;
       if (!in_allowance_window(at_edge)) begin
         return 0;
       end
-      now_outcome = evaluate(word, at_edge, 0);
-      old_outcome = evaluate(word, at_edge, 1);
-      return (now_outcome.admit != old_outcome.admit) || (now_outcome.reason != old_outcome.reason);
+      now_outcome = evaluate(word, at_edge, pool_cells, allowance_sum());
+      for (int i = settings.size() - 1; i >= 0; i--) begin
+        other = evaluate(word, at_edge, settings[i].pool, settings[i].allowance);
+        if (other.admit != now_outcome.admit || other.reason != now_outcome.reason) begin
+          return 1;
+        end
+        if (settings[i].at_edge <= at_edge - 5) begin
+          break;
+        end
+      end
+      return 0;
     endfunction
 
     // Decide a request taken at this edge and apply its effects
@@ -275,7 +287,7 @@ package mmu_model_pkg;
       packet_t packet;
       int s;
       int c;
-      outcome = evaluate(word, at_edge, 0);
+      outcome = evaluate(word, at_edge, pool_cells, allowance_sum());
       if (outcome.reason == REASON_MALFORMED) begin
         if (malformed < 16'hFFFF) begin
           malformed++;
@@ -326,8 +338,8 @@ package mmu_model_pkg;
       int s;
       int v;
       if (address == 12'h001) begin
-        open_allowance_window(at_edge);
         pool_cells = data & 16'h1FFF;
+        note_setting(at_edge);
       end else if (address == 12'h002) begin
         class_strict = data & 8'hFF;
       end else if (address == 12'h003) begin
@@ -342,24 +354,23 @@ package mmu_model_pkg;
         s = (address >> 3) & 3;
         v = address & 7;
         if (v < LOSSLESS_VCS) begin
-          open_allowance_window(at_edge);
           if (address < 12'h080) begin
             vc_reserve[s][v] = data & 12'hFFF;
           end else begin
             vc_headroom[s][v] = data & 12'hFFF;
           end
+          note_setting(at_edge);
         end
       end
       return 4'b0;
     endfunction
 
-    // Keep the previous free-count inputs for four edges
-    function void open_allowance_window(longint at_edge);
-      if (!in_allowance_window(at_edge + 1)) begin
-        old_pool_cells = pool_cells;
-        old_allowance = allowance_sum();
+    // Record a pool or allowance write, dropping settings no request can see any more
+    function void note_setting(longint at_edge);
+      settings.push_back('{at_edge: at_edge, pool: pool_cells, allowance: allowance_sum()});
+      while (settings.size() > 1 && settings[1].at_edge <= at_edge - 5) begin
+        void'(settings.pop_front());
       end
-      allowance_window_end = at_edge + 4;
     endfunction
 
     // Value of a register as of the decision slot, or how to judge it

@@ -1,4 +1,4 @@
-// Balingen-MMU bench environment, included in the bench module
+// Balingen-MMU bench environment
 
 `define WAIT_FOR(condition, limit, what) \
   begin \
@@ -115,6 +115,7 @@ class mmu_bench;
   bit        rel_hold_shared = 0;
   bit        rel_hold_lossless = 0;
   bit        rel_hold_all = 0;
+  int        rel_bank_only = -1;
   bit        rel_flush = 0;
   int        rel_percent = 100;
   egress_t   egress[$];
@@ -178,7 +179,6 @@ class mmu_bench;
   int     credit_errors_known = 0;
   longint credit_error_edges[$];
   int     credit_errors_ambiguous = 0;
-  longint stray_acks = 0;
 
   // MAC side tracking
   bit        mac_in_reset = 1;
@@ -217,7 +217,7 @@ class mmu_bench;
 
   // Close the run with its verdict
   task finish_bench();
-      $display("summary: %0d enqueue, %0d dequeue, %0d release transfers, %0d credit messages in, %0d out, %0d core and %0d MAC resets",
+    $display("summary: %0d enqueue, %0d dequeue, %0d release transfers, %0d credit messages in, %0d out, %0d core and %0d MAC resets",
              enq_transfers, deq_transfers, rel_transfers, crd_in_messages, crd_out_messages, core_resets, mac_resets);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -226,7 +226,6 @@ class mmu_bench;
     end
     $finish;
   endtask
-
 
   task watchdog();
     #(WATCHDOG_NS);
@@ -292,6 +291,9 @@ class mmu_bench;
       ->mac_tick;
     end
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Request words
 
   function bit [95:0] random_word();
     return {$urandom, $urandom, $urandom};
@@ -482,19 +484,23 @@ class mmu_bench;
   // Core-side step
 
   task core_step();
-      bit cancelled;
-    cancelled = !core_rst_at_edge || core_reset_fell;
+    bit reset_pulse;
+    reset_pulse = core_reset_fell;
     core_reset_fell = 0;
+    if ((reset_pulse || !core_rst_at_edge) && !core_in_reset) begin
+      enter_core_reset();
+    end
 
     // Apply the transfers of this edge: releases before dequeues before later decisions
-    if (!cancelled) begin
+    if (core_rst_at_edge) begin
+      // The release channel has no ready, so a release still valid when a short reset ends is taken
       if (pend_rel) begin
-        apply_release();
+        apply_release(reset_pulse);
       end
-      if (pend_deq) begin
+      if (pend_deq && !reset_pulse) begin
         apply_dequeue();
       end
-      if (pend_enq) begin
+      if (pend_enq && !reset_pulse) begin
         enq_transfers++;
         if (first_enqueue_after_reset < 0) begin
           first_enqueue_after_reset = cycles_since_reset;
@@ -506,17 +512,12 @@ class mmu_bench;
     pend_enq = 0;
 
     // Reset: handshake outputs low, state lost
-    if (!core_rst_n || cancelled) begin
-      if (!core_in_reset) begin
-        enter_core_reset();
+    if (!core_rst_n) begin
+      if (enq_ready !== 1'b0 || rsp_valid !== 1'b0 || deq_valid !== 1'b0) begin
+        fail("handshake output high while core_rst_n is asserted");
       end
-      if (!core_rst_n) begin
-        if (enq_ready !== 1'b0 || rsp_valid !== 1'b0 || deq_valid !== 1'b0) begin
-          fail("handshake output high while core_rst_n is asserted");
-        end
-        drive_in_reset();
-        return;
-      end
+      drive_in_reset();
+      return;
     end
     if (core_in_reset) begin
       core_in_reset = 0;
@@ -552,7 +553,7 @@ class mmu_bench;
   endtask
 
   task enter_core_reset();
-      core_in_reset = 1;
+    core_in_reset = 1;
     core_resets++;
     first_enqueue_after_reset = -1;
     core_reset_mac_edge = mac_edge_count;
@@ -568,6 +569,7 @@ class mmu_bench;
       end
     end
     last_deq_waiting = 0;
+    presented.delete();
     if (slot_valid && slot.generated) begin
       slot_valid = 0;
     end
@@ -576,7 +578,7 @@ class mmu_bench;
 
   // Hold the request and a scripted release valid through the reset
   task drive_in_reset();
-      if (!slot_valid && script.size() > 0) begin
+    if (!slot_valid && script.size() > 0) begin
       slot = script.pop_front();
       slot_valid = 1;
     end
@@ -599,7 +601,7 @@ class mmu_bench;
   endtask
 
   task check_response();
-      outcome_t head;
+    outcome_t head;
     bit [23:0] wanted;
     int latency;
     if (rsp_valid === 1'b1) begin
@@ -645,7 +647,7 @@ class mmu_bench;
 
   // Judge a configuration read
   task check_read(outcome_t head, bit [22:0] value);
-      int kind;
+    int kind;
     int q;
     int s;
     int v;
@@ -687,6 +689,9 @@ class mmu_bench;
         end
       end
       CHECK_STALE_RELEASES: begin
+        if (trace_credit) begin
+          $display("trace: edge %0d STALE_RELEASES read %0d (request at edge %0d)", edge_count, value, head.at_edge);
+        end
         low_bound = model.stale_releases_at(head.at_edge - EAST_LAG);
         high_bound = model.stale_releases_at(head.at_edge + 3);
         if (value < low_bound || value > high_bound) begin
@@ -732,7 +737,7 @@ class mmu_bench;
   endtask
 
   task drive_enqueue();
-      bit        send_ok;
+    bit        send_ok;
     bit [95:0] word;
     bit        is_packet;
     bit        lossless;
@@ -814,7 +819,7 @@ class mmu_bench;
     if (trace_requests && is_packet && !lossless) begin
       $display("trace: edge %0d request %h queue %0d depth %0d packets %0d free cells %0d descriptors %0d exponent %0d window %0d",
                edge_count + 1, word[39:24], word[93:89], model.depth[word[93:89]], model.packets[word[93:89]],
-               model.shared_free_cells(0), model.shared_free_descriptors(0), model.class_exponent[class_id],
+               model.shared_free_cells(), model.shared_free_descriptors(), model.class_exponent[class_id],
                model.in_allowance_window(edge_count + 1));
     end
     if (trace_requests && word[95:94] == 2'b01) begin
@@ -848,7 +853,7 @@ class mmu_bench;
   endtask
 
   task drive_dequeue();
-      bit ready;
+    bit ready;
     if (force_dequeue) begin
       ready = 1;
     end else if (deq_pulse && deq_valid === 1'b1) begin
@@ -872,7 +877,7 @@ class mmu_bench;
   endtask
 
   function bit release_held(bit [31:0] word);
-    if (rel_hold_all || rel_hold_ports[word[31:30]]) begin
+    if (rel_hold_all || rel_hold_ports[word[31:30]] || (rel_bank_only >= 0 && word[14:12] != rel_bank_only)) begin
       return 1;
     end
     if (word[24:23] == CHARGE_SHARED) begin
@@ -882,7 +887,7 @@ class mmu_bench;
   endfunction
 
   task drive_release();
-      int        candidates[$];
+    int        candidates[$];
     int        pick;
     bit        sending;
     bit [31:0] word;
@@ -933,23 +938,23 @@ class mmu_bench;
     pend_rel_word = word;
   endtask
 
-  task apply_release();
-      bit valid;
+  task apply_release(bit after_reset);
+    bit valid;
     valid = model.release_descriptor(pend_rel_word, edge_count);
     rel_transfers++;
-    if (trace_credit && pend_rel_word[24:23] != CHARGE_SHARED) begin
+    if (trace_credit && (pend_rel_script || pend_rel_word[24:23] != CHARGE_SHARED)) begin
       $display("trace: edge %0d release source %0d vc %0d cells %0d valid %0d", edge_count, pend_rel_word[26:25],
                pend_rel_word[29:27], pend_rel_word[11:5], valid);
     end
     if (pend_rel_script) begin
       void'(rel_script.pop_front());
-    end else if (!valid) begin
+    end else if (!valid && !after_reset) begin
       fail($sformatf("bench: a release of a dequeued descriptor counted as stale (%h)", pend_rel_word));
     end
   endtask
 
   task apply_dequeue();
-      bit [63:0] word;
+    bit [63:0] word;
     string     message;
     int        port;
     int        class_id;
@@ -1286,7 +1291,7 @@ class mmu_bench;
   endfunction
 
   task mac_step();
-      bit cancelled;
+    bit cancelled;
     cancelled = !mac_rst_at_edge || mac_reset_fell;
     mac_reset_fell = 0;
     if (pend_out && !cancelled) begin
@@ -1354,28 +1359,28 @@ class mmu_bench;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Test helpers
+  // Test steps
 
   task cycles(int count);
-      repeat (count) @(core_tick);
+    repeat (count) @(core_tick);
   endtask
 
   task wait_script(int limit = 20000);
-      `WAIT_FOR(script.size() == 0 && !slot_valid, limit, "the scripted requests to be taken")
+    `WAIT_FOR(script.size() == 0 && !slot_valid, limit, "the scripted requests to be taken")
   endtask
 
   task wait_responses(int limit = 20000);
-      wait_script(limit);
+    wait_script(limit);
     `WAIT_FOR(expected.size() == 0, 50, "the responses")
   endtask
 
   task wait_credit_ready(int limit = 4000);
-      `WAIT_FOR(credit_settled(), limit, "the credit initialization of every port")
+    `WAIT_FOR(credit_settled(), limit, "the credit initialization of every port")
     cycles(20);
   endtask
 
   task wait_drained(int limit = 30000);
-      `WAIT_FOR(model.queued_packets() == 0 && egress.size() == 0 && !pend_deq && deq_valid !== 1'b1, limit,
+    `WAIT_FOR(model.queued_packets() == 0 && egress.size() == 0 && !pend_deq && deq_valid !== 1'b1, limit,
               "every queue to drain and every descriptor to be released")
   endtask
 
@@ -1389,7 +1394,7 @@ class mmu_bench;
 
   // Power up with both resets, MAC domain first, each released mid-cycle
   task power_up();
-      `WAIT_FOR(started, 10, "the engine")
+    `WAIT_FOR(started, 10, "the engine")
     cycles(12);
     #(core_period * 0.37);
     drive_mac_rst_n = 1;
@@ -1404,7 +1409,7 @@ class mmu_bench;
 
   // Read every register and compare at a quiet point
   task read_all_registers(bit drained);
-      for (int address = 0; address < 12'h009; address++) begin
+    for (int address = 0; address < 12'h009; address++) begin
       send_read(address);
     end
     for (int address = 12'h010; address < 12'h025; address++) begin
@@ -1442,7 +1447,7 @@ class mmu_bench;
 
   // Stop traffic, let every path settle, and compare the whole state
   task quiesce(bit drain);
-      int saved_drain;
+    int saved_drain;
     int saved_deq;
     gen_on = 0;
     saved_deq = deq_ready_percent;
@@ -1489,25 +1494,25 @@ class mmu_bench;
   endtask
 
   task set_exponents(int value);
-      for (int c = LOSSLESS_VCS; c < CLASSES; c++) begin
+    for (int c = LOSSLESS_VCS; c < CLASSES; c++) begin
       send_write(12'h010 + c, value);
     end
   endtask
 
   task set_port_limits(int value);
-      for (int p = 0; p < PORTS; p++) begin
+    for (int p = 0; p < PORTS; p++) begin
       send_write(12'h020 + p, value);
     end
   endtask
 
   task credit_init(int mask);
-      send_write(12'h003, mask);
+    send_write(12'h003, mask);
     wait_script();
     wait_credit_ready();
   endtask
 
   task default_traffic();
-      gen_queue_mask = '1;
+    gen_queue_mask = '1;
     gen_target = 0;
     gen_always = 0;
     gen_length_min = 64;
@@ -1525,7 +1530,7 @@ class mmu_bench;
   endtask
 
   task check_passed(string what, int errors_before);
-      if (errors == errors_before) begin
+    if (errors == errors_before) begin
       $display("test %s: %s passed", test_name, what);
     end else begin
       $display("test %s: %s FAILED with %0d errors", test_name, what, errors - errors_before);
@@ -1534,7 +1539,7 @@ class mmu_bench;
 
   // Wait for a cycle with enq_valid, enq_ready, deq_valid and deq_ready all high
   task wait_busy_cycle();
-      `WAIT_FOR(drove_enq_valid && enq_ready === 1'b1 && deq_valid === 1'b1 && drove_deq_ready, 5000,
+    `WAIT_FOR(drove_enq_valid && enq_ready === 1'b1 && deq_valid === 1'b1 && drove_deq_ready, 5000,
               "a cycle with valid and ready high on both sides")
   endtask
 
@@ -1542,7 +1547,7 @@ class mmu_bench;
   // Workload: one enqueue and one dequeue per cycle on all ports
 
   task test_workload();
-      longint enq_start;
+    longint enq_start;
     longint deq_start;
     longint ready_low_start;
     int     window;
@@ -1616,7 +1621,7 @@ class mmu_bench;
   // Admission rules, registers and same-edge visibility
 
   task test_admission();
-      int errors_before;
+    int errors_before;
     int q;
     int r;
     longint reasons_start[8];
@@ -1649,9 +1654,23 @@ class mmu_bench;
       end
     end
     send_write(12'hFFF, $urandom);
+    for (int s = 0; s < PORTS; s++) begin
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        send_write(12'h040 + 8 * s + v, $urandom);
+        send_write(12'h080 + 8 * s + v, $urandom);
+      end
+    end
     wait_responses();
     read_all_registers(1);
     wait_responses();
+    for (int s = 0; s < PORTS; s++) begin
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        send_write(12'h040 + 8 * s + v, 32);
+        send_write(12'h080 + 8 * s + v, 32);
+      end
+    end
+    wait_responses();
+    credit_init(4'b1111);
     check_passed("register writes and read-back", errors_before);
 
     // Restore defaults, with a changed allowance taking effect through an init
@@ -1712,6 +1731,29 @@ class mmu_bench;
     send_write(12'h015, 1);
     send_write(12'h016, 1);
     check_passed("reasons 1, 2 and 4", errors_before);
+
+    // Headroom beyond 2047 cells
+    errors_before = errors;
+    send_write(12'h040 + 8 * 2 + 0, 10);
+    send_write(12'h080 + 8 * 2 + 0, 2100);
+    wait_responses();
+    credit_init(4'b0100);
+    if (up_known[2][0] != 2110) begin
+      fail($sformatf("U[2][0] after init with allowance 10 + 2100 is %0d", up_known[2][0]));
+    end
+    deq_ready_percent = 0;
+    for (int i = 0; i < 34; i++) begin
+      send_expect(packet_word(1, 0, 2, 16383), i < 32 ? REASON_ADMIT : REASON_LOSSLESS_OVERRUN);
+    end
+    send_expect(packet_word(1, 0, 2, 10 * 256), REASON_ADMIT);
+    send_expect(packet_word(0, 4, 2, 256), REASON_DESCRIPTOR_THRESHOLD);
+    wait_responses();
+    quiesce(1);
+    send_write(12'h040 + 8 * 2 + 0, 32);
+    send_write(12'h080 + 8 * 2 + 0, 32);
+    wait_responses();
+    credit_init(4'b0100);
+    check_passed("headroom beyond 2047 cells", errors_before);
 
     // Case a: two shared cells left, 40-cell packet to an empty queue
     errors_before = errors;
@@ -1866,10 +1908,11 @@ class mmu_bench;
   endfunction
 
   task test_store();
-      int errors_before;
+    int errors_before;
     int q;
     int last_dequeue;
     int worst_gap;
+    longint window_start;
     longint deq_start;
     errors_before = errors;
     power_up();
@@ -1970,20 +2013,69 @@ class mmu_bench;
     deq_ready_percent = 100;
     `WAIT_FOR(model.queued_packets() == 0, 20000, "every queue to drain")
     $display("test store: %0d descriptors outstanding at egress", egress.size());
+
+    // Return every descriptor with no traffic, so most of them go to the free lists
     rel_hold_ports = 0;
     rel_flush = 1;
+    `WAIT_FOR(egress.size() == 0, 5000, "the releases of every descriptor")
+    rel_flush = 0;
+    cycles(20);
+
+    // Allocate from the free lists at full rate with releases held
     default_traffic();
     gen_always = 1;
     gen_target = 8;
     gen_length_max = 512;
+    rel_hold_ports = 4'hF;
+    deq_start = ready_low_cycles;
     gen_on = 1;
+    cycles(1200);
+    $display("test store: enq_ready low in %0d cycles of allocation from the free lists", ready_low_cycles - deq_start);
+
+    // Releases race free-list pops
+    rel_hold_ports = 0;
+    rel_flush = 1;
     deq_start = ready_low_cycles;
     cycles(2500);
     rel_flush = 0;
     $display("test store: enq_ready low in %0d cycles of release and enqueue pressure", ready_low_cycles - deq_start);
     gen_always = 0;
     quiesce(1);
-    check_passed("write queues under release pressure, free-list pops racing releases (R2)", errors_before);
+    check_passed("free-list allocation, write queues under release pressure, pops racing releases (R2)", errors_before);
+
+    // Keep every other descriptor at egress, so all traffic runs through the descriptors of one bank
+    errors_before = errors;
+    deq_ready_percent = 0;
+    fill_store(0);
+    wait_responses(8000);
+    rel_hold_ports = 4'hF;
+    deq_ready_percent = 100;
+    `WAIT_FOR(model.queued_packets() == 0, 20000, "every queue to drain")
+    rel_hold_ports = 0;
+    rel_bank_only = 7;
+    rel_flush = 1;
+    cycles(300);
+    rel_flush = 0;
+    default_traffic();
+    gen_queue_mask = 32'h3030_B030;
+    gen_target = 3;
+    gen_length_max = 256;
+    rel_delay_min = 1;
+    rel_delay_max = 3;
+    for (int round = 0; round < 3; round++) begin
+      deq_ready_percent = (round == 1) ? 40 : 100;
+      gen_valid_percent = (round == 2) ? 50 : 100;
+      deq_start = ready_low_cycles;
+      window_start = deq_transfers;
+      gen_on = 1;
+      cycles(1200);
+      $display("test store: one bank carrying the traffic, enq_ready low in %0d of 1200 cycles, %0d dequeues",
+               ready_low_cycles - deq_start, deq_transfers - window_start);
+    end
+    gen_always = 0;
+    rel_bank_only = -1;
+    quiesce(1);
+    check_passed("one bank under full load, write queue at its high-water mark", errors_before);
 
   endtask
 
@@ -1991,7 +2083,7 @@ class mmu_bench;
   // Scheduler: port limit, strict priority, DWRR
 
   task test_scheduler();
-      int     errors_before;
+    int     errors_before;
     longint port_start[PORTS];
     longint start_count;
     longint class_start[CLASSES];
@@ -2178,7 +2270,7 @@ class mmu_bench;
   // Credits
 
   task test_credit();
-      int        errors_before;
+    int        errors_before;
     bit [15:0] u_source;
     bit [15:0] u_egress;
     int        q;
@@ -2331,7 +2423,7 @@ class mmu_bench;
   // Statistics
 
   task test_statistics();
-      int     errors_before;
+    int     errors_before;
     longint sent_bytes;
     int     q;
     int     length;
@@ -2432,7 +2524,7 @@ class mmu_bench;
   // Core reset alone in mid-traffic
 
   task core_reset_in_traffic(real phase, real hold_cycles);
-      bit [31:0] word;
+    bit [31:0] word;
     wait_busy_cycle();
     #(core_period * phase - core_sample);
     drive_core_rst_n = 0;
@@ -2454,7 +2546,7 @@ class mmu_bench;
   endtask
 
   task test_core_reset();
-      int errors_before;
+    int errors_before;
     errors_before = errors;
     power_up();
     set_port_limits(256);
@@ -2493,7 +2585,7 @@ class mmu_bench;
   // MAC reset alone in mid-traffic
 
   task mac_reset_pulse(real offset, real hold_cycles);
-      drive_mac_rst_n = 0;
+    drive_mac_rst_n = 0;
       ->drive_pins;
     #(mac_period * hold_cycles);
     drive_mac_rst_n = 1;
@@ -2501,7 +2593,7 @@ class mmu_bench;
   endtask
 
   task test_mac_reset();
-      int  errors_before;
+    int  errors_before;
     real until_edge;
     errors_before = errors;
     power_up();
@@ -2568,7 +2660,7 @@ class mmu_bench;
   // Random traffic and settings
 
   task test_random();
-      int errors_before;
+    int errors_before;
     int phases;
     int reset_phase;
     phases = 5;
