@@ -193,7 +193,7 @@ A configuration read returns the register in bits 22:0 (zero-extended). A config
    * - 3
      - not enough shared cells for the packet (drop-eligible)
    * - 4
-     - lossless overrun: neither reserve nor headroom holds the packet
+     - lossless overrun: the packet does not fit in the VC's reserve and headroom together
    * - 5
      - malformed request
 
@@ -233,7 +233,7 @@ A drop-eligible packet of queue q, class c, ``cells`` cells, is admitted when al
 
 An admitted drop-eligible packet adds ``cells`` to depth[q] and shared_cells_used, and 1 to packets[q] and shared_descriptors_used, and is charged ``shared``.
 
-A lossless packet from source port s of class v is charged to the reserve when reserve_used[s][v] + cells <= VC_RESERVE[s][v], else to the headroom when headroom_used[s][v] + cells <= VC_HEADROOM[s][v], else it is dropped with reason 4 and the lossless-overrun counter counts it. An admitted lossless packet adds ``cells`` to depth[q] and to the counter it was charged to, and 1 to packets[q].
+A lossless packet from source port s of class v is charged to the reserve when reserve_used[s][v] + cells <= VC_RESERVE[s][v]. Otherwise it is charged to the headroom when reserve_used[s][v] + headroom_used[s][v] + cells <= VC_RESERVE[s][v] + VC_HEADROOM[s][v], the same allowance that the upstream credit under Credits gives the partner. headroom_used[s][v] can therefore exceed VC_HEADROOM[s][v] while the reserve has a remainder too small for the packet. A packet that the partner sends within its credit is always admitted, and the two counters together then stay within the allowance. Failing both, the packet is dropped with reason 4 and the lossless-overrun counter counts it. A write to VC_RESERVE or VC_HEADROOM reaches the headroom sum at most four edges later. An admitted lossless packet adds ``cells`` to depth[q] and to the counter it was charged to, and 1 to packets[q].
 
 Every decision sees the effect of every earlier request. A release or a dequeue transferred at edge e is seen by the decision for every request taken at edge e+1 or later, and by none taken at edge e or earlier. When a release, a dequeue and a decision change the same counter in one cycle, all three changes are applied. A dequeue subtracts the packet's cells from depth[q] and 1 from packets[q]. A release subtracts the cells from the counter named by its charge (shared_cells_used and shared_descriptors_used, or reserve_used or headroom_used of its source port and class).
 
@@ -361,7 +361,7 @@ The partner must keep these rules, which the block can't enforce:
 * Every cell it sent before its acknowledge reaches the enqueue port before the acknowledge reaches crd_in.
 * After its acknowledge it sends, for each VC, a ``total`` equal to the space it has free.
 
-Messages on crd_in that the block ignores: a ``total`` or ``init acknowledge`` for a port whose exchange is outstanding and that does not complete it, and any message before the first exchange after a reset has been sent. These are normal during an exchange and are not errors. A message of kind 11 or with a vc at or above LOSSLESS_VCS is ignored and counted in CREDIT_ERRORS.
+Messages on crd_in that the block ignores: a ``total`` or ``init acknowledge`` for a port whose exchange is outstanding and that does not complete it, and any message before the first exchange after a reset has been sent. These are normal during an exchange and are not errors, and neither is an ``init acknowledge`` for a port with no exchange outstanding, which is ignored too. A ``total`` that would make G - S exceed 32,767 is ignored and not counted. A message of kind 11, or with a vc at or above LOSSLESS_VCS, is ignored and counted in CREDIT_ERRORS.
 
 Resets
 ------
@@ -372,7 +372,7 @@ Resets
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears every queue, counter, configuration register (to its default) and statistic. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port.
+     - Clears every queue, counter, configuration register (to its default) and statistic. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port. After a core reset a message already in the MAC-side output register may still leave within 4 mac_clk cycles of the assertion, since the MAC domain learns of the core reset through a synchronizer.
    * - mac_rst_n alone
      - Clears both halves of both credit FIFOs and the MAC-side registers; messages in flight are lost. The core keeps its queues, counters and credit totals. crd_out_valid is 0 from the assertion. Once the MAC domain runs again the initialization exchange runs for every port.
 
@@ -381,7 +381,7 @@ A reset may assert at any time, not aligned to either clock. The first transfer 
 Statistics
 ----------
 
-For each queue the block counts the bytes of dropped packets (the drop counter, at the response) and of dequeued packets (the transmit counter, at the dequeue transfer), 46 bits each, wrapping. They read 0 after a core reset. A counter is read in two configuration reads: the low half (bits 22:0) and then the high half (bits 45:23). Reading the low half of a counter latches its high half, and a later read of the high half of any counter of the same kind returns the latched value, so the pair is consistent. An update that lands in the same cycle as a read is counted exactly once, either in the value read or in a later one.
+For each queue the block counts the bytes of dropped packets (the drop counter, at the response) and of dequeued packets (the transmit counter, at the dequeue transfer), 46 bits each, wrapping. They read 0 after a core reset. A counter is read in two configuration reads: the low half (bits 22:0) and then the high half (bits 45:23). Reading the low half of a counter latches its high half, and a later read of the high half of any counter of the same kind returns the latched value, so the pair is consistent. An update that lands in the same cycle as a read is counted exactly once, either in the value read or in a later one. A read taken at edge k includes every update of that counter made at edge k-16 or earlier and none made after edge k+3, and successive reads of one counter never go back. A high-half read before any low-half read since the core reset returns 0.
 
 Configuration registers
 -----------------------
@@ -531,7 +531,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      -
    * - 0x2C0 + 8s + v
      - HEADROOM_USED[s][v]
-     - 11:0
+     - 12:0
      - RO
      - 0
      -

@@ -107,7 +107,6 @@ module balingen_mmu
 
   logic [CLASSES-1:0][2:0]       class_exponent;
   logic [VC_COUNT-1:0][11:0]     vc_reserve;
-  logic [VC_COUNT-1:0][11:0]     vc_headroom;
   logic signed [13:0]            limit_cells;
   logic signed [11:0]            limit_descriptors;
 
@@ -173,7 +172,7 @@ module balingen_mmu
     .e1_address            (e1_address),
     .class_exponent        (class_exponent),
     .vc_reserve            (vc_reserve),
-    .vc_headroom           (vc_headroom),
+    .vc_allowance          (east_config.vc_allowance),
     .limit_cells           (limit_cells),
     .limit_descriptors     (limit_descriptors),
     .deq_notice_valid      (deq_notice_valid),
@@ -212,7 +211,6 @@ module balingen_mmu
     .e1_data           (e1_data),
     .class_exponent    (class_exponent),
     .vc_reserve        (vc_reserve),
-    .vc_headroom       (vc_headroom),
     .limit_cells       (limit_cells),
     .limit_descriptors (limit_descriptors),
     .east_config       (east_config),

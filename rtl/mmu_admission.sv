@@ -25,7 +25,7 @@ module mmu_admission
   // Settings
   input  logic [CLASSES-1:0][2:0]           class_exponent,
   input  logic [VC_COUNT-1:0][11:0]         vc_reserve,
-  input  logic [VC_COUNT-1:0][11:0]         vc_headroom,
+  input  logic [VC_COUNT-1:0][12:0]         vc_allowance,
   input  logic signed [13:0]                limit_cells,
   input  logic signed [11:0]                limit_descriptors,
 
@@ -66,7 +66,7 @@ module mmu_admission
   logic                     e2_lossless;
   logic [CELLS_W-1:0]       e2_cells;
   logic signed [12:0]       e2_reserve_limit;
-  logic signed [12:0]       e2_headroom_limit;
+  logic signed [14:0]       e2_lossless_limit;
   logic [CLASS_W-1:0]       e2_class;
   logic [PORT_W-1:0]        e2_source_port;
   logic [LENGTH_W-1:0]      e2_length;
@@ -77,7 +77,8 @@ module mmu_admission
   logic [12:0]              current_depth;
   logic [10:0]              current_packets;
   logic [11:0]              current_reserve;
-  logic [11:0]              current_headroom;
+  logic [12:0]              current_headroom;
+  logic [13:0]              current_lossless;
   logic [12:0]              cell_threshold;
   logic [10:0]              descriptor_threshold;
   logic signed [13:0]       free_cells;
@@ -105,7 +106,7 @@ module mmu_admission
   logic [QUEUES-1:0][12:0]  depth;
   logic [QUEUES-1:0][10:0]  packets;
   logic [VC_COUNT-1:0][11:0] reserve_used;
-  logic [VC_COUNT-1:0][11:0] headroom_used;
+  logic [VC_COUNT-1:0][12:0] headroom_used;
 
   // Counter read select
   logic                     read_depth_q;
@@ -178,11 +179,13 @@ module mmu_admission
   logic [CELLS_W-1:0]       deq_cells_current;
   logic [CELLS_W-1:0]       rel_reserve_current;
   logic [CELLS_W-1:0]       rel_headroom_current;
+  logic [CELLS_W-1:0]       rel_lossless_current;
 
   assign deq_hits_current = deq_valid_q && deq_queue_q == e2_queue;
   assign deq_cells_current = deq_hits_current ? deq_cells_q : '0;
   assign rel_reserve_current = (rel_reserve_q && rel_pair_q == e2_pair) ? rel_cells_q : '0;
   assign rel_headroom_current = (rel_headroom_q && rel_pair_q == e2_pair) ? rel_cells_q : '0;
+  assign rel_lossless_current = rel_reserve_current | rel_headroom_current;
 
   // Compare against thresholds and allowances
   logic                     below_cell_threshold;
@@ -193,19 +196,25 @@ module mmu_admission
   logic                     charge_shared;
   logic                     charge_reserve;
   logic                     charge_headroom;
+  logic                     charge_lossless;
   logic                     admit;
 
   assign below_cell_threshold = current_depth < cell_threshold;
   assign below_descriptor_threshold = current_packets < descriptor_threshold;
   assign fits_shared = !free_cells[13] && 13'(e2_cells) <= free_cells[12:0];
   assign fits_reserve = $signed({1'b0, current_reserve}) <= e2_reserve_limit;
-  assign fits_headroom = $signed({1'b0, current_headroom}) <= e2_headroom_limit;
+
+  // Take the headroom whenever the pair's whole use stays within its
+  // allowance, as the partner's credit does. headroom_used can then pass
+  // VC_HEADROOM while the reserve keeps a remainder too small for a packet.
+  assign fits_headroom = $signed({1'b0, current_lossless}) <= e2_lossless_limit;
 
   assign charge_shared = e2_packet && !e2_lossless
                       && below_cell_threshold && below_descriptor_threshold && fits_shared;
   assign charge_reserve = e2_packet && e2_lossless && fits_reserve;
   assign charge_headroom = e2_packet && e2_lossless && !fits_reserve && fits_headroom;
-  assign admit = charge_shared || charge_reserve || charge_headroom;
+  assign charge_lossless = e2_packet && e2_lossless && (fits_reserve || fits_headroom);
+  assign admit = charge_shared || charge_lossless;
 
   // Report the decision
   always_comb begin
@@ -231,21 +240,25 @@ module mmu_admission
   logic [12:0]              depth_kept;
   logic [10:0]              packets_kept;
   logic [11:0]              reserve_kept;
-  logic [11:0]              headroom_kept;
+  logic [12:0]              headroom_kept;
+  logic [13:0]              lossless_kept;
   logic [12:0]              depth_loop;
   logic [10:0]              packets_loop;
   logic [11:0]              reserve_loop;
-  logic [11:0]              headroom_loop;
+  logic [12:0]              headroom_loop;
+  logic [13:0]              lossless_loop;
 
   assign depth_kept = current_depth - 13'(deq_cells_current);
   assign packets_kept = current_packets - 11'(deq_hits_current);
   assign reserve_kept = current_reserve - 12'(rel_reserve_current);
-  assign headroom_kept = current_headroom - 12'(rel_headroom_current);
+  assign headroom_kept = current_headroom - 13'(rel_headroom_current);
+  assign lossless_kept = current_lossless - 14'(rel_lossless_current);
 
   assign depth_loop = admit ? depth_kept + 13'(e2_cells) : depth_kept;
   assign packets_loop = admit ? packets_kept + 11'd1 : packets_kept;
   assign reserve_loop = charge_reserve ? reserve_kept + 12'(e2_cells) : reserve_kept;
-  assign headroom_loop = charge_headroom ? headroom_kept + 12'(e2_cells) : headroom_kept;
+  assign headroom_loop = charge_headroom ? headroom_kept + 13'(e2_cells) : headroom_kept;
+  assign lossless_loop = charge_lossless ? lossless_kept + 14'(e2_cells) : lossless_kept;
 
   // Free counts after this cycle, with and without the packet
   logic signed [13:0]       free_cells_kept;
@@ -286,9 +299,10 @@ module mmu_admission
   logic [12:0]              depth_other;
   logic [10:0]              packets_other;
   logic [11:0]              reserve_released;
-  logic [11:0]              headroom_released;
+  logic [12:0]              headroom_released;
   logic [11:0]              reserve_other;
-  logic [11:0]              headroom_other;
+  logic [12:0]              headroom_other;
+  logic [13:0]              lossless_other;
   logic                     same_queue;
   logic                     same_pair;
 
@@ -299,19 +313,20 @@ module mmu_admission
   assign packets_other = deq_hits_next ? packets_dequeued : packets[e1_queue];
 
   assign reserve_released = reserve_used[rel_pair_q] - 12'(rel_cells_q);
-  assign headroom_released = headroom_used[rel_pair_q] - 12'(rel_cells_q);
+  assign headroom_released = headroom_used[rel_pair_q] - 13'(rel_cells_q);
   assign reserve_other = (rel_reserve_q && rel_pair_q == e1_pair) ? reserve_released : reserve_used[e1_pair];
   assign headroom_other = (rel_headroom_q && rel_pair_q == e1_pair) ? headroom_released : headroom_used[e1_pair];
+  assign lossless_other = 14'(reserve_other) + 14'(headroom_other);
 
   assign same_queue = e1_queue == e2_queue;
   assign same_pair = e1_pair == e2_pair;
 
   // Limits of the next request against its allowances
   logic signed [12:0]       reserve_limit_next;
-  logic signed [12:0]       headroom_limit_next;
+  logic signed [14:0]       lossless_limit_next;
 
   assign reserve_limit_next = $signed({1'b0, vc_reserve[e1_pair]}) - $signed(13'(e1_cells));
-  assign headroom_limit_next = $signed({1'b0, vc_headroom[e1_pair]}) - $signed(13'(e1_cells));
+  assign lossless_limit_next = $signed(15'(vc_allowance[e1_pair])) - $signed(15'(e1_cells));
 
   // Register the loop state. The free counts take the limits in reset, which
   // hold their defaults from the second reset edge on.
@@ -323,11 +338,12 @@ module mmu_admission
       e2_lossless <= 1'b0;
       e2_cells <= '0;
       e2_reserve_limit <= '0;
-      e2_headroom_limit <= '0;
+      e2_lossless_limit <= '0;
       current_depth <= '0;
       current_packets <= '0;
       current_reserve <= '0;
       current_headroom <= '0;
+      current_lossless <= '0;
       cell_threshold <= '0;
       descriptor_threshold <= '0;
       free_cells <= limit_cells;
@@ -341,11 +357,12 @@ module mmu_admission
       e2_lossless <= e1_lossless;
       e2_cells <= e1_cells;
       e2_reserve_limit <= reserve_limit_next;
-      e2_headroom_limit <= headroom_limit_next;
+      e2_lossless_limit <= lossless_limit_next;
       current_depth <= same_queue ? depth_loop : depth_other;
       current_packets <= same_queue ? packets_loop : packets_other;
       current_reserve <= same_pair ? reserve_loop : reserve_other;
       current_headroom <= same_pair ? headroom_loop : headroom_other;
+      current_lossless <= same_pair ? lossless_loop : lossless_other;
       cell_threshold <= charge_shared ? cell_threshold_taken : cell_threshold_kept;
       descriptor_threshold <= charge_shared ? descriptor_threshold_taken : descriptor_threshold_kept;
       free_cells <= free_cells_next;
@@ -402,7 +419,7 @@ module mmu_admission
     logic        reserve_clk;
     logic        headroom_clk;
     logic [11:0] reserve_entry;
-    logic [11:0] headroom_entry;
+    logic [12:0] headroom_entry;
 
     assign charged_here = e2_packet && e2_lossless && e2_pair == PAIR_W'(v);
     assign reserve_enable = !rst_n || charged_here || (rel_reserve_q && rel_pair_q == PAIR_W'(v));
@@ -556,7 +573,7 @@ module mmu_admission
       read_data = 13'(current_reserve);
     end
     if (read_headroom_q) begin
-      read_data = 13'(current_headroom);
+      read_data = current_headroom;
     end
   end
 

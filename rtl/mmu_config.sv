@@ -20,7 +20,6 @@ module mmu_config
   // Settings
   output logic [CLASSES-1:0][2:0]           class_exponent,
   output logic [VC_COUNT-1:0][11:0]         vc_reserve,
-  output logic [VC_COUNT-1:0][11:0]         vc_headroom,
   output logic signed [13:0]                limit_cells,
   output logic signed [11:0]                limit_descriptors,
   output east_config_t                      east_config,
@@ -39,6 +38,9 @@ module mmu_config
   output logic                              rsp_valid,
   output logic [23:0]                       rsp_data
 );
+
+  // Headroom settings, used here for the allowance and reads
+  logic [VC_COUNT-1:0][11:0] vc_headroom;
 
   localparam int PAIR_W = $clog2(VC_COUNT);
   localparam int SUM_W = 18;
