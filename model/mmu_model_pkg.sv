@@ -238,7 +238,7 @@ package mmu_model_pkg;
         if (reserve_used[s][c] + outcome.cells <= vc_reserve[s][c]) begin
           outcome.admit = 1;
           outcome.charge = CHARGE_RESERVE;
-        end else if (headroom_used[s][c] + outcome.cells <= vc_headroom[s][c]) begin
+        end else if (lossless_used(s, c) + outcome.cells <= vc_reserve[s][c] + vc_headroom[s][c]) begin
           outcome.admit = 1;
           outcome.charge = CHARGE_HEADROOM;
         end else begin

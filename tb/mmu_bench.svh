@@ -835,7 +835,7 @@ class mmu_bench;
     end
     if (lossless) begin
       note_lossless_sent(source, class_id, cells, outcome.admit);
-      if (respecting && cells == 1 && outcome.reason == REASON_LOSSLESS_OVERRUN) begin
+      if (respecting && outcome.reason == REASON_LOSSLESS_OVERRUN) begin
         fail($sformatf("lossless packet sent within credit dropped (source %0d VC %0d)", source, class_id));
       end
     end
@@ -1907,6 +1907,53 @@ class mmu_bench;
     end
   endfunction
 
+  // Classes 5 to 7 of every port have their tails in one bank, which moves on by
+  // one with each burst. The refills of class 7 then meet the posts of classes
+  // 6 and 5 in that bank, so its write queue fills and the posts wait. From the
+  // second lap, descriptors of the bank kept from the first are released during
+  // the burst and link onto its free list in the same cycles.
+  task bank_bursts();
+    int bank;
+    int link_delay[4] = '{0, 1, 3, 6};
+    bank = 7;
+    rel_hold_ports = 4'hF;
+    rel_delay_min = 1;
+    rel_delay_max = 1;
+    deq_ready_percent = 100;
+    for (int burst = 0; burst < 32; burst++) begin
+      // Send class 7, then classes 6 and 5 behind its refills
+      for (int p = 0; p < PORTS; p++) begin
+        send_expect(packet_word(p, 7, 0, 64), REASON_ADMIT);
+      end
+      wait_script();
+      cycles(1);
+      for (int c = 6; c >= 5; c--) begin
+        for (int p = 0; p < PORTS; p++) begin
+          send_expect(packet_word(p, c, 0, 64), REASON_ADMIT);
+        end
+      end
+
+      // Release the bank's own descriptors, at a later point in each lap
+      cycles(link_delay[burst / 8]);
+      if (burst >= 8) begin
+        rel_hold_ports = 0;
+        rel_bank_only = bank;
+        rel_flush = 1;
+      end
+      cycles(8);
+      rel_hold_ports = 4'hF;
+      rel_bank_only = -1;
+      rel_flush = 0;
+      wait_script();
+      cycles(25);
+      bank = (bank + 1) % BANKS;
+      if (bank == 7) begin
+        $display("test store: bank bursts, lap %0d done at edge %0d", burst / 8, edge_count);
+      end
+    end
+    rel_hold_ports = 0;
+  endtask
+
   task test_store();
     int errors_before;
     int q;
@@ -1920,6 +1967,20 @@ class mmu_bench;
     set_exponents(0);
     wait_responses();
     default_traffic();
+
+    // Bank bursts: move the tails of classes 5 and 6 into bank 7, beside those of class 7
+    errors_before = errors;
+    for (int p = 0; p < PORTS; p++) begin
+      send_expect(packet_word(p, 6, 0, 64), REASON_ADMIT);
+      send_expect(packet_word(p, 5, 0, 64), REASON_ADMIT);
+      send_expect(packet_word(p, 5, 0, 64), REASON_ADMIT);
+    end
+    wait_responses();
+    wait_drained();
+    cycles(20);
+    bank_bursts();
+    quiesce(1);
+    check_passed("bank bursts: write queue full with a link, posts waiting for a busy bank", errors_before);
 
     // R6: descriptors run out first, a lossless VC inside its reserve still gets in
     deq_ready_percent = 0;
@@ -2293,6 +2354,30 @@ class mmu_bench;
     end
     quiesce(1);
     check_passed("case d", errors_before);
+
+    // Reserve 30 of 32 and headroom 31 of 32 used, a 3-cell packet still fits the allowance
+    errors_before = errors;
+    deq_ready_percent = 0;
+    for (int i = 0; i < 30; i++) begin
+      send_credit(packet_word(1, 1, 1, $urandom_range(256, 1)), REASON_ADMIT);
+    end
+    for (int i = 0; i < 9; i++) begin
+      send_credit(packet_word(1, 1, 1, 3 * 256), REASON_ADMIT);
+    end
+    send_credit(packet_word(1, 1, 1, 4 * 256), REASON_ADMIT);
+    send_read(12'h280 + 8 * 1 + 1);
+    send_read(12'h2C0 + 8 * 1 + 1);
+    send_credit(packet_word(1, 1, 1, 2 * 256 + 1), REASON_ADMIT);
+    send_read(12'h280 + 8 * 1 + 1);
+    send_read(12'h2C0 + 8 * 1 + 1);
+    wait_responses();
+    if (model.reserve_used[1][1] != 30 || model.headroom_used[1][1] != 34) begin
+      fail($sformatf("scenario: reserve %0d and headroom %0d used, expected 30 and 34",
+                     model.reserve_used[1][1], model.headroom_used[1][1]));
+    end
+    deq_ready_percent = 100;
+    quiesce(1);
+    check_passed("multi-cell lossless packet charged to headroom", errors_before);
 
     // Downstream credit gates a lossless queue
     errors_before = errors;
