@@ -42,7 +42,7 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # Constrain with the functional clocks
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 report_results
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 5 > $out/synth_timing.txt
