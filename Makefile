@@ -1,6 +1,7 @@
 # Balingen-MMU build
 
 include tools/tools.mk
+include tools/layout.mk
 
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
@@ -15,7 +16,7 @@ FUNC_SDC := constraints/balingen_mmu_func.sdc
 SHIFT_SDC := constraints/balingen_mmu_shift.sdc
 UTILIZATION ?= 0.52
 
-# Set at RTL freeze to the core's width and height in um
+# Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's
 CORE_SIZE ?=
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
@@ -24,8 +25,10 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all synth floorplan place checks check-floorplan check-floorplan-fails slvt-share \
-  model lint bench ci signoff clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds eco pictures check-clock-tree \
+  check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
+  model lint bench ci signoff clean FORCE views bumps early model-tools \
+  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails
 
 all: place
 
@@ -73,6 +76,113 @@ $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha256
 	$(FLOW_MAKE) do-place
 	cat $(REPORTS)/3_placed_timing.rpt
 
+# Clock tree: SRAM clock leaves, constraints read again on the tree, repair at both corners
+CTS_INPUTS := $(FLOW_DIR)/place.sha256 flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
+  flow/timing_summary.tcl $(FUNC_SDC)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
+	$(call content_hash,$(CTS_INPUTS))
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT_MAKE) do-cts
+	cat $(REPORTS)/4_cts_timing.rpt
+
+# Global route with repair and its checks
+GRT_INPUTS := $(FLOW_DIR)/cts.sha256 flow/global_route_check.tcl
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(FLOW_DIR)/grt.sha256: $(RESULTS)/4_cts.odb FORCE
+	$(call content_hash,$(GRT_INPUTS))
+
+$(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(LAYOUT_MAKE) do-5_1_grt
+	cat $(REPORTS)/5_global_route_check.rpt
+
+# Detailed route and filler cells
+ROUTE_INPUTS := $(FLOW_DIR)/grt.sha256 flow/route_check.tcl
+
+route: $(RESULTS)/5_route.odb
+
+$(FLOW_DIR)/route.sha256: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_hash,$(ROUTE_INPUTS))
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/route.sha256
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(LAYOUT_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cat $(REPORTS)/5_route_check.rpt
+
+# Final report on extracted wires at both corners, with the final DEF and netlist
+FINAL_INPUTS := $(FLOW_DIR)/route.sha256 flow/layer_rc.tcl flow/final_timing.tcl
+
+final: $(RESULTS)/6_final.odb
+
+$(FLOW_DIR)/final.sha256: $(RESULTS)/5_route.odb FORCE
+	$(call content_hash,$(FINAL_INPUTS))
+
+$(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
+	rm -f $(RESULTS)/6_*
+	$(LAYOUT_MAKE) do-finish
+	cat $(REPORTS)/6_final_timing.rpt
+
+# GDS, merged with the macros' layouts, and the files that sign-off reads
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(RESULTS)/6_final.odb
+	$(LAYOUT_MAKE) do-gds
+	cp $(RESULTS)/6_final.def $(FLOW_DIR)/final.def
+	cp $(RESULTS)/6_final.v $(FLOW_DIR)/final.v
+	cp $(RESULTS)/6_final.gds $@
+
+# Scripted ECO on the routed database for the last setup and hold misses, or for ends under
+# a margin given in ps
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+
+eco: $(RESULTS)/7_eco.odb
+
+$(FLOW_DIR)/eco.sha256: $(RESULTS)/6_final.odb FORCE
+	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+
+$(RESULTS)/7_eco.odb: $(FLOW_DIR)/eco.sha256
+	rm -f $(RESULTS)/7_*
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cat $(REPORTS)/7_eco.rpt
+
+# Pictures of the final layout and of the global route's congestion
+pictures: doc/layout.png doc/congestion.png
+
+doc/layout.png: $(RESULTS)/6_final.odb flow/pictures.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(RESULTS)/6_final.def \
+	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
+
+doc/congestion.png: $(RESULTS)/5_1_grt.odb flow/pictures.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/5_1_grt.def \
+	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1
+
+# Clock tree skew and insertion at both corners, against the plan's target at SS
+CLOCK_SKEW_TARGET ?= 40
+CLOCK_CHECK_STAGE ?= 6_final
+
+check-clock-tree: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
+	CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	  > $(FLOW_DIR)/check_clock_tree.log 2>&1 || { grep -E "^(core|mac)_clk|^ |FAIL|Error" $(FLOW_DIR)/check_clock_tree.log; exit 1; }
+	grep -E "^(core|mac)_clk|^ |PASS" $(FLOW_DIR)/check_clock_tree.log
+
+# Show that the clock tree check fails where the target is tighter than the tree
+check-clock-tree-fails: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
+	mkdir -p $(BUILD)/cases
+	CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_SKEW_TARGET=10 \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_tight \
+	  > $(BUILD)/cases/clock_tree_tight.log 2>&1; test $$? -ne 0
+	grep "^FAIL clock tree: core_clk skew" $(BUILD)/cases/clock_tree_tight.log
+
 # Project checks on the placed design
 checks: check-floorplan check-floorplan-fails slvt-share
 
@@ -96,11 +206,134 @@ slvt-share: $(RESULTS)/3_place.odb
 	python3 tests/check_slvt_share.py $(SYNTH_DIR)/balingen_mmu.v
 	python3 tests/check_slvt_share.py $(RESULTS)/3_place.def
 
-# Placeholders until their flows exist
-model lint bench signoff:
-	@echo "make $@: not set up yet"; exit 1
+# Verification on the netlists: equivalence, four-state reset and scan shift
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CASES := $(BUILD)/cases
 
-ci: place checks
+# Equivalence of the last netlist through placement with the RTL, guided by the synthesis stages.
+# The checker refuses paths through symbolic links, so the run folder is resolved.
+EQ_NETLIST ?= $(RESULTS)/3_place.v
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_DIR = $(realpath $(BUILD))/eq
+EQ_WALL ?= 1800
+EQUIVALENCE = tools/equivalence.sh --hints $(EQ_HINTS) --wall $(EQ_WALL) --threads $(THREADS)
+
+.PHONY: equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails
+
+equivalence:
+	$(EQUIVALENCE) --netlist $(EQ_NETLIST) --out $(EQ_DIR)/place $(RTL_FILES)
+
+# Show that equivalence fails on a netlist with one register rewired
+equivalence-fails:
+	python3 tests/cases/make_bad_netlist.py --netlist $(EQ_NETLIST) --out $(CASES)/equivalence
+	$(EQUIVALENCE) --netlist $(CASES)/equivalence/bad_netlist.v --out $(EQ_DIR)/bad $(RTL_FILES) \
+	  > $(CASES)/equivalence/run.log 2>&1; test $$? -eq 1
+	tail -4 $(CASES)/equivalence/run.log
+	grep -q "FAIL, not equivalent" $(CASES)/equivalence/run.log || { echo "missed: not equivalent"; exit 1; }
+
+# Four-state reset simulation of the RTL; only the clock gate's cell model comes from the kit
+FOUR_STATE_SOURCES = $(RTL_FILES) tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv \
+  tests/four_state/four_state_tb.sv
+
+four-state:
+	tools/simulate.sh --top four_state_tb --log $(BUILD)/four_state/simulation.log \
+	  --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(FOUR_STATE_SOURCES)
+
+# Show that the four-state test fails when a control output's register is left unreset
+four-state-fails:
+	python3 tests/cases/make_bad_four_state.py --out $(CASES)/four_state
+	tools/simulate.sh --top four_state_tb --log $(CASES)/four_state/simulation.log \
+	  --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(patsubst rtl/mmu_config.sv,$(CASES)/four_state/mmu_config.sv,$(FOUR_STATE_SOURCES)); \
+	  test $$? -eq 1
+	grep -q "control outputs unknown after reset" $(CASES)/four_state/simulation.log \
+	  || { echo "missed: unknown rsp_valid"; exit 1; }
+
+# Scan shift through every chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_SHIFT = python3 tests/scan_shift/scan_shift.py --simulator tools/simulate.sh --cell-models $(CELL_MODELS) \
+  --macros tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv
+
+scan-shift:
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_shift
+
+# Show that the scan shift fails on a netlist with one chain looped and one flop held
+scan-shift-fails:
+	python3 tests/cases/make_bad_scan_chain.py --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
+	  --out $(CASES)/scan_shift
+	$(SCAN_SHIFT) --netlist $(CASES)/scan_shift/bad_scan_chain.v --out $(CASES)/scan_shift \
+	  > $(CASES)/scan_shift/run.log 2>&1; test $$? -eq 1
+	grep "chain" $(CASES)/scan_shift/run.log
+	for chain in 3 7; do \
+	  grep -q "^scan_shift: FAIL chain $$chain:" $(CASES)/scan_shift/run.log || { echo "missed: chain $$chain"; exit 1; }; \
+	done
+	test $$(grep -c "^scan_shift: FAIL chain" $(CASES)/scan_shift/run.log) -eq 2
+
+# RTL lint, with port-only models of the kit cells that the RTL instantiates
+LINT_DIR := $(BUILD)/lint
+LINT_CELL_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+lint:
+	mkdir -p $(LINT_DIR)
+	python3 tests/cell_stubs.py --lib $(LINT_CELL_LIB) --cell ICGx1_ASAP7_75t_R --out $(LINT_DIR)/cells.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module balingen_mmu $(RTL_FILES) \
+	  tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv $(LINT_DIR)/cells.v
+	@echo "lint: PASS"
+
+# The bench as sign-off runs it
+bench:
+	signoff run signoff/balingen_mmu.toml --only design,bench --out $(BUILD)/signoff_bench
+
+# Protocol models, outside CI
+include model/Makefile.inc
+
+model-tools:
+	command -v rumur > /dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+
+model model-counterexample: | model-tools
+
+# The macros' timing views with their own power set to zero, for the power check
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+views:
+	python3 flow/macro_power_views.py $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --out $(BUILD)/views
+
+# The IR check's feed points at the bump sites, from the routed grid
+bumps: $(RESULTS)/6_final.odb
+	python3 flow/bump_sources.py --def $(RESULTS)/6_final.def --out signoff/balingen_mmu_bumps.toml
+
+# Constraints and taps of the placed design, before routing
+early: views $(RESULTS)/3_place.odb
+	signoff run signoff/balingen_mmu.toml --early $(RESULTS)/3_place.def
+
+# Continuous integration: each step reports PASS or FAIL and the run ends with a count
+CI_SIGNOFF = signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+ci:
+	tests/ci_steps.sh \
+	  "lint=$(MAKE) --no-print-directory lint" \
+	  "function=$(MAKE) --no-print-directory views && $(CI_SIGNOFF)" \
+	  "place=$(MAKE) --no-print-directory place" \
+	  "equivalence=$(MAKE) --no-print-directory equivalence" \
+	  "equivalence-fails=$(MAKE) --no-print-directory equivalence-fails" \
+	  "early=$(MAKE) --no-print-directory early" \
+	  "floorplan=$(MAKE) --no-print-directory check-floorplan" \
+	  "floorplan-fails=$(MAKE) --no-print-directory check-floorplan-fails" \
+	  "slvt=$(MAKE) --no-print-directory slvt-share" \
+	  "four-state=$(MAKE) --no-print-directory four-state" \
+	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
+
+# Every stage to GDS, the whole sign-off, and the project's own checks on the final layout
+signoff:
+	tests/ci_steps.sh \
+	  "gds=$(MAKE) --no-print-directory gds views" \
+	  "signoff=signoff run signoff/balingen_mmu.toml" \
+	  "utilization=python3 tests/check_floorplan.py --def $(RESULTS)/6_final.def --platform $(PLATFORM_DIR) --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk" \
+	  "slvt=python3 tests/check_slvt_share.py $(RESULTS)/6_final.def" \
+	  "clock-tree=$(MAKE) --no-print-directory check-clock-tree" \
+	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
+	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
+	  "four-state=$(MAKE) --no-print-directory four-state"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -12,6 +12,7 @@ ROW_HEIGHT = 0.270
 M4_PITCH = 0.048
 X_STEP = 0.432
 Y_STEP = 2.160
+FROZEN_CORE = [191.376, 127.44]
 BANK = "fakeram_256x64"
 COUNTER = "fakeregfile_32x46"
 TAP = "TAPCELL_ASAP7_75t_R"
@@ -55,8 +56,12 @@ def main():
     parser.add_argument("--growth", type=float, default=1.25,
                         help="cell area added by scan flops, clock tree and repair, as a factor")
     parser.add_argument("--aspect", type=float, default=1.5, help="core width over height")
+    # The outline frozen at RTL freeze: 52% for the base revision by the plan's definition
     parser.add_argument("--core-size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="a frozen core outline in um, in place of the one from utilization")
+                        default=FROZEN_CORE,
+                        help="the core outline in um; --size-from-area derives one from utilization instead")
+    parser.add_argument("--size-from-area", action="store_true",
+                        help="derive the core from the synthesized area, as before the outline was frozen")
     parser.add_argument("--channel", type=float, default=8.0, help="bank channel width in um")
     parser.add_argument("--halo", type=float, default=2.0, help="macro keep-out in um")
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core in um")
@@ -96,7 +101,7 @@ def main():
     width = snap(area / height, X_STEP, up=True)
 
     # Take a frozen outline as given
-    if args.core_size:
+    if args.core_size and not args.size_from_area:
         width, height = args.core_size
         if width != snap(width, X_STEP) or height != snap(height, Y_STEP):
             sys.exit(f"floorplan: a core of {width} x {height} um is off the {X_STEP} x {Y_STEP} um grid")

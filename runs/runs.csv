@@ -3,3 +3,19 @@ place-1,63045,place,200.0x133.9,-1.4,-1.4,,,,11260,53.7,"growth 1.12; floorplan 
 place-2,67002,place,207.8x142.6,-168.7,-10208.2,,,,11380,47.8,"growth 1.25; floorplan sizing may pick barred cells"
 place-3,67002,place,207.8x142.6,-62.9,-492.2,,,,11380,47.8,"growth 1.25; barred cells kept out of floorplan sizing"
 place-4,48492,place,189.2x129.6,54.9,0.0,,,,9088,48.6,"RTL of commit 02a6e64; mac_clk WNS 333.4 ps"
+place-5,48516,place,189.2x129.6,27.4,0.0,,,,9109,48.6,"RTL of commit 3567288; mac_clk WNS 334.0 ps"
+cts-1,48516,cts,189.2x129.6,21.7,0.0,10.0,,,9471,50.5,"SRAM leaves late, skew 46.6 ps at SS; scan_en setup timed at the functional period"
+cts-2,48516,cts,189.2x129.6,15.8,0.0,10.0,,,9440,50.3,"SRAM leaves moved up a level, skew 36.1 ps at SS; setup false path from scan_en"
+grt-1,48516,grt,189.2x129.6,20.8,0.0,10.7,0,,9551,50.9,"global-route estimates; hold at FF"
+route-1,48516,route,189.2x129.6,,,,0,0,9551,50.9,"router markers after 5 iterations"
+final-1,48516,final,189.2x129.6,27.8,0.0,9.4,0,0,9551,50.9,"extracted, each corner read on its own; hold at FF"
+final-2,48516,final,189.2x129.6,33.6,0.0,8.0,0,0,9555,50.9,"resets' removal timed in the flow; skew 40.0 ps at SS"
+cts-3,48516,cts,189.2x129.6,33.5,0.0,10.0,,,9447,50.4,"SRAM copies moved only while that brings them nearer the mean"
+grt-3,48516,grt,189.2x129.6,17.4,0.0,10.6,0,,9559,51.0,"global-route estimates; hold at FF"
+route-3,48516,route,189.2x129.6,,,,0,0,9559,51.0,"router markers after 6 iterations"
+final-3,48516,final,189.2x129.6,23.5,0.0,8.9,0,0,9559,51.0,"extracted; skew 33.8 ps at SS; hold at FF"
+place-6,48828,place,189.2x129.6,47.1,0.0,,,,9135,48.6,"RTL of the working tree after commit 6b96d7b; mac_clk WNS 330.7 ps"
+cts-4,48828,cts,189.2x129.6,25.3,0.0,10.0,,,9503,50.5,"flow of final-3 unchanged"
+grt-4,48828,grt,189.2x129.6,23.0,0.0,10.4,0,,9630,51.2,"tightest gcells 97% at (98.0, 75.2) um, in the band under the bank row"
+route-4,48828,route,189.2x129.6,,,,0,0,9630,51.2,"router markers after 6 iterations"
+final-4,48828,final,189.2x129.6,27.7,0.0,7.8,0,0,9630,51.2,"extracted; skew 36.1 ps at SS; hold at FF"

@@ -1,0 +1,61 @@
+# Routed ECO for the last setup and hold misses
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] timing_summary.tcl]
+load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] layer_rc.tcl]
+set_propagated_clock [all_clocks]
+
+# Time the routed database on its extracted wires, each corner on its own
+proc read_extraction {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_extraction $::env(RESULTS_DIR)/6_final.spef
+
+# Count the ends under the ECO's setup or hold margin at either corner; both margins are 0 unless given
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+proc missed_ends {setup_margin hold_margin} {
+  set count 0
+  foreach delay {max min} margin [list $setup_margin $hold_margin] {
+    incr count [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin]]
+  }
+  return $count
+}
+
+set report [open $::env(REPORTS_DIR)/7_eco.rpt w]
+timing_summary "ECO: routed database before the ECO" $report
+set missed [missed_ends $setup_margin $hold_margin]
+puts $report "ECO: $missed ends under the margins of $setup_margin ps for setup and $hold_margin ps for hold"
+
+if {$missed == 0} {
+  puts $report "ECO: nothing to repair, the database is kept as it is"
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/7_eco.odb
+  file mtime $::env(RESULTS_DIR)/7_eco.odb [clock seconds]
+} else {
+  # Repair on the extracted wires, then route what changed
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  # Extract again and report
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/7_eco.spef
+  read_extraction $::env(RESULTS_DIR)/7_eco.spef
+  timing_summary "ECO: after the ECO" $report
+  puts $report "ECO: [missed_ends $setup_margin $hold_margin] ends still under the margins"
+  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  write_def $::env(RESULTS_DIR)/7_eco.def
+  write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+}
+area_summary $report
+close $report

@@ -1,0 +1,32 @@
+# Balingen-MMU flow settings from the clock tree on
+
+# Placement's settings stay as they were
+include $(CURDIR)/flow/config.mk
+
+# Corners: setup at SS, hold at FF, the macros' typical Liberty in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Functional constraints, read again once the tree is built
+export FUNC_SDC_FILE = $(CURDIR)/constraints/balingen_mmu_func.sdc
+
+# Clock tree: LVT buffers, skew bounded below the 40 ps target to leave room for the SRAM leaves and routing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+export PRE_CTS_TCL = $(CURDIR)/flow/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
+
+# Repair: hold margin in ps for the difference to sign-off's extraction
+export HOLD_SLACK_MARGIN = 10
+
+# Global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/global_route_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(CURDIR)/flow/route_check.tcl
+
+# Final report on extracted wires at both corners
+export POST_FINAL_REPORT_TCL = $(CURDIR)/flow/final_timing.tcl
+
+# The SRAM macros have abstracts only, no layout
+export GDS_ALLOW_EMPTY = fake.*
