@@ -28,7 +28,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
 .PHONY: all synth floorplan place cts grt route final gds eco pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
-  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails
+  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths
 
 all: place
 
@@ -337,3 +337,15 @@ signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
+loop-paths: $(RESULTS)/6_final.odb
+	$(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
+	grep -E "^loop paths|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
+
+# The small picture at the head of the README
+doc/layout_small.png: doc/layout.png
+	convert $< -resize 480x -colors 64 PNG8:$@
+
+pictures: doc/layout_small.png

@@ -86,7 +86,7 @@ reason = "the MAC reset pin reaches only its reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
+modes = ["func", "shift"]
 from = ["u_mac_reset_sync.stage2_q"]
 reason = "the synchronized MAC reset enters the core domain only through the credit manager's own synchronizer"
 

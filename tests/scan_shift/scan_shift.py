@@ -119,7 +119,7 @@ def trace_chains(instances, assigns, cells, chains):
                 net = pins.get("SI", "")
             elif cell.startswith("BUF") or cell.startswith("HB"):
                 net = pins.get("A", "")
-            elif cell.startswith("INV"):
+            elif cell.startswith("INV") or cell.startswith("CKINV"):
                 inversions += 1
                 net = pins.get("A", "")
             else:
