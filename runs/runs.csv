@@ -19,3 +19,4 @@ cts-4,48828,cts,189.2x129.6,25.3,0.0,10.0,,,9503,50.5,"flow of final-3 unchanged
 grt-4,48828,grt,189.2x129.6,23.0,0.0,10.4,0,,9630,51.2,"tightest gcells 97% at (98.0, 75.2) um, in the band under the bank row"
 route-4,48828,route,189.2x129.6,,,,0,0,9630,51.2,"router markers after 6 iterations"
 final-4,48828,final,189.2x129.6,27.7,0.0,7.8,0,0,9630,51.2,"extracted; skew 36.1 ps at SS; hold at FF"
+final-5,48828,final,191.4x127.4,38.1,0.0,8.1,0,0,9597,51.7,"frozen outline, RTL of af998eb; sign-off setup +45.1 ps, hold +8.7 ps, SIGNOFF PASS"

@@ -72,7 +72,9 @@ def read_def(path):
     nets = {}
     for statement in def_statements(text, "NETS"):
         name = unescape(statement.split()[1])
-        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement)]
+        # Take the connections only, ahead of any routing of a routed DEF
+        connections = statement.split(" + ")[0]
+        nets[name] = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     return die, components, pins, nets
 
 
