@@ -29,7 +29,7 @@ Figures come from commit 0f1ebf6: the whole sign-off run (run record "Sign-off o
 
 ## Status
 
-The base revision is signed off: one whole `signoff run` on commit 0f1ebf6 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks above pass on the same layout. The RTL is frozen at commit af998eb, and the outline at 191.376 x 127.44 um of core. Nothing is listed as pending.
+The base revision is signed off: one whole `signoff run` on commit 0f1ebf6 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks above pass on the same layout. The RTL is frozen at commit af998eb, and the outline at 191.376 x 127.44 um of core. No sign-off check is pending; signoff/pending lists two of the project's own open items, the hand-off views and the ECN revision.
 
 Open:
 
