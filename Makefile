@@ -28,7 +28,8 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
 .PHONY: all synth floorplan place cts grt route final gds eco pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
-  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths
+  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths \
+  handoff
 
 all: place
 
@@ -349,3 +350,41 @@ doc/layout_small.png: doc/layout.png
 	convert $< -resize 480x -colors 64 PNG8:$@
 
 pictures: doc/layout_small.png
+
+# Views for the level above: layout, netlist, abstract, parasitics, constraints and a timing model a corner
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/balingen_mmu,.gds .v .lef .spef .sdc _slow.lib _fast.lib)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/balingen_mmu.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/balingen_mmu.v $(HANDOFF_DIR)/balingen_mmu.spef: $(HANDOFF_DIR)/balingen_mmu%: $(RESULTS)/6_final%
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/balingen_mmu.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/balingen_mmu.lef: $(RESULTS)/6_final.odb flow/handoff.tcl
+	@mkdir -p $(dir $@)
+	rm -f $@
+	HANDOFF_CORNER= HANDOFF_LEF=$(abspath $@) \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_abstract \
+	  > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+# Leave out the ports' driving cell, which the model would add to every arc from the clock port
+$(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	grep -v "^set_driving_cell" $< > $@
+
+$(HANDOFF_DIR)/balingen_mmu_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/model.sdc) HANDOFF_LIB=$(abspath $@) \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* \
+	  > $(HANDOFF_DIR)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+	grep -q 'cell ("balingen_mmu")' $@ || { echo "$@: no cell balingen_mmu"; rm -f $@; exit 1; }
+	@echo "$(notdir $@): $$(grep -cE '^ *pin *\(' $@) pins"

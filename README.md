@@ -29,12 +29,12 @@ Figures come from commit 0f1ebf6: the whole sign-off run (run record "Sign-off o
 
 ## Status
 
-The base revision is signed off: one whole `signoff run` on commit 0f1ebf6 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks above pass on the same layout. The RTL is frozen at commit af998eb, and the outline at 191.376 x 127.44 um of core. No sign-off check is pending; signoff/pending lists two of the project's own open items, the hand-off views and the ECN revision.
+The base revision is signed off: one whole `signoff run` on commit 0f1ebf6 ended in SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and the project's own checks above pass on the same layout. The RTL is frozen at commit af998eb, and the outline at 191.376 x 127.44 um of core. No sign-off check is pending; signoff/pending lists one of the project's own open items, the ECN revision.
 
 Open:
 
 - The ECN revision (the final RTL drop) is not written yet. The plan reserves its descriptor and dequeue bits and its outline room (55.8% expected).
-- The hand-off views other than GDS and the final netlist (LEF abstract, Liberty timing views per corner, SPEF and SDC copies) have no make target yet.
+- `make handoff` writes the GDS, netlist, LEF abstract, SS and FF Liberty views, SPEF and SDC of the base revision. The Liberty views leave out the crossing exceptions given with -to or -through, so their core_clk to mac_clk arcs are tighter than the block's own timing; the views were not yet read back at a top level.
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate.
 - Three mutants survive; two change nothing at the ports, and one only changes when a refill read is retried.
 - Hold at FF has 8.7 ps of margin, and the flow's fast-corner library skips the XOR2/XNOR2 arcs of one RVT file (STA-1122); sign-off's own hold check passed.
@@ -56,6 +56,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the layout stages; each reruns only when the content of its inputs changes |
 | `make eco` | the scripted ECO on the routed database |
 | `make pictures` | the layout and congestion pictures |
+| `make handoff` | the hand-off views in build/handoff: GDS, netlist, LEF, Liberty at SS and FF, SPEF, SDC |
 | `make loop-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
 | `make signoff` | rebuilds every stage to GDS, runs the whole sign-off and the project's own checks on the final layout |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
