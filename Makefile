@@ -328,13 +328,15 @@ ci:
 signoff:
 	tests/ci_steps.sh \
 	  "gds=$(MAKE) --no-print-directory gds views" \
+	  "eco=$(MAKE) --no-print-directory eco" \
 	  "signoff=signoff run signoff/balingen_mmu.toml" \
 	  "utilization=python3 tests/check_floorplan.py --def $(RESULTS)/6_final.def --platform $(PLATFORM_DIR) --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk" \
 	  "slvt=python3 tests/check_slvt_share.py $(RESULTS)/6_final.def" \
 	  "clock-tree=$(MAKE) --no-print-directory check-clock-tree" \
 	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
-	  "four-state=$(MAKE) --no-print-directory four-state"
+	  "four-state=$(MAKE) --no-print-directory four-state" \
+	  "handoff=$(MAKE) --no-print-directory handoff"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
