@@ -83,7 +83,7 @@ Admission loop
 
 A decision reads the depth and packet count of its queue, the shared free counts and the source VC's reserve and headroom counters, and writes them back at the same edge. The free counts are held as signed registers of POOL_CELLS - R - used, so the threshold needs no subtraction, and a write to POOL_CELLS, VC_RESERVE or VC_HEADROOM is folded into them as a change within four edges, as the interface allows.
 
-The loop is shortened by working one request ahead. In E1 the next request's depth, packet count, reserve and headroom entries are selected from the 32 queues and 16 pairs, and the next request's thresholds are formed for both outcomes of the current decision (the free count with and without the current packet, clamped at 0 and shifted by the next request's CLASS_EXPONENT). Every counter's next value is likewise formed for both outcomes. The decision therefore compares registered values and only selects among results that are ready, and when the next request repeats the current queue or VC the updated entry is forwarded to it.
+The loop is shortened by working one request ahead. In E1 the next request's depth, packet count, reserve and headroom entries are selected from the 32 queues and the 4 x LOSSLESS_VCS pairs, and the next request's thresholds are formed for both outcomes of the current decision (the free count with and without the current packet, clamped at 0 and shifted by the next request's CLASS_EXPONENT). Every counter's next value is likewise formed for both outcomes. The decision therefore compares registered values and only selects among results that are ready, and when the next request repeats the current queue or VC the updated entry is forwarded to it.
 
 =======================================================================  ======
 Step on the longest path                                                 Levels

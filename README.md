@@ -34,7 +34,7 @@ The base revision is signed off: one whole `signoff run` on commit 0f1ebf6 ended
 Open:
 
 - The ECN revision (the final RTL drop) is not written yet. The plan reserves its descriptor and dequeue bits and its outline room (55.8% expected).
-- `make handoff` writes the GDS, netlist, LEF abstract, SS and FF Liberty views, SPEF and SDC of the base revision. The Liberty views leave out the crossing exceptions given with -to or -through, so their core_clk to mac_clk arcs are tighter than the block's own timing; the views were not yet read back at a top level.
+- `make handoff` writes the GDS, netlist, LEF abstract, SS and FF Liberty views, SPEF and SDC of the base revision. While writing the Liberty views the timing model writer warned that exceptions given with -to or -through are left out of the models; which arcs that touches was not analysed, and the views were not yet read back at a top level.
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate.
 - Three mutants survive; two change nothing at the ports, and one only changes when a refill read is retried.
 - Hold at FF has 8.7 ps of margin, and the flow's fast-corner library skips the XOR2/XNOR2 arcs of one RVT file (STA-1122); sign-off's own hold check passed.
