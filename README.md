@@ -38,7 +38,7 @@ Open:
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate.
 - Three mutants survive; two change nothing at the ports, and one only changes when a refill read is retried.
 - Hold at FF has 8.7 ps of margin, and the flow's fast-corner library skips the XOR2/XNOR2 arcs of one RVT file (STA-1122); sign-off's own hold check passed.
-- CI takes about 19 minutes on this machine, at the limit of its 20-minute aim.
+- CI took 14.5 to 19 minutes in fresh clones on this machine, close to its 20-minute aim.
 
 ## Using the repository
 
@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants`, builds the layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. It took 19 minutes on this machine.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants`, builds the layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. Two runs in fresh clones took 19 and 14.5 minutes on this machine.
 
 | Target | What it does |
 | --- | --- |
