@@ -79,3 +79,9 @@ min = 1000
 [[goal]]
 figure = "bench_rsp_latency_max"
 max = 5
+
+# Outline frozen at RTL freeze: die 195.696 x 131.76 um, from 52% utilization of the base revision.
+# Both revisions share it.
+[[goal]]
+figure = "die_area_um2"
+max = 25785
