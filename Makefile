@@ -4,17 +4,38 @@ include tools/tools.mk
 include tools/layout.mk
 
 BUILD ?= build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR := $(BUILD)/flow
-RESULTS := $(FLOW_DIR)/results/asap7/balingen_mmu/base
-REPORTS := $(FLOW_DIR)/reports/asap7/balingen_mmu/base
+
+# Revision: base, or ecn, whose sources are the base's with the patches in eco/ecn applied
+REVISION ?= base
+ifeq ($(REVISION),base)
+REVISION_DIR := $(BUILD)
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/balingen_mmu.toml
+LAYOUT_PICTURE := doc/layout.png
+else
+REVISION_DIR := $(BUILD)/$(REVISION)
+DESIGN_JSON := $(REVISION_DIR)/design.json
+SIGNOFF_CONFIG := signoff/balingen_mmu_$(REVISION).toml
+LAYOUT_PICTURE := doc/layout_$(REVISION).png
+endif
+
+SYNTH_DIR := $(REVISION_DIR)/synth
+FLOW_DIR := $(REVISION_DIR)/flow
+RESULTS := $(FLOW_DIR)/results/asap7/balingen_mmu/$(REVISION)
+REPORTS := $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
+# The ECO stage's output is the final layout, which the GDS, sign-off and hand-off read
+FINAL := $(FLOW_DIR)/results/asap7/balingen_mmu/$(REVISION)_final
+FLOW_MAKE += FLOW_VARIANT=$(REVISION)
+FINAL_MAKE = $(LAYOUT_MAKE) FLOW_VARIANT=$(REVISION)_final
+FINAL_RUN = $(FINAL_MAKE) run
+
 # Take the RTL in the order that the design description lists it
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC := constraints/balingen_mmu_func.sdc
 SHIFT_SDC := constraints/balingen_mmu_shift.sdc
-UTILIZATION ?= 0.52
+UTILIZATION ?= $(if $(filter ecn,$(REVISION)),0.56,0.52)
 
 # Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's
 CORE_SIZE ?=
@@ -25,7 +46,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts grt route final gds eco pictures check-clock-tree \
+.PHONY: all check-final source synth floorplan place cts grt route final gds eco pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths \
@@ -40,10 +61,23 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# Revision sources: the base's own files, or a patched copy of them
+BASE_SOURCES := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/macros/*.sv model/*.sv))
+
+source: $(DESIGN_JSON)
+
+ifneq ($(REVISION),base)
+$(REVISION_DIR)/source.sha256: FORCE
+	$(call content_hash,$(BASE_SOURCES) eco/revision.py $(sort $(wildcard eco/$(REVISION)/*.patch)))
+
+$(DESIGN_JSON): $(REVISION_DIR)/source.sha256
+	python3 eco/revision.py --patches eco/$(REVISION) --out $(REVISION_DIR)
+endif
+
 # Synthesis
 synth: $(SYNTH_DIR)/balingen_mmu.v
 
-$(SYNTH_DIR)/synth.sha256: FORCE
+$(SYNTH_DIR)/synth.sha256: $(DESIGN_JSON) FORCE
 	$(call content_hash,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES))
 
 $(SYNTH_DIR)/balingen_mmu.v: $(SYNTH_DIR)/synth.sha256
@@ -130,36 +164,36 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 	$(LAYOUT_MAKE) do-finish
 	cat $(REPORTS)/6_final_timing.rpt
 
-# GDS, merged with the macros' layouts, and the files that sign-off reads
-gds: $(FLOW_DIR)/final.gds
-
-$(FLOW_DIR)/final.gds: $(RESULTS)/6_final.odb
-	$(LAYOUT_MAKE) do-gds
-	cp $(RESULTS)/6_final.def $(FLOW_DIR)/final.def
-	cp $(RESULTS)/6_final.v $(FLOW_DIR)/final.v
-	cp $(RESULTS)/6_final.gds $@
-
 # Scripted ECO on the routed database for the last setup and hold misses, or for ends under
-# a margin given in ps
+# a margin given in ps. Its output, repaired or not, is the final layout.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 
-eco: $(RESULTS)/7_eco.odb
+eco: $(FINAL)/6_final.odb
 
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/6_final.odb FORCE
-	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl flow/layer_rc.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
-$(RESULTS)/7_eco.odb: $(FLOW_DIR)/eco.sha256
-	rm -f $(RESULTS)/7_*
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+$(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256
+	rm -rf $(FINAL)
+	mkdir -p $(FINAL)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(abspath $(FINAL)) \
 	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cat $(REPORTS)/7_eco.rpt
 
-# Pictures of the final layout and of the global route's congestion
-pictures: doc/layout.png doc/congestion.png
+# GDS of the final layout, merged with the macros' layouts
+gds: $(FINAL)/6_final.gds
 
-doc/layout.png: $(RESULTS)/6_final.odb flow/pictures.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(RESULTS)/6_final.def \
+$(FINAL)/6_final.gds: $(FINAL)/6_final.odb
+	rm -f $@
+	mkdir -p $(FLOW_DIR)/logs/asap7/balingen_mmu/$(REVISION)_final
+	$(FINAL_MAKE) do-gds
+
+# Pictures of the final layout and of the global route's congestion
+pictures: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(FINAL)/6_final.odb flow/pictures.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(FINAL)/6_final.def \
 	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
 doc/congestion.png: $(RESULTS)/5_1_grt.odb flow/pictures.tcl
@@ -170,17 +204,17 @@ doc/congestion.png: $(RESULTS)/5_1_grt.odb flow/pictures.tcl
 CLOCK_SKEW_TARGET ?= 40
 CLOCK_CHECK_STAGE ?= 6_final
 
-check-clock-tree: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
+check-clock-tree: $(FINAL)/$(CLOCK_CHECK_STAGE).odb
 	CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) \
-	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	  $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	  > $(FLOW_DIR)/check_clock_tree.log 2>&1 || { grep -E "^(core|mac)_clk|^ |FAIL|Error" $(FLOW_DIR)/check_clock_tree.log; exit 1; }
 	grep -E "^(core|mac)_clk|^ |PASS" $(FLOW_DIR)/check_clock_tree.log
 
 # Show that the clock tree check fails where the target is tighter than the tree
-check-clock-tree-fails: $(RESULTS)/$(CLOCK_CHECK_STAGE).odb
+check-clock-tree-fails: $(FINAL)/$(CLOCK_CHECK_STAGE).odb
 	mkdir -p $(BUILD)/cases
 	CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_SKEW_TARGET=10 \
-	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_tight \
+	  $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_tight \
 	  > $(BUILD)/cases/clock_tree_tight.log 2>&1; test $$? -ne 0
 	grep "^FAIL clock tree: core_clk skew" $(BUILD)/cases/clock_tree_tight.log
 
@@ -251,7 +285,7 @@ four-state-fails:
 	  || { echo "missed: unknown rsp_valid"; exit 1; }
 
 # Scan shift through every chain of the final netlist
-SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL)/6_final.v
 SCAN_SHIFT = python3 tests/scan_shift/scan_shift.py --simulator tools/simulate.sh --cell-models $(CELL_MODELS) \
   --macros tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv
 
@@ -300,8 +334,8 @@ views:
 	python3 flow/macro_power_views.py $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --out $(BUILD)/views
 
 # The IR check's feed points at the bump sites, from the routed grid
-bumps: $(RESULTS)/6_final.odb
-	python3 flow/bump_sources.py --def $(RESULTS)/6_final.def --out signoff/balingen_mmu_bumps.toml
+bumps: $(FINAL)/6_final.odb
+	python3 flow/bump_sources.py --def $(FINAL)/6_final.def --out signoff/balingen_mmu_bumps.toml
 
 # Constraints and taps of the placed design, before routing
 early: views $(RESULTS)/3_place.odb
@@ -324,26 +358,39 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage to GDS, the whole sign-off, and the project's own checks on the final layout
+# Every stage of both revisions to GDS, ECO stages included, the whole sign-off of each, the
+# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release bars.
+RELEASE ?=
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
+# The plan's utilization and the SLVT share of the final layout
+check-final: $(FINAL)/6_final.odb
+	python3 tests/check_floorplan.py --def $(FINAL)/6_final.def --platform $(PLATFORM_DIR) \
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk
+	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
+
+revision_steps = \
+  "$(1)-layout=$(MAKE) --no-print-directory REVISION=$(1) gds views" \
+  "$(1)-signoff=signoff run $(2) $(SIGNOFF_FLAGS)" \
+  "$(1)-final=$(MAKE) --no-print-directory REVISION=$(1) check-final" \
+  "$(1)-clock-tree=$(MAKE) --no-print-directory REVISION=$(1) check-clock-tree" \
+  "$(1)-scan-shift=$(MAKE) --no-print-directory REVISION=$(1) scan-shift" \
+  "$(1)-handoff=$(MAKE) --no-print-directory REVISION=$(1) handoff"
+
 signoff:
 	tests/ci_steps.sh \
-	  "gds=$(MAKE) --no-print-directory gds views" \
-	  "eco=$(MAKE) --no-print-directory eco" \
-	  "signoff=signoff run signoff/balingen_mmu.toml" \
-	  "utilization=python3 tests/check_floorplan.py --def $(RESULTS)/6_final.def --platform $(PLATFORM_DIR) --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk" \
-	  "slvt=python3 tests/check_slvt_share.py $(RESULTS)/6_final.def" \
-	  "clock-tree=$(MAKE) --no-print-directory check-clock-tree" \
-	  "scan-shift=$(MAKE) --no-print-directory scan-shift" \
+	  $(call revision_steps,base,signoff/balingen_mmu.toml) \
+	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
-	  "handoff=$(MAKE) --no-print-directory handoff"
+	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(if $(filter-out base,$(REVISION)),$(REVISION_DIR))
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
-loop-paths: $(RESULTS)/6_final.odb
-	$(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+loop-paths: $(FINAL)/6_final.odb
+	$(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
 	grep -E "^loop paths|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
 
@@ -353,40 +400,5 @@ doc/layout_small.png: doc/layout.png
 
 pictures: doc/layout_small.png
 
-# Views for the level above: layout, netlist, abstract, parasitics, constraints and a timing model a corner
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/balingen_mmu,.gds .v .lef .spef .sdc _slow.lib _fast.lib)
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/balingen_mmu.gds: $(FLOW_DIR)/final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/balingen_mmu.v $(HANDOFF_DIR)/balingen_mmu.spef: $(HANDOFF_DIR)/balingen_mmu%: $(RESULTS)/6_final%
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/balingen_mmu.sdc: $(FUNC_SDC)
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/balingen_mmu.lef: $(RESULTS)/6_final.odb flow/handoff.tcl
-	@mkdir -p $(dir $@)
-	rm -f $@
-	HANDOFF_CORNER= HANDOFF_LEF=$(abspath $@) \
-	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_abstract \
-	  > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
-
-# Leave out the ports' driving cell, which the model would add to every arc from the clock port
-$(HANDOFF_DIR)/model.sdc: $(FUNC_SDC)
-	@mkdir -p $(dir $@)
-	grep -v "^set_driving_cell" $< > $@
-
-$(HANDOFF_DIR)/balingen_mmu_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_DIR)/model.sdc flow/handoff.tcl
-	rm -f $@
-	HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/model.sdc) HANDOFF_LIB=$(abspath $@) \
-	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$* \
-	  > $(HANDOFF_DIR)/model_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
-	grep -q 'cell ("balingen_mmu")' $@ || { echo "$@: no cell balingen_mmu"; rm -f $@; exit 1; }
-	@echo "$(notdir $@): $$(grep -cE '^ *pin *\(' $@) pins"
+# Views for the level above
+include handoff/Makefile.inc

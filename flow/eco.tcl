@@ -31,16 +31,34 @@ timing_summary "ECO: routed database before the ECO" $report
 set missed [missed_ends $setup_margin $hold_margin]
 puts $report "ECO: $missed ends under the margins of $setup_margin ps for setup and $hold_margin ps for hold"
 
+# The final layout goes to its own folder under the names that the GDS step and sign-off read
+set out $::env(ECO_OUT)
 if {$missed == 0} {
-  puts $report "ECO: nothing to repair, the database is kept as it is"
-  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/7_eco.odb
-  file mtime $::env(RESULTS_DIR)/7_eco.odb [clock seconds]
+  puts $report "ECO: nothing to repair, the routed database is the final layout"
+  foreach suffix {odb sdc def v spef} {
+    file copy -force $::env(RESULTS_DIR)/6_final.$suffix $out/6_final.$suffix
+  }
 } else {
+  # Hold the routed cells in place while the repair's cells are legalized
+  set block [ord::get_db_block]
+  set routed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend routed_cells $inst
+    }
+  }
+
   # Repair on the extracted wires, then route what changed
   remove_fillers
   global_route -start_incremental
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+  foreach inst $routed_cells {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $routed_cells {
+    $inst setPlacementStatus PLACED
+  }
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 0
   filler_placement $::env(FILL_CELLS)
@@ -49,13 +67,14 @@ if {$missed == 0} {
 
   # Extract again and report
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/7_eco.spef
-  read_extraction $::env(RESULTS_DIR)/7_eco.spef
+  write_spef $out/6_final.spef
+  read_extraction $out/6_final.spef
   timing_summary "ECO: after the ECO" $report
   puts $report "ECO: [missed_ends $setup_margin $hold_margin] ends still under the margins"
-  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
-  write_def $::env(RESULTS_DIR)/7_eco.def
-  write_verilog $::env(RESULTS_DIR)/7_eco.v -remove_cells [find_physical_only_masters]
+  orfs_write_db $out/6_final.odb
+  orfs_write_sdc $out/6_final.sdc
+  write_def $out/6_final.def
+  write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
 }
 area_summary $report
 close $report
