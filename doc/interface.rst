@@ -244,6 +244,24 @@ Enqueue ready
 
 ``enq_ready`` is 1 unless the core domain is in reset or in its first 8 cycles after reset, or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment. When the store has held enq_ready low for 8 cycles without freeing an index, while every prefetched index is still unused, it raises enq_ready for one cycle, so that an admission can take a prefetched index and the free-list reads that wait for a free prefetch place can start; otherwise a nearly full store with egress stalled would never move.
 
+ECN marking
+-----------
+
+The ECN revision marks admitted packets for explicit congestion notification. The base revision has none of this: its mark is always 0 and the ECN register addresses are unlisted, so they read 0 and ignore writes. Everything else in this document holds for both revisions.
+
+Each class c has a minimum depth ECN_MIN[c], a maximum depth ECN_MAX[c], a ramp slope ECN_SLOPE[c] and an enable bit, bit c of ECN_ENABLE. Every class can be enabled, the lossless ones included. The depth compared is depth[q] of the packet's queue before this packet is added, the same value that check 1 under Admission compares, with every release, dequeue and earlier decision visible to it by the rule there. A packet is marked when all of these hold:
+
+1. it is admitted (a dropped or malformed packet is never marked);
+2. ECN_ENABLE bit c is 1;
+3. depth[q] >= ECN_MIN[c];
+4. depth[q] >= ECN_MAX[c], or depth[q] > ECN_MIN[c] + ((r x ECN_SLOPE[c]) >> 8).
+
+Here r is the packet's 8-bit random value, given below. Below ECN_MIN a packet is therefore never marked, and at or above both ECN_MIN and ECN_MAX it is always marked. In between, with x = depth[q] - ECN_MIN[c] and S = ECN_SLOPE[c], the packet is marked for N(x) of the 256 values of r, where N(x) is the number of r in 0 to 255 with r x S < 256 x. That is min(256, ceil(256 x / S)) for S > 0, and 256 for S = 0 and x > 0. The marking probability N(x) / 256 rises by about 1 / S for each cell above ECN_MIN. To reach probability p at ECN_MAX, set ECN_SLOPE to (ECN_MAX - ECN_MIN) / p. The sum in rule 4 is formed without overflow (17 bits).
+
+The random values come from a 16-bit Fibonacci linear-feedback shift register with the polynomial x^16 + x^14 + x^13 + x^11 + 1. One step shifts the state s left by one bit and puts s[15] xor s[13] xor s[12] xor s[10] into bit 0. A core reset sets the state to 0xACE1. Every packet request that is decided (kind 00 with a nonzero length, admitted or dropped, of any class, enabled or not) takes r = s[7:0], and the state then moves on by eight steps. Configuration and malformed requests take no value and leave the state unchanged. The n-th decided packet after a core reset, counting from 0, therefore takes the low byte of the state after 8n steps from 0xACE1. Its first values are 0xE1, 0xE4, 0x55 and 0xDD. mac_rst_n does not touch the generator.
+
+A packet's mark is written into its descriptor and leaves on deq_data bit 63 when the packet is dequeued. ECN_MARKED counts marked packets. The ECN registers follow the rule for configuration writes under Admission: a write taken at edge k is seen by every request taken at edge k+1 or later and by none taken earlier. A threshold written while traffic flows is therefore first used by the request that follows the write on enq, and ECN_MARKED as read by a request counts every earlier request.
+
 Dequeue (deq_data)
 ------------------
 
@@ -255,7 +273,7 @@ Dequeue (deq_data)
      - Meaning
    * - 63
      - mark
-     - ECN mark; reserved, 0 in this revision
+     - ECN mark (ECN revision); 0 in the base revision
    * - 62:61
      - port
      - egress port
@@ -372,7 +390,7 @@ Resets
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears every queue, counter, configuration register (to its default) and statistic. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port. After a core reset a message already in the MAC-side output register may still leave within 4 mac_clk cycles of the assertion, since the MAC domain learns of the core reset through a synchronizer.
+     - Clears every queue, counter, configuration register (to its default) and statistic, and sets the ECN revision's random generator to 0xACE1. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port. After a core reset a message already in the MAC-side output register may still leave within 4 mac_clk cycles of the assertion, since the MAC domain learns of the core reset through a synchronizer.
    * - mac_rst_n alone
      - Clears both halves of both credit FIFOs and the MAC-side registers; messages in flight are lost. The core keeps its queues, counters and credit totals. crd_out_valid is 0 from the assertion. Once the MAC domain runs again the initialization exchange runs for every port.
 
@@ -402,7 +420,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 22:0
      - RO
      - 0x0B1001
-     - identifies the block and revision
+     - identifies the block and revision; 0x0B1002 in the ECN revision
    * - 0x001
      - POOL_CELLS
      - 12:0
@@ -535,5 +553,35 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - RO
      - 0
      -
+   * - 0x300 + c
+     - ECN_MIN[c]
+     - 12:0
+     - RW
+     - 64
+     - ECN revision: depth in cells below which class c is never marked
+   * - 0x308 + c
+     - ECN_MAX[c]
+     - 12:0
+     - RW
+     - 512
+     - ECN revision: depth in cells from which class c is always marked
+   * - 0x310 + c
+     - ECN_SLOPE[c]
+     - 15:0
+     - RW
+     - 4480
+     - ECN revision: cells above ECN_MIN[c] per unit of marking probability
+   * - 0x318
+     - ECN_ENABLE
+     - 7:0
+     - RW
+     - 0x00
+     - ECN revision: bit c enables marking of class c
+   * - 0x319
+     - ECN_MARKED
+     - 15:0
+     - RO
+     - 0
+     - ECN revision: packets marked, saturating
 
-Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side and may be up to four edges old. A counter read follows the rule under Statistics.
+Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side and may be up to four edges old. A counter read follows the rule under Statistics.

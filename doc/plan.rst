@@ -98,7 +98,31 @@ total                                                                    15
 
 The longest path that does not pass through the decision (free count less the packet's cells, clamp and shift) takes about 12 levels before the same select, so both stay under 20 levels with the buffering that placement adds.
 
-The ECN mark reads the selected depth but writes no loop register, so it adds no level to the loop.
+The ECN mark reads the selected depth but writes no loop register, so it adds no level to the loop (ECN marking, below).
+
+ECN marking
+~~~~~~~~~~~
+
+The ECN revision decides the mark of each packet beside the admission decision, from values that are ready at the start of E2, and registers it at E3 with the rest of the posted descriptor. The rule is the interface specification's (ECN marking).
+
+In E1 the request's class selects ECN_MIN, ECN_MAX, ECN_SLOPE and the enable bit, and the generator's low byte r is multiplied by ECN_SLOPE. The product shifted right by 8 (16 bits), ECN_MIN, ECN_MAX and the enable bit are registered into E2, and the generator steps eight places when E1 holds a decided packet. The 8 x 16 multiply is the longest step, about 14 levels after the 3-level class select, which leaves about 100 ps of the 877 ps budget.
+
+In E2 the depth that the decision compares (current_depth, a loop register loaded in E1 with its forwarding already applied) is compared with ECN_MIN and ECN_MAX, and depth - ECN_MIN with the registered product. These are about 10 levels from registers to the mark flop of the E3 post register, which is loaded only for admitted packets, so the mark needs no term from the decision. ECN_MARKED counts from the E3 register and is read like the other west-side registers. The mark reads the loop register current_depth and writes no loop register: it adds three comparator loads to each depth bit and no level to the admission loop. On the dequeue side the mark rides in the descriptor, so the scheduler loop is unchanged.
+
+The descriptor store keeps the mark in bit 58 of the bank word, of which the base revision uses 58 of 64 bits. The post queue, the write queues with their forwarding, the refill path and the head cache each grow by one bit per entry, and the egress register carries it to deq_data bit 63.
+
+=====================================================  =====  ===========
+Part                                                   Flops  Cells
+=====================================================  =====  ===========
+ECN_MIN, ECN_MAX, ECN_SLOPE of 8 classes, ECN_ENABLE   344    about 500
+generator, E2 registers, ECN_MARKED                    80     about 200
+8 x 16 multiply, compares, class select                        about 650
+register decode and read select                                about 300
+mark bit in post queue, write queues, head cache       about 80  about 150
+total                                                          about 1,800
+=====================================================  =====  ===========
+
+That is about 4% of the base revision's 48,818 cells, half the 8% that the architecture allowed, which put the ECN revision at 56% utilization. At 4% the ECN revision lands near 51.7% x 1.04 = 54% in the frozen outline. The measured growth after synthesis is given under Size, and the 56% target stays the limit that the ECN revision's own check holds it to.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
@@ -258,7 +282,7 @@ Statistics                 corners      2,500           0
 Total                      all          43,500          1,800
 =========================  ===========  ==============  ===================
 
-The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The ECN revision adds about 8%, which is about 52,500 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
+The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The architecture allowed 8% for the ECN revision. The plan for ECN marking (Admission loop, ECN marking) estimates about 1,800 cells, 4%, so about 50,600 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
 
 Floorplan
 ---------
@@ -526,9 +550,9 @@ The design is one level, so there is no boundary between levels to budget and no
 Revisions
 ---------
 
-The base revision is the frozen RTL and testbench. The ECN revision is a patch in ``eco/`` that make applies to a copy of them in the build folder, so the frozen files are never edited and make rebuilds the base database unchanged. The ECN logic uses the reserved descriptor bit and dequeue bit 63, so the port list does not change.
+The base revision is the frozen RTL, testbench and reference model. The ECN revision is a series of patches in ``eco/ecn`` that make applies, with ``eco/revision.py``, to a copy of them in ``build/ecn/source``, RTL, reference model and testbench together, so the frozen files are never edited and make rebuilds the base database unchanged. Every make target takes ``REVISION=ecn`` to build the ECN revision into ``build/ecn``. The ECN logic uses the reserved descriptor bit and dequeue bit 63, so the port list does not change.
 
-The ECN revision is placed and routed from the base revision's floorplan database (die, rows, pins, macros, taps and power grid), made by the same floorplan script, so its outline, pins and macro placement are the base revision's by construction. Its sign-off configuration (``signoff/balingen_mmu_ecn.toml``) includes the same limits and has a ``[frozen]`` table that starts from the base revision's floorplan DEF and keeps ports, pins, pin order and outline. It has its own targets, among them 56% utilization by this plan's definition and its own bench figures. Both revisions are signed off and handed off in the one outline.
+The ECN revision is synthesized from the patched copy and laid out by the same floorplan script on the frozen outline, so its die, pins, macro placement, taps and power grid are the base revision's by construction. It goes through the same stages, twelve scan chains and the same ECO stage. Its sign-off configuration (``signoff/balingen_mmu_ecn.toml``) includes the same limits and settings, and its ``[frozen]`` table starts from the base revision's final DEF and keeps pins, pin order and outline. Its own targets are the cell growth under ECN marking, 56% utilization by this plan's definition and the same bench figures. Both revisions are signed off and handed off in the one outline.
 
 Hazards
 -------
