@@ -507,6 +507,7 @@ class mmu_bench;
         end
       end
     end
+    watch_displaced(core_rst_at_edge && !reset_pulse);
     pend_rel = 0;
     pend_deq = 0;
     pend_enq = 0;
@@ -854,7 +855,9 @@ class mmu_bench;
 
   task drive_dequeue();
     bit ready;
-    if (force_dequeue) begin
+    if (deq_on_reads) begin
+      ready = pend_enq && transmit_low_read(drive_enq_data) && script.size() > 0 && transmit_low_read(script[0].word);
+    end else if (force_dequeue) begin
       ready = 1;
     end else if (deq_pulse && deq_valid === 1'b1) begin
       ready = 1;
@@ -2603,6 +2606,87 @@ class mmu_bench;
     cycles(3000);
     quiesce(1);
     check_passed("counter reads in mixed traffic", errors_before);
+
+    transmit_displaced_updates();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Statistics: dequeues that always meet a low-half read
+
+  bit deq_on_reads = 0;
+  bit deq_last_edge = 0;
+  int displaced = 0;
+  int undisplaced = 0;
+
+  function bit transmit_low_read(bit [95:0] word);
+    return word[95:94] == 2'b10 && word[93:88] == 6'h05 && !word[82];
+  endfunction
+
+  // Count the dequeues whose transmit update meets a low-half read taken at the next edge
+  function void watch_displaced(bit transfers);
+    bit read_taken;
+    read_taken = transfers && pend_enq && transmit_low_read(drive_enq_data);
+    if (deq_last_edge) begin
+      if (read_taken) begin
+        displaced++;
+      end else begin
+        undisplaced++;
+      end
+    end
+    deq_last_edge = deq_on_reads && transfers && pend_deq;
+  endfunction
+
+  // Case g: the transmit counter of one queue is updated only in cycles that
+  // also take a low-half read, more than 2^25 bytes in all. Each such update
+  // waits beside the counter memory until a free cycle writes it back, and
+  // every counter read must still include it.
+  task transmit_displaced_updates();
+    int        errors_before;
+    int        q;
+    longint    start_bytes;
+    longint    goal;
+    errors_before = errors;
+    q = queue_of(2, 6);
+    default_traffic();
+    send_write(12'h010 + 6, 0);
+    wait_responses();
+    cycles(20);
+
+    // Packets of 16,383 bytes, each followed by three reads of the queue's low half
+    start_bytes = deq_bytes_queue[q];
+    goal = (longint'(1) << 25) + 4 * 16383;
+    displaced = 0;
+    undisplaced = 0;
+    deq_on_reads = 1;
+    for (int i = 0; i < 20000 && (deq_bytes_queue[q] - start_bytes < goal || model.fifo[q].size() != 0); i++) begin
+      if (script.size() < 4) begin
+        if (model.fifo[q].size() < 6 && deq_bytes_queue[q] - start_bytes < goal) begin
+          send(packet_word(2, 6, 1, 16383));
+        end
+        for (int k = 0; k < 3; k++) begin
+          send_read(12'h140 + 2 * q);
+        end
+      end
+      cycles(1);
+    end
+    deq_on_reads = 0;
+    wait_responses();
+    $display("test statistics: %0d dequeues of queue %0d met a low-half read, %0d did not, %0d bytes",
+             displaced, q, undisplaced, deq_bytes_queue[q] - start_bytes);
+    if (undisplaced != 0 || deq_bytes_queue[q] - start_bytes < goal) begin
+      fail("scenario: a dequeue of case g met no low-half read");
+    end
+
+    // Both halves after an idle stretch
+    cycles(40);
+    send_read(12'h140 + 2 * q);
+    send_read(12'h140 + 2 * q + 1);
+    wait_responses();
+    if (last_counter_value[1][q] != model.transmit_bytes[q] || latched_high[1] != 23'(model.transmit_bytes[q] >> 23)) begin
+      fail("scenario: the case g read did not see the whole transmit count");
+    end
+    quiesce(1);
+    check_passed("case g", errors_before);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,109 @@
+Surviving mutants
+=================
+
+The sign-off mutation check draws 30 mutants over all modules, and three of them survived the twelve bench runs of the frozen design: numbers 7, 8 and 29. Each was applied by hand to a scratch copy of the RTL and the bench was built from it with the sign-off's own command line (Verilator ``--timing`` with the same warnings, defines and ``--x-initial unique``), so that a new case could be seen to fail on the mutated copy and to pass on the unchanged one. The RTL itself is not changed.
+
+Mutant 7 is now caught by a new case in the statistics run. Mutants 8 and 29 stay survivors, for the reasons given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Case and run
+     - Mutated copy
+   * - 7
+     - ``rtl/mmu_statistics.sv:61``, bit 2 of ``drain_pointer`` inverted in the rotation of ``u_transmit_stats``
+     - case g, ``+test=statistics``
+     - caught, 2 errors
+   * - 8
+     - ``rtl/mmu_ingress.sv:164``, ``rst_n`` stuck at 0 in the enable of ``u_e1_gate``
+     - none
+     - no output differs
+   * - 29
+     - ``rtl/mmu_queue_head.sv:101``, ``bank_free`` of queue 15 stuck at 1
+     - none
+     - not separable by the specification
+
+Mutant 7: transmit counter drain
+--------------------------------
+
+A transmit update that meets a low-half counter read in the same cycle cannot use the counter memory, so it waits in a pending entry beside the memory (25 bits per queue). The entry is written back in the next cycle that has neither a read nor an update, by a drain that picks the first flagged queue at or after ``drain_pointer``. The mutant rotates the flags by ``drain_pointer ^ 4`` but still adds ``drain_pointer`` to the result, so the drain lands four queues away from the flagged one, finds no flag there, and never fires. The pending entry is then cleared only by a later update of the same queue that meets no read. Reads add the pending sum, so every value read stays right until the entry wraps at 2^25 bytes and that much is lost.
+
+Case g (statistics run) makes every dequeue of queue 22 (port 2, class 6) meet a low-half read of TRANSMIT_BYTES. The bench raises deq_ready only at an edge where it also presents such a read, with the next request a read as well, so each transmit update lands on the read taken one edge later. Packets of 16,383 bytes are sent between the reads, three reads per packet, until more than 2^25 + 4 x 16,383 bytes have left the queue. The cycles that carry a packet request are free counter slots, so the unchanged design drains the entry there. The case then waits 40 cycles and reads both halves. The rule it relies on is in the Balingen-MMU interface specification, section Statistics: a read includes every update made 16 edges before it, and the high half returns the value latched by the low-half read. The bench also counts the dequeues that were not followed by a read, and fails the scenario if there is one.
+
+::
+
+  test statistics: 2057 dequeues of queue 22 met a low-half read, 0 did not, 33699831 bytes
+  BENCH FAIL [statistics] edge 17198, 19106978: high half read at 0000016d returned 000000, latched 000004
+  BENCH FAIL [statistics] edge 17517, 19461387: high half read at 0000016d returned 000000, latched 000004
+
+The first failure is the case's own read, and the second is the register sweep of the quiet-point check that follows. On the unchanged RTL the case passes, and the statistics run grows from about 10 us to 20 us of simulated time.
+
+Mutant 8: E1 field gate
+-----------------------
+
+The enable of the E1 clock gate is ``e0_valid || !rst_n``. With ``rst_n`` stuck at 0 the gate is always open, so the E1 fields (queue, class, VC pair, lossless flag and cell count, and the fields that only travel with the request) are loaded from the E0 register at every edge instead of only after a request has moved into E0. This makes no difference outside reset. The E0 register changes only at an edge that takes a request, and E0 is then valid in the next cycle, so both versions load the new value at the same edge and hold it until the next request. In reset both versions load zeros into the fields that have a reset, and the travelling fields load from E0 in both. The only state that differs is therefore the reset group of E1, from the release of reset until the first request reaches E0. The unchanged design holds zeros there, and the mutant holds the fields of the last request taken before the reset, which can be a request presented at the edge where the reset asserted.
+
+No output can show this. In that window every request counter is still zero, and no release is valid, so the E1 fields only decide which entry the admission loop carries along. The loop keeps ``current_depth``, ``current_packets``, ``current_reserve``, ``current_headroom`` and ``current_lossless`` equal to the entries of the queue and pair held at E2 in every cycle, whichever queue and pair that is, and it writes an entry only for a packet at E2 or for a dequeue or release notice. The entries thus evolve the same in both versions. When the first request reaches E1 it is loaded there in both, and at the next edge E2, the thresholds (shifted by that request's class exponent) and the limits of its pair are all computed from it. Its decision, the response, the post to the store and the drop update are the same. Between requests the decision outputs differ, but the response register loads only for a request at E2, and the post and drop fields load only for a packet at E2.
+
+Three checks support this. The twelve sign-off runs and five further seeds of the random run were simulated with the original and the mutated copy side by side on the same inputs, comparing every output at each falling clock edge, and no sample differed. A random stress bench (not part of the project) drove 400,000 cycles of random requests, releases, credit messages and deq_ready with a core reset every 12 to 3,000 cycles at random phases, for three seeds with 731 to 814 resets each, and again found no difference. The same stress bench does find a difference at once (41,629 samples) in a copy whose enq_ready rises one cycle later after reset, which shows that the window after reset is compared. The sign-off's own equivalence proof gives up on this mutant within its time limit, and no longer proof was run.
+
+Mutant 29: blocked bank of queue 15
+-----------------------------------
+
+A queue is eligible for the pick only when the bank of its next descriptor has fewer than three writes waiting (``bank_blocked``), because the bank refuses a refill read at that level. With ``bank_free`` stuck at 1, queue 15 (port 1, class 7) may be picked while that bank is blocked. Its refill read is then refused if the bank is still at the level two cycles later, the queue repeats the read through the first-refill offer, and its next packet leaves some cycles later. The descriptor read, the order of the queue, the deficit, the credit and the port count are unchanged, so the mutant changes only the cycle in which queue 15's packets leave relative to those of other queues.
+
+The specification does not fix that cycle. It defines a queue as eligible once it holds a packet whose descriptor has reached the scheduler, and says nothing of the banks except as a reason for enq_ready to fall. It also gives no rule from which a test at the ports could place queue 15's next descriptor in a chosen bank at a chosen cycle. Under the strict and deficit rules of the Balingen-MMU interface specification, section Dequeue, the mutant serves queue 15 in cycles where the unchanged design serves another class of port 1, which those rules do not forbid. The only rules that could tell the versions apart are the throughput figures, and the mutant loses time only when the bank is still at its level three cycles after the eligibility decision, at the read. A bank held at its level that long delays the unchanged design as well. A scratch bench gave these figures for 6,000 cycles each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - Unchanged RTL
+     - Mutant 29
+   * - Queues 0, 8, 16 and 24 (lossless class 0) and queue 15, class 7 strict, 64 to 1,024 bytes
+     - 5,991 dequeues, 1,211 of queue 15
+     - 5,986 dequeues, 1,241 of queue 15
+   * - Queue 15 alone, held descriptors released for one bank at a time, the bank changing every 32 cycles
+     - longest gap 5 cycles (twice)
+     - longest gap 4 cycles
+   * - As above, the bank changing every 64 cycles
+     - longest gap 32 cycles
+     - longest gap 32 cycles
+
+In the twelve sign-off runs and five further random seeds, the side-by-side simulation showed no output difference at all. The mutant therefore stays a survivor. It needs a test that knows the bank of each descriptor, which only an internal check can give.
+
+Results
+-------
+
+After the change the sign-off was run with ``--only design,bench`` and then with ``--only mutants,coverage`` (4 threads, 9.5 minutes). The figures before are those of the frozen design's sign-off, except the simulation time, which comes from a bench run of the unchanged files on the same machine (the frozen sign-off gave 15.4 s, and the figure varies with the load).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Simulation time of all runs (sign-off figure ``rtl_simulation_s``)
+     - 16.2 s
+     - 17.8 s
+   * - Mutants caught, all modules (at least 26)
+     - 27 of 30, survivors 7, 8, 29
+     - 28 of 30, survivors 8, 29
+   * - Mutants caught, control logic (at least 14)
+     - 20 of 20
+     - 20 of 20
+   * - Line and branch coverage
+     - 1,118 of 1,126 and 458 of 461
+     - 1,118 of 1,126 and 458 of 461
+
+Findings outside the mutants
+----------------------------
+
+While looking for a sequence that blocks a bank, the scratch bench tripped the assertion ``post queue overflow`` (``mmu_post_queue.sv:77``) on the unchanged RTL, in every variant tried. The traffic was legal: packet requests at full rate to all 32 queues (64 to 1,024 bytes, up to 12 queued in each), deq_ready held at 1, and releases held back and then sent for one bank at a time, for 4 or 10 cycles in each 16. A probe in the scratch copy showed that bank's write queue held full while the post queue grew by one each cycle. store_stall rises once the count for the next cycle exceeds 2, that is at 3, and six posts can still follow, so the queue needs nine places and has eight. This breaks the rule of the Balingen-MMU interface specification, section Enqueue ready, that every request transferred while enq_ready is 1 is accepted. No bench run covers it yet, because such a run fails until the RTL is fixed.
+
+The same bench showed queue 15, backlogged alone with deq_ready held at 1, waiting up to 32 cycles between dequeues on the unchanged RTL when one bank took releases for 64 cycles in a row. The specification states that a single queue is served at least once every five cycles without a condition on the banks.
