@@ -49,7 +49,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
 .PHONY: all check-final source synth floorplan place cts grt route final gds eco pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
-  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths \
+  equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
   handoff
 
 all: place
@@ -113,14 +113,25 @@ $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha256
 
 # Clock tree: SRAM clock leaves, constraints read again on the tree, repair at both corners
 CTS_INPUTS := $(FLOW_DIR)/place.sha256 flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
-  flow/timing_summary.tcl $(FUNC_SDC)
+  flow/timing_summary.tcl flow/link_liberty.py $(FUNC_SDC)
+
+# The slow corner links the RVT SIMPLE cells from a copy that also has the fast file's
+# unconditional XOR2, XNOR2 and HA arcs, so the fast corner keeps them
+SIMPLE_RVT_LINK_LIB := $(FLOW_DIR)/liberty/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib
+
+$(SIMPLE_RVT_LINK_LIB): flow/link_liberty.py
+	@mkdir -p $(dir $@)
+	python3 flow/link_liberty.py --link $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  --corner $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz --out $@ \
+	  > $(FLOW_DIR)/link_liberty.log || { cat $(FLOW_DIR)/link_liberty.log; exit 1; }
+	tail -1 $(FLOW_DIR)/link_liberty.log
 
 cts: $(RESULTS)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
 	$(call content_hash,$(CTS_INPUTS))
 
-$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(LAYOUT_MAKE) do-cts
 	cat $(REPORTS)/4_cts_timing.rpt
@@ -316,8 +327,8 @@ lint:
 	@echo "lint: PASS"
 
 # The bench as sign-off runs it
-bench:
-	signoff run signoff/balingen_mmu.toml --only design,bench --out $(BUILD)/signoff_bench
+bench: source
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(REVISION_DIR)/signoff_bench
 
 # Protocol models, outside CI
 include model/Makefile.inc
@@ -339,15 +350,17 @@ bumps: $(FINAL)/6_final.odb
 
 # Constraints and taps of the placed design, before routing
 early: views $(RESULTS)/3_place.odb
-	signoff run signoff/balingen_mmu.toml --early $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(REVISION_DIR)/signoff_early
 
 # Continuous integration: each step reports PASS or FAIL and the run ends with a count
 CI_SIGNOFF = signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+CI_SIGNOFF_ECN = signoff run signoff/balingen_mmu_ecn.toml --only lock,design,bench --out $(BUILD)/ecn/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
 	  "lint=$(MAKE) --no-print-directory lint" \
 	  "function=$(MAKE) --no-print-directory views && $(CI_SIGNOFF)" \
+	  "ecn-function=$(MAKE) --no-print-directory REVISION=ecn source && $(CI_SIGNOFF_ECN)" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
 	  "equivalence-fails=$(MAKE) --no-print-directory equivalence-fails" \
@@ -390,9 +403,16 @@ clean:
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb
-	$(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	LOOP_PATHS_ECN=$(if $(filter ecn,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
-	grep -E "^loop paths|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
+	grep -E "^loop paths|^FAIL|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
+
+# Show that the ECN check fails where its start registers do reach a loop: the admission E2 registers
+loop-paths-fails: $(FINAL)/6_final.odb
+	mkdir -p $(CASES)
+	LOOP_PATHS_ECN=1 LOOP_PATHS_ECN_FROM='u_admission.e2_*/CLK' $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl \
+	  RUN_LOG_NAME_STEM=loop_paths_fails > $(CASES)/loop_paths_fails.log 2>&1; test $$? -ne 0
+	grep "^FAIL loop paths: an ECN register reaches a loop register" $(CASES)/loop_paths_fails.log
 
 # The small picture at the head of the README
 doc/layout_small.png: doc/layout.png

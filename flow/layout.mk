@@ -5,8 +5,16 @@ include $(CURDIR)/flow/config.mk
 
 # Corners: setup at SS, hold at FF, the macros' typical Liberty in both
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The kit's RVT SIMPLE file at FF is of a later characterization than its SS file and adds an
+# unconditional arc to each XOR2, XNOR2 and HA cell. Cells link from the SS file, which lacks those
+# arcs, so the fast corner would drop them. Link from a copy of the SS file that has them, written
+# into the build folder by flow/link_liberty.py. Each added arc takes the faster of the cell's two
+# conditional tables point by point, so SS setup delays stay as the kit gives them.
+SIMPLE_RVT_LINK_LIB = $(WORK_HOME)/liberty/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib
+export SLOW_LIB_FILES = $(patsubst %/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz,$(SIMPLE_RVT_LINK_LIB),$(WC_NLDM_LIB_FILES)) \
+  $(ADDITIONAL_LIBS)
 
 # Functional constraints, read again once the tree is built
 export FUNC_SDC_FILE = $(CURDIR)/constraints/balingen_mmu_func.sdc

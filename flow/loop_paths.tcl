@@ -23,3 +23,22 @@ loop_path "scheduler pick loop" {u_scheduler.pick_*/D}
 # Say where the worst clock-gate enable stands
 puts "loop paths: worst clock-gate enable"
 report_checks -corner slow -path_delay max -to [get_pins */ENA] -format full -digits 1
+
+# ECN revision: the ramp and mark paths, and no path from the ECN registers into either loop
+if {[info exists ::env(LOOP_PATHS_ECN)] && $::env(LOOP_PATHS_ECN)} {
+  loop_path "ECN ramp (E1 multiply)" {u_ecn.e2_ramp*/D}
+  loop_path "ECN mark (E2 compare to the post register)" {u_admission.enq_post_descriptor[63]*/D}
+
+  set start_pattern {u_ecn.*/CLK}
+  if {[info exists ::env(LOOP_PATHS_ECN_FROM)]} {
+    set start_pattern $::env(LOOP_PATHS_ECN_FROM)
+  }
+  set ecn_starts [get_pins -hierarchical $start_pattern]
+  set loop_ends [concat [get_pins -hierarchical {u_admission.current_*/D}] [get_pins -hierarchical {u_scheduler.pick_*/D}]]
+  set into_loops [find_timing_paths -from $ecn_starts -to $loop_ends -path_delay max -unconstrained]
+  puts "loop paths: [llength $into_loops] paths from [llength $ecn_starts] registers ($start_pattern) into [llength $loop_ends] loop register inputs"
+  if {[llength $into_loops] != 0} {
+    puts "FAIL loop paths: an ECN register reaches a loop register"
+    exit 1
+  }
+}
