@@ -103,26 +103,40 @@ The ECN mark reads the selected depth but writes no loop register, so it adds no
 ECN marking
 ~~~~~~~~~~~
 
-The ECN revision decides the mark of each packet beside the admission decision, from values that are ready at the start of E2, and registers it at E3 with the rest of the posted descriptor. The rule is the interface specification's (ECN marking).
+The ECN revision decides the mark of each packet beside the admission decision, from values that are ready at the start of E2, and registers it at E3 with the rest of the posted descriptor. The rule is the interface specification's (ECN marking). For a request taken at edge k, the E1 register holds it from edge k+1 and the E2 registers, current_depth among them, from edge k+2. The decision is formed in the cycle after edge k+2 and takes effect at edge k+3, when the loop registers, the E3 post register and the response register load.
 
-In E1 the request's class selects ECN_MIN, ECN_MAX, ECN_SLOPE and the enable bit, and the generator's low byte r is multiplied by ECN_SLOPE. The product shifted right by 8 (16 bits), ECN_MIN, ECN_MAX and the enable bit are registered into E2, and the generator steps eight places when E1 holds a decided packet. The 8 x 16 multiply is the longest step, about 14 levels after the 3-level class select, which leaves about 100 ps of the 877 ps budget.
+In E1, from edge k+1 to k+2, the request's class selects ECN_MIN, ECN_MAX, ECN_SLOPE and the enable bit, and the generator's low byte r is multiplied by ECN_SLOPE. The product shifted right by 8 (16 bits), ECN_MIN, ECN_MAX and the enable bit are registered into E2 at edge k+2, and the generator steps eight places at the same edge when E1 holds a decided packet. A core reset presets the generator to 0xACE1, since a cleared generator would stay at 0. The multiply is the longest step: about 3 levels of class select, 1 of partial products, 8 of reduction and 8 of carry propagation into bits 23:8, 20 levels in all, which is the plan's limit for one cycle. The synthesis and layout slack of this path is reported in the run records of the ECN revision.
 
-In E2 the depth that the decision compares (current_depth, a loop register loaded in E1 with its forwarding already applied) is compared with ECN_MIN and ECN_MAX, and depth - ECN_MIN with the registered product. These are about 10 levels from registers to the mark flop of the E3 post register, which is loaded only for admitted packets, so the mark needs no term from the decision. ECN_MARKED counts from the E3 register and is read like the other west-side registers. The mark reads the loop register current_depth and writes no loop register: it adds three comparator loads to each depth bit and no level to the admission loop. On the dequeue side the mark rides in the descriptor, so the scheduler loop is unchanged.
+In E2, from edge k+2 to k+3, current_depth holds the depth that this request's decision compares, and it is compared with ECN_MIN and ECN_MAX, and depth - ECN_MIN with the registered product. These are about 10 levels from registers to the mark flop of the E3 post register at edge k+3. Only admitted packets are posted, so the mark flop needs no term from the decision. ECN_MARKED is incremented from the E3 register (a posted packet with its mark set), and a read adds the mark still held there, so a request taken at edge k+1, whose read is taken in its own E2 cycle, already counts the packet taken at edge k, as the specification requires. Nothing is added to the decision's fan-out. The mark reads the loop register current_depth and writes no loop register: it adds three comparator loads to each depth bit and no level to the admission loop. On the dequeue side the mark rides in the descriptor, so the scheduler loop is unchanged.
 
-The descriptor store keeps the mark in bit 58 of the bank word, of which the base revision uses 58 of 64 bits. The post queue, the write queues with their forwarding, the refill path and the head cache each grow by one bit per entry, and the egress register carries it to deq_data bit 63.
+The descriptor store keeps the mark in bit 63 of the 64-bit bank word, which the base revision writes as 0. The word that the post queue and the write queues carry grows from 58 to 59 bits, with the mark as its top bit, and the refill path, the head cache and the egress skid buffer each carry it, so the egress register puts it on deq_data bit 63.
 
-=====================================================  =====  ===========
-Part                                                   Flops  Cells
-=====================================================  =====  ===========
-ECN_MIN, ECN_MAX, ECN_SLOPE of 8 classes, ECN_ENABLE   344    about 500
-generator, E2 registers, ECN_MARKED                    80     about 200
-8 x 16 multiply, compares, class select                        about 650
-register decode and read select                                about 300
-mark bit in post queue, write queues, head cache       about 80  about 150
-total                                                          about 1,800
-=====================================================  =====  ===========
+.. list-table::
+   :header-rows: 1
 
-That is about 4% of the base revision's 48,818 cells, half the 8% that the architecture allowed, which put the ECN revision at 56% utilization. At 4% the ECN revision lands near 51.7% x 1.04 = 54% in the frozen outline. The measured growth after synthesis is given under Size, and the 56% target stays the limit that the ECN revision's own check holds it to.
+   * - Part
+     - Flops
+     - Cells
+   * - ECN_MIN, ECN_MAX, ECN_SLOPE of 8 classes, ECN_ENABLE
+     - 344
+     - about 500
+   * - generator, E2 registers, ECN_MARKED
+     - 80
+     - about 200
+   * - 8 x 16 multiply, compares, class select
+     -
+     - about 650
+   * - register decode and read select
+     -
+     - about 300
+   * - mark bit in the post queue, write queues, head cache and skid buffer
+     - about 80
+     - about 150
+   * - total
+     - about 500
+     - about 1,800
+
+That is about 4% of the base revision's cells, half the 8% that the architecture allowed, which put the ECN revision at 56% utilization. Synthesis measured 50,475 cells for the ECN revision against 48,828 for the base revision with the same settings, 1,647 cells (3.4%) and 496 flops more, so the planned size of the ECN revision is corrected to about 3.5% over the base. At that growth the ECN revision lands near 51.7% x 1.035 = 53.5% in the frozen outline. The 56% target stays the limit that the ECN revision's own utilization check holds it to, and the routed figure is in the run records of the ECN revision.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
@@ -282,7 +296,7 @@ Statistics                 corners      2,500           0
 Total                      all          43,500          1,800
 =========================  ===========  ==============  ===================
 
-The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The architecture allowed 8% for the ECN revision. The plan for ECN marking (Admission loop, ECN marking) estimates about 1,800 cells, 4%, so about 50,600 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
+The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The architecture allowed 8% for the ECN revision. The plan for ECN marking (Admission loop, ECN marking) estimated about 1,800 cells, and synthesis measured 1,647 more (3.4%), 50,475 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
 
 Floorplan
 ---------
