@@ -303,7 +303,7 @@ Dequeue (deq_data)
 
 Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets dequeued and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified; over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet of its quantum's share.
 
-The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single queue is served at least once every five cycles.
+The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark. A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
 
 Release (rel_data)
 ------------------

@@ -410,7 +410,7 @@ Outline and utilization
 
 In this plan utilization is standard-cell area (taps included, fill and decap excluded) over core area less macro area. At RTL freeze the outline is set from the first routed base revision. The core less macros is its routed cell area divided by 0.52, the macros' 5,822 um2 are added, and the result is drawn at 3:2, snapped to rows and sites and no narrower than 180 um. The ECN revision then uses the same outline and lands near 52% x 1.08 = 56%.
 
-The RTL was frozen at commit af998eb, after the first whole sign-off run and the fixes it called for. The first routed base revision, on the core derived from synthesis (189.2 x 129.6 um), had 9,630 um2 of cells and taps. That gives a core less macros of 9,630 / 0.52 = 18,519 um2 and a core of 24,341 um2, which drawn at 3:2 and snapped to the 0.432 x 2.16 um grid is 191.376 x 127.44 um. The die adds 2.16 um on each side, 195.696 x 131.76 um (25,785 um2). The floorplan generator holds this outline as its default. On it the routed base revision measures 9,597 um2 of cells and taps, 51.7% by this plan's definition and 63.2% as sign-off counts it, and the ECN revision's 8% more cells would land at 55.8%.
+The RTL was frozen at commit af998eb, after the first whole sign-off run and the fixes it called for. One fix came after the freeze. A bench case found that the post queue of the descriptor store could overflow, and lose a descriptor, when a bank's write queue stays at its high-water mark under full-rate enqueues, because the stall was set one entry too late. The stall level was lowered by one (run record "Surviving mutants", and the case in the store run), which changes no outline figure. The first routed base revision, on the core derived from synthesis (189.2 x 129.6 um), had 9,630 um2 of cells and taps. That gives a core less macros of 9,630 / 0.52 = 18,519 um2 and a core of 24,341 um2, which drawn at 3:2 and snapped to the 0.432 x 2.16 um grid is 191.376 x 127.44 um. The die adds 2.16 um on each side, 195.696 x 131.76 um (25,785 um2). The floorplan generator holds this outline as its default. On it the routed base revision measures 9,597 um2 of cells and taps, 51.7% by this plan's definition and 63.2% as sign-off counts it, and the ECN revision, at the 8% more cells that the architecture allowed, would land at 55.8%.
 
 The channels (4 x 8 x 42 = 1,344 um2) hold only buffers, so the placement density in the rest of the core is higher than the utilization. Sign-off's utilisation_pct counts cells, taps and macros over the whole core, about 12 points above this plan's figure. The floorplan check script reports both figures (R12).
 

@@ -277,12 +277,14 @@ module mmu_desc_store
     end
   end
 
-  // Up to five more posts arrive after the stall is seen, one more sits in the post stage
+  // Up to six more posts arrive once the stall is set: five in the enqueue pipeline and one
+  // in the post stage. A bank held at its write queue's high-water mark stops the queue's
+  // head, so the stall is set at two waiting entries to keep the eight places enough.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_stall <= 1'b1;
     end else begin
-      store_stall <= 32'(waiting_count_next) > POST_DEPTH - 6
+      store_stall <= 32'(waiting_count_next) > POST_DEPTH - 7
                   || (short_of_indices && !let_one_in);
     end
   end

@@ -104,6 +104,21 @@ After the change the sign-off was run with ``--only design,bench`` and then with
 Findings outside the mutants
 ----------------------------
 
-While looking for a sequence that blocks a bank, the scratch bench tripped the assertion ``post queue overflow`` (``mmu_post_queue.sv:77``) on the unchanged RTL, in every variant tried. The traffic was legal: packet requests at full rate to all 32 queues (64 to 1,024 bytes, up to 12 queued in each), deq_ready held at 1, and releases held back and then sent for one bank at a time, for 4 or 10 cycles in each 16. A probe in the scratch copy showed that bank's write queue held full while the post queue grew by one each cycle. store_stall rises once the count for the next cycle exceeds 2, that is at 3, and six posts can still follow, so the queue needs nine places and has eight. This breaks the rule of the Balingen-MMU interface specification, section Enqueue ready, that every request transferred while enq_ready is 1 is accepted. No bench run covers it yet, because such a run fails until the RTL is fixed.
+While looking for a sequence that blocks a bank, the scratch bench tripped the assertion ``post queue overflow`` (``mmu_post_queue.sv:77``) on the unchanged RTL, in every variant tried. The traffic was legal: packet requests at full rate to all 32 queues (64 to 1,024 bytes, up to 12 queued in each), deq_ready held at 1, and releases held back and then sent for one bank at a time, for 4 or 10 cycles in each 16. A probe in the scratch copy showed that bank's write queue held full while the post queue grew by one each cycle. store_stall rises once the count for the next cycle exceeds 2, that is at 3, and six posts can still follow, so the queue needs nine places and has eight. This breaks the rule of the Balingen-MMU interface specification, section Enqueue ready, that every request transferred while enq_ready is 1 is accepted.
 
 The same bench showed queue 15, backlogged alone with deq_ready held at 1, waiting up to 32 cycles between dequeues on the unchanged RTL when one bank took releases for 64 cycles in a row. The specification states that a single queue is served at least once every five cycles without a condition on the banks.
+
+Post-queue overflow: case and fix
+---------------------------------
+
+The store run now holds a directed case for it. It keeps about 48 descriptors of bank 3 at egress, steers the tails of all 24 drop-eligible queues into bank 3, releases the held descriptors one per cycle so that bank 3's write queue stays at its high-water mark, and then sends one packet to each of the 24 queues. Every post then waits behind bank 3, and the post queue grows by one entry each cycle. The case checks that it built this state (24 tails in the bank, at least 40 descriptors held, every burst packet from bank 3, enq_ready low at least once) and that every admitted packet leaves exactly once and in order. On the RTL of the freeze it fails::
+
+  [49234000] %Error: mmu_post_queue.sv:77: Assertion failed in balingen_mmu_tb.dut.u_desc_store.u_post_queue: post queue overflow
+
+With the assertion removed from a scratch copy, the lost descriptor shows at the ports::
+
+  BENCH FAIL [store] edge 44370: queue 12 dequeued with nothing admitted (word 3031200000000000)
+
+Two fixes were tried on scratch copies. A post queue of nine entries alone does not fix it, because the stall level follows the depth and rises to four, so ten places would be needed. Setting the stall one entry earlier, at two waiting entries, fixes it: the queue then peaks at exactly eight of eight, all twelve runs pass, and the workload stays at 1,000 enqueues and 1,000 dequeues per 1,000 cycles. The RTL takes that fix, one line in the descriptor store, after the freeze. The store run grows by about 3% in cycles.
+
+The specification's claim that a single queue is served at least once every five cycles now states its condition: no bank held at its write queue's high-water mark.

@@ -66,6 +66,7 @@ class mmu_bench;
   longint reason_count[8];
   longint deq_count_queue[QUEUES];
   longint deq_bytes_queue[QUEUES];
+  int     last_index[QUEUES];
 
   mmu_model model;
 
@@ -116,6 +117,7 @@ class mmu_bench;
   bit        rel_hold_lossless = 0;
   bit        rel_hold_all = 0;
   int        rel_bank_only = -1;
+  int        rel_bank_kept = -1;
   bit        rel_flush = 0;
   int        rel_percent = 100;
   egress_t   egress[$];
@@ -880,7 +882,8 @@ class mmu_bench;
   endtask
 
   function bit release_held(bit [31:0] word);
-    if (rel_hold_all || rel_hold_ports[word[31:30]] || (rel_bank_only >= 0 && word[14:12] != rel_bank_only)) begin
+    if (rel_hold_all || rel_hold_ports[word[31:30]] || (rel_bank_only >= 0 && word[14:12] != rel_bank_only) ||
+        int'(word[14:12]) == rel_bank_kept) begin
       return 1;
     end
     if (word[24:23] == CHARGE_SHARED) begin
@@ -1006,6 +1009,7 @@ class mmu_bench;
     deq_transfers++;
     deq_count_queue[q]++;
     deq_bytes_queue[q] += word[42:29];
+    last_index[q] = index;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1957,6 +1961,117 @@ class mmu_bench;
     rel_hold_ports = 0;
   endtask
 
+  function int held_in_bank(int bank);
+    int count;
+    count = 0;
+    foreach (egress[i]) begin
+      if (int'(egress[i].word[14:12]) == bank) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A queue's next packet takes the bank after that of its last one while
+  // that bank has a prefetched index, so a queue whose last packet left from
+  // bank b - 1 has its tail in bank b
+  function int steps_to_bank(int q, int bank);
+    return (bank + BANKS - 1 - last_index[q] % BANKS) % BANKS;
+  endfunction
+
+  // Case h: the tails of every drop-eligible queue are moved into one bank,
+  // and egress then releases that bank's descriptors one per cycle. With its
+  // prefetch full, each release is linked onto the free list, so the bank's
+  // write queue stays at its high-water mark. A burst of one packet for each
+  // of those queues posts to that bank only, so the posts wait in order while
+  // requests are still taken. Every request taken with enq_ready at 1 must be
+  // queued and leave.
+  task posts_behind_full_bank();
+    int     errors_before;
+    int     bank;
+    int     queues[$];
+    int     stock;
+    int     missed;
+    longint ready_low_start;
+    longint release_start;
+    longint burst_start;
+    errors_before = errors;
+    bank = 3;
+    default_traffic();
+    rel_delay_min = 1;
+    rel_delay_max = 3;
+    for (int c = LOSSLESS_VCS; c < CLASSES; c++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        queues.push_back(queue_of(p, c));
+      end
+    end
+
+    // Keep the bank's descriptors at egress, two of each queue
+    rel_bank_kept = bank;
+    repeat (2 * BANKS) begin
+      foreach (queues[i]) begin
+        send_expect(packet_word(queues[i] / CLASSES, queues[i] % CLASSES, 0, 64), REASON_ADMIT);
+      end
+    end
+    wait_responses();
+    `WAIT_FOR(model.queued_packets() == 0, 2000, "the packets that leave the held descriptors")
+
+    // Move every tail into the bank. Space the packets, so that each bank has
+    // a prefetched index at every allocation and no tail skips a bank.
+    foreach (queues[i]) begin
+      repeat (steps_to_bank(queues[i], bank)) begin
+        send_expect(packet_word(queues[i] / CLASSES, queues[i] % CLASSES, 0, 64), REASON_ADMIT);
+        wait_script();
+        cycles(3);
+      end
+    end
+    wait_responses();
+    `WAIT_FOR(model.queued_packets() == 0, 2000, "the packets that move the tails")
+    missed = 0;
+    foreach (queues[i]) begin
+      if (steps_to_bank(queues[i], bank) != 0) begin
+        missed++;
+      end
+    end
+    `WAIT_FOR(egress.size() == held_in_bank(bank), 500, "the releases of the other banks")
+    cycles(20);
+    stock = held_in_bank(bank);
+    $display("test store: %0d descriptors of bank %0d held, %0d of %0d tails in the bank", stock, bank,
+             queues.size() - missed, queues.size());
+    if (missed != 0 || stock < 40) begin
+      fail("scenario: case h could not hold the bank's write queue at its high-water mark");
+    end
+
+    // Release the bank's descriptors, then send the burst behind the first links
+    ready_low_start = ready_low_cycles;
+    release_start = rel_transfers;
+    burst_start = edge_count;
+    rel_bank_kept = -1;
+    rel_bank_only = bank;
+    rel_flush = 1;
+    cycles(8);
+    foreach (queues[i]) begin
+      send_expect(packet_word(queues[i] / CLASSES, queues[i] % CLASSES, 0, 64), REASON_ADMIT);
+    end
+    wait_script(200);
+    `WAIT_FOR(model.queued_packets() == 0, 500, "every packet of the burst to leave")
+    `WAIT_FOR(held_in_bank(bank) == 0, 500, "the releases of the bank")
+    $display("test store: %0d releases of bank %0d in %0d cycles, enq_ready low in %0d", rel_transfers - release_start,
+             bank, edge_count - burst_start, ready_low_cycles - ready_low_start);
+    if (ready_low_cycles == ready_low_start) begin
+      fail("scenario: enq_ready never fell in case h, so the bank's write queue was not held");
+    end
+    foreach (queues[i]) begin
+      if (last_index[queues[i]] % BANKS != bank) begin
+        fail($sformatf("scenario: case h packet of queue %0d left from bank %0d", queues[i], last_index[queues[i]] % BANKS));
+      end
+    end
+    rel_bank_only = -1;
+    rel_flush = 0;
+    quiesce(1);
+    check_passed("case h: posts waiting for a bank held at its high-water mark", errors_before);
+  endtask
+
   task test_store();
     int errors_before;
     int q;
@@ -2140,6 +2255,8 @@ class mmu_bench;
     rel_bank_only = -1;
     quiesce(1);
     check_passed("one bank under full load, write queue at its high-water mark", errors_before);
+
+    posts_behind_full_bank();
 
   endtask
 
