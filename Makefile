@@ -12,11 +12,13 @@ REVISION_DIR := $(BUILD)
 DESIGN_JSON := design.json
 SIGNOFF_CONFIG := signoff/balingen_mmu.toml
 LAYOUT_PICTURE := doc/layout.png
+CONGESTION_PICTURE := doc/congestion.png
 else
 REVISION_DIR := $(BUILD)/$(REVISION)
 DESIGN_JSON := $(REVISION_DIR)/design.json
 SIGNOFF_CONFIG := signoff/balingen_mmu_$(REVISION).toml
 LAYOUT_PICTURE := doc/layout_$(REVISION).png
+CONGESTION_PICTURE := doc/congestion_$(REVISION).png
 endif
 
 SYNTH_DIR := $(REVISION_DIR)/synth
@@ -190,6 +192,7 @@ $(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256
 	mkdir -p $(FINAL)
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(abspath $(FINAL)) \
 	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	touch $(FINAL)/6_final.*
 	cat $(REPORTS)/7_eco.rpt
 
 # GDS of the final layout, merged with the macros' layouts
@@ -201,13 +204,13 @@ $(FINAL)/6_final.gds: $(FINAL)/6_final.odb
 	$(FINAL_MAKE) do-gds
 
 # Pictures of the final layout and of the global route's congestion
-pictures: $(LAYOUT_PICTURE)
+pictures: $(LAYOUT_PICTURE) $(CONGESTION_PICTURE)
 
 $(LAYOUT_PICTURE): $(FINAL)/6_final.odb flow/pictures.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(FINAL)/6_final.def \
 	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
-doc/congestion.png: $(RESULTS)/5_1_grt.odb flow/pictures.tcl
+$(CONGESTION_PICTURE): $(RESULTS)/5_1_grt.odb flow/pictures.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/5_1_grt.def \
 	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1
 
@@ -394,6 +397,8 @@ signoff:
 	tests/ci_steps.sh \
 	  $(call revision_steps,base,signoff/balingen_mmu.toml) \
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
+	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
+	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
@@ -418,7 +423,7 @@ loop-paths-fails: $(FINAL)/6_final.odb
 doc/layout_small.png: doc/layout.png
 	convert $< -resize 480x -colors 64 PNG8:$@
 
-pictures: doc/layout_small.png
+pictures: $(if $(filter base,$(REVISION)),doc/layout_small.png)
 
 # Views for the level above
 include handoff/Makefile.inc

@@ -1,0 +1,313 @@
+Balingen-MMU integration
+========================
+
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in two revisions, base and ECN, which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+
+Views
+-----
+
+``make handoff`` writes the views of both revisions from their final layouts, reads them back at a one-instance top and checks that the two revisions' pins are identical. The base revision's views are in ``build/handoff``, the ECN revision's in ``build/ecn/handoff``. ``make REVISION=ecn handoff`` builds and reads back one revision alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - balingen_mmu.gds
+     - Layout with the standard cells merged. The SRAM macros have abstracts only, so their cells are empty.
+   * - balingen_mmu.v
+     - Netlist without fill, tap and decap cells and without supply connections. Tie cells are kept.
+   * - balingen_mmu.lef
+     - Abstract with every pin and both supplies.
+   * - balingen_mmu.spef
+     - Parasitics of the routed block. ASAP7 has one set of extraction rules, so one file serves both corners.
+   * - balingen_mmu_func_slow.sdc, balingen_mmu_func_fast.sdc, balingen_mmu_shift_slow.sdc, balingen_mmu_shift_fast.sdc
+     - Constraints of the functional and the scan shift mode, at SS (slow) and at FF (fast). Each stands alone and sources nothing.
+   * - balingen_mmu_func_slow.lib, balingen_mmu_func_fast.lib, balingen_mmu_shift_slow.lib, balingen_mmu_shift_fast.lib
+     - Timing models of each mode at SS and FF, each a cell ``balingen_mmu`` in a library of the file's name.
+   * - balingen_mmu_pins.txt
+     - Pin table: name, direction, edge, layer, centre and size of every pin shape, in um.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - die
+     - 195.696 x 131.76 um (25,785 um2)
+   * - core
+     - 191.376 x 127.44 um, 2.16 um inside the die on every side
+   * - orientation
+     - R0, so that each edge faces the neighbour that its pins serve
+   * - routing inside the block
+     - signals on M2 to M7, supply mesh on M8 and M9
+
+The abstract obstructs M1 to M9 and the Vt implant layers over the whole outline, so you route nothing across the block and reach each pin from outside its edge on the pin's own layer. The north edge carries no pin, and the bank row lies along it. The pin shapes are small (0.084 x 0.024 um on M4, for example), so leave room at each pin edge for the wires to the neighbours' registers.
+
+Pins
+----
+
+Every signal pin sits on the die edge. The table gives the spans from the pin table of the base revision. The ECN revision's pins are identical, which ``make handoff`` checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 16 38
+
+   * - Edge
+     - Ports
+     - Layers
+     - Span
+   * - west
+     - enqueue and response: enq_valid, enq_data[95:0], enq_ready, rsp_valid, rsp_data[23:0] (123 pins)
+     - M4 and M6
+     - y 23.2 to 85.4 um
+   * - east
+     - dequeue and release: deq_valid, deq_data[63:0], deq_ready, rel_valid, rel_data[31:0] (99 pins)
+     - M4 and M6
+     - y 23.3 to 85.3 um
+   * - south
+     - scan_en and chains 0 to 5 at x 12.7 to 24.7 um, credits in at x 62.4 to 94.3 um, core_rst_n, core_clk, mac_clk and mac_rst_n at x 96.3 to 99.3 um, credits out at x 101.3 to 133.4 um, chains 6 to 11 at x 171.9 to 182.9 um (95 pins)
+     - M5 and M7
+     - x 12.7 to 182.9 um
+   * - north
+     - none
+     -
+     -
+
+VDD and VSS are straps on M9 across the whole height of the block (y 2.151 to 129.609 um), ten of each, 2 um wide, every 20 um. VDD straps are centred at x = 11.76 + 20k um and VSS straps at x = 8.16 + 20k um, for k = 0 to 9.
+
+Supply and IR drop
+------------------
+
+The block's IR figure assumes that C4 bumps land directly on its M9 straps, every 40 um for each rail, each feeding the straps of its rail under a 16 um pad. In block coordinates the VDD bumps are centred at (11.76 + 40i, 12.151 + 40j) um and the VSS bumps at (31.76 + 40i, 32.151 + 40j) um, for i = 0 to 4 and j = 0 to 2, which gives 15 bumps a rail. Place the block so that your bump grid falls on these sites.
+
+The limit of 2% a rail (14 mV at the typical 0.7 V) was given to the block whole, because the block was planned as a flat design fed straight from its bumps. Sign-off measured 1.21% (8.5 mV) on the base revision. Any drop in the package, the bumps or a grid of yours comes on top of that figure, and a bump grid off these sites needs the IR check run again with your sites.
+
+Clocks
+------
+
+Both clocks come from the level above. The block has no PLL, divider or generated clock, and the two clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 16 44
+
+   * - Clock
+     - Period
+     - Pin
+     - Registers
+     - Mean arrival at the registers, base revision
+   * - core_clk
+     - 1.111 ns (900 MHz)
+     - south, x 97.36 um
+     - all but the MAC side of the credit FIFOs
+     - 251.7 ps at SS, 140.5 ps at FF
+   * - mac_clk
+     - 1.2412 ns (805.66 MHz)
+     - south, x 98.36 um
+     - crd_in capture, crd_out launch, the MAC halves of the credit FIFOs
+     - 178.7 ps at SS, 97.2 ps at FF
+
+The mean arrivals count from the clock pin driven by a BUFx4_ASAP7_75t_R, as the constraints assume. The port budgets below count from the block's registers, so clock your registers at the other end of each port near the block's mean arrival. The constraints allow 33 ps of setup and 8 ps of hold uncertainty on both clocks. Every crossing between core_clk and mac_clk lies inside the block, through two-stage synchronizers and asynchronous FIFOs, and is bounded to one core_clk period there.
+
+Resets
+------
+
+Each domain has its own active-low reset, which you may assert at any time, unaligned to either clock. The block releases it through a two-stage synchronizer in its own domain, so the domain leaves reset two of its clock edges after the pin rises. Keep the domain's clock running while its reset is asserted. A pulse of any length resets the domain fully, because the synchronizer stretches it to at least two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Core domain
+     - MAC domain
+   * - core_rst_n alone
+     - Clears queues, counters, configuration and statistics. enq_ready, rsp_valid and deq_valid fall at the assertion and stay 0 until 8 cycles after the release. The initialization exchange then runs for every port.
+     - Sees the core reset through its own synchronizer, stops and clears its FIFO halves. A message already in its output register may still leave within 4 mac_clk cycles of the assertion.
+   * - mac_rst_n alone
+     - Keeps queues, counters and credit totals, clears its FIFO halves and runs the initialization exchange for every port once the MAC domain runs again.
+     - Clears its registers and FIFO halves. crd_out_valid falls at the assertion.
+
+The first transfer after a reset may come in the first cycle in which ready or valid allows it. enq_ready and rsp_valid fall through gates driven by core_rst_n itself. deq_valid and crd_out_valid fall through the asynchronous clear of their domain's reset synchronizer. Section Resets of *Balingen-MMU interface* gives the full rules.
+
+Port timing
+-----------
+
+Every data port is registered next to its pin. The budgets are the outside delay that the neighbour may take, counted from the block's mean clock arrival, with a BUFx4_ASAP7_75t_R driving every input and 10 fF on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 20 22
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget in and out, func
+     - Budget in and out, shift
+   * - enq_*, rsp_*
+     - west
+     - core_clk
+     - 445 ps
+     - 40% of 10 ns
+   * - deq_*, rel_*
+     - east
+     - core_clk
+     - 500 ps
+     - 40% of 10 ns
+   * - crd_*
+     - south
+     - mac_clk
+     - 680 ps
+     - 40% of 10 ns
+   * - scan_en, scan_in[10:0], scan_out[10:0]
+     - south
+     - core_clk
+     - 40% of the period
+     - 40% of 10 ns, scan_en on both clocks
+   * - scan_in[11], scan_out[11]
+     - south
+     - mac_clk
+     - 40% of the period
+     - 40% of 10 ns
+   * - core_rst_n, mac_rst_n
+     - south
+     - own domain
+     - asynchronous, bounded to 1.111 ns
+     - 40% of 10 ns
+
+The hand-off constraints write each budget against one register of the block, the one whose clock arrival is nearest the mean of all registers. They give that register's early and late clock arrival as numbers, so that they time the ports as sign-off did. The arrivals differ by corner, so each mode has one file for SS and one for FF, and you read each with the model of the same name. The clocks must be propagated. The constraints derate the SRAM library cells by name, which matches nothing in a session without the SRAMs' Liberty. In func mode each reset is bounded to one core_clk period with clock latency ignored and has no removal check, and the reset's paths to enq_ready and rsp_valid keep the output budget under that bound.
+
+Scan
+----
+
+The 12 chains run from scan_in[i] to scan_out[i]. No chain mixes clocks, so the chains have no lockup latch, and the reset synchronizers' flops stay out of them. The kit's scan flop has an inverted output only, so every stage inverts, and a chain of an odd length inverts as a whole. The lengths below are the base revision's. The ECN revision has more flops, and its lengths come from ``make REVISION=ecn scan-shift`` in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 18 24
+
+   * - Chains
+     - Clock
+     - Pins
+     - Flops
+     - Inverting
+   * - 0, 1, 3, 5
+     - core_clk
+     - south, west end
+     - 1,200 each
+     - no
+   * - 2, 4
+     - core_clk
+     - south, west end
+     - 1,201 each
+     - yes
+   * - 7, 9
+     - core_clk
+     - south, east end
+     - 1,200 each
+     - no
+   * - 6, 8, 10
+     - core_clk
+     - south, east end
+     - 1,201 each
+     - yes
+   * - 11
+     - mac_clk
+     - south, east end
+     - 276
+     - no
+
+In func mode scan_en must be held at 0, and the func constraints set it so by case analysis. In shift mode both clocks run at 10 ns (100 MHz) and scan_en is timed to every scan flop and clock gate of both clocks, with 40% of the period outside the block. Capture cycles use the functional clocks and are covered by the func mode.
+
+Timing models
+-------------
+
+There is one model for each mode and corner. The shift models differ from the func ones at the ports, so you need both: in func mode scan_en has no arcs at all and the resets have no hold arcs, while in shift mode scan_en has setup and hold arcs against both clocks and each reset has them against its clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Standard cells
+     - SRAM macros
+   * - SS (slow)
+     - 0.63 V, 100 C
+     - typical only (0.7 V, 25 C), derated by 10%
+   * - FF (fast)
+     - 0.77 V, 0 C
+     - typical only (0.7 V, 25 C), derated by 10%
+
+Each model was written from the routed block and its extracted wires, with one corner loaded, from the mode's constraints without the port drivers and without the bounds between core_clk and mac_clk. A driver on the clock port would be counted into every arc, and the clock-to-clock bounds reach no port arc: the models come out the same, bit for bit, with them. Use the models as follows.
+
+* Propagate the clocks. Under ideal clocks the model takes its clock tree delay off every arc, as if the block's registers were clocked at the ideal edge.
+* Derate the block's instance like any cell, 5% early and late on cell delays, as the hand-off constraints do. The clock-to-output and combinational arcs are written without the derate. The setup and hold arcs already hold the block's own 5%, so do not derate checks.
+* Keep the block's bounds between core_clk and mac_clk where a port path crosses. In shift mode core_rst_n reaches the MAC side's copy of the core reset synchronizer, and scan_en reaches registers of both clocks, and the block bounds those paths to 10 ns with clock latency ignored and no hold check. The hand-off constraints do so at any top whose clocks keep the names core_clk and mac_clk.
+
+The models cannot carry everything that the constraints say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Left out
+     - Effect at your level
+   * - the reset bound with clock latency ignored (func)
+     - Each reset's recovery arcs are ordinary checks that count the clock latency, so the top reads up to 137 ps more slack on them than the block (mac_rst_n at SS). The paths from core_rst_n to enq_ready and rsp_valid read the same as in the block.
+   * - reset removal (func)
+     - No hold arcs for either reset, as the block takes the removal check out.
+   * - reset assertion to deq_valid and crd_out_valid
+     - Untimed in the block and the models, because the timer does not pass through a flop's asynchronous clear. Timed apart on the base revision at SS, core_rst_n reaches deq_valid in 578.1 ps, 32.9 ps inside the func bound to that output, and mac_rst_n reaches crd_out_valid in 279.9 ps.
+   * - unread inputs and constant outputs
+     - No arcs on enq_data[23:0] and [43:40], rel_data[4:0], crd_in_data[24:16] and crd_out_data[24:16].
+   * - the wire inside the block at an input
+     - The model gives each input a lumped capacitance, which your driver sees whole. On inputs with a long wire inside the block, hold reads a few ps better through the model than in the block (up to 4.4 ps on the base revision).
+   * - clock reconvergence credit at outputs
+     - The constraints' numbers give no credit for the clock path that an output's register shares with the reference register, so an output reads less slack than in the block, by up to the reference register's late less early clock arrival (23.8 ps on the base revision at SS).
+
+The models also give each clock's minimum period, which comes from the block's internal paths (1,073.2 ps for core_clk at SS on the base revision), and the clock tree delay from each clock pin to its registers. The run record *Hand-off views read back* compares every port's slack through the models with the block's own.
+
+What rests on the SRAMs' typical models
+---------------------------------------
+
+The SRAMs have a typical-corner Liberty only, derated by 10% at SS and FF. No port arc passes an SRAM, because every port is registered next to its pin. These figures rest on the typical models and are estimates:
+
+* the descriptor read path from the scheduler's pick to the head cache, and through it the setup slack of core_clk and the models' minimum period of core_clk;
+* hold at the SRAM inputs;
+* the macro power (4 mW for each bank and 1.5 mW for each counter memory, as assumed) and the IR drop under the bank row.
+
+Revisions
+---------
+
+The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base revision, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. The port list, the outline and every pin are the same in both revisions. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ, and the release run (``make signoff RELEASE=1``) gives the ECN revision's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Revision
+     - Built by
+     - Views in
+   * - base
+     - ``make gds``, then ``make REVISION=base handoff``
+     - build/handoff
+   * - ECN
+     - ``make REVISION=ecn gds``, which applies the patches in eco/ecn to a copy of the sources in build/ecn/source, then ``make REVISION=ecn handoff``
+     - build/ecn/handoff
+
+``make handoff`` without a revision builds and reads back both and fails if their pin tables differ.
+
+Known weaknesses
+----------------
+
+* Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
+* Hold at FF had 8.7 ps of margin at sign-off, and the worst port had 6.0 ps in the hand-off run of the base revision.
+* The models leave out what the table above lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
+* Three mutants of the RTL survive the testbench. Two change nothing at the ports, and one changes only when a refill read is retried.
+* The ECN revision's layout is not built yet. The release run gives its figures, which this guide does not hold.
