@@ -121,3 +121,50 @@ The plan was reviewed before any design work in three independent passes, each o
      - The live domain sees the other's reset through its own synchronizer, stops, clears its half synchronously, and restarts only when both halves report clear.
      - Testbench run mac_reset: a MAC reset 15 ps before a core edge under credit traffic, plus six at random phases; Murphi credit model.
      - pass: no false credit message, no grant above the partner's
+
+ECN marking
+-----------
+
+ECN marking extends the architecture, so its part of the plan and of the specification was reviewed the same way before its RTL was written: one reviewer read only the requirements and the plan with the specification, worked concrete cases through the ECN part, and reported the five faults below, each with its failing case. The fixes are in the specification (ECN marking), the plan (Admission loop, ECN marking) and the ECN revision's RTL and testbench. The results come from the ECN revision's bench on commit ed9e32f with the descriptor-store fix, from scratch copies of its RTL with one fault each put back in, and from its final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - The plan said only that current_depth is "loaded in E1", which reads as if the E2 compare ran a cycle after the decision. Packet P to a queue at 600 cells is followed by packet N to an empty queue; compared a cycle late, P takes N's depth and goes unmarked, and with the depths swapped an empty queue's packet is marked.
+     - high
+     - The plan gives the timeline in edges: current_depth holds this request's depth from edge k+2, the mark is formed in the same cycle as the decision and registered with the post at edge k+3.
+     - Every run compares each dequeued mark with the model; the random runs send back-to-back packets to all 32 queues with random thresholds. A scratch copy whose mark reads the depth one cycle late failed all 12 runs.
+     - pass
+   * - E2
+     - ECN_MARKED counted from the E3 register, so a read taken at the edge after a marked packet answered 0 where the specification requires 1.
+     - high
+     - A read adds the mark still held in the E3 post register to the count.
+     - Admission run: ECN_MARKED read right behind a marked packet; every ECN_MARKED read is predicted by the model. A scratch copy without the read's E3 term failed 5 runs on those reads.
+     - pass
+   * - E3
+     - The 8 x 16 multiply with its class select is at least 20 levels, not the 17 that the plan gave, which is the plan's whole cycle limit.
+     - medium
+     - No structural change: the plan counts 20 levels, and the path was measured on the final layout before deciding on a carry-save split.
+     - make loop-paths on the ECN revision's final layout: the ramp register's worst path at SS, and no path from an ECN register into a loop register.
+     - pass: +108.6 ps at SS
+   * - E4
+     - r = 0 turns rule 4 into depth > ECN_MIN, so every depth above ECN_MIN is marked with at least 1/256, 17 times the plan's "about 1/S" at the default slope. A 16-bit slope cannot give p = 0.5% on a 448-cell ramp, and the register table and rule 3 disagreed when ECN_MAX is below ECN_MIN.
+     - medium
+     - The specification gives the probability as x / S rounded up to a multiple of 1/256, the floor of 1/256, the smallest p that the slope allows, and the marking when ECN_MAX is at or below ECN_MIN.
+     - Admission run: mark counts at two ramp depths against the model exactly and against the configured probability, and depth sweeps with ECN_MAX below ECN_MIN.
+     - pass
+   * - E5
+     - The plan's list of parts that carry the mark left out the egress skid buffer, so a marked packet held there during a deq_ready stall would leave unmarked, and gave no reset value for the generator, which cleared to 0 stays at 0.
+     - medium
+     - The skid buffer carries the whole dequeue word, mark included, and a core reset presets the generator to 0xACE1, as the plan now says.
+     - Runs with deq_ready held low at random compare every mark; the core_reset run checks the generator's values after each reset through the marks. Scratch copies with the mark dropped in the skid buffer (10 runs failed) or the generator seeded wrongly (12 failed).
+     - pass
+

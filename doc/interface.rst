@@ -249,14 +249,14 @@ ECN marking
 
 The ECN revision marks admitted packets for explicit congestion notification. The base revision has none of this: its mark is always 0 and the ECN register addresses are unlisted, so they read 0 and ignore writes. Everything else in this document holds for both revisions.
 
-Each class c has a minimum depth ECN_MIN[c], a maximum depth ECN_MAX[c], a ramp slope ECN_SLOPE[c] and an enable bit, bit c of ECN_ENABLE. Every class can be enabled, the lossless ones included. The depth compared is depth[q] of the packet's queue before this packet is added, the same value that check 1 under Admission compares, with every release, dequeue and earlier decision visible to it by the rule there. A packet is marked when all of these hold:
+Each class c has a minimum depth ECN_MIN[c], a maximum depth ECN_MAX[c], a ramp slope ECN_SLOPE[c] and an enable bit, bit c of ECN_ENABLE. Every class can be enabled, the lossless ones included. The depth compared is depth[q] of the packet's queue before this packet is added, with every release, dequeue and earlier decision visible to it by the rule under Admission. For a drop-eligible packet it is the value that check 1 compares, and a lossless packet sees its queue's depth by the same rule. A packet is marked when all of these hold:
 
 1. it is admitted (a dropped or malformed packet is never marked);
 2. ECN_ENABLE bit c is 1;
 3. depth[q] >= ECN_MIN[c];
 4. depth[q] >= ECN_MAX[c], or depth[q] > ECN_MIN[c] + ((r x ECN_SLOPE[c]) >> 8).
 
-Here r is the packet's 8-bit random value, given below. Below ECN_MIN a packet is therefore never marked, and at or above both ECN_MIN and ECN_MAX it is always marked. In between, with x = depth[q] - ECN_MIN[c] and S = ECN_SLOPE[c], the packet is marked for N(x) of the 256 values of r, where N(x) is the number of r in 0 to 255 with r x S < 256 x. That is min(256, ceil(256 x / S)) for S > 0, and 256 for S = 0 and x > 0. The marking probability N(x) / 256 is x / S rounded up to a multiple of 1/256, so every depth above ECN_MIN is marked with a probability of at least 1/256. To reach about p at ECN_MAX, set ECN_SLOPE to (ECN_MAX - ECN_MIN) / p. The probability just below ECN_MAX is then at most 1/256 above the straight ramp, and because ECN_SLOPE has 16 bits, p can be set no lower than (ECN_MAX - ECN_MIN) / 65,535. The sum in rule 4 is formed without overflow (17 bits).
+Here r is the packet's 8-bit random value, given below. Below ECN_MIN a packet is therefore never marked, and at or above both ECN_MIN and ECN_MAX it is always marked. In between, with x = depth[q] - ECN_MIN[c] and S = ECN_SLOPE[c], the packet is marked for N(x) of the 256 values of r, where N(x) is the number of r in 0 to 255 with r x S < 256 x. That is min(256, ceil(256 x / S)) for S > 0, and 256 for S = 0 and x > 0. The marking probability N(x) / 256 is x / S rounded up to a multiple of 1/256, so every depth above ECN_MIN is marked with a probability of at least 1/256. To reach about p just below ECN_MAX, set ECN_SLOPE to (ECN_MAX - ECN_MIN) / p. The probability there is then at most 1/256 above the straight ramp, from ECN_MAX on it is 1, and because ECN_SLOPE has 16 bits, p can be set no lower than (ECN_MAX - ECN_MIN) / 65,535. The sum in rule 4 is formed without overflow (17 bits).
 
 The random values come from a 16-bit Fibonacci linear-feedback shift register with the polynomial x^16 + x^14 + x^13 + x^11 + 1. One step shifts the state s left by one bit and puts s[15] xor s[13] xor s[12] xor s[10] into bit 0. A core reset sets the state to 0xACE1. Every packet request that is decided (kind 00 with a nonzero length, admitted or dropped, of any class, enabled or not) takes r = s[7:0], and the state then moves on by eight steps. Configuration and malformed requests take no value and leave the state unchanged. The n-th decided packet after a core reset, counting from 0, therefore takes the low byte of the state after 8n steps from 0xACE1. Its first values are 0xE1, 0xE4, 0x55 and 0xDD. mac_rst_n does not touch the generator.
 
@@ -558,7 +558,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 12:0
      - RW
      - 64
-     - ECN revision: depth in cells below which class c is never marked
+     - ECN revision: depth in cells at and below which class c is never marked while ECN_MAX is above it
    * - 0x308 + c
      - ECN_MAX[c]
      - 12:0
