@@ -375,9 +375,9 @@ ci:
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
 # Every stage of both revisions to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release bars.
+# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release bars and records the figures in runs/signoff.csv.
 RELEASE ?=
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+SIGNOFF_FLAGS := $(if $(RELEASE),--release --record)
 
 # The plan's utilization and the SLVT share of the final layout
 check-final: $(FINAL)/6_final.odb

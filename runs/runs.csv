@@ -20,3 +20,6 @@ grt-4,48828,grt,189.2x129.6,23.0,0.0,10.4,0,,9630,51.2,"tightest gcells 97% at (
 route-4,48828,route,189.2x129.6,,,,0,0,9630,51.2,"router markers after 6 iterations"
 final-4,48828,final,189.2x129.6,27.7,0.0,7.8,0,0,9630,51.2,"extracted; skew 36.1 ps at SS; hold at FF"
 final-5,48828,final,191.4x127.4,38.1,0.0,8.1,0,0,9597,51.7,"frozen outline, RTL of af998eb; sign-off setup +45.1 ps, hold +8.7 ps, SIGNOFF PASS"
+fast-1,48828,final,191.4x127.4,37.8,0.0,6.2,,0,,51.7,"fast corner with the XOR2/XNOR2/HA arcs (run record Fast-corner arcs); sign-off timing setup +46.0 ps, hold +5.5 ps"
+final-6,48624,final,191.4x127.4,27.8,0.0,9.2,,0,9558,51.5,"base, post-queue stall fix and fast-corner arcs; ECO stage found nothing; sign-off 28 passed, record moved (wire length -4.5%)"
+ecn-1,50498,final,191.4x127.4,33.5,0.0,7.0,,0,9939,53.5,"ECN revision on the frozen outline from the same floorplan script; ECO stage found nothing; [frozen] pins, pin order and outline pass"
