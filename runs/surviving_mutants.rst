@@ -122,3 +122,64 @@ With the assertion removed from a scratch copy, the lost descriptor shows at the
 Two fixes were tried on scratch copies. A post queue of nine entries alone does not fix it, because the stall level follows the depth and rises to four, so ten places would be needed. Setting the stall one entry earlier, at two waiting entries, fixes it: the queue then peaks at exactly eight of eight, all twelve runs pass, and the workload stays at 1,000 enqueues and 1,000 dequeues per 1,000 cycles. The RTL takes that fix, one line in the descriptor store, after the freeze. The store run grows by about 3% in cycles.
 
 The specification's claim that a single queue is served at least once every five cycles now states its condition: no bank held at its write queue's high-water mark.
+
+Drop counters' pending entries
+------------------------------
+
+The ECN revision's sign-off draws its own set of mutants. Besides mutants 8 and 29, one more survived there, also in base logic: ``rtl/mmu_statistics.sv:117``, the term ``rmw_issue && rmw_queue == QUEUE_W'(q)`` inverted in ``entry_enable`` of ``u_drop_stats.g_pending[2]``, the clock-gate enable of queue 2's pending entry in the drop counters. On a scratch copy of the base RTL with this change, the bench as it was before case i failed only in the random runs with seeds 1 and 3, with one error each, and the statistics run passed.
+
+With the term inverted, the entry's gate is open in every cycle except those that write queue 2's counter. A drop of queue 2 that lands in the same cycle as a low-half read of a drop counter is still stored in the entry. The next edge clears the flag again unless that cycle updates queue 2, so the drop is lost. If the next cycle does update queue 2, the gate stays shut, so the entry is merged into that update but not cleared, and the next free cycle drains it into the counter a second time. A displaced drop of any other queue is also copied into the entry for one cycle, and a low-half read of DROP_BYTES[2] in that cycle adds those bytes. Every one of these effects needs a drop and a low-half read of the drop counters in the same cycle, which only random traffic produced, and rarely for queue 2.
+
+Case i, at the end of the statistics run after case g, produces them for every queue. A dropped packet's update reaches the counters in the same cycle as a configuration read taken three edges after the packet. With egress stalled, the case sends back-to-back requests in groups of four, one group for each queue q in each of two passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Requests for queue q
+     - Unchanged design
+   * - Merge
+     - drop, drop, low half of q - 1, low half of q + 1
+     - The first drop meets the read of q + 1 and waits in the entry. The second drop, one edge later, merges the entry and clears it.
+   * - Drain
+     - drop, low half of q - 1, high half of q - 1, low half of q
+     - The drop meets the read of its own counter and waits in the entry until a cycle with no low-half read or update drains it. The next group's read of q sees it while it waits.
+
+The drop-eligible queues (classes 2 to 7) drop for shared cells, because POOL_CELLS is set to the lossless allowance plus 8 cells. The lossless queues drop as overruns (reason 4) from source port 3, whose two VCs are first filled, reserve and headroom, by four admitted packets. The packet lengths differ between the passes, so that a doubled drop in one pass and a lost drop in the other cannot cancel out. After 20 idle cycles the case reads both halves of every drop counter, and each must then equal the drops exactly. This uses the rule of the Balingen-MMU interface specification, section Statistics, that a read includes every update made 16 edges before it. The bench records the edge at which each request is taken, and the scenario fails unless every queue had two drops meet a low-half read and one drop merged at the next edge. That check was seen to fail on a scratch bench whose merge pass read the high half of q + 1 instead.
+
+On the mutated copy (the mutation on ``u_drop_stats`` only, through a parameter) the statistics run fails::
+
+  BENCH FAIL [statistics] edge 17654, 19613594:     DROP_BYTES[2] low half 000041 fits no value between 0 and 0
+  BENCH FAIL [statistics] edge 17661, 19621371:     DROP_BYTES[2] low half 006e6a fits no value between 0 and 18844
+  BENCH FAIL [statistics] edge 17786, 19760246:     DROP_BYTES[2] low half 00939c fits no value between 18844 and 28366
+  BENCH FAIL [statistics] edge 17788, 19762468:     DROP_BYTES[2] went back from 28366 to 28266
+  test statistics: 64 drops met a low-half read, 32 were merged by the next drop, 0 landed elsewhere
+  BENCH FAIL [statistics] edge 17931, 19921341:     DROP_BYTES[2] low half 006e6a fits no value between 28366 and 28366
+
+The first line is the read of queue 2 that met queue 1's displaced drop (65 bytes) and added it. The second and third show the merge pass's first drop of queue 2 counted twice (9,422 bytes), and the fourth the drain pass's drop (9,522 bytes) lost. The last is the full read after the idle stretch, 100 bytes short. The same lines appear in the ECN revision's statistics run on its RTL with the same change, 122 edges later. A further scratch copy chose the mutated queue at run time: with each of the 32 queues in turn the statistics run failed, in case i for all queues but queue 30, which the earlier drop-counter case already catches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+   * - Statistics run on the mutated copy
+     - passes
+     - fails, 5 errors in case i
+   * - Base bench runs passing, unchanged RTL
+     - 12 of 12
+     - 12 of 12
+   * - Simulated time of the statistics run
+     - 19.58 us
+     - 20.01 us
+   * - Simulated time of all 12 runs
+     - 200.99 us
+     - 201.42 us
+   * - ECN bench runs passing (patch applied to the new bench)
+     - 12 of 12
+     - 12 of 12
+
+The ECN revision's mutant check (``signoff run signoff/balingen_mmu_ecn.toml --only mutants``, 4 threads, 10 minutes) was run on the new bench. It now catches this mutant in the statistics run. Leaving out the mutants found equivalent, 20 of 20 in the control draw and 28 of 30 in the full draw are caught. The two survivors are mutants 8 and 29 above, which the ECN draw numbers 9 and 30.
+
+The case adds about 390 cycles to the statistics run, 0.43 us of simulated time and 0.2% of the base bench's total. The sign-off's simulation time (``rtl_simulation_s``) was measured while the machine was loaded beyond its 15 cores, so it varied by more than the case costs. Run back to back, the base bench gave 16.8 s and 15.4 s before and 17.2 s and 18.9 s after, and the ECN bench gave 29.7 s and 29.0 s before and 31.4 s and 27.4 s after. The sign-offs with ``--only design,bench`` gave 18.0 s for the base revision and 35.7 s for the ECN revision, the latter at the heaviest load.

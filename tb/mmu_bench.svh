@@ -2725,6 +2725,7 @@ class mmu_bench;
     check_passed("counter reads in mixed traffic", errors_before);
 
     transmit_displaced_updates();
+    drop_displaced_updates();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2804,6 +2805,140 @@ class mmu_bench;
     end
     quiesce(1);
     check_passed("case g", errors_before);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Statistics: drops that meet a low-half read
+
+  function bit drop_low_read(bit [95:0] word);
+    return word[95:94] == 2'b10 && word[93:88] == 6'h04 && !word[82];
+  endfunction
+
+  // Lossless queues drop from the last source port, whose VCs are kept full.
+  // The length differs between passes, so that a lost drop of one pass and a
+  // doubled drop of the other cannot cancel out.
+  function void send_drop(int q, int pass);
+    int port;
+    int class_id;
+    port = q / CLASSES;
+    class_id = q % CLASSES;
+    if (class_id < LOSSLESS_VCS) begin
+      send_expect(packet_word(port, class_id, PORTS - 1, 64 + q + 32 * pass), REASON_LOSSLESS_OVERRUN);
+    end else begin
+      send_expect(packet_word(port, class_id, 0, 9000 + 211 * q + 100 * pass), REASON_SHARED_CELLS);
+    end
+  endfunction
+
+  // Case i: every queue's drop counter takes updates that land in the same
+  // cycle as a low-half read of the drop counters, so each waits in the
+  // queue's pending entry. In the first pass the queue's next drop merges the
+  // entry at the following edge, in the second the entry waits for a free
+  // cycle to drain. Reads of the neighbouring queues land while entries are
+  // set, and every counter is read in full after an idle stretch.
+  task drop_displaced_updates();
+    int        errors_before;
+    int        q;
+    int        met[QUEUES];
+    int        merged[QUEUES];
+    int        stray;
+    int        total_met;
+    int        total_merged;
+    bit [95:0] taken[longint];
+    errors_before = errors;
+    default_traffic();
+    deq_ready_percent = 0;
+
+    // Fill the reserve and headroom of the last source port's VCs, and leave eight shared cells
+    for (int v = 0; v < LOSSLESS_VCS; v++) begin
+      send_expect(packet_word(0, v, PORTS - 1, 256 * model.vc_reserve[PORTS - 1][v]), REASON_ADMIT);
+      send_expect(packet_word(0, v, PORTS - 1, 256 * model.vc_headroom[PORTS - 1][v]), REASON_ADMIT);
+    end
+    send_write(12'h001, allowance_total() + 8);
+    wait_responses();
+    cycles(6);
+    for (int v = 0; v < LOSSLESS_VCS; v++) begin
+      if (model.reserve_used[PORTS - 1][v] != model.vc_reserve[PORTS - 1][v] ||
+          model.headroom_used[PORTS - 1][v] != model.vc_headroom[PORTS - 1][v]) begin
+        fail($sformatf("scenario: VC %0d of source port %0d is not full for case i", v, PORTS - 1));
+      end
+    end
+
+    // Merge pass: two drops of a queue, the first meeting a read of the next queue
+    for (int i = 0; i < QUEUES; i++) begin
+      send_drop(i, 0);
+      send_drop(i, 0);
+      send_read(12'h100 + 2 * ((i + QUEUES - 1) % QUEUES));
+      send_read(12'h100 + 2 * ((i + 1) % QUEUES));
+    end
+
+    // Drain pass: one drop meeting a read of its own queue
+    for (int i = 0; i < QUEUES; i++) begin
+      send_drop(i, 1);
+      send_read(12'h100 + 2 * ((i + QUEUES - 1) % QUEUES));
+      send_read(12'h100 + 2 * ((i + QUEUES - 1) % QUEUES) + 1);
+      send_read(12'h100 + 2 * i);
+    end
+
+    // Record each request by the edge that takes it
+    while (script.size() > 0 || slot_valid) begin
+      @(core_tick);
+      if (pend_enq) begin
+        taken[edge_count + 1] = drive_enq_data;
+      end
+    end
+    wait_responses();
+
+    // A drop lands with the request taken three edges after its packet
+    stray = 0;
+    foreach (taken[at]) begin
+      if (taken[at][95:94] == 2'b00) begin
+        q = int'(taken[at][93:89]);
+        if (taken.exists(at + 3) && drop_low_read(taken[at + 3])) begin
+          met[q]++;
+        end else if (taken.exists(at - 1) && taken[at - 1][95:94] == 2'b00 && int'(taken[at - 1][93:89]) == q &&
+                     taken.exists(at + 2) && drop_low_read(taken[at + 2])) begin
+          merged[q]++;
+        end else begin
+          stray++;
+        end
+      end
+    end
+    total_met = 0;
+    total_merged = 0;
+    foreach (met[i]) begin
+      total_met += met[i];
+      total_merged += merged[i];
+      if (met[i] != 2 || merged[i] != 1) begin
+        fail($sformatf("scenario: queue %0d had %0d drops meet a low-half read and %0d merged, expected 2 and 1",
+                       i, met[i], merged[i]));
+      end
+    end
+    $display("test statistics: %0d drops met a low-half read, %0d were merged by the next drop, %0d landed elsewhere",
+             total_met, total_merged, stray);
+    if (stray != 0) begin
+      fail("scenario: a drop of case i met no low-half read");
+    end
+
+    // Both halves of every drop counter after an idle stretch
+    cycles(20);
+    for (int i = 0; i < QUEUES; i++) begin
+      send_read(12'h100 + 2 * i);
+      send_read(12'h100 + 2 * i + 1);
+    end
+    wait_responses();
+    for (int i = 0; i < QUEUES; i++) begin
+      if (last_counter_value[0][i] != model.drop_bytes[i]) begin
+        fail($sformatf("scenario: DROP_BYTES[%0d] read as %0d after case i, %0d dropped", i,
+                       last_counter_value[0][i], model.drop_bytes[i]));
+      end
+    end
+
+    // Release the lossless VCs
+    send_write(12'h001, 4096);
+    deq_ready_percent = 100;
+    wait_drained();
+    wait_responses();
+    check_passed("case i", errors_before);
   endtask
 
   // ---------------------------------------------------------------------------
