@@ -375,9 +375,10 @@ ci:
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
 # Every stage of both revisions to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release bars and records the figures in runs/signoff.csv.
+# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release
+# bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
-SIGNOFF_FLAGS := $(if $(RELEASE),--release --record)
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 # The plan's utilization and the SLVT share of the final layout
 check-final: $(FINAL)/6_final.odb

@@ -136,7 +136,7 @@ The descriptor store keeps the mark in bit 63 of the 64-bit bank word, which the
      - about 500
      - about 1,800
 
-That is about 4% of the base revision's cells, half the 8% that the architecture allowed, which put the ECN revision at 56% utilization. Synthesis measured 50,475 cells for the ECN revision against 48,828 for the base revision with the same settings, 1,647 cells (3.4%) and 496 flops more, so the planned size of the ECN revision is corrected to about 3.5% over the base. At that growth the ECN revision lands near 51.7% x 1.035 = 53.5% in the frozen outline. The 56% target stays the limit that the ECN revision's own utilization check holds it to, and the routed figure is in the run records of the ECN revision.
+That is about 4% of the base revision's cells, half the 8% that the architecture allowed, which put the ECN revision at 56% utilization. Sign-off counts 50,488 synthesized cells for the ECN revision against 48,614 for the base revision with the post-queue fix, 1,874 cells (3.9%) and 496 flops more (run record "Sign-off of both revisions"), so the planned size of the ECN revision is corrected to about 4% over the base. At that growth the ECN revision lands near 51.5% x 1.04 = 53.6% in the frozen outline, and the routed layout measures 53.5%. The 56% target stays the limit that the ECN revision's own utilization check holds it to, and the routed figure is in the run records of the ECN revision.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
@@ -296,7 +296,7 @@ Statistics                 corners      2,500           0
 Total                      all          43,500          1,800
 =========================  ===========  ==============  ===================
 
-The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The architecture allowed 8% for the ECN revision. The plan for ECN marking (Admission loop, ECN marking) estimated about 1,800 cells, and synthesis measured 1,647 more (3.4%), 50,475 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
+The first synthesis, at the slow corner with the real clocks and every register kept, measured 53,867 cells at 4 VCs, 48,613 at 2 and 60,193 at 6, so one step of two VCs costs about 5,700 cells, three times the estimate above. The pending counts of the statistics units and the head cache were larger than estimated. LOSSLESS_VCS is therefore 2, the value nearest 48,000 (a step of one VC would put 3 near 51,000). No logic was added or removed to reach the count. The architecture allowed 8% for the ECN revision. The plan for ECN marking (Admission loop, ECN marking) estimated about 1,800 cells, and sign-off counts 1,874 more (3.9%), 50,488 cells at 2 VCs. The run record "First synthesis and LOSSLESS_VCS" gives the figures.
 
 Floorplan
 ---------

@@ -14,4 +14,20 @@ balingen_mmu,power_mw,48.6086
 balingen_mmu,setup_slack_ns,0.045146
 balingen_mmu,synth_cells,48818
 balingen_mmu,timed_endpoints,69902
-balingen_mmu,wire_length_um,432203
+balingen_mmu,wire_length_um,412777
+balingen_mmu_ecn,bench_dequeue_per_kcycle,1000
+balingen_mmu_ecn,bench_enqueue_per_kcycle,1000
+balingen_mmu_ecn,bench_rsp_latency_max,3
+balingen_mmu_ecn,cell_area_um2,9832.45
+balingen_mmu_ecn,core_area_um2,24389
+balingen_mmu_ecn,die_area_um2,25784.9
+balingen_mmu_ecn,excepted_endpoints,28954
+balingen_mmu_ecn,exceptions,11
+balingen_mmu_ecn,hold_slack_ns,0.007684
+balingen_mmu_ecn,max_delays_ns,11.111
+balingen_mmu_ecn,period_ns,1.111
+balingen_mmu_ecn,power_mw,49.1436
+balingen_mmu_ecn,setup_slack_ns,0.037634
+balingen_mmu_ecn,synth_cells,50488
+balingen_mmu_ecn,timed_endpoints,72479
+balingen_mmu_ecn,wire_length_um,440788
