@@ -153,8 +153,8 @@ ECN marking extends the architecture, so its part of the plan and of the specifi
      - The 8 x 16 multiply with its class select is at least 20 levels, not the 17 that the plan gave, which is the plan's whole cycle limit.
      - medium
      - No structural change: the plan counts 20 levels, and the path was measured on the final layout before deciding on a carry-save split.
-     - make loop-paths on the ECN revision's final layout: the ramp register's worst path at SS, and no path from an ECN register into a loop register.
-     - pass: +108.6 ps at SS
+     - make REVISION=ecn loop-paths on the final layout (run record "Loop paths on the frozen outline", ECN revision): the ramp register's worst path at SS, and no path from an ECN register into a loop register.
+     - pass: +33.5 ps at SS, the ECN revision's longest path
    * - E4
      - r = 0 turns rule 4 into depth > ECN_MIN, so every depth above ECN_MIN is marked with at least 1/256, 17 times the plan's "about 1/S" at the default slope. A 16-bit slope cannot give p = 0.5% on a 448-cell ramp, and the register table and rule 3 disagreed when ECN_MAX is below ECN_MIN.
      - medium

@@ -186,7 +186,7 @@ The hand-off constraints write each budget against one register of the block, th
 Scan
 ----
 
-The 12 chains run from scan_in[i] to scan_out[i]. No chain mixes clocks, so the chains have no lockup latch, and the reset synchronizers' flops stay out of them. The kit's scan flop has an inverted output only, so every stage inverts, and a chain of an odd length inverts as a whole. The lengths below are the base revision's. The ECN revision has more flops, and its lengths come from ``make REVISION=ecn scan-shift`` in the release run.
+The 12 chains run from scan_in[i] to scan_out[i]. No chain mixes clocks, so the chains have no lockup latch, and the reset synchronizers' flops stay out of them. The kit's scan flop has an inverted output only, so every stage inverts, and a chain of an odd length inverts as a whole. The lengths below are the base revision's (13,481 flops). In the ECN revision (13,977 flops) chains 0, 2, 4, 6 and 8 hold 1,245 flops and invert, chains 1, 3, 5, 7, 9 and 10 hold 1,246 and do not, and chain 11 holds the same 276 mac_clk flops.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +285,7 @@ The SRAMs have a typical-corner Liberty only, derated by 10% at SS and FF. No po
 Revisions
 ---------
 
-The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base revision, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. The port list, the outline and every pin are the same in both revisions. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ, and the release run (``make signoff RELEASE=1``) gives the ECN revision's figures.
+The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base revision, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. The port list, the outline and every pin are the same in both revisions. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ. The ECN revision's core_clk registers are clocked about 20 ps later than the base revision's, so balance the level above for the revision that you place. The README gives both revisions' sign-off figures from the release run.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,6 @@ Known weaknesses
 ----------------
 
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
-* Hold at FF had 8.7 ps of margin at sign-off, and the worst port had 6.0 ps in the hand-off run of the base revision.
+* Hold at FF has under 10 ps of margin at sign-off in both revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
 * The models leave out what the table above lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
-* Three mutants of the RTL survive the testbench. Two change nothing at the ports, and one changes only when a refill read is retried.
-* The ECN revision's layout is not built yet. The release run gives its figures, which this guide does not hold.
+* Two mutants of the RTL survive the testbench in both revisions. One changes nothing at the ports, and the other changes only when a refill read is retried.

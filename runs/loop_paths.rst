@@ -34,3 +34,40 @@ The admission loop's worst path runs from the registered VC index of the request
 Both loops stay inside their regions (admission west, pick east), so no loop path crosses the bank row (R9). The worst clock-gate enable lies in the descriptor store's write queues, which no loop writes, and has 59.1 ps to spare: no loop register is gated by its own decision (R10).
 
 Counted with the repair buffers, both paths are slightly over the plan's estimate of about 20 levels, and both meet the period with margin.
+
+ECN revision
+------------
+
+``make REVISION=ecn loop-paths`` reports, on the ECN revision's final layout (flow run ecn-1 in the table of runs, RTL and flow of commit 491bfe2), the same loops with the ECN ramp and mark paths added, and checks that no ECN register reaches a loop register. The base revision's figures beside them come from ``make loop-paths`` on the base revision's final layout of the same commit (flow run final-6). Both are at SS on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst path, ECN revision
+     - Slack, ECN
+     - Slack, base
+   * - Admission loop (E2)
+     - u_admission.rel_pair_q[1] to u_admission.current_lossless[12]
+     - +67.3 ps
+     - +31.5 ps
+   * - Scheduler pick loop
+     - u_scheduler.gen_queue[12].u_queue_head.pending[7] to u_scheduler.pick_clears
+     - +116.4 ps
+     - +36.5 ps
+   * - ECN ramp (E1 class select and multiply)
+     - u_ingress.e1_class[2] to u_ecn.e2_ramp[9]
+     - +33.5 ps
+     -
+   * - ECN mark (E2 compare to the post register)
+     - u_admission.current_depth[0] to u_admission.enq_post_descriptor[63]
+     - +164.5 ps
+     -
+
+The check of the ECN registers printed::
+
+  loop paths: 0 paths from 446 registers (u_ecn.*/CLK) into 70 loop register inputs
+
+so the mark and ramp stay outside both loops. ``make REVISION=ecn loop-paths-fails`` starts the same check from the admission unit's E2 registers, which do feed the loop, and it fails as it should (``1 paths from 90 registers``).
+
+The ramp is the ECN revision's longest path: after the launching flop come five levels of class select and about twenty of the multiply's full-adder chain, as the design review found (E3). It meets the period with 33.5 ps at SS, so it keeps its one-cycle form. The mark path reads current_depth and has 164.5 ps to spare. The loops differ between the two layouts by placement alone, since the ECN logic writes no loop register.
