@@ -23,3 +23,5 @@ final-5,48828,final,191.4x127.4,38.1,0.0,8.1,0,0,9597,51.7,"frozen outline, RTL 
 fast-1,48828,final,191.4x127.4,37.8,0.0,6.2,,0,,51.7,"fast corner with the XOR2/XNOR2/HA arcs (run record Fast-corner arcs); sign-off timing setup +46.0 ps, hold +5.5 ps"
 final-6,48624,final,191.4x127.4,27.8,0.0,9.2,,0,9558,51.5,"base, post-queue stall fix and fast-corner arcs; ECO stage found nothing; sign-off 28 passed, record moved (wire length -4.5%)"
 ecn-1,50498,final,191.4x127.4,33.5,0.0,7.0,,0,9939,53.5,"ECN revision on the frozen outline from the same floorplan script; ECO stage found nothing; [frozen] pins, pin order and outline pass"
+release-base,48624,final,191.4x127.4,27.8,0.0,9.2,,0,9558,51.5,"release run of commit 491bfe2 from an empty build folder; DEF identical to final-6; SIGNOFF PASS under the release bars, setup +35.5 ps, hold +8.6 ps"
+release-ecn,50498,final,191.4x127.4,33.5,0.0,7.0,,0,9939,53.5,"release run of commit 491bfe2; DEF identical to ecn-1; SIGNOFF PASS under the release bars, setup +37.6 ps, hold +7.7 ps, [frozen] unchanged"
