@@ -30,7 +30,7 @@ Both revisions were built from an empty build folder and signed off by `make sig
 
 ## Status
 
-Both revisions are signed off: in the release run each configuration ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of both revisions and their read-back passed in the same run. signoff/pending and tb/pending hold no row. The outline and every pin are the same in both revisions, which the ECN configuration's [frozen] table and the hand-off's pin comparison check.
+Both revisions are signed off: in the release run each configuration ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of both revisions and their read-back passed in the same run. Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in both revisions, which the ECN configuration's [frozen] table and the hand-off's pin comparison check.
 
 The RTL was frozen at commit af998eb, with one change after the freeze: a testbench case found that the descriptor store's post queue could overflow, and lose a descriptor, when one bank's write queue is held at its high-water mark under full-rate enqueues. The stall is now set one entry earlier (commit d6b43c5, run record "Surviving mutants"). The ECN revision is the patches in `eco/ecn` on top of the base RTL, testbench and model.
 
@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run signoff/balingen_mmu_ecn.toml --only lock,design,bench` on the ECN revision, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. A run in a fresh clone with an empty HOME, beside a whole sign-off run on the same machine, took 27.8 minutes (12 passed, 0 failed); the aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run signoff/balingen_mmu_ecn.toml --only lock,design,bench` on the ECN revision, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. In a fresh clone with an empty HOME it took 16.1 minutes on an otherwise idle machine and 27.8 minutes beside a whole sign-off run, each time 12 passed and 0 failed; the aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
