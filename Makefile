@@ -5,8 +5,10 @@ include tools/layout.mk
 
 BUILD ?= build
 
-# Revision: base, or ecn, whose sources are the base's with the patches in eco/ecn applied
+# Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
+# metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
+REVISION_PATCHES = $(if $(filter ecn,$(REVISION)),eco/metal_fix eco/ecn,eco/$(REVISION))
 ifeq ($(REVISION),base)
 REVISION_DIR := $(BUILD)
 DESIGN_JSON := design.json
@@ -70,10 +72,10 @@ source: $(DESIGN_JSON)
 
 ifneq ($(REVISION),base)
 $(REVISION_DIR)/source.sha256: FORCE
-	$(call content_hash,$(BASE_SOURCES) eco/revision.py $(sort $(wildcard eco/$(REVISION)/*.patch)))
+	$(call content_hash,$(BASE_SOURCES) eco/revision.py $(foreach folder,$(REVISION_PATCHES),$(sort $(wildcard $(folder)/*.patch))))
 
 $(DESIGN_JSON): $(REVISION_DIR)/source.sha256
-	python3 eco/revision.py --patches eco/$(REVISION) --out $(REVISION_DIR)
+	python3 eco/revision.py --patches $(REVISION_PATCHES) --out $(REVISION_DIR)
 endif
 
 # Synthesis
@@ -280,19 +282,22 @@ equivalence-fails:
 	tail -4 $(CASES)/equivalence/run.log
 	grep -q "FAIL, not equivalent" $(CASES)/equivalence/run.log || { echo "missed: not equivalent"; exit 1; }
 
-# Four-state reset simulation of the RTL; only the clock gate's cell model comes from the kit
+# Four-state reset simulation of the RTL; only the clock gate's and tie cells' models come from the kit
 FOUR_STATE_SOURCES = $(RTL_FILES) tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv \
   tests/four_state/four_state_tb.sv
 
+FOUR_STATE_CELLS = --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  --cells $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 four-state:
 	tools/simulate.sh --top four_state_tb --log $(BUILD)/four_state/simulation.log \
-	  --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(FOUR_STATE_SOURCES)
+	  $(FOUR_STATE_CELLS) $(FOUR_STATE_SOURCES)
 
 # Show that the four-state test fails when a control output's register is left unreset
 four-state-fails:
 	python3 tests/cases/make_bad_four_state.py --out $(CASES)/four_state
 	tools/simulate.sh --top four_state_tb --log $(CASES)/four_state/simulation.log \
-	  --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(FOUR_STATE_CELLS) \
 	  $(patsubst rtl/mmu_config.sv,$(CASES)/four_state/mmu_config.sv,$(FOUR_STATE_SOURCES)); \
 	  test $$? -eq 1
 	grep -q "control outputs unknown after reset" $(CASES)/four_state/simulation.log \
@@ -320,11 +325,13 @@ scan-shift-fails:
 
 # RTL lint, with port-only models of the kit cells that the RTL instantiates
 LINT_DIR := $(BUILD)/lint
-LINT_CELL_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+LINT_CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 
 lint:
 	mkdir -p $(LINT_DIR)
-	python3 tests/cell_stubs.py --lib $(LINT_CELL_LIB) --cell ICGx1_ASAP7_75t_R --out $(LINT_DIR)/cells.v
+	python3 tests/cell_stubs.py $(foreach lib,$(LINT_CELL_LIBS),--lib $(lib)) --cell ICGx1_ASAP7_75t_R \
+	  --cell TIEHIx1_ASAP7_75t_R --cell TIELOx1_ASAP7_75t_R --out $(LINT_DIR)/cells.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module balingen_mmu $(RTL_FILES) \
 	  tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv $(LINT_DIR)/cells.v
 	@echo "lint: PASS"

@@ -5,6 +5,7 @@
     "rtl/mmu_sram_sp_256x64.sv",
     "rtl/mmu_sram_2p_32x46.sv",
     "rtl/mmu_clock_gate.sv",
+    "rtl/mmu_revision_bit.sv",
     "rtl/mmu_sync.sv",
     "rtl/mmu_reset_sync.sv",
     "rtl/mmu_write_queue.sv",

@@ -420,7 +420,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 22:0
      - RO
      - 0x0B1001
-     - identifies the block and revision; 0x0B1002 in the ECN revision
+     - block number in bits 22:8 (0x0B10), then the revision field (see below)
    * - 0x001
      - POOL_CELLS
      - 12:0
@@ -442,25 +442,25 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
    * - 0x004
      - LOSSLESS_OVERRUNS
      - 15:0
-     - RO
+     - RO, WC
      - 0
      - lossless packets dropped (reason 4), saturating
    * - 0x005
      - STALE_RELEASES
      - 15:0
-     - RO
+     - RO, WC
      - 0
      - invalid releases, saturating
    * - 0x006
      - MALFORMED
      - 15:0
-     - RO
+     - RO, WC
      - 0
      - malformed requests, saturating
    * - 0x007
      - CREDIT_ERRORS
      - 15:0
-     - RO
+     - RO, WC
      - 0
      - ignored credit messages, saturating
    * - 0x010 + c
@@ -580,8 +580,60 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
    * - 0x319
      - ECN_MARKED
      - 15:0
-     - RO
+     - RO, WC
      - 0
      - ECN revision: packets marked, saturating
 
 Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side and may be up to four edges old. A counter read follows the rule under Statistics.
+
+Revision field
+--------------
+
+BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number the design revision, and bits 7:4 count the metal-only steppings made on that revision's masks. The eight bits come from tie cells that a change in metal alone can swap, so every later stepping can report itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Masks
+     - BLOCK_ID
+     - Error counters
+   * - base
+     - first stepping, all layers
+     - 0x0B1001
+     - RO: writes are ignored
+   * - metal fix
+     - the base revision's base layers, new metal
+     - 0x0B1011
+     - RO, WC
+   * - ECN
+     - all layers
+     - 0x0B1002
+     - RO, WC
+
+Clearing an error counter
+-------------------------
+
+In the metal-fix and ECN revisions a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
+
+A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts an event at a fixed edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - An event is counted at
+   * - LOSSLESS_OVERRUNS
+     - edge j+3, for the request taken at edge j
+   * - MALFORMED
+     - edge j+3, for the request taken at edge j
+   * - ECN_MARKED
+     - edge j+3, for the request taken at edge j
+   * - STALE_RELEASES
+     - edge e+1, for the release taken at edge e
+   * - CREDIT_ERRORS
+     - the edge after the message leaves the credit input FIFO into the core domain
+
+When the clear and an event's count fall on the same edge, the clear wins: the counter holds 0 after that edge and the event is lost. An event counted at a later edge is counted from 0. For the west-side counters this means that the count read after a clear holds exactly the events of requests taken after the write, since the event that falls on the clear's edge belongs to the request taken just before it. A release taken at edge k+1 is the one stale release that the clear can lose.
+
+Every read taken at edge k+1 or later, on either side, sees the clear, with the events counted after it. A read taken before the write returns the count from before the clear. A core reset clears the counters too; a clear that meets a core reset leaves the counter at 0.

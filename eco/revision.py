@@ -17,7 +17,8 @@ def prefixed(paths, prefix):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patches", required=True, help="folder of the revision's patches, applied in name order")
+    parser.add_argument("--patches", required=True, nargs="+",
+                        help="folders of patches, applied folder by folder and in name order within each")
     parser.add_argument("--out", required=True, help="the revision's build folder")
     args = parser.parse_args()
 
@@ -34,9 +35,12 @@ def main():
     shutil.copy("design.json", source / "design.json")
 
     # Apply the patches; any rejected hunk stops the build
-    patches = sorted(pathlib.Path(args.patches).glob("*.patch"))
-    if not patches:
-        sys.exit(f"revision: FAIL no patches in {args.patches}")
+    patches = []
+    for folder in args.patches:
+        found = sorted(pathlib.Path(folder).glob("*.patch"))
+        if not found:
+            sys.exit(f"revision: FAIL no patches in {folder}")
+        patches += found
     for patch in patches:
         print(f"revision: applying {patch}")
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-r", "-",

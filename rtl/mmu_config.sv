@@ -44,7 +44,8 @@ module mmu_config
 
   localparam int PAIR_W = $clog2(VC_COUNT);
   localparam int SUM_W = 18;
-  localparam logic [22:0] BLOCK_ID = 23'h0B1001;
+  localparam logic [14:0] BLOCK_NUMBER = 15'h0B10;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam int POOL_DEFAULT = 4096;
   localparam int ALLOWANCE_DEFAULT = 32;
   localparam int PARTIAL_DEFAULT = 2 * LOSSLESS_VCS * 32;
@@ -238,6 +239,19 @@ module mmu_config
   assign east_config.credit_init = credit_init_q;
 
   // ---------------------------------------------------------------------------
+  // Revision field, from tie cells that a metal change can swap
+
+  logic [7:0] revision_bits;
+
+  for (genvar b = 0; b < 8; b++) begin : g_revision
+    mmu_revision_bit #(
+      .VALUE(REVISION[b])
+    ) u_bit (
+      .value(revision_bits[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Read select at E1
 
   logic [22:0] preselect;
@@ -245,7 +259,7 @@ module mmu_config
   always_comb begin
     preselect = '0;
     if (e1_address == 12'h000) begin
-      preselect = BLOCK_ID;
+      preselect = {BLOCK_NUMBER, revision_bits};
     end
     if (e1_address == 12'h001) begin
       preselect = 23'(pool_cells);
