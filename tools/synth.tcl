@@ -39,6 +39,9 @@ link_design
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# Keep both tie cells of every revision bit, the unused one too
+set_dont_touch [get_cells -hierarchical u_config.g_revision*]
+
 # Constrain with the functional clocks
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
