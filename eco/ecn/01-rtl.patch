@@ -1,8 +1,8 @@
 diff --git a/design.json b/design.json
-index 665ab41..cbebfdf 100644
+index 5158cb3..0683d27 100644
 --- a/design.json
 +++ b/design.json
-@@ -24,6 +24,7 @@
+@@ -25,6 +25,7 @@
      "rtl/mmu_admission.sv",
      "rtl/mmu_config_register.sv",
      "rtl/mmu_config.sv",
@@ -11,10 +11,10 @@ index 665ab41..cbebfdf 100644
      "rtl/balingen_mmu.sv"
    ],
 diff --git a/rtl/balingen_mmu.sv b/rtl/balingen_mmu.sv
-index 1f9f4e9..a79ff7c 100644
+index e1c088a..95de140 100644
 --- a/rtl/balingen_mmu.sv
 +++ b/rtl/balingen_mmu.sv
-@@ -103,7 +103,7 @@ module balingen_mmu
+@@ -105,7 +105,7 @@ module balingen_mmu
    logic [TAG_W-1:0]              e1_tag;
    logic [REQUEST_ID_W-1:0]       e1_request_id;
    logic [CONFIG_ADDR_W-1:0]      e1_address;
@@ -23,7 +23,7 @@ index 1f9f4e9..a79ff7c 100644
  
    logic [CLASSES-1:0][2:0]       class_exponent;
    logic [VC_COUNT-1:0][11:0]     vc_reserve;
-@@ -114,7 +114,11 @@ module balingen_mmu
+@@ -116,7 +116,11 @@ module balingen_mmu
    logic [2:0]                    decision_reason;
    logic [1:0]                    decision_charge;
    logic                          decision_overrun;
@@ -35,7 +35,7 @@ index 1f9f4e9..a79ff7c 100644
    logic                          drop_valid;
    logic [QUEUE_W-1:0]            drop_queue;
    logic [LENGTH_W-1:0]           drop_bytes;
-@@ -183,10 +187,12 @@ module balingen_mmu
+@@ -185,10 +189,12 @@ module balingen_mmu
      .rel_notice_class      (rel_notice_class),
      .rel_notice_charge     (rel_notice_charge),
      .rel_notice_cells      (rel_notice_cells),
@@ -48,7 +48,7 @@ index 1f9f4e9..a79ff7c 100644
      .read_data             (west_read_data),
      .enq_post_valid        (enq_post_valid),
      .enq_post_queue        (enq_post_queue),
-@@ -208,7 +214,7 @@ module balingen_mmu
+@@ -210,7 +216,7 @@ module balingen_mmu
      .e1_config_read    (e1_config_read),
      .e1_request_id     (e1_request_id),
      .e1_address        (e1_address),
@@ -57,10 +57,10 @@ index 1f9f4e9..a79ff7c 100644
      .class_exponent    (class_exponent),
      .vc_reserve        (vc_reserve),
      .limit_cells       (limit_cells),
-@@ -222,10 +228,30 @@ module balingen_mmu
-     .drop_read_data    (drop_read_data),
-     .transmit_read_data(transmit_read_data),
+@@ -226,10 +232,30 @@ module balingen_mmu
      .east_status       (east_status),
+     .clear_stale_releases(clear_stale_releases),
+     .clear_credit_errors(clear_credit_errors),
 +    .ecn_read_data     (ecn_read_data),
 +    .ecn_marked        (ecn_marked),
      .rsp_valid         (rsp_valid),
@@ -187,12 +187,12 @@ index 870161b..f309428 100644
                                                   sram_read_data[12:0]};
    assign pop_return = return_pop;
 diff --git a/rtl/mmu_config.sv b/rtl/mmu_config.sv
-index f88a28a..6803cf6 100644
+index 26fc107..b216162 100644
 --- a/rtl/mmu_config.sv
 +++ b/rtl/mmu_config.sv
-@@ -34,6 +34,10 @@ module mmu_config
-   input  logic [COUNTER_HALF_W-1:0]         transmit_read_data,
-   input  east_status_t                      east_status,
+@@ -38,6 +38,10 @@ module mmu_config
+   output logic                              clear_stale_releases,
+   output logic                              clear_credit_errors,
  
 +  // ECN registers at E1 and the marked count at E2
 +  input  logic [15:0]                       ecn_read_data,
@@ -201,16 +201,16 @@ index f88a28a..6803cf6 100644
    // Response port
    output logic                              rsp_valid,
    output logic [23:0]                       rsp_data
-@@ -44,7 +48,7 @@ module mmu_config
- 
+@@ -49,7 +53,7 @@ module mmu_config
    localparam int PAIR_W = $clog2(VC_COUNT);
    localparam int SUM_W = 18;
--  localparam logic [22:0] BLOCK_ID = 23'h0B1001;
-+  localparam logic [22:0] BLOCK_ID = 23'h0B1002;
+   localparam logic [14:0] BLOCK_NUMBER = 15'h0B10;
+-  localparam logic [7:0] REVISION = 8'h11;
++  localparam logic [7:0] REVISION = 8'h02;
    localparam int POOL_DEFAULT = 4096;
    localparam int ALLOWANCE_DEFAULT = 32;
    localparam int PARTIAL_DEFAULT = 2 * LOSSLESS_VCS * 32;
-@@ -282,6 +286,9 @@ module mmu_config
+@@ -308,6 +312,9 @@ module mmu_config
          preselect = 23'(east_status.upstream_total[pair]);
        end
      end
@@ -220,7 +220,7 @@ index f88a28a..6803cf6 100644
    end
  
    // ---------------------------------------------------------------------------
-@@ -292,6 +299,7 @@ module mmu_config
+@@ -318,6 +325,7 @@ module mmu_config
    logic                    e2_malformed;
    logic                    e2_from_overruns;
    logic                    e2_from_malformed;
@@ -228,7 +228,7 @@ index f88a28a..6803cf6 100644
    logic                    e2_from_west;
    logic                    e2_from_drop;
    logic                    e2_from_transmit;
-@@ -306,6 +314,7 @@ module mmu_config
+@@ -332,6 +340,7 @@ module mmu_config
        e2_malformed <= 1'b0;
        e2_from_overruns <= 1'b0;
        e2_from_malformed <= 1'b0;
@@ -236,7 +236,7 @@ index f88a28a..6803cf6 100644
        e2_from_west <= 1'b0;
        e2_from_drop <= 1'b0;
        e2_from_transmit <= 1'b0;
-@@ -316,7 +325,8 @@ module mmu_config
+@@ -342,7 +351,8 @@ module mmu_config
        e2_malformed <= e1_malformed;
        e2_from_overruns <= e1_config_read && e1_address == 12'h004;
        e2_from_malformed <= e1_config_read && e1_address == 12'h006;
@@ -246,7 +246,7 @@ index f88a28a..6803cf6 100644
        e2_from_drop <= e1_config_read && e1_address[11:6] == 6'h04;
        e2_from_transmit <= e1_config_read && e1_address[11:6] == 6'h05;
        e2_preselect <= e1_config_read ? preselect : '0;
-@@ -370,6 +380,9 @@ module mmu_config
+@@ -402,6 +412,9 @@ module mmu_config
      if (e2_from_malformed) begin
        read_value = 23'(malformed_count);
      end
@@ -257,7 +257,7 @@ index f88a28a..6803cf6 100644
        read_value = 23'(west_read_data);
      end
 diff --git a/rtl/mmu_desc_store.sv b/rtl/mmu_desc_store.sv
-index a98326f..7a41666 100644
+index 186fc0c..ba319b4 100644
 --- a/rtl/mmu_desc_store.sv
 +++ b/rtl/mmu_desc_store.sv
 @@ -14,7 +14,7 @@ module mmu_desc_store
@@ -288,7 +288,7 @@ index a98326f..7a41666 100644
                    enq_post_descriptor.charge,
                    placeholder,
                    enq_post_descriptor.length,
-@@ -362,7 +363,8 @@ module mmu_desc_store
+@@ -364,7 +365,8 @@ module mmu_desc_store
  
    always_comb begin
      refill_return_descriptor = '0;
@@ -300,10 +300,10 @@ index a98326f..7a41666 100644
       refill_return_descriptor.length,
 diff --git a/rtl/mmu_ecn.sv b/rtl/mmu_ecn.sv
 new file mode 100644
-index 0000000..e03034a
+index 0000000..2a9ec18
 --- /dev/null
 +++ b/rtl/mmu_ecn.sv
-@@ -0,0 +1,221 @@
+@@ -0,0 +1,226 @@
 +// ECN marking
 +
 +module mmu_ecn
@@ -345,11 +345,15 @@ index 0000000..e03034a
 +  logic write_max;
 +  logic write_slope;
 +  logic write_enable;
++  logic clear_marked;
 +
 +  assign write_min = e1_config_write && e1_address[11:3] == 9'h060;
 +  assign write_max = e1_config_write && e1_address[11:3] == 9'h061;
 +  assign write_slope = e1_config_write && e1_address[11:3] == 9'h062;
 +  assign write_enable = e1_config_write && e1_address == 12'h318;
++
++  // A write to ECN_MARKED's address clears it at the next edge
++  assign clear_marked = e1_config_write && e1_address == 12'h319;
 +
 +  // ---------------------------------------------------------------------------
 +  // Registers, each behind its own clock gate
@@ -497,8 +501,9 @@ index 0000000..e03034a
 +    end
 +  end
 +
++  // A clear wins over a count
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
++    if (!rst_n || clear_marked) begin
 +      marked_count <= '0;
 +    end else begin
 +      marked_count <= marked;
