@@ -300,10 +300,10 @@ index 186fc0c..ba319b4 100644
       refill_return_descriptor.length,
 diff --git a/rtl/mmu_ecn.sv b/rtl/mmu_ecn.sv
 new file mode 100644
-index 0000000..2a9ec18
+index 0000000..5cdc79e
 --- /dev/null
 +++ b/rtl/mmu_ecn.sv
-@@ -0,0 +1,226 @@
+@@ -0,0 +1,239 @@
 +// ECN marking
 +
 +module mmu_ecn
@@ -501,9 +501,22 @@ index 0000000..2a9ec18
 +    end
 +  end
 +
++  // Hold the clear for a second edge, since the count lands an edge after the
++  // decision: the mark of the request just ahead of the write is still in the
++  // post register at the first edge, and would be counted after the clear
++  logic clear_marked_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      clear_marked_q <= 1'b0;
++    end else begin
++      clear_marked_q <= clear_marked;
++    end
++  end
++
 +  // A clear wins over a count
 +  always_ff @(posedge clk) begin
-+    if (!rst_n || clear_marked) begin
++    if (!rst_n || clear_marked || clear_marked_q) begin
 +      marked_count <= '0;
 +    end else begin
 +      marked_count <= marked;
