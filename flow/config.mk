@@ -19,6 +19,7 @@ export FOOTPRINT_TCL = $(CURDIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(CURDIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(CURDIR)/flow/channels.tcl
 export TAPCELL_TCL = $(CURDIR)/flow/taps.tcl
+export SPARES_TCL = $(CURDIR)/flow/spares.tcl
 export PDN_TCL = $(CURDIR)/flow/power_grid.tcl
 export POST_PDN_TCL = $(CURDIR)/flow/floorplan_check.tcl
 export POST_FLOORPLAN_TCL = $(CURDIR)/flow/scan_replace.tcl

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Leave the spare flops off the chains
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set clock [clock_source [$inst findITerm CLK]]
   if {![info exists flops($clock)]} {
     utl::error FLW 931 "scan: [$inst getName] is clocked from '$clock', not core_clk or mac_clk"

@@ -9,3 +9,6 @@ tapcell \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $floorplan_halo \
   -halo_width_y $floorplan_halo
+
+# Spare cells, placed once the taps stand
+source $::env(SPARES_TCL)

@@ -316,14 +316,18 @@ def main():
         lengths[index] = len(chain)
         chained.update(chain)
     scan_flops = {name for name, entry in components.items() if entry[0].startswith("SDFH")}
-    if scan_flops - chained:
-        faults.append(f"{len(scan_flops - chained)} scan flops are on no chain")
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    if scan_flops - spare_flops - chained:
+        faults.append(f"{len(scan_flops - spare_flops - chained)} scan flops are on no chain")
+    if spare_flops & chained:
+        faults.append(f"{len(spare_flops & chained)} spare flops are on a chain")
     core_lengths = [lengths[index] for index in range(11) if index in lengths]
     if core_lengths and max(core_lengths) - min(core_lengths) > CHAIN_BALANCE:
         faults.append(f"core_clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
     report.check("chains", faults,
                  f"{len(lengths)} chains, core_clk {min(core_lengths, default=0)} to "
-                 f"{max(core_lengths, default=0)} flops, mac_clk {lengths.get(11, 0)}")
+                 f"{max(core_lengths, default=0)} flops, mac_clk {lengths.get(11, 0)}, "
+                 f"{len(spare_flops)} spare flops off the chains")
 
     # Check the routing layers
     faults = []
