@@ -528,6 +528,59 @@ Full scan uses 12 chains. Eleven are on core_clk and balanced within a few flops
 
 scan_en drives every scan flop's SE (1.02 fF each, about 10 pF in all) and every clock gate's SE through a buffer tree that is timed in shift mode with 40% of the 10 ns period outside the block (R7). In func mode scan_en is 0 by case analysis.
 
+ECO readiness
+-------------
+
+Once the base revision's masks are made, a fix can change metal only. The layout therefore carries spare cells in small islands, and BLOCK_ID's revision field is set by tie cells that a metal change can swap, so a metal stepping reports itself.
+
+Spare cells
+~~~~~~~~~~~
+
+The late fixes that this kind of block typically needs are small changes of control: a changed condition on an enable, a clear or a select (two to four gates, with a three- or four-input term for an address or state decode), a changed mux or priority (an AND-OR cell with an inverter, since the kit has no mux), a compare or parity term, a new state bit or a retimed signal, and a buffer to reach a far load. Datapath changes need more cells than spares can give and are left to a new revision. Each island holds one such fix or two small ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2, NAND2x1, NOR2x1
+     - 2 each
+     - polarity, two-input conditions
+   * - AND2x2, OR2x2
+     - 1 each
+     - conditions that drive a few loads
+   * - NAND3x1, NOR3x1, AND4x1
+     - 1 each
+     - address and state decode
+   * - AO22x1, AOI22x1, OAI22x1
+     - 1 each
+     - a two-way select or priority
+   * - XOR2x1
+     - 1
+     - compare, parity, a conditional inversion
+   * - BUFx4
+     - 2
+     - reach and drive for a wire across regions
+   * - SDFHx1
+     - 2
+     - a new state bit or a retiming stage, as the scan flop the design uses
+   * - TIELOx1
+     - 2
+     - one for each placement row, holding every spare input low
+
+An island is 21 cells in two placement rows about 4 and 6 um long (2.6 um2). The islands stand on an even grid of five columns and three rows over the logic area below the bank row's keep-out, a pitch of 38.3 x 27.8 um, with one more island in each strip beside the bank row, where the grid does not reach. The grid follows the data flow. The first column is the west region (ingress, configuration, admission), the last column the east (scheduler, egress, head cache), the top row the descriptor store's band under the bank row, and the bottom row the south, whose centre island (i20) is next to the credit FIFOs and the clock pins. At this pitch no register is further than half a pitch in each direction from an island, 19.1 + 13.9 = 33 um, except in the strips, which their own islands cover. The placed base revision measures this (``flow/spare_reach.py`` on the final DEF); its figure is in the run record "Metal fix". A spare gate adds about 25 ps at SS and 33 um of M2 to M4 wire about 15 ps, so a fix fits on a path with 100 ps of slack, and a fix between regions uses the two buffers.
+
+The 17 islands hold 357 cells, 0.7% of the cells and 45 um2 of cell area. They are standard cells, so this plan's utilization counts them: about 0.25 points, which keeps the base revision under 52% and the ECN revision under 56% on the frozen outline.
+
+``flow/spares.tcl`` places the islands right after the taps, from the core, the bank macros and the rows that it finds by query, at the grid's points or the next free sites east of them. The cells are fixed in place and named ``spare_<island>_<cell>_<row>_<n>``. Every input, the flops' clock, data, scan input and scan enable included, is tied low by the row's own tie cell (24 pins, about 25 fF against the cell's 46 fF limit). The outputs are left open. Repair may not touch any spare but the flops, because the clock tree builder stops at a held flop. The spare flops are on no clock net and on no scan chain (``flow/scan_stitch.tcl`` skips them, and the floorplan check fails a spare flop on a chain). A fix that uses one joins its clock pin to the nearest leaf net of the register tree, and leaves it off the chains, so the scan order and the shift test do not change.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Each of the eight revision bits is an ``mmu_revision_bit`` wrapper, like the SRAM and clock gate wrappers, holding a TIEHIx1 and a TIELOx1 cell, whose value takes one of the two. Synthesis and the tie fan-out repair are told to keep both cells. ``flow/spares.tcl`` places the 16 cells in pairs in one row beside the west-centre island, next to the configuration read logic, so that swapping a bit moves its net between two neighbouring cells. The values are given in *Balingen-MMU interface*, section Revision field.
+
 Timing budgets
 --------------
 
