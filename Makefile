@@ -45,12 +45,12 @@ UTILIZATION ?= $(if $(filter ecn,$(REVISION)),0.56,0.52)
 CORE_SIZE ?=
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
-  flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/power_grid.tcl \
+  flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
   flow/floorplan_check.tcl flow/scan_replace.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final source synth floorplan place cts grt route final gds eco pictures check-clock-tree \
+.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -186,6 +186,32 @@ ECO_HOLD_MARGIN ?= 0
 
 eco: $(FINAL)/6_final.odb
 
+ifeq ($(REVISION),metal_fix)
+# The metal fix has no layout stages of its own: its ECO stage changes the wiring of the base
+# revision's final layout by the connection list, which eco/metal_fix/connections.py generates
+BASE_FINAL := $(BUILD)/flow/results/asap7/balingen_mmu/base_final
+METAL_ECO_INPUTS := eco/metal_fix/connections.tcl flow/metal_eco.tcl flow/timing_summary.tcl flow/layer_rc.tcl
+METAL_ECO_REPORT := $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/7_metal_eco.rpt
+
+$(FLOW_DIR)/eco.sha256: FORCE
+	$(MAKE) --no-print-directory REVISION=base eco
+	$(call content_hash,$(BASE_FINAL)/6_final.def $(BASE_FINAL)/6_final.spef $(METAL_ECO_INPUTS))
+
+$(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256 | $(SIMPLE_RVT_LINK_LIB)
+	rm -rf $(FINAL) $(FLOW_DIR)/floorplan
+	mkdir -p $(FINAL)
+	cp -r $(BUILD)/flow/floorplan $(FLOW_DIR)/floorplan
+	ECO_IN=$(abspath $(BASE_FINAL)) ECO_CONNECTIONS=$(CURDIR)/eco/metal_fix/connections.tcl ECO_OUT=$(abspath $(FINAL)) \
+	  $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=7_metal_eco > $(FLOW_DIR)/metal_eco.log 2>&1
+	@if grep -E "^\[ERROR|^Error" $(FLOW_DIR)/metal_eco.log || ! test -f $(FINAL)/6_final.v; then \
+	  tail -20 $(FLOW_DIR)/metal_eco.log; rm -f $(FINAL)/6_final.odb; echo "metal ECO: FAIL"; exit 1; fi
+	head -12 $(METAL_ECO_REPORT)
+
+# Write the connection list again from the base revision's final layout
+connections: $(BASE_FINAL)/6_final.odb
+	python3 eco/metal_fix/connections.py --netlist $(BASE_FINAL)/6_final.v --def $(BASE_FINAL)/6_final.def \
+	  --out eco/metal_fix/connections.tcl
+else
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/6_final.odb FORCE
 	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl flow/layer_rc.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
 
@@ -196,6 +222,7 @@ $(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256
 	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	touch $(FINAL)/6_final.*
 	cat $(REPORTS)/7_eco.rpt
+endif
 
 # GDS of the final layout, merged with the macros' layouts
 gds: $(FINAL)/6_final.gds
@@ -365,11 +392,14 @@ early: views $(RESULTS)/3_place.odb
 # Continuous integration: each step reports PASS or FAIL and the run ends with a count
 CI_SIGNOFF = signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 CI_SIGNOFF_ECN = signoff run signoff/balingen_mmu_ecn.toml --only lock,design,bench --out $(BUILD)/ecn/signoff_ci
+CI_SIGNOFF_METAL_FIX = signoff run signoff/balingen_mmu_metal_fix.toml --only lock,design,bench \
+  --out $(BUILD)/metal_fix/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
 	  "lint=$(MAKE) --no-print-directory lint" \
 	  "function=$(MAKE) --no-print-directory views && $(CI_SIGNOFF)" \
+	  "metal-fix-function=$(MAKE) --no-print-directory REVISION=metal_fix source && $(CI_SIGNOFF_METAL_FIX)" \
 	  "ecn-function=$(MAKE) --no-print-directory REVISION=ecn source && $(CI_SIGNOFF_ECN)" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
@@ -381,7 +411,7 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage of both revisions to GDS, ECO stages included, the whole sign-off of each, the
+# Every stage of the three revisions to GDS, ECO stages included, the whole sign-off of each, the
 # project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release
 # bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
@@ -394,7 +424,7 @@ check-final: $(FINAL)/6_final.odb
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
 
 revision_steps = \
-  "$(1)-layout=$(MAKE) --no-print-directory REVISION=$(1) gds views" \
+  "$(1)-layout=$(MAKE) --no-print-directory REVISION=$(1) synth gds views" \
   "$(1)-signoff=signoff run $(2) $(SIGNOFF_FLAGS)" \
   "$(1)-final=$(MAKE) --no-print-directory REVISION=$(1) check-final" \
   "$(1)-clock-tree=$(MAKE) --no-print-directory REVISION=$(1) check-clock-tree" \
@@ -404,6 +434,7 @@ revision_steps = \
 signoff:
 	tests/ci_steps.sh \
 	  $(call revision_steps,base,signoff/balingen_mmu.toml) \
+	  $(call revision_steps,metal_fix,signoff/balingen_mmu_metal_fix.toml) \
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
