@@ -621,6 +621,10 @@ The base revision is the frozen RTL, testbench and reference model. The ECN revi
 
 The ECN revision is synthesized from the patched copy and laid out by the same floorplan script on the frozen outline, so its die, pins, macro placement, taps and power grid are the base revision's by construction. It goes through the same stages, twelve scan chains and the same ECO stage. Its sign-off configuration (``signoff/balingen_mmu_ecn.toml``) includes the same limits and settings, and its ``[frozen]`` table starts from the base revision's final DEF and keeps pins, pin order and outline. Its own targets are the cell growth under ECN marking, 56% utilization by this plan's definition and the same bench figures. Both revisions are signed off and handed off in the one outline.
 
+The metal-fix revision is the base revision with two changes made in metal alone on the base revision's final routed layout, for the first stepping's masks: a configuration write to an error counter's address clears it, and BLOCK_ID reads 0x0B1011 (*Balingen-MMU interface*, sections Clearing an error counter and Revision field). Its RTL, reference model and testbench are the patches in ``eco/metal_fix``, applied like the ECN revision's, and its synthesis is the netlist that equivalence compares with. Every counter resets synchronously, so the fix gates each counter's reset: the counter's next-state logic sees reset while its address is written, and the clear then behaves exactly as a reset of that counter alone. A write decode at E1 (three AND4, a NOR2 and two inverters from the spare islands nearest the ingress registers), a NAND3 for each counter's address and an AND2 or NAND2 beside each counter, for the reset's two polarities, make the change. The east counters take their clear over a buffer where it runs more than 70 um. ``eco/metal_fix/connections.py`` finds, in the base revision's final netlist, every pin where the reset enters a counter's next-state logic, checks that each such gate feeds only that counter, and writes the list of connections that the ECO stage (``flow/metal_eco.tcl``) makes. The stage removes the wires of every net it touched, routes them again, extracts and writes the final layout. No cell is added, moved or resized. The sign-off configuration ``signoff/balingen_mmu_metal_fix.toml`` keeps the base revision's base layers, pins, pin order and outline in its ``[frozen]`` table.
+
+The ECN revision has not gone to silicon, so it takes the same change in its own RTL: ``eco/metal_fix``'s patches are applied before ``eco/ecn``'s, and it is synthesized and laid out again from the same floorplan script, spare islands included.
+
 Hazards
 -------
 
@@ -678,3 +682,6 @@ Where requests meet on one counter, queue or memory word, the outcome is settled
    * - A release with nothing outstanding
      - Discarded and counted in STALE_RELEASES.
      - Release (rel_data)
+   * - A clearing write and a counted event on the same edge (metal-fix and ECN revisions)
+     - The clear wins and the event is lost. At the west it is always an event of the request just before the write.
+     - Clearing an error counter
