@@ -278,6 +278,7 @@ check-floorplan-fails:
 	for check in "pin sides" "macro orientation" "chains" "routing layers"; do \
 	  grep -q "^FAIL $$check:" $(BUILD)/cases/bad_floorplan.log || { echo "missed: $$check"; exit 1; }; \
 	done
+	grep -q "1 spare flops are on a chain" $(BUILD)/cases/bad_floorplan.log || { echo "missed: spare flop on a chain"; exit 1; }
 
 # Hold the synthesized and the placed netlist to the SLVT share
 slvt-share: $(RESULTS)/3_place.odb

@@ -35,13 +35,15 @@ def main():
     components.append(("u_drop.u_macro", "fakeregfile_32x46", x0, y0, "FN"))
     components.append(("u_transmit.u_macro", "fakeregfile_32x46", x1 - COUNTER[0], y0, "N"))
 
-    # Build twelve chains of two flops; chain 0 takes a flop clocked by mac_clk
+    # Build twelve chains of two flops; chain 0 takes a flop clocked by mac_clk, and chain 5 a spare flop
     nets = []
     for chain in range(12):
         clocks = ["core_clk", "mac_clk"] if chain == 0 else ["mac_clk" if chain == 11 else "core_clk"] * 2
         previous = ("PIN", f"scan_in[{chain}]")
         for position, clock in enumerate(clocks):
             name = f"chain{chain}_flop{position}"
+            if chain == 5 and position == 1:
+                name = "spare_i00_sdfh_1_7"
             components.append((name, "SDFHx1_ASAP7_75t_R", 20.0 + 10 * chain, 20.0 + 5 * position, "N"))
             nets.append((f"{name}_si", [previous, (name, "SI")]))
             nets.append((f"{name}_clock", [("PIN", clock), (name, "CLK")]))
