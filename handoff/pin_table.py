@@ -79,6 +79,11 @@ def rows(path):
 def write(arguments):
     table = rows(arguments.def_path)
     with open(arguments.out, "w") as handle:
+        # A committed table says first how it was made, so that nobody edits it by hand
+        if arguments.note:
+            if "\n" in arguments.note:
+                sys.exit("pin_table: FAIL the note must be one line")
+            handle.write(f"# {arguments.note}\n")
         handle.write(HEADER + "\n")
         handle.write(COLUMNS + "\n")
         for row in table:
@@ -93,6 +98,9 @@ def write(arguments):
 def read_table(path):
     with open(path) as handle:
         lines = [line.rstrip("\n") for line in handle]
+    # A note line ahead of the header, as a committed table has, plays no part in the comparison
+    if lines and lines[0].startswith("# ") and lines[0] != HEADER:
+        lines = lines[1:]
     if len(lines) < 2 or lines[0] != HEADER or lines[1] != COLUMNS:
         sys.exit(f"pin_table: FAIL {path} is not a pin table of this script")
     table = {}
@@ -128,6 +136,7 @@ def main():
     writing = kinds.add_parser("write", help="write the pin table of a DEF")
     writing.add_argument("--def", dest="def_path", required=True)
     writing.add_argument("--out", required=True)
+    writing.add_argument("--note", help="one line written first as a comment, such as how a committed table was made")
     comparing = kinds.add_parser("compare", help="compare two pin tables")
     comparing.add_argument("first")
     comparing.add_argument("second")
