@@ -1,12 +1,12 @@
 Balingen-MMU integration
 ========================
 
-Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in two revisions, base and ECN, which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
 
 Views
 -----
 
-``make handoff`` writes the views of both revisions from their final layouts, reads them back at a one-instance top and checks that the two revisions' pins are identical. The base revision's views are in ``build/handoff``, the ECN revision's in ``build/ecn/handoff``. ``make REVISION=ecn handoff`` builds and reads back one revision alone.
+``make handoff`` writes the views of the three revisions from their final layouts, reads them back at a one-instance top and checks that each revision's pins equal those of release 1.0, which ``handoff/pins_release_1.0.txt`` holds: a pin table generated from the base revision's final layout of release 1.0 (commit 491bfe2) and committed, not to be edited. The base revision's views are in ``build/handoff``, the metal-fix revision's in ``build/metal_fix/handoff`` and the ECN revision's in ``build/ecn/handoff``. ``make REVISION=metal_fix handoff`` builds, reads back and checks one revision alone, and ``make handoff-pins`` compares every revision's pins with release 1.0's and fails on any difference. The hand-off reads each revision's final layout as it stands and starts no layout stage.
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +52,7 @@ The abstract obstructs M1 to M9 and the Vt implant layers over the whole outline
 Pins
 ----
 
-Every signal pin sits on the die edge. The table gives the spans from the pin table of the base revision. The ECN revision's pins are identical, which ``make handoff`` checks.
+Every signal pin sits on the die edge. The table gives the spans from the pin table of the base revision. The metal-fix and ECN revisions' pins are identical, as are release 1.0's, which ``make handoff`` checks against the committed table.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +247,46 @@ There is one model for each mode and corner. The shift models differ from the fu
 Each model was written from the routed block and its extracted wires, with one corner loaded, from the mode's constraints without the port drivers and without the bounds between core_clk and mac_clk. A driver on the clock port would be counted into every arc, and the clock-to-clock bounds reach no port arc: the models come out the same, bit for bit, with them. Use the models as follows.
 
 * Propagate the clocks. Under ideal clocks the model takes its clock tree delay off every arc, as if the block's registers were clocked at the ideal edge.
-* Derate the block's instance like any cell, 5% early and late on cell delays, as the hand-off constraints do. The clock-to-output and combinational arcs are written without the derate. The setup and hold arcs already hold the block's own 5%, so do not derate checks.
+* Add the block's derate to the arcs that lack it, as the next section says.
 * Keep the block's bounds between core_clk and mac_clk where a port path crosses. In shift mode core_rst_n reaches the MAC side's copy of the core reset synchronizer, and scan_en reaches registers of both clocks, and the block bounds those paths to 10 ns with clock latency ignored and no hold check. The hand-off constraints do so at any top whose clocks keep the names core_clk and mac_clk.
+
+Derate
+~~~~~~
+
+Sign-off times the block with 5% on-chip variation: every cell and wire delay scaled by 1.05 on late paths and 0.95 on early ones, and the SRAMs by 10%. The model writer takes the derate into the check arcs but not into the delay arcs: models written with the derate in the session and without it have identical clock-to-output, combinational and clock tree path arcs (run record *Derate in the hand-off timing models*). Each model holds both sides of its corner: a clock-to-output arc in two groups, the early times in the group with ``sdf_cond : "1'b1"`` and the late ones in the other. Add the derate at your level as follows, in both models of each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Arc in the model
+     - Derate in it
+     - Add at your level
+   * - clock to output, late group
+     - none
+     - 5% of the arc (x 1.05). At SS deq_valid's arc with 10 fF outside is 572.0 ps, sign-off's late arrival 600.3 ps: +28.6 ps.
+   * - clock to output, early group
+     - none
+     - 5% off the arc (x 0.95). At FF deq_valid's arc with 10 fF outside is 190.4 ps, sign-off's early arrival 180.5 ps: -9.5 ps.
+   * - combinational, core_rst_n to enq_ready and rsp_valid
+     - none
+     - x 1.05 late, x 0.95 early, as above
+   * - clock tree path, max and min
+     - none
+     - x 1.05 on max, x 0.95 on min, where your flow reads them
+   * - setup and hold, the resets' recovery among them
+     - the block's 5%
+     - nothing
+   * - minimum period
+     - the block's 5%
+     - nothing
+
+The figure is the block's own derate, whole: each delay arc is the sum of the cell and wire delays from the clock or reset pin through the block to the port, each scaled by 5% at sign-off, and no port path passes an SRAM, so their 10% does not enter. Timed in the block, deq_valid's arrival with the derate was 1.050 times that without it late and 0.950 times early, at SS and at FF, and the model's arcs equal the arrivals without it to 0.4 ps. The check arcs are a data delay less a clock arrival plus the register's check, and both parts carry the derate already: enq_valid's setup arc at SS is 85.39 ps with the derate, 9.53 ps more than without, which is 5% of its data delay (94.85 ps) and of its clock arrival (95.79 ps).
+
+The simplest way to add it is ``set_timing_derate -early 0.95`` and ``set_timing_derate -late 1.05`` on the block's instance, which scale cell delays, and thus all of the model's delay arcs, and leave its checks alone. Do not add ``-cell_check``, and do not scale the checks by hand. The hand-off constraints set the two derates on the whole design, which the read-back's one-instance top uses, and there each port's slack through the model matched the block's own, within what the table under Left out explains. A model that carried the derate itself would take it twice this way, some 29 ps on deq_valid at SS.
+
+Left out
+~~~~~~~~
 
 The models cannot carry everything that the constraints say.
 
@@ -271,7 +309,7 @@ The models cannot carry everything that the constraints say.
    * - clock reconvergence credit at outputs
      - The constraints' numbers give no credit for the clock path that an output's register shares with the reference register, so an output reads less slack than in the block, by up to the reference register's late less early clock arrival (23.8 ps on the base revision at SS).
 
-The models also give each clock's minimum period, which comes from the block's internal paths (1,073.2 ps for core_clk at SS on the base revision), and the clock tree delay from each clock pin to its registers. The run record *Hand-off views read back* compares every port's slack through the models with the block's own.
+The models also give each clock's minimum period, which comes from the block's internal paths (1,083.2 ps for core_clk at SS on the base revision of release 1.0), and the clock tree delay from each clock pin to its registers. The run record *Hand-off views read back* compares every port's slack through the models with the block's own.
 
 What rests on the SRAMs' typical models
 ---------------------------------------
@@ -285,7 +323,32 @@ The SRAMs have a typical-corner Liberty only, derated by 10% at SS and FF. No po
 Revisions
 ---------
 
-The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base revision, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. The port list, the outline and every pin are the same in both revisions. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ. The ECN revision's core_clk registers are clocked about 20 ps later than the base revision's, so balance the level above for the revision that you place. The README gives both revisions' sign-off figures from the release run.
+The three revisions share the port list, the outline and every pin. Bits 7:0 of BLOCK_ID tell them apart (section Revision field of *Balingen-MMU interface*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 12 52
+
+   * - Revision
+     - Masks
+     - BLOCK_ID
+     - Error counters
+   * - base
+     - first stepping, all layers
+     - 0x0B1001
+     - read only: writes are ignored
+   * - metal fix
+     - the base revision's base layers, new metal
+     - 0x0B1011
+     - a configuration write clears the counter, by a change in metal
+   * - ECN
+     - all layers
+     - 0x0B1002
+     - a configuration write clears the counter, in the RTL
+
+The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
+
+The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base and metal-fix revisions, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. Its sources are the base revision's with the metal fix's patches and then its own applied, so it takes the counter clear in its RTL, for ECN_MARKED too, and is laid out anew on all layers. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ from the base revision's. The ECN revision's core_clk registers are clocked about 20 ps later than the base revision's, so balance the level above for the revision that you place. The README gives the base and ECN revisions' sign-off figures from the release run.
 
 .. list-table::
    :header-rows: 1
@@ -297,16 +360,20 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
    * - base
      - ``make gds``, then ``make REVISION=base handoff``
      - build/handoff
+   * - metal fix
+     - the metal-only ECO of the base revision's final layout, whose result is the final layout in build/metal_fix/flow/results/asap7/balingen_mmu/metal_fix_final, then ``make REVISION=metal_fix handoff``
+     - build/metal_fix/handoff
    * - ECN
-     - ``make REVISION=ecn gds``, which applies the patches in eco/ecn to a copy of the sources in build/ecn/source, then ``make REVISION=ecn handoff``
+     - ``make REVISION=ecn gds``, which applies the patches in eco/metal_fix and then eco/ecn to a copy of the sources in build/ecn/source, then ``make REVISION=ecn handoff``
      - build/ecn/handoff
 
-``make handoff`` without a revision builds and reads back both and fails if their pin tables differ.
+``make handoff`` without a revision writes and reads back all three, and fails if any revision's pins differ from release 1.0's. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
 
 Known weaknesses
 ----------------
 
+* The metal-fix revision's views and read-back have been run only on a stand-in layout so far; its own views come from its final layout.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
-* Hold at FF has under 10 ps of margin at sign-off in both revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
-* The models leave out what the table above lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
-* Two mutants of the RTL survive the testbench in both revisions. One changes nothing at the ports, and the other changes only when a refill read is retried.
+* Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
+* Two mutants of the RTL survive the testbench in the base and ECN revisions. One changes nothing at the ports, and the other changes only when a refill read is retried.

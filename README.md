@@ -40,7 +40,7 @@ Open, and weaknesses found:
 - Hold at FF has 8.6 ps (base) and 7.7 ps (ECN) of margin at sign-off.
 - Two mutants survive in each revision: the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked. The run record "Surviving mutants" gives the reasoning and the side-by-side runs.
 - The ECN revision's marking profile (thresholds, slope and its 1/256 resolution) awaits the lead customer's approval, as the requirements say; the ECN bench took 32 s of the sign-off's 40 s simulation budget in the release run, and more on a loaded machine.
-- The hand-off's timing models and abstract were read back only by the tool that wrote them, the models' clock-to-output arcs carry no derate, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back").
+- The hand-off's timing models and abstract were read back only by the tool that wrote them, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back"). The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the integrator the figure to add (run record "Derate in the hand-off timing models").
 - The duplicates tool lists one pair of argument-parser blocks in the hand-off scripts, and earlier repeated port-connection and queue-entry patterns that were not factored.
 
 ## Using the repository
@@ -59,7 +59,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `gds` | the layout stages; each reruns only when the content of its inputs changes. The ECO stage writes the final layout, which the GDS, sign-off and hand-off read |
 | `make REVISION=ecn ...` | the same for the ECN revision: make applies the patches in `eco/ecn` to a copy of the RTL, bench and model in `build/ecn/source` and builds into `build/ecn` |
 | `make pictures` | the layout and congestion pictures of a revision |
-| `make handoff` | the hand-off views of both revisions (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of the two pin tables |
+| `make handoff` | the hand-off views of the base, metal-fix and ECN revisions (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt`; `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
 | `make signoff` | builds both revisions to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout and the hand-off; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
