@@ -98,7 +98,8 @@ def main():
           f"{sum(len(cells) for cells in spares.free.values())} spare gates")
 
     # Trace the core reset tree from its synchronizer through buffers and inverters
-    sync = [name for name in instances if name.startswith(RESET_SYNC)]
+    sync = [name for name in instances
+            if name.startswith(RESET_SYNC) and instances[name][0].startswith(SEQUENTIAL)]
     if len(sync) != 1:
         sys.exit(f"connections: FAIL {len(sync)} registers named {RESET_SYNC}*")
     polarity = {}
