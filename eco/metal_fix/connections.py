@@ -205,6 +205,16 @@ def main():
                 sys.exit(f"connections: FAIL {gate}/{pin} on the reset of {prefix} also reaches {other[0]}")
         counter_at = centre(places, flops)
 
+        # Gating the reset clears the counter only if its clock runs in every cycle
+        for flop in flops:
+            net = instances[flop][1]["CLK"]
+            while net in driver:
+                name, _ = driver[net]
+                cell, clock_pins = instances[name]
+                if cell.startswith("ICG"):
+                    sys.exit(f"connections: FAIL {flop} is clocked through clock gate {name}")
+                net = clock_pins.get("A", clock_pins.get("CLK"))
+
         # Take the reset from the net that most of the counter's active-high pins are on
         high_nets = collections.Counter(instances[gate][1][pin] for gate, pin, high in pins if high)
         if high_nets:
@@ -245,6 +255,12 @@ def main():
 
     # Swap the revision bit to its other tie cell
     bit = f"u_config.g_revision[{REVISION_BIT}].u_bit"
+    for tie, pin in (("u_low", "L"), ("u_high", "H")):
+        if f"{bit}.{tie}" not in instances:
+            sys.exit(f"connections: FAIL no tie cell {bit}.{tie}")
+    bit_net = instances[f"{bit}.u_low"][1].get("L")
+    if not loads.get(bit_net):
+        sys.exit(f"connections: FAIL revision bit {REVISION_BIT} drives no logic, so a swap would change nothing")
     lines.append(f"# BLOCK_ID bit {REVISION_BIT}: from the low tie cell to the high one, revision field 0x01 to 0x11")
     lines.append(f"eco_swap_driver {{{bit}.u_low/L}} {{{bit}.u_high/H}}")
 
