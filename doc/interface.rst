@@ -584,7 +584,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 0
      - ECN revision: packets marked, saturating
 
-Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side and may be up to four edges old. A counter read follows the rule under Statistics.
+Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side. A read taken at edge k returns them as they stand after edge k+1, but the events they count reach them up to four edges after the transfer that causes them, so they may be up to four edges old. A counter read follows the rule under Statistics.
 
 Revision field
 --------------
@@ -632,8 +632,8 @@ A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts a
    * - STALE_RELEASES
      - edge e+1, for the release taken at edge e
    * - CREDIT_ERRORS
-     - the edge after the message leaves the credit input FIFO into the core domain
+     - the edge after the message leaves the credit input FIFO into the core domain, which is less than 10 ns after it is taken on crd_in
 
-When the clear and an event's count fall on the same edge, the clear wins: the counter holds 0 after that edge and the event is lost. An event counted at a later edge is counted from 0. For the west-side counters this means that the count read after a clear holds exactly the events of requests taken after the write, since the event that falls on the clear's edge belongs to the request taken just before it. A release taken at edge k+1 is the one stale release that the clear can lose.
+When the clear and an event's count fall on the same edge, the clear wins: the counter holds 0 after that edge and the event is lost. An event counted at a later edge is counted from 0. For the west-side counters this means that the count read after a clear holds exactly the events of requests taken after the write, since the event that falls on the clear's edge belongs to the request taken just before it. A release taken at edge k+1 is the one stale release that the clear can lose. The crossing's delay depends on the phase of the two clocks, so for CREDIT_ERRORS only a window is given: an ignored message taken on crd_in 10 ns or more before edge k is cleared, one taken after edge k+2 is counted after the clear, and one taken in between is either cleared or counted.
 
 Every read taken at edge k+1 or later, on either side, sees the clear, with the events counted after it. A read taken before the write returns the count from before the clear. A core reset clears the counters too; a clear that meets a core reset leaves the counter at 0.

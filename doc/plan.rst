@@ -574,12 +574,12 @@ An island is 21 cells in two placement rows about 4 and 6 um long (2.6 um2). The
 
 The 17 islands hold 357 cells, 0.7% of the cells and 45 um2 of cell area. They are standard cells, so this plan's utilization counts them: about 0.25 points, which keeps the base revision under 52% and the ECN revision under 56% on the frozen outline.
 
-``flow/spares.tcl`` places the islands right after the taps, from the core, the bank macros and the rows that it finds by query, at the grid's points or the next free sites east of them. The cells are fixed in place and named ``spare_<island>_<cell>_<row>_<n>``. Every input, the flops' clock, data, scan input and scan enable included, is tied low by the row's own tie cell (24 pins, about 25 fF against the cell's 46 fF limit). The outputs are left open. Repair may not touch any spare but the flops, because the clock tree builder stops at a held flop. The spare flops are on no clock net and on no scan chain (``flow/scan_stitch.tcl`` skips them, and the floorplan check fails a spare flop on a chain). A fix that uses one joins its clock pin to the nearest leaf net of the register tree, and leaves it off the chains, so the scan order and the shift test do not change.
+``flow/spares.tcl`` places the islands right after the taps, from the core, the bank macros and the rows that it finds by query, at the grid's points or the next free sites east of them. The cells are fixed in place and named ``spare_<island>_<cell>_<row>_<n>``. Every input, the flops' clock, data, scan input and scan enable included, is tied low by the row's own tie cell (24 pins, about 25 fF against the cell's 46 fF limit). The outputs are left open. Repair may not touch any spare but the flops, because the clock tree builder stops at a held flop. The spare flops are on no clock net and on no scan chain (``flow/scan_stitch.tcl`` skips them, and the floorplan check fails a spare flop on a chain). A fix that uses one joins its clock pin to a leaf net of the same clock as the registers it works with, never a leaf behind a clock gate and never the other clock's, times its setup and hold after the change, and leaves it off the chains, so the scan order and the shift test do not change.
 
 Revision bits
 ~~~~~~~~~~~~~
 
-Each of the eight revision bits is an ``mmu_revision_bit`` wrapper, like the SRAM and clock gate wrappers, holding a TIEHIx1 and a TIELOx1 cell, whose value takes one of the two. Synthesis and the tie fan-out repair are told to keep both cells. ``flow/spares.tcl`` places the 16 cells in pairs in one row beside the west-centre island, next to the configuration read logic, so that swapping a bit moves its net between two neighbouring cells. The values are given in *Balingen-MMU interface*, section Revision field.
+Each of the eight revision bits is an ``mmu_revision_bit`` wrapper, like the SRAM and clock gate wrappers, holding a TIEHIx1 and a TIELOx1 cell, whose value takes one of the two. Synthesis and the tie fan-out repair are told to keep both cells, and each bit's net reaches a gate of the BLOCK_ID read path in the base revision's netlist, where the constant is not folded away. ``flow/spares.tcl`` places the 16 cells in pairs in one row beside the west-centre island, next to the configuration read logic, so that swapping a bit moves its net between two neighbouring cells. The values are given in *Balingen-MMU interface*, section Revision field.
 
 Timing budgets
 --------------
@@ -621,7 +621,7 @@ The base revision is the frozen RTL, testbench and reference model. The ECN revi
 
 The ECN revision is synthesized from the patched copy and laid out by the same floorplan script on the frozen outline, so its die, pins, macro placement, taps and power grid are the base revision's by construction. It goes through the same stages, twelve scan chains and the same ECO stage. Its sign-off configuration (``signoff/balingen_mmu_ecn.toml``) includes the same limits and settings, and its ``[frozen]`` table starts from the base revision's final DEF and keeps pins, pin order and outline. Its own targets are the cell growth under ECN marking, 56% utilization by this plan's definition and the same bench figures. Both revisions are signed off and handed off in the one outline.
 
-The metal-fix revision is the base revision with two changes made in metal alone on the base revision's final routed layout, for the first stepping's masks: a configuration write to an error counter's address clears it, and BLOCK_ID reads 0x0B1011 (*Balingen-MMU interface*, sections Clearing an error counter and Revision field). Its RTL, reference model and testbench are the patches in ``eco/metal_fix``, applied like the ECN revision's, and its synthesis is the netlist that equivalence compares with. Every counter resets synchronously, so the fix gates each counter's reset: the counter's next-state logic sees reset while its address is written, and the clear then behaves exactly as a reset of that counter alone. A write decode at E1 (three AND4, a NOR2 and two inverters from the spare islands nearest the ingress registers), a NAND3 for each counter's address and an AND2 or NAND2 beside each counter, for the reset's two polarities, make the change. The east counters take their clear over a buffer where it runs more than 70 um. ``eco/metal_fix/connections.py`` finds, in the base revision's final netlist, every pin where the reset enters a counter's next-state logic, checks that each such gate feeds only that counter, and writes the list of connections that the ECO stage (``flow/metal_eco.tcl``) makes. The stage removes the wires of every net it touched, routes them again, extracts and writes the final layout. No cell is added, moved or resized. The sign-off configuration ``signoff/balingen_mmu_metal_fix.toml`` keeps the base revision's base layers, pins, pin order and outline in its ``[frozen]`` table.
+The metal-fix revision is the base revision with two changes made in metal alone on the base revision's final routed layout, for the first stepping's masks: a configuration write to an error counter's address clears it, and BLOCK_ID reads 0x0B1011 (*Balingen-MMU interface*, sections Clearing an error counter and Revision field). Its RTL, reference model and testbench are the patches in ``eco/metal_fix``, applied like the ECN revision's, and its synthesis is the netlist that equivalence compares with. Every counter resets synchronously, so the fix gates each counter's reset: the counter's next-state logic sees reset while its address is written, and the clear then behaves exactly as a reset of that counter alone. A write decode at E1 (three AND4, a NOR2 and two inverters from the spare islands nearest the ingress registers), a NAND3 for each counter's address and an AND2 or NAND2 beside each counter, for the reset's two polarities, make the change. The east counters take their clear over a buffer where it runs more than 70 um. The clear is the one signal between regions that is not registered: it runs from the E1 registers through the decode to STALE_RELEASES and CREDIT_ERRORS within the cycle and is timed as an ordinary one-cycle path. The four error counters are clocked from ungated leaves, since they count in most cycles, so a reset at their next-state logic takes effect at every edge; the generator fails where a counter's clock passes a clock gate, and where the revision bit drives no logic, so that a swap would change nothing. ``eco/metal_fix/connections.py`` finds, in the base revision's final netlist, every pin where the reset enters a counter's next-state logic, checks that each such gate feeds only that counter, and writes the list of connections that the ECO stage (``flow/metal_eco.tcl``) makes. The stage removes the wires of every net it touched, routes them again, extracts and writes the final layout. No cell is added, moved or resized. The sign-off configuration ``signoff/balingen_mmu_metal_fix.toml`` keeps the base revision's base layers, pins, pin order and outline in its ``[frozen]`` table.
 
 The ECN revision has not gone to silicon, so it takes the same change in its own RTL: ``eco/metal_fix``'s patches are applied before ``eco/ecn``'s, and it is synthesized and laid out again from the same floorplan script, spare islands included.
 
