@@ -6,7 +6,7 @@ A review found that the models' clock-to-output arcs carry no derate, and asked 
 The writer does not carry the derate into those arcs
 ----------------------------------------------------
 
-The func model of each corner was written once more from the same constraints with the two global derate lines left out, and at SS four more times with the derate set in other ways: with ``-cell_delay -net_delay`` given, on every instance, on every library cell, and with ``-data`` only. In every model the clock-to-output arcs (both the late group and the early group that carries ``sdf_cond : "1'b1"``), the two combinational arcs from core_rst_n and the clock tree path arcs were identical to the byte; only the setup and hold arcs and the minimum period moved. The writer of laypnr 0.25.0 therefore cannot carry the derate in the arcs that lack it. The late group of deq_valid reads the same in both models::
+The func model of each corner was written once more from the same constraints with the two global derate lines left out, and at SS four more times with the derate set in other ways: with ``-cell_delay -net_delay`` given, on every instance, on every library cell, and with ``-data`` only. In every model the clock-to-output arcs (both the late group and the early group that carries ``sdf_cond : "1'b1"``), the two combinational arcs from core_rst_n and the clock tree path arcs were identical to the byte; only the setup and hold arcs and the minimum period moved. The layout tool's model writer therefore cannot carry the derate in the arcs that lack it. The late group of deq_valid reads the same in both models::
 
       timing() {
         related_pin : "core_clk";
