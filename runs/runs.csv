@@ -25,3 +25,5 @@ final-6,48624,final,191.4x127.4,27.8,0.0,9.2,,0,9558,51.5,"base, post-queue stal
 ecn-1,50498,final,191.4x127.4,33.5,0.0,7.0,,0,9939,53.5,"ECN revision on the frozen outline from the same floorplan script; ECO stage found nothing; [frozen] pins, pin order and outline pass"
 release-base,48624,final,191.4x127.4,27.8,0.0,9.2,,0,9558,51.5,"release run of commit 491bfe2 from an empty build folder; DEF identical to final-6; SIGNOFF PASS under the release bars, setup +35.5 ps, hold +8.6 ps"
 release-ecn,50498,final,191.4x127.4,33.5,0.0,7.0,,0,9939,53.5,"release run of commit 491bfe2; DEF identical to ecn-1; SIGNOFF PASS under the release bars, setup +37.6 ps, hold +7.7 ps, [frozen] unchanged"
+spares-1,48749,final,191.4x127.4,27.5,0.0,9.8,0,0,9712,52.3,"base with revision-bit wrappers and 15 spare islands; clock tree 1199 leaf buffers; farthest register 47.3 um from an island; not kept (run record Spare islands)"
+spares-2,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"base with 17 spare islands, strips beside the bank row included; farthest register 33.3 um; ECO stage found nothing"
