@@ -1,8 +1,7 @@
 diff --git a/design.json b/design.json
-index cbebfdf..330841e 100644
 --- a/design.json
 +++ b/design.json
-@@ -37,24 +37,24 @@
+@@ -38,24 +38,24 @@
    "more_resets": [{"port": "mac_rst_n", "active": "low", "sync": false}],
    "bench": {
      "top": "balingen_mmu_tb",
@@ -26,7 +25,7 @@ index cbebfdf..330841e 100644
 -      "+test=random +seed=3",
 -      "+test=random +seed=4"
 +      "+test=workload +marking=workload +ecn=saturate",
-+      "+test=admission +ecn=registers,sweep,writes,ramp",
++      "+test=admission +ecn=registers,sweep,writes,ramp,clear",
 +      "+test=store +marking=classes +ecn=store",
 +      "+test=scheduler +marking=ramp",
 +      "+test=credit +marking=ramp +ecn=lossless",
@@ -41,11 +40,9 @@ index cbebfdf..330841e 100644
    },
    "spec": "doc/interface.rst",
 diff --git a/model/mmu_ecn_model_pkg.sv b/model/mmu_ecn_model_pkg.sv
-new file mode 100644
-index 0000000..3fec31b
 --- /dev/null
 +++ b/model/mmu_ecn_model_pkg.sv
-@@ -0,0 +1,179 @@
+@@ -0,0 +1,187 @@
 +// Balingen-MMU ECN marking model
 +
 +package mmu_ecn_model_pkg;
@@ -82,6 +79,7 @@ index 0000000..3fec31b
 +    longint    after_write_changed = 0;
 +    longint    wrap_sensitive = 0;
 +    longint    ramp_decided = 0;
++    longint    clears = 0;
 +
 +    function new();
 +      reset();
@@ -179,10 +177,17 @@ index 0000000..3fec31b
 +      return mark;
 +    endfunction
 +
-+    // Apply a configuration write, returning whether the address is an ECN register's
++    // Apply a configuration write, returning whether the address is an ECN register's. A write to
++    // ECN_MARKED clears it; a mark counted at the clear's edge, that of the request taken just before
++    // the write, is lost, so clearing at once in request order gives every later read its value.
 +    function bit write(int address, int data, longint at_edge);
 +      if (!present || address < 12'h300 || address > 12'h319) begin
 +        return 0;
++      end
++      if (address == 12'h319) begin
++        marked = 0;
++        clears++;
++        return 1;
 +      end
 +      keep_old();
 +      write_edge = at_edge;
@@ -226,7 +231,6 @@ index 0000000..3fec31b
 +
 +endpackage
 diff --git a/model/mmu_model_pkg.sv b/model/mmu_model_pkg.sv
-index 1e59554..eb55b25 100644
 --- a/model/mmu_model_pkg.sv
 +++ b/model/mmu_model_pkg.sv
 @@ -3,6 +3,7 @@
@@ -237,7 +241,7 @@ index 1e59554..eb55b25 100644
  
    // Response checks for configuration reads
    typedef enum int {
-@@ -25,6 +26,7 @@ package mmu_model_pkg;
+@@ -25,6 +26,7 @@
      int        cells;
      bit [15:0] pointer;
      bit [12:0] tag;
@@ -245,7 +249,7 @@ index 1e59554..eb55b25 100644
    } packet_t;
  
    // Expected answer to one enqueue transfer
-@@ -47,6 +49,7 @@ package mmu_model_pkg;
+@@ -47,6 +49,7 @@
      longint      at_edge;
      int          aux;
      bit          reported;
@@ -253,7 +257,7 @@ index 1e59554..eb55b25 100644
    } outcome_t;
  
    // POOL_CELLS and total allowance from one write on
-@@ -101,7 +104,11 @@ package mmu_model_pkg;
+@@ -105,7 +108,11 @@
      update_t drop_log[QUEUES][$];
      update_t transmit_log[QUEUES][$];
  
@@ -265,15 +269,21 @@ index 1e59554..eb55b25 100644
        reset();
      endfunction
  
-@@ -141,6 +148,7 @@ package mmu_model_pkg;
-       malformed = 0;
-       stale_releases = 0;
+@@ -147,11 +154,12 @@
        stale_edges.delete();
+       stale_clears.delete();
+       credit_error_clears.delete();
 +      ecn.reset();
      endfunction
  
-     // Sum of reserve and headroom over every lossless VC
-@@ -287,6 +295,7 @@ package mmu_model_pkg;
+     // BLOCK_ID of the revision under test
+     function bit [22:0] block_id();
+-      return 23'h0B1011;
++      return ecn.block_id();
+     endfunction
+ 
+     // Clear an error counter by a write taken at this edge. The counter is 0 from edge k+2, and an
+@@ -312,6 +320,7 @@
        packet_t packet;
        int s;
        int c;
@@ -281,7 +291,7 @@ index 1e59554..eb55b25 100644
        outcome = evaluate(word, at_edge, pool_cells, allowance_sum());
        if (outcome.reason == REASON_MALFORMED) begin
          if (malformed < 16'hFFFF) begin
-@@ -304,6 +313,7 @@ package mmu_model_pkg;
+@@ -329,6 +338,7 @@
        end
        s = int'(word[88:87]);
        c = int'(word[91:89]);
@@ -289,7 +299,7 @@ index 1e59554..eb55b25 100644
        if (!outcome.admit) begin
          if (outcome.reason == REASON_LOSSLESS_OVERRUN && lossless_overruns < 16'hFFFF) begin
            lossless_overruns++;
-@@ -319,6 +329,8 @@ package mmu_model_pkg;
+@@ -344,6 +354,8 @@
        packet.cells = outcome.cells;
        packet.pointer = word[72:57];
        packet.tag = word[56:44];
@@ -298,7 +308,7 @@ index 1e59554..eb55b25 100644
        fifo[outcome.queue].push_back(packet);
        depth[outcome.queue] += outcome.cells;
        packets[outcome.queue] += 1;
-@@ -361,6 +373,8 @@ package mmu_model_pkg;
+@@ -388,6 +400,8 @@
            end
            note_setting(at_edge);
          end
@@ -307,16 +317,7 @@ index 1e59554..eb55b25 100644
        end
        return 4'b0;
      endfunction
-@@ -384,7 +398,7 @@ package mmu_model_pkg;
-       v = address & 7;
-       q = (address >> 1) & 31;
-       if (address == 12'h000) begin
--        data = 23'h0B1001;
-+        data = ecn.block_id();
-       end else if (address == 12'h001) begin
-         data = 23'(pool_cells);
-       end else if (address == 12'h002) begin
-@@ -426,6 +440,8 @@ package mmu_model_pkg;
+@@ -453,6 +467,8 @@
          end else begin
            data = 23'(headroom_used[s][v]);
          end
@@ -325,7 +326,7 @@ index 1e59554..eb55b25 100644
        end
      endfunction
  
-@@ -493,10 +509,10 @@ package mmu_model_pkg;
+@@ -563,10 +579,10 @@
        end
        head = fifo[q][found];
        fifo[q].delete(found);
@@ -340,11 +341,9 @@ index 1e59554..eb55b25 100644
        depth[q] -= head.cells;
        packets[q] -= 1;
 diff --git a/tb/ecn_bench.svh b/tb/ecn_bench.svh
-new file mode 100644
-index 0000000..1017fb8
 --- /dev/null
 +++ b/tb/ecn_bench.svh
-@@ -0,0 +1,904 @@
+@@ -0,0 +1,968 @@
 +// Balingen-MMU ECN cases
 +
 +  typedef mmu_ecn_model_pkg::ecn_model ecn_model;
@@ -590,7 +589,7 @@ index 0000000..1017fb8
 +    send_read(12'h300);
 +    ecn_read_registers();
 +    wait_responses();
-+    check_passed("ECN registers: widths, read right after write, ECN_MARKED read-only, unlisted neighbours", errors_before);
++    check_passed("ECN registers: widths, read right after write, ECN_MARKED cleared by a write, unlisted neighbours", errors_before);
 +  endtask
 +
 +  // Depth sweeps from an empty queue
@@ -1116,6 +1115,7 @@ index 0000000..1017fb8
 +    drive_core_rst_n = 0;
 +    ->drive_pins;
 +    if (write_first) begin
++      send_write(12'h319, $urandom);
 +      send_write(12'h305, 0);
 +      send_write(12'h30D, 0);
 +      send_write(12'h318, 8'h20);
@@ -1169,11 +1169,59 @@ index 0000000..1017fb8
 +    check_passed("ECN: core reset in traffic, generator reseeded, first request after reset", errors_before);
 +  endtask
 +
++  // ECN_MARKED cleared by a write beside marked packets: the mark counted on the clear's edge, that of the
++  // packet taken just before the write, is lost; the read in the next request sees 0; clears of the other
++  // error counters leave it, and its clear leaves them
++  task ecn_clear();
++    int errors_before;
++    errors_before = errors;
++    set_exponents(0);
++    ecn_write_class(6, 0, 0, 0);
++    ecn_write_class(5, 0, 0, 0);
++    send_write(12'h318, 8'h40);
++    send_write(12'h319, 0);
++    wait_responses();
++    deq_ready_percent = 0;
++    log_requests();
++    for (int i = 0; i < 3; i++) begin
++      send(packet_word(0, 6, 0, 256));
++    end
++    send_write(12'h319, 24'hFFFFFF);
++    send_read(12'h319);
++    send(packet_word(0, 6, 0, 256));
++    send_read(12'h319);
++    send_expect(malformed_word(), REASON_MALFORMED);
++    send(packet_word(0, 6, 0, 256));
++    send_write(12'h006, 0);
++    send_read(12'h319);
++    send(packet_word(1, 6, 0, 256));
++    send_write(12'h004, $urandom);
++    send_expect(malformed_word(), REASON_MALFORMED);
++    send_write(12'h319, 0);
++    send_read(12'h006);
++    send_read(12'h319);
++    send(packet_word(1, 6, 0, 256));
++    send(packet_word(1, 5, 0, 256));
++    send_read(12'h319);
++    expect_back_to_back("ECN_MARKED cleared beside a marked packet", 20);
++    wait_responses();
++    $display("test %s: ECN_MARKED %0d, MALFORMED %0d after the clears", test_name, model.ecn.marked, model.malformed);
++    if (model.ecn.marked != 1 || model.malformed != 1 || model.ecn.marks < 7) begin
++      fail("scenario: the ECN_MARKED clears did not leave 1 mark and 1 malformed request");
++    end
++    quiesce(1);
++    ecn_defaults();
++    set_exponents(1);
++    wait_responses();
++    check_passed("ECN_MARKED: a clear wins over the mark on its edge, a read right after sees 0, other clears beside it", errors_before);
++  endtask
++
 +  // Mark every packet at full rate until ECN_MARKED saturates
 +  task ecn_saturate();
 +    int     errors_before;
 +    int     reads_after;
 +    longint marks_before;
++    longint clears_before;
 +    errors_before = errors;
 +    for (int c = 0; c < CLASSES; c++) begin
 +      ecn_write_class(c, 0, 0, 0);
@@ -1214,11 +1262,25 @@ index 0000000..1017fb8
 +    if (model.ecn.marked != 16'hFFFF || reads_after < 40) begin
 +      fail("scenario: ECN_MARKED did not reach saturation");
 +    end
++
++    // Clear it at 0xFFFF while every packet is marked, read it in the next request, and count on
++    clears_before = model.ecn.clears;
++    send_write(12'h319, 24'hFFFFFF);
++    send_read(12'h319);
++    for (int i = 0; i < 24; i++) begin
++      cycles(9);
++      send_read(12'h319);
++    end
++    wait_script();
++    $display("test %s: ECN_MARKED cleared at 65535, %0d marks counted since", test_name, model.ecn.marked);
++    if (model.ecn.clears != clears_before + 1 || model.ecn.marked < 100 || model.ecn.marked > 400) begin
++      fail("scenario: ECN_MARKED did not count on from its clear at 65535");
++    end
 +    gen_always = 0;
 +    quiesce(1);
 +    ecn_defaults();
 +    wait_responses();
-+    check_passed("ECN_MARKED saturates at 65535", errors_before);
++    check_passed("ECN_MARKED saturates at 65535, cleared there and counts on", errors_before);
 +  endtask
 +
 +  // Totals of the run
@@ -1244,16 +1306,16 @@ index 0000000..1017fb8
 +        "store": ecn_store();
 +        "core_reset": ecn_core_reset();
 +        "saturate": ecn_saturate();
++        "clear": ecn_clear();
 +        default: fail($sformatf("unknown ECN case %s", ecn_cases[i]));
 +      endcase
 +    end
 +    ecn_summary();
 +  endtask
 diff --git a/tb/mmu_bench.svh b/tb/mmu_bench.svh
-index 1bdf61b..0b1a52d 100644
 --- a/tb/mmu_bench.svh
 +++ b/tb/mmu_bench.svh
-@@ -70,6 +70,8 @@ class mmu_bench;
+@@ -71,6 +71,8 @@
  
    mmu_model model;
  
@@ -1262,7 +1324,7 @@ index 1bdf61b..0b1a52d 100644
    // Enqueue side
    request_t script[$];
    request_t slot;
-@@ -1448,6 +1450,7 @@ class mmu_bench;
+@@ -1490,6 +1492,7 @@
        send_read(address);
      end
      send_read(12'h300);
@@ -1270,7 +1332,20 @@ index 1bdf61b..0b1a52d 100644
      send_read(12'h7FF);
      send_read(12'hFFF);
    endtask
-@@ -3048,6 +3051,7 @@ class mmu_bench;
+@@ -3058,9 +3061,10 @@
+     quiesce(1);
+     check_passed("core reset during an init exchange", errors_before);
+ 
+-    // Metal fix: error counters through saturation and a clear, and clears beside a core reset
++    // Metal fix: clears beside a core reset. For the time budget, the ECN revision leaves the other error
++    // counters' saturation to the metal-fix bench and takes ECN_MARKED through 0xFFFF and a clear in the
++    // workload run instead.
+     clear_beside_core_reset();
+-    clear_from_saturation();
+     quiesce(1);
+   endtask
+ 
+@@ -3652,6 +3656,7 @@
      end
      model = new();
      partner_init();
@@ -1278,7 +1353,7 @@ index 1bdf61b..0b1a52d 100644
      fork
        watchdog();
        watch_core_reset();
-@@ -3070,6 +3074,7 @@ class mmu_bench;
+@@ -3674,6 +3679,7 @@
        "random": test_random();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
