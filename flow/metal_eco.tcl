@@ -151,6 +151,24 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/6_final.spef
 read_extraction $out/6_final.spef
 timing_summary "metal ECO: after the change" $report
+
+# Tabulate the worst setup and hold slack through each changed net at both corners
+puts $report "metal ECO: worst slack through each new net (ps)"
+puts $report [format "%-28s %10s %10s %10s %10s" net "SS setup" "SS hold" "FF setup" "FF hold"]
+foreach net [lsort [dict keys $::touched]] {
+  if {![string match eco_* $net]} {
+    continue
+  }
+  set row [list $net]
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through [get_nets $net] -scenes $corner -path_delay $delay \
+        -group_path_count 1 -sort_by_slack] 0]
+      lappend row [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+    }
+  }
+  puts $report [format "%-28s %10s %10s %10s %10s" {*}$row]
+}
 area_summary $report
 close $report
 orfs_write_db $out/6_final.odb
@@ -158,17 +176,6 @@ write_sdc $out/6_final.sdc
 write_def $out/6_final.def
 write_verilog $out/6_final.v -remove_cells [find_physical_only_masters]
 
-# Append the worst path through each changed net at both corners
-set rpt $::env(REPORTS_DIR)/7_metal_eco.rpt
-foreach net [lsort [dict keys $::touched]] {
-  if {![string match eco_* $net]} {
-    continue
-  }
-  foreach {corner delay} {slow max fast min} {
-    report_checks -scenes $corner -path_delay $delay -through [get_nets $net] -format end >> $rpt
-  }
-}
-foreach {corner delay} {slow max fast min} {
-  report_checks -scenes $corner -path_delay $delay -through [get_nets eco_clear_n_007*] \
-    -fields {slew cap fanout} -digits 1 >> $rpt
-}
+# Append the worst setup path through the far clear at SS
+report_checks -scenes slow -path_delay max -through [get_nets eco_clear_n_007*] \
+  -fields {slew cap fanout} -digits 1 >> $::env(REPORTS_DIR)/7_metal_eco.rpt
