@@ -232,8 +232,9 @@ $(FINAL)/6_final.gds: $(FINAL)/6_final.odb
 	mkdir -p $(FLOW_DIR)/logs/asap7/balingen_mmu/$(REVISION)_final
 	$(FINAL_MAKE) do-gds
 
-# Pictures of the final layout and of the global route's congestion
-pictures: $(LAYOUT_PICTURE) $(CONGESTION_PICTURE)
+# Pictures of the final layout and of the global route's congestion; the metal fix has no global
+# route of its own, so its congestion is the base revision's
+pictures: $(LAYOUT_PICTURE) $(if $(filter metal_fix,$(REVISION)),,$(CONGESTION_PICTURE))
 
 $(LAYOUT_PICTURE): $(FINAL)/6_final.odb flow/pictures.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(FINAL)/6_final.def \
