@@ -340,7 +340,7 @@ SCAN_SHIFT = python3 tests/scan_shift/scan_shift.py --simulator tools/simulate.s
 scan-shift:
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_shift
 
-# Show that the scan shift fails on a netlist with one chain looped and one flop held
+# Show that the scan shift fails on a netlist with one chain looped, one flop held and a spare flop on a chain
 scan-shift-fails:
 	python3 tests/cases/make_bad_scan_chain.py --netlist $(SCAN_NETLIST) --cell-models $(CELL_MODELS) \
 	  --out $(CASES)/scan_shift
@@ -351,6 +351,7 @@ scan-shift-fails:
 	  grep -q "^scan_shift: FAIL chain $$chain:" $(CASES)/scan_shift/run.log || { echo "missed: chain $$chain"; exit 1; }; \
 	done
 	test $$(grep -c "^scan_shift: FAIL chain" $(CASES)/scan_shift/run.log) -eq 2
+	grep -q "^scan_shift: FAIL, 1 spare flops are on a chain" $(CASES)/scan_shift/run.log || { echo "missed: spare flop"; exit 1; }
 
 # RTL lint, with port-only models of the kit cells that the RTL instantiates
 LINT_DIR := $(BUILD)/lint

@@ -12,6 +12,7 @@ import scan_shift  # noqa: E402
 
 LOOPED_CHAIN = 3
 UNSHIFTED_CHAIN = 7
+SPARE_CHAIN = 5
 
 
 def instance_span(text, name):
@@ -61,10 +62,16 @@ def main():
                   r"\1\n wire scan_fault_low;\n TIELOx1_ASAP7_75t_R scan_fault_tie (.L(scan_fault_low));",
                   text, count=1, flags=re.S)
 
+    # Give a flop of a good chain a spare flop's name, as if a spare were stitched in
+    stitched = chains[SPARE_CHAIN]["flops"][len(chains[SPARE_CHAIN]["flops"]) // 2]
+    escaped = stitched if re.fullmatch(r"\w+", stitched) else "\\" + stitched + " "
+    text = text.replace(escaped, "spare_case_sdfh_0_0 ", 1)
+
     target = out / "bad_scan_chain.v"
     target.write_text(text)
     print(f"make_bad_scan_chain: chain {LOOPED_CHAIN} looped at {looped}")
     print(f"make_bad_scan_chain: chain {UNSHIFTED_CHAIN} held at {unshifted}")
+    print(f"make_bad_scan_chain: chain {SPARE_CHAIN} has {stitched} renamed as a spare flop")
     print(f"make_bad_scan_chain: wrote {target}")
 
 

@@ -245,11 +245,16 @@ def main():
             expected = f"{length} flops, {'inverting' if chain['inverting'] else 'not inverting'}"
             print(f"scan_shift: {'PASS' if passed else 'FAIL'} chain {index}: {expected}; {seen_text}")
         failed += not passed
-    total = sum(len(chain["flops"]) for chain in chains)
-    flops = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell))
-    print(f"scan_shift: {total} of {flops} scan flops on the chains")
-    if total != flops:
+    # Count the flops on the chains; the spare flops stay off them
+    chained = {name for chain in chains for name in chain["flops"]}
+    spares = {name for cell, name, _ in instances if SCAN_FLOP.match(cell) and name.lstrip("\\").startswith("spare_")}
+    flops = sum(1 for cell, _, _ in instances if SCAN_FLOP.match(cell)) - len(spares)
+    print(f"scan_shift: {len(chained)} of {flops} scan flops on the chains, {len(spares)} spare flops off them")
+    if len(chained - spares) != flops:
         print("scan_shift: FAIL, some scan flops are on no chain")
+        failed += 1
+    if chained & spares:
+        print(f"scan_shift: FAIL, {len(chained & spares)} spare flops are on a chain")
         failed += 1
     if failed:
         sys.exit(f"scan_shift: FAIL, {failed} problems")
