@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections pictures check-clock-tree \
+.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -206,6 +206,18 @@ $(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	@if grep -E "^\[ERROR|^Error" $(FLOW_DIR)/metal_eco.log || ! test -f $(FINAL)/6_final.v; then \
 	  tail -20 $(FLOW_DIR)/metal_eco.log; rm -f $(FINAL)/6_final.odb; echo "metal ECO: FAIL"; exit 1; fi
 	head -12 $(METAL_ECO_REPORT)
+
+# Show that the ECO stage stops where a moved pin's driver is not the one the list names,
+# as it would for a list written from another layout
+metal-eco-fails: $(FINAL)/6_final.odb
+	mkdir -p $(CASES)/metal_eco/out
+	awk '/^eco_move/ && !done { $$3 = "{u_core_reset_sync.stage1_q$$_DFF_PN0_/QN}"; done = 1 } { print }' \
+	  eco/metal_fix/connections.tcl > $(CASES)/metal_eco/connections.tcl
+	ECO_IN=$(abspath $(BASE_FINAL)) ECO_CONNECTIONS=$(abspath $(CASES)/metal_eco/connections.tcl) \
+	  ECO_OUT=$(abspath $(CASES)/metal_eco/out) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	  RUN_LOG_NAME_STEM=7_metal_eco_fails > $(CASES)/metal_eco/run.log 2>&1; true
+	grep "FLW-0966" $(CASES)/metal_eco/run.log
+	test ! -f $(CASES)/metal_eco/out/6_final.odb
 
 # Write the connection list again from the base revision's final layout
 connections: $(BASE_FINAL)/6_final.odb
@@ -440,6 +452,8 @@ signoff:
 	  $(call revision_steps,metal_fix,signoff/balingen_mmu_metal_fix.toml) \
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
+	  "handoff-pins-fails=$(MAKE) --no-print-directory handoff-pins-fails" \
+	  "metal-eco-fails=$(MAKE) --no-print-directory REVISION=metal_fix metal-eco-fails" \
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
