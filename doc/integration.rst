@@ -186,7 +186,7 @@ The hand-off constraints write each budget against one register of the block, th
 Scan
 ----
 
-The 12 chains run from scan_in[i] to scan_out[i]. No chain mixes clocks, so the chains have no lockup latch, and the reset synchronizers' flops stay out of them. The kit's scan flop has an inverted output only, so every stage inverts, and a chain of an odd length inverts as a whole. The lengths below are the base revision's (13,481 flops). In the ECN revision (13,977 flops) chains 0, 2, 4, 6 and 8 hold 1,245 flops and invert, chains 1, 3, 5, 7, 9 and 10 hold 1,246 and do not, and chain 11 holds the same 276 mac_clk flops.
+The 12 chains run from scan_in[i] to scan_out[i]. No chain mixes clocks, so the chains have no lockup latch, and the reset synchronizers' flops stay out of them. The kit's scan flop has an inverted output only, so every stage inverts, and a chain of an odd length inverts as a whole. The 34 spare flops are on no chain. The lengths below are the base revision's (13,481 flops), which the metal-fix revision keeps. In the ECN revision (13,978 flops) chains 0, 2, 5 and 8 hold 1,245 flops and invert, chains 1, 3, 4, 6, 7, 9 and 10 hold 1,246 and do not, and chain 11 holds the same 276 mac_clk flops.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +372,8 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
 Known weaknesses
 ----------------
 
-* The metal-fix revision's views and read-back have been run only on a stand-in layout so far; its own views come from its final layout.
+* The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
 * The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
-* Two mutants of the RTL survive the testbench in the base and ECN revisions. One changes nothing at the ports, and the other changes only when a refill read is retried.
+* Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.
