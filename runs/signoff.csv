@@ -18,16 +18,32 @@ balingen_mmu,wire_length_um,412777
 balingen_mmu_ecn,bench_dequeue_per_kcycle,1000
 balingen_mmu_ecn,bench_enqueue_per_kcycle,1000
 balingen_mmu_ecn,bench_rsp_latency_max,3
-balingen_mmu_ecn,cell_area_um2,9832.45
+balingen_mmu_ecn,cell_area_um2,9878.93
 balingen_mmu_ecn,core_area_um2,24389
 balingen_mmu_ecn,die_area_um2,25784.9
-balingen_mmu_ecn,excepted_endpoints,28954
+balingen_mmu_ecn,excepted_endpoints,28956
 balingen_mmu_ecn,exceptions,11
-balingen_mmu_ecn,hold_slack_ns,0.007684
+balingen_mmu_ecn,hold_slack_ns,0.009002
 balingen_mmu_ecn,max_delays_ns,11.111
 balingen_mmu_ecn,period_ns,1.111
-balingen_mmu_ecn,power_mw,49.1436
-balingen_mmu_ecn,setup_slack_ns,0.037634
-balingen_mmu_ecn,synth_cells,50488
-balingen_mmu_ecn,timed_endpoints,72479
-balingen_mmu_ecn,wire_length_um,440788
+balingen_mmu_ecn,power_mw,49.9146
+balingen_mmu_ecn,setup_slack_ns,0.035869
+balingen_mmu_ecn,synth_cells,50153
+balingen_mmu_ecn,timed_endpoints,72484
+balingen_mmu_ecn,wire_length_um,444109
+balingen_mmu_metal_fix,bench_dequeue_per_kcycle,1000
+balingen_mmu_metal_fix,bench_enqueue_per_kcycle,1000
+balingen_mmu_metal_fix,bench_rsp_latency_max,3
+balingen_mmu_metal_fix,cell_area_um2,9542.58
+balingen_mmu_metal_fix,core_area_um2,24389
+balingen_mmu_metal_fix,die_area_um2,25784.9
+balingen_mmu_metal_fix,excepted_endpoints,27908
+balingen_mmu_metal_fix,exceptions,11
+balingen_mmu_metal_fix,hold_slack_ns,0.008595
+balingen_mmu_metal_fix,max_delays_ns,11.111
+balingen_mmu_metal_fix,period_ns,1.111
+balingen_mmu_metal_fix,power_mw,48.1466
+balingen_mmu_metal_fix,setup_slack_ns,0.033891
+balingen_mmu_metal_fix,synth_cells,48600
+balingen_mmu_metal_fix,timed_endpoints,69902
+balingen_mmu_metal_fix,wire_length_um,417720
