@@ -172,7 +172,7 @@ ECN marking extends the architecture, so its part of the plan and of the specifi
 ECO readiness and the metal fix
 -------------------------------
 
-The spare cells, the revision bits and the counter clear extend the plan, so that part of the plan and the specification's change were reviewed the same way before the layout was redone: one reviewer read only the requirements, the plan and the specification, worked concrete cases through them and reported the five faults below. The fixes are in the specification (Configuration registers, Clearing an error counter), the plan (ECO readiness, Revisions), the ECN revision's RTL and the connection list's generator.
+The spare cells, the revision bits and the counter clear extend the plan, so that part of the plan and the specification's change were reviewed the same way before the layout was redone: one reviewer read only the requirements, the plan and the specification, worked concrete cases through them and reported the five faults below. The fixes are in the specification (Configuration registers, Clearing an error counter), the plan (ECO readiness, Revisions), the ECN revision's RTL and the connection list's generator. The results come from the sign-off runs of the metal-fix and ECN revisions on commit RESULT_COMMIT (run record "Release 1.1") and from the metal-fix ECO stage's report (run record "Metal fix").
 
 .. list-table::
    :header-rows: 1
@@ -189,25 +189,25 @@ The spare cells, the revision bits and the counter clear extend the plan, so tha
      - high
      - The specification says that a read taken at edge k returns the east-side registers as they stand after edge k+1, and that the four edges are the delay of the events into them. It gives a 10 ns window on crd_in inside which an ignored message may be cleared or counted. The plan names the clear as the one unregistered signal between regions, timed as a one-cycle path.
      - Metal-fix bench: a read of each counter in the cycle after its clear, and credit errors sent outside the window. The metal-fix ECO stage's report: the worst setup and hold paths through the clear nets at SS and FF.
-     - RESULT_M1
+     - pass: metal-fix bench 12 of 12 runs, on the RTL and the final netlist; the clear paths have +123.7 ps of setup at SS and +95.4 ps of hold at FF
    * - M2
      - In the ECN revision, request k-1 is marked, request k writes 0x319 and request k+1 reads it. The count lands an edge after the decision, so the mark of k-1 was added at k+3, after the clear at k+2, and the read returned 1 where the specification gives 0.
      - high
      - The ECN revision holds the clear for a second edge (k+2 and k+3), so the mark of the request just ahead of the write is not counted after it. The read's added mark stops at 0xFFFF.
      - ECN bench: a marked packet right ahead of a clearing write, and a read right behind it, with every ECN_MARKED read predicted by the model.
-     - RESULT_M2
+     - pass: ECN bench 12 of 12 runs; the ECN RTL with the clear on one edge failed two runs
    * - M3
      - If a counter were clocked through a clock gate whose enable is the count condition, gating only its reset would leave a saturated counter at 0xFFFF, since no clock edge would arrive.
      - high
      - The four error counters are on ungated leaves, and the generator fails where a counter's clock passes a clock gate. The plan says so.
      - The generator's check on the base revision's final netlist; the metal-fix bench's count from saturation through a clear, which sign-off's gate-level runs repeat on the changed final netlist; equivalence of that netlist with the patched RTL.
-     - RESULT_M3
+     - pass: no counter clocked through a gate; gate-level runs and equivalence of the changed netlist pass
    * - M4
      - If synthesis folded revision bit 4's constant 0 into the read mux, its tie wrapper would drive nothing, and the swap would leave BLOCK_ID at 0x0B1001, which equivalence could not notice in the base revision.
      - high
      - Synthesis keeps both tie cells and the bit's net reaches a gate of the read path; the generator fails where the bit drives no logic.
      - The generator's check on the base revision's final netlist; the metal-fix bench reads BLOCK_ID = 0x0B1011, also in sign-off's gate-level runs of the changed final netlist.
-     - RESULT_M4
+     - pass: the bit drives an inverter of the read path; the changed netlist reads 0x0B1011
    * - M5
      - A later fix that takes a spare flop in island i20, beside the clock pins and the credit FIFOs, and joins its clock to the nearest leaf could take a mac_clk leaf or a gated leaf, and so make an unlisted crossing or a flop that clocks only in some cycles.
      - medium
