@@ -172,7 +172,7 @@ ECN marking extends the architecture, so its part of the plan and of the specifi
 ECO readiness and the metal fix
 -------------------------------
 
-The spare cells, the revision bits and the counter clear extend the plan, so that part of the plan and the specification's change were reviewed the same way before the layout was redone: one reviewer read only the requirements, the plan and the specification, worked concrete cases through them and reported the five faults below. The fixes are in the specification (Configuration registers, Clearing an error counter), the plan (ECO readiness, Revisions), the ECN revision's RTL and the connection list's generator. The results come from the sign-off runs of the metal-fix and ECN revisions on commit RESULT_COMMIT (run record "Release 1.1") and from the metal-fix ECO stage's report (run record "Metal fix").
+The spare cells, the revision bits and the counter clear extend the plan, so that part of the plan and the specification's change were reviewed the same way before the layout was redone: one reviewer read only the requirements, the plan and the specification, worked concrete cases through them and reported the five faults below. The fixes are in the specification (Configuration registers, Clearing an error counter), the plan (ECO readiness, Revisions), the ECN revision's RTL and the connection list's generator. The results come from the sign-off runs of the metal-fix and ECN revisions on the layouts of commit 78cabd3 (run record "Release 1.1") and from the metal-fix ECO stage's report (run record "Metal fix").
 
 .. list-table::
    :header-rows: 1

@@ -348,7 +348,7 @@ The three revisions share the port list, the outline and every pin. Bits 7:0 of 
 
 The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
 
-The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base and metal-fix revisions, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. Its sources are the base revision's with the metal fix's patches and then its own applied, so it takes the counter clear in its RTL, for ECN_MARKED too, and is laid out anew on all layers. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ from the base revision's. The ECN revision's core_clk registers are clocked about 20 ps later than the base revision's, so balance the level above for the revision that you place. The README gives the base and ECN revisions' sign-off figures from the release run.
+The ECN revision adds ECN marking to the base revision. It sets descriptor bit 63, which appears as deq_data[63] and is reserved as 0 in the base and metal-fix revisions, and adds the ECN configuration registers. Section ECN marking of *Balingen-MMU interface* gives the rules and the registers. Its sources are the base revision's with the metal fix's patches and then its own applied, so it takes the counter clear in its RTL, for ECN_MARKED too, and is laid out anew on all layers. The cells, the timing, the scan chain lengths, the parasitics, the models and the clock arrivals in the constraints differ from the base revision's. The ECN revision's core_clk registers are clocked about 27 ps later than the base and metal-fix revisions' at SS (mean arrival 283 ps against 256 ps), so balance the level above for the revision that you place. The README gives the three revisions' sign-off figures.
 
 .. list-table::
    :header-rows: 1
