@@ -570,7 +570,7 @@ The late fixes that this kind of block typically needs are small changes of cont
      - 2
      - one for each placement row, holding every spare input low
 
-An island is 21 cells in two placement rows about 4 and 6 um long (2.6 um2). The islands stand on an even grid of five columns and three rows over the logic area below the bank row's keep-out, a pitch of 38.3 x 27.8 um, with one more island in each strip beside the bank row, where the grid does not reach. The grid follows the data flow. The first column is the west region (ingress, configuration, admission), the last column the east (scheduler, egress, head cache), the top row the descriptor store's band under the bank row, and the bottom row the south, whose centre island (i20) is next to the credit FIFOs and the clock pins. At this pitch no register is further than half a pitch in each direction from an island, 19.1 + 13.9 = 33 um, except in the strips, which their own islands cover. The placed base revision measures this (``flow/spare_reach.py`` on the final DEF); its figure is in the run record "Metal fix". A spare gate adds about 25 ps at SS and 33 um of M2 to M4 wire about 15 ps, so a fix fits on a path with 100 ps of slack, and a fix between regions uses the two buffers.
+An island is 21 cells in two placement rows about 4 and 6 um long (2.6 um2). The islands stand on an even grid of five columns and three rows over the logic area below the bank row's keep-out, a pitch of 38.3 x 27.8 um, with one more island in each strip beside the bank row, where the grid does not reach. The grid follows the data flow. The first column is the west region (ingress, configuration, admission), the last column the east (scheduler, egress, head cache), the top row the descriptor store's band under the bank row, and the bottom row the south, whose centre island (i20) is next to the credit FIFOs and the clock pins. At this pitch no register is further than half a pitch in each direction from an island, 19.1 + 13.9 = 33 um, except in the strips, which their own islands cover. The placed base revision measures this (``flow/spare_reach.py`` on the final DEF); its figure is in the run record "Spare islands and revision bits in the base layout". A spare gate adds about 25 ps at SS and 33 um of M2 to M4 wire about 15 ps, so a fix fits on a path with 100 ps of slack, and a fix between regions uses the two buffers.
 
 The 17 islands hold 357 cells, 0.7% of the cells and 45 um2 of cell area. They are standard cells, so this plan's utilization counts them: about 0.25 points, which keeps the base revision under 52% and the ECN revision under 56% on the frozen outline.
 
