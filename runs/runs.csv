@@ -29,3 +29,6 @@ spares-1,48749,final,191.4x127.4,27.5,0.0,9.8,0,0,9712,52.3,"base with revision-
 spares-2,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"base with 17 spare islands, strips beside the bank row included; farthest register 33.3 um; ECO stage found nothing"
 metal-fix-1,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"metal-only ECO of spares-2: 18 spare cells, 55 reset pins moved, revision bit 4 swapped, 49 nets routed again; sign-off setup +33.9 ps, hold +8.6 ps, [frozen] base layers unchanged, SIGNOFF PASS"
 ecn-2,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"ECN with the counter clear and 17 spare islands; ECO stage found nothing; sign-off setup +35.9 ps, hold +9.0 ps, SIGNOFF PASS"
+release-1.1-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run of commit 78cabd3 from an empty build folder; DEF identical to spares-2; SIGNOFF PASS under the release bars, setup +33.9 ps, hold +8.6 ps"
+release-1.1-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit 78cabd3; DEF identical to metal-fix-1; SIGNOFF PASS under the release bars, [frozen] base layers unchanged"
+release-1.1-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit 78cabd3; DEF identical to ecn-2; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"

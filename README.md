@@ -12,7 +12,7 @@ Both layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID
 
 ## Targets and results
 
-The three revisions were signed off one by one on the layouts of commit 78cabd3, each with a whole `signoff run` that ended in SIGNOFF PASS (run record "Release 1.1"). Sign-off's figures below come from those runs, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift` and `loop-paths` on the same layouts. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's.
+The three revisions were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit 78cabd3 (run record "Release 1.1"): each configuration ended in SIGNOFF PASS under the release bars, and all 25 steps passed in 120 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift` and `loop-paths` on the same layouts, whose DEFs are identical to the release run's. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's.
 
 | Target (specification) | Base | Metal fix | ECN | Where from |
 | --- | --- | --- | --- | --- |
@@ -38,7 +38,7 @@ The three revisions were signed off one by one on the layouts of commit 78cabd3,
 
 ## Status
 
-All three revisions are signed off one by one: each configuration's whole sign-off run ended in SIGNOFF PASS on the layouts of commit 78cabd3. The release run, `make signoff RELEASE=1` from a clean checkout of that commit, is recorded in the run record "Release 1.1". Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in all revisions and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check.
+All three revisions are signed off: in the release run of commit 78cabd3 each configuration ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every revision with their read-back, and the failing cases passed in the same run. Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in all revisions and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check.
 
 Release 1.1 adds ECO readiness and the first metal fix. Both layouts carry spare-cell islands and revision bits that a metal change can set (plan, section ECO readiness). The metal-fix revision makes a configuration write to an error counter's address clear it and reads BLOCK_ID 0x0B1011, on the base revision's final layout by a scripted ECO stage that joins spare cells and moves wires only (run record "Metal fix"). Its RTL, model and testbench are the patches in `eco/metal_fix`; the ECN revision applies them before its own. The base RTL changed for release 1.1 only by the revision-bit wrappers, which keep BLOCK_ID at 0x0B1001.
 
