@@ -52,6 +52,7 @@ Open, and weaknesses found:
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say; the ECN bench took 27.6 s of the sign-off's 40 s simulation budget.
 - The hand-off's timing models and abstracts were read back only by the tool that wrote them, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back"). The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
+- The connection list's generator checks that each moved reset pin's gate feeds only its counter, that no counter is clocked through a clock gate and that the revision bit drives logic; these checks passed on the base layout but were not shown failing on a bad netlist. The ECO stage's own check of each moved pin's driver was (`make REVISION=metal_fix metal-eco-fails`).
 - The duplicates tool lists the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, and in the generated connection list the repeated shape of each counter's lines; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
