@@ -50,7 +50,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections metal-eco-fails pictures check-clock-tree \
+.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -218,6 +218,19 @@ metal-eco-fails: $(FINAL)/6_final.odb
 	  RUN_LOG_NAME_STEM=7_metal_eco_fails > $(CASES)/metal_eco/run.log 2>&1; true
 	grep "FLW-0966" $(CASES)/metal_eco/run.log
 	test ! -f $(CASES)/metal_eco/out/6_final.odb
+
+# Show that the connection list's generator stops on a reset gate that feeds another register and
+# on a counter clocked through a clock gate
+connections-fails: $(BASE_FINAL)/6_final.odb
+	python3 tests/cases/make_bad_connections.py --netlist $(BASE_FINAL)/6_final.v \
+	  --connections eco/metal_fix/connections.tcl --out $(CASES)/connections
+	for case in shared_gate gated_counter; do \
+	  python3 eco/metal_fix/connections.py --netlist $(CASES)/connections/$$case.v --def $(BASE_FINAL)/6_final.def \
+	    --out $(CASES)/connections/$$case.tcl > $(CASES)/connections/$$case.log 2>&1; test $$? -ne 0 || exit 1; \
+	  tail -1 $(CASES)/connections/$$case.log; \
+	done
+	grep -q "also reaches" $(CASES)/connections/shared_gate.log || { echo "missed: shared gate"; exit 1; }
+	grep -q "is clocked through clock gate" $(CASES)/connections/gated_counter.log || { echo "missed: gated counter"; exit 1; }
 
 # Write the connection list again from the base revision's final layout
 connections: $(BASE_FINAL)/6_final.odb
@@ -454,6 +467,7 @@ signoff:
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
 	  "handoff-pins-fails=$(MAKE) --no-print-directory handoff-pins-fails" \
 	  "metal-eco-fails=$(MAKE) --no-print-directory REVISION=metal_fix metal-eco-fails" \
+	  "connections-fails=$(MAKE) --no-print-directory REVISION=metal_fix connections-fails" \
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \

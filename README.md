@@ -52,7 +52,7 @@ Open, and weaknesses found:
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say; the ECN bench took 27.6 s of the sign-off's 40 s simulation budget.
 - The hand-off's timing models and abstracts were read back only by the tool that wrote them, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back"). The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
-- The connection list's generator checks that each moved reset pin's gate feeds only its counter, that no counter is clocked through a clock gate and that the revision bit drives logic; these checks passed on the base layout but were not shown failing on a bad netlist. The ECO stage's own check of each moved pin's driver was (`make REVISION=metal_fix metal-eco-fails`).
+- The connection list's generator checks that each moved reset pin's gate feeds only its counter, that no counter is clocked through a clock gate and that the revision bit drives logic. The first two are shown failing on bad copies of the base netlist (`make REVISION=metal_fix connections-fails`, written after the release commit and run on its layout), the third is not. The ECO stage's check of each moved pin's driver is shown failing by `make REVISION=metal_fix metal-eco-fails`.
 - The duplicates tool lists the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, and in the generated connection list the repeated shape of each counter's lines; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
@@ -79,7 +79,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make lint` | RTL lint |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `gds` | the layout stages; each reruns only when the content of its inputs changes. The ECO stage writes the final layout, which the GDS, sign-off and hand-off read |
 | `make REVISION=ecn ...` | the same for the ECN revision: make applies the patches in `eco/metal_fix` and then `eco/ecn` to a copy of the RTL, bench and model in `build/ecn/source` and builds into `build/ecn` |
-| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, and `metal-eco-fails` shows the stage stopping on a list that does not fit it |
+| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout |
 | `make pictures` | the layout and congestion pictures of a revision |
 | `make handoff` | the hand-off views of the base, metal-fix and ECN revisions (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt`; `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
