@@ -200,7 +200,7 @@ The spare cells, the revision bits and the counter clear extend the plan, so tha
      - If a counter were clocked through a clock gate whose enable is the count condition, gating only its reset would leave a saturated counter at 0xFFFF, since no clock edge would arrive.
      - high
      - The four error counters are on ungated leaves, and the generator fails where a counter's clock passes a clock gate. The plan says so.
-     - The generator's check on the base revision's final netlist; the metal-fix bench's count from saturation through a clear, which sign-off's gate-level runs repeat on the changed final netlist; equivalence of that netlist with the patched RTL.
+     - The generator's check on the base revision's final netlist, shown failing on a copy with a counter clocked through a clock gate (``make REVISION=metal_fix connections-fails``); the metal-fix bench's count from saturation through a clear, which sign-off's gate-level runs repeat on the changed final netlist; equivalence of that netlist with the patched RTL.
      - pass: no counter clocked through a gate; gate-level runs and equivalence of the changed netlist pass
    * - M4
      - If synthesis folded revision bit 4's constant 0 into the read mux, its tie wrapper would drive nothing, and the swap would leave BLOCK_ID at 0x0B1001, which equivalence could not notice in the base revision.
