@@ -72,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. In a fresh clone of commit 685b930 with an empty HOME it took 21.5 minutes beside a whole sign-off run, with 13 passed and 0 failed; release 1.0's 12 steps took 16.1 minutes on an idle machine. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. In a fresh clone with an empty HOME it took 17.3 minutes on an otherwise idle machine (commit de7a458) and 21.5 minutes beside a whole sign-off run (commit 685b930), each time with 13 passed and 0 failed. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
