@@ -8,7 +8,13 @@ BUILD ?= build
 # Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
 # metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
-REVISION_PATCHES = $(if $(filter ecn,$(REVISION)),eco/metal_fix eco/ecn,eco/$(REVISION))
+REVISION_PATCHES = $(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION))
+
+# The 1 GHz speed grade: the metal fix's function with eco/1ghz on top, laid out afresh with
+# core_clk at 1,000 ps, which the functional constraints take from the environment
+ifeq ($(REVISION),1ghz)
+export CORE_PERIOD_PS := 1000
+endif
 ifeq ($(REVISION),base)
 REVISION_DIR := $(BUILD)
 DESIGN_JSON := design.json
@@ -50,7 +56,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all check-final period-listing source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -82,7 +88,7 @@ endif
 synth: $(SYNTH_DIR)/balingen_mmu.v
 
 $(SYNTH_DIR)/synth.sha256: $(DESIGN_JSON) FORCE
-	$(call content_hash,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES))
+	$(call content_hash,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(CORE_PERIOD_PS))
 
 $(SYNTH_DIR)/balingen_mmu.v: $(SYNTH_DIR)/synth.sha256
 	rm -f $@
@@ -93,7 +99,7 @@ $(SYNTH_DIR)/balingen_mmu.v: $(SYNTH_DIR)/synth.sha256
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/balingen_mmu.v FORCE
-	$(call content_hash,$(FLOORPLAN_INPUTS),utilization=$(UTILIZATION) core=$(CORE_SIZE))
+	$(call content_hash,$(FLOORPLAN_INPUTS),utilization=$(UTILIZATION) core=$(CORE_SIZE) $(CORE_PERIOD_PS))
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
@@ -475,6 +481,14 @@ signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(if $(filter-out base,$(REVISION)),$(REVISION_DIR))
+
+# Endpoints of the final layout under zero at the period in PERIOD_PS, grouped, for a speed grade
+PERIOD_PS ?= 1000
+
+period-listing: $(FINAL)/6_final.odb
+	CORE_PERIOD_PS=$(PERIOD_PS) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/period_listing.tcl \
+	  RUN_LOG_NAME_STEM=period_listing > $(FLOW_DIR)/period_listing.log 2>&1 || { tail -20 $(FLOW_DIR)/period_listing.log; exit 1; }
+	grep -E "^period listing|^(setup|hold) at|^  [a-z]" $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/period_listing.rpt
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb

@@ -2,6 +2,11 @@
 
 # Times in ps and loads in fF, the units of the ASAP7 libraries
 set core_period 1111
+
+# Speed grades other than 900 MHz give core_clk's period in ps by the environment
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
 set mac_period 1241.2
 
 # core_clk

@@ -1,4 +1,4 @@
-# Settings that both revisions share
+# Settings that every revision and speed grade shares
 
 # The macros' views with their own power set to zero, so that macro_mw below is each one's whole power
 [[macro]]
@@ -10,18 +10,6 @@ lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.sv"]
 lib = { slow = "build/views/fakeregfile_32x46.lib", typical = "build/views/fakeregfile_32x46.lib", fast = "build/views/fakeregfile_32x46.lib" }
-
-# The specification's assumed power of each macro
-[power]
-macro_mw = { fakeram_256x64 = 4.0, fakeregfile_32x46 = 1.5 }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/balingen_mmu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/balingen_mmu_shift.sdc"]
 
 # Scan flops replace the plain ones after the floorplan and are stitched after placement
 [[inserted]]

@@ -1,4 +1,4 @@
-include = ["signoff/balingen_mmu.limits.toml", "signoff/balingen_mmu_bumps.toml", "signoff/balingen_mmu_common.toml"]
+include = ["signoff/balingen_mmu.limits.toml", "signoff/balingen_mmu_bumps.toml", "signoff/balingen_mmu_common.toml", "signoff/balingen_mmu_900mhz.toml"]
 design = "build/metal_fix/design.json"
 
 # The base revision's final layout after the metal-only ECO
