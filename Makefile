@@ -225,18 +225,19 @@ metal-eco-fails: $(FINAL)/6_final.odb
 	grep "FLW-0966" $(CASES)/metal_eco/run.log
 	test ! -f $(CASES)/metal_eco/out/6_final.odb
 
-# Show that the connection list's generator stops on a reset gate that feeds another register and
-# on a counter clocked through a clock gate
+# Show that the connection list's generator stops on a reset gate that feeds another register,
+# on a counter clocked through a clock gate and on a revision bit that drives no logic
 connections-fails: $(BASE_FINAL)/6_final.odb
 	python3 tests/cases/make_bad_connections.py --netlist $(BASE_FINAL)/6_final.v \
 	  --connections eco/metal_fix/connections.tcl --out $(CASES)/connections
-	for case in shared_gate gated_counter; do \
+	for case in shared_gate gated_counter idle_revision_bit; do \
 	  python3 eco/metal_fix/connections.py --netlist $(CASES)/connections/$$case.v --def $(BASE_FINAL)/6_final.def \
 	    --out $(CASES)/connections/$$case.tcl > $(CASES)/connections/$$case.log 2>&1; test $$? -ne 0 || exit 1; \
 	  tail -1 $(CASES)/connections/$$case.log; \
 	done
 	grep -q "also reaches" $(CASES)/connections/shared_gate.log || { echo "missed: shared gate"; exit 1; }
 	grep -q "is clocked through clock gate" $(CASES)/connections/gated_counter.log || { echo "missed: gated counter"; exit 1; }
+	grep -q "drives no logic" $(CASES)/connections/idle_revision_bit.log || { echo "missed: idle revision bit"; exit 1; }
 
 # Write the connection list again from the base revision's final layout
 connections: $(BASE_FINAL)/6_final.odb

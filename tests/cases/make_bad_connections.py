@@ -57,6 +57,18 @@ def main():
     (out / "gated_counter.v").write_text(gated)
     print(f"make_bad_connections: u_credit.credit_errors[0] clocked from {gate_cell}")
 
+    # Fold revision bit 4 into its loads, leaving its tie cell driving nothing
+    tie = "u_config.g_revision[4].u_bit.u_low"
+    bit_net = pin_net(text, tie, "L")
+    start, end = statement(text, tie)
+    load_pin = r"\.(\w+)\s*\(\s*" + re.escape(bit_net) + r"(?=[\s)])\s*\)"
+    before, count_before = re.subn(load_pin, r".\1(1'b0)", text[:start])
+    after, count_after = re.subn(load_pin, r".\1(1'b0)", text[end:])
+    if count_before + count_after == 0:
+        sys.exit(f"make_bad_connections: {bit_net} has no load")
+    (out / "idle_revision_bit.v").write_text(before + text[start:end] + after)
+    print(f"make_bad_connections: {bit_net} replaced by 1'b0 at {count_before + count_after} load pins")
+
 
 if __name__ == "__main__":
     main()

@@ -52,7 +52,7 @@ Open, and weaknesses found:
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say; the ECN bench took 27.6 s of the sign-off's 40 s simulation budget.
 - The hand-off's timing models and abstracts were read back only by the tool that wrote them, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back"). The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
-- The connection list's generator checks that each moved reset pin's gate feeds only its counter, that no counter is clocked through a clock gate and that the revision bit drives logic. The first two are shown failing on bad copies of the base netlist (`make REVISION=metal_fix connections-fails`, written after the release commit and run on its layout), the third is not. The ECO stage's check of each moved pin's driver is shown failing by `make REVISION=metal_fix metal-eco-fails`.
+- The connection list's generator checks that each moved reset pin's gate feeds only its counter, that no counter is clocked through a clock gate and that the revision bit drives logic. All three are shown failing on bad copies of the base netlist by `make REVISION=metal_fix connections-fails`; the third case was added for release 1.2. The ECO stage's check of each moved pin's driver is shown failing by `make REVISION=metal_fix metal-eco-fails`.
 - The duplicates tool lists the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, and in the generated connection list the repeated shape of each counter's lines; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
