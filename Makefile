@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final period-listing source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all check-final spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -429,6 +429,7 @@ CI_SIGNOFF = signoff run signoff/balingen_mmu.toml --only lock,design,bench,cove
 CI_SIGNOFF_ECN = signoff run signoff/balingen_mmu_ecn.toml --only lock,design,bench --out $(BUILD)/ecn/signoff_ci
 CI_SIGNOFF_METAL_FIX = signoff run signoff/balingen_mmu_metal_fix.toml --only lock,design,bench \
   --out $(BUILD)/metal_fix/signoff_ci
+CI_SIGNOFF_1GHZ = signoff run signoff/balingen_mmu_1ghz.toml --only lock,design,bench --out $(BUILD)/1ghz/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
@@ -436,6 +437,7 @@ ci:
 	  "function=$(MAKE) --no-print-directory views && $(CI_SIGNOFF)" \
 	  "metal-fix-function=$(MAKE) --no-print-directory REVISION=metal_fix source && $(CI_SIGNOFF_METAL_FIX)" \
 	  "ecn-function=$(MAKE) --no-print-directory REVISION=ecn source && $(CI_SIGNOFF_ECN)" \
+	  "1ghz-function=$(MAKE) --no-print-directory REVISION=1ghz source && $(CI_SIGNOFF_1GHZ)" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
 	  "equivalence-fails=$(MAKE) --no-print-directory equivalence-fails" \
@@ -446,8 +448,9 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage of the three revisions to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, and the hand-off views. RELEASE=1 asks for the release
+# Every stage of the four revisions to GDS, ECO stages included, the whole sign-off of each, the
+# project's own checks on each final layout, the hand-off views, and the released revisions' layouts
+# compared with release 1.1's. RELEASE=1 asks for the release
 # bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -464,6 +467,7 @@ revision_steps = \
   "$(1)-final=$(MAKE) --no-print-directory REVISION=$(1) check-final" \
   "$(1)-clock-tree=$(MAKE) --no-print-directory REVISION=$(1) check-clock-tree" \
   "$(1)-scan-shift=$(MAKE) --no-print-directory REVISION=$(1) scan-shift" \
+  "$(1)-spare-reach=$(MAKE) --no-print-directory REVISION=$(1) spare-reach" \
   "$(1)-handoff=$(MAKE) --no-print-directory REVISION=$(1) handoff"
 
 signoff:
@@ -471,17 +475,27 @@ signoff:
 	  $(call revision_steps,base,signoff/balingen_mmu.toml) \
 	  $(call revision_steps,metal_fix,signoff/balingen_mmu_metal_fix.toml) \
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
+	  $(call revision_steps,1ghz,signoff/balingen_mmu_1ghz.toml) \
+	  "released-layouts=$(MAKE) --no-print-directory released-layouts" \
+	  "released-layouts-fails=$(MAKE) --no-print-directory released-layouts-fails" \
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
 	  "handoff-pins-fails=$(MAKE) --no-print-directory handoff-pins-fails" \
 	  "metal-eco-fails=$(MAKE) --no-print-directory REVISION=metal_fix metal-eco-fails" \
 	  "connections-fails=$(MAKE) --no-print-directory REVISION=metal_fix connections-fails" \
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
+	  "1ghz-loop-paths=$(MAKE) --no-print-directory REVISION=1ghz loop-paths" \
+	  "1ghz-four-state=$(MAKE) --no-print-directory REVISION=1ghz four-state" \
+	  "handoff-sdc-fails=$(MAKE) --no-print-directory handoff-sdc-fails" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(if $(filter-out base,$(REVISION)),$(REVISION_DIR))
+
+# Distance from each register of the final layout to its nearest spare island
+spare-reach: $(FINAL)/6_final.odb
+	python3 flow/spare_reach.py --def $(FINAL)/6_final.def | tail -1
 
 # Endpoints of the final layout under zero at the period in PERIOD_PS, grouped, for a speed grade
 PERIOD_PS ?= 1000
@@ -490,6 +504,23 @@ period-listing: $(FINAL)/6_final.odb
 	CORE_PERIOD_PS=$(PERIOD_PS) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/period_listing.tcl \
 	  RUN_LOG_NAME_STEM=period_listing > $(FLOW_DIR)/period_listing.log 2>&1 || { tail -20 $(FLOW_DIR)/period_listing.log; exit 1; }
 	grep -E "^period listing|^(setup|hold) at|^  [a-z]" $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/period_listing.rpt
+
+# The released revisions' final layouts against release 1.1's, by content; the table was written
+# with --write from the final DEFs of the release 1.1 run
+RELEASED_LAYOUTS := runs/release_1_1_layouts.txt
+RELEASED_FINAL = $(BUILD)/$(if $(filter-out base,$(1)),$(1)/)flow/results/asap7/balingen_mmu/$(1)_final/6_final.def
+
+released-layouts:
+	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS) \
+	  $(foreach revision,base metal_fix ecn,--def $(revision) $(call RELEASED_FINAL,$(revision)))
+
+# Show that the comparison fails where a revision's layout is another one
+released-layouts-fails:
+	mkdir -p $(CASES)
+	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS) --def base $(call RELEASED_FINAL,ecn) \
+	  > $(CASES)/released_layouts.log; test $$? -eq 1
+	grep -q "FAIL base: .* differs from the released layout" $(CASES)/released_layouts.log || { echo "missed: changed layout"; exit 1; }
+	cat $(CASES)/released_layouts.log
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb

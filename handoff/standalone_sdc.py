@@ -2,6 +2,7 @@
 # Hand-off constraints from the project's SDC
 
 import argparse
+import os
 import re
 import sys
 
@@ -32,6 +33,34 @@ def commands(path):
     return entries
 
 
+def settled(entries):
+    # Replace a setting that the constraints take from the environment by its value in this run,
+    # so that the written SDC stands alone
+    kept = []
+    index = 0
+    while index < len(entries):
+        match = re.match(r"\s*if \{\[info exists ::env\((\w+)\)\]\} \{\s*$", entries[index])
+        if not match:
+            kept.append(entries[index])
+            index += 1
+            continue
+        name = match.group(1)
+        body = entries[index + 1:index + 3]
+        setting = re.match(r"\s*set (\w+) \$::env\((\w+)\)\s*$", body[0]) if len(body) == 2 else None
+        if not setting or setting.group(2) != name or body[1].strip() != "}":
+            fail(f"cannot settle this use of the environment: {entries[index].strip()}")
+        while kept and (kept[-1].startswith("#") or not kept[-1].strip()):
+            kept.pop()
+        if name in os.environ:
+            variable = setting.group(1)
+            earlier = [position for position, entry in enumerate(kept) if re.match(rf"\s*set {variable}\s", entry)]
+            if not earlier:
+                fail(f"{name} overrides {variable}, which is not set before it")
+            kept[earlier[-1]] = f"set {variable} {os.environ[name]}"
+        index += 3
+    return kept
+
+
 def read_arrivals(path):
     # A line a clock: name, mean arrival of all registers, early and late arrival at the reference register, its pin
     arrivals = {}
@@ -50,7 +79,7 @@ def model_sdc(arguments):
     kept = []
     drivers = 0
     dropped = 0
-    for entry in commands(arguments.sdc):
+    for entry in settled(commands(arguments.sdc)):
         command = entry.split(None, 1)[0] if entry.strip() else ""
 
         # The model would count a driver on the clock port into every arc
@@ -95,7 +124,7 @@ def delay_parts(entry):
 def integration_sdc(arguments):
     arrivals = read_arrivals(arguments.arrivals)
     label = CORNERS[arguments.corner]
-    entries = commands(arguments.sdc)
+    entries = settled(commands(arguments.sdc))
 
     # The title below stands in for the project's own
     if entries and entries[0].startswith("#"):
