@@ -276,8 +276,9 @@ $(CONGESTION_PICTURE): $(RESULTS)/5_1_grt.odb flow/pictures.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=congestion PICTURE_DEF=$(RESULTS)/5_1_grt.def \
 	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/congestion_picture.log 2>&1
 
-# Clock tree skew and insertion at both corners, against the plan's target at SS
-CLOCK_SKEW_TARGET ?= 40
+# Clock tree skew and insertion at both corners, against the plan's target at SS, which the 1 GHz
+# grade scales with its period
+CLOCK_SKEW_TARGET ?= $(if $(filter 1ghz,$(REVISION)),36,40)
 CLOCK_CHECK_STAGE ?= 6_final
 
 check-clock-tree: $(FINAL)/$(CLOCK_CHECK_STAGE).odb

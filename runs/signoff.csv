@@ -15,6 +15,22 @@ balingen_mmu,setup_slack_ns,0.045146
 balingen_mmu,synth_cells,48818
 balingen_mmu,timed_endpoints,69902
 balingen_mmu,wire_length_um,412777
+balingen_mmu_1ghz,bench_dequeue_per_kcycle,1000
+balingen_mmu_1ghz,bench_enqueue_per_kcycle,1000
+balingen_mmu_1ghz,bench_rsp_latency_max,3
+balingen_mmu_1ghz,cell_area_um2,9544.14
+balingen_mmu_1ghz,core_area_um2,24389
+balingen_mmu_1ghz,die_area_um2,25784.9
+balingen_mmu_1ghz,excepted_endpoints,27908
+balingen_mmu_1ghz,exceptions,11
+balingen_mmu_1ghz,hold_slack_ns,0.010139
+balingen_mmu_1ghz,max_delays_ns,11
+balingen_mmu_1ghz,period_ns,1
+balingen_mmu_1ghz,power_mw,53.7277
+balingen_mmu_1ghz,setup_slack_ns,0.028428
+balingen_mmu_1ghz,synth_cells,48918
+balingen_mmu_1ghz,timed_endpoints,69902
+balingen_mmu_1ghz,wire_length_um,413802
 balingen_mmu_ecn,bench_dequeue_per_kcycle,1000
 balingen_mmu_ecn,bench_enqueue_per_kcycle,1000
 balingen_mmu_ecn,bench_rsp_latency_max,3
