@@ -214,3 +214,63 @@ The spare cells, the revision bits and the counter clear extend the plan, so tha
      - The plan requires a leaf of the registers' own clock, never behind a clock gate, and setup and hold timed after the change.
      - None: the metal fix uses no spare flop, so the rule is not exercised by any run.
      - open
+
+1 GHz speed grade
+-----------------
+
+The grade's part of the plan was reviewed twice. Before any work on the grade, one reviewer with the requirements, the plan and the grade's limits reported G1 to G4 and a minor point on macro power. After the plan's section on the grade was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported H1 to H3. The fixes are in the plan (1 GHz speed grade), the specification (Ports, Revision field, Clearing an error counter), the grade's sign-off configuration and the make targets. The results come from the grade's flow run 1ghz-1 and its whole sign-off (run record "1 GHz speed grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - Only the period changes, so every path with less than 111 ps of slack at 1,111 ps fails at 1,000 ps, not only the two loops: a write-queue clock-gate enable with +59.1 ps at 900 MHz lands near -52 ps, and the loops (+31.5 and +36.5 ps) near -80 and -75 ps.
+     - high
+     - The released base layout is timed at 1,000 ps before any change (``make period-listing``) and the plan names every failing path class. The grade is synthesized and repaired at 1,000 ps, enables included, with the write queues' behaviour unchanged.
+     - The listing of release 1.1's base layout at 1,000 ps; the grade's placed, routed and sign-off timing; ``make REVISION=1ghz loop-paths``.
+     - pass: the listing gave 903 endpoints in 11 groups; the grade's sign-off setup slack is +28.4 ps at SS and hold +10.1 ps at FF, its worst clock-gate enable +68.3 ps in the flow
+   * - G2
+     - The grade's outline and pins were held only by a maximum die area, which a smaller die, another aspect ratio or moved pins all meet.
+     - high
+     - The grade's configuration has a ``[frozen]`` table keeping pins, pin order and outline against the base revision's final DEF.
+     - The grade's sign-off, check frozen; ``make REVISION=1ghz handoff``, whose pin table is compared with release 1.0's.
+     - pass: frozen 3 of 3; the 319 pins identical to release 1.0's
+   * - G3
+     - A BLOCK_ID of 0x0B1011 for the grade breaks the revision field's rule: a first metal fix on the 1 GHz masks and a second on the 900 MHz masks would both read 0x0B1021.
+     - medium
+     - The grade is design revision 3 and reads 0x0B1003. Its bench patch changes the model's BLOCK_ID value and no existing check.
+     - The testbench with that one value, on the RTL (check bench) and on the synthesized and final netlists (check gatesim).
+     - pass: bench 12 of 12 runs at 1.0 ns; gatesim 24 of 24 items, the synthesized and final netlists from three random starts and all ones
+   * - G4
+     - A locked testbench leaves a mutant that survives in new loop logic no remedy.
+     - medium
+     - The grade's bench patch may add directed cases for survivors in its new logic and changes no existing check. Each hunk is listed in the run record.
+     - Mutants on the grade's RTL.
+     - pass: 28 of 30 and 20 of 20 in control logic; the draw and verdicts equal the metal fix's, and both survivors are the metal fix's, so the patch adds no case
+   * - H1
+     - The grade's level table planned the admission loop at 15 levels, which fit in RVT. The path that skips the decision (free count less the cells, clamp and shift, about 12 levels) then takes the same select, forwarding and fan-out, 19 levels, which take 760 ps in RVT against 697 ps.
+     - low
+     - The plan gives 19 levels for the admission loop and says that both loops need LVT on their longest paths, with those cones counted in the Vt plan.
+     - The grade's loop paths on its final layout.
+     - pass: admission loop +26.8 ps, pick +34.0 ps
+   * - H2
+     - The specification gave core_clk as 900 MHz for every revision, so a bench written from it would time the grade's credit FIFOs, reset handshake and clear window at a clock ratio of 1.117, not the grade's 1.241, and the workload's activity would be 10% low for the grade's power.
+     - low
+     - The specification gives 1 GHz for the grade. The plan says that the testbench runs at the design description's period, 1.000 ns for the grade, so the crossings and the power and IR activity are simulated at the grade's ratio.
+     - The grade's bench runs at ``+period_ns=1``, and sign-off's power and IR on the workload run at that period.
+     - pass: bench 12 of 12 runs at 1.0 ns against 1.2412 ns; power 53.7 mW (macros 39.0 mW, an estimate), IR drop 1.33% (9.3 mV)
+   * - H3
+     - The plan said that Vt alone could not close the admission path, pricing its 29 placed cells at 27 ps each in SLVT (783 ps against 697 ps). The path's own delay, about 828 ps at 28.5 ps a cell in a mostly RVT netlist, scales to 560 to 700 ps in SLVT, within the 772 ps left.
+     - low
+     - The plan scales the placed path's own delay by the Vt ratios, and ties any RTL change to measured slack.
+     - The grade's first trial, with the RTL unchanged.
+     - pass: placement +13.8 ps, final +18.7 ps in the flow
+
+The minor point: the specification's macro power of 4 and 1.5 mW holds at 900 MHz, so at 1 GHz the same energy per access gives 4.44 and 1.67 mW. The grade's sign-off configuration charges these, and the plan states them (Power and IR drop).

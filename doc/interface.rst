@@ -25,7 +25,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz (1 GHz in the 1 GHz grade)
    * - core_rst_n
      - in
      - 1
@@ -610,11 +610,15 @@ BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number 
      - all layers
      - 0x0B1002
      - RO, WC
+   * - 1 GHz grade
+     - all layers, a new mask set
+     - 0x0B1003
+     - RO, WC
 
 Clearing an error counter
 -------------------------
 
-In the metal-fix and ECN revisions a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
+In the metal-fix and ECN revisions and the 1 GHz grade, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
 
 A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts an event at a fixed edge:
 

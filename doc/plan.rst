@@ -625,6 +625,458 @@ The metal-fix revision is the base revision with two changes made in metal alone
 
 The ECN revision has not gone to silicon, so it takes the same change in its own RTL: ``eco/metal_fix``'s patches are applied before ``eco/ecn``'s, and it is synthesized and laid out again from the same floorplan script, spare islands included.
 
+1 GHz speed grade
+-----------------
+
+The 1 GHz grade runs core_clk at 1.000 ns. It has the first stepping's function, the base revision with the metal fix's counter clear, and is laid out afresh on a new mask set in the base revision's outline (die 195.696 x 131.76 um, 25,785 um2) with every pin where the base revision has it, so either grade fits the same slot. It carries the spare islands and the revision bits, and it reads BLOCK_ID 0x0B1003 as design revision 3 (*Balingen-MMU interface*, section Revision field). Everything else is the specification's and does not change:
+
+* mac_clk at 805.66 MHz, asynchronous to core_clk, and scan shift at 100 MHz in 12 chains
+* the ports' outside delays of 445 ps (enq\_, rsp\_), 500 ps (deq\_, rel\_) and 680 ps (crd\_, on mac_clk)
+* setup at SS (0.63 V, 100 C) with 5% OCV and 33 ps of uncertainty, hold at FF with 8 ps
+* clock gating, signals on M1 to M7, static IR drop of at most 2% per rail and SLVT in at most 35% of the cells
+* a response within five cycles, and one admission and one dequeue in every cycle, now 1,000 Mpps each way
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+Every make target takes ``REVISION=1ghz``. make applies the patches in ``eco/metal_fix`` and then those in ``eco/1ghz`` to a copy of the RTL, model and testbench in ``build/1ghz/source``, and builds into ``build/1ghz``. The grade's own patches set BLOCK_ID's revision field to 0x03 in the RTL and the model, and core_clk's period in the design description to 1.0 ns. For this revision make exports CORE_PERIOD_PS=1000, which the functional constraints take as core_clk's period in place of 1,111 ps, and synthesis and the floorplan count it in their input hash. The sign-off configuration ``signoff/balingen_mmu_1ghz.toml`` passes the same variable to its func mode, charges the macros 4.44 and 1.67 mW (Power and IR drop, below) and holds pins, pin order and outline to the base revision's final DEF in its ``[frozen]`` table.
+
+The RTL is restructured only where the paths below call for it, and the first trial at placement called for none (First trial, below): the grade's RTL is the metal fix's with the revision field changed. The testbench runs at the design description's period, so sign-off simulates the grade with core_clk at 1.000 ns against mac_clk at 1.2412 ns, on the RTL and on the netlists, and the workload run at that period gives the activity for the grade's power and IR drop. Both loops keep their one-cycle form, so every decision is still seen by the next packet, and the behaviour at the ports is the metal fix's, cycle for cycle. The response therefore still leaves three cycles after its request, although the specification would allow five, and the metal fix's testbench and model check the grade with only BLOCK_ID changed.
+
+Cycle budget at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is formed as under Cycle budget, from the same reading of SDFHx1_ASAP7_75t_R (20 ps clock slew, 40 ps data slew, 2.88 fF). Only the period changes, and the 111 ps that it loses cost the logic 105 ps, since the OCV term shrinks with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - 900 MHz (ps)
+     - 1 GHz (ps)
+   * - core_clk period
+     - 1,111
+     - 1,000
+   * - setup uncertainty
+     - -33
+     - -33
+   * - SDFHx1 setup at D
+     - -37
+     - -37
+   * - 5% OCV on the launching path (1,041 / 1.05 and 930 / 1.05)
+     - -50
+     - -44
+   * - SDFHx1 clock to QN
+     - -99
+     - -99
+   * - OCV on the unshared clock tree, local skew
+     - -15
+     - -15
+   * - left for logic and wire
+     - 877
+     - 772
+
+The clock tree's mean insertion at SS is 276.3 ps on release 1.1's base layout (``make check-clock-tree``). Launched late and captured early, it would cost 10% of that, 28 ps, if the two clocks shared nothing, and the timer credits back the part they share. On the same layout the worst paths of the two loops lose 18.2 and 22.3 ps to the clock (launch at 275.0 and 271.5 ps, capture at 236.4 and 234.0 ps, 20.4 and 15.2 ps credited), a few ps more than the 15 ps of the table.
+
+A faster loop register buys part of the period back. SDFHx1 in LVT has 30 ps of setup and 73 ps from clock to QN, in SLVT 23 and 59 ps (the same reading), which leave 804 and 825 ps for logic and wire, 32 and 53 ps more than in RVT.
+
+A descriptor read keeps its three cycles. The budget of a launching path becomes (1,000 - 33 - 37) / 1.05 - 15 = 871 ps at a flop and (1,000 - 33 - 55) / 1.05 - 15 = 854 ps at a macro input, against about 500 ps (pick register to the address register) and 610 ps (macro read to the head cache) of path, estimates that rest on the SRAM model. A queue is ineligible for about four cycles after its pick, so one queue reaches about 250 Mpps, above the 149 Mpps of one 100G port.
+
+Logic levels
+~~~~~~~~~~~~
+
+The gate delays below are read from the kit's SS Liberty (0.63 V, 100 C) at 40 ps input slew and 2.88 fF, the load of three NAND2x1 inputs (0.92 fF each) or five INVx1 inputs (0.58 fF), about a fan-out of four. Each is the slower arc, input A with the output rising. A level is taken at about the mean of the two, and 75 ps stay for the wire of a loop inside one region, as at 900 MHz, so the levels are (877 - 75) and (772 - 75) ps over the level's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 20 20
+
+   * - Vt
+     - NAND2x1 (ps)
+     - INVx1 (ps)
+     - a level (ps)
+     - levels at 1,111 ps
+     - levels at 1,000 ps
+   * - RVT
+     - 42.1
+     - 36.9
+     - 40
+     - 20
+     - 17
+   * - LVT
+     - 34.5
+     - 29.8
+     - 32
+     - 25
+     - 21
+   * - SLVT
+     - 29.5
+     - 25.0
+     - 27
+     - 29
+     - 25
+
+A clock-gate enable has less time than a register's D. ICGx1's enable setup is 66 ps, and the tree reaches a clock gate well ahead of the registers behind it, far more than the 35 ps that the Scheduler loop section assumed. On release 1.1's base layout the worst enable path launches at 274.2 ps and its gate is clocked at 156.9 ps, with 15.3 ps of common path, which costs 102 ps. The enable's budget is (1,000 - 33 - 66) / 1.05 - 99 - 102 = 657 ps, and less 75 ps of wire it holds 14 levels in RVT, 18 in LVT and 21 in SLVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 44 26
+
+   * - One-cycle loop
+     - Planned levels
+     - Worst path on release 1.1's base layout at 1,000 ps (cells after the launching flop, slack)
+     - Levels that fit (RVT, LVT, SLVT)
+   * - Admission (E2)
+     - 19
+     - u_admission.rel_pair_q to current_lossless[10], 29 cells, -61.8 ps
+     - 17, 21, 25
+   * - Scheduler pick
+     - 18
+     - queue 12's pending count to u_scheduler.pick_clears, 20 cells, most of them AND, OR and AO cells of three to eight inputs, -64.1 ps
+     - 17, 21, 25
+   * - Clock-gate enables
+     -
+     - u_desc_store.u_post_queue.count[2] to entry 5's gate, 18 cells, -30.4 ps
+     - 14, 18, 21
+
+The admission loop's deepest path is the one that skips the decision (free count less the packet's cells, clamp and shift, about 12 levels) and then takes the same select, forwarding and fan-out, 19 levels in all, not the 15 through the decision (section Admission loop). Both loops therefore need LVT on their longest paths at 1,000 ps (19 and 18 levels against 21), where RVT holds 17. The placed admission path on release 1.1's layout has 29 cells and takes about 828 ps of cell and wire delay (772 ps less the 3 ps that its clocks cost above the table, plus its 61.8 ps of slack taken back through the 5% derate), about 28.5 ps a cell in a netlist that is 85.5% RVT. Scaled by the table's Vt ratios (27 / 40 from RVT, 27 / 32 from LVT), those cells in SLVT take 560 to 700 ps, within the 772 ps, so Vt can close the path in its present form, and the RTL changes only for slack that a layout measures. The scheduler's path starts at an RVT flop that takes 123.4 ps to QN under its 4.8 fF, and its 20 cells take 868 ps, most of them already LVT. An SLVT launching flop and SLVT on its widest cells are expected to cover its 64 ps (estimate). The worst enable path has one inverter driving 41 loads before the gate's last AO221, and it needs LVT and a split of that fan-out more than fewer levels.
+
+Paths that fail on the base layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make period-listing`` reads the final layout of a revision with the functional constraints at the period in PERIOD_PS (1,000 ps unless you set it) and lists every endpoint under zero by group. On release 1.1's base layout (run release-1.1-base) 903 setup endpoints fail at SS, and no hold endpoint fails at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Endpoints
+     - Worst (ps)
+     - Total (ps)
+   * - admission loop (current\_ registers)
+     - 16
+     - -61.8
+     - -486.9
+   * - scheduler pick loop (pick\_ registers)
+     - 4
+     - -64.1
+     - -210.6
+   * - clock-gate enables
+     - 8
+     - -30.4
+     - -121.3
+   * - ports
+     - 10
+     - -3.7
+     - -19.9
+   * - registers, admission
+     - 157
+     - -72.5
+     - -2,589.5
+   * - registers, configuration
+     - 25
+     - -86.1
+     - -1,281.5
+   * - registers, credit manager
+     - 3
+     - -23.5
+     - -25.6
+   * - registers, descriptor store
+     - 57
+     - -23.0
+     - -423.5
+   * - registers, drop statistics
+     - 61
+     - -86.7
+     - -2,317.0
+   * - registers, scheduler
+     - 473
+     - -78.8
+     - -12,392.0
+   * - registers, transmit statistics
+     - 89
+     - -70.3
+     - -2,333.6
+   * - all
+     - 903
+     - -86.7
+     - -22,201.4
+
+No delay on a setup path depends on the period, so each path loses the whole 111 ps, and every path that had less than 111 ps at 900 MHz fails, on a loop or not. The flow measured +24.3 ps at SS on this layout at 900 MHz (run spares-2), which is the drop statistics' -86.7 ps plus 111. A write-queue clock-gate enable had +59.1 ps at 900 MHz on the frozen outline's first layout (run record "Loop paths on the frozen outline"), and on this layout the write-queue enables read -21.0 ps. Of the 903 endpoints, 605 are worse than -10 ps, 312 worse than -30 ps, 121 worse than -50 ps and 11 worse than -80 ps. These path classes need work:
+
+* The scheduler's state after a pick, with 473 endpoints and 56% of the total: the deficits (183, from the pick register and the class quanta), the downstream credit C (121, from the picked size and the credit totals), the refill port (44), the heads' pending counts, the port limits' outstanding counts and the eligibility bits. Together with the pick registers (4, -64.1 ps) they form the scheduler loop. Most start at the registered pick (the picked queue and its size) and fan out into the 32 queues' deficits and the eight credit counters, which LVT and a split of that fan-out are expected to cover, and the RTL changes only for what remains.
+* The admission loop and the per-queue and per-pair entries that its registers write (173 endpoints). The worst loop path runs from the release's pair index through the select of the pair's counters, the release's subtraction and the reserve-plus-headroom add that form the next request's lossless value (six full adders in the placed path), and the forwarding select into current_lossless. Should a layout of the grade still miss here, each pair's lossless value can be kept as a register of its own beside its reserve and headroom counters, which leaves the release's subtraction alone on this path. The shared cell count (-72.5 ps from current_depth) and the headroom decision (-55.2 ps) follow it.
+* The statistics' read-modify-write (150 endpoints, -86.7 ps): the forwarding select and the 46-bit add into sum_value and the latched high half. The addend has 26 bits, so if needed the upper 20 bits are formed for both carries and selected by the lower sum's carry.
+* The configuration's limits (25 endpoints, -86.1 ps): the pool less the four ports' allowance sums, with its clamp. A further register stage is allowed only if writes to POOL_CELLS, VC_RESERVE and VC_HEADROOM still reach the free counts within the four edges of *Balingen-MMU interface*, section Admission. Otherwise the subtractions take a carry-save form.
+* The post queue's count (57 registers and 7 clock-gate enables, -30.4 ps), decoded into every post-queue and write-queue entry through the one inverter of 41 loads.
+* deq_ready into the skid buffer (10 registers and one enable, -19.4 ps), the one port path that fails (Port budgets, below).
+* Three credit-manager paths (-23.5 ps), which LVT is expected to cover.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Cells are RVT unless a path needs more. Every path of the listing goes to LVT first. SLVT goes on the critical paths of the two loops and of the clock-gate enables, their launching and capturing flops included, where LVT leaves them short. An SLVT loop flop is worth 53 ps of the cycle, two levels (Cycle budget at 1,000 ps).
+
+Counted on release 1.1's base netlist, the combinational fan-in cones of the listing's 903 endpoints hold 15,274 of its 57,868 cells (26.4%), and those of the 28 loop and enable endpoints 3,186 cells (5.5%). The free-count and threshold cones that feed the admission loop's deepest path end in the loop registers, so they are among these. These are upper bounds, since a cone holds more cells than its critical paths. Measured shares so far, by ``tests/check_slvt_share.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Netlist
+     - Cells
+     - LVT
+     - SLVT
+   * - release 1.1 base, synthesis
+     - 48,739
+     - 11.6%
+     - 2.9%
+   * - release 1.1 base, placement
+     - 53,025
+     - 10.7%
+     - 4.3%
+   * - release 1.1 base, final
+     - 57,868
+     - 10.9%
+     - 3.6%
+   * - 1 GHz grade, synthesis
+     - 48,918
+     - 13.4%
+     - 4.1%
+   * - 1 GHz grade, first placement
+     - 53,336
+     - 14.1%
+     - 6.5%
+
+Each Vt step costs about ten times the leakage at TT, where sign-off computes power. Leakage of the kit's cells, the mean over their input states, in pW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - RVT
+     - LVT
+     - SLVT
+   * - NAND2x1, TT (0.7 V, 25 C)
+     - 91
+     - 853
+     - 8,539
+   * - INVx1, TT
+     - 51
+     - 503
+     - 5,104
+   * - SDFHx1, TT
+     - 271
+     - 2,605
+     - 26,414
+   * - NAND2x1, SS (0.63 V, 100 C)
+     - 1,020
+     - 7,241
+     - 46,289
+
+By the NAND2x1 figures release 1.1's mix leaks 0.028 mW, against the 0.040 mW that sign-off measured, so the estimates below take the NAND2x1 figures times 1.43. The mixes are those of release 1.1's base netlist with the cones changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 12 18
+
+   * - Mix
+     - RVT
+     - LVT
+     - SLVT
+     - Leakage at TT
+   * - release 1.1 base, as signed off
+     - 85.5%
+     - 10.9%
+     - 3.6%
+     - 0.040 mW (measured)
+   * - every failing cone at least LVT, the loop and enable cones SLVT (plan)
+     - 68.1%
+     - 23.6%
+     - 8.3%
+     - 0.080 mW
+   * - every failing cone SLVT
+     - 68.1%
+     - 4.3%
+     - 27.6%
+     - 0.20 mW
+   * - SLVT at the limit, the rest RVT
+     - 65.0%
+     -
+     - 35.0%
+     - 0.25 mW
+
+The grade is expected near the plan's row, at about 8% SLVT (estimate), and even SLVT in every failing cone stays under the limit of 35%. The leakage it costs is about 0.04 mW at TT, and even at the limit it stays near 0.5% of the grade's power. At SS and 100 C an SLVT gate leaks about five times its TT figure.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the clock's insertion delay does not enter them, and what is left inside is the period less the outside delay and the uncertainty. The used figures below are release 1.1's sign-off budgets at 900 MHz (633, 578 and 528 ps) less its slacks (func mode, SS). A core_clk port path loses the whole 111 ps at 1 GHz, and the credits keep theirs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 22 23 23
+
+   * - Ports
+     - Outside delay
+     - Left inside at 1,000 ps
+     - Worst input path, used, slack at 1 GHz
+     - Worst output path, used, slack at 1 GHz
+   * - enq\_*, rsp\_*
+     - 445 ps
+     - 1,000 - 445 - 33 = 522 ps
+     - enq_valid to the E0 clock gate, 353 ps, +169 ps
+     - enq_ready from its register, 283 ps, +239 ps
+   * - deq\_*, rel\_*
+     - 500 ps
+     - 1,000 - 500 - 33 = 467 ps
+     - deq_ready into the skid buffer, 482 ps, -15 ps
+     - deq_valid, 348 ps, +119 ps
+   * - crd\_* (mac_clk)
+     - 680 ps
+     - 1,241 - 680 - 33 = 528 ps, unchanged
+     - crd_in_valid, 158 ps, +370 ps
+     - crd_out_valid, 181 ps, +347 ps
+
+The register-to-pin paths use 176 to 348 ps at sign-off (crd_out_data to deq_valid), and every output keeps at least 119 ps at 1 GHz. The paths from core_rst_n to enq_ready and rsp_valid, bounded by the core period, had +310.7 ps and keep about +200 ps.
+
+deq_ready is the one port that fails. It fans out to 265 endpoints, the skid buffer's data selects and clock-gate enables. Its tree from the pin goes to LVT and is buffered again. If that is not enough, the skid buffer's enables are formed from registered state so that deq_ready enters only their last gate. A register on deq_ready would change the port's behaviour, which the grade must not.
+
+Crossings
+~~~~~~~~~
+
+The constraints bound every path between core_clk and mac_clk by set_max_delay of the core period with clock latency ignored, and the resets' paths in the same way. The bound is now 1,000 ps, still no longer than either clock's period, and the bits of a Gray pointer still arrive within one core period of each other. At release 1.1's sign-off the worst crossing had +730.0 ps (a word of the outbound FIFO into the MAC side's read register) and the worst in the other direction +753.5 ps, which leave +619.0 and +642.5 ps at 1,000 ps. The listing has no crossing under zero.
+
+Hold
+~~~~
+
+Hold has no period term, and the grade's hold check is the 900 MHz one at FF with 8 ps of uncertainty. Faster cells shorten the minimum paths, though. At FF, with the same reading and the faster edge, SDFHx1 takes 46.9 ps from clock to QN in RVT and 31.5 ps in SLVT, and INVx1 18.7 and 11.7 ps, while SDFHx1's hold at D grows from 2.1 to 6.8 ps. A short path from an SLVT flop through two SLVT gates is therefore about 29 ps shorter and needs about 5 ps more hold than in RVT, against the +8.6 ps that release 1.1 had at sign-off. Hold repair adds buffers wherever a swap takes a short path below its hold time, and you should expect more than release 1.1's 3,716 (2,396 after the clock tree and 1,320 after global routing, run spares-2). Synthesis and repair choose the Vt of each cell by its path's slack, so a flop is made faster only where its long path needs it. Hold at the SRAM inputs rests on the SRAM model and stays an estimate.
+
+Clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The base layout's clock tree grew by 44% between two nearly equal placements (run record "Spare islands and revision bits in the base layout"). The clock tree stage's logs of the three runs, with the same settings and 13,207 sinks each, and the leaf nets counted on their final DEFs, show the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - final-6 (release 1.0)
+     - spares-1
+     - spares-2 (release 1.1)
+   * - placement utilization before the tree, macros included
+     - 62.2%
+     - 62.6%
+     - 62.4%
+   * - clock buffers
+     - 970
+     - 1,485
+     - 964
+   * - leaf buffers
+     - 835
+     - 1,199
+     - 778
+   * - levels
+     - 6 to 7
+     - 7 to 9
+     - 6 to 8
+   * - insertion at SS (ps)
+     - 229.9 to 242.9
+     - 254.3 to 268.6
+     - 243.7 to 258.1
+   * - skew after the builder (ps)
+     - 13.1
+     - 14.2
+     - 14.3
+   * - largest slew at a register (ps)
+     - 45.2
+     - 37.5
+     - 45.3
+   * - sinks per leaf net, final layout
+     - 15.8
+     - 11.2
+     - 17.0
+
+What the logs show is this. The builder reports that where the rows have room it aims each leaf at a slew of 37.5 ps at the registers, with at most 64 pins on a leaf. In spares-1 the largest slew at a register is exactly that aim, so every leaf was held to it, while in the other two trees some leaves reach 45 ps. Smaller clusters need more leaves, and more leaves a further level, which puts the registers 11 to 26 ps later. The leaf nets of spares-1 are smaller in every region (band 9.7 sinks against 17.1 and 19.0, east 12.7 against 16.1 and 16.3, west 12.1 against 14.5 and 19.7), so the change is tree-wide and not a local effect of the islands. Nor does the overall density explain it, since spares-1's placement was the fullest of the three.
+
+What is only likely is the trigger. The builder seems to judge room for the whole tree, or for large parts of it at once, and a small change in placement tipped that judgement. Its log does not say how it judges room, and this is not shown. Whether a leaf slew or cluster size given in the clock tree settings would make the tree independent of that judgement is untried.
+
+A tree of the spares-1 form would cost the grade 11 to 26 ps of insertion (1 to 3 ps of OCV on a path whose clocks part near the root), a level of buffers and 52 um2 of cells, 0.28 points of utilization. Read the leaf count and the largest slew at a register in the tree stage's log of every layout of the grade, since a tree with every leaf at the 37.5 ps aim has that form.
+
+The skew target scales with the period, to under 36 ps at SS (40 x 1,000 / 1,111), the same share of the cycle as the plan's 40 ps at 900 MHz. Give it to ``make check-clock-tree`` as CLOCK_SKEW_TARGET=36 for the grade. Release 1.1's base tree measured 33.2 ps (insertion 264.2 to 297.5 ps). Earlier base layouts measured 33.8 to 40.0 ps (runs final-2 to final-4), and the target is not met by construction.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+At the same energy per cycle, dynamic power scales with the clock, by 1,000 / 900 = 1.111. The macros are charged what the sign-off configuration gives, 4.44 mW for each 256x64 and 1.67 mW for each 32x46, the specification's 4 and 1.5 mW scaled in the same way. Release 1.1's base figures are sign-off's at the typical corner on the workload run. Every total that contains the macros is an estimate, because their power is an assumed figure and their Liberty is typical-only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - 900 MHz, release 1.1 (mW)
+     - 1 GHz (mW)
+   * - macros, as charged
+     - 35.00 (8 x 4 + 2 x 1.5)
+     - 38.86 (8 x 4.44 + 2 x 1.67)
+   * - switching at the macro pins
+     - 0.09
+     - 0.10
+   * - clock network
+     - 3.90
+     - 4.34
+   * - registers
+     - 5.96
+     - 6.63
+   * - combinational logic
+     - 3.18
+     - 3.53
+   * - leakage added by LVT and SLVT
+     -
+     - 0.04
+   * - total
+     - 48.14
+     - 53.5
+
+The release 1.1 leakage, 0.04 mW, lies inside the logic figures and is scaled with them, an error of under 0.01 mW. Cells that the repair adds or upsizes for 1 GHz are not in the figure.
+
+The static drop scales with the current. Release 1.1's 8.35 mV (1.19% of 0.7 V) becomes 8.35 x 1.111 = 9.28 mV, 1.33%, against the limit of 14 mV (2%), an estimate that keeps 4.7 mV of margin.
+
+First trial
+~~~~~~~~~~~
+
+The grade's synthesis at 1,000 ps and its placement, with scan flops, clock gates, OCV and uncertainty in, met the period with the RTL unchanged, so no restructure above was made and the Vt mix is what synthesis and the flow's repair chose by slack. Synthesis built the loops anew at the shorter period. Its netlist has 48,928 cells against the metal fix's 48,610 at 1,111 ps (0.7% more), with the same 13,487 registers: 127 more buffers and inverters, the rest smaller gates where one large gate was, and 944 more LVT and 645 more SLVT cells in place of RVT ones. No logic was added. The figures come from the flow's reports of run 1ghz-1 (run record "1 GHz speed grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage (flow, SS setup and FF hold)
+     - 1 GHz grade, run 1ghz-1
+     - base at 900 MHz, release 1.1
+   * - placement, worst setup slack (ideal clocks)
+     - +13.8 ps
+     - +26.8 ps
+   * - clock tree, after repair
+     - +19.8 ps, hold +10.0 ps
+     - +25.2 ps, hold +10.0 ps
+   * - global route
+     - +12.5 ps, hold +10.2 ps, no overflow
+     - +16.9 ps, hold +10.9 ps, overflow on 5 edges
+   * - final, extracted
+     - +18.7 ps, hold +10.4 ps, no router marker
+     - +24.3 ps, hold +8.5 ps
+   * - SLVT share, final
+     - 8.0%
+     - 3.6%
+
+The clock tree came out with a skew of 29.7 ps at SS (``make REVISION=1ghz check-clock-tree``), under the 36 ps target, and the loops' worst paths on the final layout have +26.8 ps (admission) and +34.0 ps (scheduler pick), the worst clock-gate enable +68.3 ps (``make REVISION=1ghz loop-paths``).
+
 Hazards
 -------
 
@@ -682,6 +1134,6 @@ Where requests meet on one counter, queue or memory word, the outcome is settled
    * - A release with nothing outstanding
      - Discarded and counted in STALE_RELEASES.
      - Release (rel_data)
-   * - A clearing write and a counted event on the same edge (metal-fix and ECN revisions)
+   * - A clearing write and a counted event on the same edge (metal-fix and ECN revisions, 1 GHz grade)
      - The clear wins and the event is lost. At the west it is always an event of the request just before the write.
      - Clearing an error counter
