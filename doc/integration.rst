@@ -1,12 +1,12 @@
 Balingen-MMU integration
 ========================
 
-Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
 
 Views
 -----
 
-``make handoff`` writes the views of the three revisions from their final layouts, reads them back at a one-instance top and checks that each revision's pins equal those of release 1.0, which ``handoff/pins_release_1.0.txt`` holds: a pin table generated from the base revision's final layout of release 1.0 (commit 491bfe2) and committed, not to be edited. The base revision's views are in ``build/handoff``, the metal-fix revision's in ``build/metal_fix/handoff`` and the ECN revision's in ``build/ecn/handoff``. ``make REVISION=metal_fix handoff`` builds, reads back and checks one revision alone, and ``make handoff-pins`` compares every revision's pins with release 1.0's and fails on any difference. The hand-off reads each revision's final layout as it stands and starts no layout stage.
+``make handoff`` writes the views of the three revisions and the 1 GHz grade from their final layouts, reads them back at a one-instance top and checks that each revision's pins equal those of release 1.0, which ``handoff/pins_release_1.0.txt`` holds: a pin table generated from the base revision's final layout of release 1.0 (commit 491bfe2) and committed, not to be edited. The base revision's views are in ``build/handoff``, the metal-fix revision's in ``build/metal_fix/handoff``, the ECN revision's in ``build/ecn/handoff`` and the grade's in ``build/1ghz/handoff``. ``make REVISION=metal_fix handoff`` builds, reads back and checks one revision alone, and ``make handoff-pins`` compares every revision's pins with release 1.0's and fails on any difference. The hand-off reads each revision's final layout as it stands and starts no layout stage.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +86,7 @@ Supply and IR drop
 
 The block's IR figure assumes that C4 bumps land directly on its M9 straps, every 40 um for each rail, each feeding the straps of its rail under a 16 um pad. In block coordinates the VDD bumps are centred at (11.76 + 40i, 12.151 + 40j) um and the VSS bumps at (31.76 + 40i, 32.151 + 40j) um, for i = 0 to 4 and j = 0 to 2, which gives 15 bumps a rail. Place the block so that your bump grid falls on these sites.
 
-The limit of 2% a rail (14 mV at the typical 0.7 V) was given to the block whole, because the block was planned as a flat design fed straight from its bumps. Sign-off measured 1.21% (8.5 mV) on the base revision. Any drop in the package, the bumps or a grid of yours comes on top of that figure, and a bump grid off these sites needs the IR check run again with your sites.
+The limit of 2% a rail (14 mV at the typical 0.7 V) was given to the block whole, because the block was planned as a flat design fed straight from its bumps. Sign-off measured 1.21% (8.5 mV) on the base revision and 1.33% (9.3 mV) on the 1 GHz grade. Any drop in the package, the bumps or a grid of yours comes on top of that figure, and a bump grid off these sites needs the IR check run again with your sites.
 
 Clocks
 ------
@@ -103,7 +103,7 @@ Both clocks come from the level above. The block has no PLL, divider or generate
      - Registers
      - Mean arrival at the registers, base revision
    * - core_clk
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz), 1.000 ns in the 1 GHz grade
      - south, x 97.36 um
      - all but the MAC side of the credit FIFOs
      - 251.7 ps at SS, 140.5 ps at FF
@@ -323,7 +323,7 @@ The SRAMs have a typical-corner Liberty only, derated by 10% at SS and FF. No po
 Revisions
 ---------
 
-The three revisions share the port list, the outline and every pin. Bits 7:0 of BLOCK_ID tell them apart (section Revision field of *Balingen-MMU interface*).
+The three revisions and the 1 GHz grade share the port list, the outline and every pin. Bits 7:0 of BLOCK_ID tell them apart (section Revision field of *Balingen-MMU interface*).
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +344,10 @@ The three revisions share the port list, the outline and every pin. Bits 7:0 of 
    * - ECN
      - all layers
      - 0x0B1002
+     - a configuration write clears the counter, in the RTL
+   * - 1 GHz grade
+     - all layers, a mask set of its own
+     - 0x0B1003
      - a configuration write clears the counter, in the RTL
 
 The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
@@ -366,8 +370,56 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
    * - ECN
      - ``make REVISION=ecn gds``, which applies the patches in eco/metal_fix and then eco/ecn to a copy of the sources in build/ecn/source, then ``make REVISION=ecn handoff``
      - build/ecn/handoff
+   * - 1 GHz grade
+     - ``make REVISION=1ghz gds``, which applies the patches in eco/metal_fix and then eco/1ghz to a copy of the sources in build/1ghz/source, then ``make REVISION=1ghz handoff``
+     - build/1ghz/handoff
 
-``make handoff`` without a revision writes and reads back all three, and fails if any revision's pins differ from release 1.0's. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
+``make handoff`` without a revision writes and reads back all four, and fails if any revision's pins differ from release 1.0's. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
+
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+The grade has the metal-fix revision's function, BLOCK_ID aside, and runs core_clk at 1.000 ns. mac_clk, scan shift, the outside delays of the ports, the outline, every pin, the scan chains (the base revision's 13,481 flops in the same 12 chains) and the supply pins are the first stepping's, so the grade fits the base revision's slot. It is laid out anew on all layers, so its cells, tree, parasitics, models and clock arrivals are its own. For the level above these differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - base revision (900 MHz)
+     - 1 GHz grade
+   * - core_clk period
+     - 1.111 ns
+     - 1.000 ns
+   * - constraints and models
+     - build/handoff
+     - build/1ghz/handoff, whose SDC sets core_period 1000
+   * - core_clk mean arrival at SS, at FF
+     - 251.7 ps, 140.5 ps
+     - 250.3 ps, 139.4 ps
+   * - mac_clk mean arrival at SS, at FF
+     - 178.7 ps, 97.2 ps
+     - 159.1 ps, 83.3 ps
+   * - core_clk minimum period in the func model at SS
+     - 1,083.2 ps (release 1.0)
+     - 981.3 ps
+   * - inside budgets of enq\_ and rsp\_, deq\_ and rel\_
+     - 633 ps, 578 ps
+     - 522 ps, 467 ps
+   * - power at TT on the workload (macros, an estimate)
+     - 48.1 mW (35.1 mW)
+     - 53.7 mW (39.0 mW)
+   * - supply current at 0.7 V
+     - 69 mA
+     - 77 mA
+   * - static IR drop
+     - 1.19%
+     - 1.33%
+   * - BLOCK_ID
+     - 0x0B1001
+     - 0x0B1003
+
+The outside delays that the ports allow are the same in both grades (445, 500 and 680 ps), so a neighbour that meets them at 900 MHz meets them at 1 GHz only if its own paths fit the shorter period. The macro power is the specification's 4 and 1.5 mW scaled to 1 GHz at the same energy per access, 4.44 and 1.67 mW. Use the grade's own models and constraints, never the base revision's with a shorter period: the arrivals in the constraints and every arc of the models come from the grade's layout.
 
 Known weaknesses
 ----------------

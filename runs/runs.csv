@@ -32,3 +32,7 @@ ecn-2,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"ECN with the counter c
 release-1.1-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run of commit 78cabd3 from an empty build folder; DEF identical to spares-2; SIGNOFF PASS under the release bars, setup +33.9 ps, hold +8.6 ps"
 release-1.1-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit 78cabd3; DEF identical to metal-fix-1; SIGNOFF PASS under the release bars, [frozen] base layers unchanged"
 release-1.1-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit 78cabd3; DEF identical to ecn-2; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"
+period-listing-base,48749,final,191.4x127.4,-86.7,-22201.4,,,,9649,52.0,"analysis only: release 1.1's base final layout timed at a 1,000 ps core period; 903 setup endpoints under zero, none for hold"
+1ghz-1-place,48928,place,191.4x127.4,13.8,0.0,,,,,,"1 GHz grade, RTL unchanged but the revision field; synthesis and placement at 1,000 ps; ideal clocks"
+1ghz-1-grt,48928,grt,191.4x127.4,12.5,0.0,10.2,0,,9651,52.0,"global-route estimates; hold at FF"
+1ghz-1,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"1 GHz grade; ECO stage found nothing; SLVT 8.0%; sign-off setup +28.4 ps, hold +10.1 ps, SIGNOFF PASS"
