@@ -56,7 +56,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -486,6 +486,8 @@ signoff:
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
 	  "1ghz-loop-paths=$(MAKE) --no-print-directory REVISION=1ghz loop-paths" \
 	  "1ghz-four-state=$(MAKE) --no-print-directory REVISION=1ghz four-state" \
+	  "1ghz-source-change=$(MAKE) --no-print-directory source-change" \
+	  "1ghz-source-change-fails=$(MAKE) --no-print-directory source-change-fails" \
 	  "handoff-sdc-fails=$(MAKE) --no-print-directory handoff-sdc-fails" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
@@ -497,6 +499,26 @@ clean:
 # Distance from each register of the final layout to its nearest spare island
 spare-reach: $(FINAL)/6_final.odb
 	python3 flow/spare_reach.py --def $(FINAL)/6_final.def | tail -1
+
+# The 1 GHz grade's RTL against the metal fix's: the revision field's constant is the one change allowed
+REVISION_CONSTANT := ^  localparam logic \[7:0\] REVISION = 8'h[0-9A-Fa-f]{2};$$
+SOURCE_CHANGE = python3 tests/check_source_change.py --reference $(BUILD)/metal_fix/source/rtl \
+  --allow "$(REVISION_CONSTANT)"
+
+source-change:
+	$(MAKE) --no-print-directory REVISION=metal_fix source
+	$(MAKE) --no-print-directory REVISION=1ghz source
+	$(SOURCE_CHANGE) --revision $(BUILD)/1ghz/source/rtl
+
+# Show that the comparison fails on a copy of the grade's RTL with one more change, in the scheduler
+source-change-fails: source-change
+	rm -rf $(CASES)/source_change
+	mkdir -p $(CASES)/source_change
+	cp -r $(BUILD)/1ghz/source/rtl $(CASES)/source_change/rtl
+	sed -i '0,/1'"'"'b0/s//1'"'"'b1/' $(CASES)/source_change/rtl/mmu_scheduler.sv
+	$(SOURCE_CHANGE) --revision $(CASES)/source_change/rtl > $(CASES)/source_change/run.log; test $$? -eq 1
+	cat $(CASES)/source_change/run.log
+	grep -q "FAIL mmu_scheduler.sv" $(CASES)/source_change/run.log || { echo "missed: scheduler change"; exit 1; }
 
 # Endpoints of the final layout under zero at the period in PERIOD_PS, grouped, for a speed grade
 PERIOD_PS ?= 1000

@@ -131,7 +131,13 @@ Function
 
 A run of ``--only lock,design,bench,coverage,mutants`` on the grade's RTL before the layout gave the same figures as the whole sign-off. Its draw of mutants was the metal fix's, mutant for mutant and verdict for verdict, and the two survivors are the metal fix's (run record "Surviving mutants"): the E1 clock gate forced open during reset, and queue 15's blocked-bank test. Neither lies in logic that the grade adds, so the grade's bench patch adds no directed case. The patch has one hunk, which sets the model's BLOCK_ID to 0x0B1003. The testbench runs at the design description's period, so every run of the grade, on the RTL and on the netlists, has core_clk at 1.000 ns against mac_clk at 1.2412 ns.
 
-The grade's RTL equals the metal fix's but for the revision field's constant: ``eco/1ghz`` changes that one line of the RTL and the period in the design description. No register changes, so no proof between the two RTLs stands in for more than that source comparison. Sign-off's equivalence check proved the grade's netlists equal to its own RTL (equiv, 6 of 6 items).
+The grade's RTL equals the metal fix's but for the revision field's constant: ``eco/1ghz`` changes that one line of the RTL and the period in the design description. ``make source-change`` compares the two revisions' RTL, file by file and line by line, and fails on any change but that constant; ``make source-change-fails`` shows it failing on a copy of the grade's RTL with one more changed line in the scheduler. Both were written after the release commit and run on its sources::
+
+  check_source_change: comparing 26 files of build/1ghz/source/rtl with build/metal_fix/source/rtl
+  check_source_change: allowed in mmu_config.sv: localparam logic [7:0] REVISION = 8'h11; -> localparam logic [7:0] REVISION = 8'h03;
+  check_source_change: PASS, 2 changed lines, all allowed
+
+Every register corresponds, so no equivalence proof between the two RTLs would add to this comparison. Sign-off's equivalence check proved the grade's netlists equal to its own RTL (equiv, 6 of 6 items).
 
 Not checked
 -----------
