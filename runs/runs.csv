@@ -36,3 +36,7 @@ period-listing-base,48749,final,191.4x127.4,-86.7,-22201.4,,,,9649,52.0,"analysi
 1ghz-1-place,48928,place,191.4x127.4,13.8,0.0,,,,,,"1 GHz grade, RTL unchanged but the revision field; synthesis and placement at 1,000 ps; ideal clocks"
 1ghz-1-grt,48928,grt,191.4x127.4,12.5,0.0,10.2,0,,9651,52.0,"global-route estimates; hold at FF"
 1ghz-1,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"1 GHz grade; ECO stage found nothing; SLVT 8.0%; sign-off setup +28.4 ps, hold +10.1 ps, SIGNOFF PASS"
+release-1.2-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run of commit 622e8c9 from an empty build folder; DEF identical to release 1.1's; SIGNOFF PASS under the release bars, setup +33.9 ps, hold +8.6 ps"
+release-1.2-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit 622e8c9; DEF identical to release 1.1's; SIGNOFF PASS under the release bars"
+release-1.2-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit 622e8c9; DEF identical to release 1.1's; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"
+release-1.2-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit 622e8c9; DEF identical to 1ghz-1; SIGNOFF PASS under the release bars at 1,000 ps, setup +28.4 ps, hold +10.1 ps"

@@ -143,4 +143,4 @@ Not checked
 -----------
 
 * The SRAMs' timing, power and IR figures rest on their typical-only Liberty, derated 10%, and are estimates.
-* The duplicates tool lists the released-layout comparison's failure count against the scan shift test's (shape only); it was not factored.
+* The duplicates tool lists the failure count at the end of the released-layout comparison, the source comparison and the scan shift test (shape only); it was not factored.
