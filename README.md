@@ -75,7 +75,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions and the 1 GHz grade, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the grade's step it has 14 steps. In a fresh clone of commit 6b4ea0f with an empty HOME it passed all 14 in 38.2 minutes at the lowest scheduling priority beside the release 1.2 run, whose sign-off took most of the machine; release 1.1's 13 steps took 17.3 minutes on an otherwise idle machine (commit de7a458). The grade's step took 70 s of it. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions and the 1 GHz grade, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the grade's step it has 14 steps. In a fresh clone of commit 41a22e8 with an empty HOME it passed all 14 in 14.3 minutes on an otherwise idle machine, of which the grade's step took 46 s, and in a fresh clone of commit 6b4ea0f it passed all 14 in 38.2 minutes at the lowest scheduling priority beside the release 1.2 run. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
