@@ -8,7 +8,10 @@ BUILD ?= build
 # Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
 # metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
-REVISION_PATCHES = $(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION))
+REVISION_PATCHES = $(if $(filter compact,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION)))
+
+# The compact derivative: the ECN revision's function with eco/compact on top (revision 4), laid
+# out afresh at 900 MHz in an outline of its own at the final drop's 56%
 
 # The 1 GHz speed grade: the metal fix's function with eco/1ghz on top, laid out afresh with
 # core_clk at 1,000 ps, which the functional constraints take from the environment
@@ -45,10 +48,11 @@ FINAL_RUN = $(FINAL_MAKE) run
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC := constraints/balingen_mmu_func.sdc
 SHIFT_SDC := constraints/balingen_mmu_shift.sdc
-UTILIZATION ?= $(if $(filter ecn,$(REVISION)),0.56,0.52)
+UTILIZATION ?= $(if $(filter ecn compact,$(REVISION)),0.56,0.52)
 
-# Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's
-CORE_SIZE ?=
+# Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's.
+# The compact derivative's core is the plan's, drawn from the ECN revision's routed cell area at 56%.
+CORE_SIZE ?= $(if $(filter compact,$(REVISION)),188.784 125.28)
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
@@ -60,6 +64,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
+  reset-paths reset-paths-fails reset-paths-layout \
   handoff
 
 all: place
@@ -418,8 +423,10 @@ views:
 	python3 flow/macro_power_views.py $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --out $(BUILD)/views
 
 # The IR check's feed points at the bump sites, from the routed grid
+BUMPS_FILE := signoff/balingen_mmu$(if $(filter compact,$(REVISION)),_compact)_bumps.toml
+
 bumps: $(FINAL)/6_final.odb
-	python3 flow/bump_sources.py --def $(FINAL)/6_final.def --out signoff/balingen_mmu_bumps.toml
+	python3 flow/bump_sources.py --def $(FINAL)/6_final.def --out $(BUMPS_FILE)
 
 # Constraints and taps of the placed design, before routing
 early: views $(RESULTS)/3_place.odb
@@ -431,6 +438,8 @@ CI_SIGNOFF_ECN = signoff run signoff/balingen_mmu_ecn.toml --only lock,design,be
 CI_SIGNOFF_METAL_FIX = signoff run signoff/balingen_mmu_metal_fix.toml --only lock,design,bench \
   --out $(BUILD)/metal_fix/signoff_ci
 CI_SIGNOFF_1GHZ = signoff run signoff/balingen_mmu_1ghz.toml --only lock,design,bench --out $(BUILD)/1ghz/signoff_ci
+CI_SIGNOFF_COMPACT = signoff run signoff/balingen_mmu_compact.toml --only lock,design,bench \
+  --out $(BUILD)/compact/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
@@ -439,6 +448,7 @@ ci:
 	  "metal-fix-function=$(MAKE) --no-print-directory REVISION=metal_fix source && $(CI_SIGNOFF_METAL_FIX)" \
 	  "ecn-function=$(MAKE) --no-print-directory REVISION=ecn source && $(CI_SIGNOFF_ECN)" \
 	  "1ghz-function=$(MAKE) --no-print-directory REVISION=1ghz source && $(CI_SIGNOFF_1GHZ)" \
+	  "compact-function=$(MAKE) --no-print-directory REVISION=compact source && $(CI_SIGNOFF_COMPACT)" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
 	  "equivalence-fails=$(MAKE) --no-print-directory equivalence-fails" \
@@ -449,18 +459,32 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage of the four revisions to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, the hand-off views, and the released revisions' layouts
-# compared with release 1.1's. RELEASE=1 asks for the release
+# Every stage of the five configurations to GDS, ECO stages included, the whole sign-off of each, the
+# project's own checks on each final layout, the hand-off views, and the released configurations'
+# layouts compared with release 1.2's. RELEASE=1 asks for the release
 # bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
-# The plan's utilization and the SLVT share of the final layout
+# The plan's utilization and the SLVT share of the final layout. The compact derivative's outline
+# is drawn for 56%, so its routed layout must land within half a point of it.
+UTILIZATION_WITHIN := $(if $(filter compact,$(REVISION)),--within 0.5)
+
 check-final: $(FINAL)/6_final.odb
 	python3 tests/check_floorplan.py --def $(FINAL)/6_final.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk $(UTILIZATION_WITHIN)
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
+
+# Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline
+ECN_FINAL := $(BUILD)/ecn/flow/results/asap7/balingen_mmu/ecn_final
+
+check-final-fails:
+	mkdir -p $(CASES)
+	python3 tests/check_floorplan.py --def $(ECN_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --within 0.5 \
+	  > $(CASES)/utilization_within.log; test $$? -eq 1
+	cat $(CASES)/utilization_within.log
+	grep -A1 "^FAIL utilization:" $(CASES)/utilization_within.log | grep -q "routed cells fill" || { echo "missed: utilization"; exit 1; }
 
 revision_steps = \
   "$(1)-layout=$(MAKE) --no-print-directory REVISION=$(1) synth gds views" \
@@ -469,6 +493,7 @@ revision_steps = \
   "$(1)-clock-tree=$(MAKE) --no-print-directory REVISION=$(1) check-clock-tree" \
   "$(1)-scan-shift=$(MAKE) --no-print-directory REVISION=$(1) scan-shift" \
   "$(1)-spare-reach=$(MAKE) --no-print-directory REVISION=$(1) spare-reach" \
+  "$(1)-reset-paths=$(MAKE) --no-print-directory REVISION=$(1) reset-paths" \
   "$(1)-handoff=$(MAKE) --no-print-directory REVISION=$(1) handoff"
 
 signoff:
@@ -477,17 +502,23 @@ signoff:
 	  $(call revision_steps,metal_fix,signoff/balingen_mmu_metal_fix.toml) \
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
 	  $(call revision_steps,1ghz,signoff/balingen_mmu_1ghz.toml) \
+	  $(call revision_steps,compact,signoff/balingen_mmu_compact.toml) \
 	  "released-layouts=$(MAKE) --no-print-directory released-layouts" \
 	  "released-layouts-fails=$(MAKE) --no-print-directory released-layouts-fails" \
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
 	  "handoff-pins-fails=$(MAKE) --no-print-directory handoff-pins-fails" \
+	  "handoff-order-fails=$(MAKE) --no-print-directory REVISION=compact handoff-order-fails" \
+	  "check-final-fails=$(MAKE) --no-print-directory check-final-fails" \
+	  "reset-paths-fails=$(MAKE) --no-print-directory REVISION=ecn reset-paths-fails" \
 	  "metal-eco-fails=$(MAKE) --no-print-directory REVISION=metal_fix metal-eco-fails" \
 	  "connections-fails=$(MAKE) --no-print-directory REVISION=metal_fix connections-fails" \
 	  "loop-paths=$(MAKE) --no-print-directory REVISION=ecn loop-paths" \
 	  "1ghz-loop-paths=$(MAKE) --no-print-directory REVISION=1ghz loop-paths" \
 	  "1ghz-four-state=$(MAKE) --no-print-directory REVISION=1ghz four-state" \
-	  "1ghz-source-change=$(MAKE) --no-print-directory source-change" \
-	  "1ghz-source-change-fails=$(MAKE) --no-print-directory source-change-fails" \
+	  "compact-loop-paths=$(MAKE) --no-print-directory REVISION=compact loop-paths" \
+	  "compact-four-state=$(MAKE) --no-print-directory REVISION=compact four-state" \
+	  "source-change=$(MAKE) --no-print-directory source-change" \
+	  "source-change-fails=$(MAKE) --no-print-directory source-change-fails" \
 	  "handoff-sdc-fails=$(MAKE) --no-print-directory handoff-sdc-fails" \
 	  "scan-shift-fails=$(MAKE) --no-print-directory scan-shift-fails" \
 	  "four-state=$(MAKE) --no-print-directory four-state" \
@@ -500,15 +531,15 @@ clean:
 spare-reach: $(FINAL)/6_final.odb
 	python3 flow/spare_reach.py --def $(FINAL)/6_final.def | tail -1
 
-# The 1 GHz grade's RTL against the metal fix's: the revision field's constant is the one change allowed
+# The 1 GHz grade's RTL against the metal fix's, and the compact derivative's against the ECN
+# revision's: the revision field's constant is the one change allowed
 REVISION_CONSTANT := ^  localparam logic \[7:0\] REVISION = 8'h[0-9A-Fa-f]{2};$$
-SOURCE_CHANGE = python3 tests/check_source_change.py --reference $(BUILD)/metal_fix/source/rtl \
-  --allow "$(REVISION_CONSTANT)"
+SOURCE_CHANGE = python3 tests/check_source_change.py --allow "$(REVISION_CONSTANT)"
 
 source-change:
-	$(MAKE) --no-print-directory REVISION=metal_fix source
-	$(MAKE) --no-print-directory REVISION=1ghz source
-	$(SOURCE_CHANGE) --revision $(BUILD)/1ghz/source/rtl
+	for revision in metal_fix 1ghz ecn compact; do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done
+	$(SOURCE_CHANGE) --reference $(BUILD)/metal_fix/source/rtl --revision $(BUILD)/1ghz/source/rtl
+	$(SOURCE_CHANGE) --reference $(BUILD)/ecn/source/rtl --revision $(BUILD)/compact/source/rtl
 
 # Show that the comparison fails on a copy of the grade's RTL with one more change, in the scheduler
 source-change-fails: source-change
@@ -516,7 +547,8 @@ source-change-fails: source-change
 	mkdir -p $(CASES)/source_change
 	cp -r $(BUILD)/1ghz/source/rtl $(CASES)/source_change/rtl
 	sed -i '0,/1'"'"'b0/s//1'"'"'b1/' $(CASES)/source_change/rtl/mmu_scheduler.sv
-	$(SOURCE_CHANGE) --revision $(CASES)/source_change/rtl > $(CASES)/source_change/run.log; test $$? -eq 1
+	$(SOURCE_CHANGE) --reference $(BUILD)/metal_fix/source/rtl --revision $(CASES)/source_change/rtl \
+	  > $(CASES)/source_change/run.log; test $$? -eq 1
 	cat $(CASES)/source_change/run.log
 	grep -q "FAIL mmu_scheduler.sv" $(CASES)/source_change/run.log || { echo "missed: scheduler change"; exit 1; }
 
@@ -528,14 +560,13 @@ period-listing: $(FINAL)/6_final.odb
 	  RUN_LOG_NAME_STEM=period_listing > $(FLOW_DIR)/period_listing.log 2>&1 || { tail -20 $(FLOW_DIR)/period_listing.log; exit 1; }
 	grep -E "^period listing|^(setup|hold) at|^  [a-z]" $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/period_listing.rpt
 
-# The released revisions' final layouts against release 1.1's, by content; the table was written
-# with --write from the final DEFs of the release 1.1 run
-RELEASED_LAYOUTS := runs/release_1_1_layouts.txt
+# The released configurations' final layouts against release 1.2's, by content
+RELEASED_LAYOUTS := runs/release_1_2_layouts.txt
 RELEASED_FINAL = $(BUILD)/$(if $(filter-out base,$(1)),$(1)/)flow/results/asap7/balingen_mmu/$(1)_final/6_final.def
 
 released-layouts:
 	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS) \
-	  $(foreach revision,base metal_fix ecn,--def $(revision) $(call RELEASED_FINAL,$(revision)))
+	  $(foreach revision,base metal_fix ecn 1ghz,--def $(revision) $(call RELEASED_FINAL,$(revision)))
 
 # Show that the comparison fails where a revision's layout is another one
 released-layouts-fails:
@@ -547,7 +578,7 @@ released-layouts-fails:
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb
-	LOOP_PATHS_ECN=$(if $(filter ecn,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	LOOP_PATHS_ECN=$(if $(filter ecn compact,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
 	grep -E "^loop paths|^FAIL|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
 
@@ -557,6 +588,40 @@ loop-paths-fails: $(FINAL)/6_final.odb
 	LOOP_PATHS_ECN=1 LOOP_PATHS_ECN_FROM='u_admission.e2_*/CLK' $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl \
 	  RUN_LOG_NAME_STEM=loop_paths_fails > $(CASES)/loop_paths_fails.log 2>&1; test $$? -ne 0
 	grep "^FAIL loop paths: an ECN register reaches a loop register" $(CASES)/loop_paths_fails.log
+
+# Paths from each reset pin's fall to the outputs that it clears, on the final layout at SS and at FF:
+# enq_ready and rsp_valid through gates on core_rst_n, deq_valid and crd_out_valid through the
+# asynchronous clear of a reset synchronizer. One session a corner, in the hand-off's settings with
+# four threads. Like the hand-off, these targets name no layout file, so they never start a layout stage.
+RESET_PATHS_LAYOUT := $(FINAL)/6_final.odb $(FINAL)/6_final.spef
+RESET_PATHS_REPORT = $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/reset_paths
+RESET_PATHS_RUN = RESET_PATHS_SDC=$(abspath $(FUNC_SDC)) $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/reset_paths.tcl
+
+reset-paths-layout:
+	@for file in $(RESET_PATHS_LAYOUT); do \
+	  test -f $$file || { echo "reset paths: FAIL no $$file; make REVISION=$(REVISION) eco builds the final layout"; exit 1; }; \
+	done
+
+reset-paths: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
+	for corner in slow fast; do \
+	  RESET_PATHS_CORNER=$$corner RESET_PATHS_REPORT=$(abspath $(RESET_PATHS_REPORT))_$$corner.rpt $(RESET_PATHS_RUN) \
+	    RUN_LOG_NAME_STEM=reset_paths_$$corner > $(FLOW_DIR)/reset_paths_$$corner.log 2>&1 \
+	    || { grep -E "^FAIL|^reset paths: FAIL|^Error" $(FLOW_DIR)/reset_paths_$$corner.log; exit 1; }; \
+	  sed -n '/^$$/q;p' $(RESET_PATHS_REPORT)_$$corner.rpt; \
+	done
+
+# Show that the check fails on an output that the reset does not clear (enq_ready by mac_rst_n) and on
+# a synchronizer pin that the layout lacks
+reset-paths-fails: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
+	mkdir -p $(CASES)
+	RESET_PATHS_CORNER=slow RESET_PATHS_REPORT=$(abspath $(CASES))/reset_paths_fails.rpt \
+	  RESET_PATHS_EXTRA='mac_rst_n enq_ready gate core_rst_n deq_valid u_core_reset_sync.stage3_q*/RESETN' \
+	  $(RESET_PATHS_RUN) RUN_LOG_NAME_STEM=reset_paths_fails > $(CASES)/reset_paths_fails.log 2>&1; test $$? -ne 0
+	grep -E "^FAIL|^reset paths: FAIL" $(CASES)/reset_paths_fails.log
+	grep -q "^FAIL reset paths: mac_rst_n does not reach enq_ready" $(CASES)/reset_paths_fails.log \
+	  || { echo "missed: enq_ready by mac_rst_n"; exit 1; }
+	grep -q "^FAIL reset paths: u_core_reset_sync.stage3_q\*/RESETN matches no pin" $(CASES)/reset_paths_fails.log \
+	  || { echo "missed: stage3_q"; exit 1; }
 
 # The small picture at the head of the README
 doc/layout_small.png: doc/layout.png

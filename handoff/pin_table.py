@@ -130,6 +130,103 @@ def compare(arguments):
     return 0
 
 
+# Pins on an edge are ordered along it: up the west and east edges, left to right on the south and north
+ALONG = {"west": 1, "east": 1, "south": 0, "north": 0}
+
+
+def shapes(table):
+    pins = {}
+    for name, entries in table.items():
+        for entry in entries:
+            fields = entry.split()
+            if len(fields) != 7:
+                sys.exit(f"pin_table: FAIL unreadable row of {name}: {entry}")
+            direction, edge, layer, x, y = fields[:5]
+            pins.setdefault(name, []).append((direction, edge, layer, float(x), float(y)))
+    return pins
+
+
+def edge_order(pins, edge, names):
+    placed = [(shape[3 + ALONG[edge]], name) for name in names for shape in pins[name] if shape[1] == edge]
+    return [name for _, name in sorted(placed)]
+
+
+def common_run(first, second):
+    # Longest common subsequence; the pins outside it are the ones out of order
+    lengths = [[0] * (len(second) + 1) for _ in range(len(first) + 1)]
+    for i in range(len(first) - 1, -1, -1):
+        for j in range(len(second) - 1, -1, -1):
+            lengths[i][j] = lengths[i + 1][j + 1] + 1 if first[i] == second[j] else max(lengths[i + 1][j], lengths[i][j + 1])
+    kept = set()
+    i = j = 0
+    while i < len(first) and j < len(second):
+        if first[i] == second[j]:
+            kept.add((i, j))
+            i, j = i + 1, j + 1
+        elif lengths[i + 1][j] >= lengths[i][j + 1]:
+            i += 1
+        else:
+            j += 1
+    return {first[i] for i, _ in kept}
+
+
+def neighbours(sequence, name):
+    index = sequence.index(name)
+    before = sequence[index - 1] if index > 0 else "the corner"
+    after = sequence[index + 1] if index + 1 < len(sequence) else "the corner"
+    return f"between {before} and {after}"
+
+
+def order(arguments):
+    first = shapes(read_table(arguments.first))
+    second = shapes(read_table(arguments.second))
+    for path, pins in ((arguments.first, first), (arguments.second, second)):
+        if not pins:
+            sys.exit(f"pin_table: FAIL {path} lists no pins")
+    problems = []
+
+    # Compare each pin's direction, edges and layers
+    for name in sorted(set(first) | set(second)):
+        if name not in second:
+            problems.append(f"{name} only in {arguments.first}")
+            continue
+        if name not in first:
+            problems.append(f"{name} only in {arguments.second}")
+            continue
+        found = []
+        for label, column in (("direction", 0), ("edge", 1), ("layer", 2)):
+            values = [" / ".join(sorted({shape[column] for shape in pins[name]})) for pins in (first, second)]
+            if values[0] != values[1]:
+                found.append(f"{name} {label}: {values[0]} in {arguments.first}, {values[1]} in {arguments.second}")
+        pairs = [" / ".join(sorted({f"{shape[1]} {shape[2]}" for shape in pins[name]})) for pins in (first, second)]
+        if not found and pairs[0] != pairs[1]:
+            found.append(f"{name} edges and layers: {pairs[0]} in {arguments.first}, {pairs[1]} in {arguments.second}")
+        problems += found
+
+    # Compare the order along each edge of the pins that both tables put on it. Shapes away from
+    # the edges (the supply stripes) have no place in an order, and their number and pitch follow
+    # the outline, so they are compared above by name, direction, edge and layer only.
+    for edge in ALONG:
+        names = {name for name in set(first) & set(second)
+                 if any(shape[1] == edge for shape in first[name]) and any(shape[1] == edge for shape in second[name])}
+        sequences = [edge_order(pins, edge, names) for pins in (first, second)]
+        kept = common_run(*sequences)
+        moved = [name for name in sequences[0] if name not in kept]
+        for name in moved:
+            problems.append(f"{name} order on the {edge} edge: {neighbours(sequences[0], name)} in {arguments.first}, "
+                            f"{neighbours(sequences[1], name)} in {arguments.second}")
+        print(f"{edge}: {len(sequences[0])} pins, {len(moved)} out of order")
+
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        print(f"FAIL pin order: {len(problems)} differences between {arguments.first} and {arguments.second}")
+        return 1
+    print(f"PASS pin order: the {len(first)} pins of {arguments.first} and {arguments.second} agree in name, direction, "
+          "edge, layer and order along each edge")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     kinds = parser.add_subparsers(dest="kind", required=True)
@@ -140,10 +237,15 @@ def main():
     comparing = kinds.add_parser("compare", help="compare two pin tables")
     comparing.add_argument("first")
     comparing.add_argument("second")
+    ordering = kinds.add_parser("order", help="compare two pin tables by name, direction, edge, layer and order")
+    ordering.add_argument("first")
+    ordering.add_argument("second")
     arguments = parser.parse_args()
     if arguments.kind == "write":
         write(arguments)
         return 0
+    if arguments.kind == "order":
+        return order(arguments)
     return compare(arguments)
 
 

@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.tcl written by flow/floorplan.py")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--within", type=float, metavar="POINTS",
+                        help="hold a routed layout to the target utilization within this many points")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -160,7 +162,11 @@ def main():
     signoff_utilization = (cell_area + macro_area) / core_area
     aspect = (x1 - x0) / (y1 - y0)
     faults = []
-    if plan_utilization > floorplan["utilization"]:
+    if args.within is not None:
+        if abs(plan_utilization - floorplan["utilization"]) > args.within / 100:
+            faults.append(f"routed cells fill {plan_utilization:.2%}, not within {args.within} points of "
+                          f"the target of {floorplan['utilization']:.0%}")
+    elif plan_utilization > floorplan["utilization"]:
         faults.append(f"placed cells already fill {plan_utilization:.1%}, over the routed target "
                       f"of {floorplan['utilization']:.0%}")
     if abs(aspect - 1.5) > 0.15:
