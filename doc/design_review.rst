@@ -274,3 +274,55 @@ The grade's part of the plan was reviewed twice. Before any work on the grade, o
      - pass: placement +13.8 ps, final +18.7 ps in the flow
 
 The minor point: the specification's macro power of 4 and 1.5 mW holds at 900 MHz, so at 1 GHz the same energy per access gives 4.44 and 1.67 mW. The grade's sign-off configuration charges these, and the plan states them (Power and IR drop).
+
+Compact derivative
+------------------
+
+The derivative's part of the plan was reviewed twice. Before any work on it, one reviewer with the requirements, the plan, the derivative's limits and the released records reported C1 to C3. After the plan's section on the derivative was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported D1 to D3. The fixes are in the plan (Compact derivative), the specification (Revision field), the derivative's sign-off configuration, its bench patch and the make targets. The results come from the derivative's flow run compact-1 and its whole sign-off (run record "Compact derivative").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - The plan added 2.16 um on each side in height but only 2.08 um in width, so a core of 188.784 x 125.28 um gave a die of 193.104 x 129.6 um = 25,026.3 um2, which failed the first die bound of 25,006 um2 by 20 um2; meeting that bound would have pushed the derivative to about 56.2%.
+     - high
+     - The die figure is corrected and the die bound is at most 25,027 um2. The outline stays drawn for 56%, and the floorplan check holds the routed layout within half a point of it.
+     - ``make REVISION=compact check-final``; the derivative's sign-off, check goals.
+     - pass: 55.8% by the plan's definition; die 193.104 x 129.6 um = 25,026.3 um2
+   * - C2
+     - The locked ECN bench patch makes the model return 0x0B1002 for every revision but the base, and the register sweep compares address 0x000 exactly, so every sweep fails on the derivative's RTL and netlists.
+     - high
+     - The derivative's bench patch (``eco/compact``) has one hunk, which sets the ECN model's BLOCK_ID to 0x0B1004, and changes no existing check. Behaviour at the ports is the ECN revision's apart from BLOCK_ID.
+     - The locked testbench with that one value, on the RTL (check bench) and on the synthesized and final netlists (check gatesim).
+     - pass: bench 16 of 16 items; gatesim 24 of 24 items
+   * - C3
+     - The hand-off compared every revision's pin table with release 1.0's by position, and the derivative's pins move (every east pin by 2.59 um in x), so adding it failed the release run, while leaving it out left its pin layers unchecked, since [frozen] pin_order holds only edge and order.
+     - medium
+     - The derivative has its own committed pin table (``handoff/pins_compact.txt``), and the hand-off compares its pins with release 1.0's by name, direction, edge, layer and order and with its own table by position. The released revisions' comparison by position is unchanged.
+     - ``make REVISION=compact handoff``; ``make REVISION=compact handoff-order-fails``, a table with enq_valid moved to the east edge and rsp_data[0] moved from M4 to M6.
+     - pass: 319 pins in release 1.0's order, identical to the own table; the failing case names both pins
+   * - D1
+     - The check's window of half a point accepts a routed layout up to 56.5%, while the plan's Hold subsection counted the 87 um2 above the ECN revision's cell area as room for about 1,100 hold buffers, and its Outline subsection said that any growth is recovered. A layout with 1,000 more hold buffers (10,066 um2, 56.46%) passes the check, although the plan treats 56% as the drawn target.
+     - medium
+     - The plan says that the window is the tolerance of a layout drawn for 56% and not room to grow, that the outline is rounded down to the grid because the die bound allows no larger core, and that hold repair must stay near the ECN revision's count. The reviewer's proposal of a wider core and a one-sided check was not taken, because it would need a die over the locked bound of 25,027 um2.
+     - ``make REVISION=compact check-final``; the hold buffer count of the final layout.
+     - pass: 55.8%, under 56%; 3,112 hold buffers against the ECN revision's 3,547
+   * - D2
+     - The plan said that 2.9% more cells put the ECN revision at 53.8% in the shared outline, but utilization follows the routed cell area, which grew by 4.1% (9,986 against 9,597 um2); 51.7% x 1.029 gives 53.2%, not 53.8%.
+     - low
+     - The plan gives both figures, 2.9% more cells (50,153 against 48,739 at sign-off) and 4.1% more routed cell area, and derives 53.8% from the area.
+     - Reading of the plan against runs/signoff.csv and the ECN revision's floorplan check.
+     - pass
+   * - D3
+     - A make target that shows the floorplan check failing on another revision's layout tests a project script, which the requirements put out of scope.
+     - low
+     - Not taken. The project holds every check that it writes to be seen failing once on a bad input, and the floorplan check is one that the requirements ask for. ``make check-final-fails`` runs the check with the half-point window on the ECN revision's layout (53.8%) and shows it failing.
+     - ``make check-final-fails``.
+     - pass: the check fails with "routed cells fill 53.78%, not within 0.5 points of the target of 56%"

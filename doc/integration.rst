@@ -1,7 +1,7 @@
 Balingen-MMU integration
 ========================
 
-Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement, and in a compact derivative of the ECN revision with an outline and pin placement of its own. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
 
 Views
 -----
@@ -323,7 +323,7 @@ The SRAMs have a typical-corner Liberty only, derated by 10% at SS and FF. No po
 Revisions
 ---------
 
-The three revisions and the 1 GHz grade share the port list, the outline and every pin. Bits 7:0 of BLOCK_ID tell them apart (section Revision field of *Balingen-MMU interface*).
+The three revisions and the 1 GHz grade share the port list, the outline and every pin. The compact derivative has the same port list in a smaller outline. Bits 7:0 of BLOCK_ID tell them apart (section Revision field of *Balingen-MMU interface*).
 
 .. list-table::
    :header-rows: 1
@@ -349,6 +349,10 @@ The three revisions and the 1 GHz grade share the port list, the outline and eve
      - all layers, a mask set of its own
      - 0x0B1003
      - a configuration write clears the counter, in the RTL
+   * - compact derivative
+     - all layers, a mask set of its own
+     - 0x0B1004
+     - a configuration write clears the counter, in the RTL
 
 The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
 
@@ -373,8 +377,11 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
    * - 1 GHz grade
      - ``make REVISION=1ghz gds``, which applies the patches in eco/metal_fix and then eco/1ghz to a copy of the sources in build/1ghz/source, then ``make REVISION=1ghz handoff``
      - build/1ghz/handoff
+   * - compact derivative
+     - ``make REVISION=compact gds``, which applies the patches in eco/metal_fix, eco/ecn and then eco/compact to a copy of the sources in build/compact/source, then ``make REVISION=compact handoff``
+     - build/compact/handoff
 
-``make handoff`` without a revision writes and reads back all four, and fails if any revision's pins differ from release 1.0's. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
+``make handoff`` without a revision writes and reads back all five, and fails if any revision's pins differ from release 1.0's. The compact derivative's pins are compared with release 1.0's by name, direction, edge, layer and order, and with its own committed pin table by position. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
 
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
@@ -421,11 +428,113 @@ The grade has the metal-fix revision's function, BLOCK_ID aside, and runs core_c
 
 The outside delays that the ports allow are the same in both grades (445, 500 and 680 ps), so a neighbour that meets them at 900 MHz meets them at 1 GHz only if its own paths fit the shorter period. The macro power is the specification's 4 and 1.5 mW scaled to 1 GHz at the same energy per access, 4.44 and 1.67 mW. Use the grade's own models and constraints, never the base revision's with a shorter period: the arrivals in the constraints and every arc of the models come from the grade's layout.
 
+The compact derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the ECN revision's function, ports, clocks, resets, constraints and scan chains (13,978 flops in the same 12 chains), and reads BLOCK_ID 0x0B1004. It runs at 900 MHz. It is laid out anew on all layers in a smaller outline, so it needs a slot of its own in the level above, with its own abstract, pin table, models and constraints. For the level above these differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ECN revision
+     - compact derivative
+   * - die
+     - 195.696 x 131.76 um (25,785 um2)
+     - 193.104 x 129.6 um (25,026 um2)
+   * - core, 2.16 um inside the die
+     - 191.376 x 127.44 um
+     - 188.784 x 125.28 um
+   * - west pins (M4 and M6, 123)
+     - y 23.2 to 85.4 um
+     - y 23.196 to 83.196 um
+   * - east pins (M4 and M6, 99)
+     - y 23.3 to 85.3 um
+     - y 23.244 to 83.148 um
+   * - south pins (M5 and M7, 95)
+     - x 12.7 to 182.9 um
+     - scan_en and chains 0 to 5 at x 12.732 to 24.732 um, credits in at x 61.068 to 93.036 um, core_rst_n, core_clk, mac_clk and mac_rst_n at x 95.052 to 98.064 um, credits out at x 100.044 to 132.06 um, chains 6 to 11 at x 169.356 to 180.368 um
+   * - M9 supply straps (2 um, every 20 um)
+     - ten VDD and ten VSS, y 2.151 to 129.609 um
+     - nine VDD (x 11.76 to 171.76 um) and ten VSS (x 8.16 to 188.16 um), y 2.151 to 127.449 um
+   * - bump sites
+     - as under Supply and IR drop
+     - the same 15 sites a rail, at the same block coordinates
+   * - pin table
+     - handoff/pins_release_1.0.txt
+     - handoff/pins_compact.txt
+   * - core_clk mean arrival at SS, at FF
+     - 283 ps at SS
+     - 255.8 ps, 142.2 ps
+   * - mac_clk mean arrival at SS, at FF
+     -
+     - 140.5 ps, 75.3 ps
+   * - core_clk minimum period in the func model at SS
+     - 1,077.6 ps
+     - 1,093.6 ps
+   * - power at TT on the workload (macros, an estimate)
+     - 49.9 mW (35.2 mW)
+     - 49.75 mW (35.2 mW)
+   * - supply current at 0.7 V
+     - 71 mA
+     - 71 mA
+   * - static IR drop, VDD and VSS
+     - 1.20%
+     - 1.06% and 1.19%
+   * - BLOCK_ID
+     - 0x0B1002
+     - 0x0B1004
+
+Every pin has the ECN revision's edge, layer and place in the order along its edge, so the wiring to the neighbours keeps its order, but every position is new: take the positions from the derivative's own pin table or abstract. The figures are from the derivative's first trial (run record "Compact derivative").
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget. The worst figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - Configuration
+     - Path
+     - SS
+     - FF
+     - Bound
+     - Slack at SS
+   * - ECN revision
+     - core_rst_n to deq_valid
+     - 537.8 ps
+     - 289.7 ps
+     - 611.0 ps
+     - +73.2 ps
+   * - ECN revision
+     - mac_rst_n to crd_out_valid
+     - 278.7 ps
+     - 138.5 ps
+     - 431.0 ps
+     - +152.3 ps
+   * - compact derivative
+     - core_rst_n to deq_valid
+     - 574.5 ps
+     - 297.2 ps
+     - 611.0 ps
+     - +36.5 ps
+   * - compact derivative
+     - mac_rst_n to crd_out_valid
+     - 277.1 ps
+     - 137.6 ps
+     - 431.0 ps
+     - +153.9 ps
+
+At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
+
 Known weaknesses
 ----------------
 
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
-* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to deq_valid and crd_out_valid is timed by no check of the project, and the base revision met its bound by 32.9 ps when timed apart.
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and core_rst_n to deq_valid has the least slack of these paths (section Reset assertion).
 * Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.

@@ -598,27 +598,39 @@ BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number 
      - Masks
      - BLOCK_ID
      - Error counters
+     - Die (um)
    * - base
      - first stepping, all layers
      - 0x0B1001
      - RO: writes are ignored
+     - 195.696 x 131.76
    * - metal fix
      - the base revision's base layers, new metal
      - 0x0B1011
      - RO, WC
+     - 195.696 x 131.76
    * - ECN
      - all layers
      - 0x0B1002
      - RO, WC
+     - 195.696 x 131.76
    * - 1 GHz grade
      - all layers, a new mask set
      - 0x0B1003
      - RO, WC
+     - 195.696 x 131.76
+   * - compact derivative
+     - all layers, a new mask set
+     - 0x0B1004
+     - RO, WC
+     - 193.104 x 129.6
+
+The compact derivative (design revision 4) is the ECN revision's function at 900 MHz in an outline of its own, drawn for 56% utilization, with its core 2.16 um inside the die on every side. Its pins keep the edges, layers and order of the other revisions at new positions. Wherever this document names the ECN revision, it holds for the compact derivative too, except for the value of BLOCK_ID.
 
 Clearing an error counter
 -------------------------
 
-In the metal-fix and ECN revisions and the 1 GHz grade, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
+In the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
 
 A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts an event at a fixed edge:
 

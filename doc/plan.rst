@@ -329,7 +329,7 @@ The eight banks form one row along the north edge, which carries no pins. They f
 
 Each channel carries the 278 signal pins of its two banks (139 each, every 0.288 um on M4). In a channel the vertical tracks are M3, M5 and M7 at 36, 48 and 64 nm, 64.2 tracks per um, of which the straps take about 5%. At a routing use of 60%, 278 nets need 278 / (64.2 x 0.95 x 0.6) = 7.6 um, so the channel is 8 um. The channels are soft placement blockages. Logic is kept out of them, but hold buffers for the macro inputs may be placed there.
 
-The row is flush with the north and west core edges, and the remaining 20.24 um of width lies at the east end. Centred, it would leave 10.12 um at each end, and rows that short beside a macro get no tap cells. At the east end the 20.24 x 42 um strip holds rows with taps and adds 850 um2 to the east region, which is the larger one. If you change the core, keep its width at least 180 um (165.76 um plus a 14 um strip).
+The row is flush with the north core edge and centred in the core's width. The channels are snapped up to the site grid (149 sites, 8.046 um), so the row is 165.944 um wide. In the frozen outline (191.376 um) that leaves strips of 12.69 um at the west end and 12.742 um at the east end, whose rows outside the 2 um halo (10.69 and 10.742 um) each hold a tap cell at both ends and one spare island a strip. If you change the core, keep its width at least 180 um, so that each strip keeps rows of about 5 um or more outside the halo.
 
 The bank controllers and write queues sit in a band just south of the row, each pair at the mouth of its channel. At the first core's density the descriptor store's 9,000 cells fill about 3,000 um2, a band about 18 um tall across the row.
 
@@ -390,16 +390,16 @@ The north edge carries no pin. The counts below follow the port list, and the pi
      - Spacing
    * - West
      - 123 (enqueue 98, response 25)
-     - 61 um, from y 19 (above the drop counters' halo) to y 80 (below the bank row's halo)
-     - 0.384 um, 47 um in all. Each layer has a pin every 0.768 um (16 M4 or 12 M6 tracks).
+     - 62.64 um, from y 22.96 (above the drop counters' halo) to y 85.6 (below the bank row's halo)
+     - 0.509 um on average, spread over the whole span. Each layer has a pin about every 1 um (20 M4 or 16 M6 tracks).
    * - East
      - 99 (dequeue 66, release 33)
-     - 61 um, the same span as the west edge
-     - 0.384 um, 38 um in all.
+     - 62.64 um, the same span as the west edge
+     - 0.633 um on average, spread over the whole span.
    * - South
      - 95 (credits 66, clocks and resets 4, scan 25)
-     - 170 um between the counter memories' halos
-     - Credits at 0.48 um in the centre, 32 um in all, with clocks and resets beside them. Each chain's scan_in and scan_out at the west or east end.
+     - 171.2 um between the counter memories' halos
+     - 1 um steps in five groups: the credits in and out (33 pins each) with the clocks and resets between them in the centre, and each chain's scan_in and scan_out at the west or east end.
    * - North
      - 0
      -
@@ -435,14 +435,14 @@ Margins
    * - die to core, each side
      - 2 um
      - pin access and the wire from each pin to its port register
-   * - bank row to the north and west core edges
+   * - bank row to the north core edge
      - 0
-     - no short rows beside the row
-   * - east end of the bank row
-     - 20.24 um
-     - the rest of the core width, kept in one strip long enough for taps
+     - no short rows above the row
+   * - each end of the bank row
+     - 12.69 and 12.742 um
+     - the rest of the core width, split evenly, each strip with rows long enough for taps
    * - channels
-     - 8 um
+     - 8.046 um (149 sites)
      - escape of 278 macro pins
    * - halo on macro edges that face logic
      - 2 um
@@ -463,9 +463,11 @@ M1, M2  along rows  0.018                   0.54                 follow-pin rail
 M5      vertical    0.12                    5.4                  straps, also over the macros
 M6      horizontal  0.288                   5.4                  straps
 M7      vertical    0.544                   10.8                 straps
-M8      horizontal  1.6 (2.0 over the row)  10.8 (7.2 over row)  mesh
-M9      vertical    1.6                     10.8                 mesh, bump feed points
+M8      horizontal  1.6 (2.0 over the row)  20 (8 over the row)  mesh
+M9      vertical    2.0                     20                   mesh, bump feed points
 ======  ==========  ======================  ===================  ============================
+
+The estimate under IR drop below was made for the first drawn mesh, with M8 and M9 at 1.6 um every 10.8 um. The grid as built (table above) has fewer and wider top straps, and sign-off measures its drop at every release (1.2% on the ECN revision in release 1.2).
 
 The straps take about 7% of the M5 tracks, 14% of M6 and 12% of M7.
 
@@ -1076,6 +1078,364 @@ The grade's synthesis at 1,000 ps and its placement, with scan flops, clock gate
      - 3.6%
 
 The clock tree came out with a skew of 29.7 ps at SS (``make REVISION=1ghz check-clock-tree``), under the 36 ps target, and the loops' worst paths on the final layout have +26.8 ps (admission) and +34.0 ps (scheduler pick), the worst clock-gate enable +68.3 ps (``make REVISION=1ghz loop-paths``).
+
+Compact derivative
+------------------
+
+The compact derivative is the ECN revision's function, ECN marking and the counter clear included, laid out afresh at 900 MHz in an outline of its own. The final drop came in at 2.9% more cells than the base revision (50,153 against 48,739 at sign-off in release 1.2) instead of the 8% that the architecture allowed. Utilization follows the routed cell area, which grew by 4.1% (9,986 against 9,597 um2), so in the shared outline the ECN revision sits at 53.8% where the specification gives 56% for the final drop. The derivative's outline is sized so that the ECN revision's routed cells fill it at 56%, and its die is 2.9% smaller. It is a new mask set, carries the spare islands and the revision bits, and reads BLOCK_ID 0x0B1004, design revision 4 with no metal stepping (*Balingen-MMU interface*, section Revision field). Everything else is the specification's and does not change:
+
+* core_clk at 1.111 ns, setup at SS (0.63 V, 100 C) with 5% OCV and 33 ps of uncertainty, hold at FF with 8 ps
+* mac_clk at 805.66 MHz, asynchronous to core_clk, and scan shift at 100 MHz in 12 chains
+* the ports' outside delays of 445 ps (enq\_, rsp\_), 500 ps (deq\_, rel\_) and 680 ps (crd\_, on mac_clk)
+* clock gating, signals on M1 to M7 with M8 and M9 for the supply, static IR drop of at most 2% per rail with the macros at 4 and 1.5 mW, and SLVT in at most 35% of the cells
+* a response within five cycles, and one admission and one dequeue in every cycle
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every make target takes ``REVISION=compact``. make applies the patches in ``eco/metal_fix``, then ``eco/ecn`` and then ``eco/compact`` to a copy of the RTL, model and testbench in ``build/compact/source``, and builds into ``build/compact``. The derivative's own patches set the revision constant to 8'h04 in the RTL and BLOCK_ID to 0x0B1004 in the model, so its RTL is the ECN revision's with the revision field changed. For this revision make gives the floorplan generator the core below as CORE_SIZE and a utilization target of 0.56.
+
+The sign-off configuration ``signoff/balingen_mmu_compact.toml`` uses the 900 MHz modes, holds the die to at most 25,027 um2 and keeps pin_order against the ECN revision's final DEF in its ``[frozen]`` table. Its bump feed points are written from the derivative's final layout by ``make REVISION=compact bumps`` into ``signoff/balingen_mmu_compact_bumps.toml``, which must exist before sign-off runs.
+
+Outline
+~~~~~~~
+
+The outline is derived from the ECN revision's routed cell area in release 1.2, with taps and spare islands counted and fill and decap left out, as the frozen one was (Outline and utilization). Unlike the frozen outline, whose size was rounded up, it is rounded down to the grid, because the die bound of 25,027 um2 allows no larger core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - routed cell area of the ECN revision (run release-1.2-ecn)
+     - 9,986 um2
+   * - core less macros at 56%, at most (9,986 / 0.56)
+     - 17,832 um2
+   * - macros
+     - 5,822 um2
+   * - core, at most
+     - 23,654 um2
+   * - the same core at 3:2
+     - 188.36 x 125.57 um
+   * - core on the 0.432 x 2.16 um grid (437 x 58 steps)
+     - 188.784 x 125.28 um = 23,650.9 um2, aspect 1.507
+   * - utilization at 9,986 um2 (9,986 / 17,828.7)
+     - 56.0%
+   * - die, 2.16 um outside the core on every side
+     - 193.104 x 129.6 um = 25,026.3 um2
+   * - die of the base, ECN and 1 GHz layouts
+     - 195.696 x 131.76 um = 25,784.9 um2
+
+The height is rounded down to 58 steps of the grid, and the width then takes as many 0.432 um steps as the bound allows. One step wider (189.216 um) would exceed 23,654 um2, and one step taller (127.44 um) would leave room for only 185.328 um of width, an aspect of 1.45. The die is 758.6 um2 (2.9%) smaller than the shared outline's.
+
+``make REVISION=compact check-final`` holds the routed layout to 56% within half a point, which is a routed cell area of 9,895 to 10,073 um2, and reports sign-off's figure beside it. The window is the tolerance of a layout drawn for 56%, not room to grow: the ECN revision's own cells fill this core to 56.01%. ``make REVISION=compact check-final-fails`` shows the check failing on the ECN revision's layout at 53.8%. If the derivative's own routed cell area comes out larger than the ECN revision's, the growth is recovered by sizing and buffering on paths with margin and never by removing function, spares or test logic, because the die bound stands.
+
+Bank row and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan generator snaps each channel up to the 0.054 um site, to 149 sites or 8.046 um, so a pair is 2 x 16.72 + 8.046 = 41.486 um wide and the row 165.944 um. It centres the row in the core and snaps the row's west end down to a site. The figures below are from the derivative's generated floorplan and the ECN revision's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Shared outline
+     - Derivative
+   * - core width
+     - 191.376 um
+     - 188.784 um
+   * - bank row
+     - x 14.85 to 180.794 um
+     - x 13.554 to 179.498 um
+   * - strip west and east of the row
+     - 12.69 and 12.742 um
+     - 11.394 and 11.446 um
+   * - rows in each strip, outside the 2 um halo
+     - 10.69 and 10.742 um
+     - 9.394 and 9.446 um
+   * - lower edge of the bank row
+     - y 87.6 um
+     - y 85.44 um
+   * - core height below the row
+     - 85.44 um
+     - 83.28 um
+   * - height of the rows below the row's halo
+     - 83.44 um
+     - 81.28 um
+   * - tap and end cells
+     - 3,665
+     - 3,586
+
+Every row of a strip has a tap cell at each end, and each strip holds one spare island, as in the released layouts. The core stays above the 180 um minimum of section Bank row.
+
+The channels lie at x 30.274 to 38.32, 71.76 to 79.806, 113.246 to 121.292 and 154.732 to 162.778 um, from the row's lower edge to the core's north edge. A channel has 8.046 x 64.2 = 517 vertical tracks on M3, M5 and M7, about 491 after the straps, so its 278 signal pins use 57% of them. That is under the 60% routing use from which section Bank row derived the 8 um channel (7.6 um needed), and it does not change with the outline.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The channels hold only buffers, so placement sees the core less macros and channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - At the ECN revision's 9,986 um2
+     - Shared outline
+     - Derivative
+   * - core
+     - 24,389.0 um2
+     - 23,650.9 um2
+   * - core less macros
+     - 18,566.8 um2
+     - 17,828.7 um2
+   * - channels (4 x 8.046 x 42)
+     - 1,351.7 um2
+     - 1,351.7 um2
+   * - utilization, this plan's definition
+     - 53.8%
+     - 56.0%
+   * - placement density off the channels
+     - 9,986 / 17,215.0 = 58.0%
+     - 9,986 / 16,476.9 = 60.6%
+   * - sign-off's utilisation_pct
+     - 64.8%
+     - 66.8%
+
+On the derivative's first placement the cells and taps cover 9,477 um2 (53.2% by this plan's definition), and the placer reports 57.4% utilization and a minimum feasible density of 59.1% against its target of 62%. The ECN revision's placement, in the same flow, reports 9,463 um2, 54.9% and 56.4%. The placer therefore has 2.9 points of room under its target where the ECN revision had 5.6. The placer's target stays at 62%, because it cannot go below the 59.1% that the cells need and the band already sits near it. The band within 20 um of the row's halo is held near the target in both (60.6% and 59.7% of its rows), and the added density goes to the logic regions and the strips, which hold 1,578 cells against the ECN revision's 1,101.
+
+Bank crossbar
+~~~~~~~~~~~~~
+
+The specification names the bank crossbar between the west and east pipelines as the risk at 56%. Its nets are set by the RTL and are the ECN revision's. The table counts them at the ports of the descriptor store, its bank controllers and the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 38 16
+
+   * - Signals
+     - From and to
+     - Nets
+   * - posted descriptor (valid, queue and the 48 stored bits)
+     - admission (west) to the post stage
+     - 54
+   * - store stall
+     - post stage to ingress (west)
+     - 1
+   * - two write offers (taken, bank, address, 59 data bits)
+     - post stage to each of the eight bank controllers
+     - 2 x 71
+   * - allocation state (prefetch count and front, more to come, write count) and allocate
+     - each controller to the post stage and back
+     - 8 x 16
+   * - refill returns (valid, nack, queue, 59 data bits)
+     - each controller to the gather
+     - 8 x 66
+   * - refill read (valid, queue, index) and release (valid, index)
+     - scheduler and egress (east) to every controller
+     - 17 + 12
+   * - refill return, enqueue notices and blocked banks
+     - gather and post stage to the scheduler (east)
+     - 66 + 12 + 8
+   * - total in the band
+     -
+     - 968
+
+Another 223 nets run between the west and east units below the band: the scheduler's class settings, quanta and port limits (164), the stale-release clear, the dequeue and release notices (28) and the transmit counters' read (30). A further 501 run between the west units and the credit manager at the south centre.
+
+Counted by the bounding boxes of their pins on the two placed DEFs, 661 nets cross the row's centre line between y 60 um and the row's halo in the derivative and 708 in the ECN revision. That is 28.2 and 27.6 nets a um of height, about twice the density in the logic below the band. In the ECN revision's layout, global routing ended with no gcell edge short of tracks and 15 edges one track over their adjusted capacity, all horizontal and all with free tracks beside them. They lie at x 82.7 to 94.6 um and y 71.3 to 79.2 um, under the east bank of pair 1 next to where pairs 1 and 2 abut (pairs numbered 0 to 3 from the west), and the tightest area, at (91.2, 76.4) um, reached 99% of what detailed routing can fill. Detailed routing cleared them. That is where the derivative will overflow first.
+
+The crossbar also holds the derivative's worst setup path at placement. Bank 4's return valid, at (100.5, 66.4) um, drives an inverter of fan-out 31 through a buffer on its way to the 32 head caches, and its path to queue 11's eligibility register at (145.7, 47.5) um has -23.5 ps at SS with ideal clocks (TNS -66.3 ps). That is within the placement bar of -55 ps (Timing budgets). The ECN revision's placement had +35.7 ps, in the drop statistics. The fan-out is left to the repair after the clock tree, which buffers and sizes such paths.
+
+The crossbar is judged at global route, from the router's overflow, its tightest area and the congestion picture. The derivative passes when no gcell edge is short of tracks after the router's extra iterations, no edge is over by more than one track, and detailed routing ends with no violation. Otherwise the measures below are taken in this order. The outline cannot grow to give room, since the die bound leaves 0.7 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Measure
+     - Effect and cost
+   * - padding
+     - One site of padding on each side of the cells within 20 um of the row's halo and 20 um of its middle (about 3,100 cells with 485 um2 at the first placement) adds about 90 um2 there, which the placer then moves out from under the two centre banks. It costs no area, only longer wires for the cells moved.
+   * - channel width
+     - Helps only with vertical overflow at a channel's mouth, because the channels' nets use 57% of their tracks and the ECN revision's overflow was horizontal. Ten more sites in every channel take 2.16 um of the 22.84 um of strips and leave strips of 10.3 um.
+   * - pair order
+     - No remedy. The banks take equal shares of writes and reads (index bits 2:0), so reordering the pairs changes which banks' buses cross the centre and not how many.
+   * - register stage
+     - Not used. A register in the crossbar delays a refill, an enqueue notice or the stall by a cycle and moves the timing at the ports with it, so the derivative would no longer behave as the ECN revision at the ports, cycle for cycle, and its RTL would differ in more than the revision field.
+
+Pins
+~~~~
+
+The pins keep release 1.0's edges, layers and order, with enq\_ and rsp\_ on the west edge, deq\_ and rel\_ on the east, crd\_, the clocks, the resets and scan on the south, and none on the north. The generator spreads each group again over its shorter span. The side edges run from above the counter memories' halos (y 22.96 um) to below the bank row's halo (y 83.44 um), and the south edge between the counter memories' halos (x 12.24 to 180.864 um). Placement snaps each pin to a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 40 30
+
+   * - Edge
+     - Pins
+     - Span
+     - Pitch, derivative
+     - Pitch, shared outline
+   * - West
+     - 123
+     - 60.48 um
+     - 0.492 um (0.444 to 0.540 um as placed), at least 0.960 um on one layer
+     - 0.509 um over 62.64 um
+   * - East
+     - 99
+     - 60.48 um
+     - 0.611 um (0.564 to 0.652 um), at least 1.200 um on one layer
+     - 0.633 um over 62.64 um
+   * - South
+     - 95
+     - 168.62 um
+     - 1 um within five groups (13 scan, 33 credits in, 4 clocks and resets, 33 credits out, 12 scan), the centre groups around x 96.55 um
+     - the same, the centre groups around x 97.85 um
+   * - North
+     - 0
+     -
+     -
+     -
+
+On the west edge a layer's pins are at least 20 M4 or 15 M6 tracks apart. In the derivative's generated floorplan every pin has the ECN revision's edge, layer and place in the order. The level above takes a new slot, so the derivative has its own committed pin table and abstract, and the hand-off compares its pin table with release 1.0's by name, direction, edge, layer and order.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid script draws the same straps at the same widths and pitches on the new core, and the number of straps follows the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 29 29
+
+   * - Layer
+     - Straps
+     - Shared outline
+     - Derivative
+   * - M5, M6, M7
+     - 0.12, 0.288 and 0.544 um, every 5.4, 5.4 and 10.8 um
+     - over the whole core
+     - the same
+   * - M8, logic
+     - 1.6 um every 20 um
+     - 5 pairs, the last at y 86.16 and 89.36 um across the row's lower edge
+     - 4 pairs, y 6.16 to 69.36 um
+   * - M8, bank row
+     - 2.0 um every 8 um
+     - 4 pairs, y 96.6 to 124.2 um
+     - 5 pairs, y 86.44 to 122.04 um
+   * - M9
+     - 2.0 um every 20 um
+     - 10 VDD and 10 VSS
+     - 9 VDD (x 11.76 to 171.76 um) and 10 VSS (x 8.16 to 188.16 um)
+   * - bumps
+     - every 40 um a rail, 16 um pads
+     - 15 a rail, 75 feed points
+     - the same 15 and 75, at the same places
+
+The VDD strap at x 191.76 um falls outside the smaller core. It carried no bump, so in both outlines the east end of the core takes VDD over M8 and M7 from the bump column at x 171.76 um, now over at most 19.2 um instead of 21.8 um. The bump grid starts at the first VDD strap and the straps' lower end, which are the same in both outlines, so the feed points equal the shared outline's.
+
+Power is the ECN revision's, 49.9 mW with 35.2 mW of macros (release 1.2, an estimate), and the same 15 bumps a rail carry it, so a bump's mean current stays at 4.75 mA. Under the row the banks and their current density are unchanged, M8 has five wide pairs over the row where it had four, and the row's north edge is 35.3 um from the top row of VDD bumps instead of 37.4 um. The drop under the row should therefore not grow. Below the row the logic draws the same 14.7 mW from 15,518 um2 of core instead of 16,147 um2, 4.1% more current density. Scaled from release 1.2's 8.4 mV (1.20%), the static drop is 8.4 to 8.7 mV (1.20% to 1.25%, an estimate) against the limit of 14 mV.
+
+Clock tree
+~~~~~~~~~~
+
+The skew target stays under 40 ps at SS. It is a share of the period, which the grade scaled with its period (Clock tree of the grade), and the period does not change. The smaller core hardly changes the tree either. It clocks the ECN revision's registers, clock gates and twelve SRAM clock pins, and its longest reach, from the south-centre pin to the SRAM clock pins' copies at the north ends of the outer channels, is about 2 um shorter (about 186 um against 188 um), a fraction of a ps at SS.
+
+The ECN revision's tree measured 38.7 ps (sign-off 27.8 ps), and earlier base layouts measured 33.8 to 40.0 ps, so the target is not met by construction. If the derivative's tree misses it, look first at the SRAM clock pins' copies, which set the late end of the released trees (run record "Clock tree and SRAM clock leaves"). Read the leaf count and the largest slew at a register in the tree stage's log too, as for the grade. ``make REVISION=compact check-clock-tree`` uses the default target of 40 ps.
+
+Spare islands
+~~~~~~~~~~~~~
+
+``flow/spares.tcl`` lays the 17 islands out on the derivative's core as on the shared one, a grid of five columns and three rows over the logic area below the row's halo and one island midway up each strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Shared outline
+     - Derivative
+   * - logic area below the row's halo
+     - 191.376 x 83.44 um
+     - 188.784 x 81.28 um
+   * - grid pitch
+     - 38.28 x 27.81 um
+     - 37.76 x 27.09 um
+   * - half a pitch each way
+     - 19.14 + 13.91 = 33.0 um
+     - 18.88 + 13.55 = 32.4 um
+   * - islands, cells, cell area
+     - 17, 357, 45.6 um2
+     - 17, 357, 45.6 um2
+   * - share of utilization
+     - 0.25 points
+     - 0.26 points
+   * - farthest register from an island (Manhattan)
+     - 33.2 um (ECN revision, release 1.2)
+     - 32.8 um (first placement, a mac_clk register of the credit manager, from i20)
+
+The rule of section Spare cells holds unchanged. A spare gate adds about 25 ps at SS and 33 um of wire about 15 ps, so a fix fits on a path with 100 ps of slack. The 16 revision tie cells stand in pairs beside the west-centre island, and the revision field reads 0x04.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative's synthesis keeps the ECN revision's 13,984 registers, and its chains come out as the ECN revision's. The figures are from the first placement's chain report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ECN revision
+     - Derivative
+   * - core_clk chains
+     - 11 of 1,245 or 1,246
+     - 11 of 1,245 or 1,246
+   * - mac_clk chain
+     - 276
+     - 276
+   * - flops on the chains
+     - 13,978
+     - 13,978
+   * - off the chains
+     - 34 spare flops, 6 reset-synchronizer flops
+     - the same
+   * - mean width of a chain's stripe (core width / 11)
+     - 17.40 um
+     - 17.16 um
+
+A load takes 1,246 shift cycles, 12.46 us at 100 MHz. The narrower stripes shorten the hops between flops a little, and shift timing at 10 ns keeps its large margin (+1,587 ps of setup on the ECN revision at sign-off).
+
+Hold
+~~~~
+
+Hold has no period and no area term, and it is still checked at FF with 8 ps of uncertainty. The released margins are 8.6 to 10.1 ps at sign-off, and 9.0 ps on the ECN revision. What the smaller core changes is room. The ECN revision's final layout holds 3,547 hold buffers (2,100 added after the clock tree and 1,447 after global routing), with 277 um2 or 2.8% of its routed cell area. Of them 1,678 stand in the band, the channels and the strips, 639 within about 10 um of the west, east and south edges and 1,230 in the logic. In the derivative they are placed at 60.6% density off the channels instead of 58.0%, about half of them near the bank row.
+
+The first placement's wire length (HPWL) is 1.8% under the ECN revision's, which shortens the minimum paths a little and can add hold buffers. Every 100 hold buffers add about 8 um2, 0.04 points of utilization, so hold repair must stay near the ECN revision's count. Any growth over the ECN revision's cell area is recovered as section Outline says, not spent. The hold margin is expected near the ECN revision's 9 ps. Hold at the SRAM inputs rests on the SRAM model and stays an estimate.
+
+
+First trial
+~~~~~~~~~~~
+
+The derivative's first trial (flow run compact-1, run record "Compact derivative") ran every stage with the flow's settings unchanged in the outline above. Placement with ideal clocks missed by 23.5 ps on one crossbar path (bank 4's return valid to queue 11's eligibility register, through a fan-out of 31), inside the placement bar, and the repair after the tree buffered it. Global routing left no edge short of tracks and 3 edges one track over their adjusted capacity, at x 72 to 100 um and y 75 to 79 um under the middle of the row, against the ECN revision's 10 in the shared outline. That passed the bar above, so none of the ranked measures was taken, and detailed routing ended with no marker.
+
+=====================================  ======================  ======================
+Final layout                           ECN revision            Derivative
+=====================================  ======================  ======================
+routed cell area (this plan)           9,986 um2, 53.8%        9,942 um2, 55.8%
+setup slack at SS, sign-off            +35.9 ps                +33.7 ps
+hold slack at FF, sign-off             +9.0 ps                 +9.0 ps
+hold buffers                           3,547                   3,112
+clock tree skew at SS                  38.7 ps                 28.8 ps
+spare reach                            33.2 um                 32.8 um
+IR drop, worse rail                    1.20%                   1.19%
+=====================================  ======================  ======================
+
+The routed cell area came out 44 um2 under the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a shorter clock tree, and hold repair needed 435 fewer buffers, while repair after the tree added 484 buffers on the crossbar's fan-outs.
 
 Hazards
 -------
