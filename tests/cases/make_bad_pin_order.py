@@ -4,7 +4,8 @@
 import argparse
 import re
 import sys
-from pathlib import Path
+
+from make_bad_pins import PLACE, pin_section, write
 
 
 def main():
@@ -16,60 +17,40 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Keep the header, die area and pins; the rest of the layout plays no part in the table
-    kept = []
-    die = None
-    inside = False
-    current = None
-    flipped = None
-    relayered = None
-    with open(args.def_path) as handle:
-        for line in handle:
-            if re.match(r"(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA)\b", line):
-                kept.append(line)
-                if line.startswith("DIEAREA"):
-                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
-                    die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
-            elif line.startswith("PINS"):
-                inside = True
-                kept.append(line)
-            elif inside:
-                start = re.match(r"\s*- (\S+) ", line)
-                if start:
-                    current = start.group(1)
-                place = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
-                if current == args.edge_pin and place and die:
-                    # Mirror the pin across the die, onto the edge opposite the nearest one
-                    left, bottom, right, top = die
-                    x, y = int(place.group(2)), int(place.group(3))
-                    if min(x - left, right - x) <= min(y - bottom, top - y):
-                        x = left + right - x
-                    else:
-                        y = bottom + top - y
-                    line = line[:place.start(2)] + f"{x} {y}" + line[place.end(3):]
-                    flipped = (place.group(2), place.group(3), x, y)
-                layer = re.search(r"\+ LAYER (\S+)", line)
-                if current == args.layer_pin and layer:
-                    if layer.group(1) == args.layer:
-                        sys.exit(f"make_bad_pin_order: {args.layer_pin} is already on {args.layer}")
-                    relayered = layer.group(1)
-                    line = line[:layer.start(1)] + args.layer + line[layer.end(1):]
-                kept.append(line)
-                if line.startswith("END PINS"):
-                    break
-    if die is None:
-        sys.exit(f"make_bad_pin_order: no die area in {args.def_path}")
-    if flipped is None:
-        sys.exit(f"make_bad_pin_order: no placed pin {args.edge_pin} in {args.def_path}")
-    if relayered is None:
-        sys.exit(f"make_bad_pin_order: no pin shape of {args.layer_pin} in {args.def_path}")
-    kept.append("END DESIGN\n")
+    flipped = []
+    relayered = []
 
-    out = Path(args.out)
-    out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text("".join(kept))
-    print(f"make_bad_pin_order: {args.edge_pin} moved from ({flipped[0]} {flipped[1]}) to ({flipped[2]} {flipped[3]}), "
-          f"{args.layer_pin} from {relayered} to {args.layer}; wrote {out}")
+    def edit(pin, line, die):
+        # Mirror the edge pin across the die, onto the edge opposite the nearest one
+        place = PLACE.search(line)
+        if pin == args.edge_pin and place and die:
+            left, bottom, right, top = die
+            x, y = int(place.group(2)), int(place.group(3))
+            if min(x - left, right - x) <= min(y - bottom, top - y):
+                x = left + right - x
+            else:
+                y = bottom + top - y
+            flipped.append((place.group(2), place.group(3), x, y))
+            line = line[:place.start(2)] + f"{x} {y}" + line[place.end(3):]
+
+        # Put the layer pin's shape on another layer
+        layer = re.search(r"\+ LAYER (\S+)", line)
+        if pin == args.layer_pin and layer:
+            if layer.group(1) == args.layer:
+                sys.exit(f"make_bad_pin_order: {args.layer_pin} is already on {args.layer}")
+            relayered.append(layer.group(1))
+            line = line[:layer.start(1)] + args.layer + line[layer.end(1):]
+        return line
+
+    kept = pin_section(args.def_path, edit)
+    if not flipped:
+        sys.exit(f"make_bad_pin_order: no placed pin {args.edge_pin} in {args.def_path} or no die area")
+    if not relayered:
+        sys.exit(f"make_bad_pin_order: no pin shape of {args.layer_pin} in {args.def_path}")
+    write(args.out, kept)
+    old_x, old_y, x, y = flipped[0]
+    print(f"make_bad_pin_order: {args.edge_pin} moved from ({old_x} {old_y}) to ({x} {y}), "
+          f"{args.layer_pin} from {relayered[0]} to {args.layer}; wrote {args.out}")
 
 
 if __name__ == "__main__":
