@@ -51,8 +51,9 @@ SHIFT_SDC := constraints/balingen_mmu_shift.sdc
 UTILIZATION ?= $(if $(filter ecn compact,$(REVISION)),0.56,0.52)
 
 # Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's.
-# The compact derivative's core is the plan's, drawn from the ECN revision's routed cell area at 56%.
-CORE_SIZE ?= $(if $(filter compact,$(REVISION)),188.784 125.28)
+# The compact derivative's core is drawn for 56% from its own routed cell area in its first trial
+# (9,942 um2), on the 0.432 x 2.16 um grid.
+CORE_SIZE ?= $(if $(filter compact,$(REVISION)),188.352 125.28)
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
