@@ -31,6 +31,22 @@ balingen_mmu_1ghz,setup_slack_ns,0.028428
 balingen_mmu_1ghz,synth_cells,48918
 balingen_mmu_1ghz,timed_endpoints,69902
 balingen_mmu_1ghz,wire_length_um,413802
+balingen_mmu_compact,bench_dequeue_per_kcycle,1000
+balingen_mmu_compact,bench_enqueue_per_kcycle,1000
+balingen_mmu_compact,bench_rsp_latency_max,3
+balingen_mmu_compact,cell_area_um2,9870.19
+balingen_mmu_compact,core_area_um2,23596.7
+balingen_mmu_compact,die_area_um2,24970.3
+balingen_mmu_compact,excepted_endpoints,28956
+balingen_mmu_compact,exceptions,11
+balingen_mmu_compact,hold_slack_ns,0.006475
+balingen_mmu_compact,max_delays_ns,11.111
+balingen_mmu_compact,period_ns,1.111
+balingen_mmu_compact,power_mw,48.9491
+balingen_mmu_compact,setup_slack_ns,0.048498
+balingen_mmu_compact,synth_cells,50051
+balingen_mmu_compact,timed_endpoints,72484
+balingen_mmu_compact,wire_length_um,431478
 balingen_mmu_ecn,bench_dequeue_per_kcycle,1000
 balingen_mmu_ecn,bench_enqueue_per_kcycle,1000
 balingen_mmu_ecn,bench_rsp_latency_max,3
