@@ -278,7 +278,7 @@ The minor point: the specification's macro power of 4 and 1.5 mW holds at 900 MH
 Compact derivative
 ------------------
 
-The derivative's part of the plan was reviewed twice. Before any work on it, one reviewer with the requirements, the plan, the derivative's limits and the released records reported C1 to C3. After the plan's section on the derivative was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported D1 to D3. The fixes are in the plan (Compact derivative), the specification (Revision field), the derivative's sign-off configuration, its bench patch and the make targets. The results come from the derivative's flow run compact-1 and its whole sign-off (run record "Compact derivative").
+The derivative's part of the plan was reviewed twice. Before any work on it, one reviewer with the requirements, the plan, the derivative's limits and the released records reported C1 to C3. After the plan's section on the derivative was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported D1 to D3. The fixes are in the plan (Compact derivative), the specification (Revision field), the derivative's sign-off configuration, its bench patch and the make targets. The results come from the derivative's flow runs compact-1 and compact-2 and the whole sign-off of compact-2 (run record "Compact derivative").
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +295,7 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
      - high
      - The die figure is corrected and the die bound is at most 25,027 um2. The outline stays drawn for 56%, and the floorplan check holds the routed layout within half a point of it.
      - ``make REVISION=compact check-final``; the derivative's sign-off, check goals.
-     - pass: 55.8% by the plan's definition; die 193.104 x 129.6 um = 25,026.3 um2
+     - pass: 56.1% by the plan's definition on the final layout (55.8% in the first trial's outline); sign-off's goals: die 24,970 um2 (at most 25,027), 192.672 x 129.6 um
    * - C2
      - The locked ECN bench patch makes the model return 0x0B1002 for every revision but the base, and the register sweep compares address 0x000 exactly, so every sweep fails on the derivative's RTL and netlists.
      - high
@@ -311,9 +311,9 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
    * - D1
      - The check's window of half a point accepts a routed layout up to 56.5%, while the plan's Hold subsection counted the 87 um2 above the ECN revision's cell area as room for about 1,100 hold buffers, and its Outline subsection said that any growth is recovered. A layout with 1,000 more hold buffers (10,066 um2, 56.46%) passes the check, although the plan treats 56% as the drawn target.
      - medium
-     - The plan says that the window is the tolerance of a layout drawn for 56% and not room to grow, that the outline is rounded down to the grid because the die bound allows no larger core, and that hold repair must stay near the ECN revision's count. The reviewer's proposal of a wider core and a one-sided check was not taken, because it would need a die over the locked bound of 25,027 um2.
+     - The plan says that the window is the tolerance of a layout drawn for 56% and not room to grow, and that hold repair must stay near the ECN revision's count. The final outline is drawn from the derivative's own routed area in its first trial, at the grid step nearest to 56% without going over (55.93%). The reviewer's proposal of a wider core and a one-sided check at 56.0% was not taken: a wider core would need a die over the locked bound of 25,027 um2 if drawn from the ECN revision's area, and the specification asks for 56%, which the half-point window holds.
      - ``make REVISION=compact check-final``; the hold buffer count of the final layout.
-     - pass: 55.8%, under 56%; 3,112 hold buffers against the ECN revision's 3,547
+     - pass: 56.1% (routed area 9,975 um2, 33 um2 over the area that the outline was drawn from); 3,500 hold buffers against the ECN revision's 3,547
    * - D2
      - The plan said that 2.9% more cells put the ECN revision at 53.8% in the shared outline, but utilization follows the routed cell area, which grew by 4.1% (9,986 against 9,597 um2); 51.7% x 1.029 gives 53.2%, not 53.8%.
      - low

@@ -442,10 +442,10 @@ The derivative has the ECN revision's function, ports, clocks, resets, constrain
      - compact derivative
    * - die
      - 195.696 x 131.76 um (25,785 um2)
-     - 193.104 x 129.6 um (25,026 um2)
+     - 192.672 x 129.6 um (24,970 um2)
    * - core, 2.16 um inside the die
      - 191.376 x 127.44 um
-     - 188.784 x 125.28 um
+     - 188.352 x 125.28 um
    * - west pins (M4 and M6, 123)
      - y 23.2 to 85.4 um
      - y 23.196 to 83.196 um
@@ -454,7 +454,7 @@ The derivative has the ECN revision's function, ports, clocks, resets, constrain
      - y 23.244 to 83.148 um
    * - south pins (M5 and M7, 95)
      - x 12.7 to 182.9 um
-     - scan_en and chains 0 to 5 at x 12.732 to 24.732 um, credits in at x 61.068 to 93.036 um, core_rst_n, core_clk, mac_clk and mac_rst_n at x 95.052 to 98.064 um, credits out at x 100.044 to 132.06 um, chains 6 to 11 at x 169.356 to 180.368 um
+     - scan_en and chains 0 to 5 at x 12.732 to 24.732 um, credits in at x 60.828 to 92.844 um, core_rst_n, core_clk, mac_clk and mac_rst_n at x 94.86 to 97.808 um, credits out at x 99.852 to 131.82 um, chains 6 to 11 at x 168.924 to 179.92 um
    * - M9 supply straps (2 um, every 20 um)
      - ten VDD and ten VSS, y 2.151 to 129.609 um
      - nine VDD (x 11.76 to 171.76 um) and ten VSS (x 8.16 to 188.16 um), y 2.151 to 127.449 um
@@ -466,27 +466,27 @@ The derivative has the ECN revision's function, ports, clocks, resets, constrain
      - handoff/pins_compact.txt
    * - core_clk mean arrival at SS, at FF
      - 283 ps at SS
-     - 255.8 ps, 142.2 ps
+     - 248.9 ps, 138.3 ps
    * - mac_clk mean arrival at SS, at FF
      -
-     - 140.5 ps, 75.3 ps
+     - 153.2 ps, 80.5 ps
    * - core_clk minimum period in the func model at SS
      - 1,077.6 ps
-     - 1,093.6 ps
+     - 1,074.9 ps
    * - power at TT on the workload (macros, an estimate)
      - 49.9 mW (35.2 mW)
-     - 49.75 mW (35.2 mW)
+     - 48.95 mW (35.2 mW)
    * - supply current at 0.7 V
      - 71 mA
-     - 71 mA
+     - 70 mA
    * - static IR drop, VDD and VSS
      - 1.20%
-     - 1.06% and 1.19%
+     - 1.04% and 1.17%
    * - BLOCK_ID
      - 0x0B1002
      - 0x0B1004
 
-Every pin has the ECN revision's edge, layer and place in the order along its edge, so the wiring to the neighbours keeps its order, but every position is new: take the positions from the derivative's own pin table or abstract. The figures are from the derivative's first trial (run record "Compact derivative").
+Every pin has the ECN revision's edge, layer and place in the order along its edge, so the wiring to the neighbours keeps its order, but every position is new: take the positions from the derivative's own pin table or abstract. The figures are from the derivative's final layout, flow run compact-2 (run record "Compact derivative"): the arrivals and the minimum period from its hand-off views, power, current and IR drop from its whole sign-off.
 
 Reset assertion
 ~~~~~~~~~~~~~~~
@@ -503,6 +503,30 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - FF
      - Bound
      - Slack at SS
+   * - base revision
+     - core_rst_n to deq_valid
+     - 549.7 ps
+     - 284.4 ps
+     - 611.0 ps
+     - +61.3 ps
+   * - base revision
+     - mac_rst_n to crd_out_valid
+     - 275.8 ps
+     - 136.8 ps
+     - 431.0 ps
+     - +155.2 ps
+   * - metal-fix revision
+     - core_rst_n to deq_valid
+     - 549.9 ps
+     - 284.5 ps
+     - 611.0 ps
+     - +61.1 ps
+   * - metal-fix revision
+     - mac_rst_n to crd_out_valid
+     - 275.8 ps
+     - 136.8 ps
+     - 431.0 ps
+     - +155.2 ps
    * - ECN revision
      - core_rst_n to deq_valid
      - 537.8 ps
@@ -517,16 +541,16 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - +152.3 ps
    * - compact derivative
      - core_rst_n to deq_valid
-     - 574.5 ps
-     - 297.2 ps
+     - 578.2 ps
+     - 304.8 ps
      - 611.0 ps
-     - +36.5 ps
+     - +32.8 ps
    * - compact derivative
      - mac_rst_n to crd_out_valid
-     - 277.1 ps
-     - 137.6 ps
+     - 301.9 ps
+     - 149.4 ps
      - 431.0 ps
-     - +153.9 ps
+     - +129.1 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 

@@ -623,7 +623,7 @@ BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number 
      - all layers, a new mask set
      - 0x0B1004
      - RO, WC
-     - 193.104 x 129.6
+     - 192.672 x 129.6
 
 The compact derivative (design revision 4) is the ECN revision's function at 900 MHz in an outline of its own, drawn for 56% utilization, with its core 2.16 um inside the die on every side. Its pins keep the edges, layers and order of the other revisions at new positions. Wherever this document names the ECN revision, it holds for the compact derivative too, except for the value of BLOCK_ID.
 

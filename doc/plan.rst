@@ -1100,36 +1100,37 @@ The sign-off configuration ``signoff/balingen_mmu_compact.toml`` uses the 900 MH
 Outline
 ~~~~~~~
 
-The outline is derived from the ECN revision's routed cell area in release 1.2, with taps and spare islands counted and fill and decap left out, as the frozen one was (Outline and utilization). Unlike the frozen outline, whose size was rounded up, it is rounded down to the grid, because the die bound of 25,027 um2 allows no larger core.
+The outline is drawn for 56% in two steps. The first is derived from the ECN revision's routed cell area in release 1.2, with taps and spare islands counted and fill and decap left out, as the frozen one was (Outline and utilization). The derivative's first trial was laid out in it. Its routed cell area came out 44 um2 smaller than the ECN revision's, so the final outline is derived again from the derivative's own routed area. On the grid the height stays at 58 steps, and the width is the step that brings the routed area nearest to 56% without going over.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Item
-     - Value
-   * - routed cell area of the ECN revision (run release-1.2-ecn)
-     - 9,986 um2
-   * - core less macros at 56%, at most (9,986 / 0.56)
-     - 17,832 um2
-   * - macros
-     - 5,822 um2
-   * - core, at most
+     - First outline
+     - Final outline
+   * - routed cell area it is drawn from
+     - 9,986 um2, the ECN revision (release-1.2-ecn)
+     - 9,942 um2, the derivative (compact-1)
+   * - core less macros at 56%, at most
+     - 9,986 / 0.56 = 17,832 um2
+     - 9,942 / 0.56 = 17,754 um2
+   * - core with the macros' 5,822 um2, at most
      - 23,654 um2
-   * - the same core at 3:2
-     - 188.36 x 125.57 um
-   * - core on the 0.432 x 2.16 um grid (437 x 58 steps)
-     - 188.784 x 125.28 um = 23,650.9 um2, aspect 1.507
-   * - utilization at 9,986 um2 (9,986 / 17,828.7)
-     - 56.0%
+     - 23,576 um2
+   * - core on the 0.432 x 2.16 um grid
+     - 188.784 x 125.28 um (437 x 58 steps) = 23,650.9 um2
+     - 188.352 x 125.28 um (436 x 58 steps) = 23,596.7 um2, aspect 1.503
+   * - utilization at the area it is drawn from
+     - 9,986 / 17,828.7 = 56.01%
+     - 9,942 / 17,774.5 = 55.93%
    * - die, 2.16 um outside the core on every side
      - 193.104 x 129.6 um = 25,026.3 um2
-   * - die of the base, ECN and 1 GHz layouts
-     - 195.696 x 131.76 um = 25,784.9 um2
+     - 192.672 x 129.6 um = 24,970.3 um2
 
-The height is rounded down to 58 steps of the grid, and the width then takes as many 0.432 um steps as the bound allows. One step wider (189.216 um) would exceed 23,654 um2, and one step taller (127.44 um) would leave room for only 185.328 um of width, an aspect of 1.45. The die is 758.6 um2 (2.9%) smaller than the shared outline's.
+One more step in width on the final outline (188.784 um) gives 55.76% at the derivative's area, and one less (187.92 um) 56.10%, over 56%. One step taller (127.44 um) would leave room for only 185.0 um of width, an aspect of 1.45. The die is 814.6 um2 (3.2%) smaller than the shared outline's 195.696 x 131.76 um = 25,784.9 um2, and 56.7 um2 under the die bound of 25,027 um2.
 
-``make REVISION=compact check-final`` holds the routed layout to 56% within half a point, which is a routed cell area of 9,895 to 10,073 um2, and reports sign-off's figure beside it. The window is the tolerance of a layout drawn for 56%, not room to grow: the ECN revision's own cells fill this core to 56.01%. ``make REVISION=compact check-final-fails`` shows the check failing on the ECN revision's layout at 53.8%. If the derivative's own routed cell area comes out larger than the ECN revision's, the growth is recovered by sizing and buffering on paths with margin and never by removing function, spares or test logic, because the die bound stands.
+``make REVISION=compact check-final`` holds the routed layout to 56% within half a point, which on the final outline is a routed cell area of 9,865 to 10,043 um2, and reports sign-off's figure beside it. The window is the tolerance of a layout drawn for 56%, not room to grow. ``make check-final-fails`` shows the check failing on the ECN revision's layout at 53.8%. If a later layout's routed cell area grows, the growth is recovered by sizing and buffering on paths with margin and never by removing function, spares or test logic, because the die bound stands.
 
 Bank row and channels
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1145,16 +1146,16 @@ The floorplan generator snaps each channel up to the 0.054 um site, to 149 sites
      - Derivative
    * - core width
      - 191.376 um
-     - 188.784 um
+     - 188.352 um
    * - bank row
      - x 14.85 to 180.794 um
-     - x 13.554 to 179.498 um
+     - x 13.338 to 179.282 um
    * - strip west and east of the row
      - 12.69 and 12.742 um
-     - 11.394 and 11.446 um
+     - 11.178 and 11.23 um
    * - rows in each strip, outside the 2 um halo
      - 10.69 and 10.742 um
-     - 9.394 and 9.446 um
+     - 9.178 and 9.23 um
    * - lower edge of the bank row
      - y 87.6 um
      - y 85.44 um
@@ -1170,7 +1171,7 @@ The floorplan generator snaps each channel up to the 0.054 um site, to 149 sites
 
 Every row of a strip has a tap cell at each end, and each strip holds one spare island, as in the released layouts. The core stays above the 180 um minimum of section Bank row.
 
-The channels lie at x 30.274 to 38.32, 71.76 to 79.806, 113.246 to 121.292 and 154.732 to 162.778 um, from the row's lower edge to the core's north edge. A channel has 8.046 x 64.2 = 517 vertical tracks on M3, M5 and M7, about 491 after the straps, so its 278 signal pins use 57% of them. That is under the 60% routing use from which section Bank row derived the 8 um channel (7.6 um needed), and it does not change with the outline.
+The channels lie at x 30.058 to 38.104, 71.544 to 79.59, 113.03 to 121.076 and 154.516 to 162.562 um, from the row's lower edge to the core's north edge. A channel has 8.046 x 64.2 = 517 vertical tracks on M3, M5 and M7, about 491 after the straps, so its 278 signal pins use 57% of them. That is under the 60% routing use from which section Bank row derived the 8 um channel (7.6 um needed), and it does not change with the outline.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
@@ -1186,24 +1187,24 @@ The channels hold only buffers, so placement sees the core less macros and chann
      - Derivative
    * - core
      - 24,389.0 um2
-     - 23,650.9 um2
+     - 23,596.7 um2
    * - core less macros
      - 18,566.8 um2
-     - 17,828.7 um2
+     - 17,774.5 um2
    * - channels (4 x 8.046 x 42)
      - 1,351.7 um2
      - 1,351.7 um2
    * - utilization, this plan's definition
      - 53.8%
-     - 56.0%
+     - 56.2%
    * - placement density off the channels
      - 9,986 / 17,215.0 = 58.0%
-     - 9,986 / 16,476.9 = 60.6%
+     - 9,986 / 16,422.8 = 60.8%
    * - sign-off's utilisation_pct
      - 64.8%
-     - 66.8%
+     - 67.0%
 
-On the derivative's first placement the cells and taps cover 9,477 um2 (53.2% by this plan's definition), and the placer reports 57.4% utilization and a minimum feasible density of 59.1% against its target of 62%. The ECN revision's placement, in the same flow, reports 9,463 um2, 54.9% and 56.4%. The placer therefore has 2.9 points of room under its target where the ECN revision had 5.6. The placer's target stays at 62%, because it cannot go below the 59.1% that the cells need and the band already sits near it. The band within 20 um of the row's halo is held near the target in both (60.6% and 59.7% of its rows), and the added density goes to the logic regions and the strips, which hold 1,578 cells against the ECN revision's 1,101.
+On the derivative's first placement, in the first outline, the cells and taps cover 9,477 um2 (53.2% by this plan's definition), and the placer reports 57.4% utilization and a minimum feasible density of 59.1% against its target of 62%. The ECN revision's placement, in the same flow, reports 9,463 um2, 54.9% and 56.4%. The placer therefore has 2.9 points of room under its target where the ECN revision had 5.6. The placer's target stays at 62%, because it cannot go below the 59.1% that the cells need and the band already sits near it. The band within 20 um of the row's halo is held near the target in both (60.6% and 59.7% of its rows), and the added density goes to the logic regions and the strips, which hold 1,578 cells against the ECN revision's 1,101. In the final outline the placer reports a minimum feasible density of 59.4%.
 
 Bank crossbar
 ~~~~~~~~~~~~~
@@ -1268,7 +1269,7 @@ The crossbar is judged at global route, from the router's overflow, its tightest
 Pins
 ~~~~
 
-The pins keep release 1.0's edges, layers and order, with enq\_ and rsp\_ on the west edge, deq\_ and rel\_ on the east, crd\_, the clocks, the resets and scan on the south, and none on the north. The generator spreads each group again over its shorter span. The side edges run from above the counter memories' halos (y 22.96 um) to below the bank row's halo (y 83.44 um), and the south edge between the counter memories' halos (x 12.24 to 180.864 um). Placement snaps each pin to a track of its layer.
+The pins keep release 1.0's edges, layers and order, with enq\_ and rsp\_ on the west edge, deq\_ and rel\_ on the east, crd\_, the clocks, the resets and scan on the south, and none on the north. The generator spreads each group again over its shorter span. The side edges run from above the counter memories' halos (y 22.96 um) to below the bank row's halo (y 83.44 um), and the south edge between the counter memories' halos (x 12.24 to 180.432 um). Placement snaps each pin to a track of its layer.
 
 .. list-table::
    :header-rows: 1
@@ -1291,8 +1292,8 @@ The pins keep release 1.0's edges, layers and order, with enq\_ and rsp\_ on the
      - 0.633 um over 62.64 um
    * - South
      - 95
-     - 168.62 um
-     - 1 um within five groups (13 scan, 33 credits in, 4 clocks and resets, 33 credits out, 12 scan), the centre groups around x 96.55 um
+     - 168.19 um
+     - 1 um within five groups (13 scan, 33 credits in, 4 clocks and resets, 33 credits out, 12 scan), the centre groups around x 96.34 um
      - the same, the centre groups around x 97.85 um
    * - North
      - 0
@@ -1336,9 +1337,9 @@ The grid script draws the same straps at the same widths and pitches on the new 
      - 15 a rail, 75 feed points
      - the same 15 and 75, at the same places
 
-The VDD strap at x 191.76 um falls outside the smaller core. It carried no bump, so in both outlines the east end of the core takes VDD over M8 and M7 from the bump column at x 171.76 um, now over at most 19.2 um instead of 21.8 um. The bump grid starts at the first VDD strap and the straps' lower end, which are the same in both outlines, so the feed points equal the shared outline's.
+The VDD strap at x 191.76 um falls outside the smaller core. It carried no bump, so in both outlines the east end of the core takes VDD over M8 and M7 from the bump column at x 171.76 um, now over at most 18.8 um instead of 21.8 um. The bump grid starts at the first VDD strap and the straps' lower end, which are the same in both outlines, so the feed points equal the shared outline's.
 
-Power is the ECN revision's, 49.9 mW with 35.2 mW of macros (release 1.2, an estimate), and the same 15 bumps a rail carry it, so a bump's mean current stays at 4.75 mA. Under the row the banks and their current density are unchanged, M8 has five wide pairs over the row where it had four, and the row's north edge is 35.3 um from the top row of VDD bumps instead of 37.4 um. The drop under the row should therefore not grow. Below the row the logic draws the same 14.7 mW from 15,518 um2 of core instead of 16,147 um2, 4.1% more current density. Scaled from release 1.2's 8.4 mV (1.20%), the static drop is 8.4 to 8.7 mV (1.20% to 1.25%, an estimate) against the limit of 14 mV.
+Power is the ECN revision's, 49.9 mW with 35.2 mW of macros (release 1.2, an estimate), and the same 15 bumps a rail carry it, so a bump's mean current stays at 4.75 mA. Under the row the banks and their current density are unchanged, M8 has five wide pairs over the row where it had four, and the row's north edge is 35.3 um from the top row of VDD bumps instead of 37.4 um. The drop under the row should therefore not grow. Below the row the logic draws the same 14.7 mW from 15,483 um2 of core instead of 16,147 um2, 4.3% more current density. Scaled from release 1.2's 8.4 mV (1.20%), the static drop is 8.4 to 8.7 mV (1.20% to 1.25%, an estimate) against the limit of 14 mV.
 
 Clock tree
 ~~~~~~~~~~
@@ -1361,13 +1362,13 @@ Spare islands
      - Derivative
    * - logic area below the row's halo
      - 191.376 x 83.44 um
-     - 188.784 x 81.28 um
+     - 188.352 x 81.28 um
    * - grid pitch
      - 38.28 x 27.81 um
-     - 37.76 x 27.09 um
+     - 37.67 x 27.09 um
    * - half a pitch each way
      - 19.14 + 13.91 = 33.0 um
-     - 18.88 + 13.55 = 32.4 um
+     - 18.84 + 13.55 = 32.4 um
    * - islands, cells, cell area
      - 17, 357, 45.6 um2
      - 17, 357, 45.6 um2
@@ -1376,14 +1377,14 @@ Spare islands
      - 0.26 points
    * - farthest register from an island (Manhattan)
      - 33.2 um (ECN revision, release 1.2)
-     - 32.8 um (first placement, a mac_clk register of the credit manager, from i20)
+     - 32.4 um (final layout, a core_clk register of the credit FIFO, from i30)
 
 The rule of section Spare cells holds unchanged. A spare gate adds about 25 ps at SS and 33 um of wire about 15 ps, so a fix fits on a path with 100 ps of slack. The 16 revision tie cells stand in pairs beside the west-centre island, and the revision field reads 0x04.
 
 Scan chains
 ~~~~~~~~~~~
 
-The derivative's synthesis keeps the ECN revision's 13,984 registers, and its chains come out as the ECN revision's. The figures are from the first placement's chain report.
+The derivative's synthesis keeps the ECN revision's 13,984 registers, and its chains come out as the ECN revision's. The figures are from the chain report of the derivative's placement.
 
 .. list-table::
    :header-rows: 1
@@ -1406,7 +1407,7 @@ The derivative's synthesis keeps the ECN revision's 13,984 registers, and its ch
      - the same
    * - mean width of a chain's stripe (core width / 11)
      - 17.40 um
-     - 17.16 um
+     - 17.12 um
 
 A load takes 1,246 shift cycles, 12.46 us at 100 MHz. The narrower stripes shorten the hops between flops a little, and shift timing at 10 ns keeps its large margin (+1,587 ps of setup on the ECN revision at sign-off).
 
@@ -1418,24 +1419,28 @@ Hold has no period and no area term, and it is still checked at FF with 8 ps of 
 The first placement's wire length (HPWL) is 1.8% under the ECN revision's, which shortens the minimum paths a little and can add hold buffers. Every 100 hold buffers add about 8 um2, 0.04 points of utilization, so hold repair must stay near the ECN revision's count. Any growth over the ECN revision's cell area is recovered as section Outline says, not spent. The hold margin is expected near the ECN revision's 9 ps. Hold at the SRAM inputs rests on the SRAM model and stays an estimate.
 
 
-First trial
-~~~~~~~~~~~
+Trials
+~~~~~~
 
-The derivative's first trial (flow run compact-1, run record "Compact derivative") ran every stage with the flow's settings unchanged in the outline above. Placement with ideal clocks missed by 23.5 ps on one crossbar path (bank 4's return valid to queue 11's eligibility register, through a fan-out of 31), inside the placement bar, and the repair after the tree buffered it. Global routing left no edge short of tracks and 3 edges one track over their adjusted capacity, at x 72 to 100 um and y 75 to 79 um under the middle of the row, against the ECN revision's 10 in the shared outline. That passed the bar above, so none of the ranked measures was taken, and detailed routing ended with no marker.
+The derivative ran twice, every stage with the flow's settings unchanged (run record "Compact derivative"). The first trial (flow run compact-1) ran in the first outline. Placement with ideal clocks missed by 23.5 ps on one crossbar path (bank 4's return valid to queue 11's eligibility register, through a fan-out of 31), inside the placement bar, and the repair after the tree buffered it. Global routing left no edge short of tracks and 3 edges one track over their adjusted capacity, at x 72 to 100 um and y 75 to 79 um under the middle of the row, against the ECN revision's 10 in the shared outline. That passed the bar above, so none of the ranked measures was taken, and detailed routing ended with no marker. Its routed cell area came out 44 um2 under the ECN revision's, at 55.8%, so the outline was drawn again from it (Outline, above).
 
-=====================================  ======================  ======================
-Final layout                           ECN revision            Derivative
-=====================================  ======================  ======================
-routed cell area (this plan)           9,986 um2, 53.8%        9,942 um2, 55.8%
-setup slack at SS, sign-off            +35.9 ps                +33.7 ps
-hold slack at FF, sign-off             +9.0 ps                 +9.0 ps
-hold buffers                           3,547                   3,112
-clock tree skew at SS                  38.7 ps                 28.8 ps
-spare reach                            33.2 um                 32.8 um
-IR drop, worse rail                    1.20%                   1.19%
-=====================================  ======================  ======================
+The second run (flow run compact-2) laid the same netlist out in the final outline. Placement missed by 23.1 ps on the same crossbar path, the tree stage ended at +25.3 ps, and global routing again left 3 edges one track over their adjusted capacity under the middle of the row (x 88 to 100 um, y 68 to 71 um) and none short of tracks. The routed cell area grew by 33 um2, to 56.1%, and the whole sign-off of this layout ended in SIGNOFF PASS.
 
-The routed cell area came out 44 um2 under the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a shorter clock tree, and hold repair needed 435 fewer buffers, while repair after the tree added 484 buffers on the crossbar's fan-outs.
+=====================================  ======================  ======================  ======================
+Final layout                           ECN revision            compact-1               compact-2 (final)
+=====================================  ======================  ======================  ======================
+core                                   191.376 x 127.44 um     188.784 x 125.28 um     188.352 x 125.28 um
+routed cell area (this plan)           9,986 um2, 53.8%        9,942 um2, 55.8%        9,975 um2, 56.1%
+setup slack at SS, sign-off            +35.9 ps                +33.7 ps                +48.5 ps
+hold slack at FF, sign-off             +9.0 ps                 +9.0 ps                 +6.5 ps
+hold buffers                           3,547                   3,112                   3,500
+clock tree skew at SS (this plan)      38.7 ps                 28.8 ps                 24.7 ps
+spare reach                            33.2 um                 32.8 um                 32.4 um
+IR drop, worse rail                    1.20%                   1.19%                   1.17%
+SLVT share                             4.9%                    3.7%                    5.8%
+=====================================  ======================  ======================  ======================
+
+Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration; it is listed as a weakness in the README.
 
 Hazards
 -------

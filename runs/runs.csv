@@ -40,3 +40,11 @@ release-1.2-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run
 release-1.2-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit 622e8c9; DEF identical to release 1.1's; SIGNOFF PASS under the release bars"
 release-1.2-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit 622e8c9; DEF identical to release 1.1's; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"
 release-1.2-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit 622e8c9; DEF identical to 1ghz-1; SIGNOFF PASS under the release bars at 1,000 ps, setup +28.4 ps, hold +10.1 ps"
+compact-1-place,50061,place,188.8x125.3,-23.5,-66.3,,,,,,"compact derivative, ECN RTL but the revision field, outline drawn for 56%; ideal clocks; worst path in the bank crossbar (fan-out 31)"
+compact-1-cts,50061,cts,188.8x125.3,27.8,0.0,10.0,,,,,"after the repair that follows the tree; hold at FF"
+compact-1-grt,50061,grt,188.8x125.3,13.9,0.0,10.0,0,,9942,55.8,"global-route estimates; no edge short of tracks, 3 one track over their adjusted capacity under the row's middle (ECN revision 10)"
+compact-1,50061,final,188.8x125.3,17.4,0.0,7.3,0,0,9942,55.8,"ECO stage found nothing; SLVT 3.7%; skew 28.8 ps; sign-off setup +33.7 ps, hold +9.0 ps; first sign-off failed only record (no row); its run with --record was stopped when the outline was drawn again"
+compact-2-place,50061,place,188.4x125.3,-23.1,-91.2,,,,,,"final outline, drawn from compact-1's routed area; ideal clocks; worst path bank 4 return valid (fan-out 31)"
+compact-2-cts,50061,cts,188.4x125.3,25.3,0.0,10.0,,,,,"after the repair that follows the tree; hold at FF"
+compact-2-grt,50061,grt,188.4x125.3,29.0,0.0,10.7,0,,9975,56.1,"global-route estimates; no edge short of tracks, 3 one track over their adjusted capacity at x 88-100 um, y 68-71 um"
+compact-2,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"ECO stage found nothing; SLVT 5.8%; skew 24.7 ps; SIGNOFF PASS with --record, setup +48.5 ps, hold +6.5 ps, 48.95 mW, IR 1.17%"

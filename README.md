@@ -1,60 +1,68 @@
 # Balingen-MMU
 
-Balingen-MMU is the shared-buffer admission and queue manager of one 400G port group of a switch ASIC: four 100G egress ports with eight classes each, 32 queues in all. It admits or drops each packet descriptor that the ingress pipeline offers, links the admitted ones into per-queue lists in eight descriptor SRAM banks, schedules them out to egress by strict priority over deficit weighted round robin, frees them when egress releases their cells, and exchanges link credits with the port MAC for the lossless classes. It makes one admission and one dequeue in every cycle of core_clk at 900 MHz, or at 1 GHz in its faster speed grade. The block is built flat in ASAP7, with ten SRAM macros, in four configurations that share one outline and one pin placement:
+Balingen-MMU is the shared-buffer admission and queue manager of one 400G port group of a switch ASIC: four 100G egress ports with eight classes each, 32 queues in all. It admits or drops each packet descriptor that the ingress pipeline offers, links the admitted ones into per-queue lists in eight descriptor SRAM banks, schedules them out to egress by strict priority over deficit weighted round robin, frees them when egress releases their cells, and exchanges link credits with the port MAC for the lossless classes. It makes one admission and one dequeue in every cycle of core_clk at 900 MHz, or at 1 GHz in its faster speed grade. The block is built flat in ASAP7, with ten SRAM macros, in four configurations that share one outline and one pin placement, and a fifth in an outline of its own:
 
 - the base revision (48,700 cells), whose masks make the first stepping;
 - the metal-fix revision, the base revision's layout changed in metal alone, which clears an error counter on a configuration write and reports itself in BLOCK_ID;
 - the ECN revision (50,200 cells), the final RTL drop, which adds ECN marking and takes the counter clear in its RTL;
-- the 1 GHz speed grade (48,900 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3.
+- the 1 GHz speed grade (48,900 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3;
+- the compact derivative (50,100 cells), the ECN revision's function at 900 MHz laid out afresh at 56% utilization in a die 3.2% smaller (192.672 x 129.6 um), with the same pins in the same order at new positions, which reports itself as design revision 4.
 
-The base, ECN and 1 GHz layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
+The base, ECN, 1 GHz and compact layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
 ## Targets and results
 
-The three revisions and the 1 GHz grade were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit 622e8c9 (run record "Release 1.2"): each configuration ended in SIGNOFF PASS under the release bars, and all 41 steps passed in 173 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach` and `loop-paths` on the same layouts, whose DEFs are identical to the release run's. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The three released revisions' DEFs and sign-off figures are identical to release 1.1's.
+The three revisions and the 1 GHz grade were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit 622e8c9 (run record "Release 1.2"): each configuration ended in SIGNOFF PASS under the release bars, and all 41 steps passed in 173 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach` and `loop-paths` on the same layouts, whose DEFs are identical to the release run's. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The three released revisions' DEFs and sign-off figures are identical to release 1.1's. The compact derivative's column comes from its whole sign-off with `--record` on its final layout (flow run compact-2, sources of commit 0712480, run record "Compact derivative") and from the project's checks on the same layout.
 
-| Target (specification) | Base | Metal fix | ECN | 1 GHz | Where from |
-| --- | --- | --- | --- | --- | --- |
-| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.9 ps (func), +1,612 ps (shift) | +33.9 ps, +1,612 ps | +35.9 ps, +1,587 ps | core_clk 1,000 ps: +28.4 ps (func), +1,590 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty | +8.6 ps (func and shift) | +8.6 ps | +9.0 ps | +10.1 ps (func and shift) | sign-off, slack |
-| mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | sign-off, slack and crossings |
-| scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | sign-off, slack |
-| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 18.9 ps | met; 18.9 ps | met; 19.4 ps | met; port skew 16.2 ps | sign-off, sdc and clocks |
-| full scan in 12 chains | 13,481 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk, all shifting; 34 spare flops off the chains | the base's chains | 13,978: 11 chains of 1,245 or 1,246, and 276 | the base's chain lengths, 13,481 scan flops; 34 spare flops off the chains | `make scan-shift` |
-| one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
-| a change in metal alone | | 0 cells added, moved or resized; 50 nets routed again | |  | sign-off, frozen |
-| utilization 52% (base) and 56% (ECN), by the plan's definition | 52.0%, spares included; sign-off counts 63.4% | 52.0% | 53.8%; 64.8% | 52.0%; 63.4% | `make check-final`, sign-off |
-| about 48,000 cells; ECN about 8% more | 48,739 cells at LOSSLESS_VCS = 2 | 48,600 (the patched RTL's synthesis) | 50,153, 2.9% more | 48,918 cells, 179 more than the base (synthesis at the shorter period) | sign-off, size |
-| signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | sign-off, routing |
-| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.3 mV); power 48.1 mW, of it macros 35.1 mW | 1.19%; 48.1 mW | 1.20% (8.4 mV); 49.9 mW, of it macros 35.2 mW | 1.33% (9.3 mV); 53.7 mW, of it macros 39.0 mW at 4.44 and 1.67 mW each | sign-off, ir and power |
-| SLVT at most 35% of cells | 3.6% | 3.6% | 4.9% | 8.0% | `tests/check_slvt_share.py` |
-| enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
-| one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000, with marking on | 1,000 and 1,000 at 1.000 ns, 1,000 Mpps each way | testbench workload, sign-off goals |
-| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 33.2 ps over registers and SRAM clock pins; sign-off's skew 27.1 ps | 33.2 ps; 27.1 ps | 38.7 ps; 27.8 ps | 29.7 ps against the grade's 36 ps; sign-off's 24.6 ps | `make check-clock-tree`, sign-off |
-| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | sign-off, coverage and mutants |
-| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | `flow/spare_reach.py` |
-| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | `make REVISION=ecn loop-paths` |
+| Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Where from |
+| --- | --- | --- | --- | --- | --- | --- |
+| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.9 ps (func), +1,612 ps (shift) | +33.9 ps, +1,612 ps | +35.9 ps, +1,587 ps | core_clk 1,000 ps: +28.4 ps (func), +1,590 ps (shift) | +48.5 ps (func), +1,602 ps (shift) | sign-off, slack |
+| hold at FF, 8 ps uncertainty | +8.6 ps (func and shift) | +8.6 ps | +9.0 ps | +10.1 ps (func and shift) | +6.5 ps (func and shift) | sign-off, slack |
+| mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | met; 394 | sign-off, slack and crossings |
+| scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | met | sign-off, slack |
+| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 18.9 ps | met; 18.9 ps | met; 19.4 ps | met; port skew 16.2 ps | met; port skew 15.7 ps | sign-off, sdc and clocks |
+| full scan in 12 chains | 13,481 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk, all shifting; 34 spare flops off the chains | the base's chains | 13,978: 11 chains of 1,245 or 1,246, and 276 | the base's chain lengths, 13,481 scan flops; 34 spare flops off the chains | the ECN revision's chains, 13,978 scan flops; 34 spare flops off the chains | `make scan-shift` |
+| one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | its own: core 188.352 x 125.28 um, die 192.672 x 129.6 um (24,970 um2, goal at most 25,027); [frozen] pin order unchanged from the ECN revision's final DEF; pins equal its own table, and release 1.0's by name, direction, edge, layer and order | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
+| a change in metal alone | | 0 cells added, moved or resized; 50 nets routed again | |  |  | sign-off, frozen |
+| utilization 52% (base) and 56% (final drop), by the plan's definition | 52.0%, spares included; sign-off counts 63.4% | 52.0% | 53.8%; 64.8% | 52.0%; 63.4% | 56.1% in its own outline, drawn for 56% (held within half a point); 66.9% | `make check-final`, sign-off |
+| about 48,000 cells; ECN about 8% more | 48,739 cells at LOSSLESS_VCS = 2 | 48,600 (the patched RTL's synthesis) | 50,153, 2.9% more | 48,918 cells, 179 more than the base (synthesis at the shorter period) | 50,051, the ECN revision's less 102 (synthesis of the changed constant) | sign-off, size |
+| signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | the same | sign-off, routing |
+| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.3 mV); power 48.1 mW, of it macros 35.1 mW | 1.19%; 48.1 mW | 1.20% (8.4 mV); 49.9 mW, of it macros 35.2 mW | 1.33% (9.3 mV); 53.7 mW, of it macros 39.0 mW at 4.44 and 1.67 mW each | 1.17% (8.2 mV, VSS; VDD 1.04%); 48.95 mW, of it macros 35.2 mW | sign-off, ir and power |
+| SLVT at most 35% of cells | 3.6% | 3.6% | 4.9% | 8.0% | 5.8% | `tests/check_slvt_share.py` |
+| enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
+| one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000, with marking on | 1,000 and 1,000 at 1.000 ns, 1,000 Mpps each way | 1,000 and 1,000, with marking on | testbench workload, sign-off goals |
+| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 33.2 ps over registers and SRAM clock pins; sign-off's skew 27.1 ps | 33.2 ps; 27.1 ps | 38.7 ps; 27.8 ps | 29.7 ps against the grade's 36 ps; sign-off's 24.6 ps | 24.7 ps; sign-off's 24.8 ps | `make check-clock-tree`, sign-off |
+| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | sign-off, coverage and mutants |
+| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | 17 islands; 32.4 um | `flow/spare_reach.py` |
+| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | loops +67.3 and +83.4 ps, ramp +49.7 ps, mark +138.9 ps at SS; no ECN register reaches a loop register | `make REVISION=ecn loop-paths`, `REVISION=compact` |
 
 ## Status
 
-All four configurations are signed off: in the release run of commit 622e8c9 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions in that run are identical to release 1.1's (`make released-layouts`). Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in all four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check.
+Release 1.2's four configurations are signed off: in the release run of commit 622e8c9 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, and the failing cases passed in the same run. The outline and every pin are the same in all four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check.
+
+The compact derivative, release 1.3's job, is signed off on its own run: the whole sign-off of `signoff/balingen_mmu_compact.toml` with `--record` on its final layout (flow run compact-2, built from the sources of commit 0712480) ended in SIGNOFF PASS, and commit ab4d163 holds its record (run record "Compact derivative"). Its project checks and hand-off passed on the same layout. The release 1.3 run of commit ab4d163, which builds and signs off all five configurations from an empty build folder, had not finished at this commit. Nothing is pending: the project has no signoff/pending or tb/pending file.
+
+Release 1.3 adds the compact derivative: the ECN revision's function at 900 MHz in an outline of its own drawn for 56% utilization, BLOCK_ID 0x0B1004 (plan, section Compact derivative). The outline was drawn first from the ECN revision's routed cell area and then again from the derivative's own (9,942 um2 in its first trial), to a core of 188.352 x 125.28 um and a die of 192.672 x 129.6 um, 3.2% smaller than the shared outline's. The routed layout fills it to 56.1% with no floorplan or placement fix: global routing left no edge short of tracks, and setup closed at +48.5 ps at SS. Every pin keeps release 1.0's edge, layer and order, at new positions that the derivative's own pin table holds. Its RTL is the ECN revision's with the revision constant changed, which `make source-change` shows, and its bench patch sets only the ECN model's BLOCK_ID. The plan's section was reviewed twice (design review C1 to C3 and D1 to D3). Every configuration's reset assertion paths to the outputs that a reset clears are now timed at SS and FF (`make reset-paths`; integration notes, section Reset assertion).
 
 Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a mask set of its own, with core_clk at 1.000 ns and BLOCK_ID 0x0B1003 (plan, section 1 GHz speed grade; run record "1 GHz speed grade"). Timing the released base layout at 1,000 ps first left 903 endpoints under zero in every unit, worst -86.7 ps. Synthesis and repair at 1,000 ps, which choose each cell's Vt by slack, closed the grade with the RTL unchanged but for the revision field: +28.4 ps of setup at SS and 8.0% SLVT. Its RTL, model and bench are the metal fix's patches with `eco/1ghz` on top, and `make source-change` shows that the RTL differs from the metal fix's in the revision constant alone. The grade's plan section was reviewed twice (design review G1 to G4 and H1 to H3), and the connection list generator's revision-bit check now has its failing case.
 
 Open, and weaknesses found:
 
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate. The grade's macro power (4.44 and 1.67 mW) is the specification's 900 MHz figure scaled to 1 GHz at the same energy per access.
-- Hold at FF has 8.6 ps (base and metal fix), 9.0 ps (ECN) and 10.1 ps (1 GHz) of margin at sign-off.
+- Hold at FF has 8.6 ps (base and metal fix), 9.0 ps (ECN), 10.1 ps (1 GHz) and 6.5 ps (compact) of margin at sign-off; the derivative's is the least, under the 9 ps that its plan expected.
 - The base revision's and the grade's utilization is 52.0%, at the plan's 52%, and the base's clock tree grew by 44% between two nearly equal placements in release 1.1. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown. The grade's tree did not take that form (largest slew at a register 45.0 ps).
 - The grade's setup margin is 28.4 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
 - Two mutants survive in each configuration: the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked (run record "Surviving mutants"). The grade's draw and verdicts equal the metal fix's. No mutant of the default draw lands in the clear logic; of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
 - The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles.
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say.
-- The hand-off's timing models and abstracts were read back only by the tool that wrote them, and reset assertion to deq_valid and crd_out_valid is timed by no check (run record "Hand-off views read back"). The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
+- The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models; core_rst_n to deq_valid has the least slack, +32.8 ps at SS on the compact derivative. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
-- `make source-change` and its failing case were written after the release commit and run on its sources; the release run did not run them.
+- `make source-change` and its failing case were written after release 1.2's commit and did not run in its release run. Release 1.3's run includes them for the grade and the derivative.
+- The compact derivative's plan counts the cells and nets that cross under the bank row from bounding boxes, an estimate; its ranked closure measures (channel widths, padding, a crossbar register stage) were not needed and were not tried. Its first outline's layout was not signed off with a record.
+- The table of release 1.2's layouts takes the 1 GHz grade's sum from a rebuild of commit 622e8c9, not from the release 1.2 run's own build folder, which was not kept; the rebuild's final timing equals that run's.
+- One helper that wrote code for this job worked from a brief without the requirements' Style and Tools paragraphs; its files were read against those paragraphs before they landed.
 - The duplicates tool lists the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
@@ -75,7 +83,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions and the 1 GHz grade, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the grade's step it has 14 steps. In a fresh clone of commit 41a22e8 with an empty HOME it passed all 14 in 14.3 minutes on an otherwise idle machine, of which the grade's step took 46 s, and in a fresh clone of commit 6b4ea0f it passed all 14 in 38.2 minutes at the lowest scheduling priority beside the release 1.2 run. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the derivative's step it has 15 steps. In a fresh clone of commit 0712480 with an empty HOME it passed all 15 in 24.7 minutes at the lowest scheduling priority beside a whole sign-off of the derivative, of which the base revision's function step took 934 s and the derivative's 38 s; in release 1.2, on an otherwise idle machine, 14 steps took 14.3 minutes. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -83,13 +91,14 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, `gds` | the layout stages; each reruns only when the content of its inputs changes. The ECO stage writes the final layout, which the GDS, sign-off and hand-off read |
 | `make REVISION=ecn ...` | the same for the ECN revision: make applies the patches in `eco/metal_fix` and then `eco/ecn` to a copy of the RTL, bench and model in `build/ecn/source` and builds into `build/ecn` |
 | `make REVISION=1ghz ...` | the 1 GHz grade: make applies the patches in `eco/metal_fix` and then `eco/1ghz` to a copy in `build/1ghz/source`, exports CORE_PERIOD_PS=1000, which the functional constraints take as core_clk's period, and builds into `build/1ghz` |
+| `make REVISION=compact ...` | the compact derivative: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/compact` to a copy in `build/compact/source`, passes the derivative's core outline and a utilization target of 56% to the floorplan generator, and builds into `build/compact`; `make REVISION=compact bumps` writes its bump feed points for sign-off |
 | `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout |
 | `make pictures` | the layout and congestion pictures of a revision |
-| `make handoff` | the hand-off views of the base, metal-fix and ECN revisions and the 1 GHz grade (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt`; `make handoff-pins` compares the pin tables alone |
-| `make loop-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
+| `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's by name, direction, edge, layer and order, and by position with its own table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
+| `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make spare-reach` gives the farthest register from a spare island |
-| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions with release 1.1's, whose SHA-256 sums `runs/release_1_1_layouts.txt` holds; `released-layouts-fails` shows it failing |
-| `make signoff` | builds the three revisions and the 1 GHz grade to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout and the hand-off, and compares the released revisions' layouts with release 1.1's; `RELEASE=1` applies the release bars |
+| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions and the 1 GHz grade with release 1.2's, whose SHA-256 sums `runs/release_1_2_layouts.txt` holds; `released-layouts-fails` shows it failing |
+| `make signoff` | builds the three revisions, the 1 GHz grade and the compact derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, compares the released configurations' layouts with release 1.2's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
 
 Every run uses eight threads, which `THREADS` in the tools' make include pins; another count is part of each stage's input hash and rebuilds everything. Results go to `build/`, which can be a link to a folder outside the checkout.
