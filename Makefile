@@ -61,7 +61,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -552,6 +552,21 @@ source-change-fails: source-change
 	  > $(CASES)/source_change/run.log; test $$? -eq 1
 	cat $(CASES)/source_change/run.log
 	grep -q "FAIL mmu_scheduler.sv" $(CASES)/source_change/run.log || { echo "missed: scheduler change"; exit 1; }
+
+# Worst setup path at SS and hold path at FF of each group (the loops, clock-gate enables, ports,
+# crossings, the bank crossbar, else the endpoint's unit) at global route (PATHS_AT=grt, on the
+# router's estimates) or on the final layout (PATHS_AT=final), over endpoints under PATHS_SLACK_MAX ps
+PATHS_AT ?= grt
+PATHS_SLACK_MAX ?= 200
+GROUP_PATHS_REPORT = $(if $(filter grt,$(PATHS_AT)),$(REPORTS),$(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final)/group_paths_$(PATHS_AT).rpt
+
+group-paths: $(if $(filter grt,$(PATHS_AT)),$(RESULTS)/5_1_grt.odb,$(FINAL)/6_final.odb)
+	rm -f $(GROUP_PATHS_REPORT)
+	GROUP_PATHS_STAGE=$(PATHS_AT) GROUP_PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	  $(if $(filter grt,$(PATHS_AT)),$(LAYOUT_MAKE) run,$(FINAL_RUN)) RUN_SCRIPT=$(CURDIR)/flow/group_paths.tcl \
+	  RUN_LOG_NAME_STEM=group_paths_$(PATHS_AT) > $(FLOW_DIR)/group_paths_$(PATHS_AT).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/group_paths_$(PATHS_AT).log; exit 1; }
+	cat $(GROUP_PATHS_REPORT)
 
 # Endpoints of the final layout under zero at the period in PERIOD_PS, grouped, for a speed grade
 PERIOD_PS ?= 1000

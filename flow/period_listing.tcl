@@ -13,29 +13,8 @@ foreach corner {slow fast} {
 }
 puts "period listing: core_clk at [get_property [get_clocks core_clk] period] ps"
 
-# Name the group of an endpoint: loops, clock-gate enables, ports, crossings, else its unit
-proc endpoint_group {path} {
-  set end [get_full_name [get_property $path endpoint]]
-  set start [get_full_name [get_property $path startpoint]]
-  set end_clock [get_name [get_property $path endpoint_clock]]
-  set start_clock [get_property $path startpoint_clock]
-  if {$start_clock ne "" && [get_name $start_clock] ne $end_clock} {
-    return "crossing"
-  }
-  if {[string match u_admission.current_* $end]} {
-    return "admission loop"
-  }
-  if {[string match u_scheduler.pick_* $end]} {
-    return "scheduler pick loop"
-  }
-  if {[string match */ENA $end]} {
-    return "clock-gate enable"
-  }
-  if {[string first / $end] < 0 || [string first / $start] < 0} {
-    return "port"
-  }
-  return "register, [lindex [split $end .] 0]"
-}
+# Name the group of each endpoint
+source [file join [file dirname [info script]] path_groups.tcl]
 
 # List each failing endpoint at the slow corner, setup and hold
 set report [open $::env(REPORTS_DIR)/period_listing.rpt w]

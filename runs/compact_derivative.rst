@@ -124,6 +124,52 @@ The first trial's routed cell area, 9,942 um2, was 44 um2 under the ECN revision
 
 The placer reported a minimum feasible density of 59.4% against its target of 62%. The three edges over their adjusted capacity lie at x 88 to 100 um and y 68 to 71 um, again under the middle of the row, and the congestion picture (``doc/congestion_compact.png``) shows the same band as the first trial's. The routed cell area grew by 33 um2 over the first trial's, to 56.1%: 0.1 point over the 56% that the outline was drawn for and inside the floorplan check's window, so no area was recovered.
 
+Paths by group at global route
+------------------------------
+
+``make REVISION=compact group-paths`` times the global-routed database on the router's own estimates, as the flow's global route stage does, and lists the worst setup path at SS and hold path at FF of each group: the two loops, the clock-gate enables, the ports, the crossings between the clocks, the bank crossbar (paths with one end in the descriptor store and the other outside it), and the other registers by unit. It was written after the trials, from the listing that the 1 GHz grade used, and run on compact-2's database and on the ECN revision's in the same build. The worst setup paths at global route, at SS, over the endpoints under 200 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 17 17 44
+
+   * - Group
+     - ECN revision
+     - compact-2
+     - compact-2's worst path (endpoint from startpoint)
+   * - admission loop
+     - +33.6 ps
+     - +49.3 ps
+     - current_depth[12] from deq_queue_q[1]
+   * - scheduler pick loop
+     - +54.7 ps
+     - +67.9 ps
+     - pick_clears from queue 10's pending[6]
+   * - clock-gate enable
+     - +107.0 ps
+     - +88.2 ps
+     - the post queue's entry 1 gate from its count[1]
+   * - port
+     - +166.3 ps
+     - +147.2 ps
+     - deq_valid from the core reset synchronizer
+   * - crossing
+     - none under 200 ps
+     - none under 200 ps
+     -
+   * - bank crossbar
+     - +30.8 ps (784 endpoints)
+     - +54.8 ps (294 endpoints)
+     - queue 8's eligibility from bank 6's return valid
+   * - other registers, worst
+     - +22.0 ps (transmit statistics)
+     - +28.8 ps (admission)
+     - shared_cells_used[12] from current_packets[1]
+
+The worst of them, +28.8 ps, is within 0.2 ps of the flow's own figure at global route. The crossbar, which the specification names as the risk at 56%, kept its repaired margin: the placed miss of -23.1 ps on bank 4's return valid was buffered after the tree, and at global route the crossbar's worst path has 54.8 ps, with fewer endpoints under 200 ps than in the ECN revision. No group called for a floorplan or placement fix.
+
+On the final layout (``PATHS_AT=final``, extracted wires) the worst hold path at FF is a port: crd_in_data[1] to the MAC credit input register, +5.3 ps after the 8 ps uncertainty, which is the flow's final hold figure. The crossbar's worst hold path has +10.2 ps and every other group at least +10.1 ps, so the derivative's thin hold margin sits at the credit input ports, whose minimum input delay the constraints set to 0 ps.
+
 Cells against the ECN revision
 ------------------------------
 

@@ -96,7 +96,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make pictures` | the layout and congestion pictures of a revision |
 | `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's by name, direction, edge, layer and order, and by position with its own table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
-| `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make spare-reach` gives the farthest register from a spare island |
+| `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
 | `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions and the 1 GHz grade with release 1.2's, whose SHA-256 sums `runs/release_1_2_layouts.txt` holds; `released-layouts-fails` shows it failing |
 | `make signoff` | builds the three revisions, the 1 GHz grade and the compact derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, compares the released configurations' layouts with release 1.2's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
