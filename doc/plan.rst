@@ -1424,7 +1424,7 @@ Trials
 
 The derivative ran twice, every stage with the flow's settings unchanged (run record "Compact derivative"). The first trial (flow run compact-1) ran in the first outline. Placement with ideal clocks missed by 23.5 ps on one crossbar path (bank 4's return valid to queue 11's eligibility register, through a fan-out of 31), inside the placement bar, and the repair after the tree buffered it. Global routing left no edge short of tracks and 3 edges one track over their adjusted capacity, at x 72 to 100 um and y 75 to 79 um under the middle of the row, against the ECN revision's 10 in the shared outline. That passed the bar above, so none of the ranked measures was taken, and detailed routing ended with no marker. Its routed cell area came out 44 um2 under the ECN revision's, at 55.8%, so the outline was drawn again from it (Outline, above).
 
-The second run (flow run compact-2) laid the same netlist out in the final outline. Placement missed by 23.1 ps on the same crossbar path, the tree stage ended at +25.3 ps, and global routing again left 3 edges one track over their adjusted capacity under the middle of the row (x 88 to 100 um, y 68 to 71 um) and none short of tracks. The routed cell area grew by 33 um2, to 56.1%, and the whole sign-off of this layout ended in SIGNOFF PASS.
+The second run (flow run compact-2) laid the same netlist out in the final outline. Placement missed by 23.1 ps on the same crossbar path, the tree stage ended at +25.3 ps, and global routing again left 3 edges one track over their adjusted capacity under the middle of the row (x 88 to 100 um, y 68 to 71 um) and none short of tracks. The routed cell area grew by 33 um2, to 56.1%, and the whole sign-off of this layout ended in SIGNOFF PASS. Timed by group at global route, the crossbar's worst setup path had +54.8 ps (the ECN revision's +30.8 ps), the admission loop +49.3 ps and the pick loop +67.9 ps, and no group called for a fix.
 
 =====================================  ======================  ======================  ======================
 Final layout                           ECN revision            compact-1               compact-2 (final)
@@ -1440,7 +1440,7 @@ IR drop, worse rail                    1.20%                   1.19%            
 SLVT share                             4.9%                    3.7%                    5.8%
 =====================================  ======================  ======================  ======================
 
-Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration; it is listed as a weakness in the README.
+Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration. Its worst hold path is at a port, crd_in_data[1] to the MAC credit input register with the minimum input delay at 0 ps; inside the block every group keeps at least 10.1 ps. It is listed as a weakness in the README.
 
 Hazards
 -------
