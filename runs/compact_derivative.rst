@@ -168,7 +168,7 @@ Paths by group at global route
 
 The worst of them, +28.8 ps, is within 0.2 ps of the flow's own figure at global route. The crossbar, which the specification names as the risk at 56%, kept its repaired margin: the placed miss of -23.1 ps on bank 4's return valid was buffered after the tree, and at global route the crossbar's worst path has 54.8 ps, with fewer endpoints under 200 ps than in the ECN revision. No group called for a floorplan or placement fix.
 
-On the final layout (``PATHS_AT=final``, extracted wires) the worst hold path at FF is a port: crd_in_data[1] to the MAC credit input register, +5.3 ps after the 8 ps uncertainty, which is the flow's final hold figure. The crossbar's worst hold path has +10.2 ps and every other group at least +10.1 ps, so the derivative's thin hold margin sits at the credit input ports, whose minimum input delay the constraints set to 0 ps.
+On the final layout (``PATHS_AT=final``, extracted wires) the worst hold path at FF is a port: crd_in_data[1] to the MAC credit input register, +5.3 ps after the 8 ps uncertainty, which is the flow's final hold figure. The crossbar's worst hold path has +10.2 ps and every other group at least +9.7 ps (drop statistics), so the derivative's thin hold margin sits at the credit input ports, whose minimum input delay the constraints set to 0 ps.
 
 Cells against the ECN revision
 ------------------------------
