@@ -491,7 +491,7 @@ Every pin has the ECN revision's edge, layer and place in the order along its ed
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget. The worst figures:
+enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run:
 
 .. list-table::
    :header-rows: 1
@@ -539,6 +539,18 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - 138.5 ps
      - 431.0 ps
      - +152.3 ps
+   * - 1 GHz grade
+     - core_rst_n to deq_valid
+     - 459.6 ps
+     - 252.8 ps
+     - 500.0 ps
+     - +40.4 ps
+   * - 1 GHz grade
+     - mac_rst_n to crd_out_valid
+     - 301.7 ps
+     - 149.2 ps
+     - 320.0 ps
+     - +18.3 ps
    * - compact derivative
      - core_rst_n to deq_valid
      - 578.2 ps
@@ -560,5 +572,5 @@ Known weaknesses
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
-* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and core_rst_n to deq_valid has the least slack of these paths (section Reset assertion).
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps (section Reset assertion).
 * Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.

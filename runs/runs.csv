@@ -48,3 +48,8 @@ compact-2-place,50061,place,188.4x125.3,-23.1,-91.2,,,,,,"final outline, drawn f
 compact-2-cts,50061,cts,188.4x125.3,25.3,0.0,10.0,,,,,"after the repair that follows the tree; hold at FF"
 compact-2-grt,50061,grt,188.4x125.3,29.0,0.0,10.7,0,,9975,56.1,"global-route estimates; no edge short of tracks, 3 one track over their adjusted capacity at x 88-100 um, y 68-71 um"
 compact-2,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"ECO stage found nothing; SLVT 5.8%; skew 24.7 ps; SIGNOFF PASS with --record, setup +48.5 ps, hold +6.5 ps, 48.95 mW, IR 1.17%"
+release-1.3-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run of commit ab4d163 from an empty build folder; DEF identical to release 1.2's; SIGNOFF PASS under the release bars, setup +33.9 ps, hold +8.6 ps"
+release-1.3-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit ab4d163; DEF identical to release 1.2's; SIGNOFF PASS under the release bars"
+release-1.3-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit ab4d163; DEF identical to release 1.2's; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"
+release-1.3-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit ab4d163; DEF identical to release 1.2's; SIGNOFF PASS under the release bars at 1,000 ps, setup +28.4 ps, hold +10.1 ps"
+release-1.3-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"release run of commit ab4d163; DEF identical to compact-2's; SIGNOFF PASS under the release bars, setup +48.5 ps, hold +6.5 ps"

@@ -14,7 +14,7 @@ The base, ECN, 1 GHz and compact layouts carry 17 islands of spare cells for lat
 
 ## Targets and results
 
-The three revisions and the 1 GHz grade were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit 622e8c9 (run record "Release 1.2"): each configuration ended in SIGNOFF PASS under the release bars, and all 41 steps passed in 173 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach` and `loop-paths` on the same layouts, whose DEFs are identical to the release run's. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The three released revisions' DEFs and sign-off figures are identical to release 1.1's. The compact derivative's column comes from its whole sign-off with `--record` on its final layout (flow run compact-2, sources of commit 0712480, run record "Compact derivative") and from the project's checks on the same layout.
+The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Where from |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -40,9 +40,7 @@ The three revisions and the 1 GHz grade were built from an empty build folder an
 
 ## Status
 
-Release 1.2's four configurations are signed off: in the release run of commit 622e8c9 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, and the failing cases passed in the same run. The outline and every pin are the same in all four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check.
-
-The compact derivative, release 1.3's job, is signed off on its own run: the whole sign-off of `signoff/balingen_mmu_compact.toml` with `--record` on its final layout (flow run compact-2, built from the sources of commit 0712480) ended in SIGNOFF PASS, and commit ab4d163 holds its record (run record "Compact derivative"). Its project checks and hand-off passed on the same layout. The release 1.3 run of commit ab4d163, which builds and signs off all five configurations from an empty build folder, had not finished at this commit. Nothing is pending: the project has no signoff/pending or tb/pending file.
+All five configurations are signed off: in the release 1.3 run of commit ab4d163 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change` and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions and the 1 GHz grade in that run are identical to release 1.2's (`make released-layouts`). Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
 
 Release 1.3 adds the compact derivative: the ECN revision's function at 900 MHz in an outline of its own drawn for 56% utilization, BLOCK_ID 0x0B1004 (plan, section Compact derivative). The outline was drawn first from the ECN revision's routed cell area and then again from the derivative's own (9,942 um2 in its first trial), to a core of 188.352 x 125.28 um and a die of 192.672 x 129.6 um, 3.2% smaller than the shared outline's. The routed layout fills it to 56.1% with no floorplan or placement fix: global routing left no edge short of tracks, and setup closed at +48.5 ps at SS. Every pin keeps release 1.0's edge, layer and order, at new positions that the derivative's own pin table holds. Its RTL is the ECN revision's with the revision constant changed, which `make source-change` shows, and its bench patch sets only the ECN model's BLOCK_ID. The plan's section was reviewed twice (design review C1 to C3 and D1 to D3). Every configuration's reset assertion paths to the outputs that a reset clears are now timed at SS and FF (`make reset-paths`; integration notes, section Reset assertion).
 
@@ -51,19 +49,18 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 Open, and weaknesses found:
 
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate. The grade's macro power (4.44 and 1.67 mW) is the specification's 900 MHz figure scaled to 1 GHz at the same energy per access.
-- Hold at FF has 8.6 ps (base and metal fix), 9.0 ps (ECN), 10.1 ps (1 GHz) and 6.5 ps (compact) of margin at sign-off; the derivative's is the least, under the 9 ps that its plan expected.
+- Hold at FF has 8.6 ps (base and metal fix), 9.0 ps (ECN), 10.1 ps (1 GHz) and 6.5 ps (compact) of margin at sign-off; the derivative's is the least, under the 9 ps that its plan expected, and its worst hold path is at the credit input ports (crd_in_data[1], with a minimum input delay of 0 ps), while every group inside the block keeps at least 9.7 ps in the flow's timing (`make REVISION=compact group-paths PATHS_AT=final`).
 - The base revision's and the grade's utilization is 52.0%, at the plan's 52%, and the base's clock tree grew by 44% between two nearly equal placements in release 1.1. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown. The grade's tree did not take that form (largest slew at a register 45.0 ps).
 - The grade's setup margin is 28.4 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
 - Two mutants survive in each configuration: the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked (run record "Surviving mutants"). The grade's draw and verdicts equal the metal fix's. No mutant of the default draw lands in the clear logic; of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
 - The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles.
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say.
-- The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models; core_rst_n to deq_valid has the least slack, +32.8 ps at SS on the compact derivative. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
+- The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models; the least slack is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS against its 320 ps bound, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
-- `make source-change` and its failing case were written after release 1.2's commit and did not run in its release run. Release 1.3's run includes them for the grade and the derivative.
 - The compact derivative's plan counts the cells and nets that cross under the bank row from bounding boxes, an estimate; its ranked closure measures (channel widths, padding, a crossbar register stage) were not needed and were not tried. Its first outline's layout was not signed off with a record.
 - The table of release 1.2's layouts takes the 1 GHz grade's sum from a rebuild of commit 622e8c9, not from the release 1.2 run's own build folder, which was not kept; the rebuild's final timing equals that run's.
 - One helper that wrote code for this job worked from a brief without the requirements' Style and Tools paragraphs; its files were read against those paragraphs before they landed.
-- The duplicates tool lists the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
+- The duplicates tool lists the loading of one corner's Liberty, parasitics and constraints, shared by the reset-path timing and the hand-off's model writer, the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
 
@@ -72,6 +69,7 @@ Open, and weaknesses found:
 | 1.0 | 491bfe2 (records in 8ac9278) | the base and ECN revisions signed off in one outline and pin placement, with their hand-off views |
 | 1.1 | 78cabd3 (records in the commits that follow it) | ECO readiness in both revisions (spare islands, revision bits), the metal-fix revision made in metal alone on the base layout, the ECN revision with the counter clear, hand-off of all three against release 1.0's pin table |
 | 1.2 | 622e8c9 (records in the commits that follow it) | the 1 GHz speed grade (design revision 3) in the same outline and pins, signed off with its hand-off views; the three released layouts rebuilt identical to release 1.1's |
+| 1.3 | ab4d163 (records in the commits that follow it) | the compact derivative (design revision 4) in an outline of its own at 56% utilization, signed off with its hand-off views and its own pin table; reset assertion paths timed on every configuration; the four released layouts rebuilt identical to release 1.2's |
 
 Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag.
 
