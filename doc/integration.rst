@@ -6,7 +6,7 @@ Balingen-MMU is the admission and queue manager of one 400G port group. It is on
 Views
 -----
 
-``make handoff`` writes the views of the three revisions and the 1 GHz grade from their final layouts, reads them back at a one-instance top and checks that each revision's pins equal those of release 1.0, which ``handoff/pins_release_1.0.txt`` holds: a pin table generated from the base revision's final layout of release 1.0 (commit 491bfe2) and committed, not to be edited. The base revision's views are in ``build/handoff``, the metal-fix revision's in ``build/metal_fix/handoff``, the ECN revision's in ``build/ecn/handoff`` and the grade's in ``build/1ghz/handoff``. ``make REVISION=metal_fix handoff`` builds, reads back and checks one revision alone, and ``make handoff-pins`` compares every revision's pins with release 1.0's and fails on any difference. The hand-off reads each revision's final layout as it stands and starts no layout stage.
+``make handoff`` writes the views of the three revisions, the 1 GHz grade and the compact derivative from their final layouts, reads them back at a one-instance top and checks each one's pins against release 1.0's, which ``handoff/pins_release_1.0.txt`` holds: a pin table generated from the base revision's final layout of release 1.0 (commit 491bfe2) and committed, not to be edited. The first four must equal it; the derivative's pins must agree with it in name, direction, edge, layer and order along each edge, and equal by position the derivative's own committed table, ``handoff/pins_compact.txt`` (section The compact derivative). The base revision's views are in ``build/handoff``, the metal-fix revision's in ``build/metal_fix/handoff``, the ECN revision's in ``build/ecn/handoff``, the grade's in ``build/1ghz/handoff`` and the derivative's in ``build/compact/handoff``. ``make REVISION=metal_fix handoff`` builds, reads back and checks one revision alone, and ``make handoff-pins`` compares every revision's pins with its reference and fails on any difference. The hand-off reads each revision's final layout as it stands and starts no layout stage.
 
 .. list-table::
    :header-rows: 1
@@ -571,6 +571,7 @@ Known weaknesses
 
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
+* The compact derivative has 6.5 ps of hold margin at FF at sign-off, the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
 * The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps (section Reset assertion).
 * Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.
