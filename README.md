@@ -81,7 +81,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the derivative's step it has 15 steps. In a fresh clone of commit 0712480 with an empty HOME it passed all 15 in 24.7 minutes at the lowest scheduling priority beside a whole sign-off of the derivative, of which the base revision's function step took 934 s and the derivative's 38 s; in release 1.2, on an otherwise idle machine, 14 steps took 14.3 minutes. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the derivative's step it has 15 steps. In a fresh clone of commit dbdb57c with an empty HOME it passed all 15 in 12.5 minutes on an otherwise idle machine, of which the derivative's step took 41 s, and in a fresh clone of commit 0712480 it passed all 15 in 24.7 minutes at the lowest scheduling priority beside a whole sign-off of the derivative. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
