@@ -12,6 +12,8 @@ The base, ECN, 1 GHz and compact layouts carry 17 islands of spare cells for lat
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
+The compact derivative's routed layout and its congestion at global route are in [doc/layout_compact.png](doc/layout_compact.png) and [doc/congestion_compact.png](doc/congestion_compact.png) (flow run compact-2, identical to the release 1.3 run's layout).
+
 ## Targets and results
 
 The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
