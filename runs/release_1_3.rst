@@ -19,7 +19,7 @@ The three released revisions, the 1 GHz grade and the compact derivative were bu
   SIGNOFF PASS balingen_mmu_1ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS balingen_mmu_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-All 60 steps passed. Each configuration passed lock and record, and all but the base also frozen. The derivative's record is the one that its whole run with ``--record`` wrote (run record "Compact derivative"), and its final DEF in this run is identical, byte for byte, to the one that run judged (SHA-256 56f8b744...143c3b). The step lines are from the release run's log; each step's own log stayed in the run's build folder, which is not committed.
+All 60 steps passed. Each configuration passed lock and record, and all but the base also frozen. The derivative's record is the one that its whole run with ``--record`` wrote (run record "Compact derivative"), and its final DEF in this run is identical, byte for byte, to the one that run judged (SHA-256 56f8b744...143c3b). The step lines are from the release run's log; each step's own log stayed in the run's build folder, which is not committed. The commits after ab4d163 add records, documents and the analysis target ``group-paths`` (with the period listing's grouping moved into a shared file); none of them changes a source, constraint, layout script or check that this run used, apart from that listing, which the run does not call.
 
 Released layouts
 ----------------
