@@ -8,7 +8,13 @@ BUILD ?= build
 # Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
 # metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
-REVISION_PATCHES = $(if $(filter compact,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION)))
+REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter ecn 1ghz lowpower,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION)))
+
+# The low-power revision: the ECN revision's function with eco/lowpower on top (revision 5), laid out
+# afresh at 900 MHz in the compact derivative's outline and pins, with a clock tree of its own form.
+# Its baseline (lowpower_baseline) is the compact derivative's unchanged sources laid out with the
+# revision's settings, against which each power measure is judged.
+LOWPOWER_LAYOUT := $(filter lowpower lowpower_baseline,$(REVISION))
 
 # The compact derivative: the ECN revision's function with eco/compact on top (revision 4), laid
 # out afresh at 900 MHz in an outline of its own at the final drop's 56%
@@ -48,12 +54,18 @@ FINAL_RUN = $(FINAL_MAKE) run
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC := constraints/balingen_mmu_func.sdc
 SHIFT_SDC := constraints/balingen_mmu_shift.sdc
-UTILIZATION ?= $(if $(filter ecn compact,$(REVISION)),0.56,0.52)
+UTILIZATION ?= $(if $(filter ecn compact lowpower lowpower_baseline,$(REVISION)),0.56,0.52)
 
 # Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's.
 # The compact derivative's core is drawn for 56% from its own routed cell area in its first trial
 # (9,942 um2), on the 0.432 x 2.16 um grid.
-CORE_SIZE ?= $(if $(filter compact,$(REVISION)),188.352 125.28)
+CORE_SIZE ?= $(if $(filter compact lowpower lowpower_baseline,$(REVISION)),188.352 125.28)
+
+# The low-power revision's clock tree: leaf cluster size and slew aim at the register clock pins (ps),
+# which fix the tree's form (see the plan, section Low-power revision)
+ifneq ($(LOWPOWER_LAYOUT),)
+export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60
+endif
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
@@ -145,7 +157,7 @@ $(SIMPLE_RVT_LINK_LIB): flow/link_liberty.py
 cts: $(RESULTS)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
-	$(call content_hash,$(CTS_INPUTS))
+	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS))
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
@@ -424,7 +436,7 @@ views:
 	python3 flow/macro_power_views.py $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --out $(BUILD)/views
 
 # The IR check's feed points at the bump sites, from the routed grid
-BUMPS_FILE := signoff/balingen_mmu$(if $(filter compact,$(REVISION)),_compact)_bumps.toml
+BUMPS_FILE := signoff/balingen_mmu$(if $(filter compact lowpower lowpower_baseline,$(REVISION)),_compact)_bumps.toml
 
 bumps: $(FINAL)/6_final.odb
 	python3 flow/bump_sources.py --def $(FINAL)/6_final.def --out $(BUMPS_FILE)

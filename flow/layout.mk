@@ -22,6 +22,12 @@ export FUNC_SDC_FILE = $(CURDIR)/constraints/balingen_mmu_func.sdc
 # Clock tree: LVT buffers, skew bounded below the 40 ps target to leave room for the SRAM leaves and routing
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 20 \
   -buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
+
+# A revision may fix the tree's leaves (cluster size, slew aim) by settings of its own; the others
+# keep the arguments above unchanged
+ifneq ($(CTS_LEAF_ARGS),)
+export CTS_ARGS += $(CTS_LEAF_ARGS)
+endif
 export PRE_CTS_TCL = $(CURDIR)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl

@@ -1,0 +1,100 @@
+# Balingen-MMU sign-off limits of the low-power revision, from the specification.
+# The compact derivative's function, outline and pins at 900 MHz; every timing, port, layer and power limit is the 900 MHz design's.
+kind = "block"
+kit = "asap7"
+
+# The final drop has about 50,000 cells; this ceiling is twice that, because synthesis settings alone move the count by half.
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+# Power on the testbench's workload run, in functional mode at the typical corner, with the specification's
+# assumed power of each macro counted whole
+[power]
+workload = "test=workload,marking=workload,ecn=saturate"
+mode = "func"
+corner = "TT"
+macro_mw = { fakeram_256x64 = 4.0, fakeregfile_32x46 = 1.5 }
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Clocks: functional periods, then scan shift for every clock.
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["mac_clk"]
+modes = ["func"]
+period_ns = 1.2412
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+# Ports: outside delays of the neighbors in functional mode.
+[[timing.port]]
+name = ["enq_*", "rsp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["deq_*", "rel_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["crd_*"]
+modes = ["func"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Throughput and latency from the testbench's workload run.
+[[goal]]
+figure = "bench_enqueue_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_dequeue_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_rsp_latency_max"
+max = 5
+
+# The compact derivative's outline, drawn for the final drop's 56% utilization: at most 25,027 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 25027
+
+# Power on the workload: the compact derivative's 48.95 mW less a tenth of the 13.95 mW that its logic drives.
+[[goal]]
+figure = "power_mw"
+max = 47.5
