@@ -73,7 +73,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -650,6 +650,37 @@ reset-paths-fails: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
 	  || { echo "missed: enq_ready by mac_rst_n"; exit 1; }
 	grep -q "^FAIL reset paths: u_core_reset_sync.stage3_q\*/RESETN matches no pin" $(CASES)/reset_paths_fails.log \
 	  || { echo "missed: stage3_q"; exit 1; }
+
+# Power of the final layout taken apart from the whole sign-off's folder: by class and unit, per clock
+# gate and register group on the workload's activity, and the clock tree by level
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_BREAKDOWN ?= runs/power_breakdown_$(REVISION).rst
+POWER_TREE_SETTINGS = leaf settings $(or $(CTS_LEAF_ARGS),of the flow's defaults)
+
+power-breakdown:
+	python3 flow/power_breakdown.py --run $(POWER_RUN) --platform $(PLATFORM_DIR) \
+	  --title "Power breakdown: $(REVISION)" --tree-settings "$(POWER_TREE_SETTINGS)" --out $(POWER_BREAKDOWN)
+
+# Show that the breakdown stops on a line of the instance table that it cannot parse and on a
+# missing figure
+power-breakdown-fails:
+	rm -rf $(CASES)/power_breakdown
+	for case in line figure; do \
+	  mkdir -p $(CASES)/power_breakdown/$$case/power; \
+	  for item in activity layout parasitics; do ln -s $(abspath $(POWER_RUN))/$$item $(CASES)/power_breakdown/$$case/$$item; done; \
+	  cp $(POWER_RUN)/report.json $(CASES)/power_breakdown/$$case/report.json; \
+	  cp $(POWER_RUN)/power/instances.tsv $(CASES)/power_breakdown/$$case/power/instances.tsv; \
+	done
+	sed -i '100s/\t[^\t]*$$//' $(CASES)/power_breakdown/line/power/instances.tsv
+	sed -i 's/"clock_power_mw"/"clock_power"/' $(CASES)/power_breakdown/figure/report.json
+	for case in line figure; do \
+	  python3 flow/power_breakdown.py --run $(CASES)/power_breakdown/$$case --platform $(PLATFORM_DIR) --title case \
+	    --out $(CASES)/power_breakdown/$$case.rst 2> $(CASES)/power_breakdown/$$case.log; test $$? -eq 1 || exit 1; \
+	  cat $(CASES)/power_breakdown/$$case.log; \
+	done
+	grep -q "line 100: cannot parse" $(CASES)/power_breakdown/line.log || { echo "missed: bad line"; exit 1; }
+	grep -q "lacks the figure clock_power_mw" $(CASES)/power_breakdown/figure.log || { echo "missed: missing figure"; exit 1; }
 
 # The small picture at the head of the README
 doc/layout_small.png: doc/layout.png
