@@ -483,13 +483,23 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 # is drawn for 56%, so its routed layout must land within half a point of it.
 UTILIZATION_WITHIN := $(if $(filter compact,$(REVISION)),--within 0.5)
 
+# The low-power revision keeps the compact derivative's outline, drawn for 56%, and every power measure
+# removes area, so its routed layout is held to at most half a point over 56%, and a figure more than
+# half a point under it is given with its cause. Cells are never added to raise it.
+LOWPOWER_BELOW_CAUSE := the outline is the compact derivative's, and the revision's clock gates replace recirculating hold multiplexers
+ifneq ($(LOWPOWER_LAYOUT),)
+UTILIZATION_WITHIN := --at-most 0.5 --below-cause "$(LOWPOWER_BELOW_CAUSE)"
+endif
+
 check-final: $(FINAL)/6_final.odb
 	python3 tests/check_floorplan.py --def $(FINAL)/6_final.def --platform $(PLATFORM_DIR) \
 	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk $(UTILIZATION_WITHIN)
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
 
-# Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline
+# Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline,
+# the same with no cause for a figure under the window, and the compact derivative over a tight window
 ECN_FINAL := $(BUILD)/ecn/flow/results/asap7/balingen_mmu/ecn_final
+COMPACT_FINAL := $(BUILD)/compact/flow/results/asap7/balingen_mmu/compact_final
 
 check-final-fails:
 	mkdir -p $(CASES)
@@ -498,6 +508,14 @@ check-final-fails:
 	  > $(CASES)/utilization_within.log; test $$? -eq 1
 	cat $(CASES)/utilization_within.log
 	grep -A1 "^FAIL utilization:" $(CASES)/utilization_within.log | grep -q "routed cells fill" || { echo "missed: utilization"; exit 1; }
+	python3 tests/check_floorplan.py --def $(ECN_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.5 \
+	  > $(CASES)/utilization_at_most.log; test $$? -eq 1
+	grep -A1 "^FAIL utilization:" $(CASES)/utilization_at_most.log | grep "no cause is given" || { echo "missed: no cause"; exit 1; }
+	python3 tests/check_floorplan.py --def $(COMPACT_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/compact/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.05 \
+	  > $(CASES)/utilization_over.log; test $$? -eq 1
+	grep -A1 "^FAIL utilization:" $(CASES)/utilization_over.log | grep "by more than 0.05 points" || { echo "missed: over"; exit 1; }
 
 revision_steps = \
   "$(1)-layout=$(MAKE) --no-print-directory REVISION=$(1) synth gds views" \

@@ -132,6 +132,10 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--within", type=float, metavar="POINTS",
                         help="hold a routed layout to the target utilization within this many points")
+    parser.add_argument("--at-most", type=float, metavar="POINTS",
+                        help="hold a routed layout to at most this many points over the target utilization")
+    parser.add_argument("--below-cause", default="",
+                        help="why a routed layout may lie more than --at-most points under the target")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}")
@@ -166,6 +170,16 @@ def main():
         if abs(plan_utilization - floorplan["utilization"]) > args.within / 100:
             faults.append(f"routed cells fill {plan_utilization:.2%}, not within {args.within} points of "
                           f"the target of {floorplan['utilization']:.0%}")
+    elif args.at_most is not None:
+        low = floorplan["utilization"] - args.at_most / 100
+        if plan_utilization > floorplan["utilization"] + args.at_most / 100:
+            faults.append(f"routed cells fill {plan_utilization:.2%}, over the target of "
+                          f"{floorplan['utilization']:.0%} by more than {args.at_most} points")
+        elif plan_utilization < low and not args.below_cause:
+            faults.append(f"routed cells fill {plan_utilization:.2%}, under {low:.1%}, and no cause is given")
+        elif plan_utilization < low:
+            print(f"check_floorplan: note: routed cells fill {plan_utilization:.2%}, under {low:.1%}, "
+                  f"because {args.below_cause}")
     elif plan_utilization > floorplan["utilization"]:
         faults.append(f"placed cells already fill {plan_utilization:.1%}, over the routed target "
                       f"of {floorplan['utilization']:.0%}")
