@@ -1442,6 +1442,96 @@ SLVT share                             4.9%                    3.7%             
 
 Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration. Its worst hold path is at a port, crd_in_data[1] to the MAC credit input register with the minimum input delay at 0 ps; inside the block every group keeps at least 9.7 ps (the flow's figures). It is listed as a weakness in the README.
 
+Low-power revision
+------------------
+
+The low-power revision is the compact derivative's function, outline and pins at no more than 47.5 mW on the testbench's workload run. The switch carries the compact derivative 32 times, so each milliwatt of its logic costs 32 on the chip. The revision is a new mask set with the spare islands and revision bits, design revision 5 (BLOCK_ID 0x0B1005), and drops into the compact derivative's slot at the level above with the same pin table and abstract. Every other target is the specification's and does not change: core_clk at 1.111 ns at SS with 5% OCV and 33 ps of uncertainty, hold at FF with 8 ps, mac_clk at 805.66 MHz, scan shift at 100 MHz in 12 chains, the port budgets of 445, 500 and 680 ps, clock gating throughout, signals on M1 to M7, static IR drop of at most 2% per rail, SLVT in at most 35% of the cells, a response within five cycles, and one admission and one dequeue in every cycle.
+
+Building the revision
+~~~~~~~~~~~~~~~~~~~~~
+
+Every make target takes ``REVISION=lowpower``. make applies the patches in ``eco/metal_fix``, ``eco/ecn`` and then ``eco/lowpower`` in name order, and builds into ``build/lowpower``. In ``eco/lowpower`` the revision constant (8'h05) has a patch of its own, the bench patch sets the ECN model's BLOCK_ID to 0x0B1005, and each power change is a further RTL patch. For this revision make gives the floorplan generator the compact derivative's core (188.352 x 125.28 um) and a utilization target of 0.56, and the clock tree step takes the revision's leaf settings below.
+
+``REVISION=lowpower_baseline`` lays the compact derivative's unchanged sources out with the same settings. Its synthesized netlist and its placement are byte-identical to the compact derivative's, so it differs only from the clock tree on, and every measure is judged against it.
+
+The sign-off configuration ``signoff/balingen_mmu_lowpower.toml`` takes the locked power check (the workload run ``test=workload,marking=workload,ecn=saturate`` in func mode at TT, the macros at 4 and 1.5 mW, the whole run as its window) and the 900 MHz modes. Its ``[frozen]`` table starts from the compact derivative's final DEF and keeps pins, pin_order and outline. The grid and bumps are the compact derivative's, so the revision uses its feed points.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make REVISION=compact power-breakdown`` takes the compact derivative's release 1.3 sign-off apart (run record "Low-power revision", file ``runs/power_breakdown_compact.rst``). Of the 48.95 mW, the macros as the specification assumes them are 35.00 mW and fixed. The rest, 13.95 mW, is what the logic drives, with 0.15 mW of it switching at the macro pins (sign-off's macro_power_mw of 35.15 mW less 35.00).
+
+================================  ======  =======
+Class                             Cells   mW
+================================  ======  =======
+registers ungated                 3,845   4.64
+clock tree buffers                994     3.60
+combinational cells               36,068  2.38
+registers behind a gate           10,139  1.71
+repair buffers                    4,456   1.18
+clock gates                       358     0.15
+macro pins                        10      0.15
+hold buffers                      3,500   0.14
+logic in all                              13.95
+================================  ======  =======
+
+An ungated register costs 1.21 uW on the workload, and a register behind a gate that opens in a few percent of cycles about 0.17 uW. The tree's 222 leaf buffers on the ungated part of core_clk take 2.30 mW, about 0.55 uW for each ungated register or clock gate that they drive. The breakdown lists 1,248 of the ungated registers in the scheduler's per-queue state (deficit, pending count and head index), all holding through a recirculating multiplexer and changing in under 1% of cycles. The other large ungated groups hold configuration sums, free-list state, statistics read latches and the credit exchange, which change even less.
+
+The tree's own form moves the figure as well (design review L1). The compact derivative's two layouts of one netlist gave 49.75 and 48.95 mW with 1,229 and 982 tree buffers. A flop's clock pin takes the same internal energy between 20 and 80 ps of slew (the kit's typical Liberty), so a looser slew aim at the leaves costs the registers nothing and lets each leaf buffer drive more pins.
+
+Target
+~~~~~~
+
+The goal of 47.5 mW leaves the logic 12.50 mW, so 1.45 mW (10.4%) must go. Because the tree's form alone moved the figure by 0.80 mW, the revision aims at about 2.2 mW, measured against the baseline with the revision's tree settings, so that the goal holds in either tree form.
+
+Measures
+~~~~~~~~
+
+The measures are ranked by the saving that the compact derivative's figures predict. A register moved behind a gate saves about 1.0 uW of its own and its share of the leaf buffers, about 1.5 uW in all, less the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Measure
+     - Predicted
+     - Cost and limit
+   * - Per-entry gates on the scheduler's per-queue head index and pending count (704 registers, one gate per queue and group)
+     - 1.0 mW
+     - Each enable comes from registers (the registered pick with its queue, the registered enqueue notice, the registered refill issue) and is known at the start of the cycle. The gated clock arrives later, which helps paths into the gated registers and costs those out of them. About 64 gates replace 704 hold multiplexers, so area falls.
+   * - Gates on idle groups outside the loops (configuration sums, free-list state, statistics latches, credit exchange, about 700 registers)
+     - 0.9 mW
+     - Enables from registered write strobes and valids. Same timing cost as above, on paths that have margin.
+   * - Per-entry gates on the scheduler's deficit (576 registers)
+     - 0.85 mW
+     - The deficit takes a quantum in the cycle that the picker decides a new round (replenish), a decision of the pick loop. The plan's rule allows only an enable known at the start of the cycle, so it is gated only if a superset from registers exists that is low in most cycles.
+   * - Tree leaves: cluster size 32, slew aim 60 ps
+     - 0.31 mW (baseline run)
+     - 935 tree cells against 994, and 85 um2 less routed area. Latency grows by about 40 ps, which the port budgets absorb because they follow the tree. The flow's final setup slack at SS fell from +36.1 to +11.9 ps. Its worst path is now a configuration sum that launches from a gated register 49 ps later than its ungated capture register is clocked.
+   * - Downsizing repair buffers where the final slack allows
+     - 0.1 to 0.2 mW
+     - Slack on the downsized paths. Taken only if the goal needs it.
+   * - Fewer hold buffers through less skew
+     - under 0.05 mW
+     - The 3,500 hold buffers take only 0.14 mW, so skew is not traded for them.
+   * - Operand isolation and an idle bank's address and data held stable
+     - under 0.1 mW
+     - The macro pins take 0.15 mW in all, and the widest toggling node, the refill return word into the head cache (0.47 mW of internal power in the cache registers), carries a new word in nearly every cycle at full rate.
+
+The full-rate workload cannot show gating that only idle cycles reward. The head cache, the write queues and the admission state are already gated and stop in idle cycles, and so will every new group, but the workload never leaves the queues idle. The integration notes give both parts' power with the clocks running and no traffic after reset, from the project's own run on each final netlist.
+
+Utilization
+~~~~~~~~~~~
+
+The outline is the compact derivative's, drawn for 56%, and every measure removes area: 64 gates at 0.262 um2 replace 704 hold multiplexers at about 0.131 um2 each, about 75 um2, and a looser tree removes buffers. ``make REVISION=lowpower check-final`` holds the routed layout to at most 56.5% and reports a figure under 55.5% with its cause. Cells are never added to raise it (design review L3).
+
+First trial
+~~~~~~~~~~~
+
+The baseline (flow run lowpower-baseline) laid the compact derivative's netlist out with the tree settings above and gave 48.64 mW on sign-off's power check, with 3.49 mW of clock power and 935 tree cells, against 48.95 mW, 3.75 mW and 994 in release 1.3. The other measures must therefore find at least 1.14 mW, and about 1.9 mW to reach the aim.
+
+The first trial takes every measure that the breakdown justifies at once: the tree settings, the per-queue gates and the gates on idle groups. Each trial reports its tree buffer count and clock power beside its total (run record "Low-power revision").
+
 Hazards
 -------
 
