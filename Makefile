@@ -8,7 +8,7 @@ BUILD ?= build
 # Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
 # metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
-REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter ecn 1ghz lowpower,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION)))
+REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter lowpower,$(REVISION)),eco/metal_fix eco/ecn eco/lowpower,$(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION))))
 
 # The low-power revision: the ECN revision's function with eco/lowpower on top (revision 5), laid out
 # afresh at 900 MHz in the compact derivative's outline and pins, with a clock tree of its own form.

@@ -14,12 +14,27 @@ def main():
     parser.add_argument("--revision", required=True, help="the RTL folder of the revision under test")
     parser.add_argument("--allow", action="append", default=[], metavar="REGEX",
                         help="a changed line that matches this pattern, on both sides, is allowed")
+    parser.add_argument("--changes", metavar="FILE",
+                        help="a list of further allowed changes, one a line: file | first changed line | "
+                             "changed lines | reason; each must match one difference exactly once")
     arguments = parser.parse_args()
 
     reference = pathlib.Path(arguments.reference)
     revision = pathlib.Path(arguments.revision)
     allowed = [re.compile(pattern) for pattern in arguments.allow]
     failed = 0
+
+    # Read the list of named changes
+    changes = []
+    if arguments.changes:
+        for number, line in enumerate(pathlib.Path(arguments.changes).read_text().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) != 4 or not fields[2].isdigit() or not fields[3]:
+                sys.exit(f"check_source_change: FAIL {arguments.changes} line {number} cannot be read: {line}")
+            changes.append({"file": fields[0], "first": fields[1], "lines": int(fields[2]),
+                            "reason": fields[3], "used": 0})
 
     # Compare the file lists
     names = sorted({path.name for path in reference.glob("*.sv")} | {path.name for path in revision.glob("*.sv")})
@@ -46,13 +61,27 @@ def main():
             fits = (tag == "replace" and len(removed) == len(added)
                     and all(any(pattern.search(old) and pattern.search(new) for pattern in allowed)
                             for old, new in zip(removed, added)))
+            first = (added or removed)[0].strip()
+            named = [change for change in changes if change["file"] == name and change["first"] == first
+                     and change["lines"] == len(removed) + len(added)]
             if fits:
                 for old, new in zip(removed, added):
                     print(f"check_source_change: allowed in {name}: {old.strip()} -> {new.strip()}")
+            elif len(named) == 1:
+                named[0]["used"] += 1
+                print(f"check_source_change: named in {name} line {second_start + 1} "
+                      f"({len(removed)} removed, {len(added)} added): {named[0]['reason']}")
             else:
                 print(f"check_source_change: FAIL {name} lines {first_start + 1} to {first_end} "
-                      f"({len(removed)} removed, {len(added)} added) are not an allowed change")
+                      f"({len(removed)} removed, {len(added)} added) are not an allowed change; "
+                      f"first changed line: {first} | {len(removed) + len(added)}")
                 failed += 1
+
+    for change in changes:
+        if change["used"] != 1:
+            print(f"check_source_change: FAIL the change in {change['file']} at '{change['first']}' "
+                  f"matched {change['used']} differences, not one")
+            failed += 1
 
     if failed:
         sys.exit(f"check_source_change: FAIL {failed} differences")
