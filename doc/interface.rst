@@ -624,13 +624,20 @@ BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number 
      - 0x0B1004
      - RO, WC
      - 192.672 x 129.6
+   * - low-power revision
+     - all layers, a new mask set
+     - 0x0B1005
+     - RO, WC
+     - 192.672 x 129.6
 
 The compact derivative (design revision 4) is the ECN revision's function at 900 MHz in an outline of its own, drawn for 56% utilization, with its core 2.16 um inside the die on every side. Its pins keep the edges, layers and order of the other revisions at new positions. Wherever this document names the ECN revision, it holds for the compact derivative too, except for the value of BLOCK_ID.
+
+The low-power revision (design revision 5) is the compact derivative's function, outline and pins at lower power. It behaves at its ports exactly as the compact derivative does, cycle for cycle, except for the value of BLOCK_ID, so whatever this document says of the compact derivative holds for it too. Only its power and current differ at the level above.
 
 Clearing an error counter
 -------------------------
 
-In the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
+In the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
 
 A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts an event at a fixed edge:
 
