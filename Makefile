@@ -77,6 +77,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
+  port-compare port-compare-fails \
   reset-paths reset-paths-fails reset-paths-layout \
   handoff
 
@@ -403,6 +404,67 @@ scan-shift-fails:
 	done
 	test $$(grep -c "^scan_shift: FAIL chain" $(CASES)/scan_shift/run.log) -eq 2
 	grep -q "^scan_shift: FAIL, 1 spare flops are on a chain" $(CASES)/scan_shift/run.log || { echo "missed: spare flop"; exit 1; }
+
+# The locked testbench's runs traced at the ports, on the compact derivative's and on the low-power
+# revision's sources, and compared edge by edge. The one difference allowed is BLOCK_ID's revision
+# field in rsp_data. Four runs go side by side, each on one thread.
+PORT_TRACE_DIR := $(BUILD)/port_trace
+PORT_RUNS ?= $(shell python3 tests/port_trace/bench_run.py --design design.json --list)
+PORT_REVISIONS := compact lowpower
+PORT_TRACES = $(foreach run,$(PORT_RUNS),$(foreach revision,$(PORT_REVISIONS),$(PORT_TRACE_DIR)/$(run)/$(revision).trace))
+
+# Trace one run: the design folder, the trace file and the run's name
+port_trace = tools/simulate.sh --top balingen_mmu_tb --log $(2:.trace=.log) --zero-start --build-threads 1 \
+  $(FOUR_STATE_CELLS) --show "^BENCH|^summary" --plusarg +port_trace=$(2) \
+  $$(python3 tests/port_trace/bench_run.py --design $(1)/design.json --run $(3)) tests/port_trace/port_trace.sv
+
+compare_ports = python3 tests/port_trace/compare_ports.py --name $(3) --reference $(1) --revision $(2)
+
+$(PORT_TRACE_DIR)/%.trace: FORCE
+	@mkdir -p $(dir $@)
+	$(call port_trace,$(BUILD)/$(notdir $*),$@,$(patsubst %/,%,$(dir $*)))
+
+port-compare:
+	@start=$$(date +%s); \
+	for revision in $(PORT_REVISIONS); do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done; \
+	rm -rf $(PORT_TRACE_DIR); \
+	$(MAKE) --no-print-directory -j 4 $(PORT_TRACES) || { echo "port-compare: FAIL a simulation did not run"; exit 1; }; \
+	failed=""; \
+	for run in $(PORT_RUNS); do \
+	  for revision in $(PORT_REVISIONS); do \
+	    grep -q "^BENCH PASS" $(PORT_TRACE_DIR)/$$run/$$revision.log \
+	      || { echo "port-compare: FAIL the testbench fails $$run on $$revision"; failed="$$failed $$run"; }; \
+	  done; \
+	  $(call compare_ports,$(PORT_TRACE_DIR)/$$run/compact.trace,$(PORT_TRACE_DIR)/$$run/lowpower.trace,$$run) \
+	    > $(PORT_TRACE_DIR)/$$run/compare.log || failed="$$failed $$run"; \
+	  cat $(PORT_TRACE_DIR)/$$run/compare.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "port-compare: FAIL$$failed"; exit 1; fi; \
+	cat $(PORT_TRACE_DIR)/*/compare.log | awk -v seconds=$$(( $$(date +%s) - start )) \
+	  '/^compare_ports: PASS/ { runs++; cycles += $$4; reads += $$11 } \
+	   END { printf "port-compare: PASS %d runs, %d cycles compared, %d BLOCK_ID reads (%d s)\n", runs, cycles, reads, seconds }'
+
+# Show that the comparison fails on a copy of the revision's RTL whose port round robin turns the
+# other way. That order is legal, and the testbench passes it.
+PORT_CASE := $(CASES)/port_compare
+PORT_CASE_RUN := scheduler
+
+port-compare-fails:
+	for revision in $(PORT_REVISIONS); do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done
+	rm -rf $(PORT_CASE)
+	mkdir -p $(PORT_CASE)
+	cp -r $(BUILD)/lowpower/source $(PORT_CASE)/source
+	sed 's|$(BUILD)/lowpower/source|$(PORT_CASE)/source|' $(BUILD)/lowpower/design.json > $(PORT_CASE)/design.json
+	sed -i "s/32'(last_port) + step/32'(last_port) - step/" $(PORT_CASE)/source/rtl/mmu_scheduler.sv
+	test $$(diff $(BUILD)/lowpower/source/rtl/mmu_scheduler.sv $(PORT_CASE)/source/rtl/mmu_scheduler.sv | grep -c "^>") -eq 2
+	$(call port_trace,$(BUILD)/compact,$(PORT_CASE)/compact.trace,$(PORT_CASE_RUN))
+	$(call port_trace,$(PORT_CASE),$(PORT_CASE)/lowpower.trace,$(PORT_CASE_RUN)) \
+	  || echo "port-compare-fails: the simulation of the case failed as well"
+	$(call compare_ports,$(PORT_CASE)/compact.trace,$(PORT_CASE)/lowpower.trace,$(PORT_CASE_RUN)) \
+	  > $(PORT_CASE)/compare.log; test $$? -eq 1
+	cat $(PORT_CASE)/compare.log
+	grep -q "^compare_ports: FAIL $(PORT_CASE_RUN): line [0-9]*, .* edge: deq_data" $(PORT_CASE)/compare.log \
+	  || { echo "missed: port order"; exit 1; }
 
 # RTL lint, with port-only models of the kit cells that the RTL instantiates
 LINT_DIR := $(BUILD)/lint
