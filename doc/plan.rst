@@ -1475,19 +1475,21 @@ hold buffers                      3,500   0.14
 logic in all                              13.95
 ================================  ======  =======
 
-An ungated register costs 1.21 uW on the workload, and a register behind a gate that opens in a few percent of cycles about 0.17 uW. The tree's 222 leaf buffers on the ungated part of core_clk take 2.30 mW, about 0.55 uW for each ungated register or clock gate that they drive. The breakdown lists 1,248 of the ungated registers in the scheduler's per-queue state (deficit, pending count and head index), all holding through a recirculating multiplexer and changing in under 1% of cycles. The other large ungated groups hold configuration sums, free-list state, statistics read latches and the credit exchange, which change even less.
+An ungated register costs 1.21 uW on the workload, and a register behind a gate that opens in a few percent of cycles about 0.17 uW. The tree's 222 leaf buffers on the ungated part of core_clk take 2.30 mW, about 0.55 uW for each ungated register or clock gate that they drive. The breakdown lists 1,248 of the ungated registers in the scheduler's per-queue state (deficit, pending count and head index), all holding through a recirculating multiplexer. Each queue's state is written in about 3% of cycles, and each register's output changes in under 1%. The other large ungated groups hold configuration sums, free-list state, statistics read latches and the credit exchange, which change even less.
 
 The tree's own form moves the figure as well (design review L1). The compact derivative's two layouts of one netlist gave 49.75 and 48.95 mW with 1,229 and 982 tree buffers. A flop's clock pin takes the same internal energy between 20 and 80 ps of slew (the kit's typical Liberty), so a looser slew aim at the leaves costs the registers nothing and lets each leaf buffer drive more pins.
 
 Target
 ~~~~~~
 
-The goal of 47.5 mW leaves the logic 12.50 mW, so 1.45 mW (10.4%) must go. Because the tree's form alone moved the figure by 0.80 mW, the revision aims at about 2.2 mW, measured against the baseline with the revision's tree settings, so that the goal holds in either tree form.
+The goal of 47.5 mW leaves the logic 12.50 mW, so 1.45 mW (10.4%) must go. Because the tree's form alone moved the figure by 0.80 mW, the revision aims at 47.50 less 0.80 mW, at most 46.70 mW on sign-off's power check, so that the goal holds in either tree form. That is 2.25 mW under release 1.3 and 1.94 mW under the baseline below.
 
 Measures
 ~~~~~~~~
 
-The measures are ranked by the saving that the compact derivative's figures predict. A register moved behind a gate saves about 1.0 uW of its own and its share of the leaf buffers, about 1.5 uW in all, less the gate.
+The measures are ranked by the saving that the compact derivative's figures predict. A register moved behind a gate saves about 1.0 uW of its own and its share of the leaf buffers, about 1.5 uW in all, less the gate. The leaf share comes from release 1.3's tree and is smaller in the baseline's, so these predictions are upper bounds.
+
+Every register keeps its synchronous reset, and the kit's scan flops have no asynchronous clear, so a reset reaches a gated register only through its gate. Every new enable therefore includes the synchronized reset (``!rst_n``), which is a register and keeps the loop rule. A gated register's clock arrives after the gate's delay, so the paths that start at a newly gated group lose that time. The groups that feed the loops and the configuration limits are timed by group at global route (``make REVISION=lowpower group-paths``) and on the final layout (``make REVISION=lowpower loop-paths``) in every trial.
 
 .. list-table::
    :header-rows: 1
@@ -1502,7 +1504,7 @@ The measures are ranked by the saving that the compact derivative's figures pred
    * - Gates on idle groups outside the loops (configuration sums, free-list state, statistics latches, credit exchange, about 700 registers)
      - 0.9 mW
      - Enables from registered write strobes and valids. Same timing cost as above, on paths that have margin.
-   * - Per-entry gates on the scheduler's deficit (576 registers)
+   * - Per-entry gates on the scheduler's deficit (544 registers, and 32 for the owed quantum)
      - 0.85 mW
      - The deficit takes a quantum in the cycle that the picker decides a new round (replenish), a decision of the pick loop. The plan's rule allows only an enable known at the start of the cycle, so it is gated only if a superset from registers exists that is low in most cycles.
    * - Tree leaves: cluster size 32, slew aim 60 ps
@@ -1518,6 +1520,8 @@ The measures are ranked by the saving that the compact derivative's figures pred
      - under 0.1 mW
      - The macro pins take 0.15 mW in all, and the widest toggling node, the refill return word into the head cache (0.47 mW of internal power in the cache registers), carries a new word in nearly every cycle at full rate.
 
+The testbench checks the ports against the interface, which leaves the order between ports and between DWRR queues free, so a legal but different schedule would pass it. ``make port-compare`` runs the testbench's runs on the compact derivative's RTL and on the revision's, records every port at every clock edge, and requires the two records to be equal except for the BLOCK_ID read value.
+
 The full-rate workload cannot show gating that only idle cycles reward. The head cache, the write queues and the admission state are already gated and stop in idle cycles, and so will every new group, but the workload never leaves the queues idle. The integration notes give both parts' power with the clocks running and no traffic after reset, from the project's own run on each final netlist.
 
 Utilization
@@ -1528,7 +1532,7 @@ The outline is the compact derivative's, drawn for 56%, and every measure remove
 First trial
 ~~~~~~~~~~~
 
-The baseline (flow run lowpower-baseline) laid the compact derivative's netlist out with the tree settings above and gave 48.64 mW on sign-off's power check, with 3.49 mW of clock power and 935 tree cells, against 48.95 mW, 3.75 mW and 994 in release 1.3. The other measures must therefore find at least 1.14 mW, and about 1.9 mW to reach the aim.
+The baseline (flow run lowpower-baseline) laid the compact derivative's netlist out with the tree settings above and gave 48.64 mW on sign-off's power check, with 3.49 mW of clock power and 935 tree cells, against 48.95 mW, 3.75 mW and 994 in release 1.3 (994 counts the twelve SRAM clock leaf buffers with the tree builder's 982). The other measures must therefore find at least 1.14 mW, and 1.94 mW to reach the aim.
 
 The first trial takes every measure that the breakdown justifies at once: the tree settings, the per-queue gates and the gates on idle groups. Each trial reports its tree buffer count and clock power beside its total (run record "Low-power revision").
 
