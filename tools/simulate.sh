@@ -34,7 +34,7 @@ mkdir -p "$(dirname "$log")"
 echo "simulate: $top, log in $log"
 poppy sim --top "$top" --seed 1 --threads 1 "${options[@]}" "$@" > "$log" 2>&1
 status=$?
-grep -E "^(four_state|scan_shift):|^(ERROR|FATAL)$show" "$log" | head -40
+grep -E "^(four_state|scan_shift|idle_power):|^(ERROR|FATAL)$show" "$log" | head -40
 if [ $status -ne 0 ]; then
   echo "simulate: $top failed (exit $status)"
   exit 1
