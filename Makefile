@@ -78,7 +78,7 @@ PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_ch
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
   port-compare port-compare-fails \
-  reset-paths reset-paths-fails reset-paths-layout \
+  reset-paths reset-paths-fails reset-paths-layout idle-power idle-power-fails idle-power-inputs \
   handoff
 
 all: place
@@ -761,6 +761,67 @@ power-breakdown-fails:
 	done
 	grep -q "line 100: cannot parse" $(CASES)/power_breakdown/line.log || { echo "missed: bad line"; exit 1; }
 	grep -q "lacks the figure clock_power_mw" $(CASES)/power_breakdown/figure.log || { echo "missed: missing figure"; exit 1; }
+
+# Power of the final layout with the clocks running and no traffic after reset, for the level above's
+# budget of an idle port group. The final netlist is simulated at zero delay with every valid input
+# low, and a window of IDLE_POWER_CYCLES core cycles after the block's start-up is dumped. One layout
+# session then reads the window's activity at the typical corner, with the macros' views at zero
+# power, and adds the macros at the specification's figures. Like reset-paths, these targets name no
+# layout file and write only under IDLE_POWER_OUT.
+IDLE_POWER_OUT ?= $(FLOW_DIR)/idle_power
+IDLE_POWER_CYCLES ?= 2000
+IDLE_POWER_SETTLE ?= 1500
+IDLE_POWER_MIN_SHARE ?= 90
+IDLE_POWER_VIEWS ?= $(BUILD)/views
+IDLE_POWER_LAYOUT := $(addprefix $(FINAL)/6_final.,odb spef v)
+IDLE_POWER_MACRO_LIBS = $(addprefix $(IDLE_POWER_VIEWS)/,fakeram_256x64.lib fakeregfile_32x46.lib)
+IDLE_POWER_VCD = $(IDLE_POWER_OUT)/idle.vcd
+IDLE_POWER_CASES = $(IDLE_POWER_OUT)/cases
+
+IDLE_POWER_SIMULATE = python3 tests/idle_power/idle_power.py --simulator tools/simulate.sh --cell-models $(CELL_MODELS) \
+  --macros tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv --netlist $(FINAL)/6_final.v \
+  --settle $(IDLE_POWER_SETTLE) --window $(IDLE_POWER_CYCLES) $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS)) \
+  --out $(IDLE_POWER_OUT)
+
+# The session's folders go under IDLE_POWER_OUT too: the later WORK_HOME wins over the flow's own
+idle_power_run = IDLE_POWER_VCD=$(abspath $(1)) IDLE_POWER_REPORT=$(abspath $(2)) IDLE_POWER_FINAL=$(abspath $(FINAL)) \
+  IDLE_POWER_SDC=$(abspath $(FUNC_SDC)) IDLE_POWER_MACRO_LIBS="$(abspath $(IDLE_POWER_MACRO_LIBS))" \
+  IDLE_POWER_SCOPE=idle_power_tb/dut IDLE_POWER_CYCLES=$(IDLE_POWER_CYCLES) IDLE_POWER_NAME=$(REVISION) \
+  IDLE_POWER_MIN_SHARE=$(IDLE_POWER_MIN_SHARE) $(HANDOFF_RUN) WORK_HOME=$(abspath $(IDLE_POWER_OUT))/work \
+  RUN_SCRIPT=$(CURDIR)/flow/idle_power.tcl RUN_LOG_NAME_STEM=$(3)
+
+idle-power-inputs:
+	@for file in $(IDLE_POWER_LAYOUT); do \
+	  test -f $$file || { echo "idle power: FAIL no $$file; make REVISION=$(REVISION) eco builds the final layout"; exit 1; }; \
+	done
+	@for file in $(IDLE_POWER_MACRO_LIBS); do \
+	  test -f $$file || { echo "idle power: FAIL no $$file; make views writes the macros' views"; exit 1; }; \
+	done
+
+idle-power: idle-power-inputs
+	$(IDLE_POWER_SIMULATE)
+	$(call idle_power_run,$(IDLE_POWER_VCD),$(IDLE_POWER_OUT)/idle_power.rpt,idle_power) \
+	  > $(IDLE_POWER_OUT)/power.log 2>&1 || { grep -E "^idle power: FAIL|^Error" $(IDLE_POWER_OUT)/power.log; exit 1; }
+	sed -n '1,/^idle power: /p' $(IDLE_POWER_OUT)/idle_power.rpt
+
+# Show that the check fails on a window cut before its first clock edge and on a missing window
+idle-power-fails: idle-power-inputs
+	mkdir -p $(IDLE_POWER_CASES)
+	test -s $(IDLE_POWER_VCD) || $(IDLE_POWER_SIMULATE)
+	awk '/^\$$enddefinitions/ { body = 1 } \
+	  body && /^#/ { if (started) { printf "#%.0f\n", substr($$0, 2) - 1; exit } started = 1 } { print }' \
+	  $(IDLE_POWER_VCD) > $(IDLE_POWER_CASES)/no_clock_edge.vcd
+	$(call idle_power_run,$(IDLE_POWER_CASES)/no_clock_edge.vcd,$(IDLE_POWER_CASES)/no_clock_edge.rpt,idle_power_no_clock_edge) \
+	  > $(IDLE_POWER_CASES)/no_clock_edge.log 2>&1; test $$? -ne 0
+	grep -E "^idle power: (window|FAIL)" $(IDLE_POWER_CASES)/no_clock_edge.log
+	grep -q "^idle power: FAIL the window holds no clock edge" $(IDLE_POWER_CASES)/no_clock_edge.log \
+	  || { echo "missed: no clock edge"; exit 1; }
+	rm -f $(IDLE_POWER_CASES)/missing.vcd
+	$(call idle_power_run,$(IDLE_POWER_CASES)/missing.vcd,$(IDLE_POWER_CASES)/missing.rpt,idle_power_missing) \
+	  > $(IDLE_POWER_CASES)/missing.log 2>&1; test $$? -ne 0
+	grep "^idle power: FAIL" $(IDLE_POWER_CASES)/missing.log
+	grep -q "^idle power: FAIL no activity window" $(IDLE_POWER_CASES)/missing.log || { echo "missed: missing window"; exit 1; }
+
 
 # The small picture at the head of the README
 doc/layout_small.png: doc/layout.png
