@@ -625,14 +625,18 @@ spare-reach: $(FINAL)/6_final.odb
 	python3 flow/spare_reach.py --def $(FINAL)/6_final.def | tail -1
 
 # The 1 GHz grade's RTL against the metal fix's, and the compact derivative's against the ECN
-# revision's: the revision field's constant is the one change allowed
+# revision's: the revision field's constant is the one change allowed. The low-power revision's RTL
+# against the ECN revision's: the constant and the power changes that eco/lowpower/source_changes.txt
+# names with their reasons, each once.
 REVISION_CONSTANT := ^  localparam logic \[7:0\] REVISION = 8'h[0-9A-Fa-f]{2};$$
 SOURCE_CHANGE = python3 tests/check_source_change.py --allow "$(REVISION_CONSTANT)"
 
 source-change:
-	for revision in metal_fix 1ghz ecn compact; do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done
+	for revision in metal_fix 1ghz ecn compact lowpower; do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done
 	$(SOURCE_CHANGE) --reference $(BUILD)/metal_fix/source/rtl --revision $(BUILD)/1ghz/source/rtl
 	$(SOURCE_CHANGE) --reference $(BUILD)/ecn/source/rtl --revision $(BUILD)/compact/source/rtl
+	$(SOURCE_CHANGE) --changes eco/lowpower/source_changes.txt --reference $(BUILD)/ecn/source/rtl \
+	  --revision $(BUILD)/lowpower/source/rtl
 
 # Show that the comparison fails on a copy of the grade's RTL with one more change, in the scheduler
 source-change-fails: source-change
@@ -644,6 +648,14 @@ source-change-fails: source-change
 	  > $(CASES)/source_change/run.log; test $$? -eq 1
 	cat $(CASES)/source_change/run.log
 	grep -q "FAIL mmu_scheduler.sv" $(CASES)/source_change/run.log || { echo "missed: scheduler change"; exit 1; }
+	rm -rf $(CASES)/source_change/lowpower
+	mkdir -p $(CASES)/source_change/lowpower
+	cp -r $(BUILD)/lowpower/source/rtl $(CASES)/source_change/lowpower/rtl
+	sed -i '0,/1'"'"'b0/s//1'"'"'b1/' $(CASES)/source_change/lowpower/rtl/mmu_scheduler.sv
+	$(SOURCE_CHANGE) --changes eco/lowpower/source_changes.txt --reference $(BUILD)/ecn/source/rtl \
+	  --revision $(CASES)/source_change/lowpower/rtl > $(CASES)/source_change/lowpower/run.log; test $$? -eq 1
+	grep "FAIL" $(CASES)/source_change/lowpower/run.log
+	grep -q "FAIL mmu_scheduler.sv" $(CASES)/source_change/lowpower/run.log || { echo "missed: scheduler change"; exit 1; }
 
 # Worst setup path at SS and hold path at FF of each group (the loops, clock-gate enables, ports,
 # crossings, the bank crossbar, else the endpoint's unit) at global route (PATHS_AT=grt, on the

@@ -15,8 +15,8 @@ def main():
     parser.add_argument("--allow", action="append", default=[], metavar="REGEX",
                         help="a changed line that matches this pattern, on both sides, is allowed")
     parser.add_argument("--changes", metavar="FILE",
-                        help="a list of further allowed changes, one a line: file | first changed line | "
-                             "changed lines | reason; each must match one difference exactly once")
+                        help="a list of further allowed changes, one a line: file | line in the revision | "
+                             "changed lines | reason | first changed line; each must match one difference")
     arguments = parser.parse_args()
 
     reference = pathlib.Path(arguments.reference)
@@ -30,11 +30,11 @@ def main():
         for number, line in enumerate(pathlib.Path(arguments.changes).read_text().splitlines(), 1):
             if not line.strip() or line.startswith("#"):
                 continue
-            fields = [field.strip() for field in line.split("|")]
-            if len(fields) != 4 or not fields[2].isdigit() or not fields[3]:
+            fields = [field.strip() for field in line.split("|", 4)]
+            if len(fields) != 5 or not fields[1].isdigit() or not fields[2].isdigit() or not fields[3]:
                 sys.exit(f"check_source_change: FAIL {arguments.changes} line {number} cannot be read: {line}")
-            changes.append({"file": fields[0], "first": fields[1], "lines": int(fields[2]),
-                            "reason": fields[3], "used": 0})
+            changes.append({"file": fields[0], "line": int(fields[1]), "lines": int(fields[2]),
+                            "reason": fields[3], "first": fields[4], "used": 0})
 
     # Compare the file lists
     names = sorted({path.name for path in reference.glob("*.sv")} | {path.name for path in revision.glob("*.sv")})
@@ -62,8 +62,8 @@ def main():
                     and all(any(pattern.search(old) and pattern.search(new) for pattern in allowed)
                             for old, new in zip(removed, added)))
             first = (added or removed)[0].strip()
-            named = [change for change in changes if change["file"] == name and change["first"] == first
-                     and change["lines"] == len(removed) + len(added)]
+            named = [change for change in changes if change["file"] == name and change["line"] == second_start + 1
+                     and change["first"] == first and change["lines"] == len(removed) + len(added)]
             if fits:
                 for old, new in zip(removed, added):
                     print(f"check_source_change: allowed in {name}: {old.strip()} -> {new.strip()}")
@@ -74,12 +74,12 @@ def main():
             else:
                 print(f"check_source_change: FAIL {name} lines {first_start + 1} to {first_end} "
                       f"({len(removed)} removed, {len(added)} added) are not an allowed change; "
-                      f"first changed line: {first} | {len(removed) + len(added)}")
+                      f"listed as: {name} | {second_start + 1} | {len(removed) + len(added)} | REASON | {first}")
                 failed += 1
 
     for change in changes:
         if change["used"] != 1:
-            print(f"check_source_change: FAIL the change in {change['file']} at '{change['first']}' "
+            print(f"check_source_change: FAIL the change in {change['file']} line {change['line']} "
                   f"matched {change['used']} differences, not one")
             failed += 1
 
