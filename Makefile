@@ -73,7 +73,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all workload-window workload-window-fails power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -206,8 +206,10 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 
 # Scripted ECO on the routed database for the last setup and hold misses, or for ends under
 # a margin given in ps. Its output, repaired or not, is the final layout.
+# The low-power revision's routed hold margin was 3.6 ps at a scan input port (flow run lowpower-1), so
+# its ECO pads every end under 8 ps, the margin that the released configurations keep.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= $(if $(filter lowpower,$(REVISION)),8,0)
 
 eco: $(FINAL)/6_final.odb
 
@@ -515,6 +517,8 @@ CI_SIGNOFF_METAL_FIX = signoff run signoff/balingen_mmu_metal_fix.toml --only lo
 CI_SIGNOFF_1GHZ = signoff run signoff/balingen_mmu_1ghz.toml --only lock,design,bench --out $(BUILD)/1ghz/signoff_ci
 CI_SIGNOFF_COMPACT = signoff run signoff/balingen_mmu_compact.toml --only lock,design,bench \
   --out $(BUILD)/compact/signoff_ci
+CI_SIGNOFF_LOWPOWER = signoff run signoff/balingen_mmu_lowpower.toml --only lock,design,bench \
+  --out $(BUILD)/lowpower/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
@@ -524,6 +528,8 @@ ci:
 	  "ecn-function=$(MAKE) --no-print-directory REVISION=ecn source && $(CI_SIGNOFF_ECN)" \
 	  "1ghz-function=$(MAKE) --no-print-directory REVISION=1ghz source && $(CI_SIGNOFF_1GHZ)" \
 	  "compact-function=$(MAKE) --no-print-directory REVISION=compact source && $(CI_SIGNOFF_COMPACT)" \
+	  "lowpower-function=$(MAKE) --no-print-directory REVISION=lowpower source && $(CI_SIGNOFF_LOWPOWER)" \
+	  "port-compare=$(MAKE) --no-print-directory port-compare" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
 	  "equivalence-fails=$(MAKE) --no-print-directory equivalence-fails" \
@@ -534,9 +540,10 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage of the five configurations to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, the hand-off views, and the released configurations'
-# layouts compared with release 1.2's. RELEASE=1 asks for the release
+# Every stage of the six configurations to GDS, ECO stages included, the whole sign-off of each, the
+# project's own checks on each final layout, the hand-off views, the low-power revision's power taken
+# apart with both parts' idle power, and the released configurations' layouts compared with release
+# 1.3's. RELEASE=1 asks for the release
 # bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -596,6 +603,17 @@ signoff:
 	  $(call revision_steps,ecn,signoff/balingen_mmu_ecn.toml) \
 	  $(call revision_steps,1ghz,signoff/balingen_mmu_1ghz.toml) \
 	  $(call revision_steps,compact,signoff/balingen_mmu_compact.toml) \
+	  $(call revision_steps,lowpower,signoff/balingen_mmu_lowpower.toml) \
+	  "lowpower-workload-window=$(MAKE) --no-print-directory workload-window" \
+	  "lowpower-power-breakdown=$(MAKE) --no-print-directory REVISION=lowpower power-breakdown" \
+	  "compact-idle-power=$(MAKE) --no-print-directory REVISION=compact idle-power" \
+	  "lowpower-idle-power=$(MAKE) --no-print-directory REVISION=lowpower idle-power" \
+	  "idle-power-fails=$(MAKE) --no-print-directory REVISION=lowpower idle-power-fails" \
+	  "power-breakdown-fails=$(MAKE) --no-print-directory REVISION=lowpower power-breakdown-fails" \
+	  "workload-window-fails=$(MAKE) --no-print-directory workload-window-fails" \
+	  "port-compare-fails=$(MAKE) --no-print-directory port-compare-fails" \
+	  "lowpower-loop-paths=$(MAKE) --no-print-directory REVISION=lowpower loop-paths" \
+	  "lowpower-four-state=$(MAKE) --no-print-directory REVISION=lowpower four-state" \
 	  "released-layouts=$(MAKE) --no-print-directory released-layouts" \
 	  "released-layouts-fails=$(MAKE) --no-print-directory released-layouts-fails" \
 	  "handoff-pins=$(MAKE) --no-print-directory handoff-pins" \
@@ -680,13 +698,13 @@ period-listing: $(FINAL)/6_final.odb
 	  RUN_LOG_NAME_STEM=period_listing > $(FLOW_DIR)/period_listing.log 2>&1 || { tail -20 $(FLOW_DIR)/period_listing.log; exit 1; }
 	grep -E "^period listing|^(setup|hold) at|^  [a-z]" $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/period_listing.rpt
 
-# The released configurations' final layouts against release 1.2's, by content
-RELEASED_LAYOUTS := runs/release_1_2_layouts.txt
+# The released configurations' final layouts against release 1.3's, by content
+RELEASED_LAYOUTS := runs/release_1_3_layouts.txt
 RELEASED_FINAL = $(BUILD)/$(if $(filter-out base,$(1)),$(1)/)flow/results/asap7/balingen_mmu/$(1)_final/6_final.def
 
 released-layouts:
 	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS) \
-	  $(foreach revision,base metal_fix ecn 1ghz,--def $(revision) $(call RELEASED_FINAL,$(revision)))
+	  $(foreach revision,base metal_fix ecn 1ghz compact,--def $(revision) $(call RELEASED_FINAL,$(revision)))
 
 # Show that the comparison fails where a revision's layout is another one
 released-layouts-fails:
@@ -698,7 +716,7 @@ released-layouts-fails:
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb
-	LOOP_PATHS_ECN=$(if $(filter ecn compact,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	LOOP_PATHS_ECN=$(if $(filter ecn compact lowpower,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
 	grep -E "^loop paths|^FAIL|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
 
@@ -834,6 +852,21 @@ idle-power-fails: idle-power-inputs
 	grep "^idle power: FAIL" $(IDLE_POWER_CASES)/missing.log
 	grep -q "^idle power: FAIL no activity window" $(IDLE_POWER_CASES)/missing.log || { echo "missed: missing window"; exit 1; }
 
+
+# The low-power revision's power check averages over the same window as the compact derivative's
+SIGNOFF_RUNS := $(BUILD)/signoff
+
+workload-window:
+	python3 tests/check_workload_window.py --reference $(SIGNOFF_RUNS)/balingen_mmu_compact \
+	  --revision $(SIGNOFF_RUNS)/balingen_mmu_lowpower
+
+# Show that the comparison fails on two runs with different windows: the compact derivative and the 1 GHz grade
+workload-window-fails:
+	mkdir -p $(CASES)
+	python3 tests/check_workload_window.py --reference $(SIGNOFF_RUNS)/balingen_mmu_compact \
+	  --revision $(SIGNOFF_RUNS)/balingen_mmu_1ghz > $(CASES)/workload_window.log 2>&1; test $$? -eq 1
+	cat $(CASES)/workload_window.log
+	grep -q "FAIL the windows differ" $(CASES)/workload_window.log || { echo "missed: different windows"; exit 1; }
 
 # The small picture at the head of the README
 doc/layout_small.png: doc/layout.png

@@ -44,19 +44,25 @@ if {$missed == 0} {
   set routed_cells {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend routed_cells $inst
+      lappend routed_cells [$inst getName]
     }
   }
 
-  # Repair on the extracted wires, then route what changed
+  # Repair on the extracted wires, padding only the ends under the margins, then route what changed.
+  # Cells are found again by name, since a resized cell may be a new object.
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-  foreach inst $routed_cells {
-    $inst setPlacementStatus LOCKED
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
+  set held {}
+  foreach name $routed_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
   }
   detailed_placement
-  foreach inst $routed_cells {
+  foreach inst $held {
     $inst setPlacementStatus PLACED
   }
   global_route -end_incremental
