@@ -326,3 +326,79 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
      - Not taken. The project holds every check that it writes to be seen failing once on a bad input, and the floorplan check is one that the requirements ask for. ``make check-final-fails`` runs the check with the half-point window on the ECN revision's layout (53.8%) and shows it failing.
      - ``make check-final-fails``.
      - pass: the check fails with "routed cells fill 53.78%, not within 0.5 points of the target of 56%"
+
+Low-power revision
+------------------
+
+The revision's part of the plan was reviewed twice. Before any work on it, one reviewer with the requirements, the plan, the revision's draft limits and the released records reported L1 to L5. After the plan's section on the revision was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported P1 to P5. The fixes are in the plan (Low-power revision), the specification (Revision field, Clearing an error counter), the revision's locked limits and sign-off configuration, its patches and the make targets. The results come from the revision's flow runs and its whole sign-off (run record "Low-power revision").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - L1
+     - The compact derivative's two layouts of one 50,051-cell netlist gave 49.75 and 48.95 mW with 1,229 and 982 tree buffers, 0.80 mW apart against a saving of 1.45 mW. A revision that saves 1.45 mW in logic but lands in the larger tree form reads 48.30 mW and fails 47.5 mW.
+     - high
+     - The revision fixes the tree's leaves by settings of its own (cluster size 32, slew aim 60 ps), rebuilds the compact derivative's unchanged netlist with them as the baseline, reports the tree buffer count and clock power in every run, and aims at 46.70 mW.
+     - Flow run lowpower-baseline and every trial's tree figures (``make power-breakdown``).
+     - pass for the rebuild and the reporting: the baseline gave 48.64 mW with 935 tree cells, and every trial's tree figures are in the run record. The aim of 46.70 mW is missed: the revision gives 47.16 mW with 1,092 tree cells (listed in the README)
+   * - L2
+     - The draft limits locked mode, corner and macro figures, but the configuration could still choose another bench run or a window, and a directed case added to the workload run would dilute it: 2,000 idle cycles in a run of about 12,000 at half the logic's power lower the average by about 1.15 mW.
+     - medium
+     - The limits lock the workload run by name, the window is the whole run, the revision's bench patch adds nothing to the workload run, and the run record gives sign-off's workload_ns for both parts.
+     - Sign-off's power check, its workload_ns against the compact derivative's; the bench patch's hunks.
+     - pass: workload_ns 84,574.875 in both parts' sign-off (``make workload-window``); the bench patch has one hunk, the BLOCK_ID value
+   * - L3
+     - The core less macros is 17,774.7 um2, and the compact derivative's 9,975 um2 is 56.12%, so half a point below allows only 110 um2 to go. The measures remove about that much, and a smaller tree more.
+     - medium
+     - The outline stays the compact derivative's. ``make REVISION=lowpower check-final`` holds the routed layout to at most 56.5% and gives a figure under 55.5% with its cause, and cells are never added to raise it. ``make check-final-fails`` shows the check failing on a low figure without a cause and on a figure over its window.
+     - ``make REVISION=lowpower check-final``; ``make check-final-fails``.
+     - pass: 56.1% on the final layout; the third trial's 56.7% failed the check and was not taken
+   * - L4
+     - A gate whose registers also keep a recirculating hold turns each drawn enable mutant into a survivor, and two more survivors fail the bar of 26 of 30.
+     - medium
+     - Every new gated group holds by its gate alone, with the reset in its enable. The scheduler's deficit, whose only exact enable is a decision of the pick loop, stays ungated rather than keeping a hold behind a gate.
+     - Sign-off's mutants on the revision's RTL.
+     - pass: 28 of 30 and 19 of 20; one survivor in added logic (a gate's reset term), which no test at the ports can see (run record)
+   * - L5
+     - The plan took the macros as 35.15 mW, but 8 x 4 + 2 x 1.5 = 35.00 mW, and sign-off's macro_power_mw includes about 0.15 mW of switching at the macro pins, which the logic drives.
+     - low
+     - The plan counts 35.00 mW as fixed and 13.95 mW as recoverable, and lists holding an idle bank's address and data stable among the measures.
+     - The breakdown's macro_power_mw against 35.00 mW.
+     - pass: macro_power_mw 35.18 mW against 35.00 mW, so 0.18 mW of switching at the macro pins
+   * - P1
+     - Every register clears synchronously, and a reset reaches a gated register only through its gate. A per-queue gate enabled by registered events alone stays shut through a reset that follows those events, so a queue's pending count and head index survive the reset.
+     - high
+     - Every new enable includes the synchronized reset (``!rst_n``), which is a register and keeps the loop rule.
+     - The testbench's core_reset run on the revision's RTL; the port comparison's core_reset run; the four-state test on the revision.
+     - pass: bench 16 of 16 items; core_reset run equal to the compact derivative's at 41,232 edges; four-state pass
+   * - P2
+     - A gated register's clock arrives after its gate, so the paths that start at a newly gated group lose that time. The baseline's worst path already launched from a gated configuration register 49 ps late, and the pick loop's worst path starts at the pending counts.
+     - medium
+     - The plan names the cost, and every trial is timed by group at global route and on the final layout, loops and clock-gate enables included.
+     - ``make REVISION=lowpower group-paths``; ``make REVISION=lowpower loop-paths``; sign-off's setup at SS.
+     - pass: pick loop +48.9 ps at global route (from a pending count), +44.3 ps on the final layout; sign-off setup +37.9 ps
+   * - P3
+     - The aim was given as about 2.2 mW against the baseline in one place and 1.9 mW in another. For the goal to hold in either tree form, the good form must reach 47.50 less 0.80 = 46.70 mW.
+     - medium
+     - The plan states the aim once, at most 46.70 mW on sign-off's power check, and calls the measures' predictions upper bounds.
+     - Sign-off's power check on each trial, with its tree buffer count.
+     - open: 47.16 mW against the aim of 46.70 mW after three further attempts; the goal of 47.5 mW holds
+   * - P4
+     - The interface leaves the order between ports and between DWRR queues free, so a gating error that delays one pending-count update by a cycle changes the dequeue sequence legally and passes the testbench, while the revision no longer behaves as the part whose slot it takes.
+     - medium
+     - ``make port-compare`` runs the testbench's twelve runs on the compact derivative's and the revision's RTL, traces every port at every clock edge, and requires equal traces except for the BLOCK_ID read value. ``make port-compare-fails`` shows it failing on a copy whose port round robin turns the other way, which the testbench alone passes.
+     - ``make port-compare``; ``make port-compare-fails``.
+     - pass: 12 runs, 549,858 edges, 98 BLOCK_ID reads the only difference; the failing case fails
+   * - P5
+     - The specification's Revision field table stopped at 0x0B1004 and its counter-clear rule named the revisions up to the compact derivative, so the bench patch's 0x0B1005 had nothing to be checked against.
+     - low
+     - The specification gains the revision's row (0x0B1005, a new mask set, RO and WC, die 192.672 x 129.6 um), says that the compact derivative's behaviour holds for it except for BLOCK_ID, and names it in the counter-clear rule. The hand-off writes the revision's own timing models and pin table, and the integration notes give its power.
+     - The testbench's BLOCK_ID read and counter-clear cases on the revision; ``make REVISION=lowpower handoff``.
+     - pass: the BLOCK_ID reads of the bench pass on the revision; the hand-off runs in the release run

@@ -1,7 +1,7 @@
 Balingen-MMU integration
 ========================
 
-Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement, and in a compact derivative of the ECN revision with an outline and pin placement of its own. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement, and in a compact derivative of the ECN revision with an outline and pin placement of its own, whose slot a low-power revision takes. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
 
 Views
 -----
@@ -353,6 +353,10 @@ The three revisions and the 1 GHz grade share the port list, the outline and eve
      - all layers, a mask set of its own
      - 0x0B1004
      - a configuration write clears the counter, in the RTL
+   * - low-power revision
+     - all layers, a mask set of its own
+     - 0x0B1005
+     - a configuration write clears the counter, in the RTL
 
 The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
 
@@ -380,8 +384,11 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
    * - compact derivative
      - ``make REVISION=compact gds``, which applies the patches in eco/metal_fix, eco/ecn and then eco/compact to a copy of the sources in build/compact/source, then ``make REVISION=compact handoff``
      - build/compact/handoff
+   * - low-power revision
+     - ``make REVISION=lowpower gds``, which applies the patches in eco/metal_fix, eco/ecn and then eco/lowpower to a copy of the sources in build/lowpower/source, then ``make REVISION=lowpower handoff``
+     - build/lowpower/handoff
 
-``make handoff`` without a revision writes and reads back all five, and fails if any revision's pins differ from release 1.0's. The compact derivative's pins are compared with release 1.0's by name, direction, edge, layer and order, and with its own committed pin table by position. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
+``make handoff`` without a revision writes and reads back all six, and fails if any revision's pins differ from release 1.0's. The compact derivative's and the low-power revision's pins are compared with release 1.0's by name, direction, edge, layer and order, and with the derivative's committed pin table by position. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
 
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
@@ -487,6 +494,39 @@ The derivative has the ECN revision's function, ports, clocks, resets, constrain
      - 0x0B1004
 
 Every pin has the ECN revision's edge, layer and place in the order along its edge, so the wiring to the neighbours keeps its order, but every position is new: take the positions from the derivative's own pin table or abstract. The figures are from the derivative's final layout, flow run compact-2 (run record "Compact derivative"): the arrivals and the minimum period from its hand-off views, power, current and IR drop from its whole sign-off.
+
+The low-power revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power revision takes the compact derivative's slot. Its outline, pins, function, clocks, resets, constraints and scan chains are the derivative's, and its ports behave as the derivative's cycle for cycle (``make port-compare``), so the derivative's pin table, abstract and budgets serve it. Its views are written from its own layout, as every revision's are, and take the place of the derivative's. For the level above only its power and current and BLOCK_ID differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - compact derivative
+     - low-power revision
+   * - power at TT on the workload (macros at the specification's 35.00 mW)
+     - 48.95 mW
+     - 47.16 mW
+   * - supply current at 0.7 V on the workload
+     - 70 mA
+     - 67 mA
+   * - power at TT with the clocks running and no traffic after reset
+     - 42.55 mW (cells 7.55 mW)
+     - 40.40 mW (cells 5.40 mW)
+   * - supply current at 0.7 V, no traffic
+     - 61 mA
+     - 58 mA
+   * - static IR drop, VDD and VSS, on the workload
+     - 1.04% and 1.17%
+     - 1.09% and 1.14%
+   * - BLOCK_ID
+     - 0x0B1004
+     - 0x0B1005
+
+The workload figures are sign-off's, from release 1.3's run for the derivative and from the revision's whole sign-off (run record "Low-power revision"). The figures with no traffic come from ``make idle-power`` on each final netlist: a window of 2,000 core cycles, starting 1,500 cycles after both resets end, with every valid input low and deq_ready high, read at TT with the macros counted whole at the specification's figures. In that window every clock gate of both parts is shut, so what remains is the ungated part of the clock tree and the clock pins of the registers that no gate covers. The credit interface's initialization messages go out before the window and are not answered, as with a link partner that is down.
 
 Reset assertion
 ~~~~~~~~~~~~~~~

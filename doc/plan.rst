@@ -1536,6 +1536,13 @@ The baseline (flow run lowpower-baseline) laid the compact derivative's netlist 
 
 The first trial takes every measure that the breakdown justifies at once: the tree settings, the per-queue gates and the gates on idle groups. Each trial reports its tree buffer count and clock power beside its total (run record "Low-power revision").
 
+Trials
+~~~~~~
+
+The first trial (flow run lowpower-1) took the tree settings, 132 gates over 740 registers in the scheduler and 120 gates over 867 registers elsewhere. Sign-off's power check gave 47.16 mW, 1.48 mW under the baseline and 1.79 mW under release 1.3, with 2,079 registers still ungated (2.70 mW). The ungated registers' power fell by 1.93 mW, the gated registers' rose by 0.23 mW, and the tree grew from 935 to 1,092 cells, because each small gate got buffers of its own and each gate is a sink of the root's leaves (251 against 189). The deficit's 0.59 mW is the largest group left, and the loop rule keeps it.
+
+Three further attempts missed the aim. Downsizing at global route with 20 ps of setup margin kept (flow run lowpower-2) resized no cell and moved power by 0.003 mW. Two other leaf settings, judged at the tree stage on the same placement, built 1,109 and 1,650 buffers against 1,041. Gates on the error counters and the limits' settings pipeline (flow run lowpower-3) changed synthesis enough that the tree took its larger form (1,507 buffers) and the routed area came to 56.7%, over the revision's 56.5%, although its power was 46.96 mW. The revision is therefore trial 1, at 47.16 mW against the goal of 47.5 mW and the aim of 46.70 mW. Its ECO stage pads the hold ends under 8 ps, which resized one cell on a scan input's path (3.6 ps before, 8.4 ps after, in the flow's report).
+
 Hazards
 -------
 

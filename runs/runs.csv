@@ -53,3 +53,7 @@ release-1.3-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release
 release-1.3-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit ab4d163; DEF identical to release 1.2's; SIGNOFF PASS under the release bars, setup +35.9 ps, hold +9.0 ps"
 release-1.3-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit ab4d163; DEF identical to release 1.2's; SIGNOFF PASS under the release bars at 1,000 ps, setup +28.4 ps, hold +10.1 ps"
 release-1.3-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"release run of commit ab4d163; DEF identical to compact-2's; SIGNOFF PASS under the release bars, setup +48.5 ps, hold +6.5 ps"
+lowpower-baseline,50061,final,188.4x125.3,11.9,0.0,6.2,0,0,9890,55.6,"compact derivative's netlist with the revision's tree leaves (cluster 32, slew aim 60 ps); 935 tree cells; power 48.64 mW"
+lowpower-1,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,"patches 03 and 04, 252 new clock gates; hold 3.6 ps before the ECO padded ends under 8 ps (one cell resized); power 47.16 mW; SIGNOFF PASS with --record on e5b7027"
+lowpower-2,50186,final,188.4x125.3,28.8,0.0,7.0,0,0,9960,56.0,"lowpower-1 with downsizing at global route (20 ps margin): no cell resized, 225 cones rebuilt; power 47.15 mW; not taken"
+lowpower-3,49492,final,188.4x125.3,21.0,0.0,7.7,0,0,10073,56.7,"adds counter and limit gates (runs/trials); 1,507 tree buffers on core_clk; power 46.96 mW; fails the 56.5% utilization check; not taken"

@@ -63,6 +63,22 @@ balingen_mmu_ecn,setup_slack_ns,0.035869
 balingen_mmu_ecn,synth_cells,50153
 balingen_mmu_ecn,timed_endpoints,72484
 balingen_mmu_ecn,wire_length_um,444109
+balingen_mmu_lowpower,bench_dequeue_per_kcycle,1000
+balingen_mmu_lowpower,bench_enqueue_per_kcycle,1000
+balingen_mmu_lowpower,bench_rsp_latency_max,3
+balingen_mmu_lowpower,cell_area_um2,9859.77
+balingen_mmu_lowpower,core_area_um2,23596.7
+balingen_mmu_lowpower,die_area_um2,24970.3
+balingen_mmu_lowpower,excepted_endpoints,29478
+balingen_mmu_lowpower,exceptions,11
+balingen_mmu_lowpower,hold_slack_ns,0.007635
+balingen_mmu_lowpower,max_delays_ns,11.111
+balingen_mmu_lowpower,period_ns,1.111
+balingen_mmu_lowpower,power_mw,47.1561
+balingen_mmu_lowpower,setup_slack_ns,0.037874
+balingen_mmu_lowpower,synth_cells,50186
+balingen_mmu_lowpower,timed_endpoints,73285
+balingen_mmu_lowpower,wire_length_um,458502
 balingen_mmu_metal_fix,bench_dequeue_per_kcycle,1000
 balingen_mmu_metal_fix,bench_enqueue_per_kcycle,1000
 balingen_mmu_metal_fix,bench_rsp_latency_max,3

@@ -183,3 +183,10 @@ The first line is the read of queue 2 that met queue 1's displaced drop (65 byte
 The ECN revision's mutant check (``signoff run signoff/balingen_mmu_ecn.toml --only mutants``, 4 threads, 10 minutes) was run on the new bench. It now catches this mutant in the statistics run. Leaving out the mutants found equivalent, 20 of 20 in the control draw and 28 of 30 in the full draw are caught. The two survivors are mutants 8 and 29 above, which the ECN draw numbers 9 and 30.
 
 The case adds about 390 cycles to the statistics run, 0.43 us of simulated time and 0.2% of the base bench's total. The sign-off's simulation time (``rtl_simulation_s``) was measured while the machine was loaded beyond its 15 cores, so it varied by more than the case costs. Run back to back, the base bench gave 16.8 s and 15.4 s before and 17.2 s and 18.9 s after, and the ECN bench gave 29.7 s and 29.0 s before and 31.4 s and 27.4 s after. The sign-offs with ``--only design,bench`` gave 18.0 s for the base revision and 35.7 s for the ECN revision, the latter at the heaviest load.
+
+Low-power revision
+------------------
+
+The low-power revision's whole sign-off with ``--record`` (commit e5b7027) drew its own mutants on the revision's RTL. In the full draw 28 of 30 are caught, and the two survivors are the two that survive in every configuration: the E1 gate's reset term (mmu_ingress.sv line 164) and queue 15's blocked-bank test (mmu_queue_head.sv line 102). One mutant was set aside (a pending flag stuck at 1 in the drop statistics' increment gate enable). In the control draw 19 of 20 are caught, against a bar of 14.
+
+The control draw's survivor, mutant 107, inverts the reset term in the enable of a lossless VC use gate that the revision adds (mmu_admission.sv line 484), so the gate opens in every cycle out of reset and follows its registered enable in reset. The use counts behind it load their next value from the reserve and headroom entries, so a gate held open loads the same value that the exact enable would. In reset, the registered enable (``used_enable``, set by the synchronized reset) is 1 from the first edge of the reset, and the synchronized reset lasts at least two edges, so the counts still load their reset value at the second. No stimulus at the ports can shorten the synchronized reset, so no test at the ports can tell the mutant apart, and the bench patch adds no case for it.
