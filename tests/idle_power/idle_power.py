@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scan_shift"))
-from scan_shift import read_cell_ports, read_netlist, write_vt_wrappers  # noqa: E402
+from scan_shift import read_cell_models, read_netlist, write_vt_wrappers  # noqa: E402
 
 
 def main():
@@ -26,12 +26,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     bench = Path(__file__).with_name("idle_power_tb.sv")
 
-    # Read the cell models, with the physical cells as empty modules
-    model_files = sorted(Path(args.cell_models).glob("asap7sc7p5t_*.v"))
-    if not model_files or not (Path(args.cell_models) / "empty.v").exists():
-        sys.exit(f"idle_power: FAIL, no cell models in {args.cell_models}")
-    model_files.append(Path(args.cell_models) / "empty.v")
-    cells = read_cell_ports(model_files)
+    # Read the cell models
+    model_files, cells = read_cell_models(args.cell_models, "idle_power")
     print(f"idle_power: {len(cells)} cell models, reading {args.netlist}")
     instances, _, _ = read_netlist(args.netlist)
     print(f"idle_power: {len(instances)} instances")

@@ -29,6 +29,15 @@ def read_cell_ports(model_files):
     return cells
 
 
+def read_cell_models(folder, tag):
+    """The kit's cell models, with the physical cells (taps, fill, decaps) as empty modules."""
+    model_files = sorted(Path(folder).glob("asap7sc7p5t_*.v"))
+    if not model_files or not (Path(folder) / "empty.v").exists():
+        sys.exit(f"{tag}: FAIL, no cell models in {folder}")
+    model_files.append(Path(folder) / "empty.v")
+    return model_files, read_cell_ports(model_files)
+
+
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     return re.sub(r"//[^\n]*", "", text)
@@ -190,12 +199,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     bench = Path(__file__).with_name("scan_shift_tb.sv")
 
-    # Read the cell models, taking the physical cells without logic (taps, fill, decaps) as empty modules
-    model_files = sorted(Path(args.cell_models).glob("asap7sc7p5t_*.v"))
-    if not model_files or not (Path(args.cell_models) / "empty.v").exists():
-        sys.exit(f"scan_shift: no cell models in {args.cell_models}")
-    model_files.append(Path(args.cell_models) / "empty.v")
-    cells = read_cell_ports(model_files)
+    # Read the cell models
+    model_files, cells = read_cell_models(args.cell_models, "scan_shift")
     print(f"scan_shift: {len(cells)} cell models, reading {args.netlist}")
     instances, assigns, widths = read_netlist(args.netlist)
     print(f"scan_shift: {len(instances)} instances, "
