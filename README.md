@@ -42,6 +42,20 @@ The three revisions, the 1 GHz grade and the compact derivative were built from 
 | spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | 17 islands; 32.4 um | 17 islands; 32.0 um | `flow/spare_reach.py` |
 | ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | loops +67.3 and +83.4 ps, ramp +49.7 ps, mark +138.9 ps at SS; no ECN register reaches a loop register | loops +56.8 and +44.3 ps, ramp +28.2 ps, mark +99.2 ps at SS; no ECN register reaches a loop register | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower` |
 
+The low-power revision's power on the workload against the compact derivative's, by cell class (`make power-breakdown`, `runs/power_breakdown_compact.rst` from the release 1.3 run and `runs/power_breakdown_lowpower.rst` from the revision's sign-off on commit e5b7027; the macros' own 35.00 mW left out):
+
+| Cell class | Compact: cells | mW | Low-power: cells | mW |
+| --- | --- | --- | --- | --- |
+| registers ungated | 3,845 | 4.643 | 2,079 | 2.699 |
+| clock tree buffers | 994 | 3.601 | 1,092 | 3.371 |
+| combinational cells | 36,068 | 2.378 | 35,588 | 2.347 |
+| registers behind a gate | 10,139 | 1.705 | 11,914 | 1.938 |
+| repair buffers | 4,456 | 1.182 | 4,163 | 1.178 |
+| clock gates | 358 | 0.151 | 610 | 0.266 |
+| hold buffers | 3,500 | 0.135 | 3,490 | 0.181 |
+| switching at the macro pins | 10 | 0.153 | 10 | 0.176 |
+| logic in all | | 13.949 | | 12.156 |
+
 ## Status
 
 All five configurations are signed off: in the release 1.3 run of commit ab4d163 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change` and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions and the 1 GHz grade in that run are identical to release 1.2's (`make released-layouts`). Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
@@ -90,7 +104,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade and the compact derivative, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the derivative's step it has 15 steps. In a fresh clone of commit dbdb57c with an empty HOME it passed all 15 in 12.5 minutes on an otherwise idle machine, of which the derivative's step took 41 s, and in a fresh clone of commit 0712480 it passed all 15 in 24.7 minutes at the lowest scheduling priority beside a whole sign-off of the derivative. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision, compares the low-power revision's ports with the compact derivative's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
