@@ -531,7 +531,7 @@ The workload figures are sign-off's, from release 1.3's run for the derivative a
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run:
+enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run, and the low-power revision's from its signed-off layout of commit e5b7027:
 
 .. list-table::
    :header-rows: 1
@@ -603,6 +603,18 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - 149.4 ps
      - 431.0 ps
      - +129.1 ps
+   * - low-power revision
+     - core_rst_n to deq_valid
+     - 542.5 ps
+     - 283.0 ps
+     - 611.0 ps
+     - +68.5 ps
+   * - low-power revision
+     - mac_rst_n to crd_out_valid
+     - 268.3 ps
+     - 133.7 ps
+     - 431.0 ps
+     - +162.7 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 
@@ -612,6 +624,8 @@ Known weaknesses
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
 * The compact derivative has 6.5 ps of hold margin at FF at sign-off, the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
+* The low-power revision has 7.6 ps of hold margin at FF at sign-off. Before its ECO padded the ends under 8 ps, its worst hold end was scan_in[6] to a scan input inside the block, with the minimum input delay at 0 ps.
+* The low-power revision's power on the workload, 47.16 mW, is 0.34 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
 * The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps (section Reset assertion).
 * Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.
