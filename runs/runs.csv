@@ -57,3 +57,9 @@ lowpower-baseline,50061,final,188.4x125.3,11.9,0.0,6.2,0,0,9890,55.6,"compact de
 lowpower-1,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,"patches 03 and 04, 252 new clock gates; hold 3.6 ps before the ECO padded ends under 8 ps (one cell resized); power 47.16 mW; SIGNOFF PASS with --record on e5b7027"
 lowpower-2,50186,final,188.4x125.3,28.8,0.0,7.0,0,0,9960,56.0,"lowpower-1 with downsizing at global route (20 ps margin): no cell resized, 225 cones rebuilt; power 47.15 mW; not taken"
 lowpower-3,49492,final,188.4x125.3,21.0,0.0,7.7,0,0,10073,56.7,"adds counter and limit gates (runs/trials); 1,507 tree buffers on core_clk; power 46.96 mW; fails the 56.5% utilization check; not taken"
+release-1.4-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,"release run of commit af0df71 from an empty build folder; DEF identical to release 1.3's; SIGNOFF PASS under the release bars"
+release-1.4-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars"
+release-1.4-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars"
+release-1.4-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars at 1,000 ps"
+release-1.4-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars"
+release-1.4-lowpower,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,"release run of commit af0df71; DEF identical to lowpower-1 with its ECO (e5b7027); SIGNOFF PASS under the release bars, 47.16 mW, setup +37.9 ps, hold +7.6 ps"

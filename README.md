@@ -17,7 +17,7 @@ The compact derivative's routed layout and its congestion at global route are in
 
 ## Targets and results
 
-The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027, which ended in SIGNOFF PASS (run record "Low-power revision"), and from the project's checks on that layout; the release 1.4 run, which builds all six configurations again, had not been made when these figures were written. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
+The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -58,9 +58,9 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
-All five configurations are signed off: in the release 1.3 run of commit ab4d163 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change` and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions and the 1 GHz grade in that run are identical to release 1.2's (`make released-layouts`). Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+All six configurations are signed off: in the release 1.4 run of commit af0df71 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the low-power revision's workload window, power breakdown and idle power, and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative in that run are identical to release 1.3's (`make released-layouts`), so the figures in the table above, from the release 1.3 run, still hold for them. Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
 
-Release 1.4, the low-power revision, is in progress (plan, section Low-power revision; run record "Low-power revision"). The revision is the compact derivative's function, outline and pins with BLOCK_ID 0x0B1005 and 1,607 more registers behind 252 new clock gates, each enabled from registers with the reset in its enable and holding by its gate alone. Its whole sign-off passed at 47.16 mW on the locked workload run against the goal of 47.5 mW and the derivative's 48.95 mW, with +37.9 ps of setup and +7.6 ps of hold, in the derivative's outline at 56.1% and with its pins, pin order and outline frozen. Its ports equal the derivative's at every clock edge of the twelve bench runs (`make port-compare`), and `make source-change` names each of its 51 power changes with the breakdown line that calls for it. The plan's section was reviewed twice (design review L1 to L5 and P1 to P5). The release run of all six configurations from a clean checkout is the step that remains; until it has passed, release 1.3 is the latest release and the revision is not released.
+Release 1.4 adds the low-power revision (plan, section Low-power revision; run records "Low-power revision" and "Release 1.4"). `make signoff RELEASE=1` in a fresh clone of commit af0df71 with an empty build folder and HOME built and signed off all six configurations, each in SIGNOFF PASS under the release bars, with all 78 steps passing in 175 minutes; the five released configurations' final DEFs are identical to release 1.3's (`make released-layouts`). The revision is the compact derivative's function, outline and pins with BLOCK_ID 0x0B1005 and 1,607 more registers behind 252 new clock gates, each enabled from registers with the reset in its enable and holding by its gate alone. Its whole sign-off passed at 47.16 mW on the locked workload run against the goal of 47.5 mW and the derivative's 48.95 mW, with +37.9 ps of setup and +7.6 ps of hold, in the derivative's outline at 56.1% and with its pins, pin order and outline frozen. Its ports equal the derivative's at every clock edge of the twelve bench runs (`make port-compare`), and `make source-change` names each of its 51 power changes with the breakdown line that calls for it. The plan's section was reviewed twice (design review L1 to L5 and P1 to P5).
 
 Release 1.3 adds the compact derivative: the ECN revision's function at 900 MHz in an outline of its own drawn for 56% utilization, BLOCK_ID 0x0B1004 (plan, section Compact derivative). The outline was drawn first from the ECN revision's routed cell area and then again from the derivative's own (9,942 um2 in its first trial), to a core of 188.352 x 125.28 um and a die of 192.672 x 129.6 um, 3.2% smaller than the shared outline's. The routed layout fills it to 56.1% with no floorplan or placement fix: global routing left no edge short of tracks, and setup closed at +48.5 ps at SS. Every pin keeps release 1.0's edge, layer and order, at new positions that the derivative's own pin table holds. Its RTL is the ECN revision's with the revision constant changed, which `make source-change` shows, and its bench patch sets only the ECN model's BLOCK_ID. The plan's section was reviewed twice (design review C1 to C3 and D1 to D3). Every configuration's reset assertion paths to the outputs that a reset clears are now timed at SS and FF (`make reset-paths`; integration notes, section Reset assertion).
 
@@ -93,6 +93,7 @@ Open, and weaknesses found:
 | 1.1 | 78cabd3 (records in the commits that follow it) | ECO readiness in both revisions (spare islands, revision bits), the metal-fix revision made in metal alone on the base layout, the ECN revision with the counter clear, hand-off of all three against release 1.0's pin table |
 | 1.2 | 622e8c9 (records in the commits that follow it) | the 1 GHz speed grade (design revision 3) in the same outline and pins, signed off with its hand-off views; the three released layouts rebuilt identical to release 1.1's |
 | 1.3 | ab4d163 (records in the commits that follow it) | the compact derivative (design revision 4) in an outline of its own at 56% utilization, signed off with its hand-off views and its own pin table; reset assertion paths timed on every configuration; the four released layouts rebuilt identical to release 1.2's |
+| 1.4 | af0df71 (records in the commits that follow it) | the low-power revision (design revision 5) in the compact derivative's slot at 47.16 mW against 48.95 mW, signed off with its hand-off views; its ports equal the derivative's cycle for cycle; the five released layouts rebuilt identical to release 1.3's |
 
 Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag.
 
