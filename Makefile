@@ -8,7 +8,7 @@ BUILD ?= build
 # Revision: base; metal_fix, the base's sources with the patches in eco/metal_fix, laid out by a
 # metal-only ECO on the base's final layout; or ecn, with eco/metal_fix and then eco/ecn applied
 REVISION ?= base
-REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter lowpower,$(REVISION)),eco/metal_fix eco/ecn eco/lowpower,$(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION))))
+REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/metal_fix eco/ecn eco/compact,$(if $(filter lowpower,$(REVISION)),eco/metal_fix eco/ecn eco/lowpower,$(if $(filter ecc,$(REVISION)),eco/metal_fix eco/ecn eco/lowpower eco/ecc,$(if $(filter ecn 1ghz,$(REVISION)),eco/metal_fix eco/$(REVISION),eco/$(REVISION)))))
 
 # The low-power revision: the ECN revision's function with eco/lowpower on top (revision 5), laid out
 # afresh at 900 MHz in the compact derivative's outline and pins, with a clock tree of its own form.
@@ -37,6 +37,10 @@ SIGNOFF_CONFIG := signoff/balingen_mmu_$(REVISION).toml
 LAYOUT_PICTURE := doc/layout_$(REVISION).png
 CONGESTION_PICTURE := doc/congestion_$(REVISION).png
 endif
+
+# The ECC derivative builds each descriptor bank from two half-row macros
+BANK_MACRO := $(if $(filter ecc,$(REVISION)),fakeram7_256x34,fakeram_256x64)
+MACRO_MODELS = tb/macros/$(BANK_MACRO).sv tb/macros/fakeregfile_32x46.sv
 
 SYNTH_DIR := $(REVISION_DIR)/synth
 FLOW_DIR := $(REVISION_DIR)/flow
@@ -366,7 +370,7 @@ equivalence-fails:
 	grep -q "FAIL, not equivalent" $(CASES)/equivalence/run.log || { echo "missed: not equivalent"; exit 1; }
 
 # Four-state reset simulation of the RTL; only the clock gate's and tie cells' models come from the kit
-FOUR_STATE_SOURCES = $(RTL_FILES) tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv \
+FOUR_STATE_SOURCES = $(RTL_FILES) $(MACRO_MODELS) \
   tests/four_state/four_state_tb.sv
 
 FOUR_STATE_CELLS = --cells $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -389,7 +393,7 @@ four-state-fails:
 # Scan shift through every chain of the final netlist
 SCAN_NETLIST ?= $(FINAL)/6_final.v
 SCAN_SHIFT = python3 tests/scan_shift/scan_shift.py --simulator tools/simulate.sh --cell-models $(CELL_MODELS) \
-  --macros tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv
+  --macros $(MACRO_MODELS)
 
 scan-shift:
 	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --out $(BUILD)/scan_shift
@@ -478,7 +482,7 @@ lint:
 	python3 tests/cell_stubs.py $(foreach lib,$(LINT_CELL_LIBS),--lib $(lib)) --cell ICGx1_ASAP7_75t_R \
 	  --cell TIEHIx1_ASAP7_75t_R --cell TIELOx1_ASAP7_75t_R --out $(LINT_DIR)/cells.v
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module balingen_mmu $(RTL_FILES) \
-	  tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv $(LINT_DIR)/cells.v
+	  $(MACRO_MODELS) $(LINT_DIR)/cells.v
 	@echo "lint: PASS"
 
 # The bench as sign-off runs it
@@ -494,7 +498,8 @@ model-tools:
 model model-counterexample: | model-tools
 
 # The macros' timing views with their own power set to zero, for the power check
-MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
 views:
 	python3 flow/macro_power_views.py $(foreach lib,$(MACRO_LIBS),--lib $(lib)) --out $(BUILD)/views
@@ -809,7 +814,7 @@ IDLE_POWER_VCD = $(IDLE_POWER_OUT)/idle.vcd
 IDLE_POWER_CASES = $(IDLE_POWER_OUT)/cases
 
 IDLE_POWER_SIMULATE = python3 tests/idle_power/idle_power.py --simulator tools/simulate.sh --cell-models $(CELL_MODELS) \
-  --macros tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_32x46.sv --netlist $(FINAL)/6_final.v \
+  --macros $(MACRO_MODELS) --netlist $(FINAL)/6_final.v \
   --settle $(IDLE_POWER_SETTLE) --window $(IDLE_POWER_CYCLES) $(if $(CORE_PERIOD_PS),--core-period-ps $(CORE_PERIOD_PS)) \
   --out $(IDLE_POWER_OUT)
 

@@ -303,7 +303,7 @@ Dequeue (deq_data)
 
 Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets dequeued and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified; over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet of its quantum's share.
 
-The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark. A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
+The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
 
 Release (rel_data)
 ------------------
@@ -629,15 +629,225 @@ BLOCK_ID bits 7:0 tell every revision and metal stepping apart. Bits 3:0 number 
      - 0x0B1005
      - RO, WC
      - 192.672 x 129.6
+   * - ECC derivative
+     - all layers, a new mask set
+     - 0x0B1006
+     - RO, WC
+     - 195.696 x 131.76
 
 The compact derivative (design revision 4) is the ECN revision's function at 900 MHz in an outline of its own, drawn for 56% utilization, with its core 2.16 um inside the die on every side. Its pins keep the edges, layers and order of the other revisions at new positions. Wherever this document names the ECN revision, it holds for the compact derivative too, except for the value of BLOCK_ID.
 
 The low-power revision (design revision 5) is the compact derivative's function, outline and pins at lower power. It behaves at its ports exactly as the compact derivative does, cycle for cycle, except for the value of BLOCK_ID, so whatever this document says of the compact derivative holds for it too. Only its power and current differ at the level above.
 
+ECC derivative
+--------------
+
+The ECC derivative (design revision 6) is the low-power revision's function, with a single-error-correcting, double-error-detecting (SECDED) code on every word of the descriptor store, in release 1.0's outline and pins at 900 MHz. With no error in the store it behaves at its ports exactly as the low-power revision does, cycle for cycle, except for reads of BLOCK_ID and of the registers below. Wherever this document names the low-power revision, it holds for the ECC derivative too.
+
+Words and codes
+~~~~~~~~~~~~~~~
+
+Each bank row has 68 bits, held by two macros of 34 bits that share address, enable and write (row bits 33:0 in the west half, 67:34 in the east half). A row holds either a descriptor word, while its index is in a queue, or a link word, while its index is on its bank's free list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row bits
+     - Descriptor word
+     - Link word
+   * - 67
+     - 0
+     - 0
+   * - 66:64
+     - check bits 7:5
+     - 0
+   * - 63:59
+     - check bits 4:0
+     - link check bits 4:0
+   * - 58
+     - mark
+     - 0
+   * - 57:56
+     - source_port
+     - 0
+   * - 55:54
+     - charge
+     - 0
+   * - 53:43
+     - next (index of the queue's next descriptor)
+     - next free index (link bits 10:0)
+   * - 42:29
+     - length
+     - 0
+   * - 28:13
+     - pointer
+     - 0
+   * - 12:0
+     - tag
+     - 0
+
+The descriptor code covers the 59 data bits (row bits 58:0) with 8 check bits, and the link code covers the 11 link bits with 5 check bits. Each check bit is the XOR of the data bits that its row lists. Every data bit enters an odd number of check bits (three, or five for data bits 58:56 and link bit 10), and no two data bits enter the same set. The tables are printed by ``tests/ecc_codes.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor check bit
+     - XOR of data bits
+   * - 0
+     - 58:56, 50, 45, 41, 38, 36:35, 30, 26, 23, 21:20, 16, 13, 11:10, 7, 5:4, 2:0 (24 bits)
+   * - 1
+     - 58:56, 51, 46, 42, 39, 37, 35, 31, 27, 24, 22, 20, 17, 14, 12, 10, 8, 6, 4:3, 1:0 (24 bits)
+   * - 2
+     - 58:56, 52, 47, 43, 40, 37:36, 32, 28, 25, 22:21, 18, 15, 12:11, 9, 6:5, 3:2, 0 (24 bits)
+   * - 3
+     - 57:56, 53, 48, 44, 40:38, 33, 29, 25:23, 19, 15:13, 9:7, 3:1 (23 bits)
+   * - 4
+     - 58, 56, 54, 49, 44:41, 34, 29:26, 19:16, 9:4 (23 bits)
+   * - 5
+     - 58:57, 55, 49:45, 34:30, 19:10 (23 bits)
+   * - 6
+     - 55:50, 34:20 (21 bits)
+   * - 7
+     - 55:35 (21 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link check bit
+     - XOR of link bits
+   * - 0
+     - 10, 7, 5:4, 2:0 (7 bits)
+   * - 1
+     - 10, 8, 6, 4:3, 1:0 (7 bits)
+   * - 2
+     - 10:9, 6:5, 3:2, 0 (7 bits)
+   * - 3
+     - 10:7, 3:1 (7 bits)
+   * - 4
+     - 10:4 (7 bits)
+
+A word is encoded where it is made: the enqueue's descriptor before it is posted, and a release's link word before it enters the bank's write queue. The write queues hold the check bits, so a word answered from a write queue is checked like one read from the macro. On a read the syndrome is the stored check bits XOR the check bits computed from the data bits read. The syndrome decides the outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - 0
+     - no error
+   * - equal to a data bit's column (the set of check bits it enters)
+     - corrected: that data bit is inverted
+   * - one bit set
+     - corrected: a check bit was wrong, the data bits are used as read
+   * - any other value
+     - uncorrected: the data bits are used as read
+
+Reads
+~~~~~
+
+Two kinds of read use a stored word, and each word is used at most once after it is written, so a corrected word is never written back.
+
+A refill reads a queue's next descriptor into the scheduler's head cache. Its word is used as read in the cycle in which it returns, and is checked beside that use. When the syndrome is not 0, the queue is not eligible in the next cycle, and at the end of that cycle the corrected word (for an uncorrected error, the word as read) replaces the cached one. A refill that finds an error therefore delays its queue's next pick by one cycle, which adds one cycle to the five-cycle service interval given under Scheduling.
+
+A pop reads the head of a bank's free list and takes the link in the same cycle. The link is checked and corrected within that cycle, so a pop still takes one cycle.
+
+A refused refill uses nothing and is not checked. Row bit 67, and the unused bits of a link word, are never checked.
+
+Up to nine words are checked at one edge: a refill and a pop in each of the eight banks. The edge at which a read's word is taken into the head cache or the list head is its *return edge*, and every error that it finds is counted at the next edge.
+
+Error registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Default
+     - Meaning
+   * - 0x008
+     - ECC_CORRECTED
+     - 15:0
+     - RO, WC
+     - 0
+     - corrected errors, saturating
+   * - 0x009
+     - ECC_UNCORRECTED
+     - 15:0
+     - RO, WC
+     - 0
+     - uncorrected errors, saturating
+   * - 0x00A
+     - ECC_ERROR_WHERE
+     - 21:0
+     - RO, WC
+     - 0
+     - the held error, fields below
+   * - 0x340
+     - ECC_INJECT
+     - 18:0
+     - RW
+     - 0
+     - flips for the next word that enters a bank's write queue, fields below
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECC_ERROR_WHERE bits
+     - Field
+   * - 21
+     - valid: an error is held
+   * - 20
+     - kind: 0 corrected, 1 uncorrected
+   * - 19
+     - read: 0 refill, 1 pop
+   * - 18:16
+     - bank
+   * - 15:8
+     - row (index bits 10:3)
+   * - 7:0
+     - syndrome (a pop's link syndrome in bits 4:0, bits 7:5 then 0)
+
+At each edge each counter steps by the number of errors of its kind counted there, and stops at 0xFFFF. ECC_ERROR_WHERE takes an error when it holds none, and an uncorrected error replaces a held corrected one. It otherwise keeps what it holds. Among the errors counted at one edge, the one taken is the first in this order: uncorrected before corrected, then the refill before the pops, then the lowest bank.
+
+A configuration write to 0x008, 0x009 or 0x00A clears that register, whatever its data. A write taken at edge k clears it at edge k+2, as under Clearing an error counter, but errors counted at edge k+2 itself are not lost: the counter holds their number after that edge, and ECC_ERROR_WHERE holds the first of them. A read taken at edge k returns these registers as they stand after edge k+1. A core reset clears all four registers.
+
+Injection
+~~~~~~~~~
+
+ECC_INJECT lets a test place a flip at any bit of a chosen word from the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECC_INJECT bits
+     - Field
+   * - 18
+     - armed
+   * - 17:15
+     - bank
+   * - 14
+     - two: flip the second position as well
+   * - 13:7
+     - second row bit to flip (0 to 67)
+   * - 6:0
+     - first row bit to flip (0 to 67)
+
+A write taken at edge k sets the register at edge k+2. While it is armed, the next word (descriptor or link) that enters the chosen bank's write queue after that edge is stored with the named row bits inverted, after its check bits are formed, and the register returns to 0 at the edge at which that word enters. Positions above 67 flip nothing, and a second position equal to the first flips that bit once. A write while armed replaces the fields, and a core reset disarms it. A flip in a descriptor word is seen when the queue refills from that row, and a flip in a link word when its bank pops it. A double flip in a link word breaks the free list. Tests should place double flips only where the word used as read leaves the lists intact, such as the tag.
+
+Uncorrected errors
+~~~~~~~~~~~~~~~~~~
+
+An uncorrected word is counted and used as read. A wrong next index or link can lose the rest of a queue or free list, and the buffer cells behind it. Software that reads a nonzero ECC_UNCORRECTED should reset the port group (core_rst_n). After every core reset the free lists hand out rows that are written before they are read, so no stale word is checked.
+
+The drop and transmit counter memories have no code.
+
 Clearing an error counter
 -------------------------
 
-In the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
+In the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED, CREDIT_ERRORS or ECN_MARKED (access WC) clears that counter. The write's data is ignored, so any value clears, and its response carries zeros in bits 22:0, as for every write. The other counters and every queue keep their state, and software in service can then count on from zero without a core reset. After a clear the counter again counts up to 0xFFFF and holds there.
 
 A write taken at edge k sets the counter to 0 at edge k+2. Each counter counts an event at a fixed edge:
 
