@@ -524,6 +524,7 @@ CI_SIGNOFF_COMPACT = signoff run signoff/balingen_mmu_compact.toml --only lock,d
   --out $(BUILD)/compact/signoff_ci
 CI_SIGNOFF_LOWPOWER = signoff run signoff/balingen_mmu_lowpower.toml --only lock,design,bench \
   --out $(BUILD)/lowpower/signoff_ci
+CI_SIGNOFF_ECC = signoff run signoff/balingen_mmu_ecc.toml --only lock,design,bench --out $(BUILD)/ecc/signoff_ci
 
 ci:
 	tests/ci_steps.sh \
@@ -534,6 +535,7 @@ ci:
 	  "1ghz-function=$(MAKE) --no-print-directory REVISION=1ghz source && $(CI_SIGNOFF_1GHZ)" \
 	  "compact-function=$(MAKE) --no-print-directory REVISION=compact source && $(CI_SIGNOFF_COMPACT)" \
 	  "lowpower-function=$(MAKE) --no-print-directory REVISION=lowpower source && $(CI_SIGNOFF_LOWPOWER)" \
+	  "ecc-function=$(MAKE) --no-print-directory REVISION=ecc source && $(CI_SIGNOFF_ECC)" \
 	  "port-compare=$(MAKE) --no-print-directory port-compare" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
@@ -545,17 +547,17 @@ ci:
 	  "four-state=$(MAKE) --no-print-directory four-state" \
 	  "four-state-fails=$(MAKE) --no-print-directory four-state-fails"
 
-# Every stage of the six configurations to GDS, ECO stages included, the whole sign-off of each, the
-# project's own checks on each final layout, the hand-off views, the low-power revision's power taken
-# apart with both parts' idle power, and the released configurations' layouts compared with release
-# 1.3's. RELEASE=1 asks for the release
+# Every stage of the seven configurations to GDS, ECO stages included, the whole sign-off of each, the
+# project's own checks on each final layout, the hand-off views, the low-power revision's and the ECC
+# derivative's power taken apart with their idle power, and the released configurations' layouts
+# compared with release 1.4's. RELEASE=1 asks for the release
 # bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
 RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 # The plan's utilization and the SLVT share of the final layout. The compact derivative's outline
 # is drawn for 56%, so its routed layout must land within half a point of it.
-UTILIZATION_WITHIN := $(if $(filter compact,$(REVISION)),--within 0.5)
+UTILIZATION_WITHIN := $(if $(filter compact ecc,$(REVISION)),--within 0.5)
 
 # The low-power revision keeps the compact derivative's outline, drawn for 56%, and every power measure
 # removes area, so its routed layout is held to at most half a point over 56%, and a figure more than
@@ -609,6 +611,11 @@ signoff:
 	  $(call revision_steps,1ghz,signoff/balingen_mmu_1ghz.toml) \
 	  $(call revision_steps,compact,signoff/balingen_mmu_compact.toml) \
 	  $(call revision_steps,lowpower,signoff/balingen_mmu_lowpower.toml) \
+	  $(call revision_steps,ecc,signoff/balingen_mmu_ecc.toml) \
+	  "ecc-power-breakdown=$(MAKE) --no-print-directory REVISION=ecc power-breakdown" \
+	  "ecc-idle-power=$(MAKE) --no-print-directory REVISION=ecc idle-power" \
+	  "ecc-loop-paths=$(MAKE) --no-print-directory REVISION=ecc loop-paths" \
+	  "ecc-four-state=$(MAKE) --no-print-directory REVISION=ecc four-state" \
 	  "lowpower-workload-window=$(MAKE) --no-print-directory workload-window" \
 	  "lowpower-power-breakdown=$(MAKE) --no-print-directory REVISION=lowpower power-breakdown" \
 	  "compact-idle-power=$(MAKE) --no-print-directory REVISION=compact idle-power" \
@@ -721,7 +728,7 @@ released-layouts-fails:
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb
-	LOOP_PATHS_ECN=$(if $(filter ecn compact lowpower,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	LOOP_PATHS_ECN=$(if $(filter ecn compact lowpower ecc,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
 	grep -E "^loop paths|^FAIL|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
 
@@ -809,7 +816,7 @@ IDLE_POWER_SETTLE ?= 1500
 IDLE_POWER_MIN_SHARE ?= 90
 IDLE_POWER_VIEWS ?= $(BUILD)/views
 IDLE_POWER_LAYOUT := $(addprefix $(FINAL)/6_final.,odb spef v)
-IDLE_POWER_MACRO_LIBS = $(addprefix $(IDLE_POWER_VIEWS)/,fakeram_256x64.lib fakeregfile_32x46.lib)
+IDLE_POWER_MACRO_LIBS = $(addprefix $(IDLE_POWER_VIEWS)/,$(BANK_MACRO).lib fakeregfile_32x46.lib)
 IDLE_POWER_VCD = $(IDLE_POWER_OUT)/idle.vcd
 IDLE_POWER_CASES = $(IDLE_POWER_OUT)/cases
 
