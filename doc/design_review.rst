@@ -402,3 +402,49 @@ The revision's part of the plan was reviewed twice. Before any work on it, one r
      - The specification gains the revision's row (0x0B1005, a new mask set, RO and WC, die 192.672 x 129.6 um), says that the compact derivative's behaviour holds for it except for BLOCK_ID, and names it in the counter-clear rule. The hand-off writes the revision's own timing models and pin table, and the integration notes give its power.
      - The testbench's BLOCK_ID read and counter-clear cases on the revision; ``make REVISION=lowpower handoff``.
      - pass: the BLOCK_ID reads of the bench pass on the revision; the hand-off runs in the release run
+
+ECC derivative
+--------------
+
+The derivative's part of the plan was reviewed before any work on it: one reviewer with the requirements, the plan, the derivative's draft limits, the project's released records and RTL and the kit's macro views, reading only, reported X1 to X5 with hand estimates of delay and area. The fixes are in the plan (ECC derivative), the specification (ECC derivative), the derivative's locked limits, its patches and the make targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - X1
+     - The refill's word sets its queue's eligibility in the cycle that it returns (its length against the downstream credit, its next bank against the blocked banks), where the crossbar's worst path had +30.8 ps at global route in this outline, and a decode takes about 350 to 450 ps. Used raw, a lossless head of 4,000 B with length bit 11 flipped reads 1,952 B (8 cells) and is picked with 10 cells of credit though it sends 16. A stage for the decode makes a single backlogged queue wait six cycles and breaks the cycle-exact ports.
+     - high
+     - The refill is used as read and decoded beside it, with the syndrome registered. On a non-zero syndrome the corrected word replaces the cached one at the next edge, and a registered flag holds the queue out of the pick until then, one gate at the pick loop's eligibility input.
+     - The bench's directed length and next-bank flips on a lossless head; the pick loop's path on the final layout (``make REVISION=ecc loop-paths``).
+     - open
+   * - X2
+     - Each bank grants its own pops and loads the popped link into its list head in the same cycle, so a refill and up to eight pops return at one edge. One shared pop decoder changes enq_ready and the refills at the ports, and a two-cycle pop lets a release at the third edge link while the pop returns, so the list head is written twice and the rest of the list leaks. A full decoder in every bank is about 216 um2, which puts the derivative near 57.8%.
+     - high
+     - Each bank checks and corrects its own pops within the cycle. A link word, which carries only its 11-bit next index, takes a code of its own with 5 check bits. The area tally is 280 to 330 um2 (56.1% to 56.6%).
+     - The bench's link-word flips in every bank, popped at full rate beside releases to the same bank; ``make REVISION=ecc check-final``.
+     - open
+   * - X3
+     - The metal fix's locked bench writes every unlisted address from 0x000 to 0x33F, some with 0xFFFFFF, and then runs traffic, so an injection register at 0x008 to 0x00F arms flips that the locked model cannot predict.
+     - high
+     - ECC_INJECT is at 0x340, above every address that a locked test writes with arbitrary data. The write-to-clear registers stay at 0x008 to 0x00A, where a write clears a zero count.
+     - ``make port-compare`` (the low-power revision against the derivative over the twelve runs).
+     - open
+   * - X4
+     - 4 mW x 34/64 = 2.125 mW a macro lies below the kit's Liberty figure of 2.55 mW, so the row's power density was understated.
+     - medium
+     - A fixed part for each macro and a part for each bit, fitted through the specification's 4 mW (256x64) and 1.5 mW (32x46), gives 2.71 mW, taken as 2.75 mW and locked. The macros count 47.0 mW, the row about 5.9 W/mm2 against the 4.6 W/mm2 that its straps were sized for, so the grid over the row is derived again.
+     - IR drop on the first placed database and at sign-off.
+     - open
+   * - X5
+     - A held corrected error hides a later double-bit error, whose location the port-group reset then clears. Up to nine errors at one edge have no order, a counter that steps by one undercounts, and a clear meeting an error is not settled.
+     - medium
+     - An uncorrected error replaces a held corrected one. Within an edge the uncorrected come first, then the refill, then the lowest bank. Each counter steps by the number found. Errors counted at a clear's edge are counted after it.
+     - The bench's directed cases: two errors at one edge, a corrected then an uncorrected error, a clear at an error's edge.
+     - open
