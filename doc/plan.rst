@@ -1603,3 +1603,142 @@ Where requests meet on one counter, queue or memory word, the outcome is settled
    * - A clearing write and a counted event on the same edge (metal-fix and ECN revisions, 1 GHz grade)
      - The clear wins and the event is lost. At the west it is always an event of the request just before the write.
      - Clearing an error counter
+
+ECC derivative
+--------------
+
+The ECC derivative is the low-power revision's function (ECN marking, the counter clear and its clock gates) with a SECDED code on every word of the descriptor store, so that a single-bit upset in a bank is corrected and a double-bit upset is detected and reported. It keeps release 1.0's outline and every pin (core 191.376 x 127.44 um, die 195.696 x 131.76 um), so it drops into the slot of the base, ECN and 1 GHz parts, and it is drawn for 56% by this plan's definition. It is a new mask set with the spare islands and revision bits, design revision 6 (BLOCK_ID 0x0B1006). Every other target is the specification's and does not change: core_clk at 1.111 ns at SS with 5% OCV and 33 ps of uncertainty, hold at FF with 8 ps, mac_clk at 805.66 MHz, scan shift at 100 MHz in 12 chains, the port budgets of 445, 500 and 680 ps, clock gating throughout, signals on M1 to M7 with M8 and M9 for the supply, static IR drop of at most 2% per rail, SLVT in at most 35% of the cells, a response within five cycles, and one admission and one dequeue in every cycle. The codes, the error registers and injection are specified in *Balingen-MMU interface*, section ECC derivative.
+
+Building the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every make target takes ``REVISION=ecc``. make applies the patches in ``eco/metal_fix``, ``eco/ecn``, ``eco/lowpower`` and then ``eco/ecc`` in name order, and builds into ``build/ecc``. In ``eco/ecc`` the revision constant (8'h06) has a patch of its own, the bench patch sets the ECN model's BLOCK_ID to 0x0B1006 and adds the directed cases in a run of its own, the bank patch builds each bank from two fakeram7_256x34 macros, and the code patch adds the encoders, checks, registers and injection. The project's own simulation model of the 256x34 macro stands in for the kit's, which merges each write into the stored word and drives X while disabled.
+
+The sign-off configuration ``signoff/balingen_mmu_ecc.toml`` takes the locked limits (the cell ceiling of 106,000, the workload run in func mode at TT, 2.75 mW for each 256x34 and 1.5 mW for each 32x46, the die of at most 25,785 um2) and the 900 MHz modes. Its ``[frozen]`` table starts from the base revision's final DEF and keeps pins, pin_order and outline, and the bumps are release 1.0's feed points.
+
+Macros and their power
+~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor word holds 59 bits and its code 8 more, so a row needs 67 of the two halves' 68 bits. The halves share address, chip enable, write enable and clock, so a row is always written whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - Power (assumed)
+   * - descriptor banks, two a bank
+     - fakeram7_256x34
+     - 16
+     - 8.93 x 42.0
+     - 6,000.96
+     - 2.75 mW each, 44.0 mW
+   * - drop and transmit counters
+     - fakeregfile_32x46
+     - 2
+     - 6.08 x 16.8
+     - 204.29
+     - 1.5 mW each, 3.0 mW
+
+The specification gives no figure for the 256x34. A fixed part for each macro and a part for each bit, fitted through its two figures (4 mW for 16,384 bits, 1.5 mW for 1,472), gives 1.25 mW + 8,704 x 0.168 uW = 2.71 mW, taken as 2.75 mW (design review X4). The macros count 47.0 mW against 35.0 mW, and the bank row (142.9 x 42 um of macros) draws about 5.9 W/mm2 against the 4.6 W/mm2 that its straps were sized for.
+
+Codes and where they sit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both codes are odd-weight-column (Hsiao) codes, so a single error gives an odd syndrome and a double error an even one, and each check bit is one XOR tree. The descriptor code's widest tree has 24 data inputs (five XOR levels), the link code's 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Part
+     - Place
+     - Timing
+   * - descriptor encoder
+     - the post stage, on the descriptor and its placeholder link before the word is offered to a bank
+     - one tree of up to 24 inputs beside the offer's routing, off both loops
+   * - link encoder
+     - each bank's free list, on the list head that a release links to
+     - from registers, 7 inputs, in the cycle the link word enters the write queue
+   * - write queue check bits
+     - 8 bits in each of the 4 entries of the 8 write queues (256 registers)
+     - carried with the word, so a forwarded word is checked like a macro read
+   * - pop checks, one a bank
+     - between the bank's read data (macro or write queue forward) and its list head
+     - syndrome (3 levels), its parity, and the correction of the 8 row bits, in the pop's return cycle
+   * - refill decoder
+     - beside the gathered refill word, with the syndrome and the corrected word registered
+     - off the eligibility path, which uses the word as read
+   * - hold flag
+     - one registered flag and its queue, gating that queue's eligibility into the pick
+     - one gate at the pick loop's input, timed with the loop
+   * - error registers
+     - the descriptor store, counting at the edge after the return edge
+     - from registered flags, off both loops
+
+The link code makes the pop check small: with 5 check bits all 16 odd-weight syndromes are columns (ten of weight 3, one of weight 5 and five of weight 1), so a pop's error is corrected when the syndrome's parity is odd and uncorrected when it is even and not zero. Only the link's eight row bits (53:46) feed the list head, so only they need the correcting XOR. The bank bits (45:43) are constant in a bank's own list, but they are covered, so a flip there is counted.
+
+The refill's word enters the scheduler's head cache and sets its queue's eligibility in the cycle that it returns, as in the low-power revision. A decode of about 350 to 450 ps does not fit in front of that path (design review X1), so the refill is used as read. The decoder's syndrome and corrected word are registered, and at the next edge the corrected word replaces the cached one while the flag holds the queue out of the pick for that one cycle. A clean refill leaves the flag low, so with no error the ports behave as the low-power revision's cycle for cycle, which ``make port-compare`` shows over the twelve runs of the locked bench.
+
+Each bank grants its own pops, and its popped link enters its list head in the same cycle, so a pop decoder shared between banks would have to arbitrate and change enq_ready, and a pop of two cycles would break the free list's margin of spare prefetch slots (design review X2). Every bank therefore checks its own pops within the cycle.
+
+Area
+~~~~
+
+The macros take 6,205 um2, so the core less macros is 24,390 - 6,205 = 18,184 um2 (the core is 191.376 x 127.44 = 24,389.0 um2). The low-power revision's routed 9,964 um2 of cells fill that to 54.8%. 56.0% is 10,183 um2, 219 um2 more, and 56.5% is 10,274 um2, 310 um2 more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Estimate (um2)
+     - Synthesis (um2)
+   * - write queue check bits (256 registers)
+     - 93
+     - see Trials
+   * - descriptor encoder
+     - 30 to 40
+     - see Trials
+   * - link encoders (8)
+     - 10
+     - see Trials
+   * - pop checks (8)
+     - 50 to 60
+     - see Trials
+   * - refill decoder, correction and hold flag
+     - 50 to 60
+     - see Trials
+   * - error registers and injection (about 75 registers)
+     - 40 to 60
+     - see Trials
+   * - total
+     - 280 to 330
+     - see Trials
+
+The smallest form of each part counts, because the tally leaves little room above 56%. ``make REVISION=ecc check-final`` holds the routed layout to 56% within half a point, gives a figure outside that with its cause, and is never met by padding. No function, spare, scan or test logic is removed to fit.
+
+Bank row and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The row stays along the north edge, flush with the core's edge, 42 um tall. The two halves of a bank face each other across a channel of their own (west half mirrored MY, east half R0), and banks abut back to back, so the row has eight channels of 158 signal pins each (79 a macro) instead of four of 278. By the rule of section Bank row, 158 nets need 158 / (64.2 x 0.95 x 0.6) = 4.32 um of channel. The row is 16 x 8.93 + 8 x 4.32 = 177.44 um of the 191.376 um core, which leaves strips of about 7 um at each end (12.7 um in the released layouts) and rows of about 5 um outside the 2 um halo, too short for a spare island's 6 um row. The strips' islands therefore move below the row's halo, next to the bank row's ends, and the taps follow the new strips.
+
+The code adds about 190 nets across the bank crossbar, whose global route reached 99% of capacity in this outline (the refill return, the check bits of the offered writes and the pops' syndromes stay local to their bank). The row, the channels and the placement of the encoders, pop checks and refill decoder are judged at global route with the congestion map, and detailed routing starts only with no overflow and timing nearly met.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's M9 straps and bump feed points (15 bumps a rail, 75 feed points). The bank row draws 44.0 mW from 16 macros where it drew 32.0 mW from 8, about 5.9 W/mm2 over its 142.9 x 42 um of macros, so the straps over the row are derived again from that current in the first trial (see Trials), and IR drop is run on the first placed database before the layout goes on.
+
+Clock tree
+~~~~~~~~~~
+
+The tree gains eight bank clock pins, twenty SRAM clock pins in all (16 halves and the two counter memories' two each). The halves of a bank sit across a 4.3 um channel, so each pair's clock pins are about 13 um apart, and the macro clock pins hang on the register tree after it is built, as in the released layouts. The skew target stays under 40 ps at SS.
+
+Trials
+~~~~~~
+
+The first trial lays out the bank patch alone (the 68-bit rows without the code logic) to judge the row, the channels, the grid and the strips at global route. The second lays out the whole derivative. Each trial's figures are in the run record "ECC derivative".
