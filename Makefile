@@ -40,6 +40,13 @@ endif
 
 # The ECC derivative builds each descriptor bank from two half-row macros
 BANK_MACRO := $(if $(filter ecc,$(REVISION)),fakeram7_256x34,fakeram_256x64)
+export BANK_MACRO
+
+# The two halves of an ECC bank face each other across a channel of their own. Its 158 pins need
+# 158 / (64.2 tracks a um x 0.95 x 0.6) = 4.32 um, 80 sites, by the rule of the 8 um channels.
+# Rows in the channel stand 1 um from the pin edges, since the 2 um keep-out would leave none.
+FLOORPLAN_BANK_ARGS := $(if $(filter ecc,$(REVISION)),--bank-macro $(BANK_MACRO) --bank-halves 2 --channel 4.32 --channel-halo 1.0 )
+
 MACRO_MODELS = tb/macros/$(BANK_MACRO).sv tb/macros/fakeregfile_32x46.sv
 
 SYNTH_DIR := $(REVISION_DIR)/synth
@@ -58,7 +65,7 @@ FINAL_RUN = $(FINAL_MAKE) run
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 FUNC_SDC := constraints/balingen_mmu_func.sdc
 SHIFT_SDC := constraints/balingen_mmu_shift.sdc
-UTILIZATION ?= $(if $(filter ecn compact lowpower lowpower_baseline,$(REVISION)),0.56,0.52)
+UTILIZATION ?= $(if $(filter ecn compact lowpower lowpower_baseline ecc,$(REVISION)),0.56,0.52)
 
 # Override of the frozen core outline (width and height in um); empty keeps the floorplan generator's.
 # The compact derivative's core is drawn for 56% from its own routed cell area in its first trial
@@ -77,7 +84,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC)
 
-.PHONY: all workload-window workload-window-fails power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
+.PHONY: all placed-ir workload-window workload-window-fails power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
   equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails loop-paths loop-paths-fails \
@@ -122,12 +129,12 @@ $(SYNTH_DIR)/balingen_mmu.v: $(SYNTH_DIR)/synth.sha256
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.sha256: $(SYNTH_DIR)/balingen_mmu.v FORCE
-	$(call content_hash,$(FLOORPLAN_INPUTS),utilization=$(UTILIZATION) core=$(CORE_SIZE) $(CORE_PERIOD_PS))
+	$(call content_hash,$(FLOORPLAN_INPUTS),utilization=$(UTILIZATION) core=$(CORE_SIZE) $(CORE_PERIOD_PS)$(FLOORPLAN_BANK_ARGS))
 
 $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	python3 flow/floorplan.py --netlist $(SYNTH_DIR)/balingen_mmu.v --platform $(PLATFORM_DIR) \
-	  --utilization $(UTILIZATION) $(if $(CORE_SIZE),--core-size $(CORE_SIZE)) --out $(FLOW_DIR)/floorplan
+	  --utilization $(UTILIZATION) $(if $(CORE_SIZE),--core-size $(CORE_SIZE)) $(FLOORPLAN_BANK_ARGS)--out $(FLOW_DIR)/floorplan
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/balingen_mmu.v $(RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -293,8 +300,12 @@ $(FINAL)/6_final.gds: $(FINAL)/6_final.odb
 # route of its own, so its congestion is the base revision's
 pictures: $(LAYOUT_PICTURE) $(if $(filter metal_fix,$(REVISION)),,$(CONGESTION_PICTURE))
 
-$(LAYOUT_PICTURE): $(FINAL)/6_final.odb flow/pictures.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(FINAL)/6_final.def \
+# A layout that stops at global route, as a trial of a floorplan does, is drawn with PICTURE_STAGE=grt
+PICTURE_STAGE ?= final
+LAYOUT_PICTURE_DB = $(if $(filter grt,$(PICTURE_STAGE)),$(RESULTS)/5_1_grt,$(FINAL)/6_final)
+
+$(LAYOUT_PICTURE): $(LAYOUT_PICTURE_DB).odb flow/pictures.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_KIND=layout PICTURE_DEF=$(LAYOUT_PICTURE_DB).def \
 	  PICTURE_FILE=$(CURDIR)/$@ $(PICTURE_COMMAND) flow/pictures.tcl > $(FLOW_DIR)/layout_picture.log 2>&1
 
 $(CONGESTION_PICTURE): $(RESULTS)/5_1_grt.odb flow/pictures.tcl
@@ -306,9 +317,13 @@ $(CONGESTION_PICTURE): $(RESULTS)/5_1_grt.odb flow/pictures.tcl
 CLOCK_SKEW_TARGET ?= $(if $(filter 1ghz,$(REVISION)),36,40)
 CLOCK_CHECK_STAGE ?= 6_final
 
-check-clock-tree: $(FINAL)/$(CLOCK_CHECK_STAGE).odb
+# A layout that is not yet final is checked at its tree stage (CLOCK_CHECK_STAGE=4_cts)
+CLOCK_CHECK_DIR = $(if $(filter 6_final,$(CLOCK_CHECK_STAGE)),$(FINAL),$(RESULTS))
+CLOCK_CHECK_RUN = $(if $(filter 6_final,$(CLOCK_CHECK_STAGE)),$(FINAL_RUN),$(LAYOUT_RUN))
+
+check-clock-tree: $(CLOCK_CHECK_DIR)/$(CLOCK_CHECK_STAGE).odb
 	CLOCK_CHECK_STAGE=$(CLOCK_CHECK_STAGE) CLOCK_SKEW_TARGET=$(CLOCK_SKEW_TARGET) \
-	  $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
+	  $(CLOCK_CHECK_RUN) RUN_SCRIPT=$(CURDIR)/tests/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree \
 	  > $(FLOW_DIR)/check_clock_tree.log 2>&1 || { grep -E "^(core|mac)_clk|^ |FAIL|Error" $(FLOW_DIR)/check_clock_tree.log; exit 1; }
 	grep -E "^(core|mac)_clk|^ |PASS" $(FLOW_DIR)/check_clock_tree.log
 
@@ -325,7 +340,7 @@ checks: check-floorplan check-floorplan-fails slvt-share
 
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 tests/check_floorplan.py --def $(RESULTS)/3_place.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk$(CHECK_BANK_ARGS)
 
 # Show that the floorplan check fails on a generated bad case, for the planted faults
 check-floorplan-fails:
@@ -354,7 +369,7 @@ EQ_NETLIST ?= $(RESULTS)/3_place.v
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_DIR = $(realpath $(BUILD))/eq
 EQ_WALL ?= 1800
-EQUIVALENCE = tools/equivalence.sh --hints $(EQ_HINTS) --wall $(EQ_WALL) --threads $(THREADS)
+EQUIVALENCE = tools/equivalence.sh --hints $(EQ_HINTS) --wall $(EQ_WALL) --threads $(THREADS)$(if $(filter ecc,$(REVISION)), --bank-macro $(BANK_MACRO))
 
 .PHONY: equivalence equivalence-fails four-state four-state-fails scan-shift scan-shift-fails
 
@@ -510,6 +525,18 @@ BUMPS_FILE := signoff/balingen_mmu$(if $(filter compact lowpower lowpower_baseli
 bumps: $(FINAL)/6_final.odb
 	python3 flow/bump_sources.py --def $(FINAL)/6_final.def --out $(BUMPS_FILE)
 
+# Static IR drop of the placed design, fed at the bump sites that sign-off uses. The macros count
+# their figures, and the logic is spread at a uniform activity scaled to the low-power revision's
+# signed-off logic power.
+PLACED_IR_LOGIC_MW ?= 12.16
+PLACED_IR_BANK_MW := $(if $(filter ecc,$(REVISION)),2.75,4.0)
+
+placed-ir: $(RESULTS)/3_place.odb
+	IR_BUMPS=$(abspath $(BUMPS_FILE)) IR_LOGIC_MW=$(PLACED_IR_LOGIC_MW) IR_BANK_MW=$(PLACED_IR_BANK_MW) \
+	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/placed_ir.tcl RUN_LOG_NAME_STEM=placed_ir \
+	  > $(FLOW_DIR)/placed_ir.log 2>&1 || { tail -20 $(FLOW_DIR)/placed_ir.log; exit 1; }
+	cat $(REPORTS)/placed_ir.rpt
+
 # Constraints and taps of the placed design, before routing
 early: views $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(REVISION_DIR)/signoff_early
@@ -556,8 +583,12 @@ RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 
 # The plan's utilization and the SLVT share of the final layout. The compact derivative's outline
-# is drawn for 56%, so its routed layout must land within half a point of it.
+# is drawn for 56%, and so is the ECC derivative's in release 1.0's outline, so each routed layout
+# must land within half a point of it.
 UTILIZATION_WITHIN := $(if $(filter compact ecc,$(REVISION)),--within 0.5)
+
+# The floorplan check counts the ECC derivative's half-row macros as its banks
+CHECK_BANK_ARGS := $(if $(filter ecc,$(REVISION)), --bank-macro $(BANK_MACRO) --bank-halves 2)
 
 # The low-power revision keeps the compact derivative's outline, drawn for 56%, and every power measure
 # removes area, so its routed layout is held to at most half a point over 56%, and a figure more than
@@ -569,7 +600,7 @@ endif
 
 check-final: $(FINAL)/6_final.odb
 	python3 tests/check_floorplan.py --def $(FINAL)/6_final.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk $(UTILIZATION_WITHIN)
+	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk$(CHECK_BANK_ARGS) $(UTILIZATION_WITHIN)
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
 
 # Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline,

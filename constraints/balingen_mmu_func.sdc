@@ -27,6 +27,13 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 
+# Derate the ECC derivative's half-row banks alike, where their Liberty is read
+set half_row_banks [get_lib_cells -quiet */fakeram7_256x34]
+if {[llength $half_row_banks]} {
+  set_timing_derate -cell_delay -early 0.90 $half_row_banks
+  set_timing_derate -cell_delay -late 1.10 $half_row_banks
+}
+
 # Hold scan enable low, since no chain shifts in functional mode.
 # The shift mode times the enable tree instead.
 set_case_analysis 0 [get_ports scan_en]

@@ -22,6 +22,13 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 
+# Derate the ECC derivative's half-row banks alike, where their Liberty is read
+set half_row_banks [get_lib_cells -quiet */fakeram7_256x34]
+if {[llength $half_row_banks]} {
+  set_timing_derate -cell_delay -early 0.90 $half_row_banks
+  set_timing_derate -cell_delay -late 1.10 $half_row_banks
+}
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -9,8 +9,9 @@ export SDC_FILE = $(CURDIR)/constraints/balingen_mmu_func.sdc
 # Libraries: slow corner, three Vt flavours, RVT first for taps, ties and fill
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export BANK_MACRO ?= fakeram_256x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(BANK_MACRO).lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
 # Floorplan: outline from floorplan.py, pins, macros, taps, grid and scan flops
 include $(WORK_HOME)/floorplan/floorplan.mk

@@ -8,7 +8,7 @@ set_wire_rc -clock -layer M5
 # Take the SRAM clock pins off the clock net, so the tree builder leaves them to the register tree.
 # They are joined to leaves of that tree once it stands.
 set ::sram_clock_pins {}
-set macros [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeregfile_32x46"]
+set macros [get_cells -filter "ref_name == $::env(BANK_MACRO) || ref_name == fakeregfile_32x46"]
 foreach pin [get_pins -of_objects $macros] {
   if {![get_property $pin is_clock]} {
     continue
@@ -20,6 +20,7 @@ foreach pin [get_pins -of_objects $macros] {
   $iterm disconnect
 }
 puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
-if {[llength $::sram_clock_pins] != 12} {
-  utl::error FLW 951 "cts: expected 12 SRAM clock pins, found [llength $::sram_clock_pins]"
+set expected [dict get {fakeram_256x64 12 fakeram7_256x34 20} $::env(BANK_MACRO)]
+if {[llength $::sram_clock_pins] != $expected} {
+  utl::error FLW 951 "cts: expected $expected SRAM clock pins, found [llength $::sram_clock_pins]"
 }

@@ -62,8 +62,12 @@ def main():
                         help="the core outline in um; --size-from-area derives one from utilization instead")
     parser.add_argument("--size-from-area", action="store_true",
                         help="derive the core from the synthesized area, as before the outline was frozen")
+    parser.add_argument("--bank-macro", default=BANK, help="the descriptor banks' macro")
+    parser.add_argument("--bank-halves", type=int, default=1, help="macros side by side in each bank")
     parser.add_argument("--channel", type=float, default=8.0, help="bank channel width in um")
     parser.add_argument("--halo", type=float, default=2.0, help="macro keep-out in um")
+    parser.add_argument("--channel-halo", type=float,
+                        help="keep-out from the pin edges inside a channel too narrow for the halo, in um")
     parser.add_argument("--margin", type=float, default=2.16, help="die edge to core in um")
     parser.add_argument("--tap-distance", type=float, default=25.0)
     parser.add_argument("--out", required=True, help="folder for floorplan.mk and floorplan.tcl")
@@ -72,7 +76,7 @@ def main():
     # Read the sizes of every cell that the netlist uses
     lef_dir = Path(args.platform) / "lef"
     sizes = read_lef_sizes(sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-                           + [lef_dir / f"{BANK}.lef", lef_dir / f"{COUNTER}.lef"])
+                           + [lef_dir / f"{args.bank_macro}.lef", lef_dir / f"{COUNTER}.lef"])
     counts = netlist_masters(args.netlist)
     missing = sorted(name for name in counts if name not in sizes)
     if missing:
@@ -80,14 +84,16 @@ def main():
     print(f"floorplan: {sum(counts.values())} instances in {args.netlist}")
 
     # Sum macro and standard-cell area
-    bank_w, bank_h = sizes[BANK]
+    bank = args.bank_macro
+    bank_macros = 8 * args.bank_halves
+    bank_w, bank_h = sizes[bank]
     counter_w, counter_h = sizes[COUNTER]
-    if counts.get(BANK, 0) != 8 or counts.get(COUNTER, 0) != 2:
-        sys.exit(f"floorplan: expected 8 {BANK} and 2 {COUNTER}, found "
-                 f"{counts.get(BANK, 0)} and {counts.get(COUNTER, 0)}")
-    macro_area = 8 * bank_w * bank_h + 2 * counter_w * counter_h
+    if counts.get(bank, 0) != bank_macros or counts.get(COUNTER, 0) != 2:
+        sys.exit(f"floorplan: expected {bank_macros} {bank} and 2 {COUNTER}, found "
+                 f"{counts.get(bank, 0)} and {counts.get(COUNTER, 0)}")
+    macro_area = bank_macros * bank_w * bank_h + 2 * counter_w * counter_h
     cell_area = sum(count * sizes[name][0] * sizes[name][1]
-                    for name, count in counts.items() if name not in (BANK, COUNTER))
+                    for name, count in counts.items() if name not in (bank, COUNTER))
     print(f"floorplan: synthesized cell area {cell_area:.1f} um2, macro area {macro_area:.1f} um2")
 
     # Size the core for the target utilization, taps included
@@ -106,10 +112,12 @@ def main():
         if width != snap(width, X_STEP) or height != snap(height, Y_STEP):
             sys.exit(f"floorplan: a core of {width} x {height} um is off the {X_STEP} x {Y_STEP} um grid")
 
-    # Keep the bank row inside the core
+    # Keep the bank row inside the core. Two macros face each other across each channel: two banks,
+    # or the two halves of one bank.
     channel = snap(args.channel, SITE_WIDTH, up=True)
+    pairs = bank_macros // 2
     pair_width = 2 * bank_w + channel
-    row_width = 4 * pair_width
+    row_width = pairs * pair_width
     if width < row_width + 2 * args.halo:
         width = snap(row_width + 2 * args.halo, X_STEP, up=True)
     core_x0 = core_y0 = args.margin
@@ -124,7 +132,7 @@ def main():
     row_x0 = snap(core_x0 + (width - row_width) / 2, SITE_WIDTH)
     banks = []
     channels = []
-    for pair in range(4):
+    for pair in range(pairs):
         west = round(row_x0 + pair * pair_width, 4)
         east = round(west + bank_w + channel, 4)
         banks.append((west, bank_y, "MY"))
@@ -178,6 +186,10 @@ def main():
         f"set floorplan_drop_counters {{{drop[0]} {drop[1]} {drop[2]}}}",
         f"set floorplan_transmit_counters {{{transmit[0]} {transmit[1]} {transmit[2]}}}",
         f"set floorplan_bank_row_y {bank_y}",
+    ]
+    if args.channel_halo is not None:
+        lines.append(f"set floorplan_channel_halo {args.channel_halo}")
+    lines += [
         "set floorplan_pin_groups {",
     ]
     lines += [f"  {{{edge} {low} {high} {{{ports}}}}}" for edge, low, high, ports in pin_groups]

@@ -180,7 +180,8 @@ if {$total <= 0 || abs($sum - $total) > 0.01 * $total} {
 }
 
 # The macros counted whole, at the specification's figure for each
-set macro_figures {fakeram_256x64 4.0 fakeregfile_32x46 1.5}
+set bank_figure [dict get {fakeram_256x64 4.0 fakeram7_256x34 2.75} $::env(BANK_MACRO)]
+set macro_figures [list $::env(BANK_MACRO) $bank_figure fakeregfile_32x46 1.5]
 set macros_mw 0.0
 set macro_lines {}
 foreach {master figure} $macro_figures {

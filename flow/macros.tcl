@@ -20,8 +20,12 @@ proc place_at {block name slot} {
   puts "macros: $name at $x $y $orientation"
 }
 
-# Place the descriptor banks west to east in bank order
-set banks [instances_of $block fakeram_256x64]
+# Place the descriptor banks west to east in bank order, a bank's west half ahead of its east half
+set banks {}
+foreach name [instances_of $block $::env(BANK_MACRO)] {
+  lappend banks [list [regsub {\.u_(west|east)$} $name {}] [string match *.u_east $name] $name]
+}
+set banks [lmap entry [lsort -dictionary -index 0 [lsort -integer -index 1 $banks]] { lindex $entry 2 }]
 if {[llength $banks] != [llength $floorplan_bank_slots]} {
   utl::error FLW 911 "macros: [llength $banks] banks for [llength $floorplan_bank_slots] slots"
 }

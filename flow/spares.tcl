@@ -16,7 +16,7 @@ set spare_rows_of_islands 3
 lassign $floorplan_core core_x0 core_y0 core_x1 core_y1
 set bank_bottom $core_y1
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+  if {[[$inst getMaster] getName] eq $::env(BANK_MACRO)} {
     set y [ord::dbu_to_microns [[$inst getBBox] yMin]]
     set bank_bottom [expr {min($bank_bottom, $y)}]
   }
@@ -114,6 +114,27 @@ proc place_row {db block name row_index masters x_center y} {
   return $count
 }
 
+# Split an island row that is longer than the room into rows that fit, each with its own tie cell
+proc fitted_rows {db rows room} {
+  set fitted {}
+  foreach masters $rows {
+    set row {}
+    set width 0
+    foreach master $masters {
+      set cell_width [[$db findMaster ${master}_ASAP7_75t_R] getWidth]
+      if {[llength $row] > 1 && $width + $cell_width > $room} {
+        lappend fitted $row
+        set row {TIELOx1}
+        set width [[$db findMaster TIELOx1_ASAP7_75t_R] getWidth]
+      }
+      lappend row $master
+      incr width $cell_width
+    }
+    lappend fitted $row
+  }
+  return $fitted
+}
+
 # Lay the islands on an even grid over the logic area, two rows each
 set pitch_x [expr {($core_x1 - $core_x0) / $spare_columns}]
 set pitch_y [expr {($logic_y1 - $core_y0) / $spare_rows_of_islands}]
@@ -134,9 +155,10 @@ for {set column 0} {$column < $spare_columns} {incr column} {
   }
 }
 
-# Add an island in each strip beside the bank row, where the grid above does not reach
+# Add an island in each strip beside the bank row, where the grid above does not reach.
+# A strip narrower than an island row, as beside the ECC derivative's longer row, takes it in three rows.
 set banks [lsort -integer -index 0 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  if {[[$inst getMaster] getName] ne $::env(BANK_MACRO)} continue
   list [[$inst getBBox] xMin] [[$inst getBBox] xMax]
 }]]
 set halo [ord::microns_to_dbu $floorplan_halo]
@@ -145,12 +167,16 @@ set strips [list \
   [list [expr {[lindex $banks end 1] + $halo}] [ord::microns_to_dbu $core_x1]]]
 set y [ord::microns_to_dbu [expr {($bank_bottom + $core_y1) / 2}]]
 set islands [expr {$spare_columns * $spare_rows_of_islands}]
+set tap_width [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
 foreach strip $strips index {0 1} {
   lassign $strip x0 x1
+  set strip_rows [fitted_rows $db $spare_rows [expr {$x1 - $x0 - 2 * $tap_width}]]
   set placed 0
-  foreach masters $spare_rows row_index {0 1} {
+  set row_index 0
+  foreach masters $strip_rows {
     incr placed [place_row $db $block spare_s$index $row_index $masters [expr {($x0 + $x1) / 2}] \
       [expr {$y + $row_index * $row_height}]]
+    incr row_index
   }
   puts "spares: spare_s$index with $placed cells at [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns $y]"
   incr total $placed

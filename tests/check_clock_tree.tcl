@@ -21,10 +21,15 @@ if {[file exists $spef]} {
 }
 
 # Collect the sinks of each clock: edge-triggered registers and the SRAM clock pins
-set macros [get_cells -filter "ref_name == fakeram_256x64 || ref_name == fakeregfile_32x46"]
+set bank_macro fakeram_256x64
+if {[info exists ::env(BANK_MACRO)]} {
+  set bank_macro $::env(BANK_MACRO)
+}
+set expected [dict get {fakeram_256x64 12 fakeram7_256x34 20} $bank_macro]
+set macros [get_cells -filter "ref_name == $bank_macro || ref_name == fakeregfile_32x46"]
 set sram_pins [get_pins -of_objects $macros -filter "is_clock == 1"]
-if {[llength $sram_pins] != 12} {
-  puts "FAIL clock tree: [llength $sram_pins] SRAM clock pins, expected 12"
+if {[llength $sram_pins] != $expected} {
+  puts "FAIL clock tree: [llength $sram_pins] SRAM clock pins, expected $expected"
   exit 1
 }
 

@@ -85,6 +85,10 @@ def read_floorplan(path):
     numbers["core"] = [float(value) for value in numbers["floorplan_core"].split()]
     numbers["halo"] = float(numbers["floorplan_halo"])
     numbers["utilization"] = float(numbers["floorplan_utilization"])
+    channels = re.search(r"^set floorplan_channels \{(.*)\}$", Path(path).read_text(), re.M)
+    numbers["channels"] = [[float(value) for value in box.split()]
+                           for box in re.findall(r"\{([^}]*)\}", channels.group(1))] if channels else []
+    numbers["channel_halo"] = float(numbers.get("floorplan_channel_halo", numbers["halo"]))
     return numbers
 
 
@@ -130,6 +134,8 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.tcl written by flow/floorplan.py")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--bank-macro", default=BANK, help="the descriptor banks' macro")
+    parser.add_argument("--bank-halves", type=int, default=1, help="macros side by side in each bank")
     parser.add_argument("--within", type=float, metavar="POINTS",
                         help="hold a routed layout to the target utilization within this many points")
     parser.add_argument("--at-most", type=float, metavar="POINTS",
@@ -141,7 +147,7 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
     lef_dir = Path(args.platform) / "lef"
     sizes = read_lef_sizes(sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_220121a.lef"))
-                           + [lef_dir / f"{BANK}.lef", lef_dir / f"{COUNTER}.lef"])
+                           + [lef_dir / f"{args.bank_macro}.lef", lef_dir / f"{COUNTER}.lef"])
     die, components, pins, nets = read_def(args.def_file)
     floorplan = read_floorplan(args.floorplan)
     settings = read_make_settings(args.config)
@@ -153,7 +159,8 @@ def main():
                  f"{len(components)} instances read")
     if unknown:
         return 1
-    macros = {name: entry for name, entry in components.items() if entry[0] in (BANK, COUNTER)}
+    bank = args.bank_macro
+    macros = {name: entry for name, entry in components.items() if entry[0] in (bank, COUNTER)}
     cells = {name: entry for name, entry in components.items()
              if name not in macros and not entry[0].startswith(PHYSICAL_ONLY)}
 
@@ -194,6 +201,7 @@ def main():
                    for name, entry in macros.items()}
     halo = floorplan["halo"]
     faults = []
+    channel_cells = 0
     for name, entry in cells.items():
         if entry[1] is None:
             faults.append(f"{name} is not placed")
@@ -201,10 +209,19 @@ def main():
         box = box_of(entry[1], entry[2], entry[3], sizes[entry[0]])
         if box[0] < x0 - 1e-3 or box[1] < y0 - 1e-3 or box[2] > x1 + 1e-3 or box[3] > y1 + 1e-3:
             faults.append(f"{name} lies outside the core")
+        # A channel too narrow for the keep-out has rows of its own, nearer the pin edges
+        keep_out = halo
+        if any(box[0] >= channel[0] - 1e-3 and box[2] <= channel[2] + 1e-3 and box[1] >= channel[1] - 1e-3
+               for channel in floorplan["channels"]):
+            keep_out = floorplan["channel_halo"]
+            channel_cells += keep_out < halo
         for macro, macro_box in macro_boxes.items():
-            if overlaps(box, macro_box, halo - 1e-3):
-                faults.append(f"{name} lies within {halo} um of {macro}")
-    report.check("keep-outs", faults, f"{len(cells)} cells outside the macros' {halo} um keep-out")
+            if overlaps(box, macro_box, keep_out - 1e-3):
+                faults.append(f"{name} lies within {keep_out} um of {macro}")
+    summary = f"{len(cells)} cells outside the macros' {halo} um keep-out"
+    if channel_cells:
+        summary += f", {channel_cells} of them in channels outside {floorplan['channel_halo']} um"
+    report.check("keep-outs", faults, summary)
 
     # Check pin sides and layers
     faults = []
@@ -229,11 +246,11 @@ def main():
             faults.append(f"{name} is on {layer}, not {' or '.join(sorted(SIDE_LAYERS[side]))}")
     report.check("pin sides", faults, f"{len(pins)} signal pins on their edges and layers")
 
-    # Check that bank pairs face their channels and the counters face the logic
+    # Check that bank pairs, or the halves of each bank, face their channels and the counters face the logic
     faults = []
-    banks = sorted((box[0], name) for name, box in macro_boxes.items() if macros[name][0] == BANK)
-    if len(banks) != 8:
-        faults.append(f"{len(banks)} banks, not 8")
+    banks = sorted((box[0], name) for name, box in macro_boxes.items() if macros[name][0] == bank)
+    if len(banks) != 8 * args.bank_halves:
+        faults.append(f"{len(banks)} {bank}, not {8 * args.bank_halves}")
     for index, (left, name) in enumerate(banks):
         orientation = macros[name][3]
         wanted = "FN" if index % 2 == 0 else "N"
