@@ -5,6 +5,7 @@ set -euo pipefail
 top=balingen_mmu
 wall=1800
 threads=4
+bank_macro=fakeram_256x64
 netlist=""
 out=""
 hints=""
@@ -15,11 +16,12 @@ while [ $# -gt 0 ]; do
     --hints) hints=$2; shift 2 ;;
     --wall) wall=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
+    --bank-macro) bank_macro=$2; shift 2 ;;
     *) break ;;
   esac
 done
 if [ -z "$netlist" ] || [ -z "$out" ] || [ $# -eq 0 ]; then
-  echo "usage: $0 --netlist FILE --out DIR [--hints DIR] [--wall SECONDS] [--threads N] RTL..." >&2
+  echo "usage: $0 --netlist FILE --out DIR [--hints DIR] [--wall SECONDS] [--threads N] [--bank-macro NAME] RTL..." >&2
   exit 2
 fi
 if [ ! -s "$netlist" ]; then
@@ -45,7 +47,7 @@ for vt in R L SL; do
     liberty+=("$libs/asap7sc7p5t_$file")
   done
 done
-liberty+=("$libs/fakeram_256x64.lib" "$libs/fakeregfile_32x46.lib")
+liberty+=("$libs/$bank_macro.lib" "$libs/fakeregfile_32x46.lib")
 
 # Write the reference from the RTL, without the scan outputs that only the chains drive
 echo "equivalence: writing the reference from $# RTL files"

@@ -14,11 +14,15 @@ foreach vt {R L SL} {
 }
 read_liberty {*}$cell_libs
 
-# Read the macros' Liberty last
-read_liberty $libs/fakeram_256x64.lib $libs/fakeregfile_32x46.lib
+# Read the macros' Liberty last; a revision may name another bank macro
+set bank_macro fakeram_256x64
+if {[info exists ::env(SYNTH_BANK_MACRO)]} {
+  set bank_macro $::env(SYNTH_BANK_MACRO)
+}
+read_liberty $libs/$bank_macro.lib $libs/fakeregfile_32x46.lib
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef -library $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef -library $platform/lef/fakeram_256x64.lef $platform/lef/fakeregfile_32x46.lef
+read_lef -library $platform/lef/$bank_macro.lef $platform/lef/fakeregfile_32x46.lef
 
 # Bar the platform's weak cells, scan flops and clock gates from mapping
 # DFFHQx4 has no scan twin, so every register must map to DFFHQN.
