@@ -426,12 +426,15 @@ scan-shift-fails:
 	test $$(grep -c "^scan_shift: FAIL chain" $(CASES)/scan_shift/run.log) -eq 2
 	grep -q "^scan_shift: FAIL, 1 spare flops are on a chain" $(CASES)/scan_shift/run.log || { echo "missed: spare flop"; exit 1; }
 
-# The locked testbench's runs traced at the ports, on the compact derivative's and on the low-power
-# revision's sources, and compared edge by edge. The one difference allowed is BLOCK_ID's revision
-# field in rsp_data. Four runs go side by side, each on one thread.
+# The locked testbench's runs traced at the ports, on the compact derivative's, the low-power
+# revision's and the ECC derivative's sources, and compared edge by edge: the low-power revision
+# against the compact derivative, and the ECC derivative against the low-power revision. The one
+# difference allowed is BLOCK_ID's revision field in rsp_data. Four runs go side by side, each on
+# one thread.
 PORT_TRACE_DIR := $(BUILD)/port_trace
 PORT_RUNS ?= $(shell python3 tests/port_trace/bench_run.py --design design.json --list)
-PORT_REVISIONS := compact lowpower
+PORT_REVISIONS := compact lowpower ecc
+comma := ,
 PORT_TRACES = $(foreach run,$(PORT_RUNS),$(foreach revision,$(PORT_REVISIONS),$(PORT_TRACE_DIR)/$(run)/$(revision).trace))
 
 # Trace one run: the design folder, the trace file and the run's name
@@ -439,7 +442,8 @@ port_trace = tools/simulate.sh --top balingen_mmu_tb --log $(2:.trace=.log) --ze
   $(FOUR_STATE_CELLS) --show "^BENCH|^summary" --plusarg +port_trace=$(2) \
   $$(python3 tests/port_trace/bench_run.py --design $(1)/design.json --run $(3)) tests/port_trace/port_trace.sv
 
-compare_ports = python3 tests/port_trace/compare_ports.py --name $(3) --reference $(1) --revision $(2)
+compare_ports = python3 tests/port_trace/compare_ports.py --name $(3) --reference $(1) --revision $(2) \
+  $(if $(4),--pair $(4))
 
 $(PORT_TRACE_DIR)/%.trace: FORCE
 	@mkdir -p $(dir $@)
@@ -459,11 +463,18 @@ port-compare:
 	  $(call compare_ports,$(PORT_TRACE_DIR)/$$run/compact.trace,$(PORT_TRACE_DIR)/$$run/lowpower.trace,$$run) \
 	    > $(PORT_TRACE_DIR)/$$run/compare.log || failed="$$failed $$run"; \
 	  cat $(PORT_TRACE_DIR)/$$run/compare.log; \
+	  $(call compare_ports,$(PORT_TRACE_DIR)/$$run/lowpower.trace,$(PORT_TRACE_DIR)/$$run/ecc.trace,$$run,lowpower$(comma)ecc) \
+	    > $(PORT_TRACE_DIR)/$$run/compare_ecc.log || failed="$$failed $$run(ecc)"; \
+	  cat $(PORT_TRACE_DIR)/$$run/compare_ecc.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "port-compare: FAIL$$failed"; exit 1; fi; \
-	cat $(PORT_TRACE_DIR)/*/compare.log | awk -v seconds=$$(( $$(date +%s) - start )) \
+	seconds=$$(( $$(date +%s) - start )); \
+	cat $(PORT_TRACE_DIR)/*/compare.log | awk -v seconds=$$seconds \
 	  '/^compare_ports: PASS/ { runs++; cycles += $$4; reads += $$11 } \
-	   END { printf "port-compare: PASS %d runs, %d cycles compared, %d BLOCK_ID reads (%d s)\n", runs, cycles, reads, seconds }'
+	   END { printf "port-compare: PASS %d runs, %d cycles compared, %d BLOCK_ID reads (%d s)\n", runs, cycles, reads, seconds }'; \
+	cat $(PORT_TRACE_DIR)/*/compare_ecc.log | awk \
+	  '/^compare_ports: PASS/ { runs++; cycles += $$4; reads += $$11 } \
+	   END { printf "port-compare: PASS ECC derivative against the low-power revision, %d runs, %d cycles compared, %d BLOCK_ID reads\n", runs, cycles, reads }'
 
 # Show that the comparison fails on a copy of the revision's RTL whose port round robin turns the
 # other way. That order is legal, and the testbench passes it.

@@ -15,10 +15,10 @@ PORTS = [
 LINE = re.compile(r"^(\d+\.\d{3}) (core|mac)((?: \w+=[0-9a-fxz]+)+)$")
 
 # A BLOCK_ID read answers {1, BLOCK_NUMBER 0x0B10, revision field}: 0x8B1004 from the compact
-# derivative and 0x8B1005 from the low-power revision. No other difference is allowed.
+# derivative, 0x8B1005 from the low-power revision and 0x8B1006 from the ECC derivative. Each
+# pair allows its own two answers and no other difference.
 ALLOWED_PORT = "rsp_data"
-ALLOWED_REFERENCE = "8b1004"
-ALLOWED_REVISION = "8b1005"
+BLOCK_IDS = {"compact": "8b1004", "lowpower": "8b1005", "ecc": "8b1006"}
 
 REPORT_LIMIT = 10
 
@@ -44,10 +44,13 @@ def parse(text, name, number):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reference", required=True, help="trace of the compact derivative")
-    parser.add_argument("--revision", required=True, help="trace of the low-power revision")
+    parser.add_argument("--reference", required=True, help="trace of the earlier revision")
+    parser.add_argument("--revision", required=True, help="trace of the later revision")
+    parser.add_argument("--pair", default="compact,lowpower", choices=["compact,lowpower", "lowpower,ecc"],
+                        help="the two revisions, which set the BLOCK_ID answers allowed to differ")
     parser.add_argument("--name", default="trace", help="run name for the report")
     args = parser.parse_args()
+    allowed_reference, allowed_revision = (BLOCK_IDS[name] for name in args.pair.split(","))
 
     files = {"reference": pathlib.Path(args.reference), "revision": pathlib.Path(args.revision)}
     for role, path in files.items():
@@ -93,7 +96,7 @@ def main():
                 right_value = right_values[port]
                 if left_value == right_value:
                     continue
-                if port == ALLOWED_PORT and (left_value, right_value) == (ALLOWED_REFERENCE, ALLOWED_REVISION):
+                if port == ALLOWED_PORT and (left_value, right_value) == (allowed_reference, allowed_revision):
                     block_id_lines += 1
                     if clock == "core" and left_values["rsp_valid"] == "1" and right_values["rsp_valid"] == "1":
                         block_id_reads += 1
@@ -115,7 +118,7 @@ def main():
 
     print(f"compare_ports: PASS {args.name}: {edges['core'] + edges['mac']} cycles compared "
           f"({edges['core']} core, {edges['mac']} mac), {block_id_reads} BLOCK_ID reads "
-          f"({block_id_lines} lines with {ALLOWED_PORT} {ALLOWED_REFERENCE} against {ALLOWED_REVISION})")
+          f"({block_id_lines} lines with {ALLOWED_PORT} {allowed_reference} against {allowed_revision})")
     return 0
 
 
