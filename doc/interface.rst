@@ -303,7 +303,7 @@ Dequeue (deq_data)
 
 Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets dequeued and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified; over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet of its quantum's share.
 
-The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1. A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
+The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1 (in the ECC derivative, with fewer than five backlogged, less one cycle for each refill that finds an error). A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
 
 Release (rel_data)
 ------------------
@@ -747,7 +747,7 @@ Reads
 
 Two kinds of read use a stored word, and each word is used at most once after it is written, so a corrected word is never written back.
 
-A refill reads a queue's next descriptor into the scheduler's head cache. Its word is used as read in the cycle in which it returns, and is checked beside that use. When the syndrome is not 0, the queue is not eligible in the next cycle, and at the end of that cycle the corrected word (for an uncorrected error, the word as read) replaces the cached one. A refill that finds an error therefore delays its queue's next pick by one cycle, which adds one cycle to the five-cycle service interval given under Scheduling.
+A refill reads a queue's next descriptor into the scheduler's head cache. Its word is used as read in the cycle in which it returns, and is checked beside that use. When the syndrome is not 0, the queue is not eligible in the next cycle, and at the end of that cycle the corrected word (for an uncorrected error, the word as read) replaces the cached one. A refill that finds an error therefore delays its queue's next pick by one cycle, which adds one cycle to the five-cycle service interval given under Scheduling. The head cache takes the corrected word in that next cycle, so a refill of another queue that returns in the same cycle is refused and issued again, and that queue's next pick can come later too. Nothing is lost. With fewer than five queues backlogged, each refill that finds an error can therefore cost one dequeue cycle.
 
 A pop reads the head of a bank's free list and takes the link in the same cycle. The link is checked and corrected within that cycle, so a pop still takes one cycle.
 
@@ -835,7 +835,9 @@ ECC_INJECT lets a test place a flip at any bit of a chosen word from the ports.
    * - 6:0
      - first row bit to flip (0 to 67)
 
-A write taken at edge k sets the register at edge k+2. While it is armed, the next word (descriptor or link) that enters the chosen bank's write queue after that edge is stored with the named row bits inverted, after its check bits are formed, and the register returns to 0 at the edge at which that word enters. Positions above 67 flip nothing, and a second position equal to the first flips that bit once. A write while armed replaces the fields, and a core reset disarms it. A flip in a descriptor word is seen when the queue refills from that row, and a flip in a link word when its bank pops it. A double flip in a link word breaks the free list. Tests should place double flips only where the word used as read leaves the lists intact, such as the tag.
+A write taken at edge k sets the register at edge k+2. While it is armed, the next word (descriptor or link) that enters the chosen bank's write queue after that edge is stored with the named row bits inverted, after its check bits are formed, and the register returns to 0 at the edge at which that word enters. When a descriptor and a link word enter that write queue at one edge, the descriptor takes the flips. Row bit 67 and positions above it flip nothing, a link word takes flips only in row bits 53:43 and 63:59, and a second position equal to the first flips that bit once. A write while armed replaces the fields. A write that takes effect at the edge at which a word enters leaves the word with the old fields and the register with the written value. A core reset disarms the register.
+
+Which word takes the flips is not fixed by the ports, because a descriptor can wait in the post stage and a release writes a link word only when its bank's prefetch is full. To aim a flip at a chosen packet, arm the register with no other traffic, send one packet at a time, and read ECC_INJECT after each one's response: the packet after which it reads 0 carries the flips. Its index is in deq_data when it leaves. A flip in a descriptor word is seen when the queue refills from that row, and a flip in a link word when its bank pops it. A double flip in a link word breaks the free list. Tests should place double flips only where the word used as read leaves the lists intact, such as the tag.
 
 Uncorrected errors
 ~~~~~~~~~~~~~~~~~~
