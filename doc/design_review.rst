@@ -406,7 +406,7 @@ The revision's part of the plan was reviewed twice. Before any work on it, one r
 ECC derivative
 --------------
 
-The derivative's part of the plan was reviewed before any work on it: one reviewer with the requirements, the plan, the derivative's draft limits, the project's released records and RTL and the kit's macro views, reading only, reported X1 to X5 with hand estimates of delay and area. The fixes are in the plan (ECC derivative), the specification (ECC derivative), the derivative's locked limits, its patches and the make targets.
+The derivative's part of the plan was reviewed twice. Before any work on it, one reviewer with the requirements, the plan, the derivative's draft limits, the project's released records and RTL and the kit's macro views, reading only, reported X1 to X5 with hand estimates of delay and area. After the plan's section on the derivative was written, one reviewer with only the requirements, the plan and the specification worked concrete cases through it and reported Y1 to Y5. The fixes are in the plan (ECC derivative), the specification (ECC derivative), the derivative's locked limits, its patches and the make targets.
 
 .. list-table::
    :header-rows: 1
@@ -447,4 +447,34 @@ The derivative's part of the plan was reviewed before any work on it: one review
      - medium
      - An uncorrected error replaces a held corrected one. Within an edge the uncorrected come first, then the refill, then the lowest bank. Each counter steps by the number found. Errors counted at a clear's edge are counted after it.
      - The bench's directed cases: two errors at one edge, a corrected then an uncorrected error, a clear at an error's edge.
+     - open
+   * - Y1
+     - A queue picked at edge P is refilled at its return edge N = P+3 and can be picked again at N+1, so the hold flag must be registered at N, behind the refill's path in its return cycle (610 ps of a 976 ps budget at placement). A syndrome and its test for zero add about eight levels (320 to 400 ps), and a decode more. If the flag came a cycle later, a flip in length bit 42 would send deq_data 8,192 bytes too long.
+     - high
+     - The flag is registered at the return edge from the syndrome's test for zero, beside the eligibility path and off it. The correction needs no decode in that cycle: the syndrome and the word are registered, and the corrected word enters the head cache at the next edge. The path from the decoder to the per-queue flags is timed with the crossbar at global route and on the final layout.
+     - ``make REVISION=ecc group-paths`` and ``loop-paths``; the bench's length flips on a lossless head.
+     - open
+   * - Y2
+     - The plan's tally rows add to 273 to 323 um2, not 280 to 330, and leave out the registers that count errors, hold the pops' records and widen the refill's selection. Counted in, the derivative reaches 56.8% to 56.9%, over the 56.5% that the floorplan check allows.
+     - medium
+     - The plan's tally is replaced by synthesis's own figures for the code logic, and the floorplan check gives the routed figure with its cause when it is outside the window. Nothing is padded or removed to meet it.
+     - Synthesis of the bank patch alone and of the whole derivative; ``make REVISION=ecc check-final``.
+     - open
+   * - Y3
+     - ECC_INJECT named no order between a descriptor and a link word entering a bank's write queue at one edge (a flip of row bit 0 is seen in a descriptor and never in a link word), nor whether the entering word or a new write wins when both fall on one edge, and a test could not tell from the ports which word took the flips.
+     - medium
+     - The specification orders the descriptor first, lets a write that meets the flip's edge leave the word with the old fields and the register with the new ones, limits a link word's flips to its 16 coded bits and row bit 67 to none, and tells how to aim a flip from the ports: one packet at a time, reading ECC_INJECT after each.
+     - The bench's injection cases.
+     - open
+   * - Y4
+     - The encoder in the post stage sends the check bits over both write offers to all eight bank controllers, and a decoder beside the gathered word widens every bank's refill return by its check bits, so the code adds more nets across the bank crossbar than the plan's 190, in an outline whose crossbar reached 99% of its tracks.
+     - medium
+     - The nets across the crossbar are counted from the trial's netlist, and the row, channels and placement are judged at global route with the congestion map before detailed routing.
+     - Global route of the derivative's first trial and its congestion map.
+     - open
+   * - Y5
+     - With four queues backlogged and picked in turn, a refill that finds an error holds its queue for one cycle and the next queue is not yet eligible, so one cycle has no dequeue, which the specification's "one dequeue per cycle whenever at least four queues are backlogged" does not allow.
+     - low
+     - The specification qualifies the claim for the ECC derivative: with fewer than five queues backlogged, each refill that finds an error can cost one dequeue cycle.
+     - The bench's refill after a corrected refill; the workload run's throughput (1,000 dequeues per 1,000 cycles with no error).
      - open
