@@ -770,7 +770,7 @@ released-layouts-fails:
 
 # Worst paths of the two one-cycle loops and of the clock-gate enables, on the final layout
 loop-paths: $(FINAL)/6_final.odb
-	LOOP_PATHS_ECN=$(if $(filter ecn compact lowpower ecc,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
+	LOOP_PATHS_ECN=$(if $(filter ecn compact lowpower ecc,$(REVISION)),1,0) LOOP_PATHS_ECC=$(if $(filter ecc,$(REVISION)),1,0) $(FINAL_RUN) RUN_SCRIPT=$(CURDIR)/flow/loop_paths.tcl RUN_LOG_NAME_STEM=loop_paths > $(FLOW_DIR)/loop_paths.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/loop_paths.log; exit 1; }
 	grep -E "^loop paths|^FAIL|slack|Startpoint|Endpoint" $(FLOW_DIR)/loop_paths.log
 

@@ -42,3 +42,10 @@ if {[info exists ::env(LOOP_PATHS_ECN)] && $::env(LOOP_PATHS_ECN)} {
     exit 1
   }
 }
+
+# ECC derivative: the refill's hold flags, set from the syndrome's test for zero at the return
+# edge, and each bank's pop check in front of its list head
+if {[info exists ::env(LOOP_PATHS_ECC)] && $::env(LOOP_PATHS_ECC)} {
+  loop_path "ECC refill hold flags (syndrome test to the per-queue flags)" {u_scheduler.gen_queue*.u_queue_head.check_hold*/D}
+  loop_path "ECC pop check (bank read to the list head)" {u_desc_store.gen_bank*.u_bank_ctrl.u_free_list.list_head*/D}
+}
