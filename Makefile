@@ -218,9 +218,10 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 # Scripted ECO on the routed database for the last setup and hold misses, or for ends under
 # a margin given in ps. Its output, repaired or not, is the final layout.
 # The low-power revision's routed hold margin was 3.6 ps at a scan input port (flow run lowpower-1), so
-# its ECO pads every end under 8 ps, the margin that the released configurations keep.
+# its ECO pads every end under 8 ps, the margin that the released configurations keep. The ECC
+# derivative's first trial left 4.1 ps at FF (flow run ecc-1), so its ECO does the same.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= $(if $(filter lowpower,$(REVISION)),8,0)
+ECO_HOLD_MARGIN ?= $(if $(filter lowpower ecc,$(REVISION)),8,0)
 
 eco: $(FINAL)/6_final.odb
 
