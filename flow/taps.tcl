@@ -11,7 +11,8 @@ tapcell \
   -halo_width_y $floorplan_halo
 
 # Give a channel too narrow for the keep-out rows of its own, for the SRAM clock buffers and the hold
-# buffers of the macro inputs, with a tap at each end as tapcell gives the other rows
+# buffers of the macro inputs. A channel row is 2.3 um long, so one tap at its west end keeps every
+# site far within the kit's tap distance, and the kit's end cap is that same tap cell.
 if {[info exists floorplan_channel_halo]} {
   set block [ord::get_db_block]
   set tap [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
@@ -34,16 +35,14 @@ if {[info exists floorplan_channel_halo]} {
     for {} {$y + $row_height <= $y1} {incr y $row_height} {
       set orient [dict get $orients $y]
       odb::dbRow_create $block CHANNEL_ROW_$count $site $row_x0 $y $orient HORIZONTAL $sites $site_width
-      foreach x [list $row_x0 [expr {$row_x0 + ($sites * $site_width) - [$tap getWidth]}]] side {0 1} {
-        set inst [odb::dbInst_create $block $tap CHANNEL_TAP_${count}_$side]
-        $inst setOrient $orient
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-      }
+      set inst [odb::dbInst_create $block $tap CHANNEL_TAP_$count]
+      $inst setOrient $orient
+      $inst setLocation $row_x0 $y
+      $inst setPlacementStatus FIRM
       incr count
     }
   }
-  puts "taps: $count channel rows of [expr {$sites * $site_width / 1000.0}] um, a tap at each end"
+  puts "taps: $count channel rows of [expr {$sites * $site_width / 1000.0}] um, one tap each"
 }
 
 # Spare cells, placed once the taps stand
