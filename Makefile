@@ -223,6 +223,15 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= $(if $(filter lowpower ecc,$(REVISION)),8,0)
 
+# The flow does not time a reset's assertion through a synchronizer's clear, which only make
+# reset-paths does. The ECC derivative's first trial had core_rst_n reach deq_valid 14.8 ps after its
+# 611 ps bound at SS (flow run ecc-1), so its ECO times and repairs those paths too, with 10 ps to
+# spare, since a repair to the bound alone left +0.3 ps.
+ECO_RESET_ARCS := $(if $(filter ecc,$(REVISION)),1)
+ifeq ($(REVISION),ecc)
+ECO_SETUP_MARGIN := 10
+endif
+
 eco: $(FINAL)/6_final.odb
 
 ifeq ($(REVISION),metal_fix)
@@ -278,12 +287,12 @@ connections: $(BASE_FINAL)/6_final.odb
 	  --out eco/metal_fix/connections.tcl
 else
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/6_final.odb FORCE
-	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl flow/layer_rc.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))
+	$(call content_hash,$(FLOW_DIR)/final.sha256 flow/eco.tcl flow/timing_summary.tcl flow/layer_rc.tcl,margins=$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)$(if $(ECO_RESET_ARCS), reset arcs))
 
 $(FINAL)/6_final.odb: $(FLOW_DIR)/eco.sha256
 	rm -rf $(FINAL)
 	mkdir -p $(FINAL)
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(abspath $(FINAL)) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_RESET_ARCS=$(ECO_RESET_ARCS) ECO_OUT=$(abspath $(FINAL)) \
 	  $(LAYOUT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	touch $(FINAL)/6_final.*
 	cat $(REPORTS)/7_eco.rpt
@@ -803,8 +812,8 @@ reset-paths: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
 	  sed -n '/^$$/q;p' $(RESET_PATHS_REPORT)_$$corner.rpt; \
 	done
 
-# Show that the check fails on an output that the reset does not clear (enq_ready by mac_rst_n) and on
-# a synchronizer pin that the layout lacks
+# Show that the check fails on an output that the reset does not clear (enq_ready by mac_rst_n), on
+# a synchronizer pin that the layout lacks, and on a path over its bound (core_clk at 600 ps)
 reset-paths-fails: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
 	mkdir -p $(CASES)
 	RESET_PATHS_CORNER=slow RESET_PATHS_REPORT=$(abspath $(CASES))/reset_paths_fails.rpt \
@@ -815,6 +824,11 @@ reset-paths-fails: reset-paths-layout | $(SIMPLE_RVT_LINK_LIB)
 	  || { echo "missed: enq_ready by mac_rst_n"; exit 1; }
 	grep -q "^FAIL reset paths: u_core_reset_sync.stage3_q\*/RESETN matches no pin" $(CASES)/reset_paths_fails.log \
 	  || { echo "missed: stage3_q"; exit 1; }
+	CORE_PERIOD_PS=600 RESET_PATHS_CORNER=slow RESET_PATHS_REPORT=$(abspath $(CASES))/reset_paths_bound.rpt \
+	  $(RESET_PATHS_RUN) RUN_LOG_NAME_STEM=reset_paths_bound > $(CASES)/reset_paths_bound.log 2>&1; test $$? -ne 0
+	grep -E "^FAIL|^reset paths: FAIL" $(CASES)/reset_paths_bound.log
+	grep -q "^FAIL reset paths: core_rst_n reaches deq_valid .* ps after its bound at slow" $(CASES)/reset_paths_bound.log \
+	  || { echo "missed: deq_valid over its bound at 600 ps"; exit 1; }
 
 # Power of the final layout taken apart from the whole sign-off's folder: by class and unit, per clock
 # gate and register group on the workload's activity, and the clock tree by level

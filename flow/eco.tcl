@@ -14,6 +14,12 @@ proc read_extraction {spef} {
 }
 read_extraction $::env(RESULTS_DIR)/6_final.spef
 
+# Time the resets' assertion through the synchronizers' clears, which the timer leaves out by default,
+# where the revision asks, so that those paths are repaired against their bound like any other
+if {[info exists ::env(ECO_RESET_ARCS)] && $::env(ECO_RESET_ARCS) eq "1"} {
+  set ::sta_preset_clear_arcs_enabled 1
+}
+
 # Count the ends under the ECO's setup or hold margin at either corner; both margins are 0 unless given
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]

@@ -110,6 +110,9 @@ foreach {reset output how} $expected {
   }
   say [format "  %-10s %-13s %-6s %7.1f %7s %7s  %-16s %-19s %s" $reset $output $corner $delay $bound $slack \
     "$reset fall" "$output fall" [join $cleared ", "]]
+  if {$slack ne "-" && $slack < 0} {
+    fail "$reset reaches $output [format %.1f [expr {-$slack}]] ps after its bound at $corner"
+  }
   if {![dict exists $worst $reset] || $delay > [lindex [dict get $worst $reset] 0]} {
     dict set worst $reset [list $delay $output $bound $slack]
   }
