@@ -1670,10 +1670,10 @@ Both codes are odd-weight-column (Hsiao) codes, so a single error gives an odd s
      - between the bank's read data (macro or write queue forward) and its list head
      - syndrome (3 levels), its parity, and the correction of the 8 row bits, in the pop's return cycle
    * - refill decoder
-     - beside the gathered refill word, with the syndrome and the corrected word registered
-     - off the eligibility path, which uses the word as read
-   * - hold flag
-     - one registered flag and its queue, gating that queue's eligibility into the pick
+     - beside the gathered refill word; the syndrome's test for zero sets the hold flag, and the word as read, its syndrome, bank and row are registered
+     - off the eligibility path, which uses the word as read; the correction is formed from registers in the next cycle and enters the head cache over the return bus
+   * - hold flags
+     - one registered flag a queue, beside the queue's other cache flags, gating its eligibility into the pick
      - one gate at the pick loop's input, timed with the loop
    * - error registers
      - the descriptor store, counting at the edge after the return edge
@@ -1681,7 +1681,7 @@ Both codes are odd-weight-column (Hsiao) codes, so a single error gives an odd s
 
 The link code makes the pop check small: with 5 check bits all 16 odd-weight syndromes are columns (ten of weight 3, one of weight 5 and five of weight 1), so a pop's error is corrected when the syndrome's parity is odd and uncorrected when it is even and not zero. Only the link's eight row bits (53:46) feed the list head, so only they need the correcting XOR. The bank bits (45:43) are constant in a bank's own list, but they are covered, so a flip there is counted.
 
-The refill's word enters the scheduler's head cache and sets its queue's eligibility in the cycle that it returns, as in the low-power revision. A decode of about 350 to 450 ps does not fit in front of that path (design review X1), so the refill is used as read. The decoder's syndrome and corrected word are registered, and at the next edge the corrected word replaces the cached one while the flag holds the queue out of the pick for that one cycle. A clean refill leaves the flag low, so with no error the ports behave as the low-power revision's cycle for cycle, which ``make port-compare`` shows over the twelve runs of the locked bench.
+The refill's word enters the scheduler's head cache and sets its queue's eligibility in the cycle that it returns, as in the low-power revision. A decode of about 350 to 450 ps does not fit in front of that path (design review X1), so the refill is used as read. Only the syndrome's test for zero, about eight levels, runs in that cycle, beside the eligibility path, into the queue's hold flag (design review Y1). The word as read and its syndrome are registered, and in the next cycle the corrected word goes over the return bus into the head cache while the flag holds the queue out of the pick. A second write port on every head cache bit would cost about 1,900 multiplexers, so a refill of another queue that returns in that cycle is refused and issued again, as a refill refused at a busy bank is. A clean refill leaves the flag low, so with no error the ports behave as the low-power revision's cycle for cycle, which ``make port-compare`` shows over the twelve runs of the locked bench.
 
 Each bank grants its own pops, and its popped link enters its list head in the same cycle, so a pop decoder shared between banks would have to arbitrate and change enq_ready, and a pop of two cycles would break the free list's margin of spare prefetch slots (design review X2). Every bank therefore checks its own pops within the cycle.
 
@@ -1692,51 +1692,60 @@ The macros take 6,205 um2, so the core less macros is 24,390 - 6,205 = 18,184 um
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 24 24
 
    * - Part
-     - Estimate (um2)
-     - Synthesis (um2)
-   * - write queue check bits (256 registers)
+     - Review's estimate (um2)
+     - Registers in synthesis
+   * - write queue check bits (8 banks x 4 entries x 8)
      - 93
-     - see Trials
-   * - descriptor encoder
-     - 30 to 40
-     - see Trials
-   * - link encoders (8)
-     - 10
-     - see Trials
-   * - pop checks (8)
+     - 256
+   * - post queue check bits (8 entries x 8)
+     - not counted
+     - 64
+   * - descriptor encoder, link encoders, injection
+     - 40 to 50
+     - none
+   * - pop checks (8) and the pops' records for the error registers
      - 50 to 60
-     - see Trials
-   * - refill decoder, correction and hold flag
+     - 24
+   * - refill decoder: the word as read, its syndrome, bank and row
      - 50 to 60
-     - see Trials
-   * - error registers and injection (about 75 registers)
+     - 95
+   * - hold flags, one a queue
+     - not counted
+     - 32
+   * - counters, capture and ECC_INJECT, and the wider configuration data
      - 40 to 60
-     - see Trials
+     - 76
    * - total
      - 280 to 330
-     - see Trials
+     - 547 registers, 571.9 um2 of cells
 
-The smallest form of each part counts, because the tally leaves little room above 56%. ``make REVISION=ecc check-final`` holds the routed layout to 56% within half a point, gives a figure outside that with its cause, and is never met by padding. No function, spare, scan or test logic is removed to fit.
+Synthesis of the whole derivative against the bank patch alone added 571.9 um2, 3,326 cells and 547 registers (14,636.6 against 14,064.6 um2 with the macros). The registers take about 160 um2, the code's XOR trees about 105 um2, and the rest is the selection of the check bits in the post and write queues and the refill's return. The review's figure left out the post queue's check bits, the refill's registers and the hold flags (design review Y2), and no smaller form of the parts was found that keeps the function: the check bits must travel with their words, and the refill's correction must wait a cycle for its word.
+
+``make REVISION=ecc check-final`` holds the routed layout to 56% within half a point and gives a figure outside that with its cause. It is never met by padding, and no function, spare, scan or test logic is removed to fit. With 572 um2 of code logic the derivative lands near 59%, and the three attempts to bring it down are in Trials.
 
 Bank row and channels
 ~~~~~~~~~~~~~~~~~~~~~
 
-The row stays along the north edge, flush with the core's edge, 42 um tall. The two halves of a bank face each other across a channel of their own (west half mirrored MY, east half R0), and banks abut back to back, so the row has eight channels of 158 signal pins each (79 a macro) instead of four of 278. By the rule of section Bank row, 158 nets need 158 / (64.2 x 0.95 x 0.6) = 4.32 um of channel. The row is 16 x 8.93 + 8 x 4.32 = 177.44 um of the 191.376 um core, which leaves strips of about 7 um at each end (12.7 um in the released layouts) and rows of about 5 um outside the 2 um halo, too short for a spare island's 6 um row. The strips' islands therefore move below the row's halo, next to the bank row's ends, and the taps follow the new strips.
+The row stays along the north edge, flush with the core's edge, 42 um tall (y 87.6 to 129.6 um). The two halves of a bank face each other across a channel of their own (west half mirrored MY, east half R0), and banks abut back to back, so the row has eight channels of 158 signal pins each (79 a macro) instead of four of 278. By the rule of section Bank row, 158 nets need 158 / (64.2 x 0.95 x 0.6) = 4.32 um of channel, 80 sites. The row is 16 x 8.93 + 8 x 4.32 = 177.44 um of the 191.376 um core, from x 9.126 to 186.566 um, with bank b's west half at x = 9.126 + 22.18 b um. That leaves strips of 6.966 and 6.970 um at the ends (12.7 um in the released layouts) and rows of 4.97 um outside the 2 um keep-out. The counter memories stay in the south corners.
 
-The code adds about 190 nets across the bank crossbar, whose global route reached 99% of capacity in this outline (the refill return, the check bits of the offered writes and the pops' syndromes stay local to their bank). The row, the channels and the placement of the encoders, pop checks and refill decoder are judged at global route with the congestion map, and detailed routing starts only with no overflow and timing nearly met.
+A 4.32 um channel keeps no row inside a 2 um keep-out on each side, and in the first layout without rows there the SRAM clock leaf buffers were legalized into the strips or 44 um below their clock pins, and the tree's skew was 47.3 ps at SS. The channels therefore get rows of their own, 2.268 um long, standing 1 um from the pin edges, for the SRAM clock leaves and the hold buffers of the macro inputs. Each of the 1,240 channel rows has one tap at its west end, which keeps every site well within the kit's tap distance. Each strip's spare island takes three rows instead of two, because the second row (5.83 um) does not fit in the 4.75 um that the taps leave (22 cells an island in the strips, 359 spare cells in all).
+
+The code adds 233 nets across the bank crossbar by the controllers' ports in the derivative's netlist, not the 190 first estimated (design review Y4): the check bits of the two write offers (16), the link flips and their selects (32), the pushes that the injection watches (8), each bank's refill check bits (64), and each pop's kind, syndrome and row for the error registers (120), with the refill's error flag to the scheduler (1). Another 96 nets join the configuration unit to the error registers (the clears, the injection's write and data, and the read-back). The crossbar's global route had reached 99% of capacity in this outline, so the row, the channels and the placement of the encoders, pop checks and refill decoder are judged at global route with the congestion map, and detailed routing starts only with no overflow and timing nearly met.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The grid keeps release 1.0's M9 straps and bump feed points (15 bumps a rail, 75 feed points). The bank row draws 44.0 mW from 16 macros where it drew 32.0 mW from 8, about 5.9 W/mm2 over its 142.9 x 42 um of macros, so the straps over the row are derived again from that current in the first trial (see Trials), and IR drop is run on the first placed database before the layout goes on.
+The grid keeps release 1.0's M9 straps and bump feed points (15 bumps a rail, 75 feed points). The bank row draws 44.0 mW where it drew 32.0 mW, 5.9 W/mm2 over the row's 177.44 x 42 um, so a 40 um bump cell over the row carries 13.5 mA a rail instead of 10.5 mA, 1.28 times as much. To hold the mesh's share of the drop, the mesh's sheet resistance over the row would have to fall by the same factor. M9 cannot change, because the feed points sit on it. M8 over the row was 2.0 um every 8 um (1.6 ohm a square for each net), and 2.0 um is M8's widest strap, whose spacing rule asks 1.0 um, so the densest M8 is 2.0 um every 6.0 um (1.2 ohm a square), 13% less. The derivative takes that, with six pairs over the row (y 94.6 to 127.6 um), and one M5 pair in the middle of each channel feeds the channel rows.
+
+``make REVISION=ecc placed-ir`` runs static IR on the placed database at TT with the macros at their figures and the logic scaled to the low-power revision's 12.16 mW, fed at the sign-off feed points. On the first placed database it gave 10.63 mV (1.52%) on VDD, under bank 3's west half, and 7.95 mV (1.14%) on VSS, against 14 mV. The same script reads the base revision's placement 1.17 times higher than sign-off did, so it is a conservative estimate. The row's VDD drop grew 1.22 times for 1.28 times the current, because M9 carries VDD up from the top bumps and more M8 does not shorten that path.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree gains eight bank clock pins, twenty SRAM clock pins in all (16 halves and the two counter memories' two each). The halves of a bank sit across a 4.3 um channel, so each pair's clock pins are about 13 um apart, and the macro clock pins hang on the register tree after it is built, as in the released layouts. The skew target stays under 40 ps at SS.
+The tree gains eight bank clock pins, twenty SRAM clock pins in all (16 halves and the two counter memories' two each). The macro clock pins hang on the register tree after it is built, each on a copy of its nearest leaf buffer, as in the released layouts, and those copies stand in the channel rows at the north end of each channel. The skew target stays under 40 ps at SS.
 
 Trials
 ~~~~~~
