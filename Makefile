@@ -82,7 +82,14 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
   flow/floorplan_check.tcl flow/scan_replace.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
-  flow/placed_timing.tcl $(SHIFT_SDC)
+  flow/placed_timing.tcl $(SHIFT_SDC) $(if $(SCAN_ORDER),flow/scan_plan.tcl)
+
+# The ECC derivative's chains follow its clock tree: gate by gate when they are stitched, and leaf
+# by leaf again once the tree stands, because hold repair buffers about one scan hop in four from
+# one clock gate's tree to another's and none within a leaf
+ifeq ($(REVISION),ecc)
+export SCAN_ORDER := clock
+endif
 
 .PHONY: all placed-ir workload-window workload-window-fails power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
@@ -144,7 +151,7 @@ $(RESULTS)/2_floorplan.odb: $(FLOW_DIR)/floorplan.sha256
 place: $(RESULTS)/3_place.odb
 
 $(FLOW_DIR)/place.sha256: $(RESULTS)/2_floorplan.odb FORCE
-	$(call content_hash,$(PLACE_INPUTS))
+	$(call content_hash,$(PLACE_INPUTS),$(SCAN_ORDER))
 
 $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha256
 	rm -f $(RESULTS)/3_*
@@ -153,7 +160,7 @@ $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha256
 
 # Clock tree: SRAM clock leaves, constraints read again on the tree, repair at both corners
 CTS_INPUTS := $(FLOW_DIR)/place.sha256 flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
-  flow/timing_summary.tcl flow/link_liberty.py $(FUNC_SDC)
+  flow/timing_summary.tcl flow/link_liberty.py $(FUNC_SDC) $(if $(SCAN_ORDER),flow/scan_order.tcl)
 
 # The slow corner links the RVT SIMPLE cells from a copy that also has the fast file's
 # unconditional XOR2, XNOR2 and HA arcs, so the fast corner keeps them
@@ -169,7 +176,7 @@ $(SIMPLE_RVT_LINK_LIB): flow/link_liberty.py
 cts: $(RESULTS)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
-	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS))
+	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS)$(if $(SCAN_ORDER), scan=$(SCAN_ORDER)))
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

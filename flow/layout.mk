@@ -32,6 +32,11 @@ export PRE_CTS_TCL = $(CURDIR)/flow/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
 
+# A revision may join its scan chains again in the tree's order before repair
+ifeq ($(SCAN_ORDER),clock)
+export POST_CTS_TCL = $(CURDIR)/flow/scan_order.tcl
+endif
+
 # Repair: hold margin in ps for the difference to sign-off's extraction
 export HOLD_SLACK_MARGIN = 10
 

@@ -35,6 +35,12 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Order the chains along the clock gates where the revision asks for it, else in stripes
+set along_tree [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock"}]
+if {$along_tree} {
+  source [file join [file dirname [info script]] scan_plan.tcl]
+}
+
 # Sort the scan flops by clock
 set flops(core_clk) {}
 set flops(mac_clk) {}
@@ -52,7 +58,13 @@ foreach inst [$block getInsts] {
     utl::error FLW 931 "scan: [$inst getName] is clocked from '$clock', not core_clk or mac_clk"
   }
   lassign [$inst getLocation] x y
-  lappend flops($clock) [list $x $y $inst]
+  set entry [list $x $y $inst]
+
+  # Leave the leaf open until the tree stands
+  if {$along_tree} {
+    lappend entry [lindex [clock_path [$inst findITerm CLK]] 1] ""
+  }
+  lappend flops($clock) $entry
 }
 
 # Split a clock's flops into stripes west to east, each chain up one half and down the other
@@ -116,7 +128,8 @@ proc stitch {block db index chain} {
 }
 
 # Stitch eleven chains on core_clk and one on mac_clk
-set chains [concat [plan_chains $flops(core_clk) 11] [plan_chains $flops(mac_clk) 1]]
+set planner [expr {$along_tree ? "plan_clock_chains" : "plan_chains"}]
+set chains [concat [$planner $flops(core_clk) 11] [$planner $flops(mac_clk) 1]]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set index 0
 foreach chain $chains {
