@@ -91,6 +91,15 @@ ifeq ($(REVISION),ecc)
 export SCAN_ORDER := clock
 endif
 
+# The ECC derivative's SRAM clock leaves are placed before the tree, which balances them with the
+# registers. Copies hung on the built tree loaded its inner nets with up to 80 um of wire each, and the
+# sinks below those nets became the latest (flow run ecc-2 and the layout with chains in tree order).
+# Cluster size and slew aim bound the leaves, so their form does not rest on the builder's judgement of room.
+ifeq ($(REVISION),ecc)
+export SRAM_CLOCK_LEAVES := tree
+export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 45
+endif
+
 .PHONY: all placed-ir workload-window workload-window-fails power-breakdown power-breakdown-fails group-paths check-final source-change source-change-fails spare-reach period-listing released-layouts released-layouts-fails source synth floorplan place cts grt route final gds eco connections connections-fails metal-eco-fails pictures check-clock-tree \
   check-clock-tree-fails checks check-floorplan check-floorplan-fails slvt-share \
   model lint bench ci signoff clean FORCE views bumps early model-tools \
@@ -160,7 +169,8 @@ $(RESULTS)/3_place.odb: $(FLOW_DIR)/place.sha256
 
 # Clock tree: SRAM clock leaves, constraints read again on the tree, repair at both corners
 CTS_INPUTS := $(FLOW_DIR)/place.sha256 flow/layout.mk flow/cts_setup.tcl flow/cts_repair.tcl \
-  flow/timing_summary.tcl flow/link_liberty.py $(FUNC_SDC) $(if $(SCAN_ORDER),flow/scan_order.tcl)
+  flow/timing_summary.tcl flow/link_liberty.py $(FUNC_SDC) $(if $(SCAN_ORDER),flow/scan_order.tcl) \
+  $(if $(SRAM_CLOCK_LEAVES),flow/sram_clock_leaves.tcl)
 
 # The slow corner links the RVT SIMPLE cells from a copy that also has the fast file's
 # unconditional XOR2, XNOR2 and HA arcs, so the fast corner keeps them
@@ -176,7 +186,7 @@ $(SIMPLE_RVT_LINK_LIB): flow/link_liberty.py
 cts: $(RESULTS)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
-	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS)$(if $(SCAN_ORDER), scan=$(SCAN_ORDER)))
+	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS)$(if $(SCAN_ORDER), scan=$(SCAN_ORDER))$(if $(SRAM_CLOCK_LEAVES), sram=$(SRAM_CLOCK_LEAVES)))
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

@@ -29,6 +29,11 @@ ifneq ($(CTS_LEAF_ARGS),)
 export CTS_ARGS += $(CTS_LEAF_ARGS)
 endif
 export PRE_CTS_TCL = $(CURDIR)/flow/cts_setup.tcl
+
+# A revision may place its SRAM clock leaves before the tree, so the builder balances them
+ifeq ($(SRAM_CLOCK_LEAVES),tree)
+export PRE_CTS_TCL = $(CURDIR)/flow/sram_clock_leaves.tcl
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CURDIR)/flow/cts_repair.tcl
 
