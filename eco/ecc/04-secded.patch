@@ -760,7 +760,7 @@
 +
 +  // Corrected: a data bit's column or a single check bit
 +  function automatic logic descriptor_correctable(input logic [WORD_CHECK_W-1:0] syndrome);
-+    descriptor_correctable = $onehot(syndrome) || descriptor_flips(syndrome) != '0;
++    descriptor_correctable = $countones(syndrome) == 1 || descriptor_flips(syndrome) != '0;
 +  endfunction
 +
  endpackage
