@@ -45,7 +45,19 @@ for {set index 0} {$index < 12} {incr index} {
   lappend heads $net
 }
 
-# Follow each scan output port back through its buffers to the input that the last flop drives
+# Follow each scan output port back through its buffers to the input that the last flop drives.
+# Stop at a buffer whose input net feeds other logic too: repair may have shared a buffer between
+# the scan output and the flop's own loads, and moving that buffer's input would take them along.
+proc input_loads {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 set tails {}
 for {set index 0} {$index < 12} {incr index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -57,6 +69,9 @@ for {set index 0} {$index < 12} {incr index} {
     }
     set tail [$driver findITerm A]
     set net [$tail getNet]
+    if {[input_loads $net] > 1} {
+      break
+    }
   }
   if {$driver eq "" || $tail eq ""} {
     utl::error FLW 963 "scan order: scan_out\[$index\] is not buffered from a scan flop"
