@@ -47,6 +47,22 @@ balingen_mmu_compact,setup_slack_ns,0.048498
 balingen_mmu_compact,synth_cells,50051
 balingen_mmu_compact,timed_endpoints,72484
 balingen_mmu_compact,wire_length_um,431478
+balingen_mmu_ecc,bench_dequeue_per_kcycle,1000
+balingen_mmu_ecc,bench_enqueue_per_kcycle,1000
+balingen_mmu_ecc,bench_rsp_latency_max,3
+balingen_mmu_ecc,cell_area_um2,10492.1
+balingen_mmu_ecc,core_area_um2,24389
+balingen_mmu_ecc,die_area_um2,25784.9
+balingen_mmu_ecc,excepted_endpoints,30582
+balingen_mmu_ecc,exceptions,11
+balingen_mmu_ecc,hold_slack_ns,0.009887
+balingen_mmu_ecc,max_delays_ns,11.111
+balingen_mmu_ecc,period_ns,1.111
+balingen_mmu_ecc,power_mw,60.2784
+balingen_mmu_ecc,setup_slack_ns,0.049292
+balingen_mmu_ecc,synth_cells,53380
+balingen_mmu_ecc,timed_endpoints,76329
+balingen_mmu_ecc,wire_length_um,474399
 balingen_mmu_ecn,bench_dequeue_per_kcycle,1000
 balingen_mmu_ecn,bench_enqueue_per_kcycle,1000
 balingen_mmu_ecn,bench_rsp_latency_max,3
