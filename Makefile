@@ -854,8 +854,11 @@ POWER_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 POWER_BREAKDOWN ?= runs/power_breakdown_$(REVISION).rst
 POWER_TREE_SETTINGS = leaf settings $(or $(CTS_LEAF_ARGS),of the flow's defaults)
 
+# The macros at the specification's figures: 8 x 4 + 2 x 1.5 mW, or in the ECC derivative 16 x 2.75 + 2 x 1.5 mW
+POWER_MACRO_MW := $(if $(filter ecc,$(REVISION)),47.0,35.0)
+
 power-breakdown:
-	python3 flow/power_breakdown.py --run $(POWER_RUN) --platform $(PLATFORM_DIR) \
+	python3 flow/power_breakdown.py --run $(POWER_RUN) --platform $(PLATFORM_DIR) --macro-mw $(POWER_MACRO_MW) \
 	  --title "Power breakdown: $(REVISION)" --tree-settings "$(POWER_TREE_SETTINGS)" --out $(POWER_BREAKDOWN)
 
 # Show that the breakdown stops on a line of the instance table that it cannot parse and on a

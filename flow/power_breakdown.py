@@ -285,6 +285,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--title", required=True)
     parser.add_argument("--tree-settings", default="", help="the tree stage's settings, for the record")
+    parser.add_argument("--macro-mw", type=float, default=35.0,
+                        help="the macros' power as the specification assumes it, in mW")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -456,9 +458,10 @@ def write_report(args, figures, classes, unit_all, unit_comb, gate_rows, groups,
     out.append("------------------")
     out.append("")
     table(out, ["figure", "value"], [[name, f"{figures[name]:.3f}"] for name in FIGURES])
-    logic = figures["power_mw"] - 35.0
-    out.append(f"The macros as the specification assumes them: 35.000 mW; what the logic drives: {logic:.3f} mW "
-               f"(macro_power_mw less 35.000: {figures['macro_power_mw'] - 35.0:.3f} mW of switching at the macro pins).")
+    logic = figures["power_mw"] - args.macro_mw
+    out.append(f"The macros as the specification assumes them: {args.macro_mw:.3f} mW; what the logic drives: {logic:.3f} mW "
+               f"(macro_power_mw less {args.macro_mw:.3f}: {figures['macro_power_mw'] - args.macro_mw:.3f} mW of switching "
+               f"at the macro pins).")
     out.append("")
     out.append("By cell class")
     out.append("-------------")
