@@ -38,3 +38,89 @@ The final layout had +29.6 ps of setup at SS and +4.1 ps of hold at FF in the fl
 
 ``make reset-paths`` printed core_rst_n reaching deq_valid 14.8 ps after its 611 ps bound at SS and still passed. The path runs from the pin through four buffers to the reset synchronizer's clear and then down the synchronous reset's buffer tree to the gate in front of deq_valid. The flow does not time a path through a clear, so nothing repaired it. The check now fails on a path over its bound (``make reset-paths-fails`` shows it with core_clk at 600 ps), and the derivative's ECO times the clears and repairs those paths with 10 ps to spare.
 
+Three attempts on utilization
+-----------------------------
+
+The plan draws the derivative for 56% of core less macros, held within half a point (at most 56.5%, 10,274 um2 of cells), and the first trial stood at 59.2%. The code logic alone is 572 um2 at synthesis, where the plan had estimated 280 to 330 um2 (design review Y2). Three attempts, each judged at global route on the same RTL:
+
+=============================================  ============  =========  ========  ============  ===========
+Attempt                                        cell area     plan's     setup     hold buffers  overflow
+                                               (um2)         util.      at grt    (um2)
+=============================================  ============  =========  ========  ============  ===========
+first trial (ecc-1)                            10,771        59.2%      +14.6 ps  4,151 (328)   1 edge
+2: one tap a channel row, synthesis for area   10,741        59.1%      +25.4 ps  4,537 (361)   1 edge
+   (ecc-2a)
+3: chains in clock tree order (ecc-3)          10,568        58.1%      +38.6 ps  2,135 (185)   4 edges
+=============================================  ============  =========  ========  ============  ===========
+
+The second attempt took two measures. A channel row is 2.3 um long, so one tap at its west end keeps every site within the kit's tap distance, and 1,240 taps (36.2 um2) went. Synthesis with an area goal gave the balanced netlist back (14,629.1 against 14,628.0), because the clock is met with no margin to trade, so that measure was dropped. The hold buffers moved by more than the taps saved.
+
+The third attempt came from the hold buffers. 2,766 of the scan hops of the main line's layout had one (217 um2), and nearly all ran between flops behind different clock gates: stitched by location, 71% of the hops crossed from one gate's tree to another's, where the capture clock came 0 to 10 ps late at FF against the 8 ps uncertainty and the flow's 10 ps margin. No hop within one leaf needed a buffer. The chains are now stitched gate by gate after placement and again leaf by leaf once the tree stands, before hold repair, which left 163 scan hold buffers and 2,135 in all.
+
+The derivative therefore stays over the window, at 58.3% on its final layout, and the item is listed as missed (signoff/pending, README). What limits it is the code's own storage and selection: 547 registers (the check bits in the post and write queues, the refill's word and syndrome, the hold flags, the error and injection registers) and the multiplexers that carry the check bits with their words.
+
+Clock tree (flow run ecc-4)
+---------------------------
+
+With one tap a channel row the final layout failed ``check-clock-tree`` at 68.4 ps of skew at SS, and with the chains in tree order at 45.0 ps, where the first trial had passed at 34.4 ps. The tree builder itself had built 13.9 ps on that placement. The copies of leaf buffers that the flow hung on the built tree for the SRAM clock pins stood at the channels' north ends, 60 to 84 um from the leaves they copied, and joined those leaves' input nets, which are inner nets of a balanced tree. In ecc-2 the latest sink, a write queue count of bank 6, came through clkbuf_leaf_26 (238.2 ps), whose net also drove bank 6's west copy, then a BUFx4 54 ps later and one more level. A BUFx12f leaf now stands at each of the 20 SRAM clock pins before the tree is built, so the builder balances it as a sink, and the leaves are bounded at 32 pins and a 45 ps slew. ecc-4 gave 20.4 ps at SS and 13.9 ps at FF, 10,548 um2 and 58.0%.
+
+Scan order broke the netlist (flow run ecc-5)
+---------------------------------------------
+
+The first whole sign-off of the layout with the chains in tree order failed equivalence: 111 registers' next states and bank 3's west wd_in[4] differed from the synthesized netlist, and the gate-level runs found corrected errors where there were none. The new stage that joins the chains again after the tree followed each scan_out port back through its buffers and moved the input of the last one to the new last flop. In one chain that buffer (load_slew6363) was shared by the old last flop's scan output and its functional loads, so bank 3's write data bit 4 followed another write queue entry's bit from then on. The scan shift test had passed on that layout, because the chains did shift. The walk now stops at a net with other loads, and ``signoff run --only equiv,rtl`` passed on the rebuilt layout (6 of 6 and 7 of 7 items).
+
+Sign-off (flow run ecc-5)
+-------------------------
+
+The layout of commit bcdff99 (chains in tree order with the fix, SRAM clock leaves before the tree, one tap a channel row, the ECO's reset repair) was signed off whole with ``--record`` and ended in SIGNOFF PASS, 29 checks passed and antenna, rebuilt, levels, faults and record not applicable. The figures are in runs/signoff.csv.
+
+::
+
+  figures: bench_enqueue_per_kcycle=1000 bench_dequeue_per_kcycle=1000 bench_rsp_latency_max=3 synth_cells=53380
+    die_area_um2=25785 core_area_um2=24389 cell_area_um2=10492 wire_length_um=4.744e+05 power_mw=60.278
+    period_ns=1.111 setup_slack_ns=0.049292 hold_slack_ns=0.009887
+  SIGNOFF PASS balingen_mmu_ecc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Power on the locked workload run was 60.28 mW, of which the macros take 47.00 mW as assumed and 0.08 mW switches at their pins, so the logic drives 13.28 mW against the low-power revision's 12.16 mW (``runs/power_breakdown_ecc.rst``). Static IR drop was 8.25 mV (1.18%) on VDD and 8.08 mV (1.15%) on VSS, under the placed estimate of 1.52%. Mutants 28 of 30 and 19 of 20 in control logic; the three survivors are two clock-gate enables' reset terms (ingress, admission) and queue 15's blocked-bank test, none in the code logic. Coverage 99.53% of lines and 99.25% of branches.
+
+The project's checks on the same layout:
+
+=========================  ==========================================================================
+Check                      Result
+=========================  ==========================================================================
+check-final                FAIL on utilization alone: 58.28% (10,597 um2 of cells and taps); listed
+SLVT share                 6.7% of 61,861 cells
+check-clock-tree           core_clk 27.5 ps at SS (326.9 to 354.4 ps, SRAM clock pins 328.5 to 344.6),
+                           15.0 ps at FF; mac_clk 4.8 ps
+loop-paths                 admission loop +92.0 ps, pick loop +62.7 ps, worst enable +61.6 ps (deq_ready),
+                           ECN ramp +48.4 ps, ECN mark +154.5 ps, no ECN register into a loop, refill
+                           hold flags +93.9 ps, pop checks +274.8 ps
+reset-paths                least core_rst_n to deq_valid +16.1 ps at SS
+scan-shift                 12 chains, 14,534 scan flops, 34 spare flops off them
+four-state                 pass
+spare-reach                farthest register 33.2 um from an island
+handoff                    views written and read back; pins identical to release 1.0's table
+idle-power                 52.79 mW with the clocks running and no traffic (cells 5.79 mW)
+=========================  ==========================================================================
+
+Before and after
+----------------
+
+=======================  =====================  ==========  =========  =========  =======  ==========
+Flow run                 change                 cell area   plan's     setup at   skew at  sign-off
+                                                (um2)       util.      SS final   SS
+=======================  =====================  ==========  =========  =========  =======  ==========
+ecc-0 (grt)              bank patch alone       10,035      55.2%      +43.2 grt  33.3     not run
+ecc-1                    code logic             10,771      59.2%      +29.6      34.4     not run
+ecc-2                    one tap a channel row  10,758      59.2%      +32.9      68.4     27 of 30
+ecc-3 (flow helper)      chains in tree order   10,568      58.1%      +49.8      45.0     not run
+ecc-4 (flow helper)      SRAM leaves first      10,548      58.0%      +36.4      20.4     not run
+ecc-5                    scan order fix         10,597      58.3%      +49.3 SO   27.5     PASS
+=======================  =====================  ==========  =========  =========  =======  ==========
+
+ecc-2's sign-off was a trial on commit d261597: mutants and rtl failed because the mutation step's reader rejects ``$onehot`` (now ``$countones``), and record because it ran without ``--record``. "SO" is sign-off's figure; the others are the flow's final report.
+
+What was not run or stays open
+------------------------------
+
+The utilization is listed as missed. The release run of all seven configurations is not yet made. The bench's ECC cases leave saturation at 0xFFFF, a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge and next-bank eligibility against a blocked bank untested. The scan order stage's own fault was found by sign-off's equivalence and gate-level runs, not by the scan shift test, which passed on the broken layout.

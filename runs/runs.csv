@@ -63,3 +63,10 @@ release-1.4-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,"release run 
 release-1.4-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars at 1,000 ps"
 release-1.4-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,"release run of commit af0df71; DEF identical to release 1.3's; SIGNOFF PASS under the release bars"
 release-1.4-lowpower,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,"release run of commit af0df71; DEF identical to lowpower-1 with its ECO (e5b7027); SIGNOFF PASS under the release bars, 47.16 mW, setup +37.9 ps, hold +7.6 ps"
+ecc-0,50246,grt,191.4x127.4,43.2,0.0,10.8,5,,10035,55.2,"bank patch alone, channel rows 1 um from the pin edges; without them skew 47.3 ps at the tree stage"
+ecc-1,53485,final,191.4x127.4,29.6,0.0,8.6,1,0,10771,59.2,"commit 88abe23, whole derivative; skew 34.4 ps; reset path core_rst_n to deq_valid -14.8 ps"
+ecc-2a,53404,grt,191.4x127.4,25.4,0.0,10.6,1,,10741,59.1,"second attempt on utilization: one tap a channel row, synthesis for area (no change)"
+ecc-2,53485,final,191.4x127.4,32.9,0.0,8.1,0,0,10758,59.2,"commit d261597: one tap a channel row, reset ECO; skew 68.4 ps fails; trial sign-off 27 of 30 checks"
+ecc-3,53334,final,191.4x127.4,49.8,0.0,10.2,4,0,10568,58.1,"third attempt: chains in clock tree order; skew 45.0 ps fails; netlist broken by the scan order stage"
+ecc-4,53334,final,191.4x127.4,36.4,0.0,11.0,4,0,10548,58.0,"SRAM clock leaves before the tree, leaves 32 pins and 45 ps; skew 20.4 ps"
+ecc-5,53380,final,191.4x127.4,49.3,0.0,9.9,3,0,10597,58.3,"commit bcdff99: scan order fix; SIGNOFF PASS with --record, 60.28 mW, IR 1.18%, skew 27.5 ps"
