@@ -1745,9 +1745,43 @@ The grid keeps release 1.0's M9 straps and bump feed points (15 bumps a rail, 75
 Clock tree
 ~~~~~~~~~~
 
-The tree gains eight bank clock pins, twenty SRAM clock pins in all (16 halves and the two counter memories' two each). The macro clock pins hang on the register tree after it is built, each on a copy of its nearest leaf buffer, as in the released layouts, and those copies stand in the channel rows at the north end of each channel. The skew target stays under 40 ps at SS.
+The tree gains eight bank clock pins, twenty SRAM clock pins in all (16 halves and the two counter memories' two each). In the released layouts the macro clock pins hang on the register tree after it is built, each on a copy of its nearest leaf buffer. In the derivative those copies stand at the channels' north ends, 60 to 84 um from the leaves that they copy, and each one's wire loaded an inner net of the balanced tree, so the sinks below that net came late: 68.4 ps of skew at SS in one trial and 45.0 ps in another, where the builder itself had built 13.9 ps (run record "ECC derivative"). The derivative therefore puts a BUFx12f leaf at each SRAM clock pin before the tree is built, and the builder balances it as one of its sinks. Its leaves are bounded at 32 pins and a 45 ps slew, so that their form does not rest on the builder's judgement of room. The skew target stays under 40 ps at SS.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains keep their number, lengths and clocks (11 on core_clk of 1,296 or 1,297 flops, 276 on mac_clk). Stitched by location, 71% of the hops ran between flops behind different clock gates, and on those the capture clock came up to 10 ps late at FF, so hold repair buffered 2,766 of them. The derivative's chains are stitched gate by gate after placement and again leaf by leaf once the tree stands, before hold repair, which leaves about 160 scan hops with a hold buffer. The stage that joins them again stops short of any buffer that the last flop shares with its own loads.
 
 Trials
 ~~~~~~
 
-The first trial lays out the bank patch alone (the 68-bit rows without the code logic) to judge the row, the channels, the grid and the strips at global route. The second lays out the whole derivative. Each trial's figures are in the run record "ECC derivative".
+The first trial laid out the bank patch alone (the 68-bit rows without the code logic) to judge the row, the channels, the grid and the strips at global route, at 55.2%. The whole derivative then stood at 59.2%. Three attempts followed on its utilization (one tap a channel row with synthesis for area, 59.1%; chains in clock tree order, 58.1%), and the signed-off layout stands at 58.3%, so the plan's 56% is missed by 2.3 points and listed. Every trial's figures are in the run record "ECC derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Final layout
+     - Low-power revision
+     - ECC derivative, first trial (ecc-1)
+     - ECC derivative (ecc-5, signed off)
+   * - cells at synthesis
+     - 50,186
+     - 53,485
+     - 53,380
+   * - routed cell area, plan's utilization
+     - 9,964 um2, 56.1% of its own core
+     - 10,771 um2, 59.2%
+     - 10,597 um2, 58.3%
+   * - setup at SS, hold at FF
+     - +37.9, +7.6 ps (sign-off)
+     - +29.6, +8.6 ps (flow)
+     - +49.3, +9.9 ps (sign-off)
+   * - skew at SS
+     - 34.6 ps
+     - 34.4 ps
+     - 27.5 ps
+   * - power on the workload, IR drop
+     - 47.16 mW, 1.14%
+     - not run
+     - 60.28 mW (47.00 mW macros), 1.18%
