@@ -423,58 +423,58 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
      - high
      - The refill is used as read and decoded beside it, with the syndrome registered. On a non-zero syndrome the corrected word replaces the cached one at the next edge, and a registered flag holds the queue out of the pick until then, one gate at the pick loop's eligibility input.
      - The bench's directed length and next-bank flips on a lossless head; the pick loop's path on the final layout (``make REVISION=ecc loop-paths``).
-     - open
+     - pass: the lossless length and next-field flips pass in the bench's ECC cases (sign-off bench 16 of 16 items), and on the signed-off layout the pick loop has +62.7 ps and the hold flags +93.9 ps at SS
    * - X2
      - Each bank grants its own pops and loads the popped link into its list head in the same cycle, so a refill and up to eight pops return at one edge. One shared pop decoder changes enq_ready and the refills at the ports, and a two-cycle pop lets a release at the third edge link while the pop returns, so the list head is written twice and the rest of the list leaks. A full decoder in every bank is about 216 um2, which puts the derivative near 57.8%.
      - high
      - Each bank checks and corrects its own pops within the cycle. A link word, which carries only its 11-bit next index, takes a code of its own with 5 check bits. The area tally is 280 to 330 um2 (56.1% to 56.6%).
      - The bench's link-word flips in every bank, popped at full rate beside releases to the same bank; ``make REVISION=ecc check-final``.
-     - open
+     - pass for the pops: flips at all 16 link positions in every bank, popped at full rate beside releases, pass, and the pop checks have +274.8 ps. The tally is replaced by synthesis's 572 um2 (Y2), and the utilization is missed (listed)
    * - X3
      - The metal fix's locked bench writes every unlisted address from 0x000 to 0x33F, some with 0xFFFFFF, and then runs traffic, so an injection register at 0x008 to 0x00F arms flips that the locked model cannot predict.
      - high
      - ECC_INJECT is at 0x340, above every address that a locked test writes with arbitrary data. The write-to-clear registers stay at 0x008 to 0x00A, where a write clears a zero count.
      - ``make port-compare`` (the low-power revision against the derivative over the twelve runs).
-     - open
+     - pass: the port comparison holds the derivative equal to the low-power revision at every edge of the twelve runs (549,858 edges, 98 BLOCK_ID reads the only difference)
    * - X4
      - 4 mW x 34/64 = 2.125 mW a macro lies below the kit's Liberty figure of 2.55 mW, so the row's power density was understated.
      - medium
      - A fixed part for each macro and a part for each bit, fitted through the specification's 4 mW (256x64) and 1.5 mW (32x46), gives 2.71 mW, taken as 2.75 mW and locked. The macros count 47.0 mW, the row about 5.9 W/mm2 against the 4.6 W/mm2 that its straps were sized for, so the grid over the row is derived again.
      - IR drop on the first placed database and at sign-off.
-     - open
+     - pass: placed IR 1.52% on VDD and 1.14% on VSS (an estimate that reads 1.17 times high on the base); sign-off 1.18% and 1.15% with the macros at 47.00 mW
    * - X5
      - A held corrected error hides a later double-bit error, whose location the port-group reset then clears. Up to nine errors at one edge have no order, a counter that steps by one undercounts, and a clear meeting an error is not settled.
      - medium
      - An uncorrected error replaces a held corrected one. Within an edge the uncorrected come first, then the refill, then the lowest bank. Each counter steps by the number found. Errors counted at a clear's edge are counted after it.
      - The bench's directed cases: two errors at one edge, a corrected then an uncorrected error, a clear at an error's edge.
-     - open
+     - pass: two errors at one edge (a refill and a pop, and two pops), a corrected then an uncorrected error, and a clear at an error's edge pass in the bench's ECC cases
    * - Y1
      - A queue picked at edge P is refilled at its return edge N = P+3 and can be picked again at N+1, so the hold flag must be registered at N, behind the refill's path in its return cycle (610 ps of a 976 ps budget at placement). A syndrome and its test for zero add about eight levels (320 to 400 ps), and a decode more. If the flag came a cycle later, a flip in length bit 42 would send deq_data 8,192 bytes too long.
      - high
      - The flag is registered at the return edge from the syndrome's test for zero, beside the eligibility path and off it. The correction needs no decode in that cycle: the syndrome and the word are registered, and the corrected word enters the head cache at the next edge. The path from the decoder to the per-queue flags is timed with the crossbar at global route and on the final layout.
      - ``make REVISION=ecc group-paths`` and ``loop-paths``; the bench's length flips on a lossless head.
-     - open
+     - pass: the hold flags have +93.9 ps at SS on the signed-off layout, and the length flips pass in the bench
    * - Y2
      - The plan's tally rows add to 273 to 323 um2, not 280 to 330, and leave out the registers that count errors, hold the pops' records and widen the refill's selection. Counted in, the derivative reaches 56.8% to 56.9%, over the 56.5% that the floorplan check allows.
      - medium
      - The plan's tally is replaced by synthesis's own figures for the code logic, and the floorplan check gives the routed figure with its cause when it is outside the window. Nothing is padded or removed to meet it.
      - Synthesis of the bank patch alone and of the whole derivative; ``make REVISION=ecc check-final``.
-     - open
+     - open: synthesis adds 572 um2 and the signed-off layout stands at 58.3% after three attempts (best 58.0%), listed in signoff/pending and the README
    * - Y3
      - ECC_INJECT named no order between a descriptor and a link word entering a bank's write queue at one edge (a flip of row bit 0 is seen in a descriptor and never in a link word), nor whether the entering word or a new write wins when both fall on one edge, and a test could not tell from the ports which word took the flips.
      - medium
      - The specification orders the descriptor first, lets a write that meets the flip's edge leave the word with the old fields and the register with the new ones, limits a link word's flips to its 16 coded bits and row bit 67 to none, and tells how to aim a flip from the ports: one packet at a time, reading ECC_INJECT after each.
      - The bench's injection cases.
-     - open
+     - pass: the bench aims every flip from the ports as the specification says, and its injection cases pass
    * - Y4
      - The encoder in the post stage sends the check bits over both write offers to all eight bank controllers, and a decoder beside the gathered word widens every bank's refill return by its check bits, so the code adds more nets across the bank crossbar than the plan's 190, in an outline whose crossbar reached 99% of its tracks.
      - medium
      - The nets across the crossbar are counted from the trial's netlist, and the row, channels and placement are judged at global route with the congestion map before detailed routing.
      - Global route of the derivative's first trial and its congestion map.
-     - open
+     - pass: 233 nets counted; the signed-off layout's global route left 3 gcell edges one track over with free tracks beside them and none short, and detailed routing ended with no violation
    * - Y5
      - With four queues backlogged and picked in turn, a refill that finds an error holds its queue for one cycle and the next queue is not yet eligible, so one cycle has no dequeue, which the specification's "one dequeue per cycle whenever at least four queues are backlogged" does not allow.
      - low
      - The specification qualifies the claim for the ECC derivative: with fewer than five queues backlogged, each refill that finds an error can cost one dequeue cycle.
      - The bench's refill after a corrected refill; the workload run's throughput (1,000 dequeues per 1,000 cycles with no error).
-     - open
+     - pass: the bench's refill behind a refill that found an error passes, and the workload run gives 1,000 dequeues per 1,000 cycles
