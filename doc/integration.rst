@@ -1,7 +1,7 @@
 Balingen-MMU integration
 ========================
 
-Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement, and in a compact derivative of the ECN revision with an outline and pin placement of its own, whose slot a low-power revision takes. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
+Balingen-MMU is the admission and queue manager of one 400G port group. It is one flat ASAP7 block, ``balingen_mmu``, of about 49,000 cells with eight fakeram_256x64 descriptor banks along its north edge and two fakeregfile_32x46 counter memories in its south corners. It runs on two asynchronous clocks, core_clk at 900 MHz and mac_clk at 805.66 MHz, has an active-low reset for each, and has full scan in 12 chains. The block comes in three revisions, base, metal fix and ECN, and a 1 GHz speed grade of the first stepping's function, all of which share one outline and one pin placement, and in a compact derivative of the ECN revision with an outline and pin placement of its own, whose slot a low-power revision takes. An ECC derivative of the low-power revision's function, with sixteen fakeram7_256x34 half-banks in place of the eight banks, takes release 1.0's outline and pins again. This guide is for you if you place the block in the level above and time it there. What the ports carry is specified in *Balingen-MMU interface*, and how the block is built in *Balingen-MMU plan*.
 
 Views
 -----
@@ -357,6 +357,10 @@ The three revisions and the 1 GHz grade share the port list, the outline and eve
      - all layers, a mask set of its own
      - 0x0B1005
      - a configuration write clears the counter, in the RTL
+   * - ECC derivative
+     - all layers, a mask set of its own
+     - 0x0B1006
+     - a configuration write clears the counter, in the RTL; three ECC registers alike
 
 The metal-fix revision is a metal-only ECO of the base revision's final layout. It adds one function: a configuration write to the address of LOSSLESS_OVERRUNS, STALE_RELEASES, MALFORMED or CREDIT_ERRORS clears that counter (access WC), whatever the data, two edges after the write is taken, so that software in service can count on from zero without a core reset. Section Clearing an error counter of *Balingen-MMU interface* gives the timing and what happens when a clear meets an event or a reset. Every cell stays in its place and only wires and vias change, so the cells, the pins, the outline and the abstract are the base revision's; the abstract obstructs the whole outline on every layer, and so does not change with the metal. What changes is the wiring: the netlist's connections (among them the tie cells that set BLOCK_ID's revision bits), the GDS's metal and vias, the parasitics, and with them the models, the clock arrivals in the constraints and the timing of the ports. Read the metal-fix revision's own netlist, parasitics, models and constraints, not the base revision's.
 
@@ -387,8 +391,11 @@ The ECN revision adds ECN marking to the base revision. It sets descriptor bit 6
    * - low-power revision
      - ``make REVISION=lowpower gds``, which applies the patches in eco/metal_fix, eco/ecn and then eco/lowpower to a copy of the sources in build/lowpower/source, then ``make REVISION=lowpower handoff``
      - build/lowpower/handoff
+   * - ECC derivative
+     - ``make REVISION=ecc gds``, which applies the patches in eco/metal_fix, eco/ecn, eco/lowpower and then eco/ecc to a copy of the sources in build/ecc/source, then ``make REVISION=ecc handoff``
+     - build/ecc/handoff
 
-``make handoff`` without a revision writes and reads back all six, and fails if any revision's pins differ from release 1.0's. The compact derivative's and the low-power revision's pins are compared with release 1.0's by name, direction, edge, layer and order, and with the derivative's committed pin table by position. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
+``make handoff`` without a revision writes and reads back all seven, and fails if any revision's pins differ from release 1.0's. The compact derivative's and the low-power revision's pins are compared with release 1.0's by name, direction, edge, layer and order, and with the derivative's committed pin table by position. The hand-off names no layout file as a prerequisite, so it never starts a layout stage: without its final layout a revision's hand-off stops before any view is written.
 
 The 1 GHz grade
 ~~~~~~~~~~~~~~~
@@ -528,10 +535,57 @@ The low-power revision takes the compact derivative's slot. Its outline, pins, f
 
 The workload figures are sign-off's, from release 1.3's run for the derivative and from the revision's whole sign-off (run record "Low-power revision"). The figures with no traffic come from ``make idle-power`` on each final netlist: a window of 2,000 core cycles, starting 1,500 cycles after both resets end, with every valid input low and deq_ready high, read at TT with the macros counted whole at the specification's figures. In that window every clock gate of both parts is shut, so what remains is the ungated part of the clock tree and the clock pins of the registers that no gate covers. The credit interface's initialization messages go out before the window and are not answered, as with a link partner that is down.
 
+The ECC derivative
+~~~~~~~~~~~~~~~~~~
+
+The ECC derivative has the low-power revision's function, ports, clocks, resets and constraints, with a SECDED code on every word of the descriptor store, and reads BLOCK_ID 0x0B1006. It keeps release 1.0's outline and every pin, which ``make handoff`` compares with the committed table, so it drops into the slot of the base, ECN and 1 GHz parts with their abstract's outline and pin table. Its views come from its own layout. With no error in the store its ports behave as the low-power revision's cycle for cycle (``make port-compare``). For the level above these differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - base revision (release 1.0's slot)
+     - ECC derivative
+   * - descriptor banks
+     - eight fakeram_256x64
+     - sixteen fakeram7_256x34, two a bank
+   * - core_clk mean arrival at SS, at FF
+     - 256 ps at SS
+     - 315.8 ps, 171.8 ps
+   * - mac_clk mean arrival at SS, at FF
+     -
+     - 149.3 ps, 79.3 ps
+   * - core_clk minimum period in the func model at SS
+     - 1,083.2 ps
+     - 1,079.1 ps
+   * - power at TT on the workload (macros as assumed)
+     - 48.1 mW (35.0 mW)
+     - 60.28 mW (47.00 mW)
+   * - supply current at 0.7 V on the workload
+     - 69 mA
+     - 86 mA
+   * - power at TT with the clocks running and no traffic after reset
+     -
+     - 52.79 mW (cells 5.79 mW)
+   * - static IR drop, VDD and VSS, on the workload
+     - 1.19%
+     - 1.18% and 1.15%
+   * - scan chains
+     - 13,481 flops
+     - 14,534 flops, 11 chains of 1,296 or 1,297 on core_clk and 276 on mac_clk
+   * - BLOCK_ID
+     - 0x0B1001
+     - 0x0B1006
+
+The specification gives no power for the 256x34 macro, so the derivative counts 2.75 mW for each, a fixed part for each macro and a part for each bit fitted through the specification's 4 mW (256x64) and 1.5 mW (32x46), 47.0 mW of macros in all against 35.0. The kit's Liberty charges each of these macros 2.55 mW at 900 MHz whatever its size, so the figure is an estimate, like every figure that rests on the SRAMs' typical-only models. The workload figures are from the derivative's whole sign-off (run record "ECC derivative"), the arrivals and minimum period from its hand-off views, and the idle figure from ``make idle-power``.
+
+Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through configuration read packets on the enqueue port, as every register, since no pin is added, and clears each with a configuration write (section ECC derivative of *Balingen-MMU interface*). A corrected error needs no action. An uncorrected one has been used as read, and a wrong index or link in it can lose the rest of a queue or free list and the buffer cells behind it, so recover by resetting the port group (core_rst_n) and the buffer block's cells with it. ECC_INJECT lets a system test place one or two flips in the next word that enters a chosen bank's write queue and see the correction and the counts at the ports. The drop and transmit counter memories have no code: an upset there changes one count and no list.
+
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run, and the low-power revision's from its signed-off layout of commit e5b7027:
+enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run, the low-power revision's from its signed-off layout of commit e5b7027, and the ECC derivative's from its signed-off layout of commit bcdff99. The ECC derivative's core_rst_n path runs down the synchronous reset's buffer tree to the gate in front of deq_valid, and its ECO repairs it against the bound, since the flow's own timing does not pass a synchronizer's clear:
 
 .. list-table::
    :header-rows: 1
@@ -615,6 +669,18 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - 133.7 ps
      - 431.0 ps
      - +162.7 ps
+   * - ECC derivative
+     - core_rst_n to deq_valid
+     - 594.9 ps
+     - 325.4 ps
+     - 611.0 ps
+     - +16.1 ps
+   * - ECC derivative
+     - mac_rst_n to crd_out_valid
+     - 295.0 ps
+     - 144.3 ps
+     - 431.0 ps
+     - +136.0 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 
@@ -625,6 +691,7 @@ Known weaknesses
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
 * The compact derivative has 6.5 ps of hold margin at FF at sign-off, the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
 * The low-power revision has 7.6 ps of hold margin at FF at sign-off. Before its ECO padded the ends under 8 ps, its worst hold end was scan_in[6] to a scan input inside the block, with the minimum input delay at 0 ps.
+* The ECC derivative fills its outline to 58.3% by the plan's definition, not the planned 56%, so a metal fix has less room around it than in the other parts. Its least reset assertion slack is core_rst_n to deq_valid, +16.1 ps at SS, and its error counters were not run up to 0xFFFF by any test.
 * The low-power revision's power on the workload, 47.16 mW, is 0.34 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
 * Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
 * The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps (section Reset assertion).
