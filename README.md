@@ -1,46 +1,47 @@
 # Balingen-MMU
 
-Balingen-MMU is the shared-buffer admission and queue manager of one 400G port group of a switch ASIC: four 100G egress ports with eight classes each, 32 queues in all. It admits or drops each packet descriptor that the ingress pipeline offers, links the admitted ones into per-queue lists in eight descriptor SRAM banks, schedules them out to egress by strict priority over deficit weighted round robin, frees them when egress releases their cells, and exchanges link credits with the port MAC for the lossless classes. It makes one admission and one dequeue in every cycle of core_clk at 900 MHz, or at 1 GHz in its faster speed grade. The block is built flat in ASAP7, with ten SRAM macros, in four configurations that share one outline and one pin placement, and two more that share an outline of their own:
+Balingen-MMU is the shared-buffer admission and queue manager of one 400G port group of a switch ASIC: four 100G egress ports with eight classes each, 32 queues in all. It admits or drops each packet descriptor that the ingress pipeline offers, links the admitted ones into per-queue lists in eight descriptor SRAM banks, schedules them out to egress by strict priority over deficit weighted round robin, frees them when egress releases their cells, and exchanges link credits with the port MAC for the lossless classes. It makes one admission and one dequeue in every cycle of core_clk at 900 MHz, or at 1 GHz in its faster speed grade. The block is built flat in ASAP7, with ten SRAM macros, in four configurations that share one outline and one pin placement, two more that share an outline of their own, and a derivative with eighteen macros that takes the first outline and pins again:
 
 - the base revision (48,700 cells), whose masks make the first stepping;
 - the metal-fix revision, the base revision's layout changed in metal alone, which clears an error counter on a configuration write and reports itself in BLOCK_ID;
 - the ECN revision (50,200 cells), the final RTL drop, which adds ECN marking and takes the counter clear in its RTL;
 - the 1 GHz speed grade (48,900 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3;
 - the compact derivative (50,100 cells), the ECN revision's function at 900 MHz laid out afresh at 56% utilization in a die 3.2% smaller (192.672 x 129.6 um), with the same pins in the same order at new positions, which reports itself as design revision 4;
-- the low-power revision (50,200 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.16 mW on the workload against 48.95 mW and reports itself as design revision 5.
+- the low-power revision (50,200 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.16 mW on the workload against 48.95 mW and reports itself as design revision 5;
+- the ECC derivative (53,400 cells), the low-power revision's function with a SECDED code on every word of the descriptor store, each bank built from two fakeram7_256x34 macros, in release 1.0's outline and pins at 900 MHz, which corrects single-bit and detects double-bit errors, counts and reports them in three registers, and reports itself as design revision 6.
 
-The base, ECN, 1 GHz, compact and low-power layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
+The base, ECN, 1 GHz, compact, low-power and ECC layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
-The compact derivative's routed layout and its congestion at global route are in [doc/layout_compact.png](doc/layout_compact.png) and [doc/congestion_compact.png](doc/congestion_compact.png) (flow run compact-2, identical to the release 1.3 run's layout). The low-power revision's are in [doc/layout_lowpower.png](doc/layout_lowpower.png) and [doc/congestion_lowpower.png](doc/congestion_lowpower.png) (flow run lowpower-1 with its ECO, commit e5b7027).
+The compact derivative's routed layout and its congestion at global route are in [doc/layout_compact.png](doc/layout_compact.png) and [doc/congestion_compact.png](doc/congestion_compact.png) (flow run compact-2, identical to the release 1.3 run's layout). The low-power revision's are in [doc/layout_lowpower.png](doc/layout_lowpower.png) and [doc/congestion_lowpower.png](doc/congestion_lowpower.png) (flow run lowpower-1 with its ECO, commit e5b7027). The ECC derivative's are in [doc/layout_ecc.png](doc/layout_ecc.png) and [doc/congestion_ecc.png](doc/congestion_ecc.png) (flow run ecc-5, commit bcdff99).
 
 ## Targets and results
 
-The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
+The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The ECC derivative's column comes from its whole sign-off with `--record` on commit bcdff99 (run record "ECC derivative"), SIGNOFF PASS, and from the project's checks on that layout; it has not yet been through a release run. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
 
-| Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | Where from |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.9 ps (func), +1,612 ps (shift) | +33.9 ps, +1,612 ps | +35.9 ps, +1,587 ps | core_clk 1,000 ps: +28.4 ps (func), +1,590 ps (shift) | +48.5 ps (func), +1,602 ps (shift) | +37.9 ps (func), +1,639 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty | +8.6 ps (func and shift) | +8.6 ps | +9.0 ps | +10.1 ps (func and shift) | +6.5 ps (func and shift) | +7.6 ps (func and shift), after its ECO padded the ends under 8 ps | sign-off, slack |
-| mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | met; 394 | met; 394 | sign-off, slack and crossings |
-| scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | met | met | sign-off, slack |
-| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 18.9 ps | met; 18.9 ps | met; 19.4 ps | met; port skew 16.2 ps | met; port skew 15.7 ps | met; port skew 19.8 ps | sign-off, sdc and clocks |
-| full scan in 12 chains | 13,481 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk, all shifting; 34 spare flops off the chains | the base's chains | 13,978: 11 chains of 1,245 or 1,246, and 276 | the base's chain lengths, 13,481 scan flops; 34 spare flops off the chains | the ECN revision's chains, 13,978 scan flops; 34 spare flops off the chains | the derivative's chains, 13,987 scan flops; 34 spare flops off the chains | `make scan-shift` |
-| one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | its own: core 188.352 x 125.28 um, die 192.672 x 129.6 um (24,970 um2, goal at most 25,027); [frozen] pin order unchanged from the ECN revision's final DEF; pins equal its own table, and release 1.0's by name, direction, edge, layer and order | the derivative's: die 24,970 um2 (goal at most 25,027); [frozen] pins, pin order and outline unchanged from the derivative's final DEF | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
-| a change in metal alone | | 0 cells added, moved or resized; 50 nets routed again | |  |  |  | sign-off, frozen |
-| utilization 52% (base) and 56% (final drop), by the plan's definition | 52.0%, spares included; sign-off counts 63.4% | 52.0% | 53.8%; 64.8% | 52.0%; 63.4% | 56.1% in its own outline, drawn for 56% (held within half a point); 66.9% | 56.1% in the derivative's outline (held to at most 56.5%); 66.9% | `make check-final`, sign-off |
-| about 48,000 cells; ECN about 8% more | 48,739 cells at LOSSLESS_VCS = 2 | 48,600 (the patched RTL's synthesis) | 50,153, 2.9% more | 48,918 cells, 179 more than the base (synthesis at the shorter period) | 50,051, the ECN revision's less 102 (synthesis of the changed constant) | 50,186, with 9 more registers (clock gate enables) | sign-off, size |
-| signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | the same | the same | sign-off, routing |
-| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.3 mV); power 48.1 mW, of it macros 35.1 mW | 1.19%; 48.1 mW | 1.20% (8.4 mV); 49.9 mW, of it macros 35.2 mW | 1.33% (9.3 mV); 53.7 mW, of it macros 39.0 mW at 4.44 and 1.67 mW each | 1.17% (8.2 mV, VSS; VDD 1.04%); 48.95 mW, of it macros 35.2 mW | 1.14% (8.0 mV, VSS; VDD 1.09%); 47.16 mW (goal at most 47.5), of it macros 35.2 mW | sign-off, ir and power |
-| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.1 mW | 48.1 mW | 49.9 mW | 53.7 mW | 48.95 mW | 47.16 mW: clock 3.64, registers 4.64, combinational 3.71, macros 35.18 mW; 40.40 mW with the clocks running and no traffic (the derivative 42.55 mW) | sign-off, power; `make idle-power` |
-| SLVT at most 35% of cells | 3.6% | 3.6% | 4.9% | 8.0% | 5.8% | 5.5% | `tests/check_slvt_share.py` |
-| enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
-| one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000, with marking on | 1,000 and 1,000 at 1.000 ns, 1,000 Mpps each way | 1,000 and 1,000, with marking on | 1,000 and 1,000, with marking on; every port equal to the derivative's at every edge of the 12 bench runs | testbench workload, sign-off goals |
-| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 33.2 ps over registers and SRAM clock pins; sign-off's skew 27.1 ps | 33.2 ps; 27.1 ps | 38.7 ps; 27.8 ps | 29.7 ps against the grade's 36 ps; sign-off's 24.6 ps | 24.7 ps; sign-off's 24.8 ps | 34.6 ps; sign-off's 31.6 ps | `make check-clock-tree`, sign-off |
-| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 19 of 20 | sign-off, coverage and mutants |
-| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | 17 islands; 32.4 um | 17 islands; 32.0 um | `flow/spare_reach.py` |
-| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | loops +67.3 and +83.4 ps, ramp +49.7 ps, mark +138.9 ps at SS; no ECN register reaches a loop register | loops +56.8 and +44.3 ps, ramp +28.2 ps, mark +99.2 ps at SS; no ECN register reaches a loop register | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower` |
+| Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.9 ps (func), +1,612 ps (shift) | +33.9 ps, +1,612 ps | +35.9 ps, +1,587 ps | core_clk 1,000 ps: +28.4 ps (func), +1,590 ps (shift) | +48.5 ps (func), +1,602 ps (shift) | +37.9 ps (func), +1,639 ps (shift) | +49.3 ps (func), +1,596 ps (shift) | sign-off, slack |
+| hold at FF, 8 ps uncertainty | +8.6 ps (func and shift) | +8.6 ps | +9.0 ps | +10.1 ps (func and shift) | +6.5 ps (func and shift) | +7.6 ps (func and shift), after its ECO padded the ends under 8 ps | +9.9 ps (func and shift), after its ECO padded the ends under 8 ps | sign-off, slack |
+| mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | met; 394 | met; 394 | met; crossings through the listed synchronizers and FIFOs | sign-off, slack and crossings |
+| scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | met | met | met | sign-off, slack |
+| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 18.9 ps | met; 18.9 ps | met; 19.4 ps | met; port skew 16.2 ps | met; port skew 15.7 ps | met; port skew 19.8 ps | met; port skew 15.6 ps | sign-off, sdc and clocks |
+| full scan in 12 chains | 13,481 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk, all shifting; 34 spare flops off the chains | the base's chains | 13,978: 11 chains of 1,245 or 1,246, and 276 | the base's chain lengths, 13,481 scan flops; 34 spare flops off the chains | the ECN revision's chains, 13,978 scan flops; 34 spare flops off the chains | the derivative's chains, 13,987 scan flops; 34 spare flops off the chains | 14,534 scan flops: 11 chains of 1,296 or 1,297 on core_clk in clock tree order, 276 on mac_clk; 34 spare flops off the chains | `make scan-shift` |
+| one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | its own: core 188.352 x 125.28 um, die 192.672 x 129.6 um (24,970 um2, goal at most 25,027); [frozen] pin order unchanged from the ECN revision's final DEF; pins equal its own table, and release 1.0's by name, direction, edge, layer and order | the derivative's: die 24,970 um2 (goal at most 25,027); [frozen] pins, pin order and outline unchanged from the derivative's final DEF | release 1.0's: die 25,785 um2 (goal at most 25,785); [frozen] pins, pin order and outline unchanged from the base's final DEF; pins equal release 1.0's table | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
+| a change in metal alone | | 0 cells added, moved or resized; 50 nets routed again | |  |  |  |  | sign-off, frozen |
+| utilization 52% (base) and 56% (final drop), by the plan's definition | 52.0%, spares included; sign-off counts 63.4% | 52.0% | 53.8%; 64.8% | 52.0%; 63.4% | 56.1% in its own outline, drawn for 56% (held within half a point); 66.9% | 56.1% in the derivative's outline (held to at most 56.5%); 66.9% | 58.3%, drawn for 56% within half a point: **missed** (listed); sign-off counts 68.9% | `make check-final`, sign-off |
+| about 48,000 cells; ECN about 8% more | 48,739 cells at LOSSLESS_VCS = 2 | 48,600 (the patched RTL's synthesis) | 50,153, 2.9% more | 48,918 cells, 179 more than the base (synthesis at the shorter period) | 50,051, the ECN revision's less 102 (synthesis of the changed constant) | 50,186, with 9 more registers (clock gate enables) | 53,380 (ceiling 106,000), with 547 more registers for the code | sign-off, size |
+| signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | the same | the same | the same | sign-off, routing |
+| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.3 mV); power 48.1 mW, of it macros 35.1 mW | 1.19%; 48.1 mW | 1.20% (8.4 mV); 49.9 mW, of it macros 35.2 mW | 1.33% (9.3 mV); 53.7 mW, of it macros 39.0 mW at 4.44 and 1.67 mW each | 1.17% (8.2 mV, VSS; VDD 1.04%); 48.95 mW, of it macros 35.2 mW | 1.14% (8.0 mV, VSS; VDD 1.09%); 47.16 mW (goal at most 47.5), of it macros 35.2 mW | 1.18% (8.3 mV, VDD; VSS 1.15%); 60.28 mW, of it macros 47.08 mW at 2.75 and 1.5 mW each | sign-off, ir and power |
+| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.1 mW | 48.1 mW | 49.9 mW | 53.7 mW | 48.95 mW | 47.16 mW: clock 3.64, registers 4.64, combinational 3.71, macros 35.18 mW; 40.40 mW with the clocks running and no traffic (the derivative 42.55 mW) | 60.28 mW: clock 4.10, sequential 4.84, combinational 4.26, macros 47.08 mW; 52.79 mW with the clocks running and no traffic | sign-off, power; `make idle-power` |
+| SLVT at most 35% of cells | 3.6% | 3.6% | 4.9% | 8.0% | 5.8% | 5.5% | 6.7% | `tests/check_slvt_share.py` |
+| enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
+| one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000, with marking on | 1,000 and 1,000 at 1.000 ns, 1,000 Mpps each way | 1,000 and 1,000, with marking on | 1,000 and 1,000, with marking on; every port equal to the derivative's at every edge of the 12 bench runs | 1,000 and 1,000, with marking on; every port equal to the low-power revision's at every edge of the 12 bench runs | testbench workload, sign-off goals |
+| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 33.2 ps over registers and SRAM clock pins; sign-off's skew 27.1 ps | 33.2 ps; 27.1 ps | 38.7 ps; 27.8 ps | 29.7 ps against the grade's 36 ps; sign-off's 24.6 ps | 24.7 ps; sign-off's 24.8 ps | 34.6 ps; sign-off's 31.6 ps | 27.5 ps; sign-off's 27.3 ps | `make check-clock-tree`, sign-off |
+| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 19 of 20 | 99.5%, 99.2%; 28 of 30, 19 of 20 | sign-off, coverage and mutants |
+| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | 17 islands; 32.4 um | 17 islands; 32.0 um | 17 islands, 359 cells; 33.2 um | `flow/spare_reach.py` |
+| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | loops +67.3 and +83.4 ps, ramp +49.7 ps, mark +138.9 ps at SS; no ECN register reaches a loop register | loops +56.8 and +44.3 ps, ramp +28.2 ps, mark +99.2 ps at SS; no ECN register reaches a loop register | loops +92.0 and +62.7 ps, ramp +48.4 ps, mark +154.5 ps at SS; refill hold flags +93.9 ps, pop checks +274.8 ps | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower`, `REVISION=ecc` |
 
 The low-power revision's power on the workload against the compact derivative's, by cell class (`make power-breakdown`, `runs/power_breakdown_compact.rst` from the release 1.3 run and `runs/power_breakdown_lowpower.rst` from the revision's sign-off on commit e5b7027; the macros' own 35.00 mW left out):
 
@@ -58,6 +59,8 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
+The ECC derivative (issue of release 1.5) is signed off on its own: its whole sign-off with `--record` on commit bcdff99 ended in SIGNOFF PASS (29 checks), with 60.28 mW on the workload (47.00 mW of it the macros as assumed), +49.3 ps of setup and +9.9 ps of hold, in release 1.0's outline with its pins, pin order and outline frozen. Its function (plan and specification, sections ECC derivative) corrects every single-bit and detects every double-bit error injected in the bench's ECC cases, with its ports equal to the low-power revision's at every edge of the twelve runs when no error is injected. What is not yet done for release 1.5: the release run of all seven configurations from one clean checkout (`make signoff RELEASE=1`, about three and a half hours), which also shows the six released layouts unchanged; and the derivative's utilization, which is missed (below, and signoff/pending). The figures of the six released configurations below still come from the release runs named in the table.
+
 All six configurations are signed off: in the release 1.4 run of commit af0df71 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the low-power revision's workload window, power breakdown and idle power, and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative in that run are identical to release 1.3's (`make released-layouts`), so the figures in the table above, from the release 1.3 run, still hold for them. Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
 
 Release 1.4 adds the low-power revision (plan, section Low-power revision; run records "Low-power revision" and "Release 1.4"). `make signoff RELEASE=1` in a fresh clone of commit af0df71 with an empty build folder and HOME built and signed off all six configurations, each in SIGNOFF PASS under the release bars, with all 78 steps passing in 175 minutes; the five released configurations' final DEFs are identical to release 1.3's (`make released-layouts`). The revision is the compact derivative's function, outline and pins with BLOCK_ID 0x0B1005 and 1,607 more registers behind 252 new clock gates, each enabled from registers with the reset in its enable and holding by its gate alone. Its whole sign-off passed at 47.16 mW on the locked workload run against the goal of 47.5 mW and the derivative's 48.95 mW, with +37.9 ps of setup and +7.6 ps of hold, in the derivative's outline at 56.1% and with its pins, pin order and outline frozen. Its ports equal the derivative's at every clock edge of the twelve bench runs (`make port-compare`), and `make source-change` names each of its 51 power changes with the breakdown line that calls for it. The plan's section was reviewed twice (design review L1 to L5 and P1 to P5).
@@ -67,6 +70,12 @@ Release 1.3 adds the compact derivative: the ECN revision's function at 900 MHz 
 Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a mask set of its own, with core_clk at 1.000 ns and BLOCK_ID 0x0B1003 (plan, section 1 GHz speed grade; run record "1 GHz speed grade"). Timing the released base layout at 1,000 ps first left 903 endpoints under zero in every unit, worst -86.7 ps. Synthesis and repair at 1,000 ps, which choose each cell's Vt by slack, closed the grade with the RTL unchanged but for the revision field: +28.4 ps of setup at SS and 8.0% SLVT. Its RTL, model and bench are the metal fix's patches with `eco/1ghz` on top, and `make source-change` shows that the RTL differs from the metal fix's in the revision constant alone. The grade's plan section was reviewed twice (design review G1 to G4 and H1 to H3), and the connection list generator's revision-bit check now has its failing case.
 
 Open, and weaknesses found:
+
+- The ECC derivative fills its outline to 58.3% by the plan's definition, against the plan's 56% within half a point, so `make REVISION=ecc check-final` fails on that item alone; the row stands in signoff/pending. The code logic is 572 um2 at synthesis where the plan's review had estimated 280 to 330 um2 (547 registers: check bits in the post and write queues, the refill's word and syndrome, hold flags, error and injection registers). Three attempts after the first trial (59.2%) did not reach it: one tap a channel row with synthesis for area (59.1%), and chains stitched in clock tree order, which removed 2,600 hold buffers (58.1%; 58.0% with the tree's SRAM leaves placed first). No function, spare, scan or test logic was removed, and nothing was padded.
+- The ECC bench does not count an error counter up to 0xFFFF (about 65,000 injected errors), nor test a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge, or next-bank eligibility against a blocked bank (mutant 32 of the draw, which survives in every revision). Its cases that need an exact edge (two errors at one edge, a clear at an error's edge) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating.
+- The ECC derivative's chains are joined again after the clock tree by a stage of the project's own. Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project has no check of its own for equivalence after the tree.
+- `make reset-paths` printed a negative slack and passed until this release's work: it now fails on a path over its bound, with a failing case. The ECC derivative's core_rst_n to deq_valid has +16.1 ps at SS after its ECO's repair, the least of the configurations.
+- The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle.
 
 - The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.46 mW. Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficit (0.59 mW) stays ungated under the loop rule. The released layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
 - One mutant of the control draw survives in logic that the low-power revision adds (a lossless VC use gate's reset term inverted); the synchronized reset lasts at least two edges and the gate's registered enable takes the reset after one, so no test at the ports can see it.
@@ -114,18 +123,19 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make REVISION=ecn ...` | the same for the ECN revision: make applies the patches in `eco/metal_fix` and then `eco/ecn` to a copy of the RTL, bench and model in `build/ecn/source` and builds into `build/ecn` |
 | `make REVISION=1ghz ...` | the 1 GHz grade: make applies the patches in `eco/metal_fix` and then `eco/1ghz` to a copy in `build/1ghz/source`, exports CORE_PERIOD_PS=1000, which the functional constraints take as core_clk's period, and builds into `build/1ghz` |
 | `make REVISION=compact ...` | the compact derivative: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/compact` to a copy in `build/compact/source`, passes the derivative's core outline and a utilization target of 56% to the floorplan generator, and builds into `build/compact`; `make REVISION=compact bumps` writes its bump feed points for sign-off |
+| `make REVISION=ecc ...` | the ECC derivative: make applies the patches in `eco/metal_fix`, `eco/ecn`, `eco/lowpower` and then `eco/ecc` to a copy in `build/ecc/source`, builds each bank from two fakeram7_256x34 macros facing across a channel with rows of its own, places the SRAM clock leaves before the tree, stitches the chains in clock tree order, and repairs the resets' assertion paths in its ECO; `make REVISION=ecc placed-ir` runs static IR on the placed database |
 | `make REVISION=lowpower ...` | the low-power revision: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/lowpower` to a copy in `build/lowpower/source`, passes the compact derivative's outline and 56% to the floorplan generator and the revision's leaf settings to the clock tree, and builds into `build/lowpower`; its ECO pads hold ends under 8 ps. `REVISION=lowpower_baseline` lays the compact derivative's sources out with the same settings, the baseline that each power measure is judged against |
 | `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout |
 | `make pictures` | the layout and congestion pictures of a revision |
-| `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's and the low-power revision's by name, direction, edge, layer and order, and by position with the derivative's table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
+| `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's and the low-power revision's by name, direction, edge, layer and order, and by position with the derivative's table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
 | `make power-breakdown` | a configuration's whole sign-off taken apart (`flow/power_breakdown.py`): sign-off's power figures, power by cell class and unit, each clock gate's registers and enable duty on the workload, register groups by clocked and changing cycles, and the clock tree by level, written to `runs/power_breakdown_REVISION.rst`; `power-breakdown-fails` shows it stopping on a bad line and a missing figure |
 | `make idle-power` | a final netlist's power with the clocks running and no traffic after reset, from a simulated window of 2,000 core cycles read at TT, with the macros at the specification's figures; `idle-power-fails` shows it failing on a window without clock edges and a missing window |
-| `make port-compare` | runs every run of the locked testbench on the compact derivative's and the low-power revision's sources with a port trace bound into balingen_mmu (`tests/port_trace`), four simulations at a time on one thread each, and compares the two traces edge by edge; only rsp_data's BLOCK_ID value may differ (0x8B1004 against 0x8B1005). `port-compare-fails` shows it failing on a copy of the revision's RTL whose port round robin turns the other way, which the testbench alone passes |
+| `make port-compare` | runs every run of the locked testbench on the compact derivative's, the low-power revision's and the ECC derivative's sources with a port trace bound into balingen_mmu (`tests/port_trace`), four simulations at a time on one thread each, and compares the low-power revision's trace with the compact derivative's and the ECC derivative's with the low-power revision's, edge by edge; only rsp_data's BLOCK_ID value may differ. `port-compare-fails` shows it failing on a copy of the revision's RTL whose port round robin turns the other way, which the testbench alone passes |
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
-| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative with release 1.3's, whose SHA-256 sums `runs/release_1_3_layouts.txt` holds; `released-layouts-fails` shows it failing |
-| `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative and the low-power revision to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's power apart with both parts' idle power, compares the released configurations' layouts with release 1.3's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
+| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds; `released-layouts-fails` shows it failing |
+| `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's and the ECC derivative's power apart with their idle power, compares the released configurations' layouts with release 1.4's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
 
 Every run uses eight threads, which `THREADS` in the tools' make include pins; another count is part of each stage's input hash and rebuilds everything. Results go to `build/`, which can be a link to a folder outside the checkout.
@@ -138,7 +148,7 @@ The project needs the installed `signoff` command, which is its sign-off. The sy
 | --- | --- |
 | [Balingen-MMU interface](doc/interface.rst) | ports, fields, registers, ECN marking and ordering rules: the specification that the testbench checks |
 | [Balingen-MMU plan](doc/plan.rst) | units, pipeline, clocking, memories, floorplan, power, clock tree, test, ECO readiness, timing budgets and revisions, with their derivations |
-| [Balingen-MMU design review](doc/design_review.rst) | the faults found in the plan and in each later part of it (ECN, ECO readiness, the 1 GHz grade, the compact derivative, the low-power revision), their fixes, and the test or run that covers each |
+| [Balingen-MMU design review](doc/design_review.rst) | the faults found in the plan and in each later part of it (ECN, ECO readiness, the 1 GHz grade, the compact derivative, the low-power revision, the ECC derivative), their fixes, and the test or run that covers each |
 | [Balingen-MMU integration](doc/integration.rst) | for the level above: views, outline, pins, power, clocks, resets, scan, timing models and what differs between the revisions |
 | [Protocol models](model/README.rst) | the descriptor-store and credit models |
 | [Runs](runs/runs.csv) | the table of layout runs, and a record of each run that decided something |
