@@ -92,6 +92,7 @@ Open, and weaknesses found:
 - The compact derivative's plan counts the cells and nets that cross under the bank row from bounding boxes, an estimate; its ranked closure measures (channel widths, padding, a crossbar register stage) were not needed and were not tried. Its first outline's layout was not signed off with a record.
 - The table of release 1.2's layouts takes the 1 GHz grade's sum from a rebuild of commit 622e8c9, not from the release 1.2 run's own build folder, which was not kept; the rebuild's final timing equals that run's.
 - One helper that wrote code for this job worked from a brief without the requirements' Style and Tools paragraphs; its files were read against those paragraphs before they landed.
+- The duplicates tool lists, for the ECC derivative's additions so far, its model of the 256x34 half-bank against the locked model of the 256x64 bank (the same behaviour at another width; the locked file cannot be shared), the collection of the SRAM clock pins in the script that places their leaves before the tree against the tree's set-up script, the walk up a flop's clock path in the scan planner against the one in the tree's repair script, and the port lists of the model and the bank wrapper (same shape); none was factored.
 - The duplicates tool lists, for this release's additions, the port declarations of the port trace module and of the idle power bench against the block's and the other benches' port lists (same shape, not factored, since each module must declare its ports); the cell-model reading that the idle power and scan shift tests shared was factored. It also lists the loading of one corner's Liberty, parasitics and constraints, shared by the reset-path timing and the hand-off's model writer, the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 
 ## Release history
