@@ -456,8 +456,9 @@ scan-shift-fails:
 # The locked testbench's runs traced at the ports, on the compact derivative's, the low-power
 # revision's and the ECC derivative's sources, and compared edge by edge: the low-power revision
 # against the compact derivative, and the ECC derivative against the low-power revision. The one
-# difference allowed is BLOCK_ID's revision field in rsp_data. Four runs go side by side, each on
-# one thread.
+# difference allowed is BLOCK_ID's revision field in rsp_data. Each run takes the locked bench's
+# arguments, so the ECC derivative's mac_reset run leaves its ECC cases out. Four runs go side by
+# side, each on one thread.
 PORT_TRACE_DIR := $(BUILD)/port_trace
 PORT_RUNS ?= $(shell python3 tests/port_trace/bench_run.py --design design.json --list)
 PORT_REVISIONS := compact lowpower ecc
@@ -467,7 +468,7 @@ PORT_TRACES = $(foreach run,$(PORT_RUNS),$(foreach revision,$(PORT_REVISIONS),$(
 # Trace one run: the design folder, the trace file and the run's name
 port_trace = tools/simulate.sh --top balingen_mmu_tb --log $(2:.trace=.log) --zero-start --build-threads 1 \
   $(FOUR_STATE_CELLS) --show "^BENCH|^summary" --plusarg +port_trace=$(2) \
-  $$(python3 tests/port_trace/bench_run.py --design $(1)/design.json --run $(3)) tests/port_trace/port_trace.sv
+  $$(python3 tests/port_trace/bench_run.py --design $(1)/design.json --runs-from design.json --run $(3)) tests/port_trace/port_trace.sv
 
 compare_ports = python3 tests/port_trace/compare_ports.py --name $(3) --reference $(1) --revision $(2) \
   $(if $(4),--pair $(4))

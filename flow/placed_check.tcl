@@ -12,7 +12,7 @@ if {![check_setup -unconstrained_endpoints -verbose]} {
 }
 
 # Read each mode's constraints again with recording queries and silent commands.
-# A query that finds nothing, or an exception without a path, is a fault.
+# A query that finds nothing, unless it asks to be quiet, or an exception without a path, is a fault.
 namespace eval ::sdc_audit {
   variable faults {}
   variable file ""
@@ -20,7 +20,7 @@ namespace eval ::sdc_audit {
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     proc $command {args} [string map [list COMMAND $command] {
       set found [::COMMAND {*}$args]
-      if {![llength $found]} {
+      if {![llength $found] && "-quiet" ni $args} {
         lappend ::sdc_audit::faults "$::sdc_audit::file: COMMAND $args matches nothing"
       }
       return $found

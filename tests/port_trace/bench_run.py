@@ -8,7 +8,7 @@ import sys
 
 
 def run_name(plusargs):
-    words = dict(word[1:].split("=", 1) for word in plusargs.split())
+    words = dict((word[1:].split("=", 1) + [""])[:2] for word in plusargs.split())
     name = words["test"]
     if "seed" in words:
         name += f"_{words['seed']}"
@@ -19,12 +19,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="design.json of a revision")
     parser.add_argument("--run", help="run name: the test, and _SEED for a seeded one")
+    parser.add_argument("--runs-from", help="design.json whose bench runs to take, the revision's own by default")
     parser.add_argument("--list", action="store_true", help="print the run names")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
     bench = design["bench"]
-    runs = {run_name(plusargs): plusargs for plusargs in bench["plusargs"]}
+    listed = json.loads(pathlib.Path(args.runs_from).read_text())["bench"] if args.runs_from else bench
+    runs = {run_name(plusargs): plusargs for plusargs in listed["plusargs"]}
     if args.list:
         print(" ".join(runs))
         return 0
