@@ -83,6 +83,24 @@ The layout of commit bcdff99 (chains in tree order with the fix, SRAM clock leav
 
 Power on the locked workload run was 60.28 mW, of which the macros take 47.00 mW as assumed and 0.08 mW switches at their pins, so the logic drives 13.28 mW against the low-power revision's 12.16 mW (``runs/power_breakdown_ecc.rst``). Static IR drop was 8.25 mV (1.18%) on VDD and 8.08 mV (1.15%) on VSS, under the placed estimate of 1.52%. Mutants 28 of 30 and 19 of 20 in control logic; the three survivors are two clock-gate enables' reset terms (ingress, admission) and queue 15's blocked-bank test, none in the code logic. Coverage 99.53% of lines and 99.25% of branches.
 
+Against the low-power revision's sign-off (``runs/power_breakdown_lowpower.rst``), with the macros as assumed left out (35.00 and 47.00 mW):
+
+================================  ==============  ======  ==============  ======
+Cell class                        low-power cells mW      ECC cells       mW
+================================  ==============  ======  ==============  ======
+clock tree buffers and inverters  1,092           3.371   1,564           3.829
+clock gates                       610             0.266   615             0.267
+registers behind a gate           11,914          1.938   12,445          2.103
+registers ungated                 2,079           2.699   2,095           2.734
+hold buffers                      3,490           0.181   2,000           0.160
+repair buffers                    4,163           1.178   4,662           1.400
+combinational cells               35,588          2.347   38,121          2.703
+switching at the macro pins       10              0.176   18              0.083
+logic in all                                      12.156                  13.278
+================================  ==============  ======  ==============  ======
+
+The code adds 1.12 mW: 0.46 mW in the larger tree, which clocks the derivative's 16 half-banks and spans release 1.0's larger core, 0.36 mW in the code's combinational cells, 0.22 mW in repair buffers and 0.17 mW in the new registers. With the clocks running and no traffic (``make idle-power``) the derivative draws 52.79 mW, of which 5.79 mW in cells, against the low-power revision's 40.40 and 5.40 mW.
+
 The project's checks on the same layout:
 
 =========================  ==========================================================================
