@@ -456,7 +456,10 @@ scan-shift-fails:
 # The locked testbench's runs traced at the ports, on the compact derivative's, the low-power
 # revision's and the ECC derivative's sources, and compared edge by edge: the low-power revision
 # against the compact derivative, and the ECC derivative against the low-power revision. The one
-# difference allowed is BLOCK_ID's revision field in rsp_data. Each run takes the locked bench's
+# difference allowed is BLOCK_ID's revision field in rsp_data, and the ECC derivative's trace may
+# run on past the reference's end by the edges of its bench's closing reads of the two error
+# counters, at most 24, which are not compared; the bench's model checks that both read 0. Each
+# run takes the locked bench's
 # arguments, so the ECC derivative's mac_reset run leaves its ECC cases out. Four runs go side by
 # side, each on one thread.
 PORT_TRACE_DIR := $(BUILD)/port_trace
@@ -505,7 +508,8 @@ port-compare:
 	   END { printf "port-compare: PASS ECC derivative against the low-power revision, %d runs, %d cycles compared, %d BLOCK_ID reads\n", runs, cycles, reads }'
 
 # Show that the comparison fails on a copy of the revision's RTL whose port round robin turns the
-# other way. That order is legal, and the testbench passes it.
+# other way. That order is legal, and the testbench passes it. Then show the ECC pair's allowance
+# for the bench's closing counter reads failing on too many edges and on an unparsed one.
 PORT_CASE := $(CASES)/port_compare
 PORT_CASE_RUN := scheduler
 
@@ -525,6 +529,24 @@ port-compare-fails:
 	cat $(PORT_CASE)/compare.log
 	grep -q "^compare_ports: FAIL $(PORT_CASE_RUN): line [0-9]*, .* edge: deq_data" $(PORT_CASE)/compare.log \
 	  || { echo "missed: port order"; exit 1; }
+	# The ECC pair's edges after the reference's end: 12 pass, as in the twelve runs; 30, more than
+	# the comparison allows, fail, as does a line there that is not a trace edge
+	head -n -12 $(PORT_CASE)/compact.trace > $(PORT_CASE)/tail_12.trace
+	head -n -30 $(PORT_CASE)/compact.trace > $(PORT_CASE)/tail_30.trace
+	cat $(PORT_CASE)/compact.trace > $(PORT_CASE)/tail_bad.trace; echo "1.000 core broken" >> $(PORT_CASE)/tail_bad.trace
+	$(call compare_ports,$(PORT_CASE)/tail_12.trace,$(PORT_CASE)/compact.trace,tail-12,lowpower$(comma)ecc) \
+	  | tee $(PORT_CASE)/tail.log | grep -q "^compare_ports: PASS tail-12: .*; 12 edges of the ECC bench's closing" \
+	  || { cat $(PORT_CASE)/tail.log; echo "missed: 12 edges past the reference"; exit 1; }
+	$(call compare_ports,$(PORT_CASE)/tail_30.trace,$(PORT_CASE)/compact.trace,tail-30,lowpower$(comma)ecc) \
+	  > $(PORT_CASE)/tail.log; test $$? -eq 1
+	cat $(PORT_CASE)/tail.log
+	grep -q "^compare_ports: FAIL tail-30: tail_30.trace has [0-9]* lines, compact.trace has" $(PORT_CASE)/tail.log \
+	  || { echo "missed: 30 edges past the reference"; exit 1; }
+	$(call compare_ports,$(PORT_CASE)/compact.trace,$(PORT_CASE)/tail_bad.trace,tail-bad,lowpower$(comma)ecc) \
+	  > $(PORT_CASE)/tail.log; test $$? -eq 1
+	cat $(PORT_CASE)/tail.log
+	grep -q "^compare_ports: FAIL tail-bad: tail_bad.trace line [0-9]*: cannot parse" $(PORT_CASE)/tail.log \
+	  || { echo "missed: an unparsed line past the reference"; exit 1; }
 
 # RTL lint, with port-only models of the kit cells that the RTL instantiates
 LINT_DIR := $(BUILD)/lint

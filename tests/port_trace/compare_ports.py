@@ -22,6 +22,12 @@ BLOCK_IDS = {"compact": "8b1004", "lowpower": "8b1005", "ecc": "8b1006"}
 
 REPORT_LIMIT = 10
 
+# The ECC derivative's bench patch ends every run but its own ECC case with a read of ECC_CORRECTED
+# and ECC_UNCORRECTED after the locked bench's last step, and its model checks that both read 0. Its
+# trace therefore runs on past the low-power revision's end (11 or 12 edges in the twelve runs),
+# where nothing is left to compare with. The comparison allows at most this many such edges.
+ECC_TAIL_LIMIT = 24
+
 
 def fail(message):
     print(f"compare_ports: FAIL {message}")
@@ -40,6 +46,17 @@ def parse(text, name, number):
     if names != PORTS:
         return None, f"{name} line {number}: ports {' '.join(names)} are not the trace's ports"
     return (match.group(1), match.group(2), values), None
+
+
+def tail_edges(path, first):
+    """Parse the lines after the first ones of a trace; return the first problem, or None."""
+    with path.open() as trace:
+        for number, text in enumerate(trace, start=1):
+            if number > first:
+                _, problem = parse(text, path.name, number)
+                if problem is not None:
+                    return problem
+    return None
 
 
 def main():
@@ -111,14 +128,22 @@ def main():
     if differences:
         fail(f"{args.name}: {differences} differences")
         return 1
-    if reference_lines != revision_lines:
+    tail_note = ""
+    if args.pair == "lowpower,ecc" and 0 < revision_lines - reference_lines <= ECC_TAIL_LIMIT:
+        problem = tail_edges(files["revision"], reference_lines)
+        if problem is not None:
+            fail(f"{args.name}: {problem}")
+            return 1
+        tail_note = (f"; {revision_lines - reference_lines} edges of the ECC bench's closing counter reads "
+                     f"after the reference's end, not compared")
+    elif reference_lines != revision_lines:
         fail(f"{args.name}: {files['reference'].name} has {reference_lines} lines, "
              f"{files['revision'].name} has {revision_lines}")
         return 1
 
     print(f"compare_ports: PASS {args.name}: {edges['core'] + edges['mac']} cycles compared "
           f"({edges['core']} core, {edges['mac']} mac), {block_id_reads} BLOCK_ID reads "
-          f"({block_id_lines} lines with {ALLOWED_PORT} {allowed_reference} against {allowed_revision})")
+          f"({block_id_lines} lines with {ALLOWED_PORT} {allowed_reference} against {allowed_revision}){tail_note}")
     return 0
 
 

@@ -132,7 +132,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
 | `make power-breakdown` | a configuration's whole sign-off taken apart (`flow/power_breakdown.py`): sign-off's power figures, power by cell class and unit, each clock gate's registers and enable duty on the workload, register groups by clocked and changing cycles, and the clock tree by level, written to `runs/power_breakdown_REVISION.rst`; `power-breakdown-fails` shows it stopping on a bad line and a missing figure |
 | `make idle-power` | a final netlist's power with the clocks running and no traffic after reset, from a simulated window of 2,000 core cycles read at TT, with the macros at the specification's figures; `idle-power-fails` shows it failing on a window without clock edges and a missing window |
-| `make port-compare` | runs every run of the locked testbench on the compact derivative's, the low-power revision's and the ECC derivative's sources with a port trace bound into balingen_mmu (`tests/port_trace`), four simulations at a time on one thread each, and compares the low-power revision's trace with the compact derivative's and the ECC derivative's with the low-power revision's, edge by edge; only rsp_data's BLOCK_ID value may differ. `port-compare-fails` shows it failing on a copy of the revision's RTL whose port round robin turns the other way, which the testbench alone passes |
+| `make port-compare` | runs every run of the locked testbench on the compact derivative's, the low-power revision's and the ECC derivative's sources with a port trace bound into balingen_mmu (`tests/port_trace`), four simulations at a time on one thread each, and compares the low-power revision's trace with the compact derivative's and the ECC derivative's with the low-power revision's, edge by edge; only rsp_data's BLOCK_ID value may differ, and the ECC derivative's trace may run on by at most 24 edges past the reference's end, the edges of its bench's closing reads of the two error counters, which are not compared (the bench's model checks that both read 0). `port-compare-fails` shows it failing on a copy of the revision's RTL whose port round robin turns the other way, which the testbench alone passes, and the ECC pair failing on 30 edges past the reference's end and on an unparsed one |
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
 | `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds; `released-layouts-fails` shows it failing |
