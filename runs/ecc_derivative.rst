@@ -138,6 +138,11 @@ ecc-5                    scan order fix         10,597      58.3%      +49.3 SO 
 
 ecc-2's sign-off was a trial on commit d261597: mutants and rtl failed because the mutation step's reader rejects ``$onehot`` (now ``$countones``), and record because it ran without ``--record``. "SO" is sign-off's figure; the others are the flow's final report.
 
+Port comparison in CI
+---------------------
+
+The comparison of commit 88abe23 above ran before the bench patch (commit 4e03786) added the closing reads of ECC_CORRECTED and ECC_UNCORRECTED to every run but the ECC case. CI in a fresh clone of commit 4ef2c74 then failed ``make port-compare`` on all twelve runs: every common edge was equal but for BLOCK_ID, and each ECC trace was 11 or 12 edges longer than the low-power revision's, the edges of those two reads after the locked bench's last step. Commit c8251c5 lets the ECC trace run on past the reference's end by at most 24 edges, which are parsed and not compared; the bench's model checks that both counters read 0. ``make port-compare-fails`` shows 30 edges and an unparsed line failing, and 12 edges passing. The same trace files, compared again with the changed script, passed all twelve runs.
+
 What was not run or stays open
 ------------------------------
 
