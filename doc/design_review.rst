@@ -435,7 +435,7 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
      - high
      - ECC_INJECT is at 0x340, above every address that a locked test writes with arbitrary data. The write-to-clear registers stay at 0x008 to 0x00A, where a write clears a zero count.
      - ``make port-compare`` (the low-power revision against the derivative over the twelve runs).
-     - pass: the port comparison holds the derivative equal to the low-power revision at every edge of the twelve runs (549,858 edges, 98 BLOCK_ID reads the only difference)
+     - pass: the port comparison holds the derivative equal to the low-power revision at every edge that both traces hold in the twelve runs (367,093 edges, 79 BLOCK_ID reads the only difference, CI of commit c8251c5); the 11 or 12 edges a run of the derivative's bench's closing counter reads, after the reference's end, are not compared (run record "ECC derivative", section Port comparison in CI)
    * - X4
      - 4 mW x 34/64 = 2.125 mW a macro lies below the kit's Liberty figure of 2.55 mW, so the row's power density was understated.
      - medium

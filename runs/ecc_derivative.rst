@@ -146,4 +146,4 @@ The comparison of commit 88abe23 above ran before the bench patch (commit 4e0378
 What was not run or stays open
 ------------------------------
 
-The utilization is listed as missed. The release run of all seven configurations is not yet made. The bench's ECC cases leave saturation at 0xFFFF, a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge and next-bank eligibility against a blocked bank untested. The scan order stage's own fault was found by sign-off's equivalence and gate-level runs, not by the scan shift test, which passed on the broken layout.
+The utilization is listed as missed. The release run of all seven configurations is recorded in the run record "Release 1.5". The bench's ECC cases leave saturation at 0xFFFF, a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge and next-bank eligibility against a blocked bank untested. The scan order stage's own fault was found by sign-off's equivalence and gate-level runs, not by the scan shift test, which passed on the broken layout.

@@ -18,7 +18,7 @@ The compact derivative's routed layout and its congestion at global route are in
 
 ## Targets and results
 
-The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The ECC derivative's column comes from its whole sign-off with `--record` on commit bcdff99 (run record "ECC derivative"), SIGNOFF PASS, and from the project's checks on that layout; it has not yet been through a release run. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
+The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The ECC derivative's column comes from its whole sign-off with `--record` on commit bcdff99 (run record "ECC derivative"), SIGNOFF PASS, and from the project's checks on that layout; in the release 1.5 run of commit 8b88c45 (run record "Release 1.5") its sign-off ended in SIGNOFF PASS under the release bars with the same figures, and the project's checks gave the same results. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -59,9 +59,9 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
-The ECC derivative (issue of release 1.5) is signed off on its own: its whole sign-off with `--record` on commit bcdff99 ended in SIGNOFF PASS (29 checks), with 60.28 mW on the workload (47.00 mW of it the macros as assumed), +49.3 ps of setup and +9.9 ps of hold, in release 1.0's outline with its pins, pin order and outline frozen. Its function (plan and specification, sections ECC derivative) corrects every single-bit and detects every double-bit error injected in the bench's ECC cases, with its ports equal to the low-power revision's at every edge of the twelve runs when no error is injected. What is not yet done for release 1.5: the release run of all seven configurations from one clean checkout (`make signoff RELEASE=1`, about three and a half hours), which also shows the six released layouts unchanged; and the derivative's utilization, which is missed (below, and signoff/pending). The figures of the six released configurations below still come from the release runs named in the table.
+All seven configurations are signed off: in the release 1.5 run of commit 8b88c45 (run record "Release 1.5"), `make signoff RELEASE=1` in a fresh clone with an empty build folder and HOME, outside the workspace (so sign-off's lock item was run apart, on a clone of the same commit in the workspace, and passed for all seven), each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the power breakdowns, workload window and idle power, and the failing cases passed in the same run: 89 of its 90 steps passed, and the one failure is the ECC derivative's floorplan check on utilization. The final DEFs of the six released configurations in that run are identical to release 1.4's (`make released-layouts`), so the figures in the table above, from the release runs named there, still hold for them. One item is pending, in signoff/pending: the ECC derivative fills its outline to 58.3% by the plan's definition against 56% within half a point, so its `make REVISION=ecc check-final` fails on that item alone (below). The project has no tb/pending file. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
 
-All six configurations are signed off: in the release 1.4 run of commit af0df71 each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the low-power revision's workload window, power breakdown and idle power, and the failing cases passed in the same run. The final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade and the compact derivative in that run are identical to release 1.3's (`make released-layouts`), so the figures in the table above, from the release 1.3 run, still hold for them. Nothing is pending: the project has no signoff/pending or tb/pending file. The outline and every pin are the same in the first four and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+Release 1.5 adds the ECC derivative (plan and specification, sections ECC derivative; run records "ECC derivative" and "Release 1.5"). `make signoff RELEASE=1` in a fresh clone of commit 8b88c45 with an empty build folder and HOME built and signed off all seven configurations, each in SIGNOFF PASS under the release bars, in 113 minutes; 89 of 90 steps passed, the one failure being the ECC derivative's utilization (below), and the six released configurations' final DEFs are identical to release 1.4's (`make released-layouts`). The derivative is the low-power revision's function with a SECDED code on every word of the descriptor store (8 check bits over a descriptor word's 59, 5 over a link word's 11), each bank built from two fakeram7_256x34 macros, in release 1.0's outline with every pin, BLOCK_ID 0x0B1006. It corrects every single-bit and detects every double-bit error that the bench's ECC cases inject, counts and records them in ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE, and takes injection through ECC_INJECT at 0x340; with no error its ports equal the low-power revision's at every clock edge of the twelve runs (`make port-compare`). Its whole sign-off passed at 60.28 mW on the locked workload run (47.00 mW of it the macros as assumed), with +49.3 ps of setup and +9.9 ps of hold. Its utilization misses the plan's 56% within half a point at 58.3%, after three attempts; the item stands in signoff/pending. The plan's section was reviewed twice (design review X1 to X5 and Y1 to Y5).
 
 Release 1.4 adds the low-power revision (plan, section Low-power revision; run records "Low-power revision" and "Release 1.4"). `make signoff RELEASE=1` in a fresh clone of commit af0df71 with an empty build folder and HOME built and signed off all six configurations, each in SIGNOFF PASS under the release bars, with all 78 steps passing in 175 minutes; the five released configurations' final DEFs are identical to release 1.3's (`make released-layouts`). The revision is the compact derivative's function, outline and pins with BLOCK_ID 0x0B1005 and 1,607 more registers behind 252 new clock gates, each enabled from registers with the reset in its enable and holding by its gate alone. Its whole sign-off passed at 47.16 mW on the locked workload run against the goal of 47.5 mW and the derivative's 48.95 mW, with +37.9 ps of setup and +7.6 ps of hold, in the derivative's outline at 56.1% and with its pins, pin order and outline frozen. Its ports equal the derivative's at every clock edge of the twelve bench runs (`make port-compare`), and `make source-change` names each of its 51 power changes with the breakdown line that calls for it. The plan's section was reviewed twice (design review L1 to L5 and P1 to P5).
 
@@ -75,7 +75,7 @@ Open, and weaknesses found:
 - The ECC bench does not count an error counter up to 0xFFFF (about 65,000 injected errors), nor test a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge, or next-bank eligibility against a blocked bank (mutant 32 of the draw, which survives in every revision). Its cases that need an exact edge (two errors at one edge, a clear at an error's edge) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating.
 - The ECC derivative's chains are joined again after the clock tree by a stage of the project's own. Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project has no check of its own for equivalence after the tree.
 - `make reset-paths` printed a negative slack and passed until this release's work: it now fails on a path over its bound, with a failing case. The ECC derivative's core_rst_n to deq_valid has +16.1 ps at SS after its ECO's repair, the least of the configurations.
-- The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle.
+- The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle. The 11 or 12 edges a run of the derivative's bench's closing reads of its two error counters, after the low-power revision's trace ends, are not compared; the bench's model checks both at 0.
 
 - The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.46 mW. Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficit (0.59 mW) stays ungated under the loop rule. The released layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
 - One mutant of the control draw survives in logic that the low-power revision adds (a lossless VC use gate's reset term inverted); the synchronized reset lasts at least two edges and the gate's registered enable takes the reset after one, so no test at the ports can see it.
@@ -104,6 +104,7 @@ Open, and weaknesses found:
 | 1.2 | 622e8c9 (records in the commits that follow it) | the 1 GHz speed grade (design revision 3) in the same outline and pins, signed off with its hand-off views; the three released layouts rebuilt identical to release 1.1's |
 | 1.3 | ab4d163 (records in the commits that follow it) | the compact derivative (design revision 4) in an outline of its own at 56% utilization, signed off with its hand-off views and its own pin table; reset assertion paths timed on every configuration; the four released layouts rebuilt identical to release 1.2's |
 | 1.4 | af0df71 (records in the commits that follow it) | the low-power revision (design revision 5) in the compact derivative's slot at 47.16 mW against 48.95 mW, signed off with its hand-off views; its ports equal the derivative's cycle for cycle; the five released layouts rebuilt identical to release 1.3's |
+| 1.5 | 8b88c45 (records in the commits that follow it) | the ECC derivative (design revision 6) in release 1.0's outline and pins: a SECDED code on every descriptor word, two 256x34 macros a bank, signed off at 60.28 mW with its hand-off views; its ports equal the low-power revision's cycle for cycle without errors; its utilization (58.3% against 56%) pending; the six released layouts rebuilt identical to release 1.4's |
 
 Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag.
 
