@@ -548,6 +548,28 @@ port-compare-fails:
 	grep -q "^compare_ports: FAIL tail-bad: tail_bad.trace line [0-9]*: cannot parse" $(PORT_CASE)/tail.log \
 	  || { echo "missed: an unparsed line past the reference"; exit 1; }
 
+
+# Design review V5: both error counters of the ECC derivative at 0xFFFF. Counting each up to 0xFFFE takes
+# 65,534 injected errors, about 280,000 edges, so these cases run apart from the bench's twelve runs, which
+# together stay under sign-off's 40 seconds: one run of the derivative's bench in the simulator, from the
+# built sources as they stand (a fault planted there is not undone).
+ECC_SATURATION_LOG := $(BUILD)/ecc/saturation/simulation.log
+ECC_SATURATION_ARGS := +test=ecc +ecc=saturate +watchdog_us=1000 +period_ns=1.111
+
+ecc-saturation:
+	@test -s $(BUILD)/ecc/design.json || { echo "ecc-saturation: FAIL no built sources of the ECC derivative"; exit 1; }
+	@start=$$(date +%s); \
+	tools/simulate.sh --top balingen_mmu_tb --log $(ECC_SATURATION_LOG) --zero-start --build-threads 1 $(FOUR_STATE_CELLS) \
+	  --show "^BENCH|^test ecc: (after|both|saturation)" \
+	  $$(python3 tests/port_trace/bench_run.py --design $(BUILD)/ecc/design.json --plusargs "$(ECC_SATURATION_ARGS)"); \
+	status=$$?; \
+	if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECC_SATURATION_LOG) \
+	   && grep -q "^test ecc: ECC: both counters step from 0xFFFE to 0xFFFF.* passed" $(ECC_SATURATION_LOG); then \
+	  echo "ecc-saturation: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ecc-saturation: FAIL (see $(ECC_SATURATION_LOG))"; exit 1; \
+	fi
+
 # RTL lint, with port-only models of the kit cells that the RTL instantiates
 LINT_DIR := $(BUILD)/lint
 LINT_CELL_LIBS := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
@@ -624,6 +646,7 @@ ci:
 	  "compact-function=$(MAKE) --no-print-directory REVISION=compact source && $(CI_SIGNOFF_COMPACT)" \
 	  "lowpower-function=$(MAKE) --no-print-directory REVISION=lowpower source && $(CI_SIGNOFF_LOWPOWER)" \
 	  "ecc-function=$(MAKE) --no-print-directory REVISION=ecc source && $(CI_SIGNOFF_ECC)" \
+	  "ecc-saturation=$(MAKE) --no-print-directory REVISION=ecc source && $(MAKE) --no-print-directory ecc-saturation" \
 	  "port-compare=$(MAKE) --no-print-directory port-compare" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
@@ -708,6 +731,7 @@ signoff:
 	  "ecc-idle-power=$(MAKE) --no-print-directory REVISION=ecc idle-power" \
 	  "ecc-loop-paths=$(MAKE) --no-print-directory REVISION=ecc loop-paths" \
 	  "ecc-four-state=$(MAKE) --no-print-directory REVISION=ecc four-state" \
+	  "ecc-saturation=$(MAKE) --no-print-directory ecc-saturation" \
 	  "lowpower-workload-window=$(MAKE) --no-print-directory workload-window" \
 	  "lowpower-power-breakdown=$(MAKE) --no-print-directory REVISION=lowpower power-breakdown" \
 	  "compact-idle-power=$(MAKE) --no-print-directory REVISION=compact idle-power" \

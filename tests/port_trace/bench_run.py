@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--run", help="run name: the test, and _SEED for a seeded one")
     parser.add_argument("--runs-from", help="design.json whose bench runs to take, the revision's own by default")
     parser.add_argument("--list", action="store_true", help="print the run names")
+    parser.add_argument("--plusargs", help="plusargs of a run that the bench does not list, instead of --run")
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
@@ -30,7 +31,9 @@ def main():
     if args.list:
         print(" ".join(runs))
         return 0
-    if args.run not in runs:
+    if args.plusargs:
+        runs[args.run] = args.plusargs
+    elif args.run not in runs:
         sys.exit(f"bench_run: FAIL no run {args.run} in {args.design} (runs: {' '.join(runs)})")
 
     # Take each macro's model from the bench's own folder
