@@ -826,13 +826,16 @@ period-listing: $(FINAL)/6_final.odb
 	  RUN_LOG_NAME_STEM=period_listing > $(FLOW_DIR)/period_listing.log 2>&1 || { tail -20 $(FLOW_DIR)/period_listing.log; exit 1; }
 	grep -E "^period listing|^(setup|hold) at|^  [a-z]" $(FLOW_DIR)/reports/asap7/balingen_mmu/$(REVISION)_final/period_listing.rpt
 
-# The released configurations' final layouts against release 1.4's, by content
+# The released configurations' final layouts against release 1.4's, and the ECC derivative's against
+# release 1.5's, by content
 RELEASED_LAYOUTS := runs/release_1_4_layouts.txt
+RELEASED_LAYOUTS_ECC := runs/release_1_5_layouts.txt
 RELEASED_FINAL = $(BUILD)/$(if $(filter-out base,$(1)),$(1)/)flow/results/asap7/balingen_mmu/$(1)_final/6_final.def
 
 released-layouts:
 	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS) \
 	  $(foreach revision,base metal_fix ecn 1ghz compact lowpower,--def $(revision) $(call RELEASED_FINAL,$(revision)))
+	python3 tests/check_released_layouts.py --table $(RELEASED_LAYOUTS_ECC) --def ecc $(call RELEASED_FINAL,ecc)
 
 # Show that the comparison fails where a revision's layout is another one
 released-layouts-fails:
