@@ -478,3 +478,59 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
      - The specification qualifies the claim for the ECC derivative: with fewer than five queues backlogged, each refill that finds an error can cost one dequeue cycle.
      - The bench's refill after a corrected refill; the workload run's throughput (1,000 dequeues per 1,000 cycles with no error).
      - pass: the bench's refill behind a refill that found an error passes, and the workload run gives 1,000 dequeues per 1,000 cycles
+
+Review of the ECC derivative's error paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.5, one reviewer with the specification's section ECC derivative, the derivative's RTL patches as merged, its bench's ECC cases, its run record and the README's open list, reading only, found no fault in the RTL and five error paths on which a plausible fault passed the bench, V1 to V5. The README's open list added the refused refill whose own word holds an error (R1). Each row's cases are in the derivative's bench patch, in the ``+ecc`` run after the mac_reset run, except V5's, which run as ``make ecc-saturation``; each fault is planted in the derivative's sign-off as a ``[[fault]]`` (a patch of its built source from ``tests/faults``). The results come from ``signoff run --only design,bench,faults`` on commit 351c111 (bench 16 of 16 items, faults 8 of 8 caught), the release 1.6 run, and scratch copies of the derivative's source with one fault each, run in the bench's ``+ecc`` run (run record "ECC derivative", section Error-path cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 26 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Case
+     - Fault planted
+     - Result
+   * - V1
+     - An uncorrected refill never met an uncorrected pop, nor a corrected pop in a low bank an uncorrected pop in a higher one, so a capture that tests the pops before the refill among uncorrected errors, or takes the kind of the lowest failing bank, passed.
+     - high
+     - Two tag flips in a refill's descriptor and two check-bit flips in a link popped at the same edge: ECC_UNCORRECTED steps by 2 at one edge, read at every edge, and ECC_ERROR_WHERE holds the refill. A corrected link in bank 2 and an uncorrected one in bank 4 popped at one edge: ECC_UNCORRECTED steps by 1 at the edge where two corrected pops stepped by 2 in the same sequence, and ECC_ERROR_WHERE holds bank 4's pop.
+     - ``ecc_v1_pops_first`` (the pops tested first among uncorrected errors); ``ecc_v1_lowest_bank_kind`` (one pass over the banks, the lowest failing bank's record taken)
+     - pass: both cases pass on the RTL; each fault fails the ECC_ERROR_WHERE read of its case
+   * - V2
+     - No write to ECC_INJECT met the edge at which its armed word entered, so a disarm that wins over the write, or a write that suppresses the old flips, passed.
+     - medium
+     - The post's entry edge is measured from the ports (ECC_INJECT read at every edge returns to 0 at the edge the word enters, with row bit 67, which flips nothing: 5 edges after the packet's request). A second write is then timed to take effect at that edge: the packet is corrected at the first bit, ECC_INJECT reads the first value before that edge and the second from it on, never 0, and the queue's next packet, whose descriptor goes to the bank the second value names, is corrected at the second bit. Twice.
+     - ``ecc_v2_disarm_wins``; ``ecc_v2_write_suppresses``
+     - pass: the cases pass; both faults fail the case (ECC_INJECT read 0; one error counted of two), and in sign-off both are first caught by the refused-refill case below, which uses the same rule
+   * - V3
+     - No release entered the armed bank at the edge a packet posted there, so flipping both words, or the link instead, passed.
+     - medium
+     - A link's entry edge is measured the same way (3 edges after the release) and a kept descriptor of the bank is released so that its link enters with a packet's descriptor, ECC_INJECT read at every edge clearing at that edge. The flip is at a bit that both words hold (row bits 47 and 61). One corrected refill follows, and popping every list head finds no error.
+     - ``ecc_v3_both_flipped`` (the link takes the flips beside a post)
+     - pass: the case passes; the fault counts an extra corrected error at the pop
+   * - V4
+     - No case held a bank at its write queue's high-water mark, so taking a flipped word's next bank from the raw return passed.
+     - medium
+     - A bank is held at its mark from the ports: egress releases kept descriptors of the bank one an edge, so one link enters and one write leaves at each edge, and two posts to the bank on consecutive edges lift the queue to its mark, where the links keep it. Queue 15 gets one packet with a flip at row bit 45 (the next bank's top bit). With no bank held it leaves 14 edges after its request; with the bank that the raw word names held, also 14; with the true next bank held, 48, after the bank drains.
+     - ``ecc_v4_raw_next_bank`` (the hold cycle's eligibility from the raw return's next bank)
+     - pass: the case passes; the fault leaves the packet at 15 edges in the first held case and at 14 in the second. The blocked-bank mutant of sign-off's draw (queue 15's ``bank_free`` stuck at 1) now fails the second held case in a scratch copy; sign-off's own mutants check is in the run record
+   * - V5
+     - The counters never came near 0xFFFF, so a guard that adds only below 0xFFFF, which wraps 0xFFFE + 2 to 0, passed.
+     - medium
+     - ``make ecc-saturation``: one run of the derivative's bench (``+test=ecc +ecc=saturate``) streams 65,494 check-bit flips of each kind, one write and one packet each, tops both counters up to 0xFFFE with single cases, then meets two corrected pops at one edge and an uncorrected refill with an uncorrected pop at one edge (each counter from 0xFFFE to 0xFFFF in one step), holds 0xFFFF over two more errors, and counts from 0 after a clear. 278,145 edges, 309.0 us simulated, 36 s in the simulator. The bench's twelve runs stay under sign-off's 40 s (26.9 s), which this run would exceed, so it runs apart.
+     - ``ecc_v5_wraps`` (both counters add only below 0xFFFF), with ``make ecc-saturation`` as the test
+     - pass: the run passes; on the fault both counters read 0 after the steps that should reach 0xFFFF
+   * - R1
+     - A refused refill whose own word held a flip had no case, so a check gated on the return's valid instead of its hit passed.
+     - medium
+     - Refused in the hold cycle: two packets on consecutive edges, each with a flip (the second armed by a write timed to the first post's entry, as in V2); the second's refill is refused once and repeated, and ECC_CORRECTED makes two steps of 1. Refused at the bank's mark: the descriptor's bank is held as in V4, with twelve of its kept descriptors stored with a check-bit flip, so the refused reads return flipped words of the rows being written; the packet's error is counted once. Four cases, with the packet's post before and after the helper's.
+     - ``ecc_refused_checked``: the check and the clock gate of its registers both take the return's valid. The one-line form (the check alone) changes no register, because the check's registers load only through a gate enabled on a hit or a held error
+     - pass: the cases pass; the fault counts the refused returns (in sign-off first in the workload run, 8 uncorrected errors; in the bank-mark case 3 corrected too many)
+
+No case found a fault in the derivative's RTL, so its layout is unchanged.
+
+Release 1.5 was read as well: the derivative's configuration, limits (equal to the locked file) and ``[frozen]`` table, its secded and bench patches where V1 to V5 point, the run records "ECC derivative" and "Release 1.5", the README, the pending row and the derivative's layout and congestion pictures. No new fault was found in what was read. The utilization miss stands as listed after its three recorded attempts; the code logic's 572 um2 against the plan's 280 to 330 um2 is the plan's error, and the outline is fixed by the slot.

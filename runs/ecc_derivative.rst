@@ -85,19 +85,19 @@ Power on the locked workload run was 60.28 mW, of which the macros take 47.00 mW
 
 Against the low-power revision's sign-off (``runs/power_breakdown_lowpower.rst``), with the macros as assumed left out (35.00 and 47.00 mW):
 
-================================  ==============  ======  ==============  ======
-Cell class                        low-power cells mW      ECC cells       mW
-================================  ==============  ======  ==============  ======
-clock tree buffers and inverters  1,092           3.371   1,564           3.829
-clock gates                       610             0.266   615             0.267
-registers behind a gate           11,914          1.938   12,445          2.103
-registers ungated                 2,079           2.699   2,095           2.734
-hold buffers                      3,490           0.181   2,000           0.160
-repair buffers                    4,163           1.178   4,662           1.400
-combinational cells               35,588          2.347   38,121          2.703
-switching at the macro pins       10              0.176   18              0.083
-logic in all                                      12.156                  13.278
-================================  ==============  ======  ==============  ======
+================================  ================  ======  ================  ======
+Cell class                        low-power cells   mW      ECC cells         mW
+================================  ================  ======  ================  ======
+clock tree buffers and inverters  1,092             3.371   1,564             3.829
+clock gates                       610               0.266   615               0.267
+registers behind a gate           11,914            1.938   12,445            2.103
+registers ungated                 2,079             2.699   2,095             2.734
+hold buffers                      3,490             0.181   2,000             0.160
+repair buffers                    4,163             1.178   4,662             1.400
+combinational cells               35,588            2.347   38,121            2.703
+switching at the macro pins       10                0.176   18                0.083
+logic in all                                        12.156                    13.278
+================================  ================  ======  ================  ======
 
 The code adds 1.12 mW: 0.46 mW in the larger tree, which clocks the derivative's 16 half-banks and spans release 1.0's larger core, 0.36 mW in the code's combinational cells, 0.22 mW in repair buffers and 0.17 mW in the new registers. With the clocks running and no traffic (``make idle-power``) the derivative draws 52.79 mW, of which 5.79 mW in cells, against the low-power revision's 40.40 and 5.40 mW.
 
@@ -143,7 +143,35 @@ Port comparison in CI
 
 The comparison of commit 88abe23 above ran before the bench patch (commit 4e03786) added the closing reads of ECC_CORRECTED and ECC_UNCORRECTED to every run but the ECC case. CI in a fresh clone of commit 4ef2c74 then failed ``make port-compare`` on all twelve runs: every common edge was equal but for BLOCK_ID, and each ECC trace was 11 or 12 edges longer than the low-power revision's, the edges of those two reads after the locked bench's last step. Commit c8251c5 lets the ECC trace run on past the reference's end by at most 24 edges, which are parsed and not compared; the bench's model checks that both counters read 0. ``make port-compare-fails`` shows 30 edges and an unparsed line failing, and 12 edges passing. The same trace files, compared again with the changed script, passed all twelve runs.
 
+Error-path cases (design review V1 to V5)
+-----------------------------------------
+
+Commit 351c111 adds the cases of the design review's rows V1 to V5 and R1 to the derivative's bench patch and plants a fault for each in its sign-off. No case found a fault in the RTL, so the layout and its sign-off record stand. ``signoff run signoff/balingen_mmu_ecc.toml --only design,bench,faults`` on that commit: design 14 of 14, bench 16 of 16 items (26.9 s of simulation in all, the mac_reset run with the ECC cases 60 us simulated and 3.8 s), faults 8 of 8 caught, in 2 minutes. The ``+ecc`` run now holds 207 ECC cases and ends at edge 54,239.
+
+Edges from the ports. Where the specification fixes a rule but not an edge, the cases find the edge as its section Injection says: ECC_INJECT, read at every edge, returns to 0 at the edge its word enters a write queue, and an arming at row bit 67 flips nothing, so it measures that edge with no error. A post enters 5 edges after its packet's request, and a link 3 edges after its release when the bank's prefetch is full. A release is timed by holding every kept descriptor but one at egress until a chosen edge after the sequence's first request. The V1 cases take their edge as the same-edge cases do: the first sequence measures the refill and pop latencies, and the next ones repeat the port sequence with those offsets, so they rest on the design's timing repeating; the second V1 case also checks its single step against the edge, counted from the first packet, where the two corrected pops of the same sequence stepped by 2 (12 edges both times).
+
+Holding a bank at its mark. Released descriptors of a bank whose prefetch is full are linked onto its free list, so with one release an edge one link enters the write queue and one write leaves it at each edge, and the queue holds one word (seen in a scratch copy with an internal display, not part of the bench). Two posts to the bank on consecutive edges lift it to three, the mark, where reads and pops wait and the links keep it until they run out. The bench keeps about 46 of the bank's descriptors at egress by sending 16 rounds of packets through the other drop-eligible queues, moves the two helper queues' tails into the bank with spaced packets, and releases the kept descriptors one an edge. V4's held cases thus show from the ports what the low-power revision's next-bank test does: with the true next bank held, queue 15's packet leaves 48 edges after its request instead of 14.
+
+The blocked-bank mutant. In a scratch copy with queue 15's ``bank_free`` stuck at 1, the second V4 case fails (the packet leaves at 14 edges with its next bank held). Sign-off's mutants check on the new bench is recorded in the run record "Release 1.6".
+
+The refused refill's fault. Written as the issue names it, on the check alone (``refill_error_found`` from the return's valid), the fault changes no register: the check's registers load only through a clock gate whose enable is a hit or a held error, and in a scratch copy the bench passed on it. It is planted as the check stage gated on valid in both places. A return refused in the hold cycle carries no word (the gathered word is masked to 0 while an error is held), so the hold-cycle cases cannot tell the fault apart. A return refused by a bank at its mark carries the macro's output of that cycle: the old word of the row that the write queue writes then, since the flipped word itself has left the write queue one edge before its own first refill read (scratch display). The bank-mark cases therefore store twelve of the bank's kept descriptors with a check-bit flip first, and the fault counts the refused reads that return them. In sign-off the workload run catches it first: refused returns in ordinary traffic carry stale words that it counts as 8 uncorrected errors.
+
+V5's run. Counting both counters to 0xFFFE takes 131,000 injected errors, one ECC_INJECT write and one packet each, which no run of the bench's twelve can hold within sign-off's 40 seconds together. ``make ecc-saturation`` runs the bench once more in the simulator, as the project's own test: each packet's write follows it, so that it takes effect at the edge the packet before enters (V2's rule) and every arming reached its packet (65,494 of each kind streamed, both counters then at 0xFFD6), single cases count to 0xFFFE, and the run took 278,145 edges, 309.0 us simulated, in 36 s (18 s in the bench's own simulator).
+
+========================  ==================================================  ==============================================
+Fault                     First caught in sign-off                            Also fails (scratch copy, ``+ecc`` run)
+========================  ==================================================  ==============================================
+ecc_v1_pops_first         V1, uncorrected refill and pop: ECC_ERROR_WHERE     --
+ecc_v1_lowest_bank_kind   V1, pops in banks 2 and 4: ECC_ERROR_WHERE          --
+ecc_v2_disarm_wins        R1, refused in the hold cycle: one step of two      V2: ECC_INJECT reads 0 from the entry edge
+ecc_v2_write_suppresses   R1, refused in the hold cycle: one step of two      V2: one error counted of two
+ecc_v3_both_flipped       V3: one corrected error too many                    --
+ecc_v4_raw_next_bank      V4, raw bank held: picked at 15 edges, not 14       V4, true bank held: picked at 14 edges
+ecc_refused_checked       workload run: ECC_UNCORRECTED 8, not 0              R1 at the bank's mark: 3 errors too many
+ecc_v5_wraps              ``make ecc-saturation``: FAIL                       --
+========================  ==================================================  ==============================================
+
 What was not run or stays open
 ------------------------------
 
-The utilization is listed as missed. The release run of all seven configurations is recorded in the run record "Release 1.5". The bench's ECC cases leave saturation at 0xFFFF, a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge and next-bank eligibility against a blocked bank untested. The scan order stage's own fault was found by sign-off's equivalence and gate-level runs, not by the scan shift test, which passed on the broken layout.
+The utilization is listed as missed. The release runs of all seven configurations are recorded in the run records "Release 1.5" and "Release 1.6". The cases above cover saturation at 0xFFFF, refused refills whose own words hold errors, an uncorrected refill against an uncorrected pop at one edge and next-bank eligibility against a held bank. Still untested from the ports: a refused return that carries its own flipped word, which the design's timing does not produce (above); more than two errors at one edge (up to nine are possible); and the V1 and same-edge cases' edges, which rest on a port sequence repeating its timing. The scan order stage's own fault was found by sign-off's equivalence and gate-level runs, not by the scan shift test, which passed on the broken layout.

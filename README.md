@@ -72,7 +72,7 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 Open, and weaknesses found:
 
 - The ECC derivative fills its outline to 58.3% by the plan's definition, against the plan's 56% within half a point, so `make REVISION=ecc check-final` fails on that item alone; the row stands in signoff/pending. The code logic is 572 um2 at synthesis where the plan's review had estimated 280 to 330 um2 (547 registers: check bits in the post and write queues, the refill's word and syndrome, hold flags, error and injection registers). Three attempts after the first trial (59.2%) did not reach it: one tap a channel row with synthesis for area (59.1%), and chains stitched in clock tree order, which removed 2,600 hold buffers (58.1%; 58.0% with the tree's SRAM leaves placed first). No function, spare, scan or test logic was removed, and nothing was padded.
-- The ECC bench does not count an error counter up to 0xFFFF (about 65,000 injected errors), nor test a refused refill whose own word holds an error, an uncorrected refill held against a pop at one edge, or next-bank eligibility against a blocked bank (mutant 32 of the draw, which survives in every revision). Its cases that need an exact edge (two errors at one edge, a clear at an error's edge) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating.
+- The ECC bench now tests what the review of its error paths found untested (design review V1 to V5 and R1; run record "ECC derivative", section Error-path cases): an uncorrected refill against an uncorrected pop at one edge, a corrected low pop against an uncorrected high one, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its mark (from the ports), refused refills in the hold cycle and at a bank's mark, and both counters through 0xFFFE to 0xFFFF and back to 0 after a clear. Each has a fault planted in the derivative's sign-off, all eight caught. The saturation cases need 278,145 edges, so they run apart from the bench's twelve runs as `make ecc-saturation` (36 s), in CI and the release run but not in sign-off's bench check. Still untested: a refused return that carries its own flipped word, which the design's timing does not produce (the word leaves the write queue one edge before its first refill read); more than two errors at one edge (up to nine are possible). The cases that need an exact edge (two errors at one edge, a clear at an error's edge, V1) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating. The refused refill's fault as first written (the check alone gated on the return's valid) changes no register and is planted with the check's clock gate too.
 - The ECC derivative's chains are joined again after the clock tree by a stage of the project's own. Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project has no check of its own for equivalence after the tree.
 - `make reset-paths` printed a negative slack and passed until this release's work: it now fails on a path over its bound, with a failing case. The ECC derivative's core_rst_n to deq_valid has +16.1 ps at SS after its ECO's repair, the least of the configurations.
 - The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle. The 11 or 12 edges a run of the derivative's bench's closing reads of its two error counters, after the low-power revision's trace ends, are not compared; the bench's model checks both at 0.
@@ -136,7 +136,8 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make port-compare` | runs every run of the locked testbench on the compact derivative's, the low-power revision's and the ECC derivative's sources with a port trace bound into balingen_mmu (`tests/port_trace`), four simulations at a time on one thread each, and compares the low-power revision's trace with the compact derivative's and the ECC derivative's with the low-power revision's, edge by edge; only rsp_data's BLOCK_ID value may differ, and the ECC derivative's trace may run on by at most 24 edges past the reference's end, the edges of its bench's closing reads of the two error counters, which are not compared (the bench's model checks that both read 0). `port-compare-fails` shows it failing on a copy of the revision's RTL whose port round robin turns the other way, which the testbench alone passes, and the ECC pair failing on 30 edges past the reference's end and on an unparsed one |
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
-| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds; `released-layouts-fails` shows it failing |
+| `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds, and the ECC derivative's with release 1.5's (`runs/release_1_5_layouts.txt`); `released-layouts-fails` shows it failing |
+| `make ecc-saturation` | the ECC derivative's counter saturation cases (design review V5): one run of its bench in the simulator with `+test=ecc +ecc=saturate`, from the built sources as they stand; sign-off's faults check runs it on a copy with the counters' guard broken and sees it fail |
 | `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's and the ECC derivative's power apart with their idle power, compares the released configurations' layouts with release 1.4's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
 
