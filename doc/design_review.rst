@@ -517,7 +517,7 @@ After release 1.5, one reviewer with the specification's section ECC derivative,
      - medium
      - A bank is held at its mark from the ports: egress releases kept descriptors of the bank one an edge, so one link enters and one write leaves at each edge, and two posts to the bank on consecutive edges lift the queue to its mark, where the links keep it. Queue 15 gets one packet with a flip at row bit 45 (the next bank's top bit). With no bank held it leaves 14 edges after its request; with the bank that the raw word names held, also 14; with the true next bank held, 48, after the bank drains.
      - ``ecc_v4_raw_next_bank`` (the hold cycle's eligibility from the raw return's next bank)
-     - pass: the case passes; the fault leaves the packet at 15 edges in the first held case and at 14 in the second. The blocked-bank mutant of sign-off's draw (queue 15's ``bank_free`` stuck at 1) now fails the second held case in a scratch copy; sign-off's own mutants check is in the run record
+     - pass: the case passes; the fault leaves the packet at 15 edges in the first held case and at 14 in the second. The blocked-bank mutant of sign-off's draw (mutant 32, queue 15's ``bank_free`` stuck at 1), which survived in every configuration, is now caught: it fails the second held case, in a scratch copy and in sign-off's mutants check on the sources of commit 351c111 (29 of 30, 19 of 20 in control logic)
    * - V5
      - The counters never came near 0xFFFF, so a guard that adds only below 0xFFFF, which wraps 0xFFFE + 2 to 0, passed.
      - medium

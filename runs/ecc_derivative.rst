@@ -152,7 +152,7 @@ Edges from the ports. Where the specification fixes a rule but not an edge, the 
 
 Holding a bank at its mark. Released descriptors of a bank whose prefetch is full are linked onto its free list, so with one release an edge one link enters the write queue and one write leaves it at each edge, and the queue holds one word (seen in a scratch copy with an internal display, not part of the bench). Two posts to the bank on consecutive edges lift it to three, the mark, where reads and pops wait and the links keep it until they run out. The bench keeps about 46 of the bank's descriptors at egress by sending 16 rounds of packets through the other drop-eligible queues, moves the two helper queues' tails into the bank with spaced packets, and releases the kept descriptors one an edge. V4's held cases thus show from the ports what the low-power revision's next-bank test does: with the true next bank held, queue 15's packet leaves 48 edges after its request instead of 14.
 
-The blocked-bank mutant. In a scratch copy with queue 15's ``bank_free`` stuck at 1, the second V4 case fails (the packet leaves at 14 edges with its next bank held). Sign-off's mutants check on the new bench is recorded in the run record "Release 1.6".
+The blocked-bank mutant. In a scratch copy with queue 15's ``bank_free`` stuck at 1, the second V4 case fails (the packet leaves at 14 edges with its next bank held). ``signoff run --only mutants,coverage`` on the sources of commit 351c111 drew the same mutants and now catches mutant 32, in the mac_reset run: 29 of 30 in the full draw and 19 of 20 in control logic, the survivors the E1 gate's reset term (mmu_ingress.sv line 164) and the lossless VC use gate's (mmu_admission.sv line 484), as before. Coverage 99.53% of lines and 99.25% of branches, as before.
 
 The refused refill's fault. Written as the issue names it, on the check alone (``refill_error_found`` from the return's valid), the fault changes no register: the check's registers load only through a clock gate whose enable is a hit or a held error, and in a scratch copy the bench passed on it. It is planted as the check stage gated on valid in both places. A return refused in the hold cycle carries no word (the gathered word is masked to 0 while an error is held), so the hold-cycle cases cannot tell the fault apart. A return refused by a bank at its mark carries the macro's output of that cycle: the old word of the row that the write queue writes then, since the flipped word itself has left the write queue one edge before its own first refill read (scratch display). The bank-mark cases therefore store twelve of the bank's kept descriptors with a check-bit flip first, and the fault counts the refused reads that return them. In sign-off the workload run catches it first: refused returns in ordinary traffic carry stale words that it counts as 8 uncorrected errors.
 
