@@ -77,3 +77,10 @@ release-1.5-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,release run
 release-1.5-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,release run of commit 8b88c45 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars
 release-1.5-lowpower,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,release run of commit 8b88c45 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars
 release-1.5-ecc,53380,final,191.4x127.4,49.3,0.0,9.9,3,0,10597,58.3,"release run of commit 8b88c45; SIGNOFF PASS under the release bars with the figures of ecc-5's --record run (60.28 mW, setup +49.3 ps, hold +9.9 ps); check-final fails on utilization alone (pending)"
+release-1.6-base,48749,final,191.4x127.4,24.3,0.0,8.5,0,0,9649,52.0,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-metal-fix,48600,final,191.4x127.4,24.3,0.0,8.5,,0,9649,52.0,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-ecn,50153,final,191.4x127.4,27.6,0.0,9.2,0,0,9986,53.8,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-lowpower,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
+release-1.6-ecc,53380,final,191.4x127.4,49.3,0.0,9.9,3,0,10597,58.3,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.5's; SIGNOFF PASS under the release bars with lock and 8 planted faults; utilization listed as missed

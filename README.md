@@ -18,7 +18,7 @@ The compact derivative's routed layout and its congestion at global route are in
 
 ## Targets and results
 
-The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The ECC derivative's column comes from its whole sign-off with `--record` on commit bcdff99 (run record "ECC derivative"), SIGNOFF PASS, and from the project's checks on that layout; in the release 1.5 run of commit 8b88c45 (run record "Release 1.5") its sign-off ended in SIGNOFF PASS under the release bars with the same figures, and the project's checks gave the same results. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
+The three revisions, the 1 GHz grade and the compact derivative were built from an empty build folder and signed off by `make signoff RELEASE=1` in a clean checkout of commit ab4d163 with an empty HOME (run record "Release 1.3"): each configuration ended in SIGNOFF PASS under the release bars, and all 60 steps passed in 133 minutes. Sign-off's figures below come from that run, and the project's own checks from `make check-final`, `check-clock-tree`, `scan-shift`, `spare-reach`, `loop-paths` and `reset-paths` on the same layouts. The low-power revision's column comes from its whole sign-off with `--record` on commit e5b7027 (run record "Low-power revision") and from the project's checks on that layout; in the release 1.4 run of commit af0df71 (run record "Release 1.4") its final DEF is identical and its sign-off ended in SIGNOFF PASS under the release bars with the same power, 47.16 mW. The ECC derivative's column comes from its whole sign-off with `--record` on commit bcdff99 (run record "ECC derivative"), SIGNOFF PASS, and from the project's checks on that layout; in the release 1.5 run of commit 8b88c45 (run record "Release 1.5") and the release 1.6 run of commit 19003d3 (run record "Release 1.6") its sign-off ended in SIGNOFF PASS under the release bars with the same figures, and the project's checks gave the same results; its mutants, 29 of 30, are release 1.6's. The metal-fix revision's layout is the base revision's with 18 spare cells joined and 50 nets routed again, so most of its figures equal the base's. The four released configurations' DEFs are identical to release 1.2's and their sign-off figures equal release 1.2's; the derivative's DEF is identical to the one that its own whole sign-off with `--record` judged (flow run compact-2, run record "Compact derivative").
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -39,7 +39,7 @@ The three revisions, the 1 GHz grade and the compact derivative were built from 
 | enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
 | one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000, with marking on | 1,000 and 1,000 at 1.000 ns, 1,000 Mpps each way | 1,000 and 1,000, with marking on | 1,000 and 1,000, with marking on; every port equal to the derivative's at every edge of the 12 bench runs | 1,000 and 1,000, with marking on; every port equal to the low-power revision's at every edge of the 12 bench runs | testbench workload, sign-off goals |
 | clock skew under 40 ps at SS (plan; 36 ps for the grade) | 33.2 ps over registers and SRAM clock pins; sign-off's skew 27.1 ps | 33.2 ps; 27.1 ps | 38.7 ps; 27.8 ps | 29.7 ps against the grade's 36 ps; sign-off's 24.6 ps | 24.7 ps; sign-off's 24.8 ps | 34.6 ps; sign-off's 31.6 ps | 27.5 ps; sign-off's 27.3 ps | `make check-clock-tree`, sign-off |
-| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 19 of 20 | 99.5%, 99.2%; 28 of 30, 19 of 20 | sign-off, coverage and mutants |
+| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | 99.3% of lines, 99.4% of branches; 28 of 30 mutants, 20 of 20 in control logic | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 20 of 20 | 99.5%, 99.6%; 28 of 30, 19 of 20 | 99.5%, 99.2%; 29 of 30, 19 of 20 (release 1.6; the blocked-bank test now caught) | sign-off, coverage and mutants |
 | spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.3 um (Manhattan) | 18 of them used | 17 islands; 33.2 um | 17 islands; 33.1 um | 17 islands; 32.4 um | 17 islands; 32.0 um | 17 islands, 359 cells; 33.2 um | `flow/spare_reach.py` |
 | ECN mark outside both one-cycle loops; the loops at 1 GHz | | | ramp path +37.6 ps, mark path +168.0 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.8 ps, pick +34.0 ps, worst enable +68.3 ps (`make REVISION=1ghz loop-paths`) | loops +67.3 and +83.4 ps, ramp +49.7 ps, mark +138.9 ps at SS; no ECN register reaches a loop register | loops +56.8 and +44.3 ps, ramp +28.2 ps, mark +99.2 ps at SS; no ECN register reaches a loop register | loops +92.0 and +62.7 ps, ramp +48.4 ps, mark +154.5 ps at SS; refill hold flags +93.9 ps, pop checks +274.8 ps | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower`, `REVISION=ecc` |
 
@@ -59,7 +59,9 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
-All seven configurations are signed off: in the release 1.5 run of commit 8b88c45 (run record "Release 1.5"), `make signoff RELEASE=1` in a fresh clone with an empty build folder and HOME, outside the workspace (so sign-off's lock item was run apart, on a clone of the same commit in the workspace, and passed for all seven), each ended in SIGNOFF PASS under the release bars, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the power breakdowns, workload window and idle power, and the failing cases passed in the same run: 89 of its 90 steps passed, and the one failure is the ECC derivative's floorplan check on utilization. The final DEFs of the six released configurations in that run are identical to release 1.4's (`make released-layouts`), so the figures in the table above, from the release runs named there, still hold for them. One item is pending, in signoff/pending: the ECC derivative fills its outline to 58.3% by the plan's definition against 56% within half a point, so its `make REVISION=ecc check-final` fails on that item alone (below). The project has no tb/pending file. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+All seven configurations are signed off: in the release 1.6 run of commit 19003d3 (run record "Release 1.6"), `make signoff RELEASE=1` in a fresh clone with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock in the same run, each ended in SIGNOFF PASS under the release bars with lock passed, the ECC derivative's with its eight planted faults caught, and the project's own checks, the hand-off views of every configuration with their read-back, `make source-change`, the power breakdowns, workload window and idle power, the ECC derivative's saturation run and the failing cases passed in the same run: 90 of its 91 steps passed (`runs/release_1_6_steps.txt`), and the one failure is the ECC derivative's floorplan check on utilization. The final DEFs of the six configurations released before release 1.5 are identical to release 1.4's and the ECC derivative's to release 1.5's (`make released-layouts`; all seven sums in `runs/release_1_6_layouts.txt`), so the figures in the table above, from the release runs named there, still hold; the ECC derivative's mutants are now 29 of 30 (below). One item is pending, in signoff/pending: the ECC derivative fills its outline to 58.3% by the plan's definition against 56% within half a point, so its `make REVISION=ecc check-final` fails on that item alone (below). The project has no tb/pending file. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+
+Release 1.6 closes the ECC derivative's error paths by test (design review V1 to V5 and R1; run records "ECC derivative", section Error-path cases, and "Release 1.6"). Its bench gains cases for two uncorrected errors at one edge and an uncorrected pop beside a corrected one in a lower bank, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its write queue's mark from the ports, refused refills in the hold cycle and at a bank's mark, and, as `make ecc-saturation` apart from the bench's twelve runs, both counters through 0xFFFE to 0xFFFF and back to 0. A fault for each is planted in the derivative's sign-off, and all eight are caught; sign-off's mutants check now also catches queue 15's blocked-bank test (29 of 30). No case found a fault in the RTL, and no layout changed: `make signoff RELEASE=1` in a fresh clone of commit 19003d3 signed off all seven configurations in SIGNOFF PASS under the release bars, lock judged in the same run, in 113 minutes, with 90 of 91 steps passing, the one failure the derivative's utilization.
 
 Release 1.5 adds the ECC derivative (plan and specification, sections ECC derivative; run records "ECC derivative" and "Release 1.5"). `make signoff RELEASE=1` in a fresh clone of commit 8b88c45 with an empty build folder and HOME built and signed off all seven configurations, each in SIGNOFF PASS under the release bars, in 113 minutes; 89 of 90 steps passed, the one failure being the ECC derivative's utilization (below), and the six released configurations' final DEFs are identical to release 1.4's (`make released-layouts`). The derivative is the low-power revision's function with a SECDED code on every word of the descriptor store (8 check bits over a descriptor word's 59, 5 over a link word's 11), each bank built from two fakeram7_256x34 macros, in release 1.0's outline with every pin, BLOCK_ID 0x0B1006. It corrects every single-bit and detects every double-bit error that the bench's ECC cases inject, counts and records them in ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE, and takes injection through ECC_INJECT at 0x340; with no error its ports equal the low-power revision's at every clock edge of the twelve runs (`make port-compare`). Its whole sign-off passed at 60.28 mW on the locked workload run (47.00 mW of it the macros as assumed), with +49.3 ps of setup and +9.9 ps of hold. Its utilization misses the plan's 56% within half a point at 58.3%, after three attempts; the item stands in signoff/pending. The plan's section was reviewed twice (design review X1 to X5 and Y1 to Y5).
 
@@ -84,7 +86,7 @@ Open, and weaknesses found:
 - Hold at FF has 8.6 ps (base and metal fix), 9.0 ps (ECN), 10.1 ps (1 GHz) and 6.5 ps (compact) of margin at sign-off; the derivative's is the least, under the 9 ps that its plan expected, and its worst hold path is at the credit input ports (crd_in_data[1], with a minimum input delay of 0 ps), while every group inside the block keeps at least 9.7 ps in the flow's timing (`make REVISION=compact group-paths PATHS_AT=final`).
 - The base revision's and the grade's utilization is 52.0%, at the plan's 52%, and the base's clock tree grew by 44% between two nearly equal placements in release 1.1. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown. The grade's tree did not take that form (largest slew at a register 45.0 ps).
 - The grade's setup margin is 28.4 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
-- Two mutants survive in each configuration: the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked (run record "Surviving mutants"). The grade's draw and verdicts equal the metal fix's. No mutant of the default draw lands in the clear logic; of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
+- Two mutants survive in each configuration but the ECC derivative: the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked (run record "Surviving mutants"). The ECC derivative's bench now holds a bank at its mark from the ports and catches the second (design review V4); the other configurations' benches have no such case. The grade's draw and verdicts equal the metal fix's. No mutant of the default draw lands in the clear logic; of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
 - The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles.
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say.
 - The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models; the least slack is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS against its 320 ps bound, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
@@ -105,6 +107,7 @@ Open, and weaknesses found:
 | 1.3 | ab4d163 (records in the commits that follow it) | the compact derivative (design revision 4) in an outline of its own at 56% utilization, signed off with its hand-off views and its own pin table; reset assertion paths timed on every configuration; the four released layouts rebuilt identical to release 1.2's |
 | 1.4 | af0df71 (records in the commits that follow it) | the low-power revision (design revision 5) in the compact derivative's slot at 47.16 mW against 48.95 mW, signed off with its hand-off views; its ports equal the derivative's cycle for cycle; the five released layouts rebuilt identical to release 1.3's |
 | 1.5 | 8b88c45 (records in the commits that follow it) | the ECC derivative (design revision 6) in release 1.0's outline and pins: a SECDED code on every descriptor word, two 256x34 macros a bank, signed off at 60.28 mW with its hand-off views; its ports equal the low-power revision's cycle for cycle without errors; its utilization (58.3% against 56%) pending; the six released layouts rebuilt identical to release 1.4's |
+| 1.6 | 19003d3 (records in the commits that follow it) | the ECC derivative's error paths closed by test: cases for design review V1 to V5 and R1 in its bench and `make ecc-saturation`, eight faults planted in its sign-off and caught, the blocked-bank mutant caught; lock judged in the release run; all seven layouts rebuilt identical to release 1.5's |
 
 Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag.
 
