@@ -58,3 +58,8 @@ The failed step
   check_floorplan: FAIL (utilization)
 
 Every other item of that check passed. The miss, its cause and its three attempts are in the run record "ECC derivative".
+
+CI
+--
+
+CI in a fresh clone of commit 91fa4d8 (this release's commit with the records of its cases) with an empty HOME, outside the workspace, passed all 19 steps in 583 s (9.7 minutes) on an otherwise idle machine, started after the run above ended. The ECC derivative's lock, design and bench took 29 s, its saturation run 30 s, and the port comparison of both pairs 40 s.
