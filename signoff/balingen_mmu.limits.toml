@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 48,000 cells; this ceiling is twice that, because synthesis settings alone move the count by half.
-cells = 96000
+# Planned size: about 48,000 cells (sign-off allows 1.5 times it).
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# The final drop has about 50,000 cells; this ceiling is twice that, because synthesis settings alone move the count by half.
-cells = 100000
+# Planned size of the final drop: 48,000 cells and 8% more (sign-off allows 1.5 times it).
+cells = 51840
 
 [limits]
 ir_drop_pct = 2.0

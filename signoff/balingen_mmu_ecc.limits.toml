@@ -4,9 +4,8 @@
 kind = "block"
 kit = "asap7"
 
-# The low-power revision has about 50,200 cells and the code logic adds about 3,000; this ceiling is twice about 53,000,
-# because synthesis settings alone move the count by half.
-cells = 106000
+# Planned size: the low-power revision's about 50,200 cells and about 3,000 for the code (sign-off allows 1.5 times it).
+cells = 53000
 
 [limits]
 ir_drop_pct = 2.0
