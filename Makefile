@@ -1015,3 +1015,7 @@ pictures: $(if $(filter base,$(REVISION)),doc/layout_small.png)
 
 # Views for the level above
 include handoff/Makefile.inc
+
+# Directed cases of the faults mended in release 1.7 (DWRR shares, the short reset pulse, credit against
+# the store, the charge rule), on the sources of any revision
+include tests/fault_cases/cases.mk

@@ -67,6 +67,8 @@ module balingen_mmu
   descriptor_t                 enq_post_descriptor;
   east_config_t                east_config;
   logic [VC_COUNT-1:0][CELL_COUNT_W-1:0] lossless_used;
+  logic                        descriptors_kept;
+  logic                        allowance_settled;
 
   logic                        store_stall;
   logic                        deq_notice_valid;
@@ -194,7 +196,8 @@ module balingen_mmu
     .drop_valid            (drop_valid),
     .drop_queue            (drop_queue),
     .drop_bytes            (drop_bytes),
-    .lossless_used         (lossless_used)
+    .lossless_used         (lossless_used),
+    .descriptors_kept      (descriptors_kept)
   );
 
   mmu_config u_config (
@@ -213,6 +216,7 @@ module balingen_mmu
     .vc_reserve        (vc_reserve),
     .limit_cells       (limit_cells),
     .limit_descriptors (limit_descriptors),
+    .allowance_settled (allowance_settled),
     .east_config       (east_config),
     .decision_admit    (decision_admit),
     .decision_reason   (decision_reason),
@@ -387,6 +391,7 @@ module balingen_mmu
     .vc_allowance             (east_config.vc_allowance),
     .credit_init              (east_config.credit_init),
     .lossless_used            (lossless_used),
+    .allowance_kept           (descriptors_kept && allowance_settled),
     .rel_notice_valid         (rel_notice_valid),
     .rel_notice_source_port   (rel_notice_source_port),
     .rel_notice_class         (rel_notice_class),

@@ -28,6 +28,7 @@ module mmu_admission
   input  logic [VC_COUNT-1:0][12:0]         vc_allowance,
   input  logic signed [13:0]                limit_cells,
   input  logic signed [11:0]                limit_descriptors,
+  output logic                              descriptors_kept,
 
   // Notices from the east
   input  logic                              deq_notice_valid,
@@ -204,23 +205,23 @@ module mmu_admission
   assign fits_shared = !free_cells[13] && 13'(e2_cells) <= free_cells[12:0];
   assign fits_reserve = $signed({1'b0, current_reserve}) <= e2_reserve_limit;
 
-  // Take the headroom whenever the pair's whole use stays within its
-  // allowance, as the partner's credit does. headroom_used can then pass
+  // Charge a lossless packet only while the pair's whole use stays within
+  // its allowance, as the partner's credit does. headroom_used can then pass
   // VC_HEADROOM while the reserve keeps a remainder too small for a packet.
   assign fits_headroom = $signed({1'b0, current_lossless}) <= e2_lossless_limit;
 
   assign charge_shared = e2_packet && !e2_lossless
                       && below_cell_threshold && below_descriptor_threshold && fits_shared;
-  assign charge_reserve = e2_packet && e2_lossless && fits_reserve;
+  assign charge_reserve = e2_packet && e2_lossless && fits_reserve && fits_headroom;
   assign charge_headroom = e2_packet && e2_lossless && !fits_reserve && fits_headroom;
-  assign charge_lossless = e2_packet && e2_lossless && (fits_reserve || fits_headroom);
+  assign charge_lossless = e2_packet && e2_lossless && fits_headroom;
   assign admit = charge_shared || charge_lossless;
 
   // Report the decision
   always_comb begin
     decision_reason = REASON_ADMIT;
     if (e2_lossless) begin
-      if (!fits_reserve && !fits_headroom) begin
+      if (!fits_headroom) begin
         decision_reason = REASON_LOSSLESS_OVERRUN;
       end
     end else if (!below_cell_threshold) begin
@@ -234,7 +235,7 @@ module mmu_admission
 
   assign decision_admit = admit;
   assign decision_charge = charge_reserve ? CHARGE_RESERVE : (charge_headroom ? CHARGE_HEADROOM : CHARGE_SHARED);
-  assign decision_overrun = e2_packet && e2_lossless && !fits_reserve && !fits_headroom;
+  assign decision_overrun = e2_packet && e2_lossless && !fits_headroom;
 
   // Build both outcomes of each counter, then pick by the decision
   logic [12:0]              depth_kept;
@@ -289,6 +290,16 @@ module mmu_admission
                                    >> exponent_next;
   assign descriptor_threshold_taken = (free_descriptors_taken[11] ? 11'd0 : free_descriptors_taken[10:0])
                                     >> exponent_next;
+
+  // Descriptors kept back for the whole allowance: the shared packets leave
+  // at least R of the store unused
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptors_kept <= 1'b0;
+    end else begin
+      descriptors_kept <= !free_descriptors[11];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Next request's entries, forwarded when it repeats the current queue or VC

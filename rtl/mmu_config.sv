@@ -22,6 +22,7 @@ module mmu_config
   output logic [VC_COUNT-1:0][11:0]         vc_reserve,
   output logic signed [13:0]                limit_cells,
   output logic signed [11:0]                limit_descriptors,
+  output logic                              allowance_settled,
   output east_config_t                      east_config,
 
   // Decision and read data at E2
@@ -236,6 +237,22 @@ module mmu_config
   assign east_config.class_quantum = class_quantum;
   assign east_config.port_limit = port_limit;
   assign east_config.vc_allowance = allowance;
+
+  // Count out a reserve or headroom write until it has reached the free
+  // counts, five edges after the allowance that the credit manager reads
+  logic [2:0] settle_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (write_reserve || write_headroom) begin
+      settle_count <= 3'd6;
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign allowance_settled = settle_count == '0;
   assign east_config.credit_init = credit_init_q;
 
   // ---------------------------------------------------------------------------
@@ -428,7 +445,8 @@ module mmu_config
     end
   end
 
-  // Drop valid as soon as the reset pin falls
-  assign rsp_valid = rsp_valid_q && reset_pin_n;
+  // Drop valid as soon as the reset pin falls, and until the synchronized
+  // reset ends, for a pulse that no clock edge sees
+  assign rsp_valid = rsp_valid_q && reset_pin_n && rst_n;
 
 endmodule

@@ -22,6 +22,7 @@ module mmu_credit
   input  logic [VC_COUNT-1:0][CELL_COUNT_W-1:0]  vc_allowance,
   input  logic [PORTS-1:0]                       credit_init,
   input  logic [VC_COUNT-1:0][CELL_COUNT_W-1:0]  lossless_used,
+  input  logic                                   allowance_kept,
 
   // Valid releases, registered at e+1
   input  logic                                   rel_notice_valid,
@@ -364,6 +365,8 @@ module mmu_credit
       logic                accrue_here;
       logic                reload;
       logic [CREDIT_W-1:0] accrued;
+      logic signed [14:0]  reload_left;
+      logic [CREDIT_W-1:0] reload_total;
       logic                total_enable;
       logic                total_clk;
       logic [CREDIT_W-1:0] total;
@@ -373,8 +376,12 @@ module mmu_credit
       assign accrue_here = arriving && !downstream_hold[s];
       assign reload = acknowledged[s];
       assign accrued = arriving ? CREDIT_W'(accrue_cells[1]) : '0;
+
+      // Hold U at zero where the use passes an allowance lowered under it
+      assign reload_left = 15'(vc_allowance[VC]) - 15'(lossless_used[VC]) + 15'(accrued);
+      assign reload_total = reload_left < 0 ? '0 : CREDIT_W'(reload_left);
       assign total_enable = !core_rst_n || accrue_here || reload;
-      assign sendable[VC] = dirty[VC] && !downstream_hold[s] && !credit_init[s];
+      assign sendable[VC] = dirty[VC] && !downstream_hold[s] && !credit_init[s] && allowance_kept;
 
       mmu_clock_gate u_gate (
         .clk        (core_clk),
@@ -387,7 +394,7 @@ module mmu_credit
         if (!core_rst_n) begin
           total <= '0;
         end else if (reload) begin
-          total <= CREDIT_W'(vc_allowance[VC]) - CREDIT_W'(lossless_used[VC]) + accrued;
+          total <= reload_total;
         end else begin
           total <= total + accrued;
         end

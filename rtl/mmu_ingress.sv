@@ -66,8 +66,10 @@ module mmu_ingress
     end
   end
 
-  // Drop ready as soon as the reset pin falls
-  assign enq_ready = ready_q && reset_pin_n;
+  // Drop ready as soon as the reset pin falls, and hold it low until the
+  // synchronized reset ends. A pulse between two edges clears ready_q only
+  // at the next edge, when the pin may already be high again.
+  assign enq_ready = ready_q && reset_pin_n && rst_n;
 
   // ---------------------------------------------------------------------------
   // E0 input register

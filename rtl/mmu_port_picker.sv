@@ -15,7 +15,8 @@ module mmu_port_picker
   output logic                request,
   output logic [CLASSES-1:0]  choice,
   output logic                choice_strict,
-  output logic                replenish
+  output logic                replenish,
+  output logic                borrowed
 );
 
   logic [CLASSES-1:0] strict_candidate;
@@ -48,9 +49,11 @@ module mmu_port_picker
     end
   end
 
-  // Round robin after the last served class. Without credit a queue is
-  // served only when egress is about to run dry, and its deficit goes
-  // further below zero, so the link never idles for the sake of the order.
+  // Round robin after the last served class. A queue without credit is
+  // served only while a queue of the port waits for its next head, so the
+  // link does not idle in a refill gap. Such a pick is charged from zero,
+  // which keeps the debt within one packet after the gaps.
+  assign borrowed = !choice_strict && !(|fits_candidate) && !(replenish && |round_candidate) && borrow;
   assign rotating_request = |fits_candidate ? fits_candidate
                           : replenish && |round_candidate ? round_candidate
                           : borrow ? deficit_candidate

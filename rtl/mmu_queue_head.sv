@@ -44,6 +44,7 @@ module mmu_queue_head
   output logic                         need_refill,
   output logic                         has_pending,
   output logic                         backlogged,
+  output logic                         head_reading,
   output logic                         empty_after_pick,
   output logic signed [DEFICIT_W-1:0]  deficit,
   output logic [INDEX_W-1:0]           head_index,
@@ -124,6 +125,7 @@ module mmu_queue_head
   assign has_pending = pending != '0;
   assign empty_after_pick = !has_pending && !refill_busy && !retry;
   assign backlogged = cache_valid || refill_busy || has_pending || retry;
+  assign head_reading = !cache_valid && (refill_busy || has_pending || retry);
 
   // The head index moves the cycle after the pick, so the dequeue word can
   // still read it, and no first refill may start in that cycle
@@ -174,10 +176,10 @@ module mmu_queue_head
   logic                      quantum_owed;
   logic                      quantum_due;
 
-  // A round starts only when no backlogged queue is in credit, so adding a
-  // quantum never leaves the register range
+  // Only a queue without credit takes the round's quantum, so a queue held
+  // for its credit or bank does not pile up deficit while the others go on
   assign plus_quantum = (DEFICIT_W + 1)'(deficit) + (DEFICIT_W + 1)'(quantum);
-  assign quantum_due = replenish && backlogged;
+  assign quantum_due = replenish && backlogged && deficit[DEFICIT_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || strict) begin

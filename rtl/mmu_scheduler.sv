@@ -56,6 +56,7 @@ module mmu_scheduler
   logic [QUEUES-1:0]                 deficit_fits_next_round;
   logic [QUEUES-1:0]                 need_refill;
   logic [QUEUES-1:0]                 backlogged;
+  logic [QUEUES-1:0]                 head_reading;
   logic [QUEUES-1:0]                 has_pending;
   logic [QUEUES-1:0][INDEX_W-1:0]    head_index;
   descriptor_t [QUEUES-1:0]          cached;
@@ -81,6 +82,14 @@ module mmu_scheduler
 
   logic [PORTS-1:0]                  replenish;
   logic [PORTS-1:0]                  alone;
+  logic [PORTS-1:0]                  borrowed;
+
+  // A quantum of 0 counts as 1 byte, so that such a queue is still served
+  logic [CLASSES-1:0][LENGTH_W-1:0]  round_quantum;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : gen_round_quantum
+    assign round_quantum[c] = class_quantum[c] == '0 ? LENGTH_W'(1) : class_quantum[c];
+  end
 
   for (genvar q = 0; q < QUEUES; q++) begin : gen_queue
     localparam int PORT = q / CLASSES;
@@ -106,7 +115,7 @@ module mmu_scheduler
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
       .strict                 (class_strict[CLASS]),
-      .quantum                (class_quantum[CLASS]),
+      .quantum                (round_quantum[CLASS]),
       .lossless               (LOSSLESS),
       .credit_hold            (downstream_hold[PORT] || downstream_clear[PORT]),
       .credit                 (credit),
@@ -128,6 +137,7 @@ module mmu_scheduler
       .deficit_fits_next_round(deficit_fits_next_round[q]),
       .need_refill            (need_refill[q]),
       .backlogged             (backlogged[q]),
+      .head_reading           (head_reading[q]),
       .has_pending            (has_pending[q]),
       .empty_after_pick       (empty_after_pick[q]),
       .deficit                (deficit[q]),
@@ -154,9 +164,11 @@ module mmu_scheduler
 
     // A deficit queue alone on its port needs no deficit to be served
     logic [CLASSES-1:0] waiting_deficit;
+    logic [CLASSES-1:0] reading_deficit;
     logic               several;
 
     assign waiting_deficit = backlogged[p*CLASSES +: CLASSES] & ~class_strict;
+    assign reading_deficit = waiting_deficit & head_reading[p*CLASSES +: CLASSES];
     assign several = (waiting_deficit & (waiting_deficit - 1'b1)) != '0;
 
     always_ff @(posedge clk) begin
@@ -173,22 +185,31 @@ module mmu_scheduler
       .deficit_fits           (deficit_fits[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
       .deficit_fits_next_round(deficit_fits_next_round[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
       .last_served            (last_served[p]),
-      .credit_waiting         (|(waiting_deficit & deficit_fits[p*CLASSES +: CLASSES])),
-      .borrow                 (link_free || alone[p]),
+      .credit_waiting         (|(reading_deficit & deficit_fits[p*CLASSES +: CLASSES])),
+      .borrow                 ((link_free && |reading_deficit) || alone[p]),
       .request                (port_request[p]),
       .choice                 (port_choice[p]),
       .choice_strict          (port_choice_strict[p]),
-      .replenish              (replenish[p])
+      .replenish              (replenish[p]),
+      .borrowed               (borrowed[p])
     );
 
     assign grant[p*CLASSES +: CLASSES] = port_grant[p] ? port_choice[p] : '0;
   end
 
-  // Round robin over ports after the last granted one
+  // Round robin over ports after the last granted one. A port that would
+  // only borrow waits while another port can pick by its deficit, so a
+  // refill gap is filled by borrowing only where the cycle would go idle.
+  logic [PORTS-1:0] port_firm;
+  logic [PORTS-1:0] port_offer;
+
+  assign port_firm = port_request & ~borrowed;
+  assign port_offer = |port_firm ? port_firm : port_request;
+
   always_comb begin
     port_grant = '0;
     for (int step = PORTS; step >= 1; step--) begin
-      if (port_request[PORT_W'(32'(last_port) + step)]) begin
+      if (port_offer[PORT_W'(32'(last_port) + step)]) begin
         port_grant = '0;
         port_grant[PORT_W'(32'(last_port) + step)] = 1'b1;
       end
@@ -444,6 +465,7 @@ module mmu_scheduler
   // Picked descriptor to egress, the cycle after the pick
 
   logic               pick_clears;
+  logic               pick_borrows;
   logic               clears_next;
   logic [CELLS_W-1:0] pick_cells;
 
@@ -470,6 +492,7 @@ module mmu_scheduler
   always_ff @(posedge clk) begin
     pick_queue <= {grant_port, grant_class};
     pick_clears <= clears_next;
+    pick_borrows <= |(port_grant & borrowed);
   end
 
   assign pick_cells = cells_of(cached[pick_queue].length);
@@ -480,7 +503,7 @@ module mmu_scheduler
 
   // Elements of a packed array are unsigned, so take the deficit signed first
   assign pick_deficit = deficit[pick_queue];
-  assign spent_deficit = (DEFICIT_W + 1)'(pick_deficit) - (DEFICIT_W + 1)'(cached[pick_queue].length);
+  assign spent_deficit = (pick_borrows ? '0 : (DEFICIT_W + 1)'(pick_deficit)) - (DEFICIT_W + 1)'(cached[pick_queue].length);
 
   always_comb begin
     if (pick_clears) begin

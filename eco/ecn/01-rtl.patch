@@ -111,7 +111,7 @@ index cf42d7a..04e6623 100644
 @@ -235,6 +239,7 @@ module mmu_admission
    assign decision_admit = admit;
    assign decision_charge = charge_reserve ? CHARGE_RESERVE : (charge_headroom ? CHARGE_HEADROOM : CHARGE_SHARED);
-   assign decision_overrun = e2_packet && e2_lossless && !fits_reserve && !fits_headroom;
+   assign decision_overrun = e2_packet && e2_lossless && !fits_headroom;
 +  assign decision_depth = current_depth;
  
    // Build both outcomes of each counter, then pick by the decision

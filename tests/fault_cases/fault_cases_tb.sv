@@ -1,0 +1,1651 @@
+// Fault cases of the scheduler, resets and admission
+
+module fault_cases_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import mmu_pkg::*;
+
+  localparam int SHARE_BOUND = 16383;
+  localparam int NONE = -1;
+
+  // Pins
+  logic        core_clk = 0;
+  logic        core_rst_n = 0;
+  logic        mac_clk = 0;
+  logic        mac_rst_n = 0;
+  logic        enq_valid = 0;
+  logic        enq_ready;
+  logic [95:0] enq_data = '0;
+  logic        rsp_valid;
+  logic [23:0] rsp_data;
+  logic        deq_valid;
+  logic        deq_ready = 0;
+  logic [63:0] deq_data;
+  logic        rel_valid = 0;
+  logic [31:0] rel_data = '0;
+  logic        crd_in_valid = 0;
+  logic [31:0] crd_in_data = '0;
+  logic        crd_out_valid;
+  logic [31:0] crd_out_data;
+  logic        scan_en = 0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  balingen_mmu dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+
+  real    core_period = 1.111;
+  real    mac_period = 1.2412;
+  real    core_drive;
+  real    mac_drive;
+  event   core_sample;
+  event   mac_sample;
+  longint edge_count = 0;
+  longint mac_edge_count = 0;
+
+  // Sample 5 ps before each rising edge: the values that edge takes
+  initial begin
+    string text;
+    real   high;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      core_period = text.atoreal();
+    end
+    core_drive = core_period * 0.1;
+    high = $rtoi(core_period * 500.0 + 0.5) / 1000.0;
+    #1.0;
+    forever begin
+      core_clk = 1;
+      #(high);
+      core_clk = 0;
+      #(core_period - high - 0.005);
+      ->core_sample;
+      #0.005;
+    end
+  end
+
+  initial begin
+    real high;
+    mac_drive = mac_period * 0.1;
+    high = $rtoi(mac_period * 500.0 + 0.5) / 1000.0;
+    #1.37;
+    forever begin
+      mac_clk = 1;
+      #(high);
+      mac_clk = 0;
+      #(mac_period - high - 0.005);
+      ->mac_sample;
+      #0.005;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Case verdict
+
+  string  case_name = "";
+  string  problems[$];
+  string  figures = "";
+  real    watchdog_us = 400.0;
+
+  function void fail(string message);
+    problems.push_back(message);
+    if (problems.size() <= 30) begin
+      $display("case %s: check failed at edge %0d: %s", case_name, edge_count, message);
+    end
+  endfunction
+
+  function void note(string message);
+    $display("case %s: %s", case_name, message);
+  endfunction
+
+  function void add_figure(string text);
+    figures = figures == "" ? text : {figures, "; ", text};
+  endfunction
+
+  task finish_case();
+    string reasons;
+    if (problems.size() == 0) begin
+      $display("case %s: PASS %s", case_name, figures);
+      $display("BENCH PASS");
+    end else begin
+      reasons = problems[0];
+      for (int i = 1; i < problems.size() && i < 4; i++) begin
+        reasons = {reasons, "; ", problems[i]};
+      end
+      if (problems.size() > 4) begin
+        reasons = $sformatf("%s; and %0d more", reasons, problems.size() - 4);
+      end
+      $display("case %s: FAIL %s%s", case_name, reasons, figures == "" ? "" : {" (", figures, ")"});
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Requests, one record per request word made
+
+  bit [95:0] request_word[$];
+  longint    request_edge[$];
+  bit [23:0] request_response[$];
+  bit        request_answered[$];
+  bit        request_credit[$];
+  int        script[$];
+  int        presented = NONE;
+  bit        manual_enqueue = 0;
+  longint    transfers = 0;
+  longint    responses = 0;
+  longint    lost_to_reset = 0;
+
+  function automatic int new_request(bit [95:0] word, bit within_credit);
+    int seq;
+    seq = request_word.size();
+    request_word.push_back(word);
+    request_edge.push_back(-1);
+    request_response.push_back('0);
+    request_answered.push_back(0);
+    request_credit.push_back(within_credit);
+    return seq;
+  endfunction
+
+  // Take pointer, tag and request_id from the request number, so a dequeue names its request
+  function automatic bit [95:0] packet_word(int port, int class_id, int source, int length, int seq);
+    bit [95:0] word;
+    word = {$urandom, $urandom, $urandom};
+    word[95:94] = REQ_PACKET;
+    word[93:92] = 2'(port);
+    word[91:89] = 3'(class_id);
+    word[88:87] = 2'(source);
+    word[86:73] = 14'(length);
+    word[72:57] = 16'(seq);
+    word[56:44] = 13'(seq * 7 + 3);
+    word[39:24] = 16'(seq);
+    return word;
+  endfunction
+
+  function automatic int make_packet(int port, int class_id, int source, int length, bit within_credit = 0);
+    return new_request(packet_word(port, class_id, source, length, request_word.size()), within_credit);
+  endfunction
+
+  function automatic int send_packet(int port, int class_id, int source, int length, bit within_credit = 0);
+    int seq;
+    seq = make_packet(port, class_id, source, length, within_credit);
+    script.push_back(seq);
+    return seq;
+  endfunction
+
+  function automatic int send_write(int address, int data);
+    bit [95:0] word;
+    int        seq;
+    word = {$urandom, $urandom, $urandom};
+    word[95:94] = REQ_CONFIG_WRITE;
+    word[93:82] = 12'(address);
+    word[81:58] = 24'(data);
+    seq = new_request(word, 0);
+    script.push_back(seq);
+    return seq;
+  endfunction
+
+  function automatic int send_read(int address);
+    bit [95:0] word;
+    int        seq;
+    word = {$urandom, $urandom, $urandom};
+    word[95:94] = REQ_CONFIG_READ;
+    word[93:82] = 12'(address);
+    seq = new_request(word, 0);
+    script.push_back(seq);
+    return seq;
+  endfunction
+
+  function automatic bit is_packet(int seq);
+    return request_word[seq][95:94] == REQ_PACKET && request_word[seq][86:73] != 0;
+  endfunction
+
+  function automatic int queue_of_request(int seq);
+    return int'(request_word[seq][93:89]);
+  endfunction
+
+  function automatic int cells_of_length(int length);
+    return (length + 255) / 256;
+  endfunction
+
+  function automatic int cells_of_request(int seq);
+    return cells_of_length(int'(request_word[seq][86:73]));
+  endfunction
+
+  function automatic bit admitted(int seq);
+    return request_answered[seq] && request_response[seq][23] == 1'b0 && request_response[seq][22] == 1'b1;
+  endfunction
+
+  function automatic int reason_of(int seq);
+    return int'(request_response[seq][21:19]);
+  endfunction
+
+  function automatic int charge_of(int seq);
+    return int'(request_response[seq][18:17]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Queue state as the bench sees it
+
+  int     queue_fifo[QUEUES][$];
+  int     held[QUEUES];
+  int     admitted_count[QUEUES];
+  bit     index_out[int];
+  int     outstanding[PORTS];
+
+  // Dequeue log
+  longint deq_edge[$];
+  int     deq_queue[$];
+  int     deq_length[$];
+  int     deq_seq[$];
+
+  // Egress: dequeued descriptors until their release
+  typedef struct {
+    bit [31:0] word;
+    longint    due;
+    int        seq;
+    bit        hold;
+  } egress_t;
+
+  egress_t egress[$];
+  int      release_min = 1;
+  int      release_max = 4;
+  bit      release_hold = 0;
+  longint  releases = 0;
+
+  // Feeder: keeps chosen queues topped up
+  bit [QUEUES-1:0] feed_mask = '0;
+  int      feed_level = 0;
+  int      feed_length_min = 64;
+  int      feed_length_max = 1024;
+  int      feed_turn = 0;
+
+  // Stream: lossless packets sent within the partner's credit
+  int      stream_left = 0;
+  int      stream_port = 0;
+  int      stream_class = 0;
+  int      stream_source = 0;
+  int      stream_length = 256;
+  longint  stream_last_edge = 0;
+
+  // ---------------------------------------------------------------------------
+  // Credit partner
+
+  typedef struct {
+    int        port;
+    bit [15:0] number;
+    longint    due;
+  } ack_t;
+
+  bit [15:0] up_total[PORTS][LOSSLESS_VCS];
+  bit        up_valid[PORTS][LOSSLESS_VCS];
+  bit [15:0] up_sent[PORTS][LOSSLESS_VCS];
+  bit        awaiting_ack[PORTS];
+  int        init_count[PORTS];
+  ack_t      acks[$];
+  int        capacity[PORTS][LOSSLESS_VCS];
+  bit        drains[PORTS][LOSSLESS_VCS];
+  int        buffered[PORTS][LOSSLESS_VCS];
+  int        grant[PORTS][LOSSLESS_VCS];
+  int        grant_sent[PORTS][LOSSLESS_VCS];
+  int        received[PORTS][LOSSLESS_VCS];
+  bit        grant_open[PORTS];
+  int        grant_turn = 0;
+
+  function automatic void partner_clear();
+    acks.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      awaiting_ack[p] = 0;
+      grant_open[p] = 0;
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        up_valid[p][v] = 0;
+        up_sent[p][v] = 0;
+        buffered[p][v] = 0;
+        received[p][v] = 0;
+      end
+    end
+  endfunction
+
+  function automatic bit partner_can_send(int s, int v, int cells);
+    bit [15:0] room;
+    room = up_total[s][v] - up_sent[s][v];
+    return up_valid[s][v] && !awaiting_ack[s] && room >= 16'(cells) && room < 16'h8000;
+  endfunction
+
+  function automatic int partner_credit(int s, int v);
+    return up_valid[s][v] ? int'(16'(up_total[s][v] - up_sent[s][v])) : 0;
+  endfunction
+
+  function automatic void receive_credit(bit [31:0] word);
+    int p;
+    int v;
+    p = int'(word[29:28]);
+    v = int'(word[27:25]);
+    case (word[31:30])
+      CREDIT_INIT: begin
+        ack_t ack;
+        ack.port = p;
+        ack.number = word[15:0];
+        ack.due = mac_edge_count + 4;
+        acks.push_back(ack);
+        awaiting_ack[p] = 1;
+        grant_open[p] = 0;
+        init_count[p]++;
+        for (int c = 0; c < LOSSLESS_VCS; c++) begin
+          up_valid[p][c] = 0;
+          up_sent[p][c] = 0;
+        end
+      end
+      CREDIT_TOTAL: begin
+        if (v >= LOSSLESS_VCS) begin
+          fail($sformatf("crd_out total %h for vc %0d", word, v));
+        end else if (awaiting_ack[p]) begin
+          fail($sformatf("crd_out total %h for port %0d before its init acknowledge", word, p));
+        end else begin
+          up_total[p][v] = word[15:0];
+          up_valid[p][v] = 1;
+        end
+      end
+      default: fail($sformatf("crd_out message %h of kind %0d", word, word[31:30]));
+    endcase
+  endfunction
+
+  // A lossless packet left for the partner's buffer
+  function automatic void note_downstream(int p, int v, int cells);
+    received[p][v] += cells;
+    if (received[p][v] > grant_sent[p][v]) begin
+      fail($sformatf("port %0d VC %0d: %0d cells dequeued since the exchange, %0d granted", p, v, received[p][v], grant_sent[p][v]));
+    end
+    if (drains[p][v]) begin
+      grant[p][v] += cells;
+    end else begin
+      buffered[p][v] += cells;
+    end
+  endfunction
+
+  function automatic void drive_credit();
+    bit [31:0] word;
+    bit        sending;
+    sending = 0;
+    crd_in_valid = 0;
+    if (acks.size() > 0 && acks[0].due <= mac_edge_count) begin
+      ack_t ack;
+      ack = acks.pop_front();
+      word = {CREDIT_INIT_ACK, 2'(ack.port), 3'd0, 9'd0, ack.number};
+      awaiting_ack[ack.port] = 0;
+      foreach (acks[i]) begin
+        if (acks[i].port == ack.port) begin
+          awaiting_ack[ack.port] = 1;
+        end
+      end
+      grant_open[ack.port] = 1;
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        grant[ack.port][v] = capacity[ack.port][v] - buffered[ack.port][v];
+        grant_sent[ack.port][v] = -1;
+        received[ack.port][v] = 0;
+      end
+      sending = 1;
+    end
+    for (int turn = 0; turn < PORTS * LOSSLESS_VCS && !sending; turn++) begin
+      int p;
+      int v;
+      p = ((grant_turn + turn) / LOSSLESS_VCS) % PORTS;
+      v = (grant_turn + turn) % LOSSLESS_VCS;
+      if (grant_open[p] && !awaiting_ack[p] && grant[p][v] != grant_sent[p][v]) begin
+        word = {CREDIT_TOTAL, 2'(p), 3'(v), 9'd0, 16'(grant[p][v])};
+        grant_sent[p][v] = grant[p][v];
+        grant_turn = (grant_turn + turn + 1) % (PORTS * LOSSLESS_VCS);
+        sending = 1;
+      end
+    end
+    if (sending) begin
+      crd_in_valid = 1;
+      crd_in_data = word;
+    end
+  endfunction
+
+  function automatic bit credit_settled();
+    for (int p = 0; p < PORTS; p++) begin
+      if (awaiting_ack[p] || init_count[p] == 0) begin
+        return 0;
+      end
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        if (!up_valid[p][v] || grant[p][v] != grant_sent[p][v]) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  // MAC side: take the message of each edge, then drive the next one
+  initial begin
+    for (int p = 0; p < PORTS; p++) begin
+      init_count[p] = 0;
+      for (int v = 0; v < LOSSLESS_VCS; v++) begin
+        capacity[p][v] = 1024;
+        drains[p][v] = 1;
+        grant[p][v] = 0;
+        grant_sent[p][v] = 0;
+        up_total[p][v] = 0;
+      end
+    end
+    partner_clear();
+    forever begin
+      bit taken;
+      bit [31:0] word;
+      @(mac_sample);
+      taken = mac_rst_n && crd_out_valid === 1'b1;
+      word = crd_out_data;
+      @(posedge mac_clk);
+      mac_edge_count++;
+      if (taken) begin
+        receive_credit(word);
+      end
+      #(mac_drive);
+      drive_credit();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core side: judge the transfers of each edge, then drive the next one
+
+  typedef struct {
+    int     seq;
+    longint at_edge;
+  } waiting_t;
+
+  waiting_t awaiting_response[$];
+
+  function automatic void take_response(bit [23:0] word, longint at_edge);
+    waiting_t head;
+    int       q;
+    if (awaiting_response.size() == 0) begin
+      fail($sformatf("rsp_valid with response %h and no request outstanding", word));
+      return;
+    end
+    head = awaiting_response.pop_front();
+    if (at_edge - head.at_edge != 4) begin
+      fail($sformatf("response to request %0d taken at edge %0d came %0d edges later, not in the cycle after 3",
+                     head.seq, head.at_edge, at_edge - head.at_edge - 1));
+    end
+    request_response[head.seq] = word;
+    request_answered[head.seq] = 1;
+    responses++;
+    if (is_packet(head.seq)) begin
+      q = queue_of_request(head.seq);
+      if (word[23] != 1'b0 || word[15:0] != request_word[head.seq][39:24]) begin
+        fail($sformatf("response %h to packet request %0d carries another request_id", word, head.seq));
+      end
+      if (word[22]) begin
+        admitted_count[q]++;
+      end else begin
+        for (int i = 0; i < queue_fifo[q].size(); i++) begin
+          if (queue_fifo[q][i] == head.seq) begin
+            queue_fifo[q].delete(i);
+            held[q]--;
+            break;
+          end
+        end
+      end
+    end else if (request_word[head.seq][95:94] == REQ_CONFIG_WRITE && word != 24'h800000) begin
+      fail($sformatf("configuration write %0d answered %h", head.seq, word));
+    end
+  endfunction
+
+  function automatic void take_dequeue(bit [63:0] word, longint at_edge);
+    int seq;
+    int q;
+    int index;
+    bit [95:0] request;
+    q = int'(word[62:58]);
+    index = int'(word[53:43]);
+    deq_edge.push_back(at_edge);
+    deq_queue.push_back(q);
+    deq_length.push_back(int'(word[42:29]));
+    if (queue_fifo[q].size() == 0) begin
+      fail($sformatf("dequeue %h from queue %0d, which holds no admitted packet", word, q));
+      deq_seq.push_back(NONE);
+    end else begin
+      seq = queue_fifo[q].pop_front();
+      held[q]--;
+      deq_seq.push_back(seq);
+      request = request_word[seq];
+      if (word[62:61] != request[93:92] || word[60:58] != request[91:89] || word[57:56] != request[88:87]
+          || word[42:29] != request[86:73] || word[28:13] != request[72:57] || word[12:0] != request[56:44]) begin
+        fail($sformatf("queue %0d dequeued %h (pointer %0d tag %0d length %0d), next admitted was request %0d (pointer %0d tag %0d length %0d)",
+                       q, word, word[28:13], word[12:0], word[42:29], seq, request[72:57], request[56:44], request[86:73]));
+      end
+      if (request_answered[seq] && word[55:54] != request_response[seq][18:17]) begin
+        fail($sformatf("dequeue of request %0d carries charge %0d, its response %0d", seq, word[55:54], request_response[seq][18:17]));
+      end
+    end
+    if (index_out.exists(index)) begin
+      fail($sformatf("descriptor index %0d dequeued again before its release", index));
+    end
+    index_out[index] = 1;
+    outstanding[word[62:61]]++;
+    if (int'(word[60:58]) < LOSSLESS_VCS) begin
+      note_downstream(int'(word[62:61]), int'(word[60:58]), cells_of_length(int'(word[42:29])));
+    end
+    begin
+      egress_t entry;
+      entry.word = {word[62:61], word[60:58], word[57:56], word[55:54], word[53:43],
+                    7'(cells_of_length(int'(word[42:29]))), 5'd0};
+      entry.due = at_edge + $urandom_range(release_max, release_min);
+      entry.seq = deq_seq[$];
+      entry.hold = release_hold;
+      egress.push_back(entry);
+    end
+  endfunction
+
+  function automatic void take_request(int seq, longint at_edge);
+    int q;
+    request_edge[seq] = at_edge;
+    transfers++;
+    begin
+      waiting_t entry;
+      entry.seq = seq;
+      entry.at_edge = at_edge;
+      awaiting_response.push_back(entry);
+    end
+    if (is_packet(seq)) begin
+      q = queue_of_request(seq);
+      queue_fifo[q].push_back(seq);
+      held[q]++;
+    end
+  endfunction
+
+  // Choose the request to present, keeping a presented one until it transfers
+  function automatic void drive_enqueue();
+    if (manual_enqueue) begin
+      if (presented == NONE) begin
+        enq_valid = 0;
+      end
+      return;
+    end
+    if (presented == NONE) begin
+      if (script.size() > 0) begin
+        int seq;
+        seq = script[0];
+        if (request_credit[seq]) begin
+          int s;
+          int v;
+          s = int'(request_word[seq][88:87]);
+          v = int'(request_word[seq][91:89]);
+          if (partner_can_send(s, v, cells_of_request(seq))) begin
+            up_sent[s][v] += 16'(cells_of_request(seq));
+            presented = script.pop_front();
+          end
+        end else begin
+          presented = script.pop_front();
+        end
+      end else if (stream_left > 0 && partner_can_send(stream_source, stream_class, cells_of_length(stream_length))) begin
+        presented = make_packet(stream_port, stream_class, stream_source, stream_length, 1);
+        up_sent[stream_source][stream_class] += 16'(cells_of_length(stream_length));
+        stream_left--;
+        stream_last_edge = edge_count;
+      end else if (feed_mask != '0) begin
+        for (int turn = 0; turn < QUEUES && presented == NONE; turn++) begin
+          int q;
+          q = (feed_turn + turn) % QUEUES;
+          if (feed_mask[q] && held[q] < feed_level) begin
+            presented = make_packet(q / CLASSES, q % CLASSES, 0, $urandom_range(feed_length_max, feed_length_min));
+            feed_turn = (q + 1) % QUEUES;
+          end
+        end
+      end
+    end
+    enq_valid = presented != NONE;
+    if (presented != NONE) begin
+      enq_data = request_word[presented];
+    end
+  endfunction
+
+  function automatic void drive_release();
+    int pick;
+    pick = NONE;
+    rel_valid = 0;
+    foreach (egress[i]) begin
+      if (pick == NONE && !egress[i].hold && egress[i].due <= edge_count + 1) begin
+        pick = i;
+      end
+    end
+    if (pick != NONE) begin
+      rel_valid = 1;
+      rel_data = egress[pick].word;
+      index_out.delete(int'(egress[pick].word[22:12]));
+      outstanding[egress[pick].word[31:30]]--;
+      egress.delete(pick);
+      releases++;
+    end
+  endfunction
+
+  bit  deq_hold = 1;
+
+  initial begin
+    forever begin
+      bit        enq_taken;
+      bit        deq_taken;
+      bit        rsp_seen;
+      bit [23:0] rsp_word;
+      bit [63:0] deq_word;
+      @(core_sample);
+      enq_taken = core_rst_n && enq_valid === 1'b1 && enq_ready === 1'b1;
+      deq_taken = core_rst_n && deq_valid === 1'b1 && deq_ready === 1'b1;
+      rsp_seen = rsp_valid === 1'b1;
+      rsp_word = rsp_data;
+      deq_word = deq_data;
+      if (enq_taken && presented == NONE) begin
+        fail("enqueue transfer with no request presented");
+      end
+      @(posedge core_clk);
+      edge_count++;
+      if (rsp_seen) begin
+        take_response(rsp_word, edge_count);
+      end
+      while (awaiting_response.size() > 0 && edge_count - awaiting_response[0].at_edge >= 4 && !rsp_seen) begin
+        fail($sformatf("no response to request %0d (%h) taken at edge %0d", awaiting_response[0].seq,
+                       request_word[awaiting_response[0].seq][95:24], awaiting_response[0].at_edge));
+        void'(awaiting_response.pop_front());
+      end
+      if (enq_taken) begin
+        take_request(presented, edge_count);
+        presented = NONE;
+      end
+      if (deq_taken) begin
+        take_dequeue(deq_word, edge_count);
+      end
+      #(core_drive);
+      if (core_rst_n) begin
+        drive_enqueue();
+        deq_ready = !deq_hold;
+        drive_release();
+      end
+    end
+  end
+
+  // A core reset loses the requests in flight, the queues and the partner's credit
+  always @(negedge core_rst_n) begin
+    if (edge_count > 0) begin
+      lost_to_reset += awaiting_response.size();
+      awaiting_response.delete();
+      egress.delete();
+      index_out.delete();
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_fifo[q].delete();
+        held[q] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        outstanding[p] = 0;
+      end
+      rel_valid = 0;
+      partner_clear();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+    #(core_drive * 2.0);
+  endtask
+
+  task automatic wait_until_taken(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (script.size() > 0 || presented != NONE || awaiting_response.size() > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not taken after %0d cycles (%0d in the script, enq_ready %b)", limit, script.size(), enq_ready));
+        finish_case();
+      end
+    end
+  endtask
+
+  task automatic wait_drained(int limit = 60000);
+    int waited;
+    waited = 0;
+    while (egress.size() > 0 || deq_valid === 1'b1 || total_held() > 0) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queues not drained after %0d cycles: %0d packets held, %0d descriptors not released",
+                       limit, total_held(), egress.size()));
+        finish_case();
+      end
+    end
+    cycles(16);
+  endtask
+
+  task automatic wait_credit_settled(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!credit_settled()) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("credit exchange not settled after %0d cycles", limit));
+        finish_case();
+      end
+    end
+    cycles(20);
+  endtask
+
+  function automatic int total_held();
+    int sum;
+    sum = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      sum += held[q];
+    end
+    return sum;
+  endfunction
+
+  // Wait for the exchange that a CREDIT_INIT write starts on the ports of mask, up to the acknowledge,
+  // and with need_totals until every VC holds a total again. The block may hold a total back.
+  task automatic wait_exchange(int mask, int earlier[PORTS], bit need_totals, int limit = 4000);
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      done = need_totals ? credit_settled() : 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (mask[p] && (init_count[p] == earlier[p] || awaiting_ack[p])) begin
+          done = 0;
+        end
+      end
+      if (!done) begin
+        cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("credit exchange for ports %b not done after %0d cycles%s", 4'(mask), limit,
+                         need_totals ? " (acknowledged, and a total for every VC)" : ""));
+          finish_case();
+        end
+      end
+    end while (!done);
+    cycles(50);
+  endtask
+
+  task automatic credit_init(int mask, bit need_totals);
+    int earlier[PORTS];
+    earlier = init_count;
+    void'(send_write(12'h003, mask));
+    wait_until_taken();
+    wait_exchange(mask, earlier, need_totals);
+  endtask
+
+  function automatic string granted(int s, int v);
+    return up_valid[s][v] ? $sformatf("total %0d", up_total[s][v]) : "no total yet";
+  endfunction
+
+  // Power up with both resets, MAC first, each released mid-cycle
+  task automatic power_up();
+    cycles(12);
+    #(core_period * 0.37);
+    mac_rst_n = 1;
+    cycles(6);
+    #(core_period * 0.53);
+    core_rst_n = 1;
+    wait_credit_settled();
+    note($sformatf("power-up and credit exchange done at edge %0d", edge_count));
+  endtask
+
+  task automatic write_registers(int address, int data, int count = 1);
+    for (int i = 0; i < count; i++) begin
+      void'(send_write(address + i, data));
+    end
+  endtask
+
+  task automatic expect_all_admitted(int first, string what);
+    int sent;
+    int dropped;
+    int first_drop;
+    sent = 0;
+    dropped = 0;
+    first_drop = NONE;
+    for (int seq = first; seq < request_word.size(); seq++) begin
+      if (is_packet(seq) && request_edge[seq] >= 0) begin
+        sent++;
+        if (!admitted(seq)) begin
+          dropped++;
+          if (first_drop == NONE) begin
+            first_drop = seq;
+          end
+        end
+      end
+    end
+    if (dropped > 0) begin
+      fail($sformatf("%s: %0d of %0d packets dropped, the first (request %0d) with reason %0d",
+                     what, dropped, sent, first_drop, reason_of(first_drop)));
+    end
+  endtask
+
+  // Share of each queue of a set over the picks at which every listed queue still holds a packet
+  task automatic check_share(string label, int port, int set_queue[$], int quantum[$], longint start_edge,
+                             int listed[$], int total_admitted[QUEUES]);
+    int     remaining[QUEUES];
+    longint bytes[$];
+    longint total;
+    longint quanta;
+    longint first_edge;
+    longint end_edge;
+    longint worst;
+    int     worst_queue;
+    int     picks;
+    bit     ended;
+    string  worst_text;
+    remaining = total_admitted;
+    for (int i = 0; i < deq_edge.size(); i++) begin
+      if (deq_edge[i] < start_edge) begin
+        remaining[deq_queue[i]]--;
+      end
+    end
+    foreach (set_queue[j]) begin
+      bytes.push_back(0);
+    end
+    total = 0;
+    picks = 0;
+    ended = 0;
+    first_edge = -1;
+    end_edge = -1;
+    for (int i = 0; i < deq_edge.size() && !ended; i++) begin
+      if (deq_edge[i] >= start_edge) begin
+        if (deq_queue[i] / CLASSES == port) begin
+          total += deq_length[i];
+          picks++;
+          if (first_edge < 0) begin
+            first_edge = deq_edge[i];
+          end
+          foreach (set_queue[j]) begin
+            if (set_queue[j] == deq_queue[i]) begin
+              bytes[j] += deq_length[i];
+            end
+          end
+        end
+        remaining[deq_queue[i]]--;
+        foreach (listed[j]) begin
+          if (listed[j] == deq_queue[i] && remaining[listed[j]] == 0) begin
+            ended = 1;
+            end_edge = deq_edge[i];
+          end
+        end
+      end
+    end
+    if (!ended) begin
+      fail($sformatf("%s: no listed queue ran empty, the window has no end", label));
+      return;
+    end
+    quanta = 0;
+    foreach (quantum[j]) begin
+      quanta += quantum[j];
+    end
+    worst = -1;
+    worst_queue = 0;
+    worst_text = "";
+    foreach (set_queue[j]) begin
+      longint expected;
+      longint deviation;
+      string  text;
+      expected = (total * quantum[j] + quanta / 2) / quanta;
+      deviation = bytes[j] > expected ? bytes[j] - expected : expected - bytes[j];
+      text = $sformatf("queue %0d (quantum %0d) got %0d of port %0d's %0d bytes in %0d picks, edges %0d to %0d, expected %0d, off by %0d",
+                       set_queue[j], quantum[j], bytes[j], port, total, picks, first_edge, end_edge, expected, deviation);
+      note({label, ": ", text});
+      if (deviation > worst) begin
+        worst = deviation;
+        worst_queue = set_queue[j];
+        worst_text = text;
+      end
+    end
+    add_figure($sformatf("%s: %s", label, worst_text));
+    if (worst > SHARE_BOUND) begin
+      fail($sformatf("%s: share of queue %0d off by %0d bytes, more than one maximum packet (%0d)", label, worst_queue, worst,
+                     SHARE_BOUND));
+    end
+  endtask
+
+  task automatic wait_queues_empty(int queues[$], int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      foreach (queues[i]) begin
+        if (held[queues[i]] > 0) begin
+          busy = 1;
+        end
+      end
+      if (busy) begin
+        cycles(1);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("queues not empty after %0d cycles", limit));
+          finish_case();
+        end
+      end
+    end while (busy);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DWRR share, every pick with both heads cached
+
+  task automatic case_dwrr_cached();
+    int first;
+    int counts[QUEUES];
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 3, 2);
+    void'(send_write(12'h01A, 2048));
+    void'(send_write(12'h01B, 4096));
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 22; i++) begin
+      void'(send_packet(0, 2, 0, 8192));
+      void'(send_packet(0, 3, 0, 8192));
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "enqueue of 44 packets");
+    note($sformatf("44 packets of 8,192 bytes admitted to queues 2 and 3 by edge %0d", edge_count));
+    release_min = 12;
+    release_max = 12;
+    deq_hold = 0;
+    void'(send_write(12'h020, 1));
+    wait_until_taken();
+    wait_queues_empty('{2, 3}, 20000);
+    counts = admitted_count;
+    check_share("case A", 0, '{2, 3}, '{2048, 4096}, 0, '{2, 3}, counts);
+  endtask
+
+  // DWRR with every port busy (case B), and the same at default-size quanta with 16,383-byte packets
+  task automatic dwrr_busy(int quantum_low, int quantum_high, int length, int per_queue, int per_other_queue,
+                           string label);
+    int first;
+    int counts[QUEUES];
+    int listed[$];
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 6);
+    void'(send_write(12'h01A, quantum_low));
+    void'(send_write(12'h01B, quantum_high));
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < per_queue; i++) begin
+      void'(send_packet(0, 2, 0, length));
+      void'(send_packet(0, 3, 0, length));
+    end
+    for (int i = 0; i < per_other_queue; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        for (int c = 4; c < CLASSES; c++) begin
+          void'(send_packet(p, c, p, 200));
+        end
+      end
+    end
+    wait_until_taken();
+    listed = '{2, 3};
+    for (int p = 1; p < PORTS; p++) begin
+      for (int c = 4; c < CLASSES; c++) begin
+        listed.push_back(p * CLASSES + c);
+      end
+    end
+    if (admitted_count[2] != per_queue || admitted_count[3] != per_queue) begin
+      fail($sformatf("%s: queues 2 and 3 admitted %0d and %0d of %0d", label, admitted_count[2], admitted_count[3], per_queue));
+    end
+    note($sformatf("%s: admitted %0d and %0d to queues 2 and 3, %0d to queue 12 and %0d to queue 31", label,
+                   admitted_count[2], admitted_count[3], admitted_count[12], admitted_count[31]));
+    release_min = 1;
+    release_max = 4;
+    deq_hold = 0;
+    write_registers(12'h020, 64, 4);
+    wait_until_taken();
+    wait_queues_empty('{2, 3}, 40000);
+    counts = admitted_count;
+    check_share(label, 0, '{2, 3}, '{quantum_low, quantum_high}, 0, listed, counts);
+  endtask
+
+  // A stretch of four queues at one dequeue a cycle, then a window like case A
+  task automatic case_dwrr_after_gaps();
+    int     first;
+    int     counts[QUEUES];
+    longint stretch_start;
+    longint stretch_dequeues;
+    longint switch_edge;
+    longint start;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    void'(send_write(12'h01A, 2048));
+    void'(send_write(12'h01B, 4096));
+    write_registers(12'h040, 0, 2);
+    write_registers(12'h048, 0, 2);
+    write_registers(12'h050, 0, 2);
+    write_registers(12'h058, 0, 2);
+    write_registers(12'h080, 0, 2);
+    write_registers(12'h088, 0, 2);
+    write_registers(12'h090, 0, 2);
+    write_registers(12'h098, 0, 2);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 360; i++) begin
+      void'(send_packet(0, 2, 0, $urandom_range(1024, 64)));
+      void'(send_packet(0, 3, 0, $urandom_range(1024, 64)));
+      if (i < 120) begin
+        void'(send_packet(0, 4, 0, $urandom_range(1024, 64)));
+        void'(send_packet(0, 5, 0, $urandom_range(1024, 64)));
+      end
+    end
+    for (int i = 0; i < 22; i++) begin
+      void'(send_packet(0, 2, 0, 8192));
+      void'(send_packet(0, 3, 0, 8192));
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "enqueue of the stretch and window packets");
+    note($sformatf("queues 2 to 5 hold %0d %0d %0d %0d packets at edge %0d", held[2], held[3], held[4], held[5], edge_count));
+    release_min = 1;
+    release_max = 4;
+    deq_hold = 0;
+    stretch_start = edge_count;
+    stretch_dequeues = deq_edge.size();
+    void'(send_write(12'h020, 2047));
+    wait_until_taken();
+    wait_queues_empty('{4, 5}, 20000);
+    stretch_dequeues = deq_edge.size() - stretch_dequeues;
+    note($sformatf("stretch: %0d dequeues in %0d cycles with four queues backlogged; queues 2 and 3 hold %0d and %0d",
+                   stretch_dequeues, edge_count - stretch_start, held[2], held[3]));
+    add_figure($sformatf("stretch %0d dequeues in %0d cycles", stretch_dequeues, edge_count - stretch_start));
+    if (held[2] <= 22 || held[3] <= 22) begin
+      fail($sformatf("queue 2 or 3 left its stretch packets before queues 4 and 5 ran empty (%0d, %0d held)", held[2], held[3]));
+    end
+    release_min = 12;
+    release_max = 12;
+    void'(send_write(12'h020, 1));
+    wait_until_taken();
+    switch_edge = edge_count;
+    while (outstanding[0] > 0 || edge_count < switch_edge + 16) begin
+      cycles(1);
+    end
+    start = edge_count + 1;
+    wait_queues_empty('{2, 3}, 60000);
+    counts = admitted_count;
+    check_share("window", 0, '{2, 3}, '{2048, 4096}, start, '{2, 3}, counts);
+  endtask
+
+  // Four backlogged queues of one port at one dequeue a cycle
+  task automatic rate_run(int quantum, int length_min, int length_max, int per_queue, int window,
+                          output int got, output string text);
+    int     first;
+    longint start;
+    int     start_index;
+    longint window_end;
+    int     dequeued_before[QUEUES];
+    bit     dry;
+    write_registers(12'h01A, quantum, 4);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < per_queue; i++) begin
+      for (int c = 2; c < 6; c++) begin
+        void'(send_packet(0, c, 0, $urandom_range(length_max, length_min)));
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("enqueue of %0d packets", 4 * per_queue));
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 4;
+    deq_hold = 0;
+    void'(send_write(12'h020, 2047));
+    wait_until_taken();
+    while (deq_edge.size() < start_index + 64) begin
+      cycles(1);
+    end
+    start = deq_edge[start_index + 63];
+    window_end = start + window - 1;
+    while (edge_count < window_end + 1) begin
+      cycles(1);
+    end
+    got = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      dequeued_before[q] = 0;
+    end
+    for (int i = start_index; i < deq_edge.size(); i++) begin
+      if (deq_edge[i] <= window_end) begin
+        dequeued_before[deq_queue[i]]++;
+        if (deq_edge[i] >= start) begin
+          got++;
+        end
+      end
+    end
+    dry = 0;
+    for (int c = 2; c < 6; c++) begin
+      if (dequeued_before[c] >= per_queue) begin
+        dry = 1;
+      end
+    end
+    text = $sformatf("%0d dequeues in %0d cycles (quanta %0d, %0d to %0d bytes)", got, window, quantum, length_min, length_max);
+    if (dry) begin
+      fail($sformatf("a queue ran empty within the window: %0d %0d %0d %0d of %0d dequeued", dequeued_before[2],
+                     dequeued_before[3], dequeued_before[4], dequeued_before[5], per_queue));
+    end
+    deq_hold = 0;
+    wait_drained();
+  endtask
+
+  task automatic case_four_queues_rate();
+    int    got;
+    string text;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    write_registers(12'h040, 0, 2);
+    write_registers(12'h048, 0, 2);
+    write_registers(12'h050, 0, 2);
+    write_registers(12'h058, 0, 2);
+    write_registers(12'h080, 0, 2);
+    write_registers(12'h088, 0, 2);
+    write_registers(12'h090, 0, 2);
+    write_registers(12'h098, 0, 2);
+    wait_until_taken();
+    deq_hold = 0;
+    wait_drained();
+    rate_run(2048, 1, 1024, 380, 1000, got, text);
+    note(text);
+    add_figure(text);
+    if (got < 1000) begin
+      fail(text);
+    end
+    // Report only: quanta far below the packet length, where a mend may trade rate for share
+    rate_run(64, 2000, 2000, 180, 600, got, text);
+    note({"probe: ", text});
+    add_figure({"probe ", text});
+  endtask
+
+  // One backlogged queue, served at least every five cycles
+  task automatic case_single_queue_gap();
+    int     first;
+    int     start_index;
+    longint longest;
+    longint at;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 1);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 300; i++) begin
+      void'(send_packet(0, 2, 0, $urandom_range(4096, 64)));
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "enqueue of 300 packets");
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 4;
+    deq_hold = 0;
+    void'(send_write(12'h020, 2047));
+    wait_until_taken();
+    wait_queues_empty('{2}, 20000);
+    longest = 0;
+    at = 0;
+    for (int i = start_index + 1; i < deq_edge.size(); i++) begin
+      if (deq_edge[i] - deq_edge[i - 1] > longest) begin
+        longest = deq_edge[i] - deq_edge[i - 1];
+        at = deq_edge[i];
+      end
+    end
+    add_figure($sformatf("%0d dequeues of queue 2, longest gap %0d cycles (at edge %0d)", deq_edge.size() - start_index, longest, at));
+    if (longest > 5) begin
+      fail($sformatf("queue 2 waited %0d cycles between dequeues at edge %0d, more than 5", longest, at));
+    end
+  endtask
+
+  // A queue of quantum 0 beside a backlogged one
+  task automatic case_zero_quantum();
+    int     first;
+    int     zero_seen;
+    longint start;
+    longint last;
+    longint longest;
+    int     limit;
+    int     next_index;
+    limit = 200000;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 3, 2);
+    void'(send_write(12'h01A, 0));
+    void'(send_write(12'h01B, 4096));
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 4; i++) begin
+      void'(send_packet(0, 2, 0, 8192));
+    end
+    for (int i = 0; i < 16; i++) begin
+      void'(send_packet(0, 3, 0, 8192));
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "enqueue of 20 packets");
+    feed_mask = 32'h8;
+    feed_level = 16;
+    feed_length_min = 8192;
+    feed_length_max = 8192;
+    release_min = 12;
+    release_max = 12;
+    deq_hold = 0;
+    void'(send_write(12'h020, 1));
+    start = edge_count;
+    last = start;
+    longest = 0;
+    zero_seen = 0;
+    next_index = deq_edge.size();
+    while (zero_seen < 4) begin
+      cycles(1);
+      while (next_index < deq_edge.size()) begin
+        if (deq_queue[next_index] == 2) begin
+          zero_seen++;
+          if (deq_edge[next_index] - last > longest) begin
+            longest = deq_edge[next_index] - last;
+          end
+          note($sformatf("queue 2 (quantum 0) served at edge %0d, %0d cycles after the limit was opened",
+                         deq_edge[next_index], deq_edge[next_index] - start));
+          last = deq_edge[next_index];
+        end
+        next_index++;
+      end
+      if (held[3] == 0) begin
+        fail("queue 3 ran empty, the feeder fell behind");
+        finish_case();
+      end
+      if (edge_count - last > limit) begin
+        fail($sformatf("queue 2 (quantum 0) not served for %0d cycles while queue 3 was served %0d times",
+                       edge_count - last, deq_edge.size() - next_index));
+        break;
+      end
+    end
+    add_figure($sformatf("queue 2 served %0d times, longest wait %0d cycles", zero_seen, longest));
+    feed_mask = '0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset pulse between two edges, and a long reset
+
+  bit     reset_window = 0;
+  string  window_fault = "";
+
+  always @(enq_ready or rsp_valid or deq_valid or reset_window) begin
+    if (reset_window && window_fault == "" && (enq_ready !== 1'b0 || rsp_valid !== 1'b0 || deq_valid !== 1'b0)) begin
+      window_fault = $sformatf("enq_ready %b rsp_valid %b deq_valid %b at %0.3f ns, edge %0d", enq_ready, rsp_valid, deq_valid,
+                               $realtime, edge_count);
+    end
+  end
+
+  // Hold the pin low for a while, then offer a packet from the pin's rise. Report the edge, counted
+  // from the rise, after which enq_ready is first seen high and the edge at which the packet is taken.
+  task automatic reset_and_offer(real low_ns, string label, output int ready_edge, output int taken_edge);
+    longint fall_edge;
+    longint rise_edge;
+    int     seq;
+    // Keep a read stream going into the reset, so a response is in flight, and a packet waiting at the dequeue port
+    deq_hold = 1;
+    void'(send_packet(0, 2, 0, 512));
+    for (int i = 0; i < 24; i++) begin
+      void'(send_read(12'h000));
+    end
+    while (script.size() > 12) begin
+      cycles(1);
+    end
+    @(posedge core_clk);
+    fall_edge = edge_count;
+    #0.2;
+    manual_enqueue = 1;
+    core_rst_n = 0;
+    enq_valid = 0;
+    presented = NONE;
+    script.delete();
+    window_fault = "";
+    // Open the window a picosecond later, after the outputs have settled on the pin's fall
+    #0.001;
+    reset_window = 1;
+    #0.001;
+    if (enq_ready !== 1'b0 || rsp_valid !== 1'b0 || deq_valid !== 1'b0) begin
+      fail($sformatf("%s: enq_ready %b rsp_valid %b deq_valid %b just after core_rst_n fell", label, enq_ready, rsp_valid, deq_valid));
+    end
+    #(low_ns - 0.002);
+    core_rst_n = 1;
+    seq = make_packet(0, 2, 0, 300);
+    presented = seq;
+    enq_valid = 1;
+    enq_data = request_word[seq];
+    rise_edge = edge_count;
+    // Close the window just before the ninth edge after the rise, from which enq_ready may be 1
+    ready_edge = 0;
+    for (int n = 1; n <= 40 && ready_edge == 0; n++) begin
+      if (n == 9) begin
+        @(core_sample);
+        reset_window = 0;
+      end
+      @(posedge core_clk);
+      #(core_drive * 0.5);
+      if (enq_ready === 1'b1) begin
+        ready_edge = n;
+      end
+    end
+    reset_window = 0;
+    if (window_fault != "") begin
+      fail($sformatf("%s: handshake output high between the pin's fall and the ninth edge after its rise: %s (pin fell 200 ps after edge %0d, rose %0.0f ps later)",
+                     label, window_fault, fall_edge, low_ns * 1000.0));
+    end
+    if (ready_edge == 0) begin
+      fail($sformatf("%s: enq_ready did not rise within 40 edges of the pin's rise", label));
+    end
+    while (presented != NONE && edge_count < rise_edge + 60) begin
+      cycles(1);
+    end
+    cycles(8);
+    manual_enqueue = 0;
+    taken_edge = request_edge[seq] < 0 ? -1 : int'(request_edge[seq] - rise_edge);
+    if (request_edge[seq] < 0) begin
+      fail($sformatf("%s: the packet offered from the pin's rise was not taken", label));
+    end else if (!request_answered[seq]) begin
+      fail($sformatf("%s: the packet taken at edge %0d after the pin's rise got no response", label, taken_edge));
+    end else if (!admitted(seq)) begin
+      fail($sformatf("%s: the packet taken after the reset was dropped with reason %0d", label, reason_of(seq)));
+    end
+  endtask
+
+  task automatic case_reset_pulse();
+    int pulse_ready;
+    int pulse_taken;
+    int long_ready;
+    int long_taken;
+    reset_and_offer(0.3, "pulse", pulse_ready, pulse_taken);
+    note($sformatf("pulse: enq_ready seen high after edge %0d from the pin's rise, packet taken at edge %0d", pulse_ready, pulse_taken));
+    add_figure($sformatf("pulse: enq_ready high after edge %0d, packet taken at edge %0d", pulse_ready, pulse_taken));
+    if (pulse_ready != 0 && pulse_ready < 9) begin
+      fail($sformatf("pulse: enq_ready rose at edge %0d after the pin's rise, before the ninth", pulse_ready));
+    end
+    cycles(40);
+    reset_and_offer(core_period * 20.0 + 0.3, "long reset", long_ready, long_taken);
+    note($sformatf("long reset: enq_ready seen high after edge %0d from the pin's rise, packet taken at edge %0d", long_ready, long_taken));
+    add_figure($sformatf("long reset: enq_ready high after edge %0d, packet taken at edge %0d", long_ready, long_taken));
+    if (long_ready != 9) begin
+      fail($sformatf("long reset: enq_ready rose at edge %0d after the pin's rise, not the ninth", long_ready));
+    end
+    add_figure($sformatf("%0d transfers, %0d responses, %0d lost to the resets", transfers, responses, lost_to_reset));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Lossless credit against the store
+
+  // Send one-cell lossless packets within the credit that crd_out grants, until none comes for a while
+  task automatic stream_within_credit(int count, string label);
+    int first;
+    int sent;
+    int taken;
+    first = request_word.size();
+    stream_port = 0;
+    stream_class = 0;
+    stream_source = 0;
+    stream_length = 64;
+    stream_left = count;
+    stream_last_edge = edge_count;
+    while (stream_left > 0 && edge_count - stream_last_edge < 3000) begin
+      cycles(1);
+    end
+    stream_left = 0;
+    wait_until_taken();
+    cycles(200);
+    sent = 0;
+    taken = 0;
+    for (int seq = first; seq < request_word.size(); seq++) begin
+      if (request_credit[seq] && request_edge[seq] >= 0) begin
+        sent++;
+        taken += admitted(seq);
+      end
+    end
+    expect_all_admitted(first, $sformatf("%s: in-credit lossless packets", label));
+    note($sformatf("%s: %0d one-cell packets sent within credit, %0d admitted; crd_out for port 0, VC 0: %s, partner credit left %0d",
+                   label, sent, taken, granted(0, 0), partner_credit(0, 0)));
+    add_figure($sformatf("%s: crd_out %s for port 0, VC 0 with egress held; %0d sent within it, %0d admitted", label,
+                         granted(0, 0), sent, taken));
+  endtask
+
+  // Fill drop-eligible queues one at a time until each drops with reason 2; return the packets held
+  task automatic fill_shared(output int filled, output string bad);
+    int q;
+    int first;
+    int seq;
+    bit full;
+    filled = 0;
+    bad = "";
+    for (int port = 0; port < PORTS; port++) begin
+      for (int c = LOSSLESS_VCS; c < CLASSES; c++) begin
+        q = port * CLASSES + c;
+        first = request_word.size();
+        full = 0;
+        while (!full) begin
+          if (script.size() + awaiting_response.size() + (presented != NONE) < 6) begin
+            void'(send_packet(port, c, port, 64));
+          end
+          cycles(1);
+          for (seq = first; seq < request_word.size(); seq++) begin
+            if (request_answered[seq] && !admitted(seq)) begin
+              full = 1;
+              if (reason_of(seq) != 2 && bad == "") begin
+                bad = $sformatf("queue %0d: a packet dropped with reason %0d", q, reason_of(seq));
+              end
+            end
+          end
+        end
+        wait_until_taken();
+        for (seq = first; seq < request_word.size(); seq++) begin
+          if (admitted(seq)) begin
+            filled++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // After draining, the store must take 2,016 packets again: the free lists lost nothing
+  task automatic check_store_whole(string label);
+    int    filled;
+    string bad;
+    deq_hold = 0;
+    wait_drained();
+    note($sformatf("%s: drained at edge %0d, %0d dequeues and %0d releases so far; crd_out for port 0, VC 0: %s", label, edge_count,
+                   deq_edge.size(), releases, granted(0, 0)));
+    add_figure($sformatf("after draining crd_out %s", granted(0, 0)));
+    write_registers(12'h040, 0, 2);
+    write_registers(12'h048, 0, 2);
+    write_registers(12'h050, 0, 2);
+    write_registers(12'h058, 0, 2);
+    write_registers(12'h080, 0, 2);
+    write_registers(12'h088, 0, 2);
+    write_registers(12'h090, 0, 2);
+    write_registers(12'h098, 0, 2);
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 6);
+    write_registers(12'h020, 2047, 4);
+    wait_until_taken();
+    credit_init(15, 1);
+    deq_hold = 1;
+    cycles(20);
+    fill_shared(filled, bad);
+    note($sformatf("%s: with no lossless allowance the store held %0d one-cell packets", label, filled));
+    add_figure($sformatf("refill after draining: %0d of 2016 held", filled));
+    if (filled != DESCRIPTORS - QUEUES) begin
+      fail($sformatf("%s: after draining, the store held %0d one-cell packets with no lossless allowance, not %0d",
+                     label, filled, DESCRIPTORS - QUEUES));
+    end
+    if (bad != "") begin
+      fail($sformatf("%s: %s", label, bad));
+    end
+    deq_hold = 0;
+    wait_drained();
+  endtask
+
+  task automatic case_credit_over_store();
+    deq_hold = 1;
+    void'(send_write(12'h040, 2100));
+    void'(send_write(12'h080, 0));
+    wait_until_taken();
+    credit_init(1, 0);
+    note($sformatf("exchange acknowledged: crd_out for port 0, VC 0: %s", granted(0, 0)));
+    stream_within_credit(2200, "allowance 2100");
+    check_store_whole("allowance 2100");
+  endtask
+
+  task automatic case_credit_raised();
+    int    filled;
+    string bad;
+    deq_hold = 1;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 6);
+    write_registers(12'h020, 2047, 4);
+    wait_until_taken();
+    fill_shared(filled, bad);
+    note($sformatf("drop-eligible fill: %0d packets held", filled));
+    add_figure($sformatf("drop-eligible fill held %0d", filled));
+    if (filled != DESCRIPTORS - QUEUES - 512) begin
+      fail($sformatf("drop-eligible fill held %0d packets, not 2016 - 512 = 1504", filled));
+    end
+    if (bad != "") begin
+      fail(bad);
+    end
+    void'(send_write(12'h040, 600));
+    wait_until_taken();
+    credit_init(1, 0);
+    note($sformatf("exchange acknowledged: crd_out for port 0, VC 0: %s", granted(0, 0)));
+    stream_within_credit(800, "allowance 600");
+    check_store_whole("allowance 600");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Charge rule of the lossless allowance
+
+  task automatic case_charge_rule();
+    int reserve_packet;
+    int headroom_packet;
+    int over_packet;
+    int read_reserve;
+    int read_headroom;
+    int read_overruns;
+    int settled_init;
+    longint waited;
+    release_hold = 1;
+    deq_hold = 0;
+    reserve_packet = send_packet(0, 0, 0, 31 * 256, 1);
+    headroom_packet = send_packet(0, 0, 0, 33 * 256, 1);
+    wait_until_taken();
+    if (!admitted(reserve_packet) || charge_of(reserve_packet) != 1 || !admitted(headroom_packet) || charge_of(headroom_packet) != 2) begin
+      fail($sformatf("setup: the 31-cell packet got %h and the 33-cell packet %h, expected admission to reserve and headroom",
+                     request_response[reserve_packet], request_response[headroom_packet]));
+    end
+    waited = 0;
+    while (egress.size() == 0 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (egress.size() != 1 || egress[0].seq != reserve_packet) begin
+      fail($sformatf("setup: the 31-cell packet was not dequeued alone (%0d descriptors out)", egress.size()));
+      finish_case();
+    end
+    egress[0].hold = 0;
+    egress[0].due = edge_count + 4;
+    waited = 0;
+    while (partner_credit(0, 0) != 31 && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    note($sformatf("31-cell packet released; U[0][0] total %0d, sent %0d, partner credit %0d", up_total[0][0], up_sent[0][0],
+                   partner_credit(0, 0)));
+    if (partner_credit(0, 0) != 31) begin
+      fail($sformatf("setup: partner credit %0d after the release, not 31", partner_credit(0, 0)));
+    end
+    over_packet = send_packet(0, 0, 0, 32 * 256);
+    up_sent[0][0] += 16'd32;
+    read_reserve = send_read(12'h280);
+    read_headroom = send_read(12'h2C0);
+    read_overruns = send_read(12'h004);
+    wait_until_taken();
+    add_figure($sformatf("32-cell packet: admit %0d reason %0d charge %0d", request_response[over_packet][22],
+                         reason_of(over_packet), charge_of(over_packet)));
+    if (admitted(over_packet) || reason_of(over_packet) != 4) begin
+      fail($sformatf("the 32-cell packet one cell over credit got admit %0d reason %0d charge %0d, expected a drop with reason 4",
+                     request_response[over_packet][22], reason_of(over_packet), charge_of(over_packet)));
+    end
+    add_figure($sformatf("RESERVE_USED %0d HEADROOM_USED %0d LOSSLESS_OVERRUNS %0d", request_response[read_reserve][12:0],
+                         request_response[read_headroom][12:0], request_response[read_overruns][15:0]));
+    if (request_response[read_reserve][22:0] != 0 || request_response[read_headroom][22:0] != 33
+        || request_response[read_overruns][22:0] != 1) begin
+      fail($sformatf("after the drop RESERVE_USED[0][0] %0d, HEADROOM_USED[0][0] %0d, LOSSLESS_OVERRUNS %0d, expected 0, 33 and 1",
+                     request_response[read_reserve][22:0], request_response[read_headroom][22:0], request_response[read_overruns][22:0]));
+    end
+    settled_init = init_count[0];
+    void'(send_write(12'h003, 1));
+    wait_until_taken();
+    waited = 0;
+    while ((init_count[0] == settled_init || awaiting_ack[0] || !up_valid[0][0]) && waited < 4000) begin
+      cycles(1);
+      waited++;
+    end
+    if (!up_valid[0][0] || init_count[0] == settled_init) begin
+      fail("no total for port 0, VC 0 after the CREDIT_INIT exchange");
+    end else begin
+      add_figure($sformatf("total after the exchange %0d", up_total[0][0]));
+      if (up_total[0][0] != 31) begin
+        fail($sformatf("crd_out carried total %0d for port 0, VC 0 after the exchange, expected 64 - 33 = 31", up_total[0][0]));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run the case named by +case=
+
+  initial begin
+    string text;
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "none";
+    end
+    if ($value$plusargs("watchdog_us=%s", text)) begin
+      watchdog_us = text.atoreal();
+    end
+    void'($urandom(1));
+    if (case_name == "charge_rule") begin
+      capacity[0][0] = 31;
+      drains[0][0] = 0;
+    end
+    $display("case %s: start, core period %0.4f ns", case_name, core_period);
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: the case did not finish in %0.0f us", watchdog_us));
+        finish_case();
+      end
+    join_none
+    power_up();
+    case (case_name)
+      "dwrr_cached": case_dwrr_cached();
+      "dwrr_busy": dwrr_busy(200, 400, 2000, 150, 100, "case B");
+      // Class 3 takes twice the default quantum, since with equal quanta round robin is the right share
+      "dwrr_default": dwrr_busy(2048, 4096, 16383, 36, 40, "default quanta");
+      "dwrr_after_gaps": case_dwrr_after_gaps();
+      "four_queues_rate": case_four_queues_rate();
+      "single_queue_gap": case_single_queue_gap();
+      "zero_quantum": case_zero_quantum();
+      "reset_pulse": case_reset_pulse();
+      "credit_over_store": case_credit_over_store();
+      "credit_raised": case_credit_raised();
+      "charge_rule": case_charge_rule();
+      default: fail($sformatf("no case named %s", case_name));
+    endcase
+    cycles(20);
+    if (awaiting_response.size() > 0) begin
+      fail($sformatf("%0d requests still unanswered at the end", awaiting_response.size()));
+    end
+    finish_case();
+  end
+
+endmodule
