@@ -18,15 +18,21 @@ set_clock_uncertainty -hold 8 [get_clocks mac_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the SRAMs by 10%, because their Liberty has the typical corner only
+# Derate the SRAMs by 10%, because their Liberty has the typical corner only.
+# Setup and hold checks grow by the same 10%; a check takes the late factor
+# for setup and the early one for hold.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_32x46}]
 
 # Derate the ECC derivative's half-row banks alike, where their Liberty is read
 set half_row_banks [get_lib_cells -quiet */fakeram7_256x34]
 if {[llength $half_row_banks]} {
   set_timing_derate -cell_delay -early 0.90 $half_row_banks
   set_timing_derate -cell_delay -late 1.10 $half_row_banks
+  set_timing_derate -cell_check -early 1.10 $half_row_banks
+  set_timing_derate -cell_check -late 1.10 $half_row_banks
 }
 
 # Drive and load every port
