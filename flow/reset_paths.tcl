@@ -12,12 +12,15 @@ read_sdc $::env(RESET_PATHS_SDC)
 set_propagated_clock [all_clocks]
 
 # The outputs that each reset clears at its assertion, from the RTL, and how: "gate" where the
-# reset pin itself gates the output (enq_ready, rsp_valid), else the clear pin of the reset
-# synchronizer flop whose output gates it (deq_valid, crd_out_valid). RESET_PATHS_EXTRA adds
-# entries of the same form, for the failing case.
+# reset pin itself gates the output, else the clear pin of the reset synchronizer flop whose
+# output gates it. enq_ready and rsp_valid take both, so that a pulse between two clock edges
+# holds them low until the synchronized reset ends. RESET_PATHS_EXTRA adds entries of the same
+# form, for the failing case.
 set expected {
   core_rst_n enq_ready     gate
+  core_rst_n enq_ready     {u_core_reset_sync.stage2_q*/RESETN}
   core_rst_n rsp_valid     gate
+  core_rst_n rsp_valid     {u_core_reset_sync.stage2_q*/RESETN}
   core_rst_n deq_valid     {u_core_reset_sync.stage2_q*/RESETN}
   core_rst_n crd_out_valid {u_credit.u_mac.u_core_reset_sync.stage2_q*/RESETN}
   mac_rst_n  crd_out_valid {u_mac_reset_sync.stage2_q*/RESETN}
@@ -76,6 +79,7 @@ say [format "  %-10s %-13s %-6s %7s %7s %7s  %-16s %-19s %s" reset output corner
 set worst [dict create]
 set details {}
 foreach {reset output how} $expected {
+  set via {}
   if {$how ne "gate"} {
     set through [get_pins -quiet $how]
     if {[llength $through] == 0} {
@@ -86,8 +90,9 @@ foreach {reset output how} $expected {
       fail "$reset does not reach $output through [get_full_name $through]"
       continue
     }
+    set via [list -through $through]
   }
-  set path [assertion_path $reset $output]
+  set path [assertion_path $reset $output {*}$via]
   if {$path eq ""} {
     continue
   }
