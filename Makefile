@@ -234,11 +234,13 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 
 # Scripted ECO on the routed database for the last setup and hold misses, or for ends under
 # a margin given in ps. Its output, repaired or not, is the final layout.
-# The low-power revision's routed hold margin was 3.6 ps at a scan input port (flow run lowpower-1), so
-# its ECO pads every end under 8 ps, the margin that the released configurations keep. The ECC
-# derivative's first trial left 4.1 ps at FF (flow run ecc-1), so its ECO does the same.
+# Every ECO pads the ends under 8 ps of hold, the margin that the released layouts kept. With the mended
+# RTL and the SRAM checks derated, the ECN revision's routed hold came to +1.4 ps at a credit FIFO word
+# and the compact derivative's to +6.8 ps at FF (flow runs repair-1-ecn and repair-1-compact); the
+# low-power revision (3.6 ps, flow run lowpower-1) and the ECC derivative (4.1 ps, flow run ecc-1) took
+# the same margin before.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= $(if $(filter lowpower ecc,$(REVISION)),8,0)
+ECO_HOLD_MARGIN ?= 8
 
 # The flow does not time a reset's assertion through a synchronizer's clear, which only make
 # reset-paths does. The ECC derivative's first trial had core_rst_n reach deq_valid 14.8 ps after its
