@@ -16,7 +16,7 @@ The plan was reviewed before any design work in three independent passes, each o
    * - R1
      - Port 0 is backlogged with 1,500-byte frames that its link drains at 8.2 Mpps, while port 1 is offered 100 Mpps of 64-byte frames. The round robin keeps giving port 0 the single dequeue channel, which then waits on deq_ready, and port 1 falls to about 8 Mpps.
      - high
-     - A port is eligible only while its packets dequeued and not yet released are below PORT_LIMIT.
+     - A port is eligible only while its packets picked and not yet released are below PORT_LIMIT.
      - Testbench run scheduler: port 0 held at its PORT_LIMIT while ports 1 to 3 stay backlogged.
      - pass: ports 1 to 3 keep 988 dequeues per 1,000 cycles
    * - R2
@@ -475,7 +475,7 @@ The derivative's part of the plan was reviewed twice. Before any work on it, one
    * - Y5
      - With four queues backlogged and picked in turn, a refill that finds an error holds its queue for one cycle and the next queue is not yet eligible, so one cycle has no dequeue, which the specification's "one dequeue per cycle whenever at least four queues are backlogged" does not allow.
      - low
-     - The specification qualifies the claim for the ECC derivative: with fewer than five queues backlogged, each refill that finds an error can cost one dequeue cycle.
+     - The specification qualifies the claim for the ECC derivative, in which each refill that finds an error can cost one dequeue cycle, however many queues are backlogged.
      - The bench's refill after a corrected refill; the workload run's throughput (1,000 dequeues per 1,000 cycles with no error).
      - pass: the bench's refill behind a refill that found an error passes, and the workload run gives 1,000 dequeues per 1,000 cycles
 

@@ -128,13 +128,13 @@ Each domain has its own active-low reset, which you may assert at any time, unal
      - Core domain
      - MAC domain
    * - core_rst_n alone
-     - Clears queues, counters, configuration and statistics. enq_ready, rsp_valid and deq_valid fall at the assertion and stay 0 until 8 cycles after the release. The initialization exchange then runs for every port.
+     - Clears queues, counters, configuration and statistics. enq_ready, rsp_valid and deq_valid fall at the assertion and stay 0 until the ninth rising edge of core_clk after core_rst_n rises, at which enq_ready rises. The initialization exchange then runs for every port.
      - Sees the core reset through its own synchronizer, stops and clears its FIFO halves. A message already in its output register may still leave within 4 mac_clk cycles of the assertion.
    * - mac_rst_n alone
      - Keeps queues, counters and credit totals, clears its FIFO halves and runs the initialization exchange for every port once the MAC domain runs again.
      - Clears its registers and FIFO halves. crd_out_valid falls at the assertion.
 
-The first transfer after a reset may come in the first cycle in which ready or valid allows it. enq_ready and rsp_valid fall through gates driven by core_rst_n itself. deq_valid and crd_out_valid fall through the asynchronous clear of their domain's reset synchronizer. Section Resets of *Balingen-MMU interface* gives the full rules.
+The first transfer after a reset may come in the first cycle in which ready or valid allows it. enq_ready and rsp_valid fall through gates driven by core_rst_n itself, and through the asynchronous clear of the core reset synchronizer, which holds them low until the domain has left reset after a pulse of any length. deq_valid and crd_out_valid fall through the asynchronous clear of their domain's reset synchronizer. Section Resets of *Balingen-MMU interface* gives the full rules.
 
 Port timing
 -----------
@@ -300,7 +300,7 @@ The models cannot carry everything that the constraints say.
      - Each reset's recovery arcs are ordinary checks that count the clock latency, so the top reads up to 137 ps more slack on them than the block (mac_rst_n at SS). The paths from core_rst_n to enq_ready and rsp_valid read the same as in the block.
    * - reset removal (func)
      - No hold arcs for either reset, as the block takes the removal check out.
-   * - reset assertion to deq_valid and crd_out_valid
+   * - reset assertion through a synchronizer's clear, to deq_valid and crd_out_valid, and to enq_ready and rsp_valid beside their gates on core_rst_n
      - Untimed in the block and the models, because the timer does not pass through a flop's asynchronous clear. Timed apart on the base revision at SS, core_rst_n reaches deq_valid in 578.1 ps, 32.9 ps inside the func bound to that output, and mac_rst_n reaches crd_out_valid in 279.9 ps.
    * - unread inputs and constant outputs
      - No arcs on enq_data[23:0] and [43:40], rel_data[4:0], crd_in_data[24:16] and crd_out_data[24:16].

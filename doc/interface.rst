@@ -177,7 +177,7 @@ Every enqueue transfer gets exactly one response, in request order, exactly thre
      - request_id of the request
      - data bits 15:0
 
-A configuration read returns the register in bits 22:0 (zero-extended). A configuration write returns all zeros in bits 22:0. A malformed request (kind 11, or a packet of length 0) is answered as a dropped packet with reason 5 and its request_id, and changes no state except the malformed-request counter.
+A configuration read returns the register in bits 22:0 (zero-extended). A configuration write returns all zeros in bits 22:0. A malformed request (kind 11, or a packet of length 0) is answered as a dropped packet with reason 5 and its request_id (bits 39:24, as in a packet), and changes no state except the malformed-request counter.
 
 .. list-table:: Drop reasons
    :header-rows: 1
@@ -225,6 +225,10 @@ With ``R`` the sum over all 4 x LOSSLESS_VCS (source port, VC) pairs of ``VC_RES
 * shared_free_cells = max(0, POOL_CELLS - R - shared_cells_used)
 * shared_free_descriptors = max(0, 2016 - R - shared_descriptors_used)
 
+R must not exceed POOL_CELLS.
+
+The descriptors for the whole allowance are kept back while shared_descriptors_used <= 2016 - R, which the drop-eligible packets' check 2 keeps once it holds. It does not hold while R exceeds 2,016, or after R has been raised while drop-eligible packets hold more than 2,016 - R descriptors. The block then sends no upstream total on crd_out until it holds again, so the partner gets no credit that the store can't back.
+
 A drop-eligible packet of queue q, class c, ``cells`` cells, is admitted when all of these hold, and is checked in this order for the reason:
 
 1. depth[q] < (shared_free_cells >> CLASS_EXPONENT[c]), else reason 1;
@@ -233,7 +237,7 @@ A drop-eligible packet of queue q, class c, ``cells`` cells, is admitted when al
 
 An admitted drop-eligible packet adds ``cells`` to depth[q] and shared_cells_used, and 1 to packets[q] and shared_descriptors_used, and is charged ``shared``.
 
-A lossless packet from source port s of class v is charged to the reserve when reserve_used[s][v] + cells <= VC_RESERVE[s][v]. Otherwise it is charged to the headroom when reserve_used[s][v] + headroom_used[s][v] + cells <= VC_RESERVE[s][v] + VC_HEADROOM[s][v], the same allowance that the upstream credit under Credits gives the partner. headroom_used[s][v] can therefore exceed VC_HEADROOM[s][v] while the reserve has a remainder too small for the packet. A packet that the partner sends within its credit is always admitted, and the two counters together then stay within the allowance. Failing both, the packet is dropped with reason 4 and the lossless-overrun counter counts it. A write to VC_RESERVE or VC_HEADROOM reaches the headroom sum at most four edges later. An admitted lossless packet adds ``cells`` to depth[q] and to the counter it was charged to, and 1 to packets[q].
+A lossless packet from source port s of class v is admitted when reserve_used[s][v] + headroom_used[s][v] + cells <= VC_RESERVE[s][v] + VC_HEADROOM[s][v], the same allowance that the upstream credit under Credits gives the partner, so the two counters together never pass the allowance. It is charged to the reserve when reserve_used[s][v] + cells <= VC_RESERVE[s][v] as well, and to the headroom otherwise. headroom_used[s][v] can therefore exceed VC_HEADROOM[s][v] while the reserve has a remainder too small for the packet. A packet that fails the allowance is dropped with reason 4 and the lossless-overrun counter counts it. A packet that the partner sends within its credit is always admitted and finds a descriptor, because the block sends credit only while the descriptors for the whole allowance are kept back (below). A write to VC_RESERVE or VC_HEADROOM reaches the headroom sum at most four edges later. An admitted lossless packet adds ``cells`` to depth[q] and to the counter it was charged to, and 1 to packets[q].
 
 Every decision sees the effect of every earlier request. A release or a dequeue transferred at edge e is seen by the decision for every request taken at edge e+1 or later, and by none taken at edge e or earlier. When a release, a dequeue and a decision change the same counter in one cycle, all three changes are applied. A dequeue subtracts the packet's cells from depth[q] and 1 from packets[q]. A release subtracts the cells from the counter named by its charge (shared_cells_used and shared_descriptors_used, or reserve_used or headroom_used of its source port and class).
 
@@ -242,7 +246,7 @@ A configuration write taken at edge k is seen by every request taken at edge k+1
 Enqueue ready
 -------------
 
-``enq_ready`` is 1 unless the core domain is in reset or in its first 8 cycles after reset, or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment. When the store has held enq_ready low for 8 cycles without freeing an index, while every prefetched index is still unused, it raises enq_ready for one cycle, so that an admission can take a prefetched index and the free-list reads that wait for a free prefetch place can start; otherwise a nearly full store with egress stalled would never move.
+After a core reset the block raises ``enq_ready`` at the ninth rising edge of ``core_clk`` after ``core_rst_n`` rises. From then on ``enq_ready`` is 1 unless the core domain is in reset or the descriptor store is short of room (a bank write queue at its high-water mark, or fewer than 8 prefetched free indices with more to come). It is registered, and the block accepts every request transferred while it is 1, whatever the back-pressure at that moment. When the store has held enq_ready low for 8 cycles without freeing an index, while every prefetched index is still unused, it raises enq_ready for one cycle, so that an admission can take a prefetched index and the free-list reads that wait for a free prefetch place can start; otherwise a nearly full store with egress stalled would never move.
 
 ECN marking
 -----------
@@ -301,9 +305,9 @@ Dequeue (deq_data)
 
 ``deq_valid`` stays 1 and ``deq_data`` stays unchanged until the transfer. Packets of one queue leave in the order they were admitted. Each admitted packet leaves exactly once, and no dropped one leaves.
 
-Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets dequeued and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified; over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet of its quantum's share.
+Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets picked and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. A PORT_LIMIT write taken at edge k governs the picks from edge k+4 on. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes, where a quantum of 0 counts as 1 byte. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified. Over a window in which a set of DWRR queues of one port stays eligible, each one's share of that port's bytes is within one maximum packet (16,383 bytes) of its quantum's share. A queue whose next descriptor is still being read after its own pick is not eligible, and the bound covers a window of picks at each of which every queue of the set is eligible.
 
-The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1 (in the ECC derivative, with fewer than five backlogged, less one cycle for each refill that finds an error). A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
+The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1 (in the ECC derivative, less up to one cycle for each refill that finds an error). A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
 
 Release (rel_data)
 ------------------
@@ -361,16 +365,16 @@ Credit messages carry running totals in cells, modulo 2^16, one message per ``ma
 
 Downstream credit. A ``total`` message on crd_in gives G[p][v], the cells that the partner on port p has granted for VC v since the last initialization. The block counts S[p][v], the cells of packets of port p, class v that it has scheduled since then, and schedules a lossless packet only while G - S (modulo 2^16, read as unsigned) is at least its cells. A total that would make G - S exceed 32,767 is ignored. Totals are applied in arrival order.
 
-Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and sends it in a ``total`` message on crd_out, with port = s, whenever it has changed since the last message for that pair. The partner may send a packet of VC v while U minus the cells it has sent since the last initialization is at least the packet's cells, so U starts at the allowance and grows by every released lossless cell. Changes that arrive while the outbound path is busy are coalesced, so a message always carries the latest total. U is not changed by releases while an exchange for its port is outstanding; it is recomputed at the acknowledge.
+Upstream credit. For each (source port s, VC v) the block keeps U[s][v] and sends it in a ``total`` message on crd_out, with port = s, whenever it has changed since the last message for that pair. Outside an exchange for its port, a changed total leaves within 32 core_clk cycles of the change, or of the moment the descriptors for the whole allowance are kept back again (Admission) and a write to VC_RESERVE or VC_HEADROOM has reached the free counts. The partner may send a packet of VC v while U minus the cells it has sent since the last initialization is at least the packet's cells, so U starts at the allowance and grows by every released lossless cell. Changes that arrive while the outbound path is busy are coalesced, so a message always carries the latest total. U is not changed by releases while an exchange for its port is outstanding; it is recomputed at the acknowledge.
 
 Initialization exchange. After the core domain leaves reset, after a reset of the MAC domain alone, and on a write to CREDIT_INIT, the block, for each port concerned:
 
 1. stops sending upstream totals for the port, and treats its downstream credit as zero, so its lossless queues are not eligible;
-2. waits until no lossless packet of the port has been scheduled and not yet released (a packet counts from the cycle the scheduler picks it, which is at or before its dequeue transfer), and, after a core reset, until 1,024 cycles have passed since the reset ended;
-3. sends ``init`` (vc = 0) with the port's exchange number in ``total``; the exchange number is kept per port, starts at 0 after a core reset and is incremented before each init;
-4. on receiving ``init acknowledge`` for the port whose ``total`` equals the number of its outstanding init, sets G and S of each VC of the port to 0, sets U[s][v] = VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v], and sends a ``total`` for each VC of the port.
+2. waits until no lossless packet of the port has been scheduled and not yet released (a packet counts from the cycle the scheduler picks it, which is at or before its dequeue transfer), and, whatever started the exchange, until 1,024 cycles have passed since the last core reset ended;
+3. sends ``init`` (vc = 0) within 32 core_clk cycles once step 2 allows it, with the port's exchange number in ``total``; the exchange number is kept per port, starts at 0 after a core reset and is incremented before each init;
+4. on receiving ``init acknowledge`` for the port whose ``total`` equals the number of its outstanding init, sets G and S of each VC of the port to 0, sets U[s][v] = max(0, VC_RESERVE[s][v] + VC_HEADROOM[s][v] - reserve_used[s][v] - headroom_used[s][v]), and sends a ``total`` for each VC of the port.
 
-A further CREDIT_INIT, or a MAC reset, while an exchange is outstanding starts a new exchange with the next number, and the acknowledge of the older one is then ignored.
+A further CREDIT_INIT, or a MAC reset, while an exchange is outstanding starts a new exchange with the next number, and the acknowledge of the older one is then ignored. An exchange is outstanding from its request to its acknowledge, and an older init that has not left yet may still be sent.
 
 The partner must keep these rules, which the block can't enforce:
 
@@ -379,7 +383,9 @@ The partner must keep these rules, which the block can't enforce:
 * Every cell it sent before its acknowledge reaches the enqueue port before the acknowledge reaches crd_in.
 * After its acknowledge it sends, for each VC, a ``total`` equal to the space it has free.
 
-Messages on crd_in that the block ignores: a ``total`` or ``init acknowledge`` for a port whose exchange is outstanding and that does not complete it, and any message before the first exchange after a reset has been sent. These are normal during an exchange and are not errors, and neither is an ``init acknowledge`` for a port with no exchange outstanding, which is ignored too. A ``total`` that would make G - S exceed 32,767 is ignored and not counted. A message of kind 11, or with a vc at or above LOSSLESS_VCS, is ignored and counted in CREDIT_ERRORS.
+After a core reset the partner's old credit is not honoured. Until the next exchange completes, lossless packets are charged against the allowances in force and dropped with reason 4 beyond them.
+
+Messages on crd_in that the block ignores: a ``total`` or ``init acknowledge`` for a port whose exchange is outstanding and that does not complete it, and any other message before the first exchange after a reset has been sent. These are normal during an exchange and are not errors, and neither is an ``init acknowledge`` for a port with no exchange outstanding, which is ignored too. A ``total`` that would make G - S exceed 32,767 is ignored and not counted. An ``init`` on crd_in is ignored and not counted. A message of kind 11, or with a vc at or above LOSSLESS_VCS, is ignored and counted in CREDIT_ERRORS, before the first exchange after a reset too.
 
 Resets
 ------
@@ -390,7 +396,7 @@ Resets
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears every queue, counter, configuration register (to its default) and statistic, and sets the ECN revision's random generator to 0xACE1. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until 8 cycles after the release. The initialization exchange then runs for every port. After a core reset a message already in the MAC-side output register may still leave within 4 mac_clk cycles of the assertion, since the MAC domain learns of the core reset through a synchronizer.
+     - Clears every queue, counter, configuration register (to its default) and statistic, and sets the ECN revision's random generator to 0xACE1. Pending releases and dequeues are lost; egress and ingress are reset with it, so no release from before the reset arrives after it. Both halves of both credit FIFOs are cleared. enq_ready, rsp_valid and deq_valid are 0 from the assertion until the ninth rising edge of core_clk after core_rst_n rises, at which enq_ready rises. The initialization exchange then runs for every port. After a core reset a message already in the MAC-side output register may still leave within 4 mac_clk cycles of the assertion, since the MAC domain learns of the core reset through a synchronizer.
    * - mac_rst_n alone
      - Clears both halves of both credit FIFOs and the MAC-side registers; messages in flight are lost. The core keeps its queues, counters and credit totals. crd_out_valid is 0 from the assertion. Once the MAC domain runs again the initialization exchange runs for every port.
 
@@ -480,7 +486,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 10:0
      - RW
      - 64
-     - packets dequeued and not released, per egress port
+     - packets picked and not yet released, per egress port
    * - 0x040 + 8s + v
      - VC_RESERVE[s][v]
      - 11:0
@@ -584,7 +590,7 @@ Addresses are 12 bits. Reads of unlisted addresses return 0, and writes to them 
      - 0
      - ECN revision: packets marked, saturating
 
-Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side. A read taken at edge k returns them as they stand after edge k+1, but the events they count reach them up to four edges after the transfer that causes them, so they may be up to four edges old. A counter read follows the rule under Statistics.
+Addresses with v at or above LOSSLESS_VCS are unlisted. A read of a west-side register (QUEUE_DEPTH, QUEUE_PACKETS, SHARED_*, RESERVE_USED, HEADROOM_USED, the ECN registers, the configuration and the error counters other than STALE_RELEASES and CREDIT_ERRORS) returns the value as of the decision slot of that request, so it counts every earlier request and every release and dequeue that the rule under Admission makes visible to it. DOWNSTREAM_CREDIT, UPSTREAM_TOTAL, STALE_RELEASES and CREDIT_ERRORS are kept on the east side. A read taken at edge k returns them as they stand after edge k+1, but the events they count reach them up to four edges after the transfer that causes them, so they may be up to four edges old. While an exchange for a port is outstanding, DOWNSTREAM_CREDIT and UPSTREAM_TOTAL of its VCs hold their values (0 after a core reset) until the acknowledge. A counter read follows the rule under Statistics.
 
 Revision field
 --------------
@@ -747,7 +753,7 @@ Reads
 
 Two kinds of read use a stored word, and each word is used at most once after it is written, so a corrected word is never written back.
 
-A refill reads a queue's next descriptor into the scheduler's head cache. Its word is used as read in the cycle in which it returns, and is checked beside that use. When the syndrome is not 0, the queue is not eligible in the next cycle, and at the end of that cycle the corrected word (for an uncorrected error, the word as read) replaces the cached one. A refill that finds an error therefore delays its queue's next pick by one cycle, which adds one cycle to the five-cycle service interval given under Scheduling. The head cache takes the corrected word in that next cycle, so a refill of another queue that returns in the same cycle is refused and issued again, and that queue's next pick can come later too. Nothing is lost. With fewer than five queues backlogged, each refill that finds an error can therefore cost one dequeue cycle.
+A refill reads a queue's next descriptor into the scheduler's head cache. Its word is used as read in the cycle in which it returns, and is checked beside that use. When the syndrome is not 0, the queue is not eligible in the next cycle, and at the end of that cycle the corrected word (for an uncorrected error, the word as read) replaces the cached one. A refill that finds an error therefore delays its queue's next pick by one cycle, which adds one cycle to the five-cycle service interval given under Scheduling. The head cache takes the corrected word in that next cycle, so a refill of another queue that returns in the same cycle is refused and issued again, and that queue's next pick can come later too. Nothing is lost. Each refill that finds an error can therefore cost one dequeue cycle, however many queues are backlogged.
 
 A pop reads the head of a bank's free list and takes the link in the same cycle. The link is checked and corrected within that cycle, so a pop still takes one cycle.
 

@@ -154,6 +154,10 @@ fan-out of the grant                                               3
 total                                                              18
 =================================================================  ======
 
+A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. When no eligible queue of the port has deficit left, and no queue waiting for its next head has any, the port starts a round: every backlogged queue whose deficit is negative takes its quantum (a quantum of 0 counts as 1 byte), and a queue that then fits can be picked in the same cycle. Rounds go on, one a cycle, until a queue fits, so the quanta alone set the shares whatever the packet lengths. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further quantum and does not hold the other queues' rounds back.
+
+The refill after a pick leaves the queue ineligible for about four cycles. To keep one dequeue a cycle with four queues of one port backlogged, a queue without deficit may be picked (borrowed) while a DWRR queue of its port is waiting for its next head after its own pick, the link has not been held by deq_ready for 8 cycles, and no other port can pick by its deficit in that cycle. A borrowed pick is charged from a deficit of zero, so after any stretch of borrowing each deficit lies between minus one packet and one quantum, as it does in plain DWRR, and the share bound holds again from the first pick at which every queue of the set is eligible. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+
 A register written by either loop is gated only by an enable known at the start of the cycle (a valid stage with its queue index), never by the loop's own decision. ICGx1's enable setup is 66 ps against 37 ps at a flop's D, and the gate is clocked about 35 ps ahead of the registers behind it, so a gated loop register would cost about 60 ps (R10).
 
 Clocks, resets and modes
@@ -186,7 +190,7 @@ In ``func`` both clocks run at speed and scan_en is set to 0 by case analysis. I
 Resets
 ~~~~~~
 
-Each domain has its own active-low reset pin, asserted asynchronously and released through ``mmu_reset_sync`` in its own domain two edges after the pin rises. The kit's scan flops have no asynchronous clear, so every register except those of the reset synchronizers clears synchronously from the synchronized reset. The domain's clock must run while its reset is asserted, and the synchronizer gives at least two edges of reset for a pulse of any length. The handshake outputs (enq_ready, rsp_valid and deq_valid for core_rst_n, crd_out_valid for mac_rst_n) are gated by the reset pin itself, so they fall as soon as it asserts and no port completes a transfer with the logic behind it in reset (R8).
+Each domain has its own active-low reset pin, asserted asynchronously and released through ``mmu_reset_sync`` in its own domain two edges after the pin rises. The kit's scan flops have no asynchronous clear, so every register except those of the reset synchronizers clears synchronously from the synchronized reset. The domain's clock must run while its reset is asserted, and the synchronizer gives at least two edges of reset for a pulse of any length. The handshake outputs fall as soon as the reset pin asserts, so no port completes a transfer with the logic behind it in reset (R8). enq_ready and rsp_valid are gated by core_rst_n itself and by the synchronized core reset, whose asynchronous clear also follows the pin, so they stay low until the domain has left reset even after a pulse between two clock edges, which the registers behind them see only at the next edge. deq_valid is gated by the synchronized core reset and crd_out_valid by the MAC domain's synchronized resets.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +200,7 @@ Each domain has its own active-low reset pin, asserted asynchronously and releas
      - core domain
      - MAC domain
    * - core_rst_n alone
-     - Clears queues, counters, configuration, free lists and the counters' valid bits. enq_ready stays 0 for 8 cycles after the release, while the prefetch FIFOs are loaded from the fresh-index counters. The initialization exchange then runs for every port.
+     - Clears queues, counters, configuration, free lists and the counters' valid bits. enq_ready stays 0 until the ninth rising edge of core_clk after core_rst_n rises, while the prefetch FIFOs are loaded from the fresh-index counters. The initialization exchange then runs for every port.
      - Sees the core reset through its own synchronizer, stops, clears its FIFO halves and waits for the handshake below.
    * - mac_rst_n alone
      - Keeps queues, counters and credit totals. Sees the MAC reset through its own synchronizer, stops, clears its FIFO halves, and after the restart runs the initialization exchange for every port.
@@ -1574,7 +1578,7 @@ Where requests meet on one counter, queue or memory word, the outcome is settled
      - A released index is linked onto its bank's free list by one write.
      - Descriptor store (this plan)
    * - Descriptors exhausted before cells, with a lossless VC inside its reserve
-     - Drop-eligible packets are dropped (reason 2). The full allowance is kept back, so the lossless packet is admitted.
+     - Drop-eligible packets are dropped (reason 2). The full allowance is kept back, so the lossless packet is admitted. Where it is not (R over 2,016, or R raised while drop-eligible packets hold more than 2,016 - R descriptors), the credit manager sends no upstream total until it is, so no credited packet finds the store empty.
      - Admission
    * - A write queue at its high-water mark while releases keep arriving
      - enq_ready falls and the scheduler skips reads to that bank. Releases are always taken.
@@ -1595,7 +1599,7 @@ Where requests meet on one counter, queue or memory word, the outcome is settled
      - Handshake outputs fall at once. The other domain stops, the FIFO halves are cleared by handshake, and the initialization exchange restores credit.
      - Resets and Credits
    * - An access in the first cycle after each reset ends
-     - Allowed in the first cycle in which ready or valid allows it. enq_ready is 0 until 8 cycles after a core reset.
+     - Allowed in the first cycle in which ready or valid allows it. After a core reset enq_ready rises at the ninth rising edge of core_clk after core_rst_n rises.
      - Resets and Enqueue ready
    * - A release with nothing outstanding
      - Discarded and counted in STALE_RELEASES.
