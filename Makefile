@@ -78,6 +78,15 @@ ifneq ($(LOWPOWER_LAYOUT),)
 export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60
 endif
 
+# The low-power revision's outline is held to at most 56.5%. With the SRAM checks derated its hold
+# buffers grew by 697 to 4,187 (332 um2) and the layout to 56.9% (flow run repair-1-lowpower), so its
+# tree and route repairs pad hold with the kit's delay cells as well and to 8 ps, the ECO's margin,
+# rather than 10 (56.3%, flow run repair-2-lowpower)
+ifneq ($(LOWPOWER_LAYOUT),)
+export HOLD_SLACK_MARGIN := 8
+export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+endif
+
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
   flow/floorplan_check.tcl flow/scan_replace.tcl
@@ -186,7 +195,7 @@ $(SIMPLE_RVT_LINK_LIB): flow/link_liberty.py
 cts: $(RESULTS)/4_cts.odb
 
 $(FLOW_DIR)/cts.sha256: $(RESULTS)/3_place.odb FORCE
-	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS)$(if $(SCAN_ORDER), scan=$(SCAN_ORDER))$(if $(SRAM_CLOCK_LEAVES), sram=$(SRAM_CLOCK_LEAVES)))
+	$(call content_hash,$(CTS_INPUTS),$(CTS_LEAF_ARGS)$(if $(SCAN_ORDER), scan=$(SCAN_ORDER))$(if $(SRAM_CLOCK_LEAVES), sram=$(SRAM_CLOCK_LEAVES))$(if $(HOLD_DELAY_CELLS), hold=$(HOLD_SLACK_MARGIN) $(HOLD_DELAY_CELLS)))
 
 $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256 | $(SIMPLE_RVT_LINK_LIB)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*

@@ -165,6 +165,12 @@ estimate_parasitics -placement
 timing_summary "cts: after the tree, before repair"
 report_clock_skew -digits 1
 
+# Free the kit's hold delay cells where a revision asks for them. They are barred with the other
+# weak cells, but give more delay than a BUFx2 in less area.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells [lmap cell $::env(HOLD_DELAY_CELLS) { string cat */ $cell }]]
+}
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

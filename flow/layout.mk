@@ -42,8 +42,8 @@ ifeq ($(SCAN_ORDER),clock)
 export POST_CTS_TCL = $(CURDIR)/flow/scan_order.tcl
 endif
 
-# Repair: hold margin in ps for the difference to sign-off's extraction
-export HOLD_SLACK_MARGIN = 10
+# Repair: hold margin in ps for the difference to sign-off's extraction; a revision may set its own
+export HOLD_SLACK_MARGIN ?= 10
 
 # Global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/global_route_check.tcl
