@@ -78,14 +78,21 @@ ifneq ($(LOWPOWER_LAYOUT),)
 export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60
 endif
 
-# The low-power revision's outline is held to at most 56.5%. With the SRAM checks derated its hold
-# buffers grew by 697 to 4,187 (332 um2) and the layout to 56.9% (flow run repair-1-lowpower), so its
-# tree and route repairs pad hold with the kit's delay cells as well and to 8 ps, the ECO's margin,
-# rather than 10 (56.3%, flow run repair-2-lowpower)
-ifneq ($(LOWPOWER_LAYOUT),)
+# Three layouts are held to their outline's utilization: the base revision and the 1 GHz grade to 52%,
+# the low-power revision to at most 56.5%. With the SRAM checks derated their hold buffers grew, the
+# low-power revision's by 697 to 4,187 (332 um2), and they came to 52.3%, 52.6% and 56.9% (flow runs
+# repair-1-base, repair-1-1ghz and repair-1-lowpower). Their tree and route repairs therefore pad
+# hold with the kit's delay cells as well and to 8 ps, the ECO's margin, rather than 10 (flow runs
+# repair-2-*).
+ifneq ($(filter base 1ghz lowpower lowpower_baseline,$(REVISION)),)
 export HOLD_SLACK_MARGIN := 8
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 endif
+
+# The grade still came to 52.04% (flow run repair-2-1ghz), so its global-route repair pads hold to 4 ps
+# only and leaves the rest to the ECO, which pads to 8 ps on the routed wires, where the delay cells
+# are free too (51.99%, flow run repair-3-1ghz)
+GRT_HOLD_MARGIN := $(if $(filter 1ghz,$(REVISION)),4)
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
@@ -208,11 +215,11 @@ GRT_INPUTS := $(FLOW_DIR)/cts.sha256 flow/global_route_check.tcl
 grt: $(RESULTS)/5_1_grt.odb
 
 $(FLOW_DIR)/grt.sha256: $(RESULTS)/4_cts.odb FORCE
-	$(call content_hash,$(GRT_INPUTS))
+	$(call content_hash,$(GRT_INPUTS),$(GRT_HOLD_MARGIN))
 
 $(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
-	$(LAYOUT_MAKE) do-5_1_grt
+	$(LAYOUT_MAKE) $(if $(GRT_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN)) do-5_1_grt
 	cat $(REPORTS)/5_global_route_check.rpt
 
 # Detailed route and filler cells
@@ -645,6 +652,10 @@ CI_SIGNOFF_COMPACT = signoff run signoff/balingen_mmu_compact.toml --only lock,d
   --out $(BUILD)/compact/signoff_ci
 CI_SIGNOFF_LOWPOWER = signoff run signoff/balingen_mmu_lowpower.toml --only lock,design,bench \
   --out $(BUILD)/lowpower/signoff_ci
+# The directed fault cases on every configuration's sources
+FAULT_CASES_ALL = for revision in base metal_fix ecn 1ghz compact lowpower ecc; do \
+  $(MAKE) --no-print-directory REVISION=$$revision fault-cases || exit 1; done
+
 CI_SIGNOFF_ECC = signoff run signoff/balingen_mmu_ecc.toml --only lock,design,bench --out $(BUILD)/ecc/signoff_ci
 
 ci:
@@ -658,6 +669,7 @@ ci:
 	  "lowpower-function=$(MAKE) --no-print-directory REVISION=lowpower source && $(CI_SIGNOFF_LOWPOWER)" \
 	  "ecc-function=$(MAKE) --no-print-directory REVISION=ecc source && $(CI_SIGNOFF_ECC)" \
 	  "ecc-saturation=$(MAKE) --no-print-directory REVISION=ecc source && $(MAKE) --no-print-directory ecc-saturation" \
+	  "fault-cases=$(FAULT_CASES_ALL)" \
 	  "port-compare=$(MAKE) --no-print-directory port-compare" \
 	  "place=$(MAKE) --no-print-directory place" \
 	  "equivalence=$(MAKE) --no-print-directory equivalence" \
@@ -743,6 +755,7 @@ signoff:
 	  "ecc-loop-paths=$(MAKE) --no-print-directory REVISION=ecc loop-paths" \
 	  "ecc-four-state=$(MAKE) --no-print-directory REVISION=ecc four-state" \
 	  "ecc-saturation=$(MAKE) --no-print-directory ecc-saturation" \
+	  "fault-cases=$(FAULT_CASES_ALL)" \
 	  "lowpower-workload-window=$(MAKE) --no-print-directory workload-window" \
 	  "lowpower-power-breakdown=$(MAKE) --no-print-directory REVISION=lowpower power-breakdown" \
 	  "compact-idle-power=$(MAKE) --no-print-directory REVISION=compact idle-power" \
