@@ -685,9 +685,10 @@ ci:
 # project's own checks on each final layout, the hand-off views, the low-power revision's and the ECC
 # derivative's power taken apart with their idle power, and the released configurations' layouts
 # compared with release 1.4's. RELEASE=1 asks for the release
-# bars, which compare the figures with runs/signoff.csv; a run of its own with --record writes them.
+# bars, which compare the figures with runs/signoff.csv; RECORD=1 writes them instead (--record).
 RELEASE ?=
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+RECORD ?=
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)$(if $(RECORD), --record)
 
 # The plan's utilization and the SLVT share of the final layout. The compact derivative's outline
 # is drawn for 56%, and so is the ECC derivative's in release 1.0's outline, so each routed layout
