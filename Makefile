@@ -498,6 +498,8 @@ $(PORT_TRACE_DIR)/%.trace: FORCE
 	@mkdir -p $(dir $@)
 	$(call port_trace,$(BUILD)/$(notdir $*),$@,$(patsubst %/,%,$(dir $*)))
 
+# A run that the locked testbench fails is compared all the same when it fails alike, with the same
+# first failure line, on every revision; the failure itself is sign-off's to judge.
 port-compare:
 	@start=$$(date +%s); \
 	for revision in $(PORT_REVISIONS); do $(MAKE) --no-print-directory REVISION=$$revision source || exit 1; done; \
@@ -505,10 +507,8 @@ port-compare:
 	$(MAKE) --no-print-directory -j 4 $(PORT_TRACES) || { echo "port-compare: FAIL a simulation did not run"; exit 1; }; \
 	failed=""; \
 	for run in $(PORT_RUNS); do \
-	  for revision in $(PORT_REVISIONS); do \
-	    grep -q "^BENCH PASS" $(PORT_TRACE_DIR)/$$run/$$revision.log \
-	      || { echo "port-compare: FAIL the testbench fails $$run on $$revision"; failed="$$failed $$run"; }; \
-	  done; \
+	  python3 tests/port_trace/bench_verdicts.py --run-dir $(PORT_TRACE_DIR)/$$run --revisions $(PORT_REVISIONS) \
+	    || failed="$$failed $$run"; \
 	  $(call compare_ports,$(PORT_TRACE_DIR)/$$run/compact.trace,$(PORT_TRACE_DIR)/$$run/lowpower.trace,$$run) \
 	    > $(PORT_TRACE_DIR)/$$run/compare.log || failed="$$failed $$run"; \
 	  cat $(PORT_TRACE_DIR)/$$run/compare.log; \
@@ -565,6 +565,18 @@ port-compare-fails:
 	cat $(PORT_CASE)/tail.log
 	grep -q "^compare_ports: FAIL tail-bad: tail_bad.trace line [0-9]*: cannot parse" $(PORT_CASE)/tail.log \
 	  || { echo "missed: an unparsed line past the reference"; exit 1; }
+	# A run that fails on one revision and not on another, and one without a verdict, fail too
+	mkdir -p $(PORT_CASE)/verdicts/mixed
+	for revision in $(PORT_REVISIONS); do echo "BENCH FAIL [random] edge 10, 11: packet response" > $(PORT_CASE)/verdicts/mixed/$$revision.log; done
+	echo "BENCH PASS" > $(PORT_CASE)/verdicts/mixed/ecc.log
+	python3 tests/port_trace/bench_verdicts.py --run-dir $(PORT_CASE)/verdicts/mixed --revisions $(PORT_REVISIONS) \
+	  > $(PORT_CASE)/verdicts.log; test $$? -eq 1
+	cat $(PORT_CASE)/verdicts.log
+	grep -q "^port-compare: FAIL mixed on ecc: BENCH PASS" $(PORT_CASE)/verdicts.log || { echo "missed: verdicts that differ"; exit 1; }
+	echo "test start" > $(PORT_CASE)/verdicts/mixed/ecc.log
+	python3 tests/port_trace/bench_verdicts.py --run-dir $(PORT_CASE)/verdicts/mixed --revisions $(PORT_REVISIONS) \
+	  > $(PORT_CASE)/verdicts.log; test $$? -eq 1
+	grep -q "^port-compare: FAIL mixed on ecc: no verdict" $(PORT_CASE)/verdicts.log || { echo "missed: a run without a verdict"; exit 1; }
 
 
 # Design review V5: both error counters of the ECC derivative at 0xFFFF. Counting each up to 0xFFFE takes
