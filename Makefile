@@ -78,16 +78,15 @@ ifneq ($(LOWPOWER_LAYOUT),)
 export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60
 endif
 
-# Three layouts are held to their outline's utilization: the base revision and the 1 GHz grade to 52%,
-# the low-power revision to at most 56.5%. With the SRAM checks derated their hold buffers grew, the
-# low-power revision's by 697 to 4,187 (332 um2), and they came to 52.3%, 52.6% and 56.9% (flow runs
-# repair-1-base, repair-1-1ghz and repair-1-lowpower). Their tree and route repairs therefore pad
-# hold with the kit's delay cells as well and to 8 ps, the ECO's margin, rather than 10 (flow runs
-# repair-2-*).
-ifneq ($(filter base 1ghz lowpower lowpower_baseline,$(REVISION)),)
+# Every layout pads hold with the kit's delay cells as well (HB1xp67 to HB4xp67, barred with the other
+# weak cells, which give more delay than a BUFx2 in less area), and its tree and route repairs pad to
+# 8 ps, the ECO's margin, rather than 10. With the SRAM checks derated the hold buffers grew, the
+# low-power revision's by 697 to 4,187 (332 um2), and the base revision, the 1 GHz grade and the
+# low-power revision came to 52.3%, 52.6% and 56.9% of their outlines, over the 52% and 56.5% that
+# they are held to (flow runs repair-1-*). make signoff passes these settings on to every revision's
+# layout, so they hold for all of them.
 export HOLD_SLACK_MARGIN := 8
 export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-endif
 
 # The grade still came to 52.04% (flow run repair-2-1ghz), so its global-route repair pads hold to 4 ps
 # only and leaves the rest to the ECO, which pads to 8 ps on the routed wires, where the delay cells
