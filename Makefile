@@ -17,7 +17,13 @@ REVISION_PATCHES = $(if $(filter compact lowpower_baseline,$(REVISION)),eco/meta
 LOWPOWER_LAYOUT := $(filter lowpower lowpower_baseline,$(REVISION))
 
 # The compact derivative: the ECN revision's function with eco/compact on top (revision 4), laid
-# out afresh at 900 MHz in an outline of its own at the final drop's 56%
+# out afresh at 900 MHz in an outline of its own at the final drop's 56%. With the mended RTL its tree
+# took a branch of eight levels to one group of sinks and 49.5 ps of skew at SS, over the plan's 40 ps
+# (the clean-checkout run of commit 3de1161), so its leaves are bound as the ECC derivative's are
+# (28.8 ps in a trial, flow run repair-4-compact).
+ifeq ($(REVISION),compact)
+export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 45
+endif
 
 # The 1 GHz speed grade: the metal fix's function with eco/1ghz on top, laid out afresh with
 # core_clk at 1,000 ps, which the functional constraints take from the environment
@@ -260,9 +266,10 @@ ECO_HOLD_MARGIN ?= 8
 # The flow does not time a reset's assertion through a synchronizer's clear, which only make
 # reset-paths does. The ECC derivative's first trial had core_rst_n reach deq_valid 14.8 ps after its
 # 611 ps bound at SS (flow run ecc-1), so its ECO times and repairs those paths too, with 10 ps to
-# spare, since a repair to the bound alone left +0.3 ps.
-ECO_RESET_ARCS := $(if $(filter ecc,$(REVISION)),1)
-ifeq ($(REVISION),ecc)
+# spare, since a repair to the bound alone left +0.3 ps. The compact derivative's layout of the mended
+# RTL had it 15.6 ps late (the clean-checkout run of commit 3de1161), so its ECO does the same.
+ECO_RESET_ARCS := $(if $(filter ecc compact,$(REVISION)),1)
+ifneq ($(filter ecc compact,$(REVISION)),)
 ECO_SETUP_MARGIN := 10
 endif
 
