@@ -672,7 +672,7 @@ CI_SIGNOFF_LOWPOWER = signoff run signoff/balingen_mmu_lowpower.toml --only lock
   --out $(BUILD)/lowpower/signoff_ci
 # The directed fault cases on every configuration's sources
 FAULT_CASES_ALL = for revision in base metal_fix ecn 1ghz compact lowpower ecc; do \
-  $(MAKE) --no-print-directory REVISION=$$revision fault-cases || exit 1; done
+  $(MAKE) --no-print-directory REVISION=\$$revision fault-cases || exit 1; done
 
 CI_SIGNOFF_ECC = signoff run signoff/balingen_mmu_ecc.toml --only lock,design,bench --out $(BUILD)/ecc/signoff_ci
 
@@ -730,9 +730,9 @@ check-final: $(FINAL)/6_final.odb
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
 
 # Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline,
-# the same with no cause for a figure under the window, and the compact derivative over a tight window
+# the same with no cause for a figure under the window, and the low-power revision (56.3%) over a tight window
 ECN_FINAL := $(BUILD)/ecn/flow/results/asap7/balingen_mmu/ecn_final
-COMPACT_FINAL := $(BUILD)/compact/flow/results/asap7/balingen_mmu/compact_final
+LOWPOWER_FINAL := $(BUILD)/lowpower/flow/results/asap7/balingen_mmu/lowpower_final
 
 check-final-fails:
 	mkdir -p $(CASES)
@@ -745,8 +745,8 @@ check-final-fails:
 	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.5 \
 	  > $(CASES)/utilization_at_most.log; test $$? -eq 1
 	grep -A1 "^FAIL utilization:" $(CASES)/utilization_at_most.log | grep "no cause is given" || { echo "missed: no cause"; exit 1; }
-	python3 tests/check_floorplan.py --def $(COMPACT_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(BUILD)/compact/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.05 \
+	python3 tests/check_floorplan.py --def $(LOWPOWER_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
+	  --floorplan $(BUILD)/lowpower/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.05 \
 	  > $(CASES)/utilization_over.log; test $$? -eq 1
 	grep -A1 "^FAIL utilization:" $(CASES)/utilization_over.log | grep "by more than 0.05 points" || { echo "missed: over"; exit 1; }
 
