@@ -2,22 +2,22 @@
 # One a line: file | line in the revision | changed lines | reason (the power breakdown's group, its
 # registers and its power in the compact derivative's release 1.3 sign-off) | first changed line.
 # make source-change requires each to match exactly one difference; rewrite the list when a power patch changes.
-mmu_admission.sv | 61 | 2 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW in the compact derivative's breakdown); lint waiver for one array on several gated clocks | // Each VC's use is written on its own gated clock
-mmu_admission.sv | 64 | 1 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW in the compact derivative's breakdown); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
-mmu_admission.sv | 472 | 1 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW) | end
-mmu_admission.sv | 473 | 26 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW) | // Lossless use follows the entries by one edge, so their enables,
-mmu_config.sv | 232 | 29 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | // Clock the sums only at the edge after a reserve or headroom write
-mmu_config.sv | 264 | 2 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | allowance <= {VC_COUNT{13'(2 * ALLOWANCE_DEFAULT)}};
-mmu_config.sv | 269 | 2 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | allowance <= allowance_next;
-mmu_config.sv | 360 | 1 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | logic                    preselect_clk;
-mmu_config.sv | 373 | 1 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | e2_preselect <= '0;
-mmu_config.sv | 383 | 15 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | end
-mmu_credit.sv | 210 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each port's number is written on its own gated clock
-mmu_credit.sv | 213 | 1 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
-mmu_credit.sv | 244 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | logic exchange_clk;
-mmu_credit.sv | 248 | 7 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | mmu_clock_gate u_gate (
-mmu_credit.sv | 256 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | always_ff @(posedge exchange_clk) begin
-mmu_credit.sv | 259 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | end else begin
+mmu_admission.sv | 62 | 2 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW in the compact derivative's breakdown); lint waiver for one array on several gated clocks | // Each VC's use is written on its own gated clock
+mmu_admission.sv | 65 | 1 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW in the compact derivative's breakdown); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
+mmu_admission.sv | 483 | 1 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW) | end
+mmu_admission.sv | 484 | 26 | lossless VC use counts behind one gate a VC, enabled on the registered entry changes (u_admission.lossless_used: 104 registers, 0.113 mW) | // Lossless use follows the entries by one edge, so their enables,
+mmu_config.sv | 233 | 29 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | // Clock the sums only at the edge after a reserve or headroom write
+mmu_config.sv | 265 | 2 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | allowance <= {VC_COUNT{13'(2 * ALLOWANCE_DEFAULT)}};
+mmu_config.sv | 270 | 2 | configuration sums behind a gate opened at the edge after a reserve or headroom write (u_config.allowance and partial: 176 registers, 0.193 mW) | allowance <= allowance_next;
+mmu_config.sv | 377 | 1 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | logic                    preselect_clk;
+mmu_config.sv | 390 | 1 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | e2_preselect <= '0;
+mmu_config.sv | 400 | 15 | read value register behind a gate opened on a configuration read and the edge after (u_config.e2_preselect: 23 registers, 0.025 mW) | end
+mmu_credit.sv | 211 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each port's number is written on its own gated clock
+mmu_credit.sv | 214 | 1 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
+mmu_credit.sv | 245 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | logic exchange_clk;
+mmu_credit.sv | 249 | 7 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | mmu_clock_gate u_gate (
+mmu_credit.sv | 257 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | always_ff @(posedge exchange_clk) begin
+mmu_credit.sv | 260 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | end else begin
 mmu_egress.sv | 176 | 2 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | // Each port's count is written on its own gated clock
 mmu_egress.sv | 179 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
 mmu_egress.sv | 189 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | logic outstanding_clk;
@@ -27,17 +27,17 @@ mmu_free_list.sv | 129 | 7 | free-list count, fresh index and list head and coun
 mmu_free_list.sv | 138 | 9 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else begin
 mmu_free_list.sv | 149 | 4 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else if (link_valid) begin
 mmu_free_list.sv | 153 | 19 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | list_head <= pop_next;
-mmu_queue_head.sv | 89 | 1 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | logic                  eligible_next;
-mmu_queue_head.sv | 104 | 8 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | assign eligible_next = valid_next && bank_free && (credit_fits || !lossless);
-mmu_queue_head.sv | 127 | 17 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | // Gate the head flags on a cached head, a return or a pick's refill
-mmu_queue_head.sv | 145 | 27 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | base_eligible <= 1'b0;
-mmu_queue_head.sv | 174 | 22 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
-mmu_queue_head.sv | 197 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
-mmu_queue_head.sv | 219 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
-mmu_queue_head.sv | 272 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
-mmu_scheduler.sv | 271 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
-mmu_scheduler.sv | 295 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
-mmu_scheduler.sv | 298 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
+mmu_queue_head.sv | 90 | 1 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | logic                  eligible_next;
+mmu_queue_head.sv | 105 | 8 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | assign eligible_next = valid_next && bank_free && (credit_fits || !lossless);
+mmu_queue_head.sv | 129 | 17 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | // Gate the head flags on a cached head, a return or a pick's refill
+mmu_queue_head.sv | 147 | 27 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | base_eligible <= 1'b0;
+mmu_queue_head.sv | 176 | 22 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
+mmu_queue_head.sv | 199 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
+mmu_queue_head.sv | 221 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
+mmu_queue_head.sv | 274 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
+mmu_scheduler.sv | 292 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
+mmu_scheduler.sv | 316 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
+mmu_scheduler.sv | 319 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
 mmu_statistics.sv | 41 | 2 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each flag is written on its own gated clock
 mmu_statistics.sv | 44 | 1 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
 mmu_statistics.sv | 170 | 1 | staged increment behind a gate opened on an update, a pending flag or a non-zero increment (stage_increment: 52 registers, 0.058 mW) | stage_increment <= '0;
