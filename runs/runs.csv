@@ -84,3 +84,22 @@ release-1.6-1ghz,48928,final,191.4x127.4,18.7,0.0,10.4,0,0,9651,52.0,release run
 release-1.6-compact,50061,final,188.4x125.3,36.1,0.0,5.3,0,0,9975,56.1,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
 release-1.6-lowpower,50186,final,188.4x125.3,28.2,0.0,8.4,0,0,9964,56.1,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.4's; SIGNOFF PASS under the release bars with lock
 release-1.6-ecc,53380,final,191.4x127.4,49.3,0.0,9.9,3,0,10597,58.3,release run of commit 19003d3 from an empty build folder; DEF identical to release 1.5's; SIGNOFF PASS under the release bars with lock and 8 planted faults; utilization listed as missed
+repair-1-base,49026,final,191.4x127.4,35.6,0.0,8.8,0,0,9719,52.3,"mended RTL (commit 080b3e2 with the two-level port grant), SRAM checks derated; over the 52% target"
+repair-1-ecn,50437,final,191.4x127.4,17.5,0.0,1.4,0,0,10048,54.1,"mended RTL; hold +1.4 ps at FF at a credit FIFO word, ECO margin 0"
+repair-1-1ghz,49340,final,191.4x127.4,23.8,0.0,8.2,0,0,9758,52.6,"mended RTL at 1,000 ps; over the 52% target"
+repair-1-compact,50467,final,188.4x125.3,42.1,0.0,6.8,0,0,10005,56.3,"mended RTL; hold +6.8 ps at FF, ECO margin 0"
+repair-1-lowpower,50686,final,188.4x125.3,35.2,0.0,8.1,0,0,10117,56.9,"mended RTL; 4,187 hold buffers (332 um2), 317 cones rebuilt at the tree's repair; over the 56.5% it is held to"
+repair-1-ecc,54141,final,191.4x127.4,14.2,0.0,9.5,0,0,10543,58.0,"mended RTL; setup +6.7 ps before its ECO's 10 ps setup margin; utilization pending as before"
+repair-2-ecn,50437,final,191.4x127.4,17.5,0.0,8.9,0,0,10048,54.1,"ECO pads hold ends under 8 ps: one end"
+repair-2-compact,50467,final,188.4x125.3,42.1,0.0,8.9,0,0,10005,56.3,"ECO pads hold ends under 8 ps: one end"
+repair-2-lowpower,50686,final,188.4x125.3,21.4,0.0,8.1,0,0,10009,56.3,"hold delay cells HB1xp67 to HB4xp67 freed at the tree's repair, tree and route repairs to 8 ps; trials: margin 8 alone 56.7%, delay cells alone 56.54%"
+repair-2-base,49026,final,191.4x127.4,27.5,0.0,9.1,0,0,9641,51.9,"hold delay cells and 8 ps as repair-2-lowpower; the metal fix's connection list written again from it"
+repair-2-1ghz,49340,final,191.4x127.4,16.8,0.0,8.1,0,0,9662,52.04,"hold delay cells and 8 ps; still over 52%"
+repair-3-1ghz,49340,final,191.4x127.4,17.6,0.0,8.1,0,0,9653,51.99,"global-route repair pads hold to 4 ps, the ECO to 8 ps"
+repair-4-compact,50467,final,188.4x125.3,11.6,0.0,8.5,0,0,9955,56.0,"commit 7fb96bf: the ECC derivative's leaf settings (cluster 32, slew 45 ps) and reset arcs repaired by the ECO with 10 ps to spare; skew 28.8 ps, tightest reset path +11.6 ps; setup figure includes the reset arcs; SIGNOFF OPEN with --record, setup +37.9 ps, hold +8.4 ps, 49.07 mW"
+clean-3de1161-base,49026,final,191.4x127.4,27.5,0.0,9.1,0,0,9641,51.9,"make signoff RECORD=1 in a fresh clone of commit 3de1161; DEF equal to repair-2-base; SIGNOFF OPEN (locked bench runs), setup +37.2 ps, hold +4.4 ps, 48.11 mW"
+clean-3de1161-ecn,50437,final,191.4x127.4,33.5,0.0,8.2,0,0,9937,53.5,"the same run; hold delay cells from the run's settings; SIGNOFF OPEN, setup +40.0 ps, hold +7.7 ps, 49.36 mW"
+clean-3de1161-1ghz,49340,final,191.4x127.4,17.6,0.0,8.1,0,0,9653,51.99,"the same run; DEF equal to repair-3-1ghz; SIGNOFF OPEN, setup +23.7 ps at 1,000 ps, hold +7.2 ps, 53.81 mW"
+clean-3de1161-compact,50467,final,188.4x125.3,27.3,0.0,8.3,0,0,9924,55.8,"the same run; hold delay cells from the run's settings; skew 49.5 ps and deq_valid 15.6 ps late: superseded by repair-4-compact"
+clean-3de1161-lowpower,50686,final,188.4x125.3,21.4,0.0,8.1,0,0,10009,56.3,"the same run; DEF equal to repair-2-lowpower; SIGNOFF OPEN, setup +35.6 ps, hold +6.0 ps, 47.16 mW"
+clean-3de1161-ecc,54141,final,191.4x127.4,13.6,0.0,8.7,0,0,10490,57.7,"the same run; hold delay cells from the run's settings; SIGNOFF OPEN with 8 planted faults caught, setup +48.2 ps, hold +8.8 ps, 59.89 mW; utilization listed as missed"
