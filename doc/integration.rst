@@ -585,7 +585,7 @@ Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through config
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid and crd_out_valid through the asynchronous clear of their domain's reset synchronizer (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 611 and 431 ps at 900 MHz, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The worst figures, each configuration's from its final layout in the release 1.3 run, the low-power revision's from its signed-off layout of commit e5b7027, and the ECC derivative's from its signed-off layout of commit bcdff99. The ECC derivative's core_rst_n path runs down the synchronous reset's buffer tree to the gate in front of deq_valid, and its ECO repairs it against the bound, since the flow's own timing does not pass a synchronizer's clear:
+enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The compact derivative's and the ECC derivative's ECOs repair these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of the clean-checkout run of commit 3de1161, the compact derivative's from its layout on commit 7fb96bf:
 
 .. list-table::
    :header-rows: 1
@@ -598,89 +598,90 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n, and deq_valid a
      - Bound
      - Slack at SS
    * - base revision
-     - core_rst_n to deq_valid
-     - 549.7 ps
-     - 284.4 ps
-     - 611.0 ps
-     - +61.3 ps
+     - core_rst_n to enq_ready
+     - 605.7 ps
+     - 318.6 ps
+     - 666.0 ps
+     - +60.3 ps
    * - base revision
      - mac_rst_n to crd_out_valid
-     - 275.8 ps
-     - 136.8 ps
-     - 431.0 ps
-     - +155.2 ps
-   * - metal-fix revision
-     - core_rst_n to deq_valid
-     - 549.9 ps
-     - 284.5 ps
-     - 611.0 ps
-     - +61.1 ps
-   * - metal-fix revision
-     - mac_rst_n to crd_out_valid
-     - 275.8 ps
-     - 136.8 ps
-     - 431.0 ps
-     - +155.2 ps
-   * - ECN revision
-     - core_rst_n to deq_valid
-     - 537.8 ps
-     - 289.7 ps
-     - 611.0 ps
-     - +73.2 ps
-   * - ECN revision
-     - mac_rst_n to crd_out_valid
      - 278.7 ps
-     - 138.5 ps
+     - 136.9 ps
      - 431.0 ps
      - +152.3 ps
+   * - metal-fix revision
+     - core_rst_n to enq_ready
+     - 605.8 ps
+     - 318.7 ps
+     - 666.0 ps
+     - +60.2 ps
+   * - metal-fix revision
+     - mac_rst_n to crd_out_valid
+     - 278.7 ps
+     - 136.9 ps
+     - 431.0 ps
+     - +152.3 ps
+   * - ECN revision
+     - core_rst_n to enq_ready
+     - 579.5 ps
+     - 312.2 ps
+     - 666.0 ps
+     - +86.5 ps
+   * - ECN revision
+     - mac_rst_n to crd_out_valid
+     - 282.7 ps
+     - 139.9 ps
+     - 431.0 ps
+     - +148.3 ps
    * - 1 GHz grade
      - core_rst_n to deq_valid
-     - 459.6 ps
-     - 252.8 ps
+     - 493.2 ps
+     - 269.2 ps
      - 500.0 ps
-     - +40.4 ps
+     - +6.8 ps
    * - 1 GHz grade
      - mac_rst_n to crd_out_valid
-     - 301.7 ps
-     - 149.2 ps
+     - 282.3 ps
+     - 139.9 ps
      - 320.0 ps
-     - +18.3 ps
+     - +37.7 ps
    * - compact derivative
      - core_rst_n to deq_valid
-     - 578.2 ps
-     - 304.8 ps
+     - 599.4 ps
+     - 313.4 ps
      - 611.0 ps
-     - +32.8 ps
+     - +11.6 ps
    * - compact derivative
      - mac_rst_n to crd_out_valid
-     - 301.9 ps
-     - 149.4 ps
+     - 273.7 ps
+     - 135.2 ps
      - 431.0 ps
-     - +129.1 ps
+     - +157.3 ps
    * - low-power revision
      - core_rst_n to deq_valid
-     - 542.5 ps
-     - 283.0 ps
+     - 597.5 ps
+     - 321.4 ps
      - 611.0 ps
-     - +68.5 ps
+     - +13.5 ps
    * - low-power revision
      - mac_rst_n to crd_out_valid
-     - 268.3 ps
-     - 133.7 ps
+     - 289.5 ps
+     - 142.7 ps
      - 431.0 ps
-     - +162.7 ps
+     - +141.5 ps
    * - ECC derivative
      - core_rst_n to deq_valid
-     - 594.9 ps
-     - 325.4 ps
+     - 573.3 ps
+     - 303.3 ps
      - 611.0 ps
-     - +16.1 ps
+     - +37.7 ps
    * - ECC derivative
      - mac_rst_n to crd_out_valid
-     - 295.0 ps
-     - 144.3 ps
+     - 302.1 ps
+     - 148.7 ps
      - 431.0 ps
-     - +136.0 ps
+     - +128.9 ps
+
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 

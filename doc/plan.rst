@@ -1446,6 +1446,8 @@ SLVT share                             4.9%                    3.7%             
 
 Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration. Its worst hold path is at a port, crd_in_data[1] to the MAC credit input register with the minimum input delay at 0 ps; inside the block every group keeps at least 9.7 ps (the flow's figures). It is listed as a weakness in the README.
 
+With the mended RTL of the faults found after release 1.6 and the SRAM checks derated, the derivative's layout took a tree with one branch of eight levels and 49.5 ps of skew at SS, and core_rst_n reached deq_valid 15.6 ps after its bound. Its leaves now take the ECC derivative's settings (cluster 32, slew aim 45 ps) and its ECO repairs the reset arcs with 10 ps to spare, which gives 28.8 ps of skew, +11.6 ps on deq_valid and 56.0% utilization. Every configuration's tree and route repairs now pad hold with the kit's delay cells HB1xp67 to HB4xp67 as well and to 8 ps, which keeps the base revision and the 1 GHz grade within 52% and the low-power revision within 56.5% (run record "Four faults mended in every configuration").
+
 Low-power revision
 ------------------
 
