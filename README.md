@@ -127,7 +127,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. Each step prints PASS or FAIL and the run ends with a count. With the ECC derivative's saturation run (`make ecc-saturation`) it has 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the eleven fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. With the fault cases it has 20 steps: in a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s; the base revision's coverage and mutants are not measured there while the locked testbench's runs are pending, so that step took 45 s. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -138,7 +138,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make REVISION=compact ...` | the compact derivative: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/compact` to a copy in `build/compact/source`, passes the derivative's core outline and a utilization target of 56% to the floorplan generator, and builds into `build/compact`; `make REVISION=compact bumps` writes its bump feed points for sign-off |
 | `make REVISION=ecc ...` | the ECC derivative: make applies the patches in `eco/metal_fix`, `eco/ecn`, `eco/lowpower` and then `eco/ecc` to a copy in `build/ecc/source`, builds each bank from two fakeram7_256x34 macros facing across a channel with rows of its own, places the SRAM clock leaves before the tree, stitches the chains in clock tree order, and repairs the resets' assertion paths in its ECO; `make REVISION=ecc placed-ir` runs static IR on the placed database |
 | `make REVISION=lowpower ...` | the low-power revision: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/lowpower` to a copy in `build/lowpower/source`, passes the compact derivative's outline and 56% to the floorplan generator and the revision's leaf settings to the clock tree, and builds into `build/lowpower`; its ECO pads hold ends under 8 ps. `REVISION=lowpower_baseline` lays the compact derivative's sources out with the same settings, the baseline that each power measure is judged against |
-| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout |
+| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout The list that the layouts of releases 1.1 to 1.6 took stays in `eco/metal_fix/release_1_6/connections.tcl`, outside the build and CI; it runs as `eco/metal_fix/connections.tcl` at commit 19003d3 (release 1.6) |
 | `make pictures` | the layout and congestion pictures of a revision |
 | `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's and the low-power revision's by name, direction, edge, layer and order, and by position with the derivative's table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
