@@ -235,12 +235,11 @@ package mmu_model_pkg;
       outcome.cells = cells_of_length(outcome.length);
       if (c < LOSSLESS_VCS) begin
         outcome.is_lossless = 1;
-        if (reserve_used[s][c] + outcome.cells <= vc_reserve[s][c]) begin
+        // Admitted while the pair's whole use fits its allowance; charged to the reserve when the
+        // reserve alone fits as well
+        if (lossless_used(s, c) + outcome.cells <= vc_reserve[s][c] + vc_headroom[s][c]) begin
           outcome.admit = 1;
-          outcome.charge = CHARGE_RESERVE;
-        end else if (lossless_used(s, c) + outcome.cells <= vc_reserve[s][c] + vc_headroom[s][c]) begin
-          outcome.admit = 1;
-          outcome.charge = CHARGE_HEADROOM;
+          outcome.charge = (reserve_used[s][c] + outcome.cells <= vc_reserve[s][c]) ? CHARGE_RESERVE : CHARGE_HEADROOM;
         end else begin
           outcome.reason = REASON_LOSSLESS_OVERRUN;
         end

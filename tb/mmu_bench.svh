@@ -1739,27 +1739,31 @@ class mmu_bench;
     send_write(12'h016, 1);
     check_passed("reasons 1, 2 and 4", errors_before);
 
-    // Headroom beyond 2047 cells
+    // Headroom beyond 2047 cells: the allowance sum is then 2,558, over the store's 2,016
+    // descriptors. The exchange of port 2 completes, no upstream total for port 2 follows while the
+    // sum stays there (specification, Admission), and drop-eligible packets find no shared descriptor.
     errors_before = errors;
     send_write(12'h040 + 8 * 2 + 0, 10);
     send_write(12'h080 + 8 * 2 + 0, 2100);
     wait_responses();
-    credit_init(4'b0100);
-    if (up_known[2][0] != 2110) begin
-      fail($sformatf("U[2][0] after init with allowance 10 + 2100 is %0d", up_known[2][0]));
+    send_write(12'h003, 4'b0100);
+    wait_script();
+    `WAIT_FOR(!maybe_init[2] && !await_init[2] && !init_window[2] && acks_pending[2] == 0, 4000, "the exchange of port 2")
+    cycles(2000);
+    if (up_valid[2][0] || up_valid[2][1]) begin
+      fail($sformatf("upstream totals %0d and %0d for port 2 with the allowance sum at %0d, over the store's 2016 descriptors",
+                     up_known[2][0], up_known[2][1], allowance_total()));
     end
-    deq_ready_percent = 0;
-    for (int i = 0; i < 34; i++) begin
-      send_expect(packet_word(1, 0, 2, 16383), i < 32 ? REASON_ADMIT : REASON_LOSSLESS_OVERRUN);
-    end
-    send_expect(packet_word(1, 0, 2, 10 * 256), REASON_ADMIT);
     send_expect(packet_word(0, 4, 2, 256), REASON_DESCRIPTOR_THRESHOLD);
     wait_responses();
-    quiesce(1);
     send_write(12'h040 + 8 * 2 + 0, 32);
     send_write(12'h080 + 8 * 2 + 0, 32);
     wait_responses();
     credit_init(4'b0100);
+    if (up_known[2][0] != 64) begin
+      fail($sformatf("U[2][0] after init with allowance 32 + 32 is %0d", up_known[2][0]));
+    end
+    quiesce(1);
     check_passed("headroom beyond 2047 cells", errors_before);
 
     // Case a: two shared cells left, 40-cell packet to an empty queue

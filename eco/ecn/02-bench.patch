@@ -343,7 +343,7 @@ diff --git a/model/mmu_model_pkg.sv b/model/mmu_model_pkg.sv
 diff --git a/tb/ecn_bench.svh b/tb/ecn_bench.svh
 --- /dev/null
 +++ b/tb/ecn_bench.svh
-@@ -0,0 +1,968 @@
+@@ -0,0 +1,975 @@
 +// Balingen-MMU ECN cases
 +
 +  typedef mmu_ecn_model_pkg::ecn_model ecn_model;
@@ -899,26 +899,32 @@ diff --git a/tb/ecn_bench.svh b/tb/ecn_bench.svh
 +    return state;
 +  endfunction
 +
-+  // Thresholds of 13 bits and the 17-bit sum of rule 4 on a lossless queue deeper than 4,000 cells.
-+  // Dropped packets between the deep ones steer r, so that every deep packet on the ramp either has a
-+  // sum above 16 bits or is marked.
++  // The 17-bit sum of rule 4 on a deep lossless queue. Credit flows only while the allowance sum stays
++  // within the store's 2,016 descriptors (specification, Admission), so the VC's allowance is 1,500 cells
++  // and the queue grows to 1,496 in packets of 8 cells. Dropped packets between the deep ones steer r,
++  // so that every deep packet on the ramp either has a sum above 16 bits or is marked. POOL_CELLS equal
++  // to the allowance sum leaves no shared cell, so every steering packet is dropped.
 +  task ecn_deep();
 +    int        errors_before;
 +    int        q;
 +    int        depth;
 +    int        saved_drain;
++    int        saved_pool;
 +    int        fillers;
 +    bit        want_mark;
 +    bit [15:0] state;
 +    longint    wrap_start;
 +    errors_before = errors;
 +    q = queue_of(1, 0);
-+    send_write(12'h040 + 8 * 1 + 0, 4095);
-+    send_write(12'h080 + 8 * 1 + 0, 4095);
++    saved_pool = model.pool_cells;
++    send_write(12'h040 + 8 * 1 + 0, 750);
++    send_write(12'h080 + 8 * 1 + 0, 750);
++    wait_responses();
++    send_write(12'h001, allowance_total());
 +    wait_responses();
 +    capacity[1][0] = 9000;
 +    credit_init(4'b0010);
-+    ecn_write_class(0, 4000, 8000, 65535);
++    ecn_write_class(0, 1000, 1400, 65535);
 +    send_write(12'h318, 8'h01);
 +    wait_responses();
 +    cycles(8);
@@ -926,32 +932,32 @@ diff --git a/tb/ecn_bench.svh b/tb/ecn_bench.svh
 +    wrap_start = model.ecn.wrap_sensitive;
 +    state = model.ecn.state;
 +    fillers = 0;
-+    for (int i = 0; i < 127; i++) begin
-+      depth = 64 * i;
-+      if (depth > 4000 && depth < 8000) begin
-+        want_mark = (i % 2 == 1) && depth > 4256;
-+        while (want_mark ? !ecn_model::rule(1, 4000, 8000, 65535, depth, state[7:0])
-+                         : ecn_model::rule(1, 4000, 8000, 65535, depth, state[7:0], 1) ==
-+                           ecn_model::rule(1, 4000, 8000, 65535, depth, state[7:0])) begin
++    for (int i = 0; i < 187; i++) begin
++      depth = 8 * i;
++      if (depth > 1000 && depth < 1400) begin
++        want_mark = (i % 2 == 1) && depth > 1256;
++        while (want_mark ? !ecn_model::rule(1, 1000, 1400, 65535, depth, state[7:0])
++                         : ecn_model::rule(1, 1000, 1400, 65535, depth, state[7:0], 1) ==
++                           ecn_model::rule(1, 1000, 1400, 65535, depth, state[7:0])) begin
 +          send_expect(packet_word(0, 7, 0, 256), REASON_CELL_THRESHOLD);
 +          state = ecn_next_state(state);
 +          fillers++;
 +        end
 +      end
-+      send_credit(packet_word(1, 0, 1, 16383), REASON_ADMIT);
++      send_credit(packet_word(1, 0, 1, 8 * 256), REASON_ADMIT);
 +      state = ecn_next_state(state);
 +    end
 +    send_read(12'h200 + q);
 +    send_read(12'h319);
-+    wait_responses(20000);
-+    ecn_check_queue(q, 1, 4000, 8000, 65535, "deep queue, ECN_MIN 4000, ECN_MAX 8000, slope 65535");
++    wait_responses(40000);
++    ecn_check_queue(q, 1, 1000, 1400, 65535, "deep queue, ECN_MIN 1000, ECN_MAX 1400, slope 65535");
 +    $display("test %s: %0d decisions where a 16-bit sum in rule 4 would give another mark, %0d dropped packets to steer r",
 +             test_name, model.ecn.wrap_sensitive - wrap_start, fillers);
 +    if (model.ecn.wrap_sensitive - wrap_start < 30 || model.ecn.state != state) begin
 +      fail("scenario: the steered decisions did not depend on the 17th bit of the rule-4 sum");
 +    end
 +
-+    // Drain, then give the VC its default allowance again
++    // Drain, then give the VC its default allowance and the pool its size again
 +    saved_drain = drain_max;
 +    drain_max = 64;
 +    quiesce(1);
@@ -960,11 +966,12 @@ diff --git a/tb/ecn_bench.svh b/tb/ecn_bench.svh
 +    capacity[1][0] = default_capacity;
 +    send_write(12'h040 + 8 * 1 + 0, 32);
 +    send_write(12'h080 + 8 * 1 + 0, 32);
++    send_write(12'h001, saved_pool);
 +    ecn_defaults();
 +    wait_responses();
 +    credit_init(4'b0010);
 +    quiesce(1);
-+    check_passed("ECN on a deep lossless queue: 13-bit thresholds, 17-bit rule-4 sum", errors_before);
++    check_passed("ECN on a deep lossless queue: 17-bit rule-4 sum", errors_before);
 +  endtask
 +
 +  // Lossless classes are marked like any other
