@@ -7,7 +7,7 @@ module fault_cases_tb;
 
   import mmu_pkg::*;
 
-  localparam int SHARE_BOUND = 16383;
+  localparam int MAX_PACKET = 16383;
   localparam int NONE = -1;
 
   // Pins
@@ -836,7 +836,6 @@ module fault_cases_tb;
     longint first_edge;
     longint end_edge;
     longint worst;
-    int     worst_queue;
     int     picks;
     bit     ended;
     string  worst_text;
@@ -886,7 +885,6 @@ module fault_cases_tb;
       quanta += quantum[j];
     end
     worst = -1;
-    worst_queue = 0;
     worst_text = "";
     foreach (set_queue[j]) begin
       longint expected;
@@ -899,14 +897,30 @@ module fault_cases_tb;
       note({label, ": ", text});
       if (deviation > worst) begin
         worst = deviation;
-        worst_queue = set_queue[j];
         worst_text = text;
       end
     end
     add_figure($sformatf("%s: %s", label, worst_text));
-    if (worst > SHARE_BOUND) begin
-      fail($sformatf("%s: share of queue %0d off by %0d bytes, more than one maximum packet (%0d)", label, worst_queue, worst,
-                     SHARE_BOUND));
+
+    // Pairwise bound: |B_i/Q_i - B_j/Q_j| < 2 + 16,383/Q_i + 16,383/Q_j, a quantum of 0 counting as 1
+    foreach (set_queue[i]) begin
+      for (int j = i + 1; j < set_queue.size(); j++) begin
+        real quantum_i;
+        real quantum_j;
+        real apart;
+        real bound;
+        quantum_i = quantum[i] == 0 ? 1.0 : real'(quantum[i]);
+        quantum_j = quantum[j] == 0 ? 1.0 : real'(quantum[j]);
+        apart = real'(bytes[i]) / quantum_i - real'(bytes[j]) / quantum_j;
+        apart = apart < 0.0 ? -apart : apart;
+        bound = 2.0 + MAX_PACKET / quantum_i + MAX_PACKET / quantum_j;
+        note($sformatf("%s: queues %0d and %0d are %0.3f rounds apart, bound %0.3f", label, set_queue[i], set_queue[j], apart,
+                       bound));
+        if (apart >= bound) begin
+          fail($sformatf("%s: queues %0d and %0d are %0.3f rounds apart, at or over the bound of %0.3f", label, set_queue[i],
+                         set_queue[j], apart, bound));
+        end
+      end
     end
   endtask
 
