@@ -1282,6 +1282,324 @@ module fault_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Four queues a port after a stall, 16,383-byte packets
+
+  localparam int GAP_BOUND = 20000;
+  localparam int QUANTUM_SEED = 36;
+
+  function automatic bit set_backlogged(int set_queue[$], int depth);
+    foreach (set_queue[i]) begin
+      if (held[set_queue[i]] < depth) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int outstanding_on(int ports);
+    int sum;
+    sum = 0;
+    for (int p = 0; p < ports; p++) begin
+      sum += outstanding[p];
+    end
+    return sum;
+  endfunction
+
+  function automatic string gap_text(longint gap);
+    return gap > GAP_BOUND ? $sformatf("more than %0d", GAP_BOUND) : $sformatf("%0d", gap);
+  endfunction
+
+  // Dequeues from start_edge on, for 24 edges and then while every queue of the set holds four or more.
+  // A gap is the distance in edges from the previous dequeue, or from start_edge - 1 for the first.
+  task automatic dequeue_stretch(longint start_edge, int first_index, int set_queue[$], output longint longest,
+                                 output longint longest_start, output int dequeues, output longint stretch_end);
+    int     next;
+    longint previous;
+    next = first_index;
+    previous = start_edge - 1;
+    longest = 0;
+    longest_start = previous;
+    dequeues = 0;
+    forever begin
+      for (; next < deq_edge.size(); next++) begin
+        if (deq_edge[next] >= start_edge) begin
+          if (deq_edge[next] - previous > longest) begin
+            longest = deq_edge[next] - previous;
+            longest_start = previous;
+          end
+          previous = deq_edge[next];
+          dequeues++;
+        end
+      end
+      if (edge_count >= start_edge + 23 && !set_backlogged(set_queue, 4)) begin
+        break;
+      end
+      if (edge_count - previous >= GAP_BOUND) begin
+        break;
+      end
+      cycles(1);
+    end
+
+    stretch_end = edge_count;
+
+    // Follow a gap still open at the end of the stretch to its next dequeue
+    if (edge_count > previous) begin
+      while (deq_edge.size() == next && edge_count - previous < GAP_BOUND) begin
+        cycles(1);
+      end
+      if ((deq_edge.size() > next ? deq_edge[next] : edge_count + 1) - previous > longest) begin
+        longest = (deq_edge.size() > next ? deq_edge[next] : edge_count + 1) - previous;
+        longest_start = previous;
+      end
+    end
+  endtask
+
+  // Classes 2 to 5 of the first ports backlogged with maximum packets, then a stall of deq_ready or of
+  // PORT_LIMIT after some dequeues, after which one dequeue an edge is due again
+  task automatic stall_run(string label, int ports, int quantum[4], int per_queue, int before_stall, bit limit_stall);
+    int     first;
+    int     start_index;
+    int     first_index;
+    int     start_write;
+    int     raise_write;
+    int     set_queue[$];
+    int     dequeues;
+    int     before_gap;
+    longint start;
+    longint longest;
+    longint longest_start;
+    longint stretch_end;
+    longint waited;
+    string  depths;
+    string  text;
+
+    // Configuration
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    for (int i = 0; i < 4; i++) begin
+      void'(send_write(12'h01A + i, quantum[i]));
+    end
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+
+    // Backlog
+    first = request_word.size();
+    for (int i = 0; i < per_queue; i++) begin
+      for (int p = 0; p < ports; p++) begin
+        for (int c = 2; c < 6; c++) begin
+          void'(send_packet(p, c, 0, MAX_PACKET));
+        end
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("%s: enqueue of %0d packets", label, 4 * ports * per_queue));
+    for (int p = 0; p < ports; p++) begin
+      for (int c = 2; c < 6; c++) begin
+        set_queue.push_back(p * CLASSES + c);
+      end
+    end
+    note($sformatf("%s: quanta %0d %0d %0d %0d, %0d packets of %0d bytes in each of %0d queues on %0d port%s by edge %0d",
+                   label, quantum[0], quantum[1], quantum[2], quantum[3], per_queue, MAX_PACKET, set_queue.size(), ports,
+                   ports == 1 ? "" : "s", edge_count));
+
+    // Full rate up to the stall
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 3;
+    deq_hold = 0;
+    start_write = send_write(12'h020, 64);
+    write_registers(12'h021, 64, 3);
+    wait_until_taken();
+    waited = 0;
+    while (deq_edge.size() < start_index + before_stall && waited < GAP_BOUND) begin
+      cycles(1);
+      waited++;
+    end
+    if (deq_edge.size() < start_index + before_stall) begin
+      fail($sformatf("%s: %0d of %0d dequeues before the stall in %0d cycles", label, deq_edge.size() - start_index,
+                     before_stall, GAP_BOUND));
+      wait_drained();
+      return;
+    end
+    note($sformatf("%s: %0d dequeues in edges %0d to %0d before the stall", label, before_stall, deq_edge[start_index],
+                   deq_edge[start_index + before_stall - 1]));
+
+    // Stall
+    if (limit_stall) begin
+      write_registers(12'h020, 0, ports);
+      wait_until_taken();
+      while (outstanding_on(ports) > 0 || edge_count - deq_edge[$] < 16) begin
+        cycles(1);
+      end
+      first_index = deq_edge.size();
+      note($sformatf("%s: PORT_LIMIT at 0, last dequeue at edge %0d, no descriptor out at edge %0d", label, deq_edge[$],
+                     edge_count));
+      raise_write = send_write(12'h020, 64);
+      write_registers(12'h021, 64, ports - 1);
+      wait_until_taken();
+      waited = 0;
+      while (deq_edge.size() == first_index && waited < GAP_BOUND) begin
+        cycles(1);
+        waited++;
+      end
+      if (deq_edge.size() == first_index) begin
+        fail($sformatf("%s: no dequeue in %0d cycles after PORT_LIMIT was raised to 64", label, GAP_BOUND));
+        wait_drained();
+        return;
+      end
+      start = deq_edge[first_index];
+      text = $sformatf("%s: first dequeue %0d edges after PORT_LIMIT 64 was taken, against %0d at the run's start", label,
+                       start - request_edge[raise_write], deq_edge[start_index] - request_edge[start_write]);
+      note(text);
+      add_figure(text);
+      // The heads are all cached as at the start, so the restart may take no longer
+      if (start - request_edge[raise_write] > deq_edge[start_index] - request_edge[start_write]) begin
+        fail(text);
+      end
+    end else begin
+      deq_hold = 1;
+      cycles(4);
+      deq_hold = 0;
+      // deq_ready follows deq_hold after the next edge, so the edge after that is the first to see it at 1
+      start = edge_count + 2;
+      first_index = deq_edge.size();
+    end
+    depths = "";
+    foreach (set_queue[i]) begin
+      depths = {depths, $sformatf(" %0d", held[set_queue[i]])};
+    end
+    note($sformatf("%s: restart at edge %0d, %0d dequeues before it, queues hold%s", label, start,
+                   deq_edge.size() - start_index, depths));
+    if (!set_backlogged(set_queue, 4)) begin
+      fail($sformatf("%s: a queue holds fewer than 4 packets at the restart (%s )", label, depths));
+    end
+
+    // One dequeue an edge from the restart
+    dequeue_stretch(start, first_index, set_queue, longest, longest_start, dequeues, stretch_end);
+    before_gap = 0;
+    for (int i = first_index; i < deq_edge.size(); i++) begin
+      before_gap += deq_edge[i] >= start && deq_edge[i] <= longest_start;
+    end
+    text = $sformatf("%s: longest gap %s edges, from edge %0d after %0d dequeues, %0d dequeues in edges %0d to %0d", label,
+                     gap_text(longest), longest_start, before_gap, dequeues, start, stretch_end);
+    note(text);
+    add_figure(text);
+    if (longest > 1) begin
+      fail($sformatf("%s: a gap of %s edges between dequeues from edge %0d, with the queues backlogged", label,
+                     gap_text(longest), longest_start));
+    end
+
+    deq_hold = 0;
+    wait_drained();
+  endtask
+
+  // Report only: picks one at a time under PORT_LIMIT 1 and slow releases, then the limit raised
+  task automatic limit_one_probe(output string text);
+    int     first;
+    int     start_index;
+    int     raise_index;
+    int     raise_write;
+    longint waited;
+    longint longest;
+    longint longest_end;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    write_registers(12'h01A, 256, 4);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 18; i++) begin
+      for (int c = 2; c < 6; c++) begin
+        void'(send_packet(0, c, 0, MAX_PACKET));
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "probe: enqueue of 72 packets");
+
+    // Limit 1
+    start_index = deq_edge.size();
+    release_min = 10;
+    release_max = 25;
+    deq_hold = 0;
+    void'(send_write(12'h020, 1));
+    wait_until_taken();
+    waited = 0;
+    while (deq_edge.size() < start_index + 20 && waited < GAP_BOUND) begin
+      cycles(1);
+      waited++;
+    end
+
+    // Limit 64
+    release_min = 1;
+    release_max = 3;
+    raise_index = deq_edge.size();
+    raise_write = send_write(12'h020, 64);
+    wait_until_taken();
+    waited = 0;
+    while (deq_edge.size() < raise_index + 40 && waited < 4 * GAP_BOUND) begin
+      cycles(1);
+      waited++;
+    end
+    longest = 0;
+    longest_end = 0;
+    for (int i = raise_index + 1; i < deq_edge.size() && i < raise_index + 40; i++) begin
+      if (deq_edge[i] - deq_edge[i - 1] > longest) begin
+        longest = deq_edge[i] - deq_edge[i - 1];
+        longest_end = deq_edge[i];
+      end
+    end
+    text = $sformatf("%0d dequeues under PORT_LIMIT 1 in edges %0d to %0d; PORT_LIMIT 64 taken at edge %0d", raise_index - start_index,
+                     deq_edge[start_index], deq_edge[raise_index - 1], request_edge[raise_write]);
+    if (deq_edge.size() == raise_index) begin
+      text = {text, $sformatf(", no dequeue in %0d cycles after it", 4 * GAP_BOUND)};
+    end else begin
+      text = {text, $sformatf(", first dequeue at edge %0d, longest gap %0d edges (to edge %0d) in the first %0d dequeues",
+                              deq_edge[raise_index], longest, longest_end,
+                              deq_edge.size() - raise_index < 40 ? deq_edge.size() - raise_index : 40)};
+    end
+    deq_hold = 0;
+    wait_drained();
+  endtask
+
+  task automatic case_dwrr_after_stall();
+    int    random_quanta[4];
+    int    seed;
+    bit    repeated;
+    string text;
+
+    // Fixed random quanta, all different
+    seed = QUANTUM_SEED;
+    do begin
+      repeated = 0;
+      foreach (random_quanta[i]) begin
+        random_quanta[i] = $dist_uniform(seed, 1, MAX_PACKET);
+        for (int j = 0; j < i; j++) begin
+          repeated |= random_quanta[i] == random_quanta[j];
+        end
+      end
+    end while (repeated);
+    note($sformatf("quanta of run c drawn with seed %0d: %0d %0d %0d %0d", QUANTUM_SEED, random_quanta[0], random_quanta[1],
+                   random_quanta[2], random_quanta[3]));
+
+    // One port takes 20 packets a queue, so that some 49 are left at the restart: 24 edges of a dequeue
+    // each, with every queue still holding 4 or more, need 40. PORT_LIMIT at 0 stops the picks about
+    // 7 edges after its write is queued, so run d queues it after 22 dequeues.
+    stall_run("a quanta 256", 1, '{256, 256, 256, 256}, 20, 30, 0);
+    stall_run("b quanta 1", 1, '{1, 1, 1, 1}, 20, 30, 0);
+    stall_run("c random quanta", 1, random_quanta, 20, 30, 0);
+    stall_run("d PORT_LIMIT stall", 1, '{256, 256, 256, 256}, 20, 22, 1);
+
+    // Four ports take 7 packets a queue, 7,168 of the 7,679 cells that the default lossless allowance
+    // leaves shared, and stall after 16 dequeues to keep each queue at 4 or more through the stretch
+    stall_run("e two ports", 2, '{256, 256, 256, 256}, 12, 30, 0);
+    stall_run("e four ports", 4, '{256, 256, 256, 256}, 7, 16, 0);
+
+    limit_one_probe(text);
+    note({"probe: ", text});
+    add_figure({"probe ", text});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reset pulse between two edges, and a long reset
 
   bit     reset_window = 0;
@@ -1649,6 +1967,7 @@ module fault_cases_tb;
       "four_queues_rate": case_four_queues_rate();
       "single_queue_gap": case_single_queue_gap();
       "zero_quantum": case_zero_quantum();
+      "dwrr_after_stall": case_dwrr_after_stall();
       "reset_pulse": case_reset_pulse();
       "credit_over_store": case_credit_over_store();
       "credit_raised": case_credit_raised();

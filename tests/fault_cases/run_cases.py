@@ -16,6 +16,7 @@ CASES = [
     "dwrr_default",
     "dwrr_after_gaps",
     "four_queues_rate",
+    "dwrr_after_stall",
     "single_queue_gap",
     "zero_quantum",
     "reset_pulse",
