@@ -154,9 +154,9 @@ fan-out of the grant                                               3
 total                                                              18
 =================================================================  ======
 
-A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. When no eligible queue of the port has deficit left, and no queue waiting for its next head has any, the port starts a round: every backlogged queue whose deficit is negative takes its quantum (a quantum of 0 counts as 1 byte), and a queue that then fits can be picked in the same cycle. Rounds go on, one a cycle, until a queue fits, so the quanta alone set the shares whatever the packet lengths. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further quantum and does not hold the other queues' rounds back.
+A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. When no eligible queue of the port has deficit left, and no queue waiting for its next head has any, the port starts a round: every backlogged queue whose deficit is negative takes its quantum (a quantum of 0 counts as 1 byte), and a queue that then fits can be picked in the same cycle. Rounds go on, one a cycle, until a queue fits, so the quanta alone set the shares whatever the packet lengths. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further quantum and does not hold the other queues' rounds back. Rounds hold the port only at a pick that continues a window of picks made with every head cached, since every other pick may borrow (below). A port whose picks were all made so, under a PORT_LIMIT of 1 for example, therefore waits for the rounds when the limit is raised, up to a cycle for each quantum in a packet (64 cycles at quanta of 256 bytes and 16,383-byte packets).
 
-The refill after a pick leaves the queue ineligible for about four cycles. To keep one dequeue a cycle with four queues of one port backlogged, a queue without deficit may be picked (borrowed) while a DWRR queue of its port is waiting for its next head after its own pick, the link has not been held by deq_ready for 8 cycles, and no other port can pick by its deficit in that cycle. A borrowed pick is charged from a deficit of zero, so after any stretch of borrowing each deficit lies between minus one packet and one quantum, as it does in plain DWRR, and the share bound holds again from the first pick at which every queue of the set is eligible. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+The refill after a pick leaves the queue ineligible for about four cycles. To keep one dequeue a cycle with four queues of one port backlogged, a queue without deficit may be picked (borrowed) while a DWRR queue of its port waits for its next head, or at the port's next pick after a pick made so, as long as no other port can pick by its deficit in that cycle. Neither pick can extend a window in which all the backlogged DWRR queues of the port are eligible, because the first lies outside every such window and the second starts one. Borrowing also needs a free link, one that deq_ready has not held for 8 cycles, since waiting for the heads costs nothing while the link is held, or a run of such picks that began on a free link and has not been broken by a pick made with every head cached. The run carries borrowing through a stall of deq_ready or PORT_LIMIT, so the port picks again in the first cycle that it may and does not wait a packet's worth of rounds. A borrowed pick is charged from a deficit of zero, so each deficit stays between minus one packet and one quantum, as in plain DWRR, and the share bound holds over every window of picks at each of which all the backlogged DWRR queues of the port are eligible. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
 
 A register written by either loop is gated only by an enable known at the start of the cycle (a valid stage with its queue index), never by the loop's own decision. ICGx1's enable setup is 66 ps against 37 ps at a flop's D, and the gate is clocked about 35 ps ahead of the registers behind it, so a gated loop register would cost about 60 ps (R10).
 

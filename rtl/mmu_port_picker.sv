@@ -50,9 +50,10 @@ module mmu_port_picker
   end
 
   // Round robin after the last served class. A queue without credit is
-  // served only while a queue of the port waits for its next head, so the
-  // link does not idle in a refill gap. Such a pick is charged from zero,
-  // which keeps the debt within one packet after the gaps.
+  // served only while a queue of the port waits for its next head, or at the
+  // port's first pick after one made so, and the link does not idle in a
+  // refill gap or after a stall. Such a pick is charged from zero, which
+  // keeps the debt within one packet after the gaps.
   assign borrowed = !choice_strict && !(|fits_candidate) && !(replenish && |round_candidate) && borrow;
   assign rotating_request = |fits_candidate ? fits_candidate
                           : replenish && |round_candidate ? round_candidate

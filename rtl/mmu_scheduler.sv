@@ -74,6 +74,8 @@ module mmu_scheduler
   logic                              egress_ok;
   logic [CLASSES-1:0]                strict_barred;
   logic                              link_free;
+  logic [PORTS-1:0]                  gap_pick;
+  logic [PORTS-1:0]                  link_run;
   logic [PORT_W-1:0]                 last_port;
   logic [PORTS-1:0][CLASS_W-1:0]     last_served;
 
@@ -186,7 +188,7 @@ module mmu_scheduler
       .deficit_fits_next_round(deficit_fits_next_round[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
       .last_served            (last_served[p]),
       .credit_waiting         (|(reading_deficit & deficit_fits[p*CLASSES +: CLASSES])),
-      .borrow                 ((link_free && |reading_deficit) || alone[p]),
+      .borrow                 (((link_free || link_run[p]) && |reading_deficit) || (gap_pick[p] && link_run[p]) || alone[p]),
       .request                (port_request[p]),
       .choice                 (port_choice[p]),
       .choice_strict          (port_choice_strict[p]),
@@ -336,6 +338,27 @@ module mmu_scheduler
       calm <= calm + CALM_W'(1);
     end else begin
       link_free <= 1'b1;
+    end
+  end
+
+  // A pick made while a DWRR queue of the port waits for its next head ends
+  // every window in which all the port's DWRR queues are eligible, so the
+  // next pick may borrow even with every head cached. Back-to-back borrowing
+  // on a free link is kept up through a stall of deq_ready or PORT_LIMIT;
+  // otherwise each pick would wait a packet's worth of rounds.
+  for (genvar p = 0; p < PORTS; p++) begin : gen_link_run
+    logic reading;
+
+    assign reading = |(backlogged[p*CLASSES +: CLASSES] & ~class_strict & head_reading[p*CLASSES +: CLASSES]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        gap_pick[p] <= 1'b0;
+        link_run[p] <= 1'b0;
+      end else if (port_grant[p]) begin
+        gap_pick[p] <= reading;
+        link_run[p] <= (reading || gap_pick[p]) && (link_free || link_run[p]);
+      end
     end
   end
 
