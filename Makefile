@@ -20,9 +20,13 @@ LOWPOWER_LAYOUT := $(filter lowpower lowpower_baseline,$(REVISION))
 # out afresh at 900 MHz in an outline of its own at the final drop's 56%. With the mended RTL its tree
 # took a branch of eight levels to one group of sinks and 49.5 ps of skew at SS, over the plan's 40 ps
 # (the clean-checkout run of commit 3de1161), so its leaves are bound as the ECC derivative's are
-# (28.8 ps in a trial, flow run repair-4-compact).
+# (28.8 ps in a trial, flow run repair-4-compact). A leaf spans 40 um at most: with the scheduler's
+# stall mend the builder's own span gave 1,459 tree buffers and 56.52% (flow run stall-1-compact).
+# Its SRAM clock leaves are placed before the tree, as the ECC derivative's are, since with the
+# smaller leaves routing took the skew to 46.1 ps at SS (flow run stall-3-compact).
 ifeq ($(REVISION),compact)
-export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 45
+export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 45 -sink_clustering_max_diameter 40
+export SRAM_CLOCK_LEAVES := tree
 endif
 
 # The 1 GHz speed grade: the metal fix's function with eco/1ghz on top, laid out afresh with
@@ -78,10 +82,14 @@ UTILIZATION ?= $(if $(filter ecn compact lowpower lowpower_baseline ecc,$(REVISI
 # (9,942 um2), on the 0.432 x 2.16 um grid.
 CORE_SIZE ?= $(if $(filter compact lowpower lowpower_baseline,$(REVISION)),188.352 125.28)
 
-# The low-power revision's clock tree: leaf cluster size and slew aim at the register clock pins (ps),
-# which fix the tree's form (see the plan, section Low-power revision)
+# The low-power revision's clock tree: leaf cluster size, slew aim at the register clock pins (ps) and
+# span (um), which fix the tree's form (see the plan, section Low-power revision). Without the span
+# the scheduler's stall mend tipped it into its larger form, 1,542 buffers and 56.82% (flow run
+# stall-1-lowpower). Its SRAM clock leaves are placed before the tree, which the copies of leaf
+# buffers left 50.3 ps apart at SS (flow run stall-3-lowpower).
 ifneq ($(LOWPOWER_LAYOUT),)
-export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60
+export CTS_LEAF_ARGS := -sink_clustering_size 32 -max_slew 60 -sink_clustering_max_diameter 40
+export SRAM_CLOCK_LEAVES := tree
 endif
 
 # Every layout pads hold with the kit's delay cells as well (HB1xp67 to HB4xp67, barred with the other
@@ -96,8 +104,9 @@ export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 
 # The grade still came to 52.04% (flow run repair-2-1ghz), so its global-route repair pads hold to 4 ps
 # only and leaves the rest to the ECO, which pads to 8 ps on the routed wires, where the delay cells
-# are free too (51.99%, flow run repair-3-1ghz)
-GRT_HOLD_MARGIN := $(if $(filter 1ghz,$(REVISION)),4)
+# are free too (51.99%, flow run repair-3-1ghz). The compact derivative and the low-power revision,
+# held within half a point of 56%, do the same (flow runs stall-3-*).
+GRT_HOLD_MARGIN := $(if $(filter 1ghz compact lowpower,$(REVISION)),4)
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
@@ -260,18 +269,17 @@ $(RESULTS)/6_final.odb: $(FLOW_DIR)/final.sha256
 # and the compact derivative's to +6.8 ps at FF (flow runs repair-1-ecn and repair-1-compact); the
 # low-power revision (3.6 ps, flow run lowpower-1) and the ECC derivative (4.1 ps, flow run ecc-1) took
 # the same margin before.
-ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 8
 
 # The flow does not time a reset's assertion through a synchronizer's clear, which only make
 # reset-paths does. The ECC derivative's first trial had core_rst_n reach deq_valid 14.8 ps after its
 # 611 ps bound at SS (flow run ecc-1), so its ECO times and repairs those paths too, with 10 ps to
 # spare, since a repair to the bound alone left +0.3 ps. The compact derivative's layout of the mended
-# RTL had it 15.6 ps late (the clean-checkout run of commit 3de1161), so its ECO does the same.
-ECO_RESET_ARCS := $(if $(filter ecc compact,$(REVISION)),1)
-ifneq ($(filter ecc compact,$(REVISION)),)
+# RTL had it 15.6 ps late (the clean-checkout run of commit 3de1161), and with the scheduler's stall
+# mend the base revision's was 4.4 ps late, the ECN revision's 39.7 ps and the 1 GHz grade's reach of
+# crd_out_valid 24.6 ps (flow runs stall-1-*), so every layout's ECO does the same.
+ECO_RESET_ARCS := 1
 ECO_SETUP_MARGIN := 10
-endif
 
 eco: $(FINAL)/6_final.odb
 

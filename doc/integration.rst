@@ -585,7 +585,7 @@ Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through config
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. The compact derivative's and the ECC derivative's ECOs repair these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of the clean-checkout run of commit 3de1161, the compact derivative's from its layout on commit 7fb96bf:
+enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of the clean-checkout run of commit 3de1161, the compact derivative's from its layout on commit 7fb96bf:
 
 .. list-table::
    :header-rows: 1

@@ -103,3 +103,20 @@ clean-3de1161-1ghz,49340,final,191.4x127.4,17.6,0.0,8.1,0,0,9653,51.99,"the same
 clean-3de1161-compact,50467,final,188.4x125.3,27.3,0.0,8.3,0,0,9924,55.8,"the same run; hold delay cells from the run's settings; skew 49.5 ps and deq_valid 15.6 ps late: superseded by repair-4-compact"
 clean-3de1161-lowpower,50686,final,188.4x125.3,21.4,0.0,8.1,0,0,10009,56.3,"the same run; DEF equal to repair-2-lowpower; SIGNOFF OPEN, setup +35.6 ps, hold +6.0 ps, 47.16 mW"
 clean-3de1161-ecc,54141,final,191.4x127.4,13.6,0.0,8.7,0,0,10490,57.7,"the same run; hold delay cells from the run's settings; SIGNOFF OPEN with 8 planted faults caught, setup +48.2 ps, hold +8.8 ps, 59.89 mW; utilization listed as missed"
+stall-1-base,48942,final,191.4x127.4,25.0,0.0,8.3,0,0,9610,51.8,"commit ed9f74c (scheduler's stall mend) with the new metal-fix list; settings of commit 3de1161"
+stall-1-metal_fix,48907,final,191.4x127.4,25.0,0.0,8.3,0,0,9610,51.8,"the metal-fix ECO on stall-1-base with the list of commit a2d04d8"
+stall-1-ecn,50511,final,191.4x127.4,19.8,0.0,8.1,0,0,9986,53.8,"commit ed9f74c"
+stall-1-1ghz,49291,final,191.4x127.4,19.0,0.0,8.1,0,0,9571,51.5,"commit ed9f74c"
+stall-1-compact,50548,final,188.4x125.3,11.5,0.0,8.8,0,0,10046,56.52,"commit ed9f74c; 1,459 tree buffers, 1,219 leaves; over 56% within half a point"
+stall-1-lowpower,50759,final,188.4x125.3,36.9,0.0,8.1,0,0,10099,56.82,"commit ed9f74c; the tree's larger form, 1,542 buffers and 1,287 leaves (1,071 and 961 in clean-3de1161-lowpower); over 56.5%"
+stall-1-ecc,53797,final,191.4x127.4,11.3,0.0,8.9,0,0,10487,57.7,"commit ed9f74c; utilization listed as missed"
+stall-2-compact,50548,final,188.4x125.3,17.5,0.0,8.3,0,0,10032,56.44,"leaves span 40 um at most: 1,435 tree buffers, 1,173 leaves, skew 13.9 ps at the tree stage"
+stall-2-lowpower,50759,final,188.4x125.3,43.3,0.0,8.3,0,0,10039,56.48,"leaves span 40 um at most: 1,171 tree buffers, 1,011 leaves; a span of 60 um gave 1,548 as the builder's own"
+stall-3-compact,50548,final,188.4x125.3,13.5,0.0,8.1,0,0,10021,56.38,"stall-2 with the global-route hold repair to 4 ps, the ECO to 8 ps; setup figure includes the reset arcs; clock tree check failed, 46.1 ps of skew at SS after routing (13.9 ps at the tree stage)"
+stall-3-lowpower,50759,final,188.4x125.3,42.9,0.0,8.1,0,0,10033,56.44,"stall-2 with the global-route hold repair to 4 ps, the ECO to 8 ps; sign-off's power check 46.857 mW; clock tree check failed, SRAM clock pins 282.2 to 332.5 ps at SS, 50.3 ps of skew (registers 32.2 ps)"
+stall-4-base,48942,final,191.4x127.4,13.8,0.0,8.3,0,0,9610,51.8,"stall-1-base with the ECO timing and repairing the resets through the synchronizer's clear, 10 ps to spare; setup figure includes the reset arcs; tightest reset path +40.7 ps"
+stall-4-metal_fix,48907,final,191.4x127.4,13.5,0.0,8.3,0,0,9610,51.8,"the metal-fix ECO on stall-4-base, the same list; tightest reset path +37.8 ps"
+stall-4-ecn,50511,final,191.4x127.4,12.5,0.0,8.1,0,0,9986,53.8,"as stall-4-base; deq_valid +12.5 ps from -39.7 ps"
+stall-4-1ghz,49291,final,191.4x127.4,11.7,0.0,8.1,0,0,9571,51.5,"as stall-4-base; crd_out_valid -24.6 ps before, tightest reset path now enq_ready +17.7 ps"
+stall-4-compact,50548,final,188.4x125.3,11.5,0.0,8.1,0,0,10027,56.41,"stall-3 with the SRAM clock leaves placed before the tree: 1,552 tree buffers, skew 26.2 ps at SS after routing"
+stall-4-lowpower,50759,final,188.4x125.3,24.4,0.0,8.2,0,0,10041,56.49,"stall-3 with the SRAM clock leaves placed before the tree and the ECO repairing the reset arcs: 1,571 tree buffers, skew 29.8 ps at SS after routing; sign-off's power check 47.062 mW"
