@@ -585,7 +585,7 @@ Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through config
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of the clean-checkout run of commit 3de1161, the compact derivative's from its layout on commit 7fb96bf:
+enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of commit 2a4cf9a (flow runs stall-4, with the ECC derivative's of stall-1), which the clean-checkout run of that commit built again:
 
 .. list-table::
    :header-rows: 1
@@ -598,90 +598,89 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n and through the 
      - Bound
      - Slack at SS
    * - base revision
-     - core_rst_n to enq_ready
-     - 605.7 ps
-     - 318.6 ps
+     - core_rst_n to rsp_valid
+     - 625.3 ps
+     - 328.1 ps
      - 666.0 ps
-     - +60.3 ps
+     - +40.7 ps
    * - base revision
      - mac_rst_n to crd_out_valid
-     - 278.7 ps
-     - 136.9 ps
+     - 288.4 ps
+     - 141.8 ps
      - 431.0 ps
-     - +152.3 ps
+     - +142.6 ps
    * - metal-fix revision
-     - core_rst_n to enq_ready
-     - 605.8 ps
-     - 318.7 ps
+     - core_rst_n to rsp_valid
+     - 628.2 ps
+     - 329.4 ps
      - 666.0 ps
-     - +60.2 ps
+     - +37.8 ps
    * - metal-fix revision
      - mac_rst_n to crd_out_valid
-     - 278.7 ps
-     - 136.9 ps
+     - 288.4 ps
+     - 141.8 ps
      - 431.0 ps
-     - +152.3 ps
+     - +142.6 ps
    * - ECN revision
-     - core_rst_n to enq_ready
-     - 579.5 ps
-     - 312.2 ps
-     - 666.0 ps
-     - +86.5 ps
-   * - ECN revision
-     - mac_rst_n to crd_out_valid
-     - 282.7 ps
-     - 139.9 ps
-     - 431.0 ps
-     - +148.3 ps
-   * - 1 GHz grade
      - core_rst_n to deq_valid
-     - 493.2 ps
-     - 269.2 ps
-     - 500.0 ps
-     - +6.8 ps
+     - 598.5 ps
+     - 308.0 ps
+     - 611.0 ps
+     - +12.5 ps
+   * - ECN revision
+     - mac_rst_n to crd_out_valid
+     - 296.1 ps
+     - 148.1 ps
+     - 431.0 ps
+     - +134.9 ps
+   * - 1 GHz grade
+     - core_rst_n to enq_ready
+     - 537.3 ps
+     - 293.2 ps
+     - 555.0 ps
+     - +17.7 ps
    * - 1 GHz grade
      - mac_rst_n to crd_out_valid
-     - 282.3 ps
-     - 139.9 ps
+     - 256.9 ps
+     - 135.4 ps
      - 320.0 ps
-     - +37.7 ps
+     - +63.1 ps
    * - compact derivative
-     - core_rst_n to deq_valid
-     - 599.4 ps
-     - 313.4 ps
-     - 611.0 ps
-     - +11.6 ps
+     - core_rst_n to rsp_valid
+     - 640.8 ps
+     - 339.8 ps
+     - 666.0 ps
+     - +25.2 ps
    * - compact derivative
      - mac_rst_n to crd_out_valid
-     - 273.7 ps
-     - 135.2 ps
+     - 298.8 ps
+     - 148.3 ps
      - 431.0 ps
-     - +157.3 ps
+     - +132.2 ps
    * - low-power revision
-     - core_rst_n to deq_valid
-     - 597.5 ps
-     - 321.4 ps
-     - 611.0 ps
-     - +13.5 ps
+     - core_rst_n to rsp_valid
+     - 605.7 ps
+     - 307.8 ps
+     - 666.0 ps
+     - +60.3 ps
    * - low-power revision
      - mac_rst_n to crd_out_valid
-     - 289.5 ps
-     - 142.7 ps
+     - 282.5 ps
+     - 140.2 ps
      - 431.0 ps
-     - +141.5 ps
+     - +148.5 ps
    * - ECC derivative
      - core_rst_n to deq_valid
-     - 573.3 ps
-     - 303.3 ps
+     - 599.7 ps
+     - 329.5 ps
      - 611.0 ps
-     - +37.7 ps
+     - +11.3 ps
    * - ECC derivative
      - mac_rst_n to crd_out_valid
-     - 302.1 ps
-     - 148.7 ps
+     - 281.0 ps
+     - 138.8 ps
      - 431.0 ps
-     - +128.9 ps
-
+     - +150.0 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 

@@ -1446,7 +1446,7 @@ SLVT share                             4.9%                    3.7%             
 
 Neither routed area went over the ECN revision's, so nothing had to be recovered. The smaller core took fewer taps and a smaller clock tree, and the repair after the tree added 500 to 600 more buffers than in the ECN revision on the crossbar's fan-outs. The final layout's hold margin at sign-off, 6.5 ps at FF after the 8 ps uncertainty (the flow's own final report gave 5.3 ps), is under the 9 ps expected under Hold above and the least of any configuration. Its worst hold path is at a port, crd_in_data[1] to the MAC credit input register with the minimum input delay at 0 ps; inside the block every group keeps at least 9.7 ps (the flow's figures). It is listed as a weakness in the README.
 
-With the mended RTL of the faults found after release 1.6 and the SRAM checks derated, the derivative's layout took a tree with one branch of eight levels and 49.5 ps of skew at SS, and core_rst_n reached deq_valid 15.6 ps after its bound. Its leaves now take the ECC derivative's settings (cluster 32, slew aim 45 ps) and its ECO repairs the reset arcs with 10 ps to spare, which gives 28.8 ps of skew, +11.6 ps on deq_valid and 56.0% utilization. With the scheduler's stall mend the layout came to 56.52%, so its leaves also span 40 um at most, and, since the smaller leaves left 46.1 ps of skew after routing, its SRAM clock leaves are placed before the tree too: 26.2 ps of skew and 56.41% (run record "DWRR after a stall"). Every configuration's tree and route repairs now pad hold with the kit's delay cells HB1xp67 to HB4xp67 as well and to 8 ps, which keeps the base revision and the 1 GHz grade within 52% and the low-power revision within 56.5% (run record "Four faults mended in every configuration").
+With the mended RTL of the faults found after release 1.6 and the SRAM checks derated, the derivative's layout took a tree with one branch of eight levels and 49.5 ps of skew at SS, and core_rst_n reached deq_valid 15.6 ps after its bound. Its leaves now take the ECC derivative's settings (cluster 32, slew aim 45 ps) and its ECO repairs the reset arcs with 10 ps to spare, which gives 28.8 ps of skew, +11.6 ps on deq_valid and 56.0% utilization. Its leaves also span 40 um at most, and its SRAM clock leaves are placed before the tree, which keep the layout within half a point of 56% with 26.2 ps of skew (56.41% in the layout of commit 2a4cf9a; run record "DWRR after a stall"). Every configuration's tree and route repairs now pad hold with the kit's delay cells HB1xp67 to HB4xp67 as well and to 8 ps, which keeps the base revision and the 1 GHz grade within 52% and the low-power revision within 56.5% (run record "Four faults mended in every configuration").
 
 Low-power revision
 ------------------
@@ -1549,7 +1549,7 @@ The first trial (flow run lowpower-1) took the tree settings, 132 gates over 740
 
 Three further attempts missed the aim. Downsizing at global route with 20 ps of setup margin kept (flow run lowpower-2) resized no cell and moved power by 0.003 mW. Two other leaf settings, judged at the tree stage on the same placement, built 1,109 and 1,650 buffers against 1,041. Gates on the error counters and the limits' settings pipeline (flow run lowpower-3) changed synthesis enough that the tree took its larger form (1,507 buffers) and the routed area came to 56.7%, over the revision's 56.5%, although its power was 46.96 mW. The revision is therefore trial 1, at 47.16 mW against the goal of 47.5 mW and the aim of 46.70 mW. Its ECO stage pads the hold ends under 8 ps, which resized one cell on a scan input's path (3.6 ps before, 8.4 ps after, in the flow's report).
 
-With the scheduler's stall mend the revision's netlist gained eight registers, and its tree took the larger form again (1,542 buffers, 1,287 leaves) with the routed area at 56.82%. Its leaves therefore span 40 um at most, which gave 1,171 buffers and 56.44%, but the SRAM clock pins hung on copies of leaf buffers then lay 50.3 ps apart at SS. Its SRAM clock leaves are now placed before the tree, as the ECC derivative's are, and its ECO repairs the reset arcs as every layout's does: 1,571 tree buffers, 29.8 ps of skew, 56.49% and 47.06 mW on sign-off's power check (run record "DWRR after a stall").
+The revision's leaves also span 40 um at most, which keeps its tree out of the larger form, and its SRAM clock leaves are placed before the tree, as the ECC derivative's are, which keeps the SRAM clock pins within the skew target. The layout of commit 2a4cf9a has 1,571 tree buffers, 29.8 ps of skew at SS, 56.49% utilization and 47.06 mW on sign-off's power check (run record "DWRR after a stall").
 
 Hazards
 -------

@@ -120,3 +120,10 @@ stall-4-ecn,50511,final,191.4x127.4,12.5,0.0,8.1,0,0,9986,53.8,"as stall-4-base;
 stall-4-1ghz,49291,final,191.4x127.4,11.7,0.0,8.1,0,0,9571,51.5,"as stall-4-base; crd_out_valid -24.6 ps before, tightest reset path now enq_ready +17.7 ps"
 stall-4-compact,50548,final,188.4x125.3,11.5,0.0,8.1,0,0,10027,56.41,"stall-3 with the SRAM clock leaves placed before the tree: 1,552 tree buffers, skew 26.2 ps at SS after routing"
 stall-4-lowpower,50759,final,188.4x125.3,24.4,0.0,8.2,0,0,10041,56.49,"stall-3 with the SRAM clock leaves placed before the tree and the ECO repairing the reset arcs: 1,571 tree buffers, skew 29.8 ps at SS after routing; sign-off's power check 47.062 mW"
+clean-2a4cf9a-base,48932,final,191.4x127.4,13.8,0.0,8.3,0,0,9610,51.8,"make signoff RECORD=1 in a fresh clone of commit 2a4cf9a; DEF equal to stall-4-base; SIGNOFF PASS, setup +33.3 ps, hold +8.0 ps, 48.19 mW"
+clean-2a4cf9a-metal_fix,48897,final,191.4x127.4,13.5,0.0,8.3,0,0,9610,51.8,"the same run; DEF equal to stall-4-metal_fix; SIGNOFF PASS, setup +33.3 ps, hold +8.0 ps, 48.20 mW"
+clean-2a4cf9a-ecn,50501,final,191.4x127.4,12.5,0.0,8.1,0,0,9986,53.8,"the same run; DEF equal to stall-4-ecn; SIGNOFF PASS, setup +30.5 ps, hold +6.6 ps, 49.64 mW"
+clean-2a4cf9a-1ghz,49281,final,191.4x127.4,11.7,0.0,8.1,0,0,9571,51.5,"the same run; DEF equal to stall-4-1ghz; SIGNOFF PASS, setup +28.0 ps at 1,000 ps, hold +7.2 ps, 53.06 mW"
+clean-2a4cf9a-compact,50538,final,188.4x125.3,11.5,0.0,8.1,0,0,10027,56.41,"the same run; DEF equal to stall-4-compact; SIGNOFF PASS, setup +38.9 ps, hold +7.8 ps, 49.37 mW"
+clean-2a4cf9a-lowpower,50749,final,188.4x125.3,24.4,0.0,8.2,0,0,10041,56.49,"the same run; DEF equal to stall-4-lowpower; SIGNOFF PASS, setup +43.1 ps, hold +7.4 ps, 47.06 mW"
+clean-2a4cf9a-ecc,53779,final,191.4x127.4,11.3,0.0,8.9,0,0,10487,57.67,"the same run; DEF equal to stall-1-ecc; SIGNOFF PASS with 8 planted faults caught, setup +44.7 ps, hold +8.6 ps, 60.04 mW; utilization listed as missed"

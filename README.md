@@ -14,54 +14,54 @@ The base, ECN, 1 GHz, compact, low-power and ECC layouts carry 17 islands of spa
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
-Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), for the layouts of the mended RTL described below: the base revision's and the metal fix's, the ECN revision's, the 1 GHz grade's, the low-power revision's and the ECC derivative's equal those of the clean-checkout run of commit 3de1161, and the compact derivative's is flow run repair-4-compact (commit 7fb96bf).
+Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), drawn from the layouts of commit 2a4cf9a, whose final DEFs the clean-checkout run of that commit built again identically (`runs/stall_repair_layouts.txt`).
 
 ## Targets and results
 
-The figures below come from `make signoff RECORD=1` in a fresh clone of commit 3de1161 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (run record "Four faults mended in every configuration"), for the base, metal-fix and ECN revisions, the 1 GHz grade, the low-power revision and the ECC derivative, and from the project's own checks in the same run. The compact derivative's come from its own whole sign-off with `--record` and its checks on commit 7fb96bf, whose leaf settings and ECO mend the skew and reset path that its layout in that run missed. Every configuration ended in SIGNOFF OPEN: every check passed but bench, gatesim, coverage and mutants, which stand in signoff/pending because the locked testbench encodes two rules that the mended RTL changes (section Status). No configuration is signed off. The commits after 3de1161 change only the compact derivative's layout, settings that the run already applied, and steps that the run showed failing (run record "Four faults mended in every configuration", section The clean-checkout run). The metal-fix revision's layout is the base revision's with 17 spare cells joined and 49 nets routed again, so most of its figures equal the base's.
+The figures below come from `make signoff RECORD=1` in a fresh clone of commit 2a4cf9a with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (09:04 to 10:53 UTC on 2026-12-23; run record "DWRR after a stall"), and from the project's own checks in the same run. All seven configurations ended in SIGNOFF PASS, with the corrected locked testbench. The commits after 2a4cf9a change documents and records only. The metal-fix revision's layout is the base revision's with 17 spare cells joined and the nets they touch routed again, so most of its figures equal the base's.
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +37.2 ps (func), +1,667 ps (shift) | +37.0 ps (func), +1,667 ps (shift) | +40.0 ps (func), +1,633 ps (shift) | core_clk 1,000 ps: +23.7 ps (func), +1,604 ps (shift) | +37.9 ps (func), +1,613 ps (shift) | +35.6 ps (func), +1,579 ps (shift) | +48.2 ps (func), +1,609 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +4.4 ps (func and shift) | +4.4 ps (func and shift) | +7.7 ps (func and shift) | +7.2 ps (func and shift) | +8.4 ps (func and shift) | +6.0 ps (func and shift) | +8.8 ps (func and shift) | sign-off, slack |
+| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.3 ps (func), +1,598 ps (shift) | +33.3 ps (func), +1,598 ps (shift) | +30.5 ps (func), +1,678 ps (shift) | core_clk 1,000 ps: +28.0 ps (func), +1,667 ps (shift) | +38.9 ps (func), +1,600 ps (shift) | +43.1 ps (func), +1,572 ps (shift) | +44.7 ps (func), +1,618 ps (shift) | sign-off, slack |
+| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +8.0 ps (func and shift) | +8.0 ps (func and shift) | +6.6 ps (func and shift) | +7.2 ps (func and shift) | +7.8 ps (func and shift) | +7.4 ps (func and shift) | +8.6 ps (func and shift) | sign-off, slack |
 | mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | met; 394 | met; 394 | met; 394 | sign-off, slack and crossings |
 | scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | met | met | met | sign-off, slack |
-| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 18.7 ps | met; port skew 18.7 ps | met; port skew 23.6 ps | met; port skew 18.8 ps | met; port skew 15.7 ps | met; port skew 14.6 ps | met; port skew 8.8 ps | sign-off, sdc and clocks |
-| full scan in 12 chains | 13,486 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 13,486 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 13,983 scan flops: 11 chains of 1,246 or 1,247 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 13,486 scan flops: 11 chains of 1,200 or 1,201 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 13,983 scan flops: 11 chains of 1,246 or 1,247 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 13,992 scan flops: 11 chains of 1,246 or 1,247 on core_clk, 276 on mac_clk; 34 spare flops off the chains | 14,539 scan flops: 11 chains of 1,296 or 1,297 on core_clk in clock tree order, 276 on mac_clk; 34 spare flops off the chains | `make scan-shift` |
+| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 16.0 ps | met; port skew 16.0 ps | met; port skew 17.4 ps | met; port skew 12.8 ps | met; port skew 15.3 ps | met; port skew 15.9 ps | met; port skew 9.4 ps | sign-off, sdc and clocks |
+| full scan in 12 chains | 13,494 scan flops on 12 chains (11 on core_clk, one on mac_clk); 34 spare flops off the chains | the same | 13,991 scan flops on 12 chains; 34 spare flops off them | 13,494 on 12 chains; 34 spare flops off them | 13,991 on 12 chains; 34 spare flops off them | 14,000 on 12 chains; 34 spare flops off them | 14,547 on 12 chains, those on core_clk in clock tree order; 34 spare flops off them | `make scan-shift` |
 | one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | its own: core 188.352 x 125.28 um, die 192.672 x 129.6 um (24,970 um2, goal at most 25,027); [frozen] pin order unchanged from the ECN revision's final DEF; pins equal its own table, and release 1.0's by name, direction, edge, layer and order | the derivative's: die 24,970 um2 (goal at most 25,027); [frozen] pins, pin order and outline unchanged from the derivative's final DEF | release 1.0's: die 25,785 um2 (goal at most 25,785); [frozen] pins, pin order and outline unchanged from the base's final DEF; pins equal release 1.0's table | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
-| a change in metal alone |  | 0 cells added, moved or resized; 17 spare cells joined, 49 nets routed again |  |  |  |  |  | sign-off, frozen |
-| utilization 52% (base) and 56% (final drop), by the plan's definition | 51.9%, spares included; sign-off counts 63.4% | 51.9% | 53.5%; 64.6% | 51.99%; 63.5% | 56.0% in its own outline, drawn for 56% (held within half a point); 66.9% | 56.3% in the derivative's outline (held to at most 56.5%); 67.1% | 57.7%, drawn for 56% within half a point: **missed** (listed); sign-off counts 68.5% | `make check-final`, sign-off |
-| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 49,016 cells at LOSSLESS_VCS = 2 (limit 72,000) | 48,982 (the patched RTL's synthesis) | 50,427, 2.9% more | 49,330 cells (synthesis at the shorter period) | 50,457 (limit 77,760) | 50,676 (limit 77,760) | 54,123 (limit 79,500) | sign-off, size |
+| a change in metal alone |  | 0 cells added, moved or resized; 17 spare cells joined by the list of commit a2d04d8 |  |  |  |  |  | sign-off, frozen |
+| utilization 52% (base) and 56% (final drop), by the plan's definition | 51.8%, spares included; sign-off counts 63.3% | 51.8% | 53.8%; 64.8% | 51.5%; 63.1% | 56.4% in its own outline, drawn for 56% (held within half a point); 67.2% | 56.5% (56.49%) in the derivative's outline (held to at most 56.5%); 67.2% | 57.7%, drawn for 56% within half a point: **missed** (listed); sign-off counts 68.4% | `make check-final`, sign-off |
+| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 48,932 cells synthesized, 48,817 counted (limit 72,000) | 48,897 (the patched RTL's synthesis) | 50,501 | 49,281 (synthesis at the shorter period) | 50,538 (limit 77,760) | 50,749 (limit 77,760) | 53,779 (limit 79,500) | sign-off, size |
 | signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | the same | the same | the same | sign-off, routing |
-| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.16% (8.1 mV); power 48.11 mW, of it macros 35.11 mW | 1.16% (8.1 mV); power 48.12 mW, of it macros 35.11 mW | 1.18% (8.2 mV); power 49.36 mW, of it macros 35.17 mW | 1.32% (9.3 mV); power 53.81 mW, of it macros 38.96 mW | 1.17% (8.2 mV); power 49.07 mW, of it macros 35.16 mW | 1.14% (8.0 mV); power 47.16 mW, of it macros 35.17 mW | 1.17% (8.2 mV); power 59.89 mW, of it macros 47.08 mW | sign-off, ir and power |
-| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.11 mW | 48.12 mW | 49.36 mW | 53.81 mW | 49.07 mW | 47.16 mW: clock 3.59, sequential 4.67, combinational 3.73, macros 35.17 mW | 59.89 mW: clock 3.76, sequential 4.84, combinational 4.21, macros 47.08 mW | sign-off, power |
-| SLVT at most 35% of cells | 3.3% | 3.3% | 5.5% | 8.2% | 6.1% | 4.4% | 6.4% | `tests/check_slvt_share.py` |
+| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.4 mV); power 48.19 mW, of it macros 35.09 mW | 1.19% (8.4 mV); power 48.20 mW | 1.22% (8.5 mV); power 49.64 mW, of it macros 35.17 mW | 1.29% (9.0 mV); power 53.06 mW, of it macros 38.99 mW | 1.24% (8.7 mV); power 49.37 mW, of it macros 35.17 mW | 1.25% (8.7 mV); power 47.06 mW, of it macros 35.15 mW | 1.18% (8.3 mV); power 60.04 mW, of it macros 47.08 mW | sign-off, ir and power |
+| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.19 mW | 48.20 mW | 49.64 mW | 53.06 mW | 49.37 mW | 47.06 mW: clock 3.66, sequential 4.65, combinational 3.60, macros 35.15 mW | 60.04 mW: clock 3.93, sequential 4.86, combinational 4.17, macros 47.08 mW | sign-off, power |
+| SLVT at most 35% of cells | 5.7% | 5.7% | 2.9% | 7.6% | 5.0% | 5.2% | 4.3% | `tests/check_slvt_share.py` |
 | enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
 | one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | testbench workload, sign-off goals |
-| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 32.2 ps over registers and SRAM clock pins; sign-off's skew 28.2 ps | 32.3 ps; sign-off's 28.2 ps | 32.5 ps; sign-off's 31.6 ps | 35.0 ps; sign-off's 30.4 ps | 28.8 ps; sign-off's 26.2 ps | 36.4 ps; sign-off's 26.6 ps | 19.2 ps; sign-off's 17.3 ps | `make check-clock-tree`, sign-off |
-| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | not measured: the locked testbench fails runs that the mended rules contradict (listed) | not measured (listed) | not measured (listed) | not measured (listed) | not measured (listed) | not measured (listed) | not measured (listed) | sign-off, coverage and mutants |
-| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 32.8 um (Manhattan) | 17 of them used | 17 islands; 33.3 um | 17 islands; 33.0 um | 17 islands; 32.4 um | 17 islands; 32.8 um | 17 islands; 33.3 um | `flow/spare_reach.py` |
-| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | loops +50.4 and +47.7 ps, ramp +40.1 ps, mark +163.3 ps at SS; no ECN register reaches a loop register | loops at 1,000 ps: admission +26.2 ps, pick +34.3 ps, worst enable +52.7 ps (`make REVISION=1ghz loop-paths`) | loops +47.4 and +58.5 ps, ramp +54.4 ps, mark +156.7 ps at SS; no ECN register reaches a loop register | loops +44.9 and +21.4 ps, ramp +62.7 ps, mark +109.5 ps at SS; no ECN register reaches a loop register | loops +61.6 and +55.3 ps, ramp +52.7 ps, mark +118.8 ps at SS; refill hold flags +75.2 ps, pop checks +239.4 ps | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower`, `REVISION=ecc` |
+| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 31.6 ps over registers and SRAM clock pins; sign-off's skew 25.0 ps | 31.6 ps; sign-off's 25.0 ps | 37.2 ps; sign-off's 28.5 ps | 24.7 ps; sign-off's 20.0 ps | 26.2 ps; sign-off's 23.2 ps | 29.8 ps; sign-off's 28.5 ps | 19.7 ps; sign-off's 16.8 ps | `make check-clock-tree`, sign-off |
+| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | lines 99.3%, branches 99.2%; mutants 27 of 30, 19 of 20 in control | the same | the same | the same | the same | lines 99.4%, branches 99.2%; mutants 28 of 30, 18 of 20 | lines 99.4%, branches 98.9%; mutants 28 of 30, 18 of 20 | sign-off, coverage and mutants |
+| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.2 um (Manhattan) | 17 of them used | 17 islands; 33.5 um | 17 islands; 33.2 um | 17 islands; 32.2 um | 17 islands; 32.9 um | 17 islands; 33.5 um | `flow/spare_reach.py` |
+| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | no ECN register reaches a loop register | the loops met at 1,000 ps (`make REVISION=1ghz loop-paths`) | no ECN register reaches a loop register | no ECN register reaches a loop register | no ECN register reaches a loop register; refill hold flags and pop checks met | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower`, `REVISION=ecc`, in the run (their slacks are in the run's logs, not kept) |
 
-The low-power revision's power on the workload against the compact derivative's, by cell class (`make power-breakdown`: `runs/power_breakdown_lowpower.rst` from the clean-checkout run of commit 3de1161 and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf; the macros' own 35.00 mW left out):
+The low-power revision's power on the workload against the compact derivative's, by cell class (`make power-breakdown`: `runs/power_breakdown_lowpower.rst` from the clean-checkout run of commit 2a4cf9a, and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf, an earlier layout of the derivative at 49.07 mW against the present one's 49.37 mW, which that run did not take apart; the macros' own 35.00 mW left out):
 
 | Cell class | Compact: cells | mW | Low-power: cells | mW |
 | --- | --- | --- | --- | --- |
-| registers ungated | 3,850 | 4.668 | 2,084 | 2.731 |
-| clock tree buffers and inverters | 1,487 | 3.773 | 1,115 | 3.320 |
-| combinational cells | 36,059 | 2.330 | 36,014 | 2.353 |
-| registers behind a gate | 10,139 | 1.739 | 11,914 | 1.936 |
-| repair buffers | 4,205 | 1.161 | 4,363 | 1.259 |
-| clock gates | 358 | 0.147 | 610 | 0.266 |
-| hold buffers | 3,025 | 0.090 | 3,394 | 0.119 |
-| switching at the macro pins | 10 | 0.158 | 10 | 0.172 |
-| logic in all | | 14.066 | | 12.156 |
+| registers ungated | 3,850 | 4.668 | 2,092 | 2.712 |
+| clock tree buffers and inverters | 1,487 | 3.773 | 1,644 | 3.397 |
+| combinational cells | 36,059 | 2.330 | 36,056 | 2.377 |
+| registers behind a gate | 10,139 | 1.739 | 11,914 | 1.939 |
+| repair buffers | 4,205 | 1.161 | 4,068 | 1.109 |
+| clock gates | 358 | 0.147 | 610 | 0.263 |
+| hold buffers | 3,025 | 0.090 | 3,467 | 0.111 |
+| switching at the macro pins | 10 | 0.158 | 10 | 0.154 |
+| logic in all | | 14.066 | | 12.062 |
 
 ## Status
 
-No configuration is signed off on the present RTL. A test of the ports after release 1.6 found four faults that every configuration shared: DWRR turned into plain round robin when a head needed more quanta than one round gives, a core reset pulse between two clock edges let a request in and lost it, credited lossless packets could outnumber the free descriptors and corrupt the free lists, and an out-of-credit lossless packet was admitted past the allowance with the next exchange granting 65,535 cells. Each is mended in the RTL of all seven configurations, with a directed case in `tests/fault_cases` that fails on the RTL of release 1.6 and passes now in every configuration (`make fault-cases`), and the interface, plan and integration notes state the mended rules. The SRAM macros' setup and hold checks are now derated by 10%, as the plan says, and every configuration was laid out again: every layout now pads hold with the kit's delay cells as well, which keeps the base revision and the 1 GHz grade within their 52% and the low-power revision within its 56.5%. In the clean-checkout run of commit 3de1161 and the compact derivative's own sign-off on commit 7fb96bf, every configuration ended in SIGNOFF OPEN with lock passed and 24 to 26 checks passed: the locked testbench's model still charges a lossless packet to the reserve when the reserve alone fits, and its admission run and the ECN bench's deep-queue case grant more credit than the 2,016 descriptors can back, so four or five of its twelve runs fail in every configuration, in the RTL and in both netlists, and sign-off measures neither coverage nor mutants. These items stand in signoff/pending, where the lock's own list allows any row, until the locked testbench is corrected; no release is made from this work, and release 1.6 (commit 19003d3) stays the last, with the faults. The ECC derivative's utilization, 57.7% against 56% within half a point, stays pending as before. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+Every configuration is signed off on the present RTL: in the clean-checkout run of commit 2a4cf9a all seven ended in SIGNOFF PASS with lock judged, bench, gatesim, coverage and mutants included. No release has been made from it yet, and release 1.6 (commit 19003d3) stays the last; a release run of these layouts, which `runs/stall_repair_layouts.txt` records, is the next step. After release 1.6 a test of the ports found four faults that every configuration shared (DWRR falling back to round robin, a core reset pulse between two clock edges, credited lossless packets outnumbering the free descriptors, and an out-of-credit lossless packet admitted past its allowance), and the mend of the first left four backlogged DWRR queues of one port without a dequeue for a packet's worth of rounds after any stall of deq_ready or PORT_LIMIT. All five are mended in the RTL of all seven configurations, each with a directed case in `tests/fault_cases` that fails on the RTL before its mend and passes now in every configuration (`make fault-cases`; run records "Four faults mended in every configuration" and "DWRR after a stall"). A port now also borrows at its pick after one made while a DWRR queue waits for its next head, and through the link's calm period after a stall (plan, section Scheduler loop). The locked testbench was corrected to the mended admission and credit rules and copied in; every configuration passes it. The share cases judge the interface's pairwise DWRR bound. The SRAM macros' setup and hold checks are derated by 10%, every layout pads hold with the kit's delay cells, every ECO repairs the reset arcs through the synchronizers' clears with 10 ps to spare, and the compact derivative and the low-power revision bound their tree leaves to 40 um and place their SRAM clock leaves before the tree. The ECC derivative's utilization, 57.7% against 56% within half a point, stays pending as before. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
 
-In the same run the project's own checks passed on every layout but the compact derivative's, whose clock tree (49.5 ps of skew at SS) and reset path (deq_valid 15.6 ps after its bound) are mended by commit 7fb96bf and pass on its layout (28.8 ps, +11.6 ps). The fault-cases step, which failed at once on a quoting fault and passes its seven configurations in 65 s on commit 0d61cc9. `make source-change` and its failing case failed on stale line numbers, mended by commit 7fe0126, and the failing case of `make check-final-fails` for a layout over a tight window now reads the low-power revision. `make released-layouts` fails, as it must: every configuration's layout differs from release 1.6's, whose sums it compares. The ECC derivative's eight planted faults were caught by runs that pass without them. 84 of the run's 92 steps passed (run record "Four faults mended in every configuration", section The clean-checkout run).
+In the same run 90 of the 92 steps passed (`runs/stall_repair_steps.txt`). The two failures are expected: the ECC derivative's floorplan check on utilization (pending), and `make released-layouts`, which compares every layout with release 1.4's and 1.5's sums and must fail, since every layout has changed. The fault cases passed all twelve in each configuration, and the ECC derivative's eight planted faults were caught by runs that pass without them.
 
 Release 1.6 closes the ECC derivative's error paths by test (design review V1 to V5 and R1; run records "ECC derivative", section Error-path cases, and "Release 1.6"). Its bench gains cases for two uncorrected errors at one edge and an uncorrected pop beside a corrected one in a lower bank, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its write queue's mark from the ports, refused refills in the hold cycle and at a bank's mark, and, as `make ecc-saturation` apart from the bench's twelve runs, both counters through 0xFFFE to 0xFFFF and back to 0. A fault for each is planted in the derivative's sign-off, and all eight are caught; sign-off's mutants check now also catches queue 15's blocked-bank test (29 of 30). No case found a fault in the RTL, and no layout changed: `make signoff RELEASE=1` in a fresh clone of commit 19003d3 signed off all seven configurations in SIGNOFF PASS under the release bars, lock judged in the same run, in 113 minutes, with 90 of 91 steps passing, the one failure the derivative's utilization.
 
@@ -75,34 +75,36 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 
 Open, and weaknesses found:
 
-- No configuration is signed off: the locked testbench's model and two of its cases state rules that the mends change (section above and run record "Four faults mended in every configuration", section The locked testbench). Its random runs send beyond the partner's credit in some phases and fail at the first packet that the mended charge rule drops with reason 4; its admission run grants 2,110 cells of credit with R at 2,558 and the ECN bench's deep-queue case 8,190, and both time out because the block now sends no total that the 2,016 descriptors can't back. Coverage and mutants are not measured on the mended RTL, and the netlists fail the same runs. The rows stand in signoff/pending until the locked testbench is corrected.
-- The fault cases (`tests/fault_cases`) judge each share over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. Their bench was written from the specification apart from the RTL, and its expected values come from the task that reported the faults.
+- Rounds still go on one a cycle within a window of picks made with every head cached. A port whose picks were all made so (under a PORT_LIMIT of 1, for example) waits for the rounds when the limit is raised: in the stall case's probe the first dequeue came 70 edges after PORT_LIMIT went from 1 to 64 at quanta of 256 with 16,383-byte packets (up to 16,383 cycles at a quantum of 1), so the rule of one dequeue per cycle with four queues backlogged is missed there for that wait. Adding as many quanta as the first queue to fit needs in one step takes a rounds-to-fit count in each queue, a divider at each charge and a minimum over each port's queues, judged at 2 to 3% of the cell area, more than the compact and low-power outlines can take within their half point; it was not built.
+- The share bound holds over windows at each pick of which all the port's backlogged DWRR queues are eligible. A window over a smaller set, while a queue outside it waits for its head, can hold borrowed picks charged from zero, so the interface's bound for any set is not kept there; no case tests such a window.
+- Mutants on the present RTL: in the base revision (and the metal fix, ECN, 1 GHz and compact configurations, whose draws equal it) three of 30 survive, the E1 clock gate forced open during reset, bit 11 of current_headroom's reset value stuck at 0, and the new borrow term's `|reading_deficit` stuck at 0 (borrowing after a gap pick covers the same picks in every run of the bench), and one of 20 in control logic, the quantum-due term stuck at 1 for queue 3. In the low-power revision and the ECC derivative two of 30 and two of 20 survive. All pass the bars (85% and 70%); none has a new test yet.
+- The fault cases (`tests/fault_cases`) judge each share over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
 - A queue with a quantum of 0 counts it as 1 byte and is served, but rarely: with PORT_LIMIT at 1 it waited up to 77,841 cycles in the zero-quantum case. With small quanta and every queue of a set eligible at each pick, rounds take a cycle each and the port picks nothing meanwhile; four queues of one port keep one dequeue a cycle (600 in 600 cycles with quanta of 64 and 2,000-byte packets), but several ports each in that state at once were not tested.
 - Upstream totals wait while the shared packets hold more than 2,016 - R descriptors, and are not sent at all while R exceeds 2,016, on any port, since the descriptors kept back are counted for the whole block. The interface states both.
-- Every layout now pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +4.4 ps (base and metal fix), +7.7 ps (ECN), +7.2 ps (1 GHz), +6.0 ps (low-power) and +8.8 ps (ECC) at sign-off (compact below), less than the flow's 8 ps margin, since the flow's timing reads these ends a few ps better than sign-off.
-- The 1 GHz grade fills 51.99% of its outline against its 52%, 0.01 points to spare, after its global-route repair was made to pad hold to 4 ps only. Its core_rst_n to deq_valid has +6.8 ps against its 500 ps bound at SS, the least of any reset path.
+- Every layout pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +6.6 ps (ECN), +7.2 ps (1 GHz), +7.4 ps (low-power) and +7.8 ps (compact) at sign-off, less than the flow's 8 ps margin, since the flow's timing reads these ends a few ps better than sign-off.
+- The compact derivative fills its outline to 56.41% and the low-power revision to 56.49%, against 56.5%, so a few um2 more would miss; their trees' form rests on the leaf settings, which a small change of the netlist tipped once already.
 - The ECC derivative fills its outline to 57.7% by the plan's definition (58.3% in release 1.6), against the plan's 56% within half a point, so `make REVISION=ecc check-final` fails on that item alone; the row stands in signoff/pending. The code logic is 572 um2 at synthesis where the plan's review had estimated 280 to 330 um2 (547 registers: check bits in the post and write queues, the refill's word and syndrome, hold flags, error and injection registers). Three attempts after the first trial (59.2%) did not reach it: one tap a channel row with synthesis for area (59.1%), and chains stitched in clock tree order, which removed 2,600 hold buffers (58.1%; 58.0% with the tree's SRAM leaves placed first). No function, spare, scan or test logic was removed, and nothing was padded.
 - The ECC bench now tests what the review of its error paths found untested (design review V1 to V5 and R1; run record "ECC derivative", section Error-path cases): an uncorrected refill against an uncorrected pop at one edge, a corrected low pop against an uncorrected high one, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its mark (from the ports), refused refills in the hold cycle and at a bank's mark, and both counters through 0xFFFE to 0xFFFF and back to 0 after a clear. Each has a fault planted in the derivative's sign-off, all eight caught. The saturation cases need 278,145 edges, so they run apart from the bench's twelve runs as `make ecc-saturation` (36 s), in CI and the release run but not in sign-off's bench check. Still untested: a refused return that carries its own flipped word, which the design's timing does not produce (the word leaves the write queue one edge before its first refill read); more than two errors at one edge (up to nine are possible). The cases that need an exact edge (two errors at one edge, a clear at an error's edge, V1) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating. The refused refill's fault as first written (the check alone gated on the return's valid) changes no register and is planted with the check's clock gate too.
 - The ECC derivative's chains are joined again after the clock tree by a stage of the project's own. Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project has no check of its own for equivalence after the tree.
-- `make reset-paths` printed a negative slack and passed until release 1.6's work: it now fails on a path over its bound, with a failing case. The ECC derivative's and the compact derivative's ECOs repair the reset arcs, since the flow's own timing does not pass a synchronizer's clear. The check lists enq_ready and rsp_valid twice, for the gate on the pin and for the synchronizer's clear, and both lines show the worse path.
+- `make reset-paths` printed a negative slack and passed until release 1.6's work: it now fails on a path over its bound, with a failing case. Every layout's ECO repairs the reset arcs, since the flow's own timing does not pass a synchronizer's clear; the tightest is the ECC derivative's core_rst_n to deq_valid, +11.3 ps. The check lists enq_ready and rsp_valid twice, for the gate on the pin and for the synchronizer's clear, and both lines show the worse path.
 - The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle. The 11 or 12 edges a run of the derivative's bench's closing reads of its two error counters, after the low-power revision's trace ends, are not compared; the bench's model checks both at 0.
 
-- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.46 mW. Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficit (0.59 mW) stays ungated under the loop rule. The released layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
+- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.36 mW (47.06 mW). Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficit stays ungated under the loop rule. The layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
 - One mutant of the control draw survives in logic that the low-power revision adds (a lossless VC use gate's reset term inverted); the synchronized reset lasts at least two edges and the gate's registered enable takes the reset after one, so no test at the ports can see it.
 - The tree's cell count does not rank its power: the low-power revision's third trial had 1,586 tree cells and 3.54 mW of clock power against the final layout's 1,092 and 3.64 mW, and why the builder takes either form is not shown.
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate. The grade's macro power (4.44 and 1.67 mW) is the specification's 900 MHz figure scaled to 1 GHz at the same energy per access.
-- The base revision's utilization is 51.9% and the grade's 51.99%, under the plan's 52%, and in release 1.1 the base's clock tree grew by 44% between two nearly equal placements in release 1.1. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown. The grade's tree did not take that form (largest slew at a register 45.0 ps).
-- The grade's setup margin is 23.7 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
-- On release 1.6's RTL two mutants survived in each configuration but the ECC derivative (mutants are not measured on the mended RTL, above): the E1 clock gate forced open during reset, which changes no output, and queue 15's blocked-bank test, which only changes when that queue is picked (run record "Surviving mutants"). The ECC derivative's bench now holds a bank at its mark from the ports and catches the second (design review V4); the other configurations' benches have no such case. The grade's draw and verdicts equal the metal fix's. No mutant of the default draw lands in the clear logic; of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
-- The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles.
+- The base revision's utilization is 51.8% and the grade's 51.5%, under the plan's 52%, and in release 1.1 the base's clock tree grew by 44% between two nearly equal placements. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown.
+- The grade's setup margin is 28.0 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
+- The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles. Of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say.
-- The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models (integration notes, section Reset assertion). The integration notes' other figures from the hand-off views (the models' arcs against sign-off's arrivals, port slacks at the level above) were measured on release 1.6's layouts and were not measured again on the new ones, though `make handoff` wrote and read back every configuration's views in the run. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
+- The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models (integration notes, section Reset assertion, with the figures of the layouts of commit 2a4cf9a). The integration notes' other figures from the hand-off views (the models' arcs against sign-off's arrivals, port slacks at the level above) were measured on release 1.6's layouts and were not measured again, though `make handoff` wrote and read back every configuration's views in the run. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
 - No fix has used a spare flop yet, so the plan's rule for clocking one (design review M5) is not exercised by any run.
 - The compact derivative's plan counts the cells and nets that cross under the bank row from bounding boxes, an estimate; its ranked closure measures (channel widths, padding, a crossbar register stage) were not needed and were not tried. Its first outline's layout was not signed off with a record.
 - The table of release 1.2's layouts takes the 1 GHz grade's sum from a rebuild of commit 622e8c9, not from the release 1.2 run's own build folder, which was not kept; the rebuild's final timing equals that run's.
 - One helper that wrote code for an earlier job worked from a brief without the requirements' Style and Tools paragraphs; its files were read against those paragraphs before they landed.
 - The duplicates tool lists, for the ECC derivative's additions so far, its model of the 256x34 half-bank against the locked model of the 256x64 bank (the same behaviour at another width; the locked file cannot be shared), the collection of the SRAM clock pins in the script that places their leaves before the tree against the tree's set-up script, the walk up a flop's clock path in the scan planner against the one in the tree's repair script, and the port lists of the model and the bank wrapper (same shape); none was factored.
 - The duplicates tool lists, for this release's additions, the port declarations of the port trace module and of the idle power bench against the block's and the other benches' port lists (same shape, not factored, since each module must declare its ports); the cell-model reading that the idle power and scan shift tests shared was factored. It also lists the loading of one corner's Liberty, parasitics and constraints, shared by the reset-path timing and the hand-off's model writer, the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
+- The duplicates tool lists, for this job's additions, a waiting loop of the stall case's probe against the single-queue case's (shape) and the metal fix's three connection lists (the present one and those of the two earlier layouts, all generated) against each other; none was factored.
 - The duplicates tool lists, for the mends' additions, runs within the fault cases' bench (its two clock generators, which differ in period and phase, and twelve more shape pairs, not factored) and its port declarations against the locked top's (a bench must declare the block's ports), and the metal fix's two connection lists, both generated, against each other and within themselves.
 
 ## Release history
@@ -117,7 +119,7 @@ Open, and weaknesses found:
 | 1.5 | 8b88c45 (records in the commits that follow it) | the ECC derivative (design revision 6) in release 1.0's outline and pins: a SECDED code on every descriptor word, two 256x34 macros a bank, signed off at 60.28 mW with its hand-off views; its ports equal the low-power revision's cycle for cycle without errors; its utilization (58.3% against 56%) pending; the six released layouts rebuilt identical to release 1.4's |
 | 1.6 | 19003d3 (records in the commits that follow it) | the ECC derivative's error paths closed by test: cases for design review V1 to V5 and R1 in its bench and `make ecc-saturation`, eight faults planted in its sign-off and caught, the blocked-bank mutant caught; lock judged in the release run; all seven layouts rebuilt identical to release 1.5's |
 
-Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag. The mends of the four faults found after release 1.6, the derated SRAM checks and the new layouts (commits 8e7c392 onward) are not released: their sign-off is open on the locked testbench (section Status).
+Each release builds from a clean checkout of its commit with `make signoff`; the project relies on no tag. The mends of the five faults found after release 1.6, the derated SRAM checks and the new layouts (commits 8e7c392 onward) are not released yet: their clean-checkout run on commit 2a4cf9a signed off all seven configurations with `RECORD=1`, and a run with `RELEASE=1` has not been made (section Status).
 
 ## Using the repository
 
@@ -127,7 +129,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the eleven fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. With the fault cases it has 20 steps: in a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s; the base revision's coverage and mutants are not measured there while the locked testbench's runs are pending, so that step took 45 s. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the twelve fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. It has 20 steps. With the corrected locked testbench the base revision's coverage and mutants are measured again in CI (about 2.5 minutes more, from their times in the clean-checkout run), and CI has not yet been timed on commit 2a4cf9a or later. In a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s, with coverage and mutants not measured then. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -138,7 +140,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make REVISION=compact ...` | the compact derivative: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/compact` to a copy in `build/compact/source`, passes the derivative's core outline and a utilization target of 56% to the floorplan generator, and builds into `build/compact`; `make REVISION=compact bumps` writes its bump feed points for sign-off |
 | `make REVISION=ecc ...` | the ECC derivative: make applies the patches in `eco/metal_fix`, `eco/ecn`, `eco/lowpower` and then `eco/ecc` to a copy in `build/ecc/source`, builds each bank from two fakeram7_256x34 macros facing across a channel with rows of its own, places the SRAM clock leaves before the tree, stitches the chains in clock tree order, and repairs the resets' assertion paths in its ECO; `make REVISION=ecc placed-ir` runs static IR on the placed database |
 | `make REVISION=lowpower ...` | the low-power revision: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/lowpower` to a copy in `build/lowpower/source`, passes the compact derivative's outline and 56% to the floorplan generator and the revision's leaf settings to the clock tree, and builds into `build/lowpower`; its ECO pads hold ends under 8 ps. `REVISION=lowpower_baseline` lays the compact derivative's sources out with the same settings, the baseline that each power measure is judged against |
-| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout The list that the layouts of releases 1.1 to 1.6 took stays in `eco/metal_fix/release_1_6/connections.tcl`, outside the build and CI; it runs as `eco/metal_fix/connections.tcl` at commit 19003d3 (release 1.6) |
+| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout. The lists that earlier layouts took stay outside the build and CI: that of releases 1.1 to 1.6 in `eco/metal_fix/release_1_6/connections.tcl`, which runs as `eco/metal_fix/connections.tcl` at commit 19003d3 (release 1.6), and that of the layouts with the four mended faults in `eco/metal_fix/fault_repair/connections.tcl`, which runs so at commit 8d45f48 |
 | `make pictures` | the layout and congestion pictures of a revision |
 | `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's and the low-power revision's by name, direction, edge, layer and order, and by position with the derivative's table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
@@ -148,7 +150,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
 | `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds, and the ECC derivative's with release 1.5's (`runs/release_1_5_layouts.txt`); `released-layouts-fails` shows it failing |
-| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule) and of the scheduling rules beside them, on a revision's sources: eleven runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run record "Four faults mended in every configuration") |
+| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule), of the scheduling rules beside them and of four DWRR queues after a stall, on a revision's sources: twelve runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run records "Four faults mended in every configuration" and "DWRR after a stall") |
 | `make ecc-saturation` | the ECC derivative's counter saturation cases (design review V5): one run of its bench in the simulator with `+test=ecc +ecc=saturate`, from the built sources as they stand; sign-off's faults check runs it on a copy with the counters' guard broken and sees it fail |
 | `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's and the ECC derivative's power apart with their idle power, compares the released configurations' layouts with release 1.4's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
