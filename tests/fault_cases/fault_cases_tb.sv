@@ -625,6 +625,10 @@ module fault_cases_tb;
   endfunction
 
   bit  deq_hold = 1;
+  // deq_ready at 1 on one edge in deq_every while deq_hold is clear
+  int  deq_every = 1;
+  // and then on that edge with this chance in percent
+  int  deq_percent = 100;
 
   initial begin
     forever begin
@@ -662,7 +666,8 @@ module fault_cases_tb;
       #(core_drive);
       if (core_rst_n) begin
         drive_enqueue();
-        deq_ready = !deq_hold;
+        deq_ready = !deq_hold && (deq_every <= 1 || (edge_count + 1) % deq_every == 0)
+                 && (deq_percent >= 100 || $urandom_range(99, 0) < deq_percent);
         drive_release();
       end
     end
@@ -1600,6 +1605,338 @@ module fault_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Four queues a port after picks that came apart: a slow egress, or a tight PORT_LIMIT
+
+  // Classes 2 to 5 of port 0 with 20 packets of 16,383 bytes each, then picks apart, then one
+  // dequeue an edge is due from a few edges after the port may pick again
+  localparam int SLOW_SETTLE = 16;
+
+  task automatic apart_run(string label, int quantum, int slow_every, int slow_edges, int limit_picks);
+    longint held_edge;
+    int     first;
+    int     start_index;
+    int     first_index;
+    int     raise_write;
+    int     set_queue[$];
+    int     dequeues;
+    longint start;
+    longint longest;
+    longint longest_start;
+    longint stretch_end;
+    longint waited;
+    string  depths;
+    string  text;
+
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    write_registers(12'h01A, quantum, 4);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 20; i++) begin
+      for (int c = 2; c < 6; c++) begin
+        void'(send_packet(0, c, 0, MAX_PACKET));
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("%s: enqueue of 80 packets", label));
+    set_queue = '{2, 3, 4, 5};
+    start_index = deq_edge.size();
+
+    if (slow_every > 1) begin
+      // A slow egress: deq_ready at 1 on one edge in slow_every for 260 edges, then held at 1
+      release_min = 1;
+      release_max = 3;
+      deq_every = slow_every;
+      deq_hold = 0;
+      void'(send_write(12'h020, 64));
+      wait_until_taken();
+      cycles(slow_edges);
+      note($sformatf("%s: %0d dequeues with deq_ready at 1 on one edge in %0d, to edge %0d", label,
+                     deq_edge.size() - start_index, slow_every, edge_count));
+      deq_every = 1;
+      // deq_ready follows after the next edge, so the edge after that is the first to see it held at 1.
+      // A round may wait for a queue reading its head until the link has been calm for 8 edges
+      // (plan, section Scheduler loop), so one dequeue an edge is due from 16 edges on.
+      held_edge = edge_count + 2;
+      start = held_edge + SLOW_SETTLE;
+      first_index = deq_edge.size();
+      while (edge_count < start - 1) begin
+        cycles(1);
+      end
+      note($sformatf("%s: deq_ready held at 1 from edge %0d, %0d dequeues in its first %0d edges", label, held_edge,
+                     deq_edge.size() - first_index, SLOW_SETTLE));
+      first_index = deq_edge.size();
+    end else begin
+      // A tight PORT_LIMIT: one packet out at a time, each released 10 to 15 edges after its transfer
+      release_min = 10;
+      release_max = 15;
+      deq_hold = 0;
+      void'(send_write(12'h020, 1));
+      wait_until_taken();
+      waited = 0;
+      while (deq_edge.size() < start_index + limit_picks && waited < GAP_BOUND) begin
+        cycles(1);
+        waited++;
+      end
+      note($sformatf("%s: %0d dequeues under PORT_LIMIT 1 by edge %0d", label, deq_edge.size() - start_index, edge_count));
+      release_min = 1;
+      release_max = 3;
+      first_index = deq_edge.size();
+      raise_write = send_write(12'h020, 64);
+      wait_until_taken();
+      waited = 0;
+      while (deq_edge.size() == first_index && waited < GAP_BOUND) begin
+        cycles(1);
+        waited++;
+      end
+      if (deq_edge.size() == first_index) begin
+        fail($sformatf("%s: no dequeue in %0d cycles after PORT_LIMIT 64 was taken", label, GAP_BOUND));
+        deq_hold = 0;
+        wait_drained();
+        return;
+      end
+      // The write governs the picks from edge k+4; a pick there reaches the port two edges later
+      start = deq_edge[first_index];
+      text = $sformatf("%s: PORT_LIMIT 64 taken at edge %0d, first dequeue at edge %0d", label, request_edge[raise_write], start);
+      note(text);
+      add_figure(text);
+      if (start > request_edge[raise_write] + 8) begin
+        fail($sformatf("%s: first dequeue %0d edges after PORT_LIMIT 64 was taken, more than 8", label,
+                       start - request_edge[raise_write]));
+      end
+    end
+
+    depths = "";
+    foreach (set_queue[i]) begin
+      depths = {depths, $sformatf(" %0d", held[set_queue[i]])};
+    end
+    note($sformatf("%s: one dequeue an edge due from edge %0d, queues hold%s", label, start, depths));
+    if (!set_backlogged(set_queue, 4)) begin
+      fail($sformatf("%s: a queue holds fewer than 4 packets at the restart (%s )", label, depths));
+    end
+    dequeue_stretch(start, first_index, set_queue, longest, longest_start, dequeues, stretch_end);
+    text = $sformatf("%s: longest gap %s edges, from edge %0d, %0d dequeues in edges %0d to %0d", label, gap_text(longest),
+                     longest_start, dequeues, start, stretch_end);
+    note(text);
+    add_figure(text);
+    if (longest > 1) begin
+      fail($sformatf("%s: a gap of %s edges between dequeues from edge %0d, with the queues backlogged", label,
+                     gap_text(longest), longest_start));
+    end
+    deq_hold = 0;
+    deq_every = 1;
+    wait_drained();
+  endtask
+
+  task automatic case_dwrr_apart();
+    apart_run("slow egress, one edge in 8, quanta 256", 256, 8, 260, 0);
+    apart_run("slow egress, one edge in 4, quanta 256", 256, 4, 130, 0);
+    apart_run("slow egress, one edge in 8, quanta 1", 1, 8, 260, 0);
+    apart_run("PORT_LIMIT 1, quanta 256", 256, 1, 0, 8);
+    apart_run("PORT_LIMIT 1, quanta 1", 1, 1, 0, 4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Shares within a set of a port's DWRR queues while other queues of the port are served
+
+  // The pairwise bound over every window of port-0 picks at each of which both queues of the pair
+  // are eligible. From the ports a queue counts as not eligible at a dequeue within three edges of
+  // its own last one, since its next head is read for that long after its pick (interface, Dequeue,
+  // Scheduling); the dequeues follow the picks by a fixed number of edges while deq_ready stays at 1.
+  task automatic check_pair_windows(string label, int queue_i, int queue_j, int quantum_i, int quantum_j,
+                                    int start_index, int total_admitted[QUEUES]);
+    int     remaining[QUEUES];
+    longint last_i;
+    longint last_j;
+    real    sum;
+    real    low;
+    real    high;
+    real    worst;
+    real    bound;
+    int     picks;
+    int     worst_picks;
+    int     windows;
+    longint window_first;
+    longint worst_first;
+    longint worst_last;
+    longint bytes_i;
+    longint bytes_j;
+    longint worst_bytes_i;
+    longint worst_bytes_j;
+    bit     open;
+    string  text_figure;
+    remaining = total_admitted;
+    for (int i = 0; i < start_index; i++) begin
+      remaining[deq_queue[i]]--;
+    end
+    last_i = -100;
+    last_j = -100;
+    open = 0;
+    worst = 0.0;
+    worst_picks = 0;
+    windows = 0;
+    bound = 2.0 + MAX_PACKET / real'(quantum_i) + MAX_PACKET / real'(quantum_j);
+    for (int i = start_index; i < deq_edge.size(); i++) begin
+      bit eligible;
+      if (deq_queue[i] / CLASSES != 0) begin
+        continue;
+      end
+      eligible = deq_edge[i] - last_i > 3 && deq_edge[i] - last_j > 3 && remaining[queue_i] > 0 && remaining[queue_j] > 0;
+      if (!eligible) begin
+        open = 0;
+      end else begin
+        if (!open) begin
+          open = 1;
+          windows++;
+          sum = 0.0;
+          low = 0.0;
+          high = 0.0;
+          picks = 0;
+          window_first = deq_edge[i];
+          bytes_i = 0;
+          bytes_j = 0;
+        end
+        picks++;
+        if (deq_queue[i] == queue_i) begin
+          sum += real'(deq_length[i]) / real'(quantum_i);
+          bytes_i += deq_length[i];
+        end else if (deq_queue[i] == queue_j) begin
+          sum -= real'(deq_length[i]) / real'(quantum_j);
+          bytes_j += deq_length[i];
+        end
+        if (sum < low) begin
+          low = sum;
+        end
+        if (sum > high) begin
+          high = sum;
+        end
+        if (high - low > worst) begin
+          worst = high - low;
+          worst_picks = picks;
+          worst_first = window_first;
+          worst_last = deq_edge[i];
+          worst_bytes_i = bytes_i;
+          worst_bytes_j = bytes_j;
+        end
+      end
+      if (deq_queue[i] == queue_i) begin
+        last_i = deq_edge[i];
+      end
+      if (deq_queue[i] == queue_j) begin
+        last_j = deq_edge[i];
+      end
+      remaining[deq_queue[i]]--;
+    end
+    text_figure = $sformatf("%s: %0d windows; worst %0.3f rounds apart in the window of edges %0d to %0d (%0d picks, queue %0d %0d bytes, queue %0d %0d bytes), bound %0.3f",
+                            label, windows, worst, worst_first, worst_last, worst_picks, queue_i, worst_bytes_i, queue_j,
+                            worst_bytes_j, bound);
+    note(text_figure);
+    add_figure(text_figure);
+    if (windows == 0) begin
+      fail($sformatf("%s: no window in which both queues were eligible", label));
+    end
+    if (worst >= bound) begin
+      fail($sformatf("%s: queues %0d and %0d are %0.3f rounds apart within a window, at or over the bound of %0.3f", label,
+                     queue_i, queue_j, worst, bound));
+    end
+  endtask
+
+  localparam int ALLOWANCE_REGISTERS[8] = '{12'h040, 12'h048, 12'h050, 12'h058, 12'h080, 12'h088, 12'h090, 12'h098};
+
+  // Classes 2 and 3 with 1,500-byte packets beside classes from 4 on with 64-byte packets, all of
+  // port 0, drained under a PORT_LIMIT with slow releases
+  // A queue is admitted while it holds fewer packets than the shared descriptors left, so the fill
+  // stops where every packet still finds its place (specification, Admission).
+  task automatic subset_run(string label, int quantum[$], int others, int steps, int limit, int release_low, int release_high);
+    int first;
+    int start_index;
+    int counts[QUEUES];
+    int count;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 2 + others);
+    void'(send_write(12'h002, 0));
+    for (int c = 0; c < quantum.size(); c++) begin
+      void'(send_write(12'h01A + c, quantum[c]));
+    end
+    // No lossless allowance, so that every descriptor is shared
+    foreach (ALLOWANCE_REGISTERS[i]) begin
+      write_registers(ALLOWANCE_REGISTERS[i], 0, 2);
+    end
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    count = 0;
+    for (int i = 0; i < steps; i++) begin
+      if (i % 3 == 0) begin
+        void'(send_packet(0, 2, 0, 1500));
+        count++;
+      end
+      if (i % 25 == 0) begin
+        void'(send_packet(0, 3, 0, 1500));
+        count++;
+      end
+      for (int c = 4; c < 4 + others; c++) begin
+        void'(send_packet(0, c, 0, 64));
+        count++;
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("%s: enqueue of %0d packets", label, count));
+    counts = admitted_count;
+    start_index = deq_edge.size();
+    release_min = release_low;
+    release_max = release_high;
+    deq_hold = 0;
+    void'(send_write(12'h020, limit));
+    wait_until_taken();
+    wait_queues_empty('{2, 3}, 200000);
+    check_pair_windows(label, 2, 3, quantum[0], quantum[1], start_index, counts);
+    wait_drained();
+    release_min = 1;
+    release_max = 4;
+  endtask
+
+  task automatic case_dwrr_subset();
+    subset_run("limit 2", '{4096, 256, 16383}, 1, 600, 2, 4, 8);
+    subset_run("limit 3, two others", '{2048, 512, 16383, 8192}, 2, 450, 3, 5, 10);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DWRR shares of two queues with deq_ready at 1 on 15% of the edges
+
+  task automatic case_dwrr_slow_link();
+    int first;
+    int counts[QUEUES];
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 2);
+    void'(send_write(12'h01A, 1024));
+    void'(send_write(12'h01B, 3072));
+    foreach (ALLOWANCE_REGISTERS[i]) begin
+      write_registers(ALLOWANCE_REGISTERS[i], 0, 2);
+    end
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < 400; i++) begin
+      void'(send_packet(0, 2, 0, $urandom_range(2048, 64)));
+      void'(send_packet(0, 3, 0, $urandom_range(2048, 64)));
+    end
+    wait_until_taken();
+    expect_all_admitted(first, "enqueue of 800 packets");
+    counts = admitted_count;
+    release_min = 1;
+    release_max = 4;
+    deq_percent = 15;
+    deq_hold = 0;
+    write_registers(12'h020, 64, 4);
+    wait_until_taken();
+    wait_queues_empty('{2, 3}, 400000);
+    deq_percent = 100;
+    check_share("slow link", 0, '{2, 3}, '{1024, 3072}, 0, '{2, 3}, counts);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reset pulse between two edges, and a long reset
 
   bit     reset_window = 0;
@@ -1968,6 +2305,9 @@ module fault_cases_tb;
       "single_queue_gap": case_single_queue_gap();
       "zero_quantum": case_zero_quantum();
       "dwrr_after_stall": case_dwrr_after_stall();
+      "dwrr_apart": case_dwrr_apart();
+      "dwrr_subset": case_dwrr_subset();
+      "dwrr_slow_link": case_dwrr_slow_link();
       "reset_pulse": case_reset_pulse();
       "credit_over_store": case_credit_over_store();
       "credit_raised": case_credit_raised();
