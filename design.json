@@ -14,6 +14,8 @@
     "rtl/mmu_post_queue.sv",
     "rtl/mmu_desc_store.sv",
     "rtl/mmu_port_picker.sv",
+    "rtl/mmu_divide_row.sv",
+    "rtl/mmu_deficit.sv",
     "rtl/mmu_queue_head.sv",
     "rtl/mmu_scheduler.sv",
     "rtl/mmu_egress.sv",

@@ -4,38 +4,70 @@ module mmu_port_picker
   import mmu_pkg::*;
 (
   // Eligible queues of the port, by class
-  input  logic [CLASSES-1:0]  candidate,
-  input  logic [CLASSES-1:0]  strict,
-  input  logic [CLASSES-1:0]  deficit_fits,
-  input  logic [CLASSES-1:0]  deficit_fits_next_round,
-  input  logic [CLASS_W-1:0]  last_served,
-  input  logic                credit_waiting,
-  input  logic                borrow,
+  input  logic [CLASSES-1:0]                candidate,
+  input  logic [CLASSES-1:0]                strict,
+  input  logic [CLASSES-1:0]                fit,
+  input  logic [CLASSES-1:0]                settling,
+  input  logic [CLASSES-1:0][CLASSES-1:0]   no_later,
+  input  logic                              quiet,
+  input  logic                              credit_waiting,
+  input  logic [CLASSES-1:0]                reading,
+  input  logic [CLASS_W-1:0]                last_served,
 
-  output logic                request,
-  output logic [CLASSES-1:0]  choice,
-  output logic                choice_strict,
-  output logic                replenish,
-  output logic                borrowed
+  output logic                              request,
+  output logic [CLASSES-1:0]                choice,
+  output logic                              choice_strict,
+  output logic                              round
 );
 
   logic [CLASSES-1:0] strict_candidate;
-  logic [CLASSES-1:0] fits_candidate;
-  logic [CLASSES-1:0] round_candidate;
   logic [CLASSES-1:0] deficit_candidate;
+  logic [CLASSES-1:0] fits_candidate;
+  logic [CLASSES-1:0] known_candidate;
+  logic [CLASSES-1:0] fresh_candidate;
+  logic [CLASSES-1:0] earliest;
+  logic [CLASSES-1:0] round_candidate;
+  logic [CLASSES-1:0] rotating_request;
   logic [CLASSES-1:0] rotating_choice;
   logic [CLASSES-1:0] strict_choice;
-  logic [CLASSES-1:0] rotating_request;
+  logic               round_held;
 
   assign strict_candidate = candidate & strict;
-  assign fits_candidate = candidate & ~strict & deficit_fits;
-  assign round_candidate = candidate & ~strict & deficit_fits_next_round;
   assign deficit_candidate = candidate & ~strict;
+  assign fits_candidate = deficit_candidate & fit;
 
-  // Start a new round when no backlogged deficit queue has credit left,
-  // including those whose head is still being read
+  // A queue whose division ends in this cycle is eligible with its finish
+  // round not yet known; every other waiting queue's order is known
+  assign known_candidate = deficit_candidate & ~settling;
+  assign fresh_candidate = deficit_candidate & settling;
+
+  // The waiting queues with the earliest finish round, among the candidates
+  // and the queues whose next head is being read when those count
+  logic [CLASSES-1:0] ranked;
+  logic [CLASSES-1:0] ranked_first;
+
+  assign ranked = known_candidate | (reading & ~strict & ~fit & ~settling);
+
+  for (genvar a = 0; a < CLASSES; a++) begin : gen_earliest
+    assign ranked_first[a] = ranked[a] && (~ranked | no_later[a]) == '1;
+  end
+
+  assign earliest = ranked_first & known_candidate;
+
+  // With no queue that fits, the port starts rounds up to the earliest finish
+  // round. A queue whose finish round is not known yet is picked when it is
+  // the only one. Beside others it is left out of the choice, but not when
+  // the port has picked nothing since that queue's own pick: the port then
+  // waits a cycle for its finish round.
+  assign round_held = (|known_candidate && |fresh_candidate && quiet) || credit_waiting
+                    || |(ranked_first & ~known_candidate);
+  assign round_candidate = |known_candidate ? earliest : fresh_candidate;
+
   assign choice_strict = |strict_candidate;
-  assign replenish = !choice_strict && !(|fits_candidate) && |deficit_candidate && !credit_waiting;
+  assign round = !choice_strict && !(|fits_candidate);
+  assign rotating_request = |fits_candidate ? fits_candidate
+                          : round_held ? '0
+                          : round_candidate;
   assign request = choice_strict || |rotating_request;
 
   // Highest strict class first
@@ -49,17 +81,7 @@ module mmu_port_picker
     end
   end
 
-  // Round robin after the last served class. A queue without credit is
-  // served only while a queue of the port waits for its next head, or at the
-  // port's first pick after one made so, and the link does not idle in a
-  // refill gap or after a stall. Such a pick is charged from zero, which
-  // keeps the debt within one packet after the gaps.
-  assign borrowed = !choice_strict && !(|fits_candidate) && !(replenish && |round_candidate) && borrow;
-  assign rotating_request = |fits_candidate ? fits_candidate
-                          : replenish && |round_candidate ? round_candidate
-                          : borrow ? deficit_candidate
-                          : '0;
-
+  // Round robin after the last served class
   always_comb begin
     rotating_choice = '0;
     for (int step = CLASSES; step >= 1; step--) begin

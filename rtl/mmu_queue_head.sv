@@ -3,16 +3,13 @@
 module mmu_queue_head
   import mmu_pkg::*;
 #(
-  parameter int QUEUE = 0,
-  parameter int DEFICIT_W = 17
+  parameter int QUEUE = 0
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         scan_en,
 
   // Settings and credit of this queue
-  input  logic                         strict,
-  input  logic [LENGTH_W-1:0]          quantum,
   input  logic                         lossless,
   input  logic                         credit_hold,
   input  logic [CREDIT_W-1:0]          credit,
@@ -29,16 +26,12 @@ module mmu_queue_head
 
   // Decisions of the pick loop, and the pick of the cycle before
   input  logic                         grant,
-  input  logic                         replenish,
   input  logic                         pick_refill,
   input  logic                         other_refill,
   input  logic                         picked,
-  input  logic signed [DEFICIT_W-1:0]  charged_deficit,
 
   // Eligibility, registered
   output logic                         base_eligible,
-  output logic                         deficit_fits,
-  output logic                         deficit_fits_next_round,
 
   // State for refills, the deficit charge and the dequeue word
   output logic                         need_refill,
@@ -46,7 +39,6 @@ module mmu_queue_head
   output logic                         backlogged,
   output logic                         head_reading,
   output logic                         empty_after_pick,
-  output logic signed [DEFICIT_W-1:0]  deficit,
   output logic [INDEX_W-1:0]           head_index,
   output descriptor_t                  cached
 );
@@ -165,47 +157,6 @@ module mmu_queue_head
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Deficit: a queue may send while it is not negative, so one packet can
-  // overdraw it, and every backlogged queue gets a quantum at each new round.
-  // The picked packet is charged a cycle after the pick. A quantum of a round
-  // that starts in that cycle is owed and added in the next one, to keep the
-  // adder out of the charge path.
-
-  logic signed [DEFICIT_W:0] plus_quantum;
-  logic                      quantum_owed;
-  logic                      quantum_due;
-
-  // Only a queue without credit takes the round's quantum, so a queue held
-  // for its credit or bank does not pile up deficit while the others go on
-  assign plus_quantum = (DEFICIT_W + 1)'(deficit) + (DEFICIT_W + 1)'(quantum);
-  assign quantum_due = replenish && backlogged && deficit[DEFICIT_W-1];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || strict) begin
-      deficit <= '0;
-      quantum_owed <= 1'b0;
-    end else if (picked) begin
-      deficit <= charged_deficit;
-      quantum_owed <= quantum_due;
-    end else if (quantum_due || quantum_owed) begin
-      deficit <= DEFICIT_W'(plus_quantum);
-      quantum_owed <= quantum_due && quantum_owed;
-    end
-  end
-
-  // The round flag is needed only where no queue may send now, so it is
-  // cleared at a new round and rebuilt the cycle after
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      deficit_fits_next_round <= 1'b0;
-    end else begin
-      deficit_fits_next_round <= !replenish && !plus_quantum[DEFICIT_W];
-    end
-  end
-
-  assign deficit_fits = !deficit[DEFICIT_W-1];
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pick_refilled && other_refill))
@@ -216,8 +167,6 @@ module mmu_queue_head
         else $error("queue %0d: return without a refill", QUEUE);
       assert (!grant || cache_valid)
         else $error("queue %0d: grant without a cached head", QUEUE);
-      assert (!((quantum_due || quantum_owed) && !strict && !picked && plus_quantum[DEFICIT_W] != plus_quantum[DEFICIT_W-1]))
-        else $error("queue %0d: deficit out of range", QUEUE);
     end
   end
 

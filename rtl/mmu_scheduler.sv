@@ -3,8 +3,7 @@
 module mmu_scheduler
   import mmu_pkg::*;
 #(
-  parameter int EGRESS_SLOTS = 4,
-  parameter int CALM_CYCLES = 8
+  parameter int EGRESS_SLOTS = 4
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -48,12 +47,11 @@ module mmu_scheduler
 );
 
   localparam int SLOT_W = $clog2(EGRESS_SLOTS + 1);
-  localparam int DEFICIT_W = 17;
 
   // Per-queue state
   logic [QUEUES-1:0]                 base_eligible;
-  logic [QUEUES-1:0]                 deficit_fits;
-  logic [QUEUES-1:0]                 deficit_fits_next_round;
+  logic [QUEUES-1:0]                 fit;
+  logic [QUEUES-1:0]                 settling;
   logic [QUEUES-1:0]                 need_refill;
   logic [QUEUES-1:0]                 backlogged;
   logic [QUEUES-1:0]                 head_reading;
@@ -62,9 +60,9 @@ module mmu_scheduler
   descriptor_t [QUEUES-1:0]          cached;
   logic [QUEUES-1:0]                 empty_after_pick;
   logic [QUEUES-1:0][1:0]            enqueue_count;
-  logic [QUEUES-1:0][DEFICIT_W-1:0]  deficit;
-  logic signed [DEFICIT_W-1:0]       charged_deficit;
+  logic [PORTS-1:0][CLASSES-1:0][CLASSES-1:0] no_later;
   logic [QUEUE_W-1:0]                pick_queue;
+  logic                              pick_round;
   logic [QUEUES-1:0]                 grant;
   logic [QUEUES-1:0]                 pick_refill;
   logic [QUEUES-1:0]                 other_refill;
@@ -73,18 +71,20 @@ module mmu_scheduler
   logic [PORTS-1:0]                  port_ok;
   logic                              egress_ok;
   logic [CLASSES-1:0]                strict_barred;
-  logic                              link_free;
-  logic [PORTS-1:0]                  gap_pick;
-  logic [PORTS-1:0]                  link_run;
+  logic [PORTS-1:0][2:0]             recent_grant;
+  logic [PORTS-1:0]                  link_free;
+  logic [QUEUES-1:0]                 charged;
+  logic [QUEUES-1:0]                 keeping;
+  logic [QUEUES-1:0][LENGTH_W-1:0]   deficit;
+  logic [PORTS-1:0]                  port_keeps;
+  logic                              pick_keeps;
   logic [PORT_W-1:0]                 last_port;
   logic [PORTS-1:0][CLASS_W-1:0]     last_served;
 
   // ---------------------------------------------------------------------------
   // Queues
 
-  logic [PORTS-1:0]                  replenish;
   logic [PORTS-1:0]                  alone;
-  logic [PORTS-1:0]                  borrowed;
 
   // A quantum of 0 counts as 1 byte, so that such a queue is still served
   logic [CLASSES-1:0][LENGTH_W-1:0]  round_quantum;
@@ -110,14 +110,11 @@ module mmu_scheduler
                             + 2'(enqueue_valid[1] && enqueue_queue[1] == QUEUE_W'(q));
 
     mmu_queue_head #(
-      .QUEUE    (q),
-      .DEFICIT_W(DEFICIT_W)
+      .QUEUE    (q)
     ) u_queue_head (
       .clk                    (clk),
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
-      .strict                 (class_strict[CLASS]),
-      .quantum                (round_quantum[CLASS]),
       .lossless               (LOSSLESS),
       .credit_hold            (downstream_hold[PORT] || downstream_clear[PORT]),
       .credit                 (credit),
@@ -129,20 +126,15 @@ module mmu_scheduler
                                && refill_return_queue == QUEUE_W'(q)),
       .return_descriptor      (refill_return_descriptor),
       .grant                  (grant[q]),
-      .replenish              (replenish[PORT]),
       .pick_refill            (pick_refill[q]),
       .other_refill           (other_refill[q]),
       .picked                 (pick_valid && pick_queue == QUEUE_W'(q)),
-      .charged_deficit        (charged_deficit),
       .base_eligible          (base_eligible[q]),
-      .deficit_fits           (deficit_fits[q]),
-      .deficit_fits_next_round(deficit_fits_next_round[q]),
       .need_refill            (need_refill[q]),
       .backlogged             (backlogged[q]),
       .head_reading           (head_reading[q]),
       .has_pending            (has_pending[q]),
       .empty_after_pick       (empty_after_pick[q]),
-      .deficit                (deficit[q]),
       .head_index             (head_index[q]),
       .cached                 (cached[q])
     );
@@ -154,6 +146,7 @@ module mmu_scheduler
   logic [PORTS-1:0]                  port_request;
   logic [PORTS-1:0][CLASSES-1:0]     port_choice;
   logic [PORTS-1:0]                  port_choice_strict;
+  logic [PORTS-1:0]                  port_round;
   logic [PORTS-1:0]                  port_grant;
   logic                              grant_any;
 
@@ -184,34 +177,46 @@ module mmu_scheduler
     mmu_port_picker u_port_picker (
       .candidate              (candidate),
       .strict                 (class_strict),
-      .deficit_fits           (deficit_fits[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
-      .deficit_fits_next_round(deficit_fits_next_round[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
+      .fit                    (fit[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
+      .settling               (settling[p*CLASSES +: CLASSES]),
+      .no_later               (no_later[p]),
+      .quiet                  (recent_grant[p] == '0 || !link_free[p]),
+      .credit_waiting         (!link_free[p] && |(reading_deficit & (keeping[p*CLASSES +: CLASSES]
+                                                                        | charged[p*CLASSES +: CLASSES]
+                                                                        | settling[p*CLASSES +: CLASSES]))),
+      .reading                (link_free[p] ? '0 : reading_deficit),
       .last_served            (last_served[p]),
-      .credit_waiting         (|(reading_deficit & deficit_fits[p*CLASSES +: CLASSES])),
-      .borrow                 (((link_free || link_run[p]) && |reading_deficit) || (gap_pick[p] && link_run[p]) || alone[p]),
       .request                (port_request[p]),
       .choice                 (port_choice[p]),
       .choice_strict          (port_choice_strict[p]),
-      .replenish              (replenish[p]),
-      .borrowed               (borrowed[p])
+      .round                  (port_round[p])
     );
 
     assign grant[p*CLASSES +: CLASSES] = port_grant[p] ? port_choice[p] : '0;
+
+    // Whether the chosen queue keeps deficit after its charge, known at the
+    // pick so that the next cycle's round can wait for it
+    logic [LENGTH_W-1:0] chosen_deficit;
+    logic [LENGTH_W-1:0] chosen_length;
+
+    always_comb begin
+      chosen_deficit = '0;
+      chosen_length = '0;
+      for (int c = 0; c < CLASSES; c++) begin
+        chosen_deficit = chosen_deficit | (port_choice[p][c] ? deficit[p*CLASSES + c] : '0);
+        chosen_length = chosen_length | (port_choice[p][c] ? cached[p*CLASSES + c].length : '0);
+      end
+    end
+
+    assign port_keeps[p] = chosen_deficit >= chosen_length;
+    assign link_free[p] = link_calm || running[p];
   end
 
-  // Round robin over ports after the last granted one. A port that would
-  // only borrow waits while another port can pick by its deficit, so a
-  // refill gap is filled by borrowing only where the cycle would go idle.
-  logic [PORTS-1:0] port_firm;
-  logic [PORTS-1:0] port_offer;
-
-  assign port_firm = port_request & ~borrowed;
-  assign port_offer = |port_firm ? port_firm : port_request;
-
+  // Round robin over ports after the last granted one
   always_comb begin
     port_grant = '0;
     for (int step = PORTS; step >= 1; step--) begin
-      if (port_offer[PORT_W'(32'(last_port) + step)]) begin
+      if (port_request[PORT_W'(32'(last_port) + step)]) begin
         port_grant = '0;
         port_grant[PORT_W'(32'(last_port) + step)] = 1'b1;
       end
@@ -241,7 +246,11 @@ module mmu_scheduler
     if (!rst_n) begin
       last_port <= '0;
       last_served <= '0;
+      recent_grant <= '0;
     end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        recent_grant[p] <= {recent_grant[p][1:0], port_grant[p]};
+      end
       if (grant_any) begin
         last_port <= grant_port;
       end
@@ -320,44 +329,47 @@ module mmu_scheduler
     end
   end
 
-  // The link is free when deq_ready has not held the output for some cycles.
-  // Only then may a queue without deficit credit fill an idle pick, because
-  // a held link makes waiting for the queues in credit cost nothing.
-  localparam int CALM_W = $clog2(CALM_CYCLES + 1);
+  // The link is calm when deq_ready has held no dequeue word for CALM_EDGES
+  // edges. A port that picks on a calm link runs at the link's rate, and
+  // keeps running through a stall of deq_ready shorter than RUN_HELD edges.
+  // On a link that is neither, waiting for the heads costs no dequeue, so a
+  // round then waits for every DWRR queue of the port that waits for its
+  // next head and may rank first (plan, section Scheduler loop).
+  localparam int CALM_EDGES = 8;
+  localparam int RUN_HELD = 6;
+  localparam int CALM_W = $clog2(CALM_EDGES + 1);
+  localparam int RUN_W = $clog2(RUN_HELD + 1);
 
   logic [CALM_W-1:0] calm;
+  logic              link_calm;
+  logic [RUN_W-1:0]  held_run;
+  logic [PORTS-1:0]  running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       calm <= '0;
-      link_free <= 1'b0;
+      held_run <= '0;
     end else if (egress_held) begin
       calm <= '0;
-      link_free <= 1'b0;
-    end else if (32'(calm) < CALM_CYCLES) begin
-      calm <= calm + CALM_W'(1);
+      held_run <= 32'(held_run) < RUN_HELD ? held_run + RUN_W'(1) : held_run;
     end else begin
-      link_free <= 1'b1;
+      calm <= 32'(calm) < CALM_EDGES ? calm + CALM_W'(1) : calm;
+      held_run <= '0;
     end
   end
 
-  // A pick made while a DWRR queue of the port waits for its next head ends
-  // every window in which all the port's DWRR queues are eligible, so the
-  // next pick may borrow even with every head cached. Back-to-back borrowing
-  // on a free link is kept up through a stall of deq_ready or PORT_LIMIT;
-  // otherwise each pick would wait a packet's worth of rounds.
-  for (genvar p = 0; p < PORTS; p++) begin : gen_link_run
-    logic reading;
+  assign link_calm = 32'(calm) >= CALM_EDGES;
 
-    assign reading = |(backlogged[p*CLASSES +: CLASSES] & ~class_strict & head_reading[p*CLASSES +: CLASSES]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        gap_pick[p] <= 1'b0;
-        link_run[p] <= 1'b0;
-      end else if (port_grant[p]) begin
-        gap_pick[p] <= reading;
-        link_run[p] <= (reading || gap_pick[p]) && (link_free || link_run[p]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (32'(held_run) >= RUN_HELD) begin
+          running[p] <= 1'b0;
+        end else if (port_grant[p] && link_calm) begin
+          running[p] <= 1'b1;
+        end
       end
     end
   end
@@ -488,7 +500,6 @@ module mmu_scheduler
   // Picked descriptor to egress, the cycle after the pick
 
   logic               pick_clears;
-  logic               pick_borrows;
   logic               clears_next;
   logic [CELLS_W-1:0] pick_cells;
 
@@ -515,28 +526,39 @@ module mmu_scheduler
   always_ff @(posedge clk) begin
     pick_queue <= {grant_port, grant_class};
     pick_clears <= clears_next;
-    pick_borrows <= |(port_grant & borrowed);
+    pick_round <= |(port_grant & port_round);
+    pick_keeps <= |(port_grant & port_keeps);
   end
 
   assign pick_cells = cells_of(cached[pick_queue].length);
 
-  // Charge the picked packet to its queue's deficit, held at the lower end
-  logic signed [DEFICIT_W-1:0] pick_deficit;
-  logic signed [DEFICIT_W:0]   spent_deficit;
-
-  // Elements of a packed array are unsigned, so take the deficit signed first
-  assign pick_deficit = deficit[pick_queue];
-  assign spent_deficit = (pick_borrows ? '0 : (DEFICIT_W + 1)'(pick_deficit)) - (DEFICIT_W + 1)'(cached[pick_queue].length);
-
+  // The picked queue is charged in the cycle after the pick, so in that cycle
+  // whether it keeps deficit comes from the compare made at the pick
   always_comb begin
-    if (pick_clears) begin
-      charged_deficit = '0;
-    end else if (spent_deficit[DEFICIT_W] != spent_deficit[DEFICIT_W-1]) begin
-      charged_deficit = {1'b1, {(DEFICIT_W - 1){1'b0}}};
-    end else begin
-      charged_deficit = DEFICIT_W'(spent_deficit);
-    end
+    charged = '0;
+    charged[pick_queue] = pick_valid;
   end
+
+  assign keeping = (fit & ~charged) | (charged & {QUEUES{pick_keeps}});
+
+  // Charge the picked packet to its queue's deficit, and start the rounds
+  // of a round pick
+  mmu_deficit u_deficit (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .class_strict(class_strict),
+    .quantum     (round_quantum),
+    .pick_valid  (pick_valid),
+    .pick_queue  (pick_queue),
+    .pick_round  (pick_round),
+    .pick_clears (pick_clears),
+    .pick_length (cached[pick_queue].length),
+    .fit         (fit),
+    .settling    (settling),
+    .deficit     (deficit),
+    .no_later    (no_later)
+  );
 
   always_comb begin
     pick_word.mark = 1'b0;

@@ -1,6 +1,6 @@
 --- a/rtl/balingen_mmu.sv
 +++ b/rtl/balingen_mmu.sv
-@@ -81,6 +81,14 @@
+@@ -83,6 +83,14 @@
    east_status_t                east_status;
    logic                        clear_stale_releases;
    logic                        clear_credit_errors;
@@ -15,7 +15,7 @@
  
    // ---------------------------------------------------------------------------
    // West units
-@@ -105,7 +113,7 @@
+@@ -107,7 +115,7 @@
    logic [TAG_W-1:0]              e1_tag;
    logic [REQUEST_ID_W-1:0]       e1_request_id;
    logic [CONFIG_ADDR_W-1:0]      e1_address;
@@ -24,7 +24,7 @@
  
    logic [CLASSES-1:0][2:0]       class_exponent;
    logic [VC_COUNT-1:0][11:0]     vc_reserve;
-@@ -234,6 +242,14 @@
+@@ -238,6 +246,14 @@
      .clear_credit_errors(clear_credit_errors),
      .ecn_read_data     (ecn_read_data),
      .ecn_marked        (ecn_marked),
@@ -39,7 +39,7 @@
      .rsp_valid         (rsp_valid),
      .rsp_data          (rsp_data)
    );
-@@ -247,7 +263,7 @@
+@@ -251,7 +267,7 @@
      .e1_config_write(e1_config_write),
      .e1_class       (e1_class),
      .e1_address     (e1_address),
@@ -48,7 +48,7 @@
      .decision_depth (decision_depth),
      .mark           (ecn_mark),
      .enq_post_valid (enq_post_valid),
-@@ -297,6 +313,7 @@
+@@ -301,6 +317,7 @@
    logic                               refill_return_nack;
    logic [QUEUE_W-1:0]                 refill_return_queue;
    descriptor_t                        refill_return_descriptor;
@@ -56,7 +56,7 @@
    logic [BANKS-1:0]                   bank_blocked;
  
    // Scheduler and egress
-@@ -337,8 +354,18 @@
+@@ -341,8 +358,18 @@
      .refill_return_queue      (refill_return_queue),
      .refill_return_descriptor (refill_return_descriptor),
      .bank_blocked             (bank_blocked),
@@ -76,7 +76,7 @@
    );
  
    mmu_scheduler u_scheduler (
-@@ -357,6 +384,7 @@
+@@ -361,6 +388,7 @@
      .refill_return_nack       (refill_return_nack),
      .refill_return_queue      (refill_return_queue),
      .refill_return_descriptor (refill_return_descriptor),
@@ -222,7 +222,7 @@
      if (rst_n) begin
 --- a/rtl/mmu_config.sv
 +++ b/rtl/mmu_config.sv
-@@ -42,6 +42,16 @@
+@@ -43,6 +43,16 @@
    input  logic [15:0]                       ecn_read_data,
    input  logic [15:0]                       ecn_marked,
  
@@ -239,7 +239,7 @@
    // Response port
    output logic                              rsp_valid,
    output logic [23:0]                       rsp_data
-@@ -93,6 +103,10 @@
+@@ -94,6 +104,10 @@
    assign clear_stale_releases = e1_config_write && e1_address == 12'h005;
    assign clear_malformed = e1_config_write && e1_address == 12'h006;
    assign clear_credit_errors = e1_config_write && e1_address == 12'h007;
@@ -250,7 +250,7 @@
  
    // ---------------------------------------------------------------------------
    // Registers, each behind its own clock gate
-@@ -314,6 +328,18 @@
+@@ -331,6 +345,18 @@
      if (e1_address == 12'h007) begin
        preselect = 23'(east_status.credit_errors);
      end
@@ -693,7 +693,7 @@
  );
  
    localparam int PAIR_W = $clog2(VC_COUNT);
-@@ -190,7 +190,7 @@
+@@ -192,7 +192,7 @@
      e1_tag <= e0_head[12:0];
      e1_request_id <= e0_id;
      e1_address <= address;
@@ -766,7 +766,7 @@
  endpackage
 --- a/rtl/mmu_queue_head.sv
 +++ b/rtl/mmu_queue_head.sv
-@@ -26,6 +26,7 @@
+@@ -23,6 +23,7 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  descriptor_t                  return_descriptor,
    /* verilator lint_on UNUSEDSIGNAL */
@@ -774,15 +774,15 @@
  
    // Decisions of the pick loop, and the pick of the cycle before
    input  logic                         grant,
-@@ -37,6 +38,7 @@
+@@ -32,6 +33,7 @@
  
    // Eligibility, registered
    output logic                         base_eligible,
 +  output logic                         check_hold,
-   output logic                         deficit_fits,
-   output logic                         deficit_fits_next_round,
  
-@@ -56,13 +58,17 @@
+   // State for refills, the deficit charge and the dequeue word
+   output logic                         need_refill,
+@@ -49,13 +51,17 @@
    logic [INDEX_W-1:0]    pending;
  
    // ---------------------------------------------------------------------------
@@ -802,7 +802,7 @@
      .test_enable(scan_en),
      .gated_clk  (cache_clk)
    );
-@@ -90,8 +96,8 @@
+@@ -83,8 +89,8 @@
    logic                  credit_fits;
    logic                  bank_free;
  
@@ -813,7 +813,7 @@
    assign valid_next = return_hit || (cache_valid && !grant);
  
    // Credit in cells covers the head when 256 times the credit reaches its length
-@@ -144,10 +150,12 @@
+@@ -138,10 +144,12 @@
        cache_valid <= 1'b0;
        base_eligible <= 1'b0;
        pick_refilled <= 1'b0;
@@ -828,7 +828,7 @@
  
 --- a/rtl/mmu_scheduler.sv
 +++ b/rtl/mmu_scheduler.sv
-@@ -25,6 +25,7 @@
+@@ -24,6 +24,7 @@
    input  logic                               refill_return_nack,
    input  logic [QUEUE_W-1:0]                 refill_return_queue,
    input  descriptor_t                        refill_return_descriptor,
@@ -836,31 +836,29 @@
    input  logic [BANKS-1:0]                   bank_blocked,
  
    // Egress
-@@ -52,6 +53,7 @@
+@@ -50,6 +51,7 @@
  
    // Per-queue state
    logic [QUEUES-1:0]                 base_eligible;
 +  logic [QUEUES-1:0]                 check_hold;
-   logic [QUEUES-1:0]                 deficit_fits;
-   logic [QUEUES-1:0]                 deficit_fits_next_round;
+   logic [QUEUES-1:0]                 fit;
+   logic [QUEUES-1:0]                 settling;
    logic [QUEUES-1:0]                 need_refill;
-@@ -117,6 +119,7 @@
+@@ -125,11 +127,13 @@
        .return_nack            (refill_return_valid && refill_return_nack
                                 && refill_return_queue == QUEUE_W'(q)),
        .return_descriptor      (refill_return_descriptor),
 +      .refill_error           (refill_error_found),
        .grant                  (grant[q]),
-       .replenish              (replenish[PORT]),
        .pick_refill            (pick_refill[q]),
-@@ -124,6 +127,7 @@
+       .other_refill           (other_refill[q]),
        .picked                 (pick_valid && pick_queue == QUEUE_W'(q)),
-       .charged_deficit        (charged_deficit),
        .base_eligible          (base_eligible[q]),
 +      .check_hold             (check_hold[q]),
-       .deficit_fits           (deficit_fits[q]),
-       .deficit_fits_next_round(deficit_fits_next_round[q]),
        .need_refill            (need_refill[q]),
-@@ -148,7 +152,9 @@
+       .backlogged             (backlogged[q]),
+       .head_reading           (head_reading[q]),
+@@ -153,7 +157,9 @@
    for (genvar p = 0; p < PORTS; p++) begin : gen_port
      logic [CLASSES-1:0] candidate;
  

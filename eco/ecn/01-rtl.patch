@@ -598,8 +598,8 @@ diff --git a/rtl/mmu_scheduler.sv b/rtl/mmu_scheduler.sv
 index 83401fc..6474dae 100644
 --- a/rtl/mmu_scheduler.sv
 +++ b/rtl/mmu_scheduler.sv
-@@ -493,7 +493,7 @@ module mmu_scheduler
-   end
+@@ -561,7 +561,7 @@
+   );
  
    always_comb begin
 -    pick_word.mark = 1'b0;

@@ -1,6 +1,6 @@
 --- a/rtl/mmu_queue_head.sv
 +++ b/rtl/mmu_queue_head.sv
-@@ -86,6 +86,7 @@
+@@ -79,6 +79,7 @@
    logic [LENGTH_W-1:0]   length_next;
    logic [2:0]            next_bank;
    logic                  valid_next;
@@ -8,7 +8,7 @@
    logic                  credit_fits;
    logic                  bank_free;
  
-@@ -100,13 +101,7 @@
+@@ -93,13 +94,7 @@
    assign credit_fits = !credit_hold && {credit_cells, 8'd0} >= 15'(length_next);
    assign bank_free = !bank_blocked[next_bank];
  
@@ -23,7 +23,7 @@
  
    // ---------------------------------------------------------------------------
    // Packet count, refill state and head index
-@@ -129,37 +124,99 @@
+@@ -123,37 +118,99 @@
    // still read it, and no first refill may start in that cycle
    assign need_refill = !cache_valid && !refill_busy && (has_pending || retry) && !picked;
  
@@ -144,7 +144,7 @@
      end
    end
  
-@@ -212,6 +269,10 @@
+@@ -165,6 +222,10 @@
          else $error("queue %0d: refill while one is in flight", QUEUE);
        assert (!(return_hit && !refill_busy))
          else $error("queue %0d: return without a refill", QUEUE);
@@ -154,10 +154,10 @@
 +        else $error("queue %0d: retry with a read in flight", QUEUE);
        assert (!grant || cache_valid)
          else $error("queue %0d: grant without a cached head", QUEUE);
-       assert (!((quantum_due || quantum_owed) && !strict && !picked && plus_quantum[DEFICIT_W] != plus_quantum[DEFICIT_W-1]))
+     end
 --- a/rtl/mmu_scheduler.sv
 +++ b/rtl/mmu_scheduler.sv
-@@ -268,13 +268,33 @@
+@@ -300,13 +300,33 @@
                           && 32'(free_class) < LOSSLESS_VCS
                           && lossless_outstanding != '0;
  

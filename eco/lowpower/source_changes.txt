@@ -27,17 +27,17 @@ mmu_free_list.sv | 129 | 7 | free-list count, fresh index and list head and coun
 mmu_free_list.sv | 138 | 9 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else begin
 mmu_free_list.sv | 149 | 4 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else if (link_valid) begin
 mmu_free_list.sv | 153 | 19 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | list_head <= pop_next;
-mmu_queue_head.sv | 90 | 1 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | logic                  eligible_next;
-mmu_queue_head.sv | 105 | 8 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | assign eligible_next = valid_next && bank_free && (credit_fits || !lossless);
-mmu_queue_head.sv | 129 | 17 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | // Gate the head flags on a cached head, a return or a pick's refill
-mmu_queue_head.sv | 147 | 27 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | base_eligible <= 1'b0;
-mmu_queue_head.sv | 176 | 22 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
-mmu_queue_head.sv | 199 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
-mmu_queue_head.sv | 221 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
-mmu_queue_head.sv | 274 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
-mmu_scheduler.sv | 294 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
-mmu_scheduler.sv | 318 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
-mmu_scheduler.sv | 321 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
+mmu_queue_head.sv | 82 | 1 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | logic                  eligible_next;
+mmu_queue_head.sv | 97 | 8 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | assign eligible_next = valid_next && bank_free && (credit_fits || !lossless);
+mmu_queue_head.sv | 121 | 17 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | // Gate the head flags on a cached head, a return or a pick's refill
+mmu_queue_head.sv | 139 | 27 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | base_eligible <= 1'b0;
+mmu_queue_head.sv | 168 | 22 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
+mmu_queue_head.sv | 191 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
+mmu_queue_head.sv | 213 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
+mmu_queue_head.sv | 225 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
+mmu_scheduler.sv | 303 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
+mmu_scheduler.sv | 327 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
+mmu_scheduler.sv | 330 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
 mmu_statistics.sv | 41 | 2 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each flag is written on its own gated clock
 mmu_statistics.sv | 44 | 1 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
 mmu_statistics.sv | 170 | 1 | staged increment behind a gate opened on an update, a pending flag or a non-zero increment (stage_increment: 52 registers, 0.058 mW) | stage_increment <= '0;
