@@ -170,6 +170,9 @@ def main():
     middle, _, _ = spares.take("and4", decode_at)
     write_bit2, _, _ = spares.take("nor2", decode_at)
     window, _, _ = spares.take("and4", decode_at)
+    # The window fans out to one select a counter over spare cells of several islands, so a
+    # spare buffer beside it drives that net
+    window_buffer, _, _ = spares.take("buf", places[window])
     bit1, _, _ = spares.take("inv", decode_at)
     bit0, _, _ = spares.take("inv", decode_at)
     lines += [
@@ -180,6 +183,7 @@ def main():
         f"eco_spare {write_bit2} Y eco_write_address_2 {{A {{{inverted[2]}}} B {{{WRITE}/QN}}}}",
         f"eco_spare {window} Y eco_write_counters {{A eco_address_11_8_zero B eco_address_7_4_zero "
         f"C eco_write_address_2 D {{{inverted[3]}}}}}",
+        f"eco_spare {window_buffer} Y eco_write_counters_driven {{A eco_write_counters}}",
         f"eco_spare {bit1} Y eco_address_1 {{A {{{inverted[1]}}}}}",
         f"eco_spare {bit0} Y eco_address_0 {{A {{{inverted[0]}}}}}",
         "",
@@ -228,7 +232,7 @@ def main():
         select, _, _ = spares.take("nand3", decode_at)
         a1, a0 = (address_value >> 1) & 1, address_value & 1
         clear = f"eco_clear_n_{address_value:03x}"
-        lines.append(f"eco_spare {select} Y {clear} {{A eco_write_counters B {low_bit[(1, a1)]} "
+        lines.append(f"eco_spare {select} Y {clear} {{A eco_write_counters_driven B {low_bit[(1, a1)]} "
                      f"C {low_bit[(0, a0)]}}}")
         source = clear
         if distance(places[select], counter_at) > LONG_WIRE_UM:
