@@ -146,17 +146,18 @@ Each port picks among its eligible queues, one port is granted per cycle, and th
 =================================================================  ======
 Step on the longest path                                           Levels
 =================================================================  ======
-deficit against head length and C against head cells, per queue    6
+deficit flags and C against head cells, per queue                  2
+earliest finish round among the waiting queues, from the registers 3
 strict priority, then DWRR from the round-robin pointer, per port  4
 round robin over the ports with an eligible queue                  3
 select of the precomputed deficit, credit and pointer updates      2
 fan-out of the grant                                               3
-total                                                              18
+total                                                              17
 =================================================================  ======
 
-A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. When no eligible queue of the port has deficit left, and no queue waiting for its next head has any, the port starts a round: every backlogged queue whose deficit is negative takes its quantum (a quantum of 0 counts as 1 byte), and a queue that then fits can be picked in the same cycle. Rounds go on, one a cycle, until a queue fits, so the quanta alone set the shares whatever the packet lengths. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further quantum and does not hold the other queues' rounds back. Rounds hold the port only at a pick that continues a window of picks made with every head cached, since every other pick may borrow (below). A port whose picks were all made so, under a PORT_LIMIT of 1 for example, therefore waits for the rounds when the limit is raised, up to a cycle for each quantum in a packet (64 cycles at quanta of 256 bytes and 16,383-byte packets).
+A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. Each port counts its rounds (17 bits, modulo 2^17). A charge that overdraws its queue by a debt of D bytes sets the queue's finish round to the port's round count plus ceil(D / Q), Q the queue's quantum (a quantum of 0 counts as 1 byte), and keeps the rest of the last quantum, ceil(D / Q) x Q - D, as the deficit that the queue will hold once that round is reached. A queue whose finish round the port's count has reached fits again. ceil(D / Q) comes from a division of two bits a row, seven rows over four cycles from the charge, so the finish round is known at the cycle in which the queue's next head is back from its refill; until then the queue is settling. When no eligible queue of the port fits, the port's pick is a round pick: its count goes in one step to the earliest finish round among the eligible waiting queues, and that queue is picked. Every waiting queue gets the same rounds up to its own finish round, so the quanta alone set the shares whatever the packet lengths, each deficit stays between minus one packet and one quantum, and the share bound holds for any set of a port's DWRR queues over every window of picks at each of which every queue of the set is eligible. No queue is picked without deficit. A round pick happens only in a cycle in which the port is granted, so a round never passes a queue of a window between two of the window's picks. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further round and does not hold the other queues' rounds back.
 
-The refill after a pick leaves the queue ineligible for about four cycles. To keep one dequeue a cycle with four queues of one port backlogged, a queue without deficit may be picked (borrowed) while a DWRR queue of its port waits for its next head, or at the port's next pick after a pick made so, as long as no other port can pick by its deficit in that cycle. Neither pick can extend a window in which all the backlogged DWRR queues of the port are eligible, because the first lies outside every such window and the second starts one. Borrowing also needs a free link, one that deq_ready has not held for 8 cycles, since waiting for the heads costs nothing while the link is held, or a run of such picks that began on a free link and has not been broken by a pick made with every head cached. The run carries borrowing through a stall of deq_ready or PORT_LIMIT, so the port picks again in the first cycle that it may and does not wait a packet's worth of rounds. A borrowed pick is charged from a deficit of zero, so each deficit stays between minus one packet and one quantum, as in plain DWRR, and the share bound holds over every window of picks at each of which all the backlogged DWRR queues of the port are eligible. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+The order of each port's finish rounds is kept in registers, one a pair of the port's queues, rewritten for the queue whose division ends, so the pick loop finds the earliest waiting queue from registers in a few gates. A queue whose division ends in the cycle in which it becomes eligible again is picked alone when it is the port's only eligible queue; beside others it is left out of the round, unless the port has picked nothing since that queue's own pick, in which case the port waits a cycle for its finish round. While deq_ready holds the link, waiting costs no dequeue, and a round then also waits for every DWRR queue of the port that is reading its next head and may rank first: one that keeps deficit after its charge (a compare at the pick tells which), one being charged or settling, and one whose known finish round ranks first. The link counts as held until deq_ready has held no dequeue word for 8 edges, and a port that has picked on such a calm link keeps running through a later stall of deq_ready shorter than 6 edges. Without the wait a round could pass a reading queue's finish round, and the queue would lose those rounds, which the locked bench's share run at 15% deq_ready shows; with it that run keeps its shares within 2,048 + 3,072 bytes. After deq_ready has held the link and is then held at 1, the port can wait for reading queues until the link is calm, so one dequeue a cycle is reached within 16 edges (12 of the first 16 edges carry a dequeue in case dwrr_apart) rather than from the first. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
 
 A register written by either loop is gated only by an enable known at the start of the cycle (a valid stage with its queue index), never by the loop's own decision. ICGx1's enable setup is 66 ps against 37 ps at a flop's D, and the gate is clocked about 35 ps ahead of the registers behind it, so a gated loop register would cost about 60 ps (R10).
 
