@@ -689,10 +689,10 @@ Known weaknesses
 
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
-* The compact derivative has 6.5 ps of hold margin at FF at sign-off, the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
-* The low-power revision has 7.6 ps of hold margin at FF at sign-off. Before its ECO padded the ends under 8 ps, its worst hold end was scan_in[6] to a scan input inside the block, with the minimum input delay at 0 ps.
-* The ECC derivative fills its outline to 58.3% by the plan's definition, not the planned 56%, so a metal fix has less room around it than in the other parts. Its least reset assertion slack is core_rst_n to deq_valid, +16.1 ps at SS, and its error counters were not run up to 0xFFFF by any test.
-* The low-power revision's power on the workload, 47.16 mW, is 0.34 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
-* Hold at FF has under 10 ps of margin at sign-off in the base and ECN revisions (README), and the worst port had 6.0 ps in the hand-off run of the base revision.
-* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths is the 1 GHz grade's mac_rst_n to crd_out_valid, +18.3 ps at SS, and at 900 MHz the compact derivative's core_rst_n to deq_valid, +32.8 ps (section Reset assertion).
-* Two mutants of the RTL survive the testbench in each revision. One changes nothing at the ports, and the other changes only when a refill read is retried.
+* The compact derivative has 7.0 ps of hold margin at FF at sign-off (layouts of commit 029c416), the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
+* The low-power revision has 7.2 ps of hold margin at FF at sign-off. Before its ECO padded the ends under 8 ps, its worst hold end was scan_in[6] to a scan input inside the block, with the minimum input delay at 0 ps.
+* Every layout fills its outline more than the plan allows since the one-step DWRR rounds (base and metal fix 54.5%, ECN 56.4%, 1 GHz 54.8%, compact 59.0%, low-power 59.1%, ECC 60.4%, by the plan's definition), so a metal fix has less room around it than the plan assumed. The ECC derivative's least reset assertion slack is +22.5 ps at SS, and its error counters were not run up to 0xFFFF by any test.
+* The low-power revision's power on the workload, 47.19 mW, is 0.31 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
+* Hold at FF has under 10 ps of margin at sign-off in every configuration (7.0 to 8.8 ps, README), and the worst port had 6.0 ps in the hand-off run of the base revision.
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths on the layouts of commit 029c416 is the ECN revision's core_rst_n at SS, +12.9 ps (the metal fix +13.7 ps, the base +15.1 ps); the section Reset assertion gives the figures of earlier layouts.
+* One or two mutants of the RTL's draw of 30 survive the testbench in each revision, and one of the control draw of 20 in the low-power revision and the ECC derivative; none can be seen at the ports in the runs of the bench (README, Status).

@@ -127,3 +127,11 @@ clean-2a4cf9a-1ghz,49281,final,191.4x127.4,11.7,0.0,8.1,0,0,9571,51.5,"the same 
 clean-2a4cf9a-compact,50538,final,188.4x125.3,11.5,0.0,8.1,0,0,10027,56.41,"the same run; DEF equal to stall-4-compact; SIGNOFF PASS, setup +38.9 ps, hold +7.8 ps, 49.37 mW"
 clean-2a4cf9a-lowpower,50749,final,188.4x125.3,24.4,0.0,8.2,0,0,10041,56.49,"the same run; DEF equal to stall-4-lowpower; SIGNOFF PASS, setup +43.1 ps, hold +7.4 ps, 47.06 mW"
 clean-2a4cf9a-ecc,53779,final,191.4x127.4,11.3,0.0,8.9,0,0,10487,57.67,"the same run; DEF equal to stall-1-ecc; SIGNOFF PASS with 8 planted faults caught, setup +44.7 ps, hold +8.6 ps, 60.04 mW; utilization listed as missed"
+clean-029c416-base,51367,final,191.4x127.4,,0.0,,0,0,10124,54.5,"make signoff RECORD=1 in a fresh clone of commit 029c416 (DWRR rounds in one step); SIGNOFF PASS, setup +29.6 ps, hold +7.8 ps, 48.05 mW; utilization over 52%"
+clean-029c416-metal_fix,51281,final,191.4x127.4,,,,0,0,10124,54.5,"the same run; SIGNOFF FAIL, setup -64.3 ps at SS through the metal fix's write decode"
+mf-8ac727b-metal_fix,51281,final,191.4x127.4,,0.0,,0,0,10124,54.5,"fresh clone of commit 8ac727b, spare buffer on the decode's window net, base DEF equal to the clean run's; SIGNOFF PASS, setup +29.6 ps, hold +7.8 ps, 48.06 mW"
+clean-029c416-ecn,52720,final,191.4x127.4,,0.0,,0,0,10467,56.4,"the same run as the base's; SIGNOFF PASS, setup +33.3 ps, hold +8.2 ps, 49.96 mW"
+clean-029c416-1ghz,51835,final,191.4x127.4,,0.0,,0,0,10175,54.8,"the same run; SIGNOFF PASS, setup +43.2 ps at 1,000 ps, hold +8.2 ps, 53.99 mW"
+clean-029c416-compact,52776,final,188.4x125.3,,0.0,,0,0,,59.0,"the same run; SIGNOFF PASS, setup +37.4 ps, hold +7.0 ps, 48.85 mW; utilization over 56.5%"
+clean-029c416-lowpower,52845,final,188.4x125.3,,0.0,,0,0,,59.1,"the same run; SIGNOFF PASS, setup +51.9 ps, hold +7.2 ps, 47.19 mW; utilization over 56.5%"
+clean-029c416-ecc,55940,final,191.4x127.4,,0.0,,0,0,,60.4,"the same run; SIGNOFF PASS, setup +58.3 ps, hold +8.8 ps, 60.11 mW; utilization missed"

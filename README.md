@@ -7,43 +7,34 @@ Balingen-MMU is the shared-buffer admission and queue manager of one 400G port g
 - the ECN revision (50,400 cells), the final RTL drop, which adds ECN marking and takes the counter clear in its RTL;
 - the 1 GHz speed grade (49,300 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3;
 - the compact derivative (50,500 cells), the ECN revision's function at 900 MHz laid out afresh at 56% utilization in a die 3.2% smaller (192.672 x 129.6 um), with the same pins in the same order at new positions, which reports itself as design revision 4;
-- the low-power revision (50,700 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.16 mW on the workload and reports itself as design revision 5;
+- the low-power revision (50,700 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.19 mW on the workload and reports itself as design revision 5;
 - the ECC derivative (54,100 cells), the low-power revision's function with a SECDED code on every word of the descriptor store, each bank built from two fakeram7_256x34 macros, in release 1.0's outline and pins at 900 MHz, which corrects single-bit and detects double-bit errors, counts and reports them in three registers, and reports itself as design revision 6.
 
 The base, ECN, 1 GHz, compact, low-power and ECC layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
-Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), drawn from the layouts of commit 2a4cf9a, whose final DEFs the clean-checkout run of that commit built again identically (`runs/stall_repair_layouts.txt`).
+Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), drawn from the layouts of the clean-checkout run of commit 029c416 (the metal fix's from commit 8ac727b).
 
 ## Targets and results
 
-The figures below come from `make signoff RECORD=1` in a fresh clone of commit 2a4cf9a with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (09:04 to 10:53 UTC on 2026-12-23; run record "DWRR after a stall"), and from the project's own checks in the same run. All seven configurations ended in SIGNOFF PASS, with the corrected locked testbench. The commits after 2a4cf9a change documents and records only. The metal-fix revision's layout is the base revision's with 17 spare cells joined and the nets they touch routed again, so most of its figures equal the base's.
+The figures below come from `make signoff RECORD=1` in a fresh clone of commit 029c416 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (18:09 to 20:20 UTC on 2026-12-23), and, for the metal-fix revision, from its layout, sign-off and checks in a fresh clone of commit 8ac727b on a base layout whose final DEF equals that run's (19:44 to 20:02 UTC); run record "DWRR rounds in one step". All seven configurations end in SIGNOFF PASS on the present RTL. Every configuration's project floorplan check fails on utilization (pending, below). Rows that sign-off judges without a figure copied here (crossings, scan chains, outline and pins, metal-only change, routing layers, IR drop, port budgets) passed in every configuration; sign-off's own figures are in `runs/signoff.csv`.
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +33.3 ps (func), +1,598 ps (shift) | +33.3 ps (func), +1,598 ps (shift) | +30.5 ps (func), +1,678 ps (shift) | core_clk 1,000 ps: +28.0 ps (func), +1,667 ps (shift) | +38.9 ps (func), +1,600 ps (shift) | +43.1 ps (func), +1,572 ps (shift) | +44.7 ps (func), +1,618 ps (shift) | sign-off, slack |
-| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +8.0 ps (func and shift) | +8.0 ps (func and shift) | +6.6 ps (func and shift) | +7.2 ps (func and shift) | +7.8 ps (func and shift) | +7.4 ps (func and shift) | +8.6 ps (func and shift) | sign-off, slack |
-| mac_clk 805.66 MHz, asynchronous; crossings bounded at one core period | met; 394 crossings through listed synchronizers and FIFOs | met; 394 | met; 394 | met at a 1,000 ps bound; 394 | met; 394 | met; 394 | met; 394 | sign-off, slack and crossings |
-| scan shift 100 MHz, mode shift with scan_en timed | met at every corner | met | met | met | met | met | met | sign-off, slack |
-| port budgets: enqueue/response 445 ps, dequeue/release 500 ps, credits 680 ps | met; port skew 16.0 ps | met; port skew 16.0 ps | met; port skew 17.4 ps | met; port skew 12.8 ps | met; port skew 15.3 ps | met; port skew 15.9 ps | met; port skew 9.4 ps | sign-off, sdc and clocks |
-| full scan in 12 chains | 13,494 scan flops on 12 chains (11 on core_clk, one on mac_clk); 34 spare flops off the chains | the same | 13,991 scan flops on 12 chains; 34 spare flops off them | 13,494 on 12 chains; 34 spare flops off them | 13,991 on 12 chains; 34 spare flops off them | 14,000 on 12 chains; 34 spare flops off them | 14,547 on 12 chains, those on core_clk in clock tree order; 34 spare flops off them | `make scan-shift` |
-| one outline and pin placement for all revisions | core 191.376 x 127.44 um, die 195.696 x 131.76 um (25,785 um2, goal at most 25,785) | the same; [frozen] base layers, pins, pin order and outline unchanged from the base's final DEF | the same; [frozen] pins, pin order and outline unchanged | the same; [frozen] pins, pin order and outline unchanged from the base's final DEF | its own: core 188.352 x 125.28 um, die 192.672 x 129.6 um (24,970 um2, goal at most 25,027); [frozen] pin order unchanged from the ECN revision's final DEF; pins equal its own table, and release 1.0's by name, direction, edge, layer and order | the derivative's: die 24,970 um2 (goal at most 25,027); [frozen] pins, pin order and outline unchanged from the derivative's final DEF | release 1.0's: die 25,785 um2 (goal at most 25,785); [frozen] pins, pin order and outline unchanged from the base's final DEF; pins equal release 1.0's table | sign-off, goals and frozen; `make handoff-pins` against release 1.0's pin table |
-| a change in metal alone |  | 0 cells added, moved or resized; 17 spare cells joined by the list of commit a2d04d8 |  |  |  |  |  | sign-off, frozen |
-| utilization 52% (base) and 56% (final drop), by the plan's definition | 51.8%, spares included; sign-off counts 63.3% | 51.8% | 53.8%; 64.8% | 51.5%; 63.1% | 56.4% in its own outline, drawn for 56% (held within half a point); 67.2% | 56.5% (56.49%) in the derivative's outline (held to at most 56.5%); 67.2% | 57.7%, drawn for 56% within half a point: **missed** (listed); sign-off counts 68.4% | `make check-final`, sign-off |
-| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 48,932 cells synthesized, 48,817 counted (limit 72,000) | 48,897 (the patched RTL's synthesis) | 50,501 | 49,281 (synthesis at the shorter period) | 50,538 (limit 77,760) | 50,749 (limit 77,760) | 53,779 (limit 79,500) | sign-off, size |
-| signals on M1 to M7, M8 and M9 for power | signals on M2 to M7 | the same | the same | the same | the same | the same | the same | sign-off, routing |
-| static IR drop at most 2% per rail, macros at 4 and 1.5 mW (at 900 MHz) | 1.19% (8.4 mV); power 48.19 mW, of it macros 35.09 mW | 1.19% (8.4 mV); power 48.20 mW | 1.22% (8.5 mV); power 49.64 mW, of it macros 35.17 mW | 1.29% (9.0 mV); power 53.06 mW, of it macros 38.99 mW | 1.24% (8.7 mV); power 49.37 mW, of it macros 35.17 mW | 1.25% (8.7 mV); power 47.06 mW, of it macros 35.15 mW | 1.18% (8.3 mV); power 60.04 mW, of it macros 47.08 mW | sign-off, ir and power |
-| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.19 mW | 48.20 mW | 49.64 mW | 53.06 mW | 49.37 mW | 47.06 mW: clock 3.66, sequential 4.65, combinational 3.60, macros 35.15 mW | 60.04 mW: clock 3.93, sequential 4.86, combinational 4.17, macros 47.08 mW | sign-off, power |
-| SLVT at most 35% of cells | 5.7% | 5.7% | 2.9% | 7.6% | 5.0% | 5.2% | 4.3% | `tests/check_slvt_share.py` |
-| enqueue request to response at most 5 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | 3 cycles | testbench workload, sign-off goals |
-| one admission and one dequeue per cycle | 1,000 enqueues and 1,000 dequeues per 1,000 cycles | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | 1,000 and 1,000 | testbench workload, sign-off goals |
-| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 31.6 ps over registers and SRAM clock pins; sign-off's skew 25.0 ps | 31.6 ps; sign-off's 25.0 ps | 37.2 ps; sign-off's 28.5 ps | 24.7 ps; sign-off's 20.0 ps | 26.2 ps; sign-off's 23.2 ps | 29.8 ps; sign-off's 28.5 ps | 19.7 ps; sign-off's 16.8 ps | `make check-clock-tree`, sign-off |
-| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | lines 99.3%, branches 99.2%; mutants 27 of 30, 19 of 20 in control | the same | the same | the same | the same | lines 99.4%, branches 99.2%; mutants 28 of 30, 18 of 20 | lines 99.4%, branches 98.9%; mutants 28 of 30, 18 of 20 | sign-off, coverage and mutants |
-| spare cells within reach of every register (plan) | 17 islands, 357 cells; farthest register 33.2 um (Manhattan) | 17 of them used | 17 islands; 33.5 um | 17 islands; 33.2 um | 17 islands; 32.2 um | 17 islands; 32.9 um | 17 islands; 33.5 um | `flow/spare_reach.py` |
-| ECN mark outside both one-cycle loops; the loops at 1 GHz | | | no ECN register reaches a loop register | the loops met at 1,000 ps (`make REVISION=1ghz loop-paths`) | no ECN register reaches a loop register | no ECN register reaches a loop register | no ECN register reaches a loop register; refill hold flags and pop checks met | `make REVISION=ecn loop-paths`, `REVISION=compact`, `REVISION=lowpower`, `REVISION=ecc`, in the run (their slacks are in the run's logs, not kept) |
+| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +29.6 ps | +29.6 ps | +33.3 ps | +43.2 ps at 1,000 ps | +37.4 ps | +51.9 ps | +58.3 ps | sign-off, slack |
+| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +7.8 ps | +7.8 ps | +8.2 ps | +8.2 ps | +7.0 ps | +7.2 ps | +8.8 ps | sign-off, slack |
+| utilization 52% (base) and 56% (final drop), by the plan's definition | 54.5%: **missed** (pending) | 54.5%: **missed** | 56.4% in the shared outline: **missed** | 54.8%: **missed** | 59.0% in its own outline (held to 56% within half a point): **missed** | 59.1% (held to at most 56.5%): **missed** | 60.4% (56% within half a point): **missed** | `make check-final` |
+| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 51,367 synthesized | 51,281 | 52,720 | 51,835 | 52,776 | 52,845 | 55,940 | sign-off, size |
+| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.05 mW | 48.06 mW | 49.96 mW | 53.99 mW | 48.85 mW | 47.19 mW | 60.11 mW | sign-off, power |
+| SLVT at most 35% of cells | 4.3% | 4.3% | 6.5% | 8.1% | 5.5% | 4.7% | 7.1% | `tests/check_slvt_share.py`, run apart since `make check-final` stops at utilization |
+| enqueue request to response at most 5 cycles; one admission and one dequeue per cycle | 3 cycles; 1,000 and 1,000 per 1,000 cycles | the same | the same | the same | the same | the same | the same | testbench workload, sign-off goals |
+| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 29.4 ps | 29.6 ps | 29.0 ps | 33.2 ps | 27.3 ps | 25.5 ps | 24.9 ps | `make check-clock-tree` |
+| testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | mutants 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, coverage and mutants |
+| reset assertion to the cleared outputs (project check) | +15.1 ps | +13.7 ps | +12.9 ps | +28.2 ps | +41.3 ps | +58.0 ps | +22.5 ps | `make reset-paths` |
+| spare cells within reach of every register (plan) | farthest 33.4 um | 33.4 um | 33.3 um | 33.4 um | 32.8 um | 33.0 um | 33.3 um | `flow/spare_reach.py` |
 
-The low-power revision's power on the workload against the compact derivative's, by cell class (`make power-breakdown`: `runs/power_breakdown_lowpower.rst` from the clean-checkout run of commit 2a4cf9a, and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf, an earlier layout of the derivative at 49.07 mW against the present one's 49.37 mW, which that run did not take apart; the macros' own 35.00 mW left out):
+The low-power revision's power on the workload against the compact derivative's, by cell class, as measured before the one-step rounds (`make power-breakdown`: `runs/power_breakdown_lowpower.rst`, now rewritten by the clean-checkout run of commit 029c416, held the table's figures from that of commit 2a4cf9a, and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf, an earlier layout of the derivative at 49.07 mW against the present one's 49.37 mW, which that run did not take apart; the macros' own 35.00 mW left out):
 
 | Cell class | Compact: cells | mW | Low-power: cells | mW |
 | --- | --- | --- | --- | --- |
@@ -59,9 +50,11 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
-Every configuration is signed off on the present RTL: in the clean-checkout run of commit 2a4cf9a all seven ended in SIGNOFF PASS with lock judged, bench, gatesim, coverage and mutants included. No release has been made from it yet, and release 1.6 (commit 19003d3) stays the last; a release run of these layouts, which `runs/stall_repair_layouts.txt` records, is the next step. After release 1.6 a test of the ports found four faults that every configuration shared (DWRR falling back to round robin, a core reset pulse between two clock edges, credited lossless packets outnumbering the free descriptors, and an out-of-credit lossless packet admitted past its allowance), and the mend of the first left four backlogged DWRR queues of one port without a dequeue for a packet's worth of rounds after any stall of deq_ready or PORT_LIMIT. All five are mended in the RTL of all seven configurations, each with a directed case in `tests/fault_cases` that fails on the RTL before its mend and passes now in every configuration (`make fault-cases`; run records "Four faults mended in every configuration" and "DWRR after a stall"). A port now also borrows at its pick after one made while a DWRR queue waits for its next head, and through the link's calm period after a stall (plan, section Scheduler loop). The locked testbench was corrected to the mended admission and credit rules and copied in; every configuration passes it. The share cases judge the interface's pairwise DWRR bound. The SRAM macros' setup and hold checks are derated by 10%, every layout pads hold with the kit's delay cells, every ECO repairs the reset arcs through the synchronizers' clears with 10 ps to spare, and the compact derivative and the low-power revision bound their tree leaves to 40 um and place their SRAM clock leaves before the tree. The ECC derivative's utilization, 57.7% against 56% within half a point, stays pending as before. The outline and every pin are the same in the base, metal-fix and ECN revisions, the 1 GHz grade and the ECC derivative and equal release 1.0's, which the [frozen] tables and the hand-off's pin comparison against the committed release 1.0 pin table check. The compact derivative has its own outline and pin positions, with every pin on release 1.0's edge and layer and in its order, which its [frozen] pin_order table and the hand-off's order comparison check.
+Every configuration is signed off on the present RTL (SIGNOFF PASS in all seven, lock judged, bench, gatesim, coverage and mutants included), and every configuration misses the plan's utilization: the one-step DWRR rounds add about 410 um2 at synthesis, and the layouts fill 54.5% (base, metal fix), 56.4% (ECN), 54.8% (1 GHz), 59.0% (compact), 59.1% (low-power) and 60.4% (ECC) against 52%, 56% and 56.5%. These stand in signoff/pending; no attempt to win the area back has been made yet. No release has been made since release 1.6 (commit 19003d3), which stays the last.
 
-In the same run 90 of the 92 steps passed (`runs/stall_repair_steps.txt`). The two failures are expected: the ECC derivative's floorplan check on utilization (pending), and `make released-layouts`, which compares every layout with release 1.4's and 1.5's sums and must fail, since every layout has changed. The fault cases passed all twelve in each configuration, and the ECC derivative's eight planted faults were caught by runs that pass without them.
+Issue 40 found two more faults in the DWRR scheduler that every configuration shared: after picks that came apart (a slow egress, a tight PORT_LIMIT) four backlogged queues of one port waited a packet's worth of rounds, up to 16,383 cycles, and within a set of a port's queues the borrowed picks went to one queue while another starved (72.9 rounds apart against a bound of 70.0). Rounds now go on in one step to the earliest finish round, from a division at each charge and the finish rounds' order kept in registers, and no queue is picked without deficit (plan, section Scheduler loop; commit be81c0c). The fault cases `dwrr_apart` and `dwrr_subset` fail on the RTL before the mend and pass now in all seven configurations, with `dwrr_slow_link` beside them (`make fault-cases`, fifteen cases; run record "DWRR rounds in one step"). The metal-fix revision's connection list was written again from the new base layout, with a spare buffer on the write decode's window net (commits 029c416 and 8ac727b); the previous list stays in `eco/metal_fix/stall_repair/` and runs at commit 933aa05.
+
+In the clean-checkout run of commit 029c416 82 of the 92 steps passed (`runs/dwrr_rounds_steps.txt`). The failures: the seven configurations' floorplan checks on utilization (pending), `released-layouts` (every layout changed, as expected), the metal-fix revision's sign-off at -64.3 ps of setup (mended by commit 8ac727b and signed off again, `runs/dwrr_rounds_metal_fix_steps.txt`), and `check-final-fails`, whose bad input (the ECN layout against 56% within half a point) no longer fails at 56.4%, so that check's failing case is open.
 
 Release 1.6 closes the ECC derivative's error paths by test (design review V1 to V5 and R1; run records "ECC derivative", section Error-path cases, and "Release 1.6"). Its bench gains cases for two uncorrected errors at one edge and an uncorrected pop beside a corrected one in a lower bank, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its write queue's mark from the ports, refused refills in the hold cycle and at a bank's mark, and, as `make ecc-saturation` apart from the bench's twelve runs, both counters through 0xFFFE to 0xFFFF and back to 0. A fault for each is planted in the derivative's sign-off, and all eight are caught; sign-off's mutants check now also catches queue 15's blocked-bank test (29 of 30). No case found a fault in the RTL, and no layout changed: `make signoff RELEASE=1` in a fresh clone of commit 19003d3 signed off all seven configurations in SIGNOFF PASS under the release bars, lock judged in the same run, in 113 minutes, with 90 of 91 steps passing, the one failure the derivative's utilization.
 
@@ -75,11 +68,10 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 
 Open, and weaknesses found:
 
-- Rounds still go on one a cycle within a window of picks made with every head cached. A port whose picks were all made so (under a PORT_LIMIT of 1, for example) waits for the rounds when the limit is raised: in the stall case's probe the first dequeue came 70 edges after PORT_LIMIT went from 1 to 64 at quanta of 256 with 16,383-byte packets (up to 16,383 cycles at a quantum of 1), so the rule of one dequeue per cycle with four queues backlogged is missed there for that wait. Adding as many quanta as the first queue to fit needs in one step takes a rounds-to-fit count in each queue, a divider at each charge and a minimum over each port's queues, judged at 2 to 3% of the cell area, more than the compact and low-power outlines can take within their half point; it was not built.
-- The share bound holds over windows at each pick of which all the port's backlogged DWRR queues are eligible. A window over a smaller set, while a queue outside it waits for its head, can hold borrowed picks charged from zero, so the interface's bound for any set is not kept there; no case tests such a window.
-- Mutants on the present RTL: in the base revision (and the metal fix, ECN, 1 GHz and compact configurations, whose draws equal it) three of 30 survive, the E1 clock gate forced open during reset, bit 11 of current_headroom's reset value stuck at 0, and the new borrow term's `|reading_deficit` stuck at 0 (borrowing after a gap pick covers the same picks in every run of the bench), and one of 20 in control logic, the quantum-due term stuck at 1 for queue 3. In the low-power revision and the ECC derivative two of 30 and two of 20 survive. All pass the bars (85% and 70%); none has a new test yet.
-- The fault cases (`tests/fault_cases`) judge each share over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
-- A queue with a quantum of 0 counts it as 1 byte and is served, but rarely: with PORT_LIMIT at 1 it waited up to 77,841 cycles in the zero-quantum case. With small quanta and every queue of a set eligible at each pick, rounds take a cycle each and the port picks nothing meanwhile; four queues of one port keep one dequeue a cycle (600 in 600 cycles with quanta of 64 and 2,000-byte packets), but several ports each in that state at once were not tested.
+- After deq_ready has held the output, a round waits for a DWRR queue of the port that is reading its next head and may rank first, until the link has been calm for 8 edges, so that queue does not lose its rounds (plan, section Scheduler loop). One dequeue a cycle with four queues backlogged is therefore reached within 16 edges of deq_ready being held at 1 after a slow stretch, not from the first: in `dwrr_apart` 12, 16 and 10 of the first 16 edges carried a dequeue. A port that picked on a calm link keeps running through a stall shorter than 6 edges, so a short stall costs no dequeue (`dwrr_after_stall`). Without the wait the locked bench's share run at 15% deq_ready failed (run record "DWRR rounds in one step").
+- Mutants on the present RTL (clean-checkout run of commit 029c416): in the base revision, the metal fix and the grade two of 30 survive, the E1 clock gate forced open during reset and bit 11 of current_headroom's reset value stuck at 0, and none of 20 in control logic; in the ECN revision and the compact derivative one of 30; in the low-power revision and the ECC derivative one of 30 and one of 20 (a lossless VC use gate's reset term inverted). None in the new deficit logic survived its draw. All pass the bars (85% and 70%); none has a new test.
+- The fault cases (`tests/fault_cases`) judge most shares over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. `dwrr_subset` judges every window of picks at which both queues of its pair were eligible, but sees eligibility only from the ports: a queue counts as not eligible within three edges of its own last dequeue, which holds while the dequeues follow the picks by a fixed number of edges, as they do at deq_ready 1. It sends 600 steps of the issue's input, not 1,000, since one queue cannot be admitted 1,000 packets while the others hold shared descriptors. `dwrr_apart` allows 16 edges after a slow stretch before one dequeue an edge is due (above). The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
+- A queue with a quantum of 0 counts it as 1 byte and is served, but rarely: with PORT_LIMIT at 1 it waited up to 69,649 cycles in the zero-quantum case, as its 1 byte a round against the other queues' quanta gives. Rounds now go on in one step, so small quanta cost no idle cycle (600 dequeues in 600 cycles with quanta of 64 and 2,000-byte packets); several ports each needing rounds at once were not tested.
 - Upstream totals wait while the shared packets hold more than 2,016 - R descriptors, and are not sent at all while R exceeds 2,016, on any port, since the descriptors kept back are counted for the whole block. The interface states both.
 - Every layout pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +6.6 ps (ECN), +7.2 ps (1 GHz), +7.4 ps (low-power) and +7.8 ps (compact) at sign-off, less than the flow's 8 ps margin, since the flow's timing reads these ends a few ps better than sign-off.
 - The compact derivative fills its outline to 56.41% and the low-power revision to 56.49%, against 56.5%, so a few um2 more would miss; their trees' form rests on the leaf settings, which a small change of the netlist tipped once already.
@@ -89,7 +81,7 @@ Open, and weaknesses found:
 - `make reset-paths` printed a negative slack and passed until release 1.6's work: it now fails on a path over its bound, with a failing case. Every layout's ECO repairs the reset arcs, since the flow's own timing does not pass a synchronizer's clear; the tightest is the ECC derivative's core_rst_n to deq_valid, +11.3 ps. The check lists enq_ready and rsp_valid twice, for the gate on the pin and for the synchronizer's clear, and both lines show the worse path.
 - The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle. The 11 or 12 edges a run of the derivative's bench's closing reads of its two error counters, after the low-power revision's trace ends, are not compared; the bench's model checks both at 0.
 
-- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.36 mW (47.06 mW). Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficit stays ungated under the loop rule. The layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
+- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.36 mW (47.06 mW). Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficits stood ungated under the loop rule then; since the one-step rounds every revision gates them, each on an enable taken from registers (a charge or the end of a division). The layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
 - One mutant of the control draw survives in logic that the low-power revision adds (a lossless VC use gate's reset term inverted); the synchronized reset lasts at least two edges and the gate's registered enable takes the reset after one, so no test at the ports can see it.
 - The tree's cell count does not rank its power: the low-power revision's third trial had 1,586 tree cells and 3.54 mW of clock power against the final layout's 1,092 and 3.64 mW, and why the builder takes either form is not shown.
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate. The grade's macro power (4.44 and 1.67 mW) is the specification's 900 MHz figure scaled to 1 GHz at the same energy per access.
@@ -105,6 +97,7 @@ Open, and weaknesses found:
 - The duplicates tool lists, for the ECC derivative's additions so far, its model of the 256x34 half-bank against the locked model of the 256x64 bank (the same behaviour at another width; the locked file cannot be shared), the collection of the SRAM clock pins in the script that places their leaves before the tree against the tree's set-up script, the walk up a flop's clock path in the scan planner against the one in the tree's repair script, and the port lists of the model and the bank wrapper (same shape); none was factored.
 - The duplicates tool lists, for this release's additions, the port declarations of the port trace module and of the idle power bench against the block's and the other benches' port lists (same shape, not factored, since each module must declare its ports); the cell-model reading that the idle power and scan shift tests shared was factored. It also lists the loading of one corner's Liberty, parasitics and constraints, shared by the reset-path timing and the hand-off's model writer, the loading of the routed database, shared by the timing ECO and the metal-fix ECO stages, the generated connection list's repeated lines, and the shape of the failure count at the end of the released-layout comparison, the source comparison and the scan shift test; earlier pairs (argument parsers in the hand-off scripts, port-connection and queue-entry patterns) were not factored.
 - The duplicates tool lists, for this job's additions, a waiting loop of the stall case's probe against the single-queue case's (shape) and the metal fix's three connection lists (the present one and those of the two earlier layouts, all generated) against each other; none was factored.
+- The duplicates tool lists, for the one-step rounds' additions, the new fault cases' tasks against the older cases' (the slow-egress and subset runs share their set-up shape with `dwrr_cached` and the stall runs), the port declarations of the deficit unit against the admission unit's (shape), and the metal fix's four generated connection lists against each other; none was factored.
 - The duplicates tool lists, for the mends' additions, runs within the fault cases' bench (its two clock generators, which differ in period and phase, and twelve more shape pairs, not factored) and its port declarations against the locked top's (a bench must declare the block's ports), and the metal fix's two connection lists, both generated, against each other and within themselves.
 
 ## Release history
