@@ -143,7 +143,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
 | `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds, and the ECC derivative's with release 1.5's (`runs/release_1_5_layouts.txt`); `released-layouts-fails` shows it failing |
-| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule), of the scheduling rules beside them and of four DWRR queues after a stall, on a revision's sources: twelve runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run records "Four faults mended in every configuration" and "DWRR after a stall") |
+| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule), of the scheduling rules beside them, of four DWRR queues after a stall and after picks that came apart, of shares within a set of queues and at 15% deq_ready, on a revision's sources: fifteen runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run records "Four faults mended in every configuration", "DWRR after a stall" and "DWRR rounds in one step") |
 | `make ecc-saturation` | the ECC derivative's counter saturation cases (design review V5): one run of its bench in the simulator with `+test=ecc +ecc=saturate`, from the built sources as they stand; sign-off's faults check runs it on a copy with the counters' guard broken and sees it fail |
 | `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's and the ECC derivative's power apart with their idle power, compares the released configurations' layouts with release 1.4's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
