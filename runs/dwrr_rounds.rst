@@ -56,7 +56,7 @@ Synthesis of the base revision grew from 13,441.3 to 13,854.0 (48,942 to 51,229 
 Layouts and sign-off
 --------------------
 
-``make signoff RECORD=1`` ran in a fresh clone of commit 029c416 with an empty build folder and HOME, inside the workspace so that sign-off judged lock (18:09 to 20:20 UTC on 2026-12-23). 82 of its 92 steps passed (``runs/dwrr_rounds_steps.txt``). Six configurations ended in SIGNOFF PASS. The metal-fix revision failed setup by 64.3 ps at SS: its connection list, written from the new base layout, ran the write decode over x1 spare gates of three islands with 282 ps of slew on the window net. Commit 8ac727b adds a spare buffer on that net; the metal-fix revision's layout, sign-off and checks ran again in a fresh clone of that commit, on a base layout whose final DEF equals the clean run's (19:44 to 20:02 UTC; ``runs/dwrr_rounds_metal_fix_steps.txt``), and it ended in SIGNOFF PASS with +29.6 ps of setup.
+``make signoff RECORD=1`` ran in a fresh clone of commit 029c416 with an empty build folder and HOME, inside the workspace so that sign-off judged lock (18:09 to 20:20 UTC on 2026-12-23). 82 of its 92 steps passed (``runs/dwrr_rounds_steps.txt``). Six configurations ended in SIGNOFF PASS. The metal-fix revision failed setup by 64.3 ps at SS: its connection list, written from the new base layout, ran the write decode over x1 spare gates of three islands with 282 ps of slew on the window net. Commit 8ac727b adds a spare buffer on that net; the metal-fix revision's layout, sign-off and checks ran again in a fresh clone of that commit, on a base layout whose final DEF equals the clean run's (19:44 to 20:02 UTC; ``runs/dwrr_rounds_metal_fix_steps.txt``), and it ended in SIGNOFF PASS with +29.6 ps of setup. That sign-off ran beside the clean run's ECC sign-off, not alone as the project's practice asks; the machine had 34 GB free throughout.
 
 =============  ========  ========  =========  ============  =========  ================  ============
 Configuration  Sign-off  Setup SS  Hold FF    Power (TT)    Util.      Least reset path  Mutants
