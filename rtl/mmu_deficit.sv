@@ -370,12 +370,17 @@ module mmu_deficit
           assign no_later[p][a][b] = 1'b1;
         end else if (a < b) begin : gen_pair
           logic first;
+          logic load_a;
+          logic load_b;
+
+          // The division that ends for one queue of the pair sets its order;
+          // a and b differ, so at most one of the two loads
+          assign load_a = stage_valid[3] && done_port == PORT_W'(p) && done_class == CLASS_W'(a);
+          assign load_b = stage_valid[3] && done_port == PORT_W'(p) && done_class == CLASS_W'(b);
 
           always_ff @(posedge clk) begin
-            if (stage_valid[3] && done_port == PORT_W'(p) && done_class == CLASS_W'(a)) begin
-              first <= done_no_later[b];
-            end else if (stage_valid[3] && done_port == PORT_W'(p) && done_class == CLASS_W'(b)) begin
-              first <= done_no_earlier[a];
+            if (load_a || load_b) begin
+              first <= load_a ? done_no_later[b] : done_no_earlier[a];
             end
           end
 

@@ -150,6 +150,17 @@ module mmu_scheduler
   logic [PORTS-1:0]                  port_grant;
   logic                              grant_any;
 
+  // The link's state, set further down (the link's calm and a port's run)
+  localparam int CALM_EDGES = 8;
+  localparam int RUN_HELD = 6;
+  localparam int CALM_W = $clog2(CALM_EDGES + 1);
+  localparam int RUN_W = $clog2(RUN_HELD + 1);
+
+  logic [CALM_W-1:0] calm;
+  logic              link_calm;
+  logic [RUN_W-1:0]  held_run;
+  logic [PORTS-1:0]  running;
+
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     logic [CLASSES-1:0] candidate;
 
@@ -335,16 +346,6 @@ module mmu_scheduler
   // On a link that is neither, waiting for the heads costs no dequeue, so a
   // round then waits for every DWRR queue of the port that waits for its
   // next head and may rank first (plan, section Scheduler loop).
-  localparam int CALM_EDGES = 8;
-  localparam int RUN_HELD = 6;
-  localparam int CALM_W = $clog2(CALM_EDGES + 1);
-  localparam int RUN_W = $clog2(RUN_HELD + 1);
-
-  logic [CALM_W-1:0] calm;
-  logic              link_calm;
-  logic [RUN_W-1:0]  held_run;
-  logic [PORTS-1:0]  running;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       calm <= '0;
