@@ -108,18 +108,19 @@ export HOLD_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # held within half a point of 56%, do the same (flow runs stall-3-*).
 GRT_HOLD_MARGIN := $(if $(filter 1ghz compact lowpower,$(REVISION)),4)
 
+# Every revision's chains follow its clock tree: gate by gate when they are stitched, and leaf by
+# leaf again once the tree stands, because hold repair buffers about one scan hop in four from one
+# clock gate's tree to another's and none within a leaf. The ECC derivative took this first; on the
+# base revision with the one-step rounds it took the hold cells from 238 to 100 um2 (run record
+# "Utilization after the one-step rounds").
+export SCAN_ORDER := clock
+
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \
   flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/taps.tcl flow/spares.tcl flow/power_grid.tcl \
   flow/floorplan_check.tcl flow/scan_replace.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.sha256 flow/scan_stitch.tcl flow/placed_check.tcl \
   flow/placed_timing.tcl $(SHIFT_SDC) $(if $(SCAN_ORDER),flow/scan_plan.tcl)
 
-# The ECC derivative's chains follow its clock tree: gate by gate when they are stitched, and leaf
-# by leaf again once the tree stands, because hold repair buffers about one scan hop in four from
-# one clock gate's tree to another's and none within a leaf
-ifeq ($(REVISION),ecc)
-export SCAN_ORDER := clock
-endif
 
 # The ECC derivative's SRAM clock leaves are placed before the tree, which balances them with the
 # registers. Copies hung on the built tree loaded its inner nets with up to 80 um of wire each, and the

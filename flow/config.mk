@@ -31,8 +31,13 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. Timing-driven placement buffers and sizes twice on the unfinished placement, and by
+# default keeps what it did: on the base revision that was 1,668 buffers, +292 um2 (+3.2%), of which
+# the repair after the tree, timed on the built tree, needed far less (run record "Utilization
+# after the one-step rounds"). The placement is still driven by timing, but the netlist is left
+# as it was and every repair is made from the tree on.
 export PLACE_DENSITY = 0.62
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CURDIR)/flow/placed_check.tcl
 export POST_DETAIL_PLACE_TCL = $(CURDIR)/flow/placed_timing.tcl
