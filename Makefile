@@ -111,8 +111,8 @@ GRT_HOLD_MARGIN := $(if $(filter 1ghz compact lowpower,$(REVISION)),4)
 # Every revision's chains follow its clock tree: gate by gate when they are stitched, and leaf by
 # leaf again once the tree stands, because hold repair buffers about one scan hop in four from one
 # clock gate's tree to another's and none within a leaf. The ECC derivative took this first; on the
-# base revision with the one-step rounds it took the hold cells from 238 to 100 um2 (run record
-# "Utilization after the one-step rounds").
+# base revision with the one-step rounds it took the hold cells from 230 to 100 um2 (flow runs
+# util-1-base and util-2-base, run record "Utilization after the one-step rounds").
 export SCAN_ORDER := clock
 
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/balingen_mmu.v $(FUNC_SDC) flow/config.mk flow/floorplan.py flow/floorplan_setup.tcl \

@@ -32,10 +32,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement. Timing-driven placement buffers and sizes twice on the unfinished placement, and by
-# default keeps what it did: on the base revision that was 1,668 buffers, +292 um2 (+3.2%), of which
-# the repair after the tree, timed on the built tree, needed far less (run record "Utilization
-# after the one-step rounds"). The placement is still driven by timing, but the netlist is left
-# as it was and every repair is made from the tree on.
+# default keeps what it did: on the base revision 1,668 buffers, +292 um2 (+3.2%). Left to the
+# repairs after the tree, the base revision's cells came to 9,581 um2 placed and 10,116 um2 routed,
+# from 9,718 and 10,224 (flow runs util-0-base and util-1-base, run record "Utilization after the
+# one-step rounds"). The placement is still driven by timing, but the netlist is left as it was.
 export PLACE_DENSITY = 0.62
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CURDIR)/flow/scan_stitch.tcl
