@@ -35,9 +35,9 @@ mmu_queue_head.sv | 168 | 22 | per-queue cache and refill flags behind one gate 
 mmu_queue_head.sv | 191 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
 mmu_queue_head.sv | 213 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
 mmu_queue_head.sv | 225 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
-mmu_scheduler.sv | 303 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
-mmu_scheduler.sv | 327 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
-mmu_scheduler.sv | 330 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
+mmu_scheduler.sv | 314 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
+mmu_scheduler.sv | 338 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
+mmu_scheduler.sv | 341 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
 mmu_statistics.sv | 41 | 2 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each flag is written on its own gated clock
 mmu_statistics.sv | 44 | 1 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
 mmu_statistics.sv | 170 | 1 | staged increment behind a gate opened on an update, a pending flag or a non-zero increment (stage_increment: 52 registers, 0.058 mW) | stage_increment <= '0;
