@@ -34,6 +34,15 @@ endif
 ifeq ($(REVISION),1ghz)
 export CORE_PERIOD_PS := 1000
 endif
+
+# The grade's SRAM clock leaves are placed before the tree, as the compact derivative's are. With the
+# chains in tree order, the copies of leaf buffers hung on the built tree clocked the drop counter
+# memory 7.7 ps ahead of the earliest register, for 40.9 ps of skew at SS against the grade's 36 ps
+# (the clean-checkout run of commit 5571ed8); with the leaves before the tree, 21.1 ps (flow run
+# util-5-1ghz, run record "Utilization after the one-step rounds").
+ifeq ($(REVISION),1ghz)
+export SRAM_CLOCK_LEAVES := tree
+endif
 ifeq ($(REVISION),base)
 REVISION_DIR := $(BUILD)
 DESIGN_JSON := design.json
