@@ -585,7 +585,7 @@ Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through config
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, from the final layouts of commit 2a4cf9a (flow runs stall-4, with the ECC derivative's of stall-1), which the clean-checkout run of that commit built again:
+enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, with the same path's arrival at FF, from the final layouts of the clean-checkout run of commit 5571ed8, the 1 GHz grade's from its layout at commit 1394c53:
 
 .. list-table::
    :header-rows: 1
@@ -598,89 +598,89 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n and through the 
      - Bound
      - Slack at SS
    * - base revision
-     - core_rst_n to rsp_valid
-     - 625.3 ps
-     - 328.1 ps
-     - 666.0 ps
-     - +40.7 ps
+     - core_rst_n to deq_valid
+     - 599.5 ps
+     - 319.0 ps
+     - 611.0 ps
+     - +11.5 ps
    * - base revision
      - mac_rst_n to crd_out_valid
-     - 288.4 ps
-     - 141.8 ps
+     - 337.3 ps
+     - 166.5 ps
      - 431.0 ps
-     - +142.6 ps
+     - +93.7 ps
    * - metal-fix revision
-     - core_rst_n to rsp_valid
-     - 628.2 ps
-     - 329.4 ps
-     - 666.0 ps
-     - +37.8 ps
+     - core_rst_n to deq_valid
+     - 599.9 ps
+     - 319.2 ps
+     - 611.0 ps
+     - +11.1 ps
    * - metal-fix revision
      - mac_rst_n to crd_out_valid
-     - 288.4 ps
-     - 141.8 ps
+     - 337.3 ps
+     - 166.5 ps
      - 431.0 ps
-     - +142.6 ps
+     - +93.7 ps
    * - ECN revision
      - core_rst_n to deq_valid
-     - 598.5 ps
-     - 308.0 ps
+     - 599.8 ps
+     - 319.0 ps
      - 611.0 ps
-     - +12.5 ps
+     - +11.2 ps
    * - ECN revision
      - mac_rst_n to crd_out_valid
-     - 296.1 ps
-     - 148.1 ps
+     - 290.2 ps
+     - 143.1 ps
      - 431.0 ps
-     - +134.9 ps
+     - +140.8 ps
    * - 1 GHz grade
-     - core_rst_n to enq_ready
-     - 537.3 ps
-     - 293.2 ps
+     - core_rst_n to rsp_valid
+     - 550.1 ps
+     - 294.9 ps
      - 555.0 ps
-     - +17.7 ps
+     - +4.9 ps
    * - 1 GHz grade
      - mac_rst_n to crd_out_valid
-     - 256.9 ps
-     - 135.4 ps
+     - 310.0 ps
+     - 157.0 ps
      - 320.0 ps
-     - +63.1 ps
+     - +10.0 ps
    * - compact derivative
-     - core_rst_n to rsp_valid
-     - 640.8 ps
-     - 339.8 ps
+     - core_rst_n to enq_ready
+     - 651.7 ps
+     - 363.4 ps
      - 666.0 ps
-     - +25.2 ps
+     - +14.3 ps
    * - compact derivative
      - mac_rst_n to crd_out_valid
-     - 298.8 ps
-     - 148.3 ps
+     - 293.1 ps
+     - 142.8 ps
      - 431.0 ps
-     - +132.2 ps
+     - +137.9 ps
    * - low-power revision
-     - core_rst_n to rsp_valid
-     - 605.7 ps
-     - 307.8 ps
+     - core_rst_n to enq_ready
+     - 587.6 ps
+     - 308.9 ps
      - 666.0 ps
-     - +60.3 ps
+     - +78.4 ps
    * - low-power revision
      - mac_rst_n to crd_out_valid
-     - 282.5 ps
-     - 140.2 ps
+     - 331.3 ps
+     - 162.8 ps
      - 431.0 ps
-     - +148.5 ps
+     - +99.7 ps
    * - ECC derivative
-     - core_rst_n to deq_valid
-     - 599.7 ps
-     - 329.5 ps
-     - 611.0 ps
-     - +11.3 ps
+     - core_rst_n to rsp_valid
+     - 612.7 ps
+     - 339.9 ps
+     - 666.0 ps
+     - +53.3 ps
    * - ECC derivative
      - mac_rst_n to crd_out_valid
-     - 281.0 ps
-     - 138.8 ps
+     - 313.0 ps
+     - 152.6 ps
      - 431.0 ps
-     - +150.0 ps
+     - +118.0 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 
@@ -689,10 +689,10 @@ Known weaknesses
 
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
-* The compact derivative has 7.0 ps of hold margin at FF at sign-off (layouts of commit 029c416), the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[1] to the MAC credit input register). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
-* The low-power revision has 7.2 ps of hold margin at FF at sign-off. Before its ECO padded the ends under 8 ps, its worst hold end was scan_in[6] to a scan input inside the block, with the minimum input delay at 0 ps.
-* Every layout fills its outline more than the plan allows since the one-step DWRR rounds (base and metal fix 54.5%, ECN 56.4%, 1 GHz 54.8%, compact 59.0%, low-power 59.1%, ECC 60.4%, by the plan's definition), so a metal fix has less room around it than the plan assumed. The ECC derivative's least reset assertion slack is +22.5 ps at SS, and its error counters were not run up to 0xFFFF by any test.
-* The low-power revision's power on the workload, 47.19 mW, is 0.31 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
-* Hold at FF has under 10 ps of margin at sign-off in every configuration (7.0 to 8.8 ps, README), and the worst port had 6.0 ps in the hand-off run of the base revision.
-* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths on the layouts of commit 029c416 is the ECN revision's core_rst_n at SS, +12.9 ps (the metal fix +13.7 ps, the base +15.1 ps); the section Reset assertion gives the figures of earlier layouts.
+* The low-power revision has 7.8 ps of hold margin at FF at sign-off (layouts of the clean-checkout run of commit 5571ed8), the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[2] to the MAC credit input register), as the ECC derivative's does (9.5 ps). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
+* The compact derivative has 8.8 ps of hold margin at FF at sign-off; its worst hold end is a scan hop inside the block, from the post queue's count to a free list register's scan input.
+* Every layout but the ECN revision's fills its outline more than the plan allows since the one-step DWRR rounds (base and metal fix 53.5%, 1 GHz 53.8%, compact 58.1%, low-power 57.9%, ECC 60.9%, by the plan's definition; ECN 55.3%, within its 56%), so a metal fix has less room around it than the plan assumed. The ECC derivative's least reset assertion slack is +53.3 ps at SS, and its error counters run up to 0xFFFF only in the project's saturation cases (``make ecc-saturation``), not in the bench that sign-off runs.
+* The low-power revision's power on the workload, 47.10 mW, is 0.40 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
+* Hold at FF has 10.2 ps of margin or less at sign-off in every configuration (7.8 to 10.2 ps, README), and the worst port had 6.0 ps in the hand-off run of the base revision on release 1.6's layouts.
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths on the present layouts is the 1 GHz grade's core_rst_n to rsp_valid at SS, +4.9 ps (the metal fix +11.1 ps, the ECN revision +11.2 ps, the base +11.5 ps); the section Reset assertion gives each configuration's.
 * One or two mutants of the RTL's draw of 30 survive the testbench in each revision, and one of the control draw of 20 in the low-power revision and the ECC derivative; none can be seen at the ports in the runs of the bench (README, Status).

@@ -531,7 +531,7 @@ mac_clk has its own small tree from its south pin over about 400 registers withi
 Test
 ----
 
-Full scan uses 12 chains. Eleven are on core_clk and balanced within a few flops (about 910 flops each at 10,000 registers), and one holds the mac_clk registers (about 400). No chain mixes clocks, so no lockup latch is needed. Chains are stitched by location after a first global placement, so each chain takes flops from one part of the die and its scan_in and scan_out sit at the nearer end of the south edge. No chain ends on a synchronizer's first stage. The reset synchronizers' flops have an asynchronous clear, for which the kit has no scan flop, and stay out of the chains. The kit's scan flop (SDFHx1) has only an inverted output, so every stage inverts, and the scan shift simulation through every chain expects it.
+Full scan uses 12 chains. Eleven are on core_clk and balanced within a few flops (about 910 flops each at 10,000 registers), and one holds the mac_clk registers (about 400). No chain mixes clocks, so no lockup latch is needed. Chains are stitched after a first global placement, cut into equal lengths clock gate by clock gate (flops on no gate by stripes west to east), and joined again leaf by leaf once the clock tree stands, before hold repair, since hold repair buffers a scan hop between two gates' trees far more often than one within a leaf (section ECC derivative, Scan chains, where this order was first taken). Their scan_in and scan_out sit on the south edge. No chain ends on a synchronizer's first stage. The reset synchronizers' flops have an asynchronous clear, for which the kit has no scan flop, and stay out of the chains. The kit's scan flop (SDFHx1) has only an inverted output, so every stage inverts, and the scan shift simulation through every chain expects it.
 
 scan_en drives every scan flop's SE (1.02 fF each, about 10 pF in all) and every clock gate's SE through a buffer tree that is timed in shift mode with 40% of the 10 ns period outside the block (R7). In func mode scan_en is 0 by case analysis.
 

@@ -135,3 +135,20 @@ clean-029c416-1ghz,51835,final,191.4x127.4,,0.0,,0,0,10175,54.8,"the same run; S
 clean-029c416-compact,52776,final,188.4x125.3,,0.0,,0,0,,59.0,"the same run; SIGNOFF PASS, setup +37.4 ps, hold +7.0 ps, 48.85 mW; utilization over 56.5%"
 clean-029c416-lowpower,52845,final,188.4x125.3,,0.0,,0,0,,59.1,"the same run; SIGNOFF PASS, setup +51.9 ps, hold +7.2 ps, 47.19 mW; utilization over 56.5%"
 clean-029c416-ecc,55940,final,191.4x127.4,,0.0,,0,0,,60.4,"the same run; SIGNOFF PASS, setup +58.3 ps, hold +8.8 ps, 60.11 mW; utilization missed"
+util-0-base,51275,final,191.4x127.4,,,,,,10224,55.1,"commit 49c1154 with the settings of the release run, main build; routed layout before the ECO; placed 52.3% (9,718 um2); timing reports overwritten by later runs"
+util-1-base,51275,final,191.4x127.4,-133.6,-133.6,8.4,,,10116,54.5,"util-0 and placement keeps no timing-driven repairs (GPL_KEEP_OVERFLOW 0); placed 51.6%; ECO left one reset path through a synchronizer's clear short"
+util-2-base,51275,final,191.4x127.4,11.5,0.0,10.7,,,9939,53.5,"util-1 and chains in clock tree order for the base revision; placed 51.5%; hold cells 100 um2 from 230; kept (commit 5571ed8)"
+util-3-base,51275,final,191.4x127.4,8.0,0.0,9.8,,,9978,53.7,"util-2, leaves bound (32 sinks, 45 ps, 40 um), SRAM clock leaves before the tree, global-route hold to 4 ps; dropped"
+util-4-base,51275,cts,191.4x127.4,35.2,0.0,8.5,,,9898,53.3,"util-2 and repair_timing -recover_power 100 (15 ps margin) after the tree's repair: 18 um2 less at the tree; stopped there, dropped"
+util-2-compact,,final,188.4x125.3,13.1,0.0,9.2,,,10319,58.1,"settings of commit 5571ed8, main build"
+util-2-lowpower,,final,188.4x125.3,14.8,0.0,8.1,,,10295,57.9,"settings of commit 5571ed8, main build; sign-off power alone 47.098 mW"
+clean-5571ed8-base,51265,final,191.4x127.4,,0.0,,0,0,9939,53.5,"make signoff RECORD=1 in a fresh clone of commit 5571ed8 (placement without timing-driven repairs, chains in clock tree order); SIGNOFF PASS, setup +39.5 ps, hold +10.2 ps, 48.43 mW; utilization over 52%"
+clean-5571ed8-metal_fix,51298,final,191.4x127.4,,0.0,,0,0,9939,53.5,"the same run, the metal-fix ECO with the connection list of commit 5571ed8; SIGNOFF PASS, setup +39.7 ps, hold +10.2 ps, 48.43 mW"
+clean-5571ed8-ecn,52887,final,191.4x127.4,,0.0,,0,0,10265,55.3,"the same run; SIGNOFF PASS, setup +42.9 ps, hold +10.2 ps, 49.78 mW; utilization within 56%"
+clean-5571ed8-1ghz,51625,final,191.4x127.4,,0.0,,0,0,,53.9,"the same run; SIGNOFF PASS, setup +33.8 ps, hold +10.6 ps, 53.81 mW; clock tree check failed at 40.9 ps of skew against 36 ps"
+clean-5571ed8-compact,53220,final,188.4x125.3,,0.0,,0,0,,58.1,"the same run; SIGNOFF PASS, setup +47.7 ps, hold +8.8 ps, 48.73 mW; utilization over 56.5%"
+clean-5571ed8-lowpower,53027,final,188.4x125.3,,0.0,,0,0,,57.9,"the same run; SIGNOFF PASS, setup +40.7 ps, hold +7.8 ps, 47.10 mW; utilization over 56.5%"
+clean-5571ed8-ecc,56296,final,191.4x127.4,,0.0,,0,0,,60.9,"the same run; SIGNOFF PASS, setup +26.5 ps, hold +9.5 ps, 60.55 mW; utilization missed"
+util-5-1ghz,,final,191.4x127.4,1.4,0.0,10.4,,,9994,53.8,"settings of commit 1394c53 (SRAM clock leaves before the tree), main build; flow's ECO figures with reset arcs; skew 21.1 ps at SS"
+util-6-ecc,,final,191.4x127.4,,0.0,,,,11055,60.8,"settings of commit 5571ed8 but placement keeps its timing-driven repairs (GPL_KEEP_OVERFLOW 1), separate build; not kept"
+main-1394c53-1ghz,51625,final,191.4x127.4,,0.0,,0,0,9994,53.8,"util-5-1ghz laid out again by make in the main build at commit 1394c53 (DEF as util-5-1ghz), whole sign-off with --record: SIGNOFF PASS, setup +34.5 ps, hold +10.2 ps, 53.53 mW; clock tree 21.1 ps; utilization over 52%"

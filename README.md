@@ -2,39 +2,39 @@
 
 Balingen-MMU is the shared-buffer admission and queue manager of one 400G port group of a switch ASIC: four 100G egress ports with eight classes each, 32 queues in all. It admits or drops each packet descriptor that the ingress pipeline offers, links the admitted ones into per-queue lists in eight descriptor SRAM banks, schedules them out to egress by strict priority over deficit weighted round robin, frees them when egress releases their cells, and exchanges link credits with the port MAC for the lossless classes. It makes one admission and one dequeue in every cycle of core_clk at 900 MHz, or at 1 GHz in its faster speed grade. The block is built flat in ASAP7, with ten SRAM macros, in four configurations that share one outline and one pin placement, two more that share an outline of their own, and a derivative with eighteen macros that takes the first outline and pins again:
 
-- the base revision (49,000 cells), whose masks make the first stepping;
+- the base revision (51,300 cells), whose masks make the first stepping;
 - the metal-fix revision, the base revision's layout changed in metal alone, which clears an error counter on a configuration write and reports itself in BLOCK_ID;
-- the ECN revision (50,400 cells), the final RTL drop, which adds ECN marking and takes the counter clear in its RTL;
-- the 1 GHz speed grade (49,300 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3;
-- the compact derivative (50,500 cells), the ECN revision's function at 900 MHz laid out afresh at 56% utilization in a die 3.2% smaller (192.672 x 129.6 um), with the same pins in the same order at new positions, which reports itself as design revision 4;
-- the low-power revision (50,700 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.19 mW on the workload and reports itself as design revision 5;
-- the ECC derivative (54,100 cells), the low-power revision's function with a SECDED code on every word of the descriptor store, each bank built from two fakeram7_256x34 macros, in release 1.0's outline and pins at 900 MHz, which corrects single-bit and detects double-bit errors, counts and reports them in three registers, and reports itself as design revision 6.
+- the ECN revision (52,900 cells), the final RTL drop, which adds ECN marking and takes the counter clear in its RTL;
+- the 1 GHz speed grade (51,600 cells), the metal-fix revision's function laid out afresh on a mask set of its own with core_clk at 1.000 ns, which reports itself as design revision 3;
+- the compact derivative (53,200 cells), the ECN revision's function at 900 MHz laid out afresh at 56% utilization in a die 3.2% smaller (192.672 x 129.6 um), with the same pins in the same order at new positions, which reports itself as design revision 4;
+- the low-power revision (53,000 cells), the compact derivative's function, outline and pins with clock gates on 1,607 more registers and a clock tree of its own form, which takes the derivative's slot at 47.10 mW on the workload and reports itself as design revision 5;
+- the ECC derivative (56,300 cells), the low-power revision's function with a SECDED code on every word of the descriptor store, each bank built from two fakeram7_256x34 macros, in release 1.0's outline and pins at 900 MHz, which corrects single-bit and detects double-bit errors, counts and reports them in three registers, and reports itself as design revision 6.
 
 The base, ECN, 1 GHz, compact, low-power and ECC layouts carry 17 islands of spare cells for later metal fixes, and BLOCK_ID's revision bits come from tie cells that a metal change can swap.
 
 ![Routed layout of the base revision](doc/layout_small.png)
 
-Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), drawn from the layouts of the clean-checkout run of commit 029c416 (the metal fix's from commit 8ac727b).
+Every configuration's routed layout and its congestion at global route are in `doc/` (`layout*.png`, `congestion*.png`, from `make pictures`), drawn from the layouts of the clean-checkout run of commit 5571ed8 (the 1 GHz grade's from its layout at commit 1394c53).
 
 ## Targets and results
 
-The figures below come from `make signoff RECORD=1` in a fresh clone of commit 029c416 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (18:09 to 20:20 UTC on 2026-12-23), and, for the metal-fix revision, from its layout, sign-off and checks in a fresh clone of commit 8ac727b on a base layout whose final DEF equals that run's (19:44 to 20:02 UTC); run record "DWRR rounds in one step". All seven configurations end in SIGNOFF PASS on the present RTL. Every configuration's project floorplan check fails on utilization (pending, below). Rows that sign-off judges without a figure copied here (crossings, scan chains, outline and pins, metal-only change, routing layers, IR drop, port budgets) passed in every configuration; sign-off's own figures are in `runs/signoff.csv`.
+The figures below come from `make signoff RECORD=1` in a fresh clone of commit 5571ed8 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (22:16 on 2026-12-23 to 00:20 UTC on 2026-12-24), and, for the 1 GHz grade, from its layout, sign-off and checks at commit 1394c53 in the main build, whose only change for the grade is its SRAM clock leaves placed before the tree; run record "Utilization after the one-step rounds". Later commits change records, comments and the low-power revision's list of source changes, not the layouts. All seven configurations end in SIGNOFF PASS on the present RTL. The ECN revision meets its utilization; the six other configurations' project floorplan checks fail on it (pending, below). Rows that sign-off judges without a figure copied here (crossings, scan chains, outline and pins, metal-only change, routing layers, IR drop, port budgets) passed in every configuration; sign-off's own figures are in `runs/signoff.csv`.
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
-| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +29.6 ps | +29.6 ps | +33.3 ps | +43.2 ps at 1,000 ps | +37.4 ps | +51.9 ps | +58.3 ps | sign-off, slack |
-| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +7.8 ps | +7.8 ps | +8.2 ps | +8.2 ps | +7.0 ps | +7.2 ps | +8.8 ps | sign-off, slack |
-| utilization 52% (base) and 56% (final drop), by the plan's definition | 54.5%: **missed** (pending) | 54.5%: **missed** | 56.4% in the shared outline: **missed** | 54.8%: **missed** | 59.0% in its own outline (held to 56% within half a point): **missed** | 59.1% (held to at most 56.5%): **missed** | 60.4% (56% within half a point): **missed** | `make check-final` |
-| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 51,367 synthesized | 51,281 | 52,720 | 51,835 | 52,776 | 52,845 | 55,940 | sign-off, size |
-| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.05 mW | 48.06 mW | 49.96 mW | 53.99 mW | 48.85 mW | 47.19 mW | 60.11 mW | sign-off, power |
-| SLVT at most 35% of cells | 4.3% | 4.3% | 6.5% | 8.1% | 5.5% | 4.7% | 7.1% | `tests/check_slvt_share.py`, run apart since `make check-final` stops at utilization |
+| core_clk 900 MHz (the grade 1 GHz) at SS, 0.63 V, 100 C, 5% OCV, 33 ps setup uncertainty | setup slack +39.5 ps | +39.7 ps | +42.9 ps | +34.5 ps at 1,000 ps | +47.7 ps | +40.7 ps | +26.5 ps | sign-off, slack |
+| hold at FF, 8 ps uncertainty, the SRAM checks derated by 10% | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | +8.8 ps | +7.8 ps | +9.5 ps | sign-off, slack |
+| utilization 52% (base) and 56% (final drop), by the plan's definition | 53.5%: **missed** (pending) | 53.5%: **missed** | 55.3% in the shared outline: met | 53.8%: **missed** | 58.1% in its own outline (held to 56% within half a point): **missed** | 57.9% (held to at most 56.5%): **missed** | 60.9% (56% within half a point): **missed** | `make check-final` |
+| about 48,000 cells (sign-off allows 1.5 times it); ECN about 8% more | 51,265 synthesized | 51,298 | 52,887 | 51,625 | 53,220 | 53,027 | 56,296 | sign-off, size |
+| power at TT on the workload, macros at 4 and 1.5 mW (low-power revision: at most 47.5 mW) | 48.43 mW | 48.43 mW | 49.78 mW | 53.53 mW | 48.73 mW | 47.10 mW | 60.55 mW | sign-off, power |
+| SLVT at most 35% of cells | 5.9% | 5.9% | 5.5% | 7.2% | 5.5% | 5.9% | 5.9% | `tests/check_slvt_share.py`, run apart where `make check-final` stops at utilization |
 | enqueue request to response at most 5 cycles; one admission and one dequeue per cycle | 3 cycles; 1,000 and 1,000 per 1,000 cycles | the same | the same | the same | the same | the same | the same | testbench workload, sign-off goals |
-| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 29.4 ps | 29.6 ps | 29.0 ps | 33.2 ps | 27.3 ps | 25.5 ps | 24.9 ps | `make check-clock-tree` |
+| clock skew under 40 ps at SS (plan; 36 ps for the grade) | 27.1 ps | 27.0 ps | 31.1 ps | 21.1 ps | 29.8 ps | 25.5 ps | 23.2 ps | `make check-clock-tree` |
 | testbench coverage 90%, mutants 26 of 30 and 14 of 20 in control logic | mutants 28 of 30, 20 of 20 in control | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off, coverage and mutants |
-| reset assertion to the cleared outputs (project check) | +15.1 ps | +13.7 ps | +12.9 ps | +28.2 ps | +41.3 ps | +58.0 ps | +22.5 ps | `make reset-paths` |
-| spare cells within reach of every register (plan) | farthest 33.4 um | 33.4 um | 33.3 um | 33.4 um | 32.8 um | 33.0 um | 33.3 um | `flow/spare_reach.py` |
+| reset assertion to the cleared outputs (project check) | +11.5 ps | +11.1 ps | +11.2 ps | +4.9 ps | +14.3 ps | +78.4 ps | +53.3 ps | `make reset-paths` |
+| spare cells within reach of every register (plan) | farthest 33.5 um | 33.5 um | 33.6 um | 33.6 um | 32.7 um | 32.3 um | 33.1 um | `flow/spare_reach.py` |
 
-The low-power revision's power on the workload against the compact derivative's, by cell class, as measured before the one-step rounds (`make power-breakdown`: `runs/power_breakdown_lowpower.rst`, now rewritten by the clean-checkout run of commit 029c416, held the table's figures from that of commit 2a4cf9a, and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf, an earlier layout of the derivative at 49.07 mW against the present one's 49.37 mW, which that run did not take apart; the macros' own 35.00 mW left out):
+The low-power revision's power on the workload against the compact derivative's, by cell class, as measured before the one-step rounds (`make power-breakdown`: `runs/power_breakdown_lowpower.rst`, now rewritten by the clean-checkout run of commit 5571ed8, held the table's figures from that of commit 2a4cf9a, and `runs/power_breakdown_compact.rst` from the compact derivative's sign-off on commit 7fb96bf, an earlier layout of the derivative at 49.07 mW against the present one's 49.37 mW, which that run did not take apart; the macros' own 35.00 mW left out):
 
 | Cell class | Compact: cells | mW | Low-power: cells | mW |
 | --- | --- | --- | --- | --- |
@@ -50,11 +50,11 @@ The low-power revision's power on the workload against the compact derivative's,
 
 ## Status
 
-Every configuration is signed off on the present RTL (SIGNOFF PASS in all seven, lock judged, bench, gatesim, coverage and mutants included), and every configuration misses the plan's utilization: the one-step DWRR rounds add about 410 um2 at synthesis, and the layouts fill 54.5% (base, metal fix), 56.4% (ECN), 54.8% (1 GHz), 59.0% (compact), 59.1% (low-power) and 60.4% (ECC) against 52%, 56% and 56.5%. These stand in signoff/pending; no attempt to win the area back has been made yet. No release has been made since release 1.6 (commit 19003d3), which stays the last.
+Every configuration is signed off on the present RTL (SIGNOFF PASS in all seven, lock judged, bench, gatesim, coverage and mutants included). The one-step DWRR rounds brought 1,461 registers to the scheduler and took every layout over its utilization. Placement without its timing-driven repairs and scan chains in clock tree order in every revision (commit 5571ed8) won back about a point: the ECN revision meets its 56% at 55.3%, and the placed base revision fills 51.5%, under the 52% that the floorplan check in CI holds a placement to. The base revision and the metal fix (53.5%), the 1 GHz grade (53.8%), the compact derivative (58.1%), the low-power revision (57.9%) and the ECC derivative (60.9%) stay over 52%, 56% within half a point and 56.5%. These stand in signoff/pending after the attempts of the run record "Utilization after the one-step rounds"; what is left is the rounds' own storage. No release has been made since release 1.6 (commit 19003d3), which stays the last.
 
-Issue 40 found two more faults in the DWRR scheduler that every configuration shared: after picks that came apart (a slow egress, a tight PORT_LIMIT) four backlogged queues of one port waited a packet's worth of rounds, up to 16,383 cycles, and within a set of a port's queues the borrowed picks went to one queue while another starved (72.9 rounds apart against a bound of 70.0). Rounds now go on in one step to the earliest finish round, from a division at each charge and the finish rounds' order kept in registers, and no queue is picked without deficit (plan, section Scheduler loop; commit be81c0c). The fault cases `dwrr_apart` and `dwrr_subset` fail on the RTL before the mend and pass now in all seven configurations, with `dwrr_slow_link` beside them (`make fault-cases`, fifteen cases; run record "DWRR rounds in one step"). The metal-fix revision's connection list was written again from the new base layout, with a spare buffer on the write decode's window net (commits 029c416 and 8ac727b); the previous list stays in `eco/metal_fix/stall_repair/` and runs at commit 933aa05.
+Issue 40 found two more faults in the DWRR scheduler that every configuration shared: after picks that came apart (a slow egress, a tight PORT_LIMIT) four backlogged queues of one port waited a packet's worth of rounds, up to 16,383 cycles, and within a set of a port's queues the borrowed picks went to one queue while another starved (72.9 rounds apart against a bound of 70.0). Rounds now go on in one step to the earliest finish round, from a division at each charge and the finish rounds' order kept in registers, and no queue is picked without deficit (plan, section Scheduler loop; commit be81c0c). The fault cases `dwrr_apart` and `dwrr_subset` fail on the RTL before the mend and pass now in all seven configurations, with `dwrr_slow_link` beside them (`make fault-cases`, fifteen cases; run record "DWRR rounds in one step"). The metal-fix revision's connection list is written from the present base layout (commit 5571ed8: 20 spare cells joined, 39 loads moved, a spare buffer on the write decode's window net); the list that the layouts before the one-step rounds needed stays in `eco/metal_fix/stall_repair/` and runs at commit 933aa05. The equivalence check's reference read the deficit unit's order registers, loaded by a two-branch if, as a select with an unknown default, so CI's equivalence step failed before proving anything; they now load through one select (commit 49c1154), and the step passes.
 
-In the clean-checkout run of commit 029c416 82 of the 92 steps passed (`runs/dwrr_rounds_steps.txt`). The failures: the seven configurations' floorplan checks on utilization (pending), `released-layouts` (every layout changed, as expected), the metal-fix revision's sign-off at -64.3 ps of setup (mended by commit 8ac727b and signed off again, `runs/dwrr_rounds_metal_fix_steps.txt`), and `check-final-fails`, whose bad input (the ECN layout against 56% within half a point) no longer fails at 56.4%, so that check's failing case is open.
+In the clean-checkout run of commit 5571ed8 82 of the 92 steps passed (`runs/utilization_rounds_steps.txt`). The failures: six configurations' floorplan checks on utilization (pending), `released-layouts` (every layout changed since release 1.6, as expected), the 1 GHz grade's clock tree check at 40.9 ps of skew against its 36 ps, and `source-change` with its failing case, whose list still gave the low-power revision's scheduler changes at their old lines. Commit 1394c53 places the grade's SRAM clock leaves before the tree (21.1 ps; the grade laid out and signed off again in the main build at that commit, SIGNOFF PASS), and commit 90d4c92 moves the list's lines (both steps pass in the main build). `check-final-fails` passes again, since the ECN layout at 55.3% lies outside 56% within half a point. CI (`.ci/run` with an empty HOME in a fresh clone of commit 5571ed8) passed all 20 steps in 16.5 minutes.
 
 Release 1.6 closes the ECC derivative's error paths by test (design review V1 to V5 and R1; run records "ECC derivative", section Error-path cases, and "Release 1.6"). Its bench gains cases for two uncorrected errors at one edge and an uncorrected pop beside a corrected one in a lower bank, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its write queue's mark from the ports, refused refills in the hold cycle and at a bank's mark, and, as `make ecc-saturation` apart from the bench's twelve runs, both counters through 0xFFFE to 0xFFFF and back to 0. A fault for each is planted in the derivative's sign-off, and all eight are caught; sign-off's mutants check now also catches queue 15's blocked-bank test (29 of 30). No case found a fault in the RTL, and no layout changed: `make signoff RELEASE=1` in a fresh clone of commit 19003d3 signed off all seven configurations in SIGNOFF PASS under the release bars, lock judged in the same run, in 113 minutes, with 90 of 91 steps passing, the one failure the derivative's utilization.
 
@@ -69,24 +69,24 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 Open, and weaknesses found:
 
 - After deq_ready has held the output, a round waits for a DWRR queue of the port that is reading its next head and may rank first, until the link has been calm for 8 edges, so that queue does not lose its rounds (plan, section Scheduler loop). One dequeue a cycle with four queues backlogged is therefore reached within 16 edges of deq_ready being held at 1 after a slow stretch, not from the first: in `dwrr_apart` 12, 16 and 10 of the first 16 edges carried a dequeue. A port that picked on a calm link keeps running through a stall shorter than 6 edges, so a short stall costs no dequeue (`dwrr_after_stall`). Without the wait the locked bench's share run at 15% deq_ready failed (run record "DWRR rounds in one step").
-- Mutants on the present RTL (clean-checkout run of commit 029c416): in the base revision, the metal fix and the grade two of 30 survive, the E1 clock gate forced open during reset and bit 11 of current_headroom's reset value stuck at 0, and none of 20 in control logic; in the ECN revision and the compact derivative one of 30; in the low-power revision and the ECC derivative one of 30 and one of 20 (a lossless VC use gate's reset term inverted). None in the new deficit logic survived its draw. All pass the bars (85% and 70%); none has a new test.
+- Mutants on the present RTL (clean-checkout run of commit 5571ed8, the 1 GHz grade's at commit 1394c53): in the base revision, the metal fix and the grade two of 30 survive, the E1 clock gate forced open during reset and bit 11 of current_headroom's reset value stuck at 0, and none of 20 in control logic; in the ECN revision and the compact derivative one of 30; in the low-power revision and the ECC derivative one of 30 and one of 20 (a lossless VC use gate's reset term inverted). None in the new deficit logic survived its draw. All pass the bars (85% and 70%); none has a new test.
 - The fault cases (`tests/fault_cases`) judge most shares over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. `dwrr_subset` judges every window of picks at which both queues of its pair were eligible, but sees eligibility only from the ports: a queue counts as not eligible within three edges of its own last dequeue, which holds while the dequeues follow the picks by a fixed number of edges, as they do at deq_ready 1. It sends 600 steps of the issue's input, not 1,000, since one queue cannot be admitted 1,000 packets while the others hold shared descriptors. `dwrr_apart` allows 16 edges after a slow stretch before one dequeue an edge is due (above). The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
 - A queue with a quantum of 0 counts it as 1 byte and is served, but rarely: with PORT_LIMIT at 1 it waited up to 69,649 cycles in the zero-quantum case, as its 1 byte a round against the other queues' quanta gives. Rounds now go on in one step, so small quanta cost no idle cycle (600 dequeues in 600 cycles with quanta of 64 and 2,000-byte packets); several ports each needing rounds at once were not tested.
 - Upstream totals wait while the shared packets hold more than 2,016 - R descriptors, and are not sent at all while R exceeds 2,016, on any port, since the descriptors kept back are counted for the whole block. The interface states both.
-- Every layout pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +6.6 ps (ECN), +7.2 ps (1 GHz), +7.4 ps (low-power) and +7.8 ps (compact) at sign-off, less than the flow's 8 ps margin, since the flow's timing reads these ends a few ps better than sign-off.
-- The compact derivative fills its outline to 56.41% and the low-power revision to 56.49%, against 56.5%, so a few um2 more would miss; their trees' form rests on the leaf settings, which a small change of the netlist tipped once already.
-- The ECC derivative fills its outline to 57.7% by the plan's definition (58.3% in release 1.6), against the plan's 56% within half a point, so `make REVISION=ecc check-final` fails on that item alone; the row stands in signoff/pending. The code logic is 572 um2 at synthesis where the plan's review had estimated 280 to 330 um2 (547 registers: check bits in the post and write queues, the refill's word and syndrome, hold flags, error and injection registers). Three attempts after the first trial (59.2%) did not reach it: one tap a channel row with synthesis for area (59.1%), and chains stitched in clock tree order, which removed 2,600 hold buffers (58.1%; 58.0% with the tree's SRAM leaves placed first). No function, spare, scan or test logic was removed, and nothing was padded.
+- Every layout pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +7.8 ps in the low-power revision at sign-off (crd_in_data[2] to the MAC credit input register), less than the flow's 8 ps margin, where the flow's ECO read its worst end at +8.1 ps; the others have 8.8 to 10.2 ps.
+- The compact derivative's and the low-power revision's trees take their form from the leaf settings, which a small change of the netlist tipped once already.
+- The ECC derivative fills its outline to 60.9% by the plan's definition (57.7% before the one-step rounds, 58.3% in release 1.6), against the plan's 56% within half a point, so `make REVISION=ecc check-final` fails on that item alone; the row stands in signoff/pending. The code logic is 572 um2 at synthesis where the plan's review had estimated 280 to 330 um2 (547 registers: check bits in the post and write queues, the refill's word and syndrome, hold flags, error and injection registers). Three attempts after the first trial (59.2%) did not reach it: one tap a channel row with synthesis for area (59.1%), and chains stitched in clock tree order, which removed 2,600 hold buffers (58.1%; 58.0% with the tree's SRAM leaves placed first). Since the one-step rounds, placement that keeps its repairs gave 60.8% (flow run util-6-ecc). No function, spare, scan or test logic was removed, and nothing was padded.
 - The ECC bench now tests what the review of its error paths found untested (design review V1 to V5 and R1; run record "ECC derivative", section Error-path cases): an uncorrected refill against an uncorrected pop at one edge, a corrected low pop against an uncorrected high one, ECC_INJECT written at the edge its word enters, a post and a link entering the armed bank at one edge, next-bank eligibility against a bank held at its mark (from the ports), refused refills in the hold cycle and at a bank's mark, and both counters through 0xFFFE to 0xFFFF and back to 0 after a clear. Each has a fault planted in the derivative's sign-off, all eight caught. The saturation cases need 278,145 edges, so they run apart from the bench's twelve runs as `make ecc-saturation` (36 s), in CI and the release run but not in sign-off's bench check. Still untested: a refused return that carries its own flipped word, which the design's timing does not produce (the word leaves the write queue one edge before its first refill read); more than two errors at one edge (up to nine are possible). The cases that need an exact edge (two errors at one edge, a clear at an error's edge, V1) measure the edge in one run and repeat the same port sequence in the next, so they rest on the design's timing repeating. The refused refill's fault as first written (the check alone gated on the return's valid) changes no register and is planted with the check's clock gate too.
-- The ECC derivative's chains are joined again after the clock tree by a stage of the project's own. Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project has no check of its own for equivalence after the tree.
-- `make reset-paths` printed a negative slack and passed until release 1.6's work: it now fails on a path over its bound, with a failing case. Every layout's ECO repairs the reset arcs, since the flow's own timing does not pass a synchronizer's clear; the tightest is the ECC derivative's core_rst_n to deq_valid, +11.3 ps. The check lists enq_ready and rsp_valid twice, for the gate on the pin and for the synchronizer's clear, and both lines show the worse path.
+- Every revision's chains are joined again after the clock tree by a stage of the project's own (the ECC derivative's first, every revision's since commit 5571ed8). Its first version moved a buffer that the last flop shared with its functional loads and broke the netlist; the scan shift test passed on that layout, and only sign-off's equivalence and gate-level runs found it (run record "ECC derivative"). The fault is fixed; the project's own equivalence step in CI proves the placed netlist, before the tree, so only sign-off's equivalence judges the chains joined after it.
+- `make reset-paths` printed a negative slack and passed until release 1.6's work: it now fails on a path over its bound, with a failing case. Every layout's ECO repairs the reset arcs, since the flow's own timing does not pass a synchronizer's clear; the tightest is the 1 GHz grade's core_rst_n to rsp_valid, +4.9 ps at SS, whose ECO left the worst end with reset arcs timed at +1.4 ps, under the ECO's 10 ps aim. The check lists enq_ready and rsp_valid twice, for the gate on the pin and for the synchronizer's clear, and both lines show the worse path.
 - The port comparison of the ECC derivative runs the locked bench's twelve runs without its ECC cases, which follow the mac_reset run's own only with `+ecc` (sign-off takes twelve runs at most); with an injected error the ports are checked by the bench, not cycle for cycle. The 11 or 12 edges a run of the derivative's bench's closing reads of its two error counters, after the low-power revision's trace ends, are not compared; the bench's model checks both at 0.
 
-- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.36 mW (47.06 mW). Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficits stood ungated under the loop rule then; since the one-step rounds every revision gates them, each on an enable taken from registers (a charge or the end of a division). The layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
+- The low-power revision misses the plan's aim of 46.70 mW, which would keep the goal of 47.5 mW in the tree's larger form, by 0.40 mW (47.10 mW in the clean-checkout run of commit 5571ed8). Three attempts after the first trial did not reach it: downsizing at global route (no cell resized), two other leaf settings (more buffers), and gates on the error counters and limits, whose changed synthesis tipped the tree into its larger form and the routed area over 56.5% at 46.96 mW. The scheduler's deficits stood ungated under the loop rule then; since the one-step rounds every revision gates them, each on an enable taken from registers (a charge or the end of a division). The layout repeats exactly at eight threads, so its tree form is fixed, but a rebuild with another thread count or tool version can land in another form.
 - One mutant of the control draw survives in logic that the low-power revision adds (a lossless VC use gate's reset term inverted); the synchronized reset lasts at least two edges and the gate's registered enable takes the reset after one, so no test at the ports can see it.
 - The tree's cell count does not rank its power: the low-power revision's third trial had 1,586 tree cells and 3.54 mW of clock power against the final layout's 1,092 and 3.64 mW, and why the builder takes either form is not shown.
 - The SRAM macros have typical-only Liberty, derated 10%; every timing, power and IR figure that involves them is an estimate. The grade's macro power (4.44 and 1.67 mW) is the specification's 900 MHz figure scaled to 1 GHz at the same energy per access.
-- The base revision's utilization is 51.8% and the grade's 51.5%, under the plan's 52%, and in release 1.1 the base's clock tree grew by 44% between two nearly equal placements. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown.
-- The grade's setup margin is 28.0 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
+- In release 1.1 the base's clock tree grew by 44% between two nearly equal placements. The plan (Clock tree of the grade) shows that the larger tree held every leaf at the builder's 37.5 ps slew aim, with smaller clusters and one more level; what tipped the builder into that form is not shown.
+- The grade's setup margin is 34.5 ps at 1,000 ps, and the plan's RTL restructures for its loops (a register for each pair's lossless value, a carry-select statistics adder) were not needed, not made and not tested.
 - The metal-fix bench does not count a counter up to 0xFFFF a second time after a clear, which would cost another 65,000 cycles. Of seven hand-made faults of the metal fix, six are caught, and a LOSSLESS_OVERRUNS clear one edge late is not, since the request right after a write can never be an overrun.
 - The ECN revision's marking profile awaits the lead customer's approval, as the requirements say.
 - The hand-off's timing models and abstracts were read back only by the tool that wrote them (run record "Hand-off views read back"). Reset assertion is timed by `make reset-paths`, not by sign-off or the models (integration notes, section Reset assertion, with the figures of the layouts of commit 2a4cf9a). The integration notes' other figures from the hand-off views (the models' arcs against sign-off's arrivals, port slacks at the level above) were measured on release 1.6's layouts and were not measured again, though `make handoff` wrote and read back every configuration's views in the run. The model writer cannot put the block's 5% derate into the models' clock-to-output, combinational and clock tree arcs, only into their checks; the integration notes give the figure to add (run record "Derate in the hand-off timing models").
