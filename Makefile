@@ -1077,6 +1077,6 @@ pictures: $(if $(filter base,$(REVISION)),doc/layout_small.png)
 # Views for the level above
 include handoff/Makefile.inc
 
-# Directed cases of the faults mended in release 1.7 (DWRR shares, the short reset pulse, credit against
+# Directed cases of the faults mended since release 1.6 (DWRR shares, the short reset pulse, credit against
 # the store, the charge rule), on the sources of any revision
 include tests/fault_cases/cases.mk
