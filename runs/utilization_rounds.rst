@@ -52,7 +52,7 @@ Synthesis was tried on the same RTL: 8 tries from other seeds at high effort, ma
 Settings kept
 -------------
 
-Commit 5571ed8 keeps util-2-base's two measures for every revision: placement keeps no timing-driven repairs (``GPL_KEEP_OVERFLOW = 0`` in the flow settings), and the chains follow the clock tree (``SCAN_ORDER = clock``, the ECC derivative's setting). The placed base revision then fills 51.5%, under the 52% that CI's floorplan check holds a placement to. In the main build the compact derivative came to 58.1% and the low-power revision to 57.9%, from 59.0% and 59.1%. The metal fix's connection list was written again from the new base layout: 20 spare cells joined, 39 loads moved, worst setup through a new net +11.1 ps at SS in the flow's report.
+Commit 5571ed8 keeps util-2-base's two measures for every revision: placement keeps no timing-driven repairs (``GPL_KEEP_OVERFLOW = 0`` in the flow settings), and the chains follow the clock tree (``SCAN_ORDER = clock``, the ECC derivative's setting). The placed base revision then fills 51.5%, under the 52% that CI's floorplan check holds a placement to. In the main build the compact derivative came to 58.1% and the low-power revision to 57.9%, from 59.0% and 59.1%. Since the base revision's power rose from 48.05 to 48.43 mW with these settings, sign-off's power check alone was run on that low-power layout (``--only power``, beside the clean run's sign-off of another configuration, before the clean run reached the revision): 47.098 mW, under the revision's 47.5 mW. The metal fix's connection list was written again from the new base layout: 20 spare cells joined, 39 loads moved, worst setup through a new net +11.1 ps at SS in the flow's report.
 
 What limits it
 --------------

@@ -18,7 +18,7 @@ Every configuration's routed layout and its congestion at global route are in `d
 
 ## Targets and results
 
-The figures below come from `make signoff RECORD=1` in a fresh clone of commit 5571ed8 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (22:16 on 2026-12-23 to 00:20 UTC on 2026-12-24), and, for the 1 GHz grade, from its layout, sign-off and checks at commit 1394c53 in the main build, whose only change for the grade is its SRAM clock leaves placed before the tree; run record "Utilization after the one-step rounds". Later commits change records, comments and the low-power revision's list of source changes, not the layouts. All seven configurations end in SIGNOFF PASS on the present RTL. The ECN revision meets its utilization; the six other configurations' project floorplan checks fail on it (pending, below). Rows that sign-off judges without a figure copied here (crossings, scan chains, outline and pins, metal-only change, routing layers, IR drop, port budgets) passed in every configuration; sign-off's own figures are in `runs/signoff.csv`.
+The figures below come from `make signoff RECORD=1` in a fresh clone of commit 5571ed8 with an empty build folder and HOME, placed inside the workspace so that sign-off judged lock (22:16 on 2026-12-23 to 00:20 UTC on 2026-12-24), and, for the 1 GHz grade, from its layout, sign-off and checks at commit 1394c53 in the main build, whose only change for the grade is its SRAM clock leaves placed before the tree; run record "Utilization after the one-step rounds". The other commits after 5571ed8 change records, comments and the low-power revision's list of source changes, not the layouts. All seven configurations end in SIGNOFF PASS on the present RTL. The ECN revision meets its utilization; the six other configurations' project floorplan checks fail on it (pending, below). Rows that sign-off judges without a figure copied here (crossings, scan chains, outline and pins, metal-only change, routing layers, IR drop, port budgets) passed in every configuration; sign-off's own figures are in `runs/signoff.csv`.
 
 | Target (specification) | Base | Metal fix | ECN | 1 GHz | Compact | Low-power | ECC | Where from |
 | --- | --- | --- | --- | --- | --- | --- | --- | --- |
