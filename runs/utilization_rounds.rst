@@ -45,9 +45,9 @@ util-4-base: util-2 and power recovery after the tree's      51.5%      9,898 at
 repair (repair_timing -recover_power 100, 15 ps margin)                 the tree                  at the tree at the tree
 ===========================================================  =========  ==========  ============  ==========  ===========
 
-util-0-base's routed figure is before the ECO, which in the other runs added no area at the report's precision; its timing reports were overwritten by later runs in the same build. util-1-base's ECO left one reset path through a synchronizer's clear 133.6 ps short, so the measure does not stand alone. In util-2-base the hold cells came to 895 delay cells and 554 BUFx2, 100.4 um2 against 237.6, and the clock tree to 307.7 um2. util-3-base's bound leaves gave 1,861 tree cells of the same area and more hold buffers (112.5 um2), so that change was dropped. util-4-base's recovery gave 18 um2 (0.1 point) at the tree, mostly threshold swaps that keep the footprint, and was stopped there. The flow's own power recovery at global route (RECOVER_POWER) stops with STA-0103, several scenes, because its helper reports power with both corners loaded, so it can't run as the flow has it.
+util-0-base's routed figure is before the ECO, which in the other runs added no area at the report's precision; its timing reports were overwritten by later runs in the same build. util-1-base's ECO left one reset path through a synchronizer's clear 133.6 ps short, so the measure does not stand alone. In util-2-base the hold cells came to 895 delay cells and 554 BUFx2, 100.4 um2 against 237.6, and the clock tree to 307.7 um2. util-3-base's bound leaves gave 1,861 tree cells of the same area and more hold buffers (112.5 um2), so that change was dropped. util-4-base's recovery gave 18 um2 (0.1 point) at the tree, mostly threshold swaps that keep the footprint, and was stopped there. The flow's own power recovery at global route (RECOVER_POWER) stops with an error, because its helper reports power while both corners are loaded and the report asks for one, so it can't run as the flow has it.
 
-Synthesis was tried on the same RTL: 8 tries from other seeds at high effort, maximum effort, and the area goal. The first two gave the same netlist as high effort, 13,860.7 um2; the area goal gave 13,867.6 um2. The clock is met at synthesis with 2 ps to spare by the estimate, so there is no slack to trade.
+Synthesis was tried on the same RTL: 4 tries from other seeds at high effort, maximum effort, and the area goal. The first two gave the same netlist as high effort, 13,860.7 um2; the area goal gave 13,867.6 um2. The clock is met at synthesis with 2 ps to spare by the estimate, so there is no slack to trade.
 
 Settings kept
 -------------
