@@ -629,17 +629,42 @@ module fault_cases_tb;
   int  deq_every = 1;
   // and then on that edge with this chance in percent
   int  deq_percent = 100;
+  // With deq_off set, deq_ready at 0 for deq_off edges and then at 1 for deq_on, from edge deq_phase on
+  int     deq_off = 0;
+  int     deq_on = 0;
+  longint deq_phase = 0;
+
+  // Edges with deq_ready at 1 while watch_ready is set, each with its dequeue and the fewest packets
+  // that a queue of watch_set held before that dequeue
+  bit     watch_ready = 0;
+  int     watch_set[$];
+  longint watched_edge[$];
+  bit     watched_taken[$];
+  int     watched_depth[$];
+
+  function automatic int least_held(int set_queue[$]);
+    int least;
+    least = held[set_queue[0]];
+    foreach (set_queue[i]) begin
+      if (held[set_queue[i]] < least) begin
+        least = held[set_queue[i]];
+      end
+    end
+    return least;
+  endfunction
 
   initial begin
     forever begin
       bit        enq_taken;
       bit        deq_taken;
+      bit        ready_seen;
       bit        rsp_seen;
       bit [23:0] rsp_word;
       bit [63:0] deq_word;
       @(core_sample);
       enq_taken = core_rst_n && enq_valid === 1'b1 && enq_ready === 1'b1;
       deq_taken = core_rst_n && deq_valid === 1'b1 && deq_ready === 1'b1;
+      ready_seen = core_rst_n && deq_ready === 1'b1;
       rsp_seen = rsp_valid === 1'b1;
       rsp_word = rsp_data;
       deq_word = deq_data;
@@ -660,6 +685,11 @@ module fault_cases_tb;
         take_request(presented, edge_count);
         presented = NONE;
       end
+      if (watch_ready && ready_seen) begin
+        watched_edge.push_back(edge_count);
+        watched_taken.push_back(deq_taken);
+        watched_depth.push_back(least_held(watch_set));
+      end
       if (deq_taken) begin
         take_dequeue(deq_word, edge_count);
       end
@@ -667,6 +697,7 @@ module fault_cases_tb;
       if (core_rst_n) begin
         drive_enqueue();
         deq_ready = !deq_hold && (deq_every <= 1 || (edge_count + 1) % deq_every == 0)
+                 && (deq_off == 0 || (edge_count + 1 - deq_phase) % (deq_off + deq_on) >= deq_off)
                  && (deq_percent >= 100 || $urandom_range(99, 0) < deq_percent);
         drive_release();
       end
@@ -1314,10 +1345,11 @@ module fault_cases_tb;
     return gap > GAP_BOUND ? $sformatf("more than %0d", GAP_BOUND) : $sformatf("%0d", gap);
   endfunction
 
-  // Dequeues from start_edge on, for 24 edges and then while every queue of the set holds four or more.
+  // Dequeues from start_edge on, for 24 edges and then while every queue of the set holds depth or more.
   // A gap is the distance in edges from the previous dequeue, or from start_edge - 1 for the first.
   task automatic dequeue_stretch(longint start_edge, int first_index, int set_queue[$], output longint longest,
-                                 output longint longest_start, output int dequeues, output longint stretch_end);
+                                 output longint longest_start, output int dequeues, output longint stretch_end,
+                                 input int depth = 4);
     int     next;
     longint previous;
     next = first_index;
@@ -1336,7 +1368,7 @@ module fault_cases_tb;
           dequeues++;
         end
       end
-      if (edge_count >= start_edge + 23 && !set_backlogged(set_queue, 4)) begin
+      if (edge_count >= start_edge + 23 && !set_backlogged(set_queue, depth)) begin
         break;
       end
       if (edge_count - previous >= GAP_BOUND) begin
@@ -1608,17 +1640,17 @@ module fault_cases_tb;
   // Four queues a port after picks that came apart: a slow egress, or a tight PORT_LIMIT
 
   // Classes 2 to 5 of port 0 with 20 packets of 16,383 bytes each, then picks apart, then one
-  // dequeue an edge is due from a few edges after the port may pick again
-  localparam int SLOW_SETTLE = 16;
-
+  // dequeue an edge is due from the first edge of deq_ready held at 1, or from the first dequeue
+  // after PORT_LIMIT is raised
   task automatic apart_run(string label, int quantum, int slow_every, int slow_edges, int limit_picks);
-    longint held_edge;
     int     first;
     int     start_index;
     int     first_index;
     int     raise_write;
     int     set_queue[$];
     int     dequeues;
+    int     depth;
+    int     early;
     longint start;
     longint longest;
     longint longest_start;
@@ -1655,18 +1687,12 @@ module fault_cases_tb;
       note($sformatf("%s: %0d dequeues with deq_ready at 1 on one edge in %0d, to edge %0d", label,
                      deq_edge.size() - start_index, slow_every, edge_count));
       deq_every = 1;
-      // deq_ready follows after the next edge, so the edge after that is the first to see it held at 1.
-      // A round may wait for a queue reading its head until the link has been calm for 8 edges
-      // (plan, section Scheduler loop), so one dequeue an edge is due from 16 edges on.
-      held_edge = edge_count + 2;
-      start = held_edge + SLOW_SETTLE;
+      // deq_ready follows after the next edge, which may still be a slow one at 1. The block had the
+      // slow stretch to pick ahead, so the rate is due from the first edge held at 1, with no ramp
+      // (interface, section Dequeue, Scheduling).
+      start = (edge_count + 1) % slow_every == 0 ? edge_count + 1 : edge_count + 2;
       first_index = deq_edge.size();
-      while (edge_count < start - 1) begin
-        cycles(1);
-      end
-      note($sformatf("%s: deq_ready held at 1 from edge %0d, %0d dequeues in its first %0d edges", label, held_edge,
-                     deq_edge.size() - first_index, SLOW_SETTLE));
-      first_index = deq_edge.size();
+      depth = 3;
     end else begin
       // A tight PORT_LIMIT: one packet out at a time, each released 10 to 15 edges after its transfer
       release_min = 10;
@@ -1705,6 +1731,7 @@ module fault_cases_tb;
         fail($sformatf("%s: first dequeue %0d edges after PORT_LIMIT 64 was taken, more than 8", label,
                        start - request_edge[raise_write]));
       end
+      depth = 4;
     end
 
     depths = "";
@@ -1715,9 +1742,13 @@ module fault_cases_tb;
     if (!set_backlogged(set_queue, 4)) begin
       fail($sformatf("%s: a queue holds fewer than 4 packets at the restart (%s )", label, depths));
     end
-    dequeue_stretch(start, first_index, set_queue, longest, longest_start, dequeues, stretch_end);
-    text = $sformatf("%s: longest gap %s edges, from edge %0d, %0d dequeues in edges %0d to %0d", label, gap_text(longest),
-                     longest_start, dequeues, start, stretch_end);
+    dequeue_stretch(start, first_index, set_queue, longest, longest_start, dequeues, stretch_end, depth);
+    early = 0;
+    for (int i = first_index; i < deq_edge.size(); i++) begin
+      early += deq_edge[i] >= start && deq_edge[i] < start + 16;
+    end
+    text = $sformatf("%s: longest gap %s edges, from edge %0d, %0d dequeues in edges %0d to %0d, %0d in the first 16", label,
+                     gap_text(longest), longest_start, dequeues, start, stretch_end, early);
     note(text);
     add_figure(text);
     if (longest > 1) begin
@@ -1934,6 +1965,351 @@ module fault_cases_tb;
     wait_queues_empty('{2, 3}, 400000);
     deq_percent = 100;
     check_share("slow link", 0, '{2, 3}, '{1024, 3072}, 0, '{2, 3}, counts);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DWRR shares of one port's two queues with every port busy
+
+  localparam int FULL_LOAD_RUNS = 12;
+
+  // Trickle to port 1 during the drain
+  bit trickle_on = 0;
+  bit trickle_running = 0;
+
+  // Classes 2 and 3 of port 0 with 2,000-byte packets beside classes 4 to 7 of the other ports with
+  // 1 to 256 bytes each. The stretch is the run of port-0 dequeues before each of which both queues
+  // hold three or more packets, so that both stay backlogged while either reads its next head.
+  // During the drain a trickle of single packets, one every period edges (K on the run's line), goes
+  // to classes 2 and 3 of port 1 in turn, queues that are otherwise empty. It is there for the first
+  // refills it brings, which delay a picked queue's next head: a queue that was empty and takes a
+  // packet needs its head read, after 8 lost offers that read takes the read slot from a pick's
+  // refill, and the queue so robbed waits for its head as a first refill itself while rounds go on.
+  // A backlog enqueued before the drain brings almost none.
+  task automatic full_load_run(int run, int period, output bit passed);
+    int     first;
+    int     trickle_first;
+    int     trickle_count;
+    int     start_index;
+    int     remaining[QUEUES];
+    longint bytes_low;
+    longint bytes_high;
+    longint first_edge;
+    longint last_edge;
+    int     picks;
+    real    apart;
+    real    bound;
+    real    share;
+    string  text;
+
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 6);
+    void'(send_write(12'h01A, 200));
+    void'(send_write(12'h01B, 400));
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+
+    // Backlog
+    first = request_word.size();
+    for (int i = 0; i < 150; i++) begin
+      void'(send_packet(0, 2, 0, 2000));
+      void'(send_packet(0, 3, 0, 2000));
+    end
+    for (int i = 0; i < 100; i++) begin
+      for (int p = 1; p < PORTS; p++) begin
+        for (int c = 4; c < CLASSES; c++) begin
+          void'(send_packet(p, c, p, $urandom_range(256, 1)));
+        end
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("run %0d: enqueue of 1,500 packets", run));
+    remaining = held;
+
+    // Drain at full rate
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 4;
+    deq_hold = 0;
+    write_registers(12'h020, 64, 4);
+    wait_until_taken();
+
+    // Trickle to port 1
+    trickle_first = request_word.size();
+    trickle_on = 1;
+    trickle_running = 1;
+    fork
+      begin
+        for (int turn = 0; trickle_on; turn++) begin
+          void'(send_packet(1, 2 + turn % 2, 1, $urandom_range(256, 1)));
+          cycles(period);
+        end
+        trickle_running = 0;
+      end
+    join_none
+    wait_queues_empty('{2, 3}, 40000);
+    trickle_on = 0;
+    while (trickle_running) begin
+      cycles(1);
+    end
+    wait_until_taken();
+    trickle_count = request_word.size() - trickle_first;
+    expect_all_admitted(trickle_first, $sformatf("run %0d: trickle of %0d packets to port 1", run, trickle_count));
+
+    // Shares over the stretch
+    bytes_low = 0;
+    bytes_high = 0;
+    picks = 0;
+    first_edge = -1;
+    last_edge = -1;
+    for (int i = start_index; i < deq_edge.size(); i++) begin
+      if (deq_queue[i] / CLASSES == 0) begin
+        if (remaining[2] < 3 || remaining[3] < 3) begin
+          break;
+        end
+        picks++;
+        if (first_edge < 0) begin
+          first_edge = deq_edge[i];
+        end
+        last_edge = deq_edge[i];
+        if (deq_queue[i] == 2) begin
+          bytes_low += deq_length[i];
+        end else if (deq_queue[i] == 3) begin
+          bytes_high += deq_length[i];
+        end
+      end
+      remaining[deq_queue[i]]--;
+    end
+    bound = 2.0 + MAX_PACKET / 200.0 + MAX_PACKET / 400.0;
+    apart = real'(bytes_low) / 200.0 - real'(bytes_high) / 400.0;
+    apart = apart < 0.0 ? -apart : apart;
+    share = bytes_low + bytes_high == 0 ? 0.0 : 100.0 * real'(bytes_high) / real'(bytes_low + bytes_high);
+    text = $sformatf("run %0d, K = %0d (%0d packets to port 1): class 2 %0d bytes, class 3 %0d of %0d in %0d picks, edges %0d to %0d; class 3 at %0.1f%%; |B_2/200 - B_3/400| = %0.3f, bound %0.3f",
+                     run, period, trickle_count, bytes_low, bytes_high, bytes_low + bytes_high, picks, first_edge, last_edge,
+                     share, apart, bound);
+    note(text);
+    passed = picks > 0 && apart < bound;
+    if (picks == 0) begin
+      fail($sformatf("run %0d: no port-0 dequeue with both queues holding three or more packets", run));
+    end else if (!passed) begin
+      fail(text);
+    end
+    wait_drained();
+  endtask
+
+  task automatic case_dwrr_full_load();
+    bit passed;
+    int failed;
+
+    // No lossless allowance, so that the shared store takes all 1,500 packets
+    foreach (ALLOWANCE_REGISTERS[i]) begin
+      write_registers(ALLOWANCE_REGISTERS[i], 0, 2);
+    end
+    wait_until_taken();
+
+    // A trickle packet every 8 edges in the first half of the runs, every 16 in the second
+    failed = 0;
+    for (int run = 1; run <= FULL_LOAD_RUNS; run++) begin
+      full_load_run(run, run <= FULL_LOAD_RUNS / 2 ? 8 : 16, passed);
+      failed += !passed;
+    end
+    add_figure($sformatf("%0d of %0d runs within the bound", FULL_LOAD_RUNS - failed, FULL_LOAD_RUNS));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // One dequeue on every edge with deq_ready at 1, after stalls of deq_ready
+
+  localparam int STALL_SET[4] = '{2, 3, 4, 5};
+
+  // Classes 2 to 5 of port 0, each with per_queue packets, held back by PORT_LIMIT 0
+  task automatic backlog_four(string label, int quantum, int length, int per_queue);
+    int first;
+    write_registers(12'h001, 8191);
+    write_registers(12'h012, 0, 4);
+    write_registers(12'h01A, quantum, 4);
+    write_registers(12'h020, 0, 4);
+    wait_until_taken();
+    first = request_word.size();
+    for (int i = 0; i < per_queue; i++) begin
+      for (int c = 2; c < 6; c++) begin
+        void'(send_packet(0, c, 0, length));
+      end
+    end
+    wait_until_taken();
+    expect_all_admitted(first, $sformatf("%s: enqueue of %0d packets", label, 4 * per_queue));
+    note($sformatf("%s: quanta %0d, %0d packets of %0d bytes in each of queues 2 to 5 by edge %0d", label, quantum,
+                   per_queue, length, edge_count));
+  endtask
+
+  task automatic watch_start();
+    watched_edge.delete();
+    watched_taken.delete();
+    watched_depth.delete();
+    watch_set = STALL_SET;
+    watch_ready = 1;
+  endtask
+
+  // Watch until a queue of the set holds fewer than three packets
+  task automatic watch_until_short(string label, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (set_backlogged(watch_set, 3) && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    watch_ready = 0;
+    if (set_backlogged(watch_set, 3)) begin
+      fail($sformatf("%s: the queues still held three or more packets each after %0d cycles", label, limit));
+    end
+  endtask
+
+  // Every watched edge from first_ready on, while each queue of the set holds three or more packets
+  // before the edge's dequeue, must carry a dequeue. first_ready is the first edge due at 1.
+  task automatic judge_ready_edges(string label, longint first_ready);
+    int    edges;
+    int    dequeues;
+    int    missed;
+    int    first_index;
+    string missed_text;
+    string text;
+    edges = 0;
+    dequeues = 0;
+    missed = 0;
+    first_index = NONE;
+    missed_text = "";
+    foreach (watched_edge[i]) begin
+      if (watched_edge[i] >= first_ready && watched_depth[i] >= 3) begin
+        if (first_index == NONE) begin
+          first_index = i;
+        end
+        edges++;
+        if (watched_taken[i]) begin
+          dequeues++;
+        end else begin
+          missed++;
+          if (missed <= 8) begin
+            missed_text = {missed_text, $sformatf(" %0d", watched_edge[i] - first_ready)};
+          end
+        end
+      end
+    end
+    if (first_index == NONE || watched_edge[first_index] != first_ready) begin
+      fail($sformatf("%s: edge %0d was not the first one with deq_ready at 1 and the queues backlogged", label, first_ready));
+    end
+    text = $sformatf("%s: %0d dequeues on %0d edges with deq_ready at 1, from edge %0d", label, dequeues, edges, first_ready);
+    if (missed > 0) begin
+      text = {text, $sformatf("; %0d edges missed, the first at%s%s after it", missed, missed_text,
+                              missed > 8 ? " ..." : "")};
+    end
+    note(text);
+    add_figure(text);
+    if (edges == 0) begin
+      fail($sformatf("%s: no edge with deq_ready at 1 while the queues held three or more packets", label));
+    end else if (missed > 0) begin
+      fail(text);
+    end
+  endtask
+
+  // PORT_LIMIT[0] raised to 64 with deq_ready held at 1, until count dequeues
+  task automatic full_rate_start(string label, int count, output bit reached);
+    int start_index;
+    int waited;
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 3;
+    deq_hold = 0;
+    void'(send_write(12'h020, 64));
+    wait_until_taken();
+    waited = 0;
+    while (deq_edge.size() < start_index + count && waited < GAP_BOUND) begin
+      cycles(1);
+      waited++;
+    end
+    reached = deq_edge.size() >= start_index + count;
+    if (!reached) begin
+      fail($sformatf("%s: %0d of %0d dequeues at full rate in %0d cycles", label, deq_edge.size() - start_index, count,
+                     GAP_BOUND));
+      wait_drained();
+    end else begin
+      note($sformatf("%s: %0d dequeues at full rate in edges %0d to %0d", label, count, deq_edge[start_index],
+                     deq_edge[start_index + count - 1]));
+    end
+  endtask
+
+  // Full rate, deq_ready at 0 for stall_edges edges after some dequeues, then held at 1
+  task automatic ready_stall_run(string label, int before_stall, int stall_edges);
+    bit     reached;
+    longint first_ready;
+    backlog_four(label, 256, MAX_PACKET, 20);
+    full_rate_start(label, before_stall, reached);
+    if (!reached) begin
+      return;
+    end
+
+    // deq_ready follows deq_hold after the next edge
+    deq_hold = 1;
+    cycles(stall_edges);
+    watch_start();
+    deq_hold = 0;
+    first_ready = edge_count + 2;
+    note($sformatf("%s: deq_ready at 0 for %0d edges, at 1 from edge %0d; queues hold %0d %0d %0d %0d", label, stall_edges,
+                   first_ready, held[2], held[3], held[4], held[5]));
+    watch_until_short(label);
+    judge_ready_edges(label, first_ready);
+    wait_drained();
+  endtask
+
+  // deq_ready at 1 on one edge in slow_every for slow_edges edges, then held at 1
+  task automatic ready_slow_run(string label, int slow_every, int slow_edges);
+    int     start_index;
+    longint first_ready;
+    backlog_four(label, 256, MAX_PACKET, 20);
+    start_index = deq_edge.size();
+    release_min = 1;
+    release_max = 3;
+    deq_every = slow_every;
+    deq_hold = 0;
+    void'(send_write(12'h020, 64));
+    wait_until_taken();
+    cycles(slow_edges);
+    watch_start();
+    deq_every = 1;
+    first_ready = (edge_count + 1) % slow_every == 0 ? edge_count + 1 : edge_count + 2;
+    note($sformatf("%s: %0d dequeues with deq_ready at 1 on one edge in %0d, held at 1 from edge %0d; queues hold %0d %0d %0d %0d",
+                   label, deq_edge.size() - start_index, slow_every, first_ready, held[2], held[3], held[4], held[5]));
+    watch_until_short(label);
+    judge_ready_edges(label, first_ready);
+    wait_drained();
+  endtask
+
+  // Full rate for some dequeues, then deq_ready at 0 for off_edges and at 1 for on_edges, repeated
+  task automatic ready_pattern_run(string label, int quantum, int length, int per_queue, int before_pattern, int off_edges,
+                                   int on_edges);
+    bit     reached;
+    longint first_ready;
+    backlog_four(label, quantum, length, per_queue);
+    full_rate_start(label, before_pattern, reached);
+    if (!reached) begin
+      return;
+    end
+    watch_start();
+    deq_off = off_edges;
+    deq_on = on_edges;
+    deq_phase = edge_count + 2;
+    first_ready = deq_phase + off_edges;
+    note($sformatf("%s: deq_ready at 0 for %0d edges and at 1 for %0d from edge %0d; queues hold %0d %0d %0d %0d", label,
+                   off_edges, on_edges, deq_phase, held[2], held[3], held[4], held[5]));
+    watch_until_short(label);
+    deq_off = 0;
+    judge_ready_edges(label, first_ready);
+    wait_drained();
+  endtask
+
+  task automatic case_dwrr_stall_rate();
+    ready_stall_run("A stall of 60 edges", 30, 60);
+    ready_slow_run("A slow egress, one edge in 8", 8, 260);
+    ready_pattern_run("B quanta 1000, 1500 bytes", 1000, 1500, 60, 30, 6, 10);
+    ready_pattern_run("B quanta 256, 16383 bytes", 256, MAX_PACKET, 20, 30, 6, 10);
+    ready_pattern_run("B quanta 16383, 64 bytes", MAX_PACKET, 64, 60, 30, 6, 10);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2308,6 +2684,8 @@ module fault_cases_tb;
       "dwrr_apart": case_dwrr_apart();
       "dwrr_subset": case_dwrr_subset();
       "dwrr_slow_link": case_dwrr_slow_link();
+      "dwrr_full_load": case_dwrr_full_load();
+      "dwrr_stall_rate": case_dwrr_stall_rate();
       "reset_pulse": case_reset_pulse();
       "credit_over_store": case_credit_over_store();
       "credit_raised": case_credit_raised();

@@ -20,6 +20,8 @@ CASES = [
     "dwrr_apart",
     "dwrr_subset",
     "dwrr_slow_link",
+    "dwrr_full_load",
+    "dwrr_stall_rate",
     "single_queue_gap",
     "zero_quantum",
     "reset_pulse",
