@@ -155,9 +155,11 @@ fan-out of the grant                                               3
 total                                                              17
 =================================================================  ======
 
-A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. Each port counts its rounds (17 bits, modulo 2^17). A charge that overdraws its queue by a debt of D bytes sets the queue's finish round to the port's round count plus ceil(D / Q), Q the queue's quantum (a quantum of 0 counts as 1 byte), and keeps the rest of the last quantum, ceil(D / Q) x Q - D, as the deficit that the queue will hold once that round is reached. A queue whose finish round the port's count has reached fits again. ceil(D / Q) comes from a division of two bits a row, seven rows over four cycles from the charge, so the finish round is known at the cycle in which the queue's next head is back from its refill; until then the queue is settling. When no eligible queue of the port fits, the port's pick is a round pick: its count goes in one step to the earliest finish round among the eligible waiting queues, and that queue is picked. Every waiting queue gets the same rounds up to its own finish round, so the quanta alone set the shares whatever the packet lengths, each deficit stays between minus one packet and one quantum, and the share bound holds for any set of a port's DWRR queues over every window of picks at each of which every queue of the set is eligible. No queue is picked without deficit. A round pick happens only in a cycle in which the port is granted, so a round never passes a queue of a window between two of the window's picks. A queue held for its downstream credit or a blocked bank, with deficit left, takes no further round and does not hold the other queues' rounds back.
+A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. Each port counts its rounds (17 bits, modulo 2^17). A charge that overdraws its queue by a debt of D bytes sets the queue's finish round to a base round plus ceil(D / Q), Q the queue's quantum (a quantum of 0 counts as 1 byte), and keeps the rest of the last quantum, ceil(D / Q) x Q - D, as the deficit that the queue will hold once that round is reached. The base is the port's round count, or the queue's own finish round where rounds have passed it (below). ceil(D / Q) comes from a division of two bits a row, seven rows over four cycles from the charge, so the finish round is known at the cycle in which the queue's next head is back from its refill; until then the queue is settling. When no eligible queue of the port fits, the port's pick is a round pick: its count goes in one step to the earliest finish round among the eligible waiting queues, and that queue is picked. Every waiting queue gets the same rounds up to its own finish round, so the quanta alone set the shares whatever the packet lengths.
 
-The order of each port's finish rounds is kept in registers, one a pair of the port's queues, rewritten for the queue whose division ends, so the pick loop finds the earliest waiting queue from registers in a few gates. A queue whose division ends in the cycle in which it becomes eligible again is picked alone when it is the port's only eligible queue; beside others it is left out of the round, unless the port has picked nothing since that queue's own pick, in which case the port waits a cycle for its finish round. While deq_ready holds the link, waiting costs no dequeue, and a round then also waits for every DWRR queue of the port that is reading its next head and may rank first: one that keeps deficit after its charge (a compare at the pick tells which), one being charged or settling, and one whose known finish round ranks first. The link counts as held until deq_ready has held no dequeue word for 8 edges, and a port that has picked on such a calm link keeps running through a later stall of deq_ready shorter than 6 edges. Without the wait a round could pass a reading queue's finish round, and the queue would lose those rounds, which the locked bench's share run at 15% deq_ready shows; with it that run keeps its shares within 2,048 + 3,072 bytes. After deq_ready has held the link and is then held at 1, the port can wait for reading queues until the link is calm, so one dequeue a cycle is reached within 16 edges (12 of the first 16 edges carry a dequeue in case dwrr_apart) rather than from the first. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+A round pick can find a queue of the port that can't be picked yet but would rank first or keeps deficit: a queue whose next head is being read, or one whose division ends in this cycle beside other eligible queues. The round then waits a cycle, and the port makes no request, where that costs no dequeue: while another port requests without waiting, or while three or more picked words wait in the egress. Otherwise the port picks its earliest eligible queue, and rounds may pass the queue that could not be picked. That queue keeps them. Its next finish round counts on from its own finish round rather than from the count, for up to 2^(14 - m) rounds behind the count with a quantum of 2^m to 2^(m+1) - 1 bytes, about one longest packet (16 to 32 KB). While its division runs it stays fit, so it can be picked again as soon as its head is back. Where that division ends ahead of the count, the pick was made without deficit, and the next finish round counts on from there, so the pick is charged to the queue. A queue held for its downstream credit or a blocked bank with deficit left, or emptied by a pick, takes none of the rounds that pass it and starts again from the count. A queue whose division ends in the cycle in which it becomes eligible again is picked alone when it is the port's only eligible queue. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+
+The order of each port's finish rounds is kept in registers, one a pair of the port's queues, rewritten for the queue whose division ends, so the pick loop finds the earliest waiting queue from registers in a few gates. The waits decide no more than whether a port requests, from its queues' registered state and the egress count, so they add a term to each port's request ahead of the round robin over the ports.
 
 A register written by either loop is gated only by an enable known at the start of the cycle (a valid stage with its queue index), never by the loop's own decision. ICGx1's enable setup is 66 ps against 37 ps at a flop's D, and the gate is clocked about 35 ps ahead of the registers behind it, so a gated loop register would cost about 60 ps (R10).
 

@@ -277,7 +277,6 @@ module balingen_mmu
   logic                               pick_valid;
   deq_word_t                          pick_word;
   logic                               egress_slot_free;
-  logic                               egress_held;
   logic                               free_valid;
   logic [INDEX_W-1:0]                 free_index;
   logic [PORT_W-1:0]                  free_port;
@@ -335,7 +334,6 @@ module balingen_mmu
     .pick_valid               (pick_valid),
     .pick_word                (pick_word),
     .egress_slot_free         (egress_slot_free),
-    .egress_held              (egress_held),
     .free_valid               (free_valid),
     .free_port                (free_port),
     .free_class               (rel_notice_class),
@@ -361,7 +359,6 @@ module balingen_mmu
     .pick_valid               (pick_valid),
     .pick_word                (pick_word),
     .egress_slot_free         (egress_slot_free),
-    .egress_held              (egress_held),
     .deq_notice_valid         (deq_notice_valid),
     .deq_notice_queue         (deq_notice_queue),
     .deq_notice_cells         (deq_notice_cells),

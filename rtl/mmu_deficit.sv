@@ -4,15 +4,18 @@
 // packet may overdraw it. Each port counts its rounds. A queue whose charge
 // overdraws it waits for the round at which its quanta cover the debt, its
 // finish round, and then holds the rest of those quanta as its deficit. The
-// finish round is the round of the charge plus ceil(debt / quantum), found by
-// a division that takes four cycles, so it is known before the queue's next
-// head is back from its refill (plan, section Scheduler loop).
+// finish round is a base round plus ceil(debt / quantum), found by a division
+// that takes four cycles, so it is known before the queue's next head is back
+// from its refill (plan, section Scheduler loop).
 //
 // A pick that no fitting queue could take is a round pick: its port's rounds
 // go on to the picked queue's finish round in one step, and every waiting
 // queue whose finish round is no later fits from then on. The order of the
 // waiting queues' finish rounds is kept per port in registers, so the pick
 // loop finds the earliest with a few gates.
+//
+// The base is the port's count, or the queue's own finish round where a round
+// pick passed the queue while it could not be picked, so it keeps those rounds.
 
 module mmu_deficit
   import mmu_pkg::*;
@@ -31,25 +34,28 @@ module mmu_deficit
   input  logic                                         pick_clears,
   input  logic [LENGTH_W-1:0]                          pick_length,
 
+  // Queues with a cached head that their credit or a bank holds back
+  input  logic [QUEUES-1:0]                            held,
+
   // Deficit not negative; charge still in the division; finish round rank,
   // [a][b] set when a ranks before b (ties go to the lower class)
   output logic [QUEUES-1:0]                            fit,
   output logic [QUEUES-1:0]                            settling,
-  output logic [QUEUES-1:0][LENGTH_W-1:0]              deficit,
   output logic [PORTS-1:0][CLASSES-1:0][CLASSES-1:0]   no_later
 );
 
   // Rounds are counted modulo 2^17. A waiting queue's finish round lies at
-  // most 16,383 rounds ahead of its port's count, and a division sees at most
-  // four round picks of 16,383 rounds each, so every compare below is taken
-  // on a difference well inside the signed range.
+  // most 16,383 rounds ahead of its port's count. A division starts at most
+  // 16,384 rounds behind the count and sees two round picks of up to 16,384
+  // rounds each before it ends, so the compares at its end are taken on
+  // differences inside the signed range. A queue passed by more than that
+  // before its next charge is charged from the count again.
   localparam int ROUND_W = 17;
 
   logic [QUEUES-1:0][LENGTH_W-1:0]  credit;
   logic [QUEUES-1:0][ROUND_W-1:0]   finish;
   logic [PORTS-1:0][ROUND_W-1:0]    rounds;
-
-  assign deficit = credit;
+  logic [QUEUES-1:0]                fresh;
 
   // ---------------------------------------------------------------------------
   // Charge of the pick of the cycle before
@@ -61,6 +67,10 @@ module mmu_deficit
   logic [ROUND_W-1:0]     port_rounds;
   logic [ROUND_W-1:0]     rounds_left;
   logic [ROUND_W-1:0]     charge_rounds;
+  logic [ROUND_W-1:0]     charge_base;
+  logic [ROUND_W-1:0]     owed_limit;
+  logic                   charge_jumps;
+  logic                   charge_owed;
   logic [LENGTH_W:0]      spent;
   logic                   charge_plain;
   logic                   overdrawn;
@@ -74,7 +84,32 @@ module mmu_deficit
   // A round pick takes its port's rounds to the picked queue's finish round,
   // unless they are there already
   assign rounds_left = port_rounds - charge_finish;
-  assign charge_rounds = pick_round && rounds_left[ROUND_W-1] ? charge_finish : port_rounds;
+  assign charge_jumps = pick_round && rounds_left[ROUND_W-1];
+  assign charge_rounds = charge_jumps ? charge_finish : port_rounds;
+
+  // A queue that rounds passed, or that was picked before its division ended
+  // and so lies ahead of them, counts its next finish round on from its own.
+  // It keeps the passed rounds of about one longest packet, 2^(14 - m) rounds
+  // for a quantum of 2^m to 2^(m+1) - 1 bytes.
+  logic behind;
+  logic ahead;
+
+  assign behind = !rounds_left[ROUND_W-1] && rounds_left != '0;
+  assign ahead = rounds_left[ROUND_W-1:ROUND_W-3] == 3'b111;
+
+  always_comb begin
+    if (fresh[pick_queue] || charge_jumps || !(behind || ahead)) begin
+      charge_base = charge_rounds;
+    end else if (behind && rounds_left > owed_limit) begin
+      charge_base = port_rounds - owed_limit;
+    end else begin
+      charge_base = charge_finish;
+    end
+  end
+
+  // A queue that rounds passed may fit again at once, so it stays fit while
+  // its division runs
+  assign charge_owed = !fresh[pick_queue] && !charge_jumps && behind;
 
   // A queue served alone or emptied by the pick, or a strict class, keeps no deficit
   assign charge_plain = pick_clears || class_strict[charge_class];
@@ -97,6 +132,15 @@ module mmu_deficit
   // dividend is the debt less one, which is the inverse of the negative sum
   assign charge_dividend = ~spent[LENGTH_W-1:0];
   assign charge_quantum = quantum[charge_class];
+
+  always_comb begin
+    owed_limit = ROUND_W'(1) << 14;
+    for (int m = 0; m < LENGTH_W; m++) begin
+      if (charge_quantum[m]) begin
+        owed_limit = ROUND_W'(1) << (14 - m);
+      end
+    end
+  end
   assign charge_quantum3 = (LENGTH_W + 2)'(charge_quantum) + (LENGTH_W + 2)'({charge_quantum, 1'b0});
 
   mmu_divide_row #(.W(2)) u_row0 (
@@ -115,8 +159,8 @@ module mmu_deficit
     .remainder(rest1)
   );
 
-  // Stage registers: the queue, its quantum, the round of the charge plus
-  // one, and the remainder with the quotient bits and the dividend bits left
+  // Stage registers: the queue, its quantum, the round that the debt counts
+  // from plus one, and the remainder with the quotient bits and the dividend bits left
   logic [3:1]             stage_valid;
   logic [QUEUE_W-1:0]     stage1_queue;
   logic [QUEUE_W-1:0]     stage2_queue;
@@ -216,7 +260,7 @@ module mmu_deficit
     stage1_queue <= pick_queue;
     stage1_quantum <= charge_quantum;
     stage1_quantum3 <= charge_quantum3;
-    stage1_rounds <= charge_rounds + ROUND_W'(1);
+    stage1_rounds <= charge_base + ROUND_W'(1);
     stage1_rest <= rest1;
     stage1_digits <= {digit0, digit1};
     stage1_dividend <= charge_dividend[9:0];
@@ -287,6 +331,7 @@ module mmu_deficit
     logic charged;
     logic done;
     logic reached;
+    logic passed;
 
     assign charged = pick_valid && pick_queue == QUEUE_W'(q);
     assign done = stage_valid[3] && stage3_queue == QUEUE_W'(q);
@@ -294,6 +339,7 @@ module mmu_deficit
     // The round pick of the cycle before reaches this queue's finish round
     assign reached = pick_valid && pick_round && charge_port == PORT_W'(PORT)
                   && no_later[PORT][CLASS][charge_class] && !settling[q];
+    assign passed = reached || (pick_valid && pick_round && charge_port == PORT_W'(PORT) && fit[q] && !charged);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -303,13 +349,25 @@ module mmu_deficit
         fit[q] <= 1'b1;
         settling[q] <= done ? 1'b0 : settling[q];
       end else if (charged) begin
-        fit[q] <= !overdrawn;
+        fit[q] <= !overdrawn || charge_owed;
         settling[q] <= overdrawn;
       end else if (done) begin
         fit[q] <= !done_margin[ROUND_W-1];
         settling[q] <= 1'b0;
       end else if (reached) begin
         fit[q] <= 1'b1;
+      end
+    end
+
+    // A queue emptied, or held for its credit or a bank while rounds pass it,
+    // counts from the port's rounds at its next charge
+    always_ff @(posedge clk) begin
+      if (!rst_n || class_strict[CLASS] || (charged && charge_plain)) begin
+        fresh[q] <= 1'b1;
+      end else if (charged && overdrawn) begin
+        fresh[q] <= 1'b0;
+      end else if (passed && held[q]) begin
+        fresh[q] <= 1'b1;
       end
     end
 

@@ -20,7 +20,6 @@ module mmu_egress
   input  logic                  pick_valid,
   input  deq_word_t             pick_word,
   output logic                  egress_slot_free,
-  output logic                  egress_held,
 
   // Notices to the west
   output logic                  deq_notice_valid,
@@ -130,12 +129,10 @@ module mmu_egress
     if (!rst_n) begin
       transferred <= 1'b0;
       egress_slot_free <= 1'b0;
-      egress_held <= 1'b0;
       deq_notice_valid <= 1'b0;
     end else begin
       transferred <= transfer;
       egress_slot_free <= transfer;
-      egress_held <= out_valid && !deq_ready;
       deq_notice_valid <= transferred;
     end
   end

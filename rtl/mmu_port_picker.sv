@@ -9,12 +9,13 @@ module mmu_port_picker
   input  logic [CLASSES-1:0]                fit,
   input  logic [CLASSES-1:0]                settling,
   input  logic [CLASSES-1:0][CLASSES-1:0]   no_later,
-  input  logic                              quiet,
   input  logic                              credit_waiting,
   input  logic [CLASSES-1:0]                reading,
   input  logic [CLASS_W-1:0]                last_served,
 
+  // A request that may wait a cycle for a queue that can't be picked yet
   output logic                              request,
+  output logic                              request_waits,
   output logic [CLASSES-1:0]                choice,
   output logic                              choice_strict,
   output logic                              round
@@ -30,7 +31,7 @@ module mmu_port_picker
   logic [CLASSES-1:0] rotating_request;
   logic [CLASSES-1:0] rotating_choice;
   logic [CLASSES-1:0] strict_choice;
-  logic               round_held;
+  logic               round_waits;
 
   assign strict_candidate = candidate & strict;
   assign deficit_candidate = candidate & ~strict;
@@ -42,33 +43,32 @@ module mmu_port_picker
   assign fresh_candidate = deficit_candidate & settling;
 
   // The waiting queues with the earliest finish round, among the candidates
-  // and the queues whose next head is being read when those count
+  // alone and among them and the queues whose next head is being read
   logic [CLASSES-1:0] ranked;
   logic [CLASSES-1:0] ranked_first;
 
   assign ranked = known_candidate | (reading & ~strict & ~fit & ~settling);
 
   for (genvar a = 0; a < CLASSES; a++) begin : gen_earliest
+    assign earliest[a] = known_candidate[a] && (~known_candidate | no_later[a]) == '1;
     assign ranked_first[a] = ranked[a] && (~ranked | no_later[a]) == '1;
   end
 
-  assign earliest = ranked_first & known_candidate;
-
   // With no queue that fits, the port starts rounds up to the earliest finish
   // round. A queue whose finish round is not known yet is picked when it is
-  // the only one. Beside others it is left out of the choice, but not when
-  // the port has picked nothing since that queue's own pick: the port then
-  // waits a cycle for its finish round.
-  assign round_held = (|known_candidate && |fresh_candidate && quiet) || credit_waiting
-                    || |(ranked_first & ~known_candidate);
+  // the only one. The round would rather wait a cycle for such a queue beside
+  // others, for a queue whose next head is being read and that ranks first or
+  // keeps deficit, so that no rounds pass it; it waits only where that costs
+  // no dequeue.
+  assign round_waits = (|known_candidate && |fresh_candidate) || credit_waiting
+                     || |(ranked_first & ~known_candidate);
   assign round_candidate = |known_candidate ? earliest : fresh_candidate;
 
   assign choice_strict = |strict_candidate;
   assign round = !choice_strict && !(|fits_candidate);
-  assign rotating_request = |fits_candidate ? fits_candidate
-                          : round_held ? '0
-                          : round_candidate;
+  assign rotating_request = |fits_candidate ? fits_candidate : round_candidate;
   assign request = choice_strict || |rotating_request;
+  assign request_waits = round && round_waits;
 
   // Highest strict class first
   always_comb begin

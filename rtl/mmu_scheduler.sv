@@ -30,7 +30,6 @@ module mmu_scheduler
   output logic                               pick_valid,
   output deq_word_t                          pick_word,
   input  logic                               egress_slot_free,
-  input  logic                               egress_held,
   input  logic                               free_valid,
   input  logic [PORT_W-1:0]                  free_port,
   input  logic [CLASS_W-1:0]                 free_class,
@@ -70,14 +69,9 @@ module mmu_scheduler
   // Loop state of ports and egress
   logic [PORTS-1:0]                  port_ok;
   logic                              egress_ok;
+  logic                              egress_deep;
   logic [CLASSES-1:0]                strict_barred;
-  logic [PORTS-1:0][2:0]             recent_grant;
-  logic [PORTS-1:0]                  link_free;
   logic [QUEUES-1:0]                 charged;
-  logic [QUEUES-1:0]                 keeping;
-  logic [QUEUES-1:0][LENGTH_W-1:0]   deficit;
-  logic [PORTS-1:0]                  port_keeps;
-  logic                              pick_keeps;
   logic [PORT_W-1:0]                 last_port;
   logic [PORTS-1:0][CLASS_W-1:0]     last_served;
 
@@ -143,23 +137,14 @@ module mmu_scheduler
   // ---------------------------------------------------------------------------
   // Pick loop: one queue per port, then one port
 
+  logic [PORTS-1:0]                  port_offer;
+  logic [PORTS-1:0]                  port_waits;
   logic [PORTS-1:0]                  port_request;
   logic [PORTS-1:0][CLASSES-1:0]     port_choice;
   logic [PORTS-1:0]                  port_choice_strict;
   logic [PORTS-1:0]                  port_round;
   logic [PORTS-1:0]                  port_grant;
   logic                              grant_any;
-
-  // The link's state, set further down (the link's calm and a port's run)
-  localparam int CALM_EDGES = 8;
-  localparam int RUN_HELD = 6;
-  localparam int CALM_W = $clog2(CALM_EDGES + 1);
-  localparam int RUN_W = $clog2(RUN_HELD + 1);
-
-  logic [CALM_W-1:0] calm;
-  logic              link_calm;
-  logic [RUN_W-1:0]  held_run;
-  logic [PORTS-1:0]  running;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     logic [CLASSES-1:0] candidate;
@@ -191,36 +176,28 @@ module mmu_scheduler
       .fit                    (fit[p*CLASSES +: CLASSES] | {CLASSES{alone[p]}}),
       .settling               (settling[p*CLASSES +: CLASSES]),
       .no_later               (no_later[p]),
-      .quiet                  (recent_grant[p] == '0 || !link_free[p]),
-      .credit_waiting         (!link_free[p] && |(reading_deficit & (keeping[p*CLASSES +: CLASSES]
-                                                                        | charged[p*CLASSES +: CLASSES]
-                                                                        | settling[p*CLASSES +: CLASSES]))),
-      .reading                (link_free[p] ? '0 : reading_deficit),
+      .credit_waiting         (|(reading_deficit & (fit[p*CLASSES +: CLASSES]
+                                                    | charged[p*CLASSES +: CLASSES]
+                                                    | settling[p*CLASSES +: CLASSES]))),
+      .reading                (reading_deficit),
       .last_served            (last_served[p]),
-      .request                (port_request[p]),
+      .request                (port_offer[p]),
+      .request_waits          (port_waits[p]),
       .choice                 (port_choice[p]),
       .choice_strict          (port_choice_strict[p]),
       .round                  (port_round[p])
     );
 
     assign grant[p*CLASSES +: CLASSES] = port_grant[p] ? port_choice[p] : '0;
+  end
 
-    // Whether the chosen queue keeps deficit after its charge, known at the
-    // pick so that the next cycle's round can wait for it
-    logic [LENGTH_W-1:0] chosen_deficit;
-    logic [LENGTH_W-1:0] chosen_length;
+  // A port's round waits only where the cycle serves another port or the
+  // egress holds words enough to cover it
+  for (genvar p = 0; p < PORTS; p++) begin : gen_port_wait
+    logic [PORTS-1:0] others;
 
-    always_comb begin
-      chosen_deficit = '0;
-      chosen_length = '0;
-      for (int c = 0; c < CLASSES; c++) begin
-        chosen_deficit = chosen_deficit | (port_choice[p][c] ? deficit[p*CLASSES + c] : '0);
-        chosen_length = chosen_length | (port_choice[p][c] ? cached[p*CLASSES + c].length : '0);
-      end
-    end
-
-    assign port_keeps[p] = chosen_deficit >= chosen_length;
-    assign link_free[p] = link_calm || running[p];
+    assign others = port_offer & ~port_waits & ~(PORTS'(1) << p);
+    assign port_request[p] = port_offer[p] && !(port_waits[p] && (egress_deep || others != '0));
   end
 
   // Round robin over ports after the last granted one
@@ -257,11 +234,7 @@ module mmu_scheduler
     if (!rst_n) begin
       last_port <= '0;
       last_served <= '0;
-      recent_grant <= '0;
     end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        recent_grant[p] <= {recent_grant[p][1:0], port_grant[p]};
-      end
       if (grant_any) begin
         last_port <= grant_port;
       end
@@ -328,6 +301,11 @@ module mmu_scheduler
   logic [SLOT_W-1:0] egress_slots;
   logic [SLOT_W-1:0] egress_slots_base;
 
+  // Words in the egress that cover a cycle without a pick
+  localparam int DEEP_WORDS = 3;
+
+  assign egress_deep = 32'(egress_slots_base) <= EGRESS_SLOTS - DEEP_WORDS;
+
   assign egress_slots_base = egress_slots + SLOT_W'(egress_slot_free);
 
   always_ff @(posedge clk) begin
@@ -337,41 +315,6 @@ module mmu_scheduler
     end else begin
       egress_slots <= egress_slots_base - SLOT_W'(grant_any);
       egress_ok <= grant_any ? egress_slots_base >= SLOT_W'(2) : egress_slots_base != '0;
-    end
-  end
-
-  // The link is calm when deq_ready has held no dequeue word for CALM_EDGES
-  // edges. A port that picks on a calm link runs at the link's rate, and
-  // keeps running through a stall of deq_ready shorter than RUN_HELD edges.
-  // On a link that is neither, waiting for the heads costs no dequeue, so a
-  // round then waits for every DWRR queue of the port that waits for its
-  // next head and may rank first (plan, section Scheduler loop).
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      calm <= '0;
-      held_run <= '0;
-    end else if (egress_held) begin
-      calm <= '0;
-      held_run <= 32'(held_run) < RUN_HELD ? held_run + RUN_W'(1) : held_run;
-    end else begin
-      calm <= 32'(calm) < CALM_EDGES ? calm + CALM_W'(1) : calm;
-      held_run <= '0;
-    end
-  end
-
-  assign link_calm = 32'(calm) >= CALM_EDGES;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (32'(held_run) >= RUN_HELD) begin
-          running[p] <= 1'b0;
-        end else if (port_grant[p] && link_calm) begin
-          running[p] <= 1'b1;
-        end
-      end
     end
   end
 
@@ -528,19 +471,20 @@ module mmu_scheduler
     pick_queue <= {grant_port, grant_class};
     pick_clears <= clears_next;
     pick_round <= |(port_grant & port_round);
-    pick_keeps <= |(port_grant & port_keeps);
   end
 
   assign pick_cells = cells_of(cached[pick_queue].length);
 
-  // The picked queue is charged in the cycle after the pick, so in that cycle
-  // whether it keeps deficit comes from the compare made at the pick
+  // The picked queue is charged in the cycle after the pick
   always_comb begin
     charged = '0;
     charged[pick_queue] = pick_valid;
   end
 
-  assign keeping = (fit & ~charged) | (charged & {QUEUES{pick_keeps}});
+  // Queues with a head cached that their credit or a bank holds back
+  logic [QUEUES-1:0] held;
+
+  assign held = backlogged & ~head_reading & ~base_eligible;
 
   // Charge the picked packet to its queue's deficit, and start the rounds
   // of a round pick
@@ -555,9 +499,9 @@ module mmu_scheduler
     .pick_round  (pick_round),
     .pick_clears (pick_clears),
     .pick_length (cached[pick_queue].length),
+    .held        (held),
     .fit         (fit),
     .settling    (settling),
-    .deficit     (deficit),
     .no_later    (no_later)
   );
 

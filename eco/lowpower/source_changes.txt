@@ -18,10 +18,10 @@ mmu_credit.sv | 245 | 2 | upstream credit exchange numbers behind one gate a por
 mmu_credit.sv | 249 | 7 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | mmu_clock_gate u_gate (
 mmu_credit.sv | 257 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | always_ff @(posedge exchange_clk) begin
 mmu_credit.sv | 260 | 2 | upstream credit exchange numbers behind one gate a port, opened on a queued initialization (u_credit.exchange: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | end else begin
-mmu_egress.sv | 176 | 2 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | // Each port's count is written on its own gated clock
-mmu_egress.sv | 179 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
-mmu_egress.sv | 189 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | logic outstanding_clk;
-mmu_egress.sv | 194 | 10 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | // A transfer and a release of the port in one cycle cancel
+mmu_egress.sv | 173 | 2 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | // Each port's count is written on its own gated clock
+mmu_egress.sv | 176 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
+mmu_egress.sv | 186 | 1 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | logic outstanding_clk;
+mmu_egress.sv | 191 | 10 | per-port outstanding counts behind one gate a port, opened when transfers and releases differ (u_egress.outstanding: 44 registers, 0.051 mW); lint waiver for one array on several gated clocks | // A transfer and a release of the port in one cycle cancel
 mmu_free_list.sv | 86 | 42 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | pop_busy <= 1'b0;
 mmu_free_list.sv | 129 | 7 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else begin
 mmu_free_list.sv | 138 | 9 | free-list count, fresh index and list head and count behind three gates a bank, each opened on its own change (u_free_list.prefetch_count, fresh, list_head, list_count: 216 registers, 0.240 mW) | end else begin
@@ -35,9 +35,9 @@ mmu_queue_head.sv | 168 | 22 | per-queue cache and refill flags behind one gate 
 mmu_queue_head.sv | 191 | 21 | per-queue cache and refill flags behind one gate each a queue, enabled from the registered cache state, refill issue and return (u_queue_head.cache_valid, base_eligible, pick_refilled, refill_busy, retry: 160 registers, 0.183 mW) | end else begin
 mmu_queue_head.sv | 213 | 23 | per-queue head index and pending count behind one gate each a queue, enabled on the registered pick, the registered enqueue notice and the registered refill issue (u_queue_head.head_index and pending: 704 registers, 0.747 mW) | head_index <= cached.next;
 mmu_queue_head.sv | 225 | 4 | assertions that the refill gate's exact next values rest on (a refused read has a refill in flight; a retry is never set with a hit or a pick's refill) | assert (!(return_nack && !refill_busy))
-mmu_scheduler.sv | 314 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
-mmu_scheduler.sv | 338 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
-mmu_scheduler.sv | 341 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
+mmu_scheduler.sv | 287 | 22 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | // Gate the count on a pick or a release of this port
+mmu_scheduler.sv | 311 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= '0;
+mmu_scheduler.sv | 314 | 1 | per-port lossless outstanding count behind one gate a port, opened when picks and frees differ (u_scheduler.lossless_outstanding: 44 registers, 0.049 mW) | lossless_outstanding <= lossless_outstanding + INDEX_W'(lossless_picked) - INDEX_W'(lossless_freed);
 mmu_statistics.sv | 41 | 2 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | // Each flag is written on its own gated clock
 mmu_statistics.sv | 44 | 1 | statistics word flags behind one gate a flag, opened on its registered update (word_valid: 64 registers, 0.070 mW); lint waiver for one array on several gated clocks | /* verilator lint_on MULTIDRIVEN */
 mmu_statistics.sv | 170 | 1 | staged increment behind a gate opened on an update, a pending flag or a non-zero increment (stage_increment: 52 registers, 0.058 mW) | stage_increment <= '0;
