@@ -305,7 +305,7 @@ Dequeue (deq_data)
 
 ``deq_valid`` stays 1 and ``deq_data`` stays unchanged until the transfer. Packets of one queue leave in the order they were admitted. Each admitted packet leaves exactly once, and no dropped one leaves.
 
-Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets picked and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. A PORT_LIMIT write taken at edge k governs the picks from edge k+4 on. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes, where a quantum of 0 counts as 1 byte. One of the ports with an eligible queue is granted per cycle, in round-robin order. The order between ports and between DWRR queues is not otherwise specified. Over a window in which a set of DWRR queues of one port stays eligible, the bytes B that any two queues i and j of the set receive satisfy \|B_i / Q_i - B_j / Q_j\| < 2 + 16,383 / Q_i + 16,383 / Q_j, where Q is the queue's quantum in bytes (a quantum of 0 counts as 1). A queue whose next descriptor is still being read after its own pick is not eligible, and the bound covers a window of picks at each of which every queue of the set is eligible.
+Scheduling. Each port picks among its eligible queues. A queue is eligible when it holds a packet whose descriptor has reached the scheduler, its port's count of packets picked and not yet released is below PORT_LIMIT[p], and, for a lossless class, the downstream credit of that VC is at least the packet's cells. A PORT_LIMIT write taken at edge k governs the picks from edge k+4 on. Queues whose class bit is set in CLASS_STRICT are served first, the highest class first. The other queues of the port share the rest by deficit weighted round robin with quantum CLASS_QUANTUM[c] bytes, where a quantum of 0 counts as 1 byte. One of the ports with an eligible queue is granted per cycle, in round-robin order. A port whose DWRR round waits a cycle for one of its queues, whose finish round or next head is not known yet, makes no request in that cycle; it waits only while another port requests without waiting or while three or more picked words wait in the egress. The order between ports and between DWRR queues is not otherwise specified. Over a window in which a set of DWRR queues of one port stays eligible, the bytes B that any two queues i and j of the set receive satisfy \|B_i / Q_i - B_j / Q_j\| < 2 + 16,383 / Q_i + 16,383 / Q_j, where Q is the queue's quantum in bytes (a quantum of 0 counts as 1). A queue whose next descriptor is still being read after its own pick is not eligible, and the bound covers a window of picks at each of which every queue of the set is eligible.
 
 The block reaches one dequeue per cycle whenever at least four queues are backlogged and deq_ready is held at 1 (in the ECC derivative, less up to one cycle for each refill that finds an error). A single backlogged queue is served at least once every five cycles while no bank is held at its write queue's high-water mark (in the ECC derivative, one cycle more for each refill of that queue that finds an error). A queue whose next descriptor lies in such a bank waits until the bank's write queue drains, because releases, which are never refused, take the bank's write slots first.
 
