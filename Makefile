@@ -747,20 +747,21 @@ check-final: $(FINAL)/6_final.odb
 	  --floorplan $(FLOW_DIR)/floorplan/floorplan.tcl --config flow/config.mk$(CHECK_BANK_ARGS) $(UTILIZATION_WITHIN)
 	python3 tests/check_slvt_share.py $(FINAL)/6_final.def
 
-# Show that the check fails on a routed layout off its target: the ECN revision at 56% in the shared outline,
-# the same with no cause for a figure under the window, and the low-power revision (56.3%) over a tight window
+# Show that the check fails on a routed layout off its target: the ECN revision held to 56% within 0.05 points
+# in the shared outline, the same with no cause for a figure under the window, and the low-power revision over
+# a tight window
 ECN_FINAL := $(BUILD)/ecn/flow/results/asap7/balingen_mmu/ecn_final
 LOWPOWER_FINAL := $(BUILD)/lowpower/flow/results/asap7/balingen_mmu/lowpower_final
 
 check-final-fails:
 	mkdir -p $(CASES)
 	python3 tests/check_floorplan.py --def $(ECN_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --within 0.5 \
+	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --within 0.05 \
 	  > $(CASES)/utilization_within.log; test $$? -eq 1
 	cat $(CASES)/utilization_within.log
 	grep -A1 "^FAIL utilization:" $(CASES)/utilization_within.log | grep -q "routed cells fill" || { echo "missed: utilization"; exit 1; }
 	python3 tests/check_floorplan.py --def $(ECN_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
-	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.5 \
+	  --floorplan $(BUILD)/ecn/flow/floorplan/floorplan.tcl --config flow/config.mk --at-most 0.05 \
 	  > $(CASES)/utilization_at_most.log; test $$? -eq 1
 	grep -A1 "^FAIL utilization:" $(CASES)/utilization_at_most.log | grep "no cause is given" || { echo "missed: no cause"; exit 1; }
 	python3 tests/check_floorplan.py --def $(LOWPOWER_FINAL)/6_final.def --platform $(PLATFORM_DIR) \
