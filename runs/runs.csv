@@ -152,3 +152,9 @@ clean-5571ed8-ecc,56296,final,191.4x127.4,,0.0,,0,0,,60.9,"the same run; SIGNOFF
 util-5-1ghz,,final,191.4x127.4,1.4,0.0,10.4,,,9994,53.8,"settings of commit 1394c53 (SRAM clock leaves before the tree), main build; flow's ECO figures with reset arcs; skew 21.1 ps at SS"
 util-6-ecc,,final,191.4x127.4,,0.0,,,,11055,60.8,"settings of commit 5571ed8 but placement keeps its timing-driven repairs (GPL_KEEP_OVERFLOW 1), separate build; not kept"
 main-1394c53-1ghz,51625,final,191.4x127.4,,0.0,,0,0,9994,53.8,"util-5-1ghz laid out again by make in the main build at commit 1394c53 (DEF as util-5-1ghz), whole sign-off with --record: SIGNOFF PASS, setup +34.5 ps, hold +10.2 ps, 53.53 mW; clock tree 21.1 ps; utilization over 52%"
+kept-1-base,51887,final,191.4x127.4,10.9,0.0,9.4,,,10000,53.9,"RTL of commit 3d0ea16 before its last comment changes, main build; flow's ECO figures; run record ""DWRR rounds kept for queues that can't be picked"""
+kept-1-ecn,53275,final,191.4x127.4,12.0,0.0,11.0,,,10359,55.8,"the same RTL and build"
+kept-1-1ghz,51854,final,191.4x127.4,10.4,0.0,10.2,,,10031,54.0,"the same RTL and build, at 1,000 ps"
+kept-1-compact,53426,final,188.4x125.3,15.7,0.0,9.8,,,10313,58.0,"the same RTL and build"
+kept-1-lowpower,53215,final,188.4x125.3,16.4,0.0,11.4,,,10398,58.5,"the same RTL and build; sign-off's power check alone 47.189 mW"
+kept-1-ecc,56764,final,191.4x127.4,10.9,0.0,9.4,,,11064,60.8,"the same RTL and build"

@@ -68,9 +68,9 @@ Release 1.2 adds the 1 GHz speed grade: the metal-fix revision's function on a m
 
 Open, and weaknesses found:
 
-- After deq_ready has held the output, a round waits for a DWRR queue of the port that is reading its next head and may rank first, until the link has been calm for 8 edges, so that queue does not lose its rounds (plan, section Scheduler loop). One dequeue a cycle with four queues backlogged is therefore reached within 16 edges of deq_ready being held at 1 after a slow stretch, not from the first: in `dwrr_apart` 12, 16 and 10 of the first 16 edges carried a dequeue. A port that picked on a calm link keeps running through a stall shorter than 6 edges, so a short stall costs no dequeue (`dwrr_after_stall`). Without the wait the locked bench's share run at 15% deq_ready failed (run record "DWRR rounds in one step").
+- A port's DWRR round waits a cycle for a queue of the port that can't be picked yet (its next head being read, or its division ending beside other eligible queues) where that costs no dequeue, while another port requests without waiting or three or more picked words wait in the egress; the port then makes no request, so the grants are not in strict round-robin order over the ports in that cycle (interface, section Dequeue, Scheduling). Where the round does not wait, a queue that it passes keeps up to 2^(14 - m) rounds for a quantum of 2^m to 2^(m+1) - 1 bytes and takes them in later picks, and it may be picked once before its division ends, which its next finish round is charged with (plan, section Scheduler loop). By reasoning, not seen in any case, a queue that takes kept rounds in a window of picks at which both queues of a pair are eligible can exceed the interface's pairwise bound by up to those rounds, where packets come close to 16,383 bytes. Where first refills keep a queue's head away for long stretches and the round cannot wait, the queue loses the rounds beyond the kept ones: with a packet to each of ports 1 to 3 every 6 edges in `dwrr_full_load`'s input, class 3 took 57.4% to 66.4% of port 0's bytes against two thirds (run record "DWRR rounds kept for queues that can't be picked").
 - Mutants on the present RTL (clean-checkout run of commit 5571ed8, the 1 GHz grade's at commit 1394c53): in the base revision, the metal fix and the grade two of 30 survive, the E1 clock gate forced open during reset and bit 11 of current_headroom's reset value stuck at 0, and none of 20 in control logic; in the ECN revision and the compact derivative one of 30; in the low-power revision and the ECC derivative one of 30 and one of 20 (a lossless VC use gate's reset term inverted). None in the new deficit logic survived its draw. All pass the bars (85% and 70%); none has a new test.
-- The fault cases (`tests/fault_cases`) judge most shares over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. `dwrr_subset` judges every window of picks at which both queues of its pair were eligible, but sees eligibility only from the ports: a queue counts as not eligible within three edges of its own last dequeue, which holds while the dequeues follow the picks by a fixed number of edges, as they do at deq_ready 1. It sends 600 steps of the issue's input, not 1,000, since one queue cannot be admitted 1,000 packets while the others hold shared descriptors. `dwrr_apart` allows 16 edges after a slow stretch before one dequeue an edge is due (above). The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
+- The fault cases (`tests/fault_cases`) judge most shares over one window, from the port's first pick to the pick that empties a queue, not every sub-window and not every pick's eligibility. `dwrr_subset` judges every window of picks at which both queues of its pair were eligible, but sees eligibility only from the ports: a queue counts as not eligible within three edges of its own last dequeue, which holds while the dequeues follow the picks by a fixed number of edges, as they do at deq_ready 1. It sends 600 steps of the issue's input, not 1,000, since one queue cannot be admitted 1,000 packets while the others hold shared descriptors. `dwrr_full_load` adds a light stream of packets to idle queues of port 1 to the full-load input, since without the first refills that it causes the RTL before the mend kept the shares in all its runs; like `dwrr_stall_rate` and `dwrr_apart`, it counts a queue's packets from the ports and asks for three or more, not for eligibility. The credit cases accept a mend that grants no credit at all, as this one does while egress holds the shared packets. The reset pulse case takes one placement of the pulse, and most cases stress port 0 alone. The stall case holds 20 packets a queue, not the report's 12, so that four are left when its check ends, and stalls deq_ready once, for 4 cycles. Their bench was written from the specification apart from the RTL, and its expected values come from the tasks that reported the faults.
 - A queue with a quantum of 0 counts it as 1 byte and is served, but rarely: with PORT_LIMIT at 1 it waited up to 69,649 cycles in the zero-quantum case, as its 1 byte a round against the other queues' quanta gives. Rounds now go on in one step, so small quanta cost no idle cycle (600 dequeues in 600 cycles with quanta of 64 and 2,000-byte packets); several ports each needing rounds at once were not tested.
 - Upstream totals wait while the shared packets hold more than 2,016 - R descriptors, and are not sent at all while R exceeds 2,016, on any port, since the descriptors kept back are counted for the whole block. The interface states both.
 - Every layout pads hold with the kit's HB1xp67 to HB4xp67, which the platform bars with the other weak cells; sign-off passes them. Hold at FF has +7.8 ps in the low-power revision at sign-off (crd_in_data[2] to the MAC credit input register), less than the flow's 8 ps margin, where the flow's ECO read its worst end at +8.1 ps; the others have 8.8 to 10.2 ps.
@@ -122,7 +122,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the fifteen fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. It has 20 steps. With the corrected locked testbench the base revision's coverage and mutants are measured again in CI (about 2.5 minutes more, from their times in the clean-checkout run), and in a fresh clone of commit 5571ed8 with an empty HOME it passed all 20 in 16.5 minutes beside the clean-checkout run of that commit, of which the base revision's bench, coverage and mutants took 168 s, the fault cases 74 s and the port comparison 80 s; in a fresh clone of commit 57ed53a with an empty HOME it passed all 20 in 13.4 minutes on an otherwise idle machine, of which the base revision's bench, coverage and mutants took 154 s, the fault cases 55 s and the port comparison 48 s. In a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s, with coverage and mutants not measured then. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the seventeen fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. It has 20 steps. With the corrected locked testbench the base revision's coverage and mutants are measured again in CI (about 2.5 minutes more, from their times in the clean-checkout run), and in a fresh clone of commit 5571ed8 with an empty HOME it passed all 20 in 16.5 minutes beside the clean-checkout run of that commit, of which the base revision's bench, coverage and mutants took 168 s, the fault cases 74 s and the port comparison 80 s; in a fresh clone of commit 57ed53a with an empty HOME it passed all 20 in 13.4 minutes on an otherwise idle machine, of which the base revision's bench, coverage and mutants took 154 s, the fault cases 55 s and the port comparison 48 s. In a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s, with coverage and mutants not measured then. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -133,7 +133,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make REVISION=compact ...` | the compact derivative: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/compact` to a copy in `build/compact/source`, passes the derivative's core outline and a utilization target of 56% to the floorplan generator, and builds into `build/compact`; `make REVISION=compact bumps` writes its bump feed points for sign-off |
 | `make REVISION=ecc ...` | the ECC derivative: make applies the patches in `eco/metal_fix`, `eco/ecn`, `eco/lowpower` and then `eco/ecc` to a copy in `build/ecc/source`, builds each bank from two fakeram7_256x34 macros facing across a channel with rows of its own, places the SRAM clock leaves before the tree, stitches the chains in clock tree order, and repairs the resets' assertion paths in its ECO; `make REVISION=ecc placed-ir` runs static IR on the placed database |
 | `make REVISION=lowpower ...` | the low-power revision: make applies the patches in `eco/metal_fix`, `eco/ecn` and then `eco/lowpower` to a copy in `build/lowpower/source`, passes the compact derivative's outline and 56% to the floorplan generator and the revision's leaf settings to the clock tree, and builds into `build/lowpower`; its ECO pads hold ends under 8 ps. `REVISION=lowpower_baseline` lays the compact derivative's sources out with the same settings, the baseline that each power measure is judged against |
-| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout. The lists that earlier layouts took stay outside the build and CI: that of releases 1.1 to 1.6 in `eco/metal_fix/release_1_6/connections.tcl`, which runs as `eco/metal_fix/connections.tcl` at commit 19003d3 (release 1.6), and that of the layouts with the four mended faults in `eco/metal_fix/fault_repair/connections.tcl`, which runs so at commit 8d45f48 |
+| `make REVISION=metal_fix synth eco gds` | the metal-fix revision: synthesis of the patched sources in `build/metal_fix/source`, for equivalence, and the ECO stage on the base revision's final layout, which makes the connections of `eco/metal_fix/connections.tcl` and routes what they touched; `make REVISION=metal_fix connections` writes that list again from the base layout, `connections-fails` shows its generator stopping on bad netlists, and `metal-eco-fails` the stage stopping on a list that does not fit the layout. The lists that earlier layouts took stay outside the build and CI: that of releases 1.1 to 1.6 in `eco/metal_fix/release_1_6/connections.tcl`, which runs as `eco/metal_fix/connections.tcl` at commit 19003d3 (release 1.6), that of the layouts with the four mended faults in `eco/metal_fix/fault_repair/connections.tcl`, which runs so at commit 8d45f48, that of the layouts after the stall's mend in `eco/metal_fix/stall_repair/connections.tcl`, which runs so at commit 933aa05, and that of the one-step rounds' layouts in `eco/metal_fix/one_step_rounds/connections.tcl`, which runs so at commit 5571ed8 |
 | `make pictures` | the layout and congestion pictures of a revision |
 | `make handoff` | the hand-off views of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative (GDS, netlist, LEF, SPEF, pin table, and per mode and corner an SDC and a Liberty model), their read-back at a one-instance top, and the comparison of each revision's pin table with release 1.0's, committed as `handoff/pins_release_1.0.txt` (the derivative's and the low-power revision's by name, direction, edge, layer and order, and by position with the derivative's table `handoff/pins_compact.txt`); `make handoff-pins` compares the pin tables alone |
 | `make loop-paths`, `reset-paths`, `check-clock-tree`, `scan-shift`, `four-state`, `equivalence` | the project's own checks, each with a `-fails` twin that shows it failing on a bad input |
@@ -143,7 +143,7 @@ It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design
 | `make workload-window` | holds the low-power revision's power window (sign-off's workload_ns) equal to the compact derivative's; `workload-window-fails` shows it failing against the 1 GHz grade's |
 | `make period-listing` | a final layout's endpoints under zero at the core period in PERIOD_PS (1,000 ps by default), by group; `make group-paths` lists the worst setup and hold path of each group (loops, clock-gate enables, ports, crossings, bank crossbar, units) at global route or, with PATHS_AT=final, on the final layout; `make spare-reach` gives the farthest register from a spare island |
 | `make released-layouts` | compares the final DEFs of the base, metal-fix and ECN revisions, the 1 GHz grade, the compact derivative and the low-power revision with release 1.4's, whose SHA-256 sums `runs/release_1_4_layouts.txt` holds, and the ECC derivative's with release 1.5's (`runs/release_1_5_layouts.txt`); `released-layouts-fails` shows it failing |
-| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule), of the scheduling rules beside them, of four DWRR queues after a stall and after picks that came apart, of shares within a set of queues and at 15% deq_ready, on a revision's sources: fifteen runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run records "Four faults mended in every configuration", "DWRR after a stall" and "DWRR rounds in one step") |
+| `make fault-cases` | the directed cases of the four faults mended after release 1.6 (DWRR shares, a core reset pulse between two clock edges, lossless credit against the store, the charge rule), of the scheduling rules beside them, of four DWRR queues after a stall and after picks that came apart, of shares within a set of queues and at 15% deq_ready, of shares at full load and of the dequeue rate through stalls, on a revision's sources: seventeen runs of a bench of their own (`tests/fault_cases`), four at a time, each against the values that the specification gives (run records "Four faults mended in every configuration", "DWRR after a stall", "DWRR rounds in one step" and "DWRR rounds kept for queues that can't be picked") |
 | `make ecc-saturation` | the ECC derivative's counter saturation cases (design review V5): one run of its bench in the simulator with `+test=ecc +ecc=saturate`, from the built sources as they stand; sign-off's faults check runs it on a copy with the counters' guard broken and sees it fail |
 | `make signoff` | builds the three revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative to GDS, ECO stages included, runs the whole sign-off of each, the project's own checks on each final layout (reset assertion paths included) and the hand-off, takes the low-power revision's and the ECC derivative's power apart with their idle power, compares the released configurations' layouts with release 1.4's, and runs `make source-change`, which shows the grade's and the derivative's RTL to differ from the metal fix's and the ECN revision's in the revision constant alone, and the low-power revision's in the constant and the power changes that `eco/lowpower/source_changes.txt` names with their reasons; `RELEASE=1` applies the release bars |
 | `make model` | the two Murphi protocol models (outside CI; installs the Debian package rumur) |
