@@ -585,7 +585,7 @@ Software reads ECC_CORRECTED, ECC_UNCORRECTED and ECC_ERROR_WHERE through config
 Reset assertion
 ~~~~~~~~~~~~~~~
 
-enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, with the same path's arrival at FF, from the final layouts of the clean-checkout run of commit 5571ed8, the 1 GHz grade's from its layout at commit 1394c53:
+enq_ready and rsp_valid fall through gates driven by core_rst_n and through the asynchronous clear of the core reset synchronizer, deq_valid through that clear alone, and crd_out_valid through the clear of either domain's synchronizer in the MAC domain (section Resets). The block times these paths on each final layout (``make reset-paths``, one corner a session, with the final parasitics, propagated clocks and the sign-off derate), each against the func bound of one core_clk period less the output's budget: 666, 611 and 431 ps for enq_ready and rsp_valid, deq_valid and crd_out_valid at 900 MHz, and 555, 500 and 320 ps in the 1 GHz grade. The constraints bound both reset pins by one core_clk period, so crd_out_valid's bound counts from core_clk's period too. Every layout's ECO repairs these paths against their bounds with 10 ps to spare, since the flow's own timing does not pass a synchronizer's clear. The table gives each reset's path with the least slack at SS, with the same path's arrival at FF, from the final layouts of the clean-checkout run of commit 2b8ef8a:
 
 .. list-table::
    :header-rows: 1
@@ -599,88 +599,88 @@ enq_ready and rsp_valid fall through gates driven by core_rst_n and through the 
      - Slack at SS
    * - base revision
      - core_rst_n to deq_valid
-     - 599.5 ps
-     - 319.0 ps
+     - 600.1 ps
+     - 308.3 ps
      - 611.0 ps
-     - +11.5 ps
+     - +10.9 ps
    * - base revision
      - mac_rst_n to crd_out_valid
-     - 337.3 ps
-     - 166.5 ps
+     - 299.3 ps
+     - 148.8 ps
      - 431.0 ps
-     - +93.7 ps
+     - +131.7 ps
    * - metal-fix revision
      - core_rst_n to deq_valid
-     - 599.9 ps
-     - 319.2 ps
+     - 600.2 ps
+     - 308.4 ps
      - 611.0 ps
-     - +11.1 ps
+     - +10.8 ps
    * - metal-fix revision
      - mac_rst_n to crd_out_valid
-     - 337.3 ps
-     - 166.5 ps
+     - 299.3 ps
+     - 148.8 ps
      - 431.0 ps
-     - +93.7 ps
+     - +131.7 ps
    * - ECN revision
      - core_rst_n to deq_valid
-     - 599.8 ps
-     - 319.0 ps
+     - 599.0 ps
+     - 335.8 ps
      - 611.0 ps
-     - +11.2 ps
+     - +12.0 ps
    * - ECN revision
      - mac_rst_n to crd_out_valid
-     - 290.2 ps
-     - 143.1 ps
+     - 285.9 ps
+     - 141.7 ps
      - 431.0 ps
-     - +140.8 ps
+     - +145.1 ps
    * - 1 GHz grade
-     - core_rst_n to rsp_valid
-     - 550.1 ps
-     - 294.9 ps
-     - 555.0 ps
-     - +4.9 ps
+     - core_rst_n to deq_valid
+     - 489.6 ps
+     - 262.7 ps
+     - 500.0 ps
+     - +10.4 ps
    * - 1 GHz grade
      - mac_rst_n to crd_out_valid
-     - 310.0 ps
-     - 157.0 ps
+     - 285.5 ps
+     - 141.5 ps
      - 320.0 ps
-     - +10.0 ps
+     - +34.5 ps
    * - compact derivative
-     - core_rst_n to enq_ready
-     - 651.7 ps
-     - 363.4 ps
-     - 666.0 ps
-     - +14.3 ps
+     - core_rst_n to deq_valid
+     - 595.3 ps
+     - 316.3 ps
+     - 611.0 ps
+     - +15.7 ps
    * - compact derivative
      - mac_rst_n to crd_out_valid
-     - 293.1 ps
-     - 142.8 ps
+     - 276.5 ps
+     - 138.6 ps
      - 431.0 ps
-     - +137.9 ps
+     - +154.5 ps
    * - low-power revision
-     - core_rst_n to enq_ready
-     - 587.6 ps
-     - 308.9 ps
-     - 666.0 ps
-     - +78.4 ps
+     - core_rst_n to deq_valid
+     - 594.6 ps
+     - 322.3 ps
+     - 611.0 ps
+     - +16.4 ps
    * - low-power revision
      - mac_rst_n to crd_out_valid
-     - 331.3 ps
-     - 162.8 ps
+     - 304.1 ps
+     - 150.1 ps
      - 431.0 ps
-     - +99.7 ps
+     - +126.9 ps
    * - ECC derivative
-     - core_rst_n to rsp_valid
-     - 612.7 ps
-     - 339.9 ps
-     - 666.0 ps
-     - +53.3 ps
+     - core_rst_n to deq_valid
+     - 585.9 ps
+     - 302.6 ps
+     - 611.0 ps
+     - +25.1 ps
    * - ECC derivative
      - mac_rst_n to crd_out_valid
-     - 313.0 ps
-     - 152.6 ps
+     - 286.6 ps
+     - 141.7 ps
      - 431.0 ps
-     - +118.0 ps
+     - +144.4 ps
 
 At the level above, add the delay from your reset source to the block's pin, and the wire from the output pin to the neighbour's register.
 
@@ -689,10 +689,9 @@ Known weaknesses
 
 * The metal-fix revision's timing models and abstract, like the others', were read back only by the tool that wrote them.
 * Every timing, power and IR figure that involves the SRAMs rests on their typical-only models, derated by 10%.
-* The low-power revision has 7.8 ps of hold margin at FF at sign-off (layouts of the clean-checkout run of commit 5571ed8), the least of the configurations, and its worst hold path starts at the credit inputs (crd_in_data[2] to the MAC credit input register), as the ECC derivative's does (9.5 ps). The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose credit data can change earlier than that needs its own hold margin there.
-* The compact derivative has 8.8 ps of hold margin at FF at sign-off; its worst hold end is a scan hop inside the block, from the post queue's count to a free list register's scan input.
-* Every layout but the ECN revision's fills its outline more than the plan allows since the one-step DWRR rounds (base and metal fix 53.5%, 1 GHz 53.8%, compact 58.1%, low-power 57.9%, ECC 60.9%, by the plan's definition; ECN 55.3%, within its 56%), so a metal fix has less room around it than the plan assumed. The ECC derivative's least reset assertion slack is +53.3 ps at SS, and its error counters run up to 0xFFFF only in the project's saturation cases (``make ecc-saturation``), not in the bench that sign-off runs.
-* The low-power revision's power on the workload, 47.10 mW, is 0.40 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
-* Hold at FF has 10.2 ps of margin or less at sign-off in every configuration (7.8 to 10.2 ps, README), and the worst port had 6.0 ps in the hand-off run of the base revision on release 1.6's layouts.
-* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths on the present layouts is the 1 GHz grade's core_rst_n to rsp_valid at SS, +4.9 ps (the metal fix +11.1 ps, the ECN revision +11.2 ps, the base +11.5 ps); the section Reset assertion gives each configuration's.
-* One or two mutants of the RTL's draw of 30 survive the testbench in each revision, and one of the control draw of 20 in the low-power revision and the ECC derivative; none can be seen at the ports in the runs of the bench (README, Status).
+* The compact derivative has 9.0 ps of hold margin at FF at sign-off (layouts of the clean-checkout run of commit 2b8ef8a), the least of the configurations. In the func mode's reports the worst hold ends of the base revision, the 1 GHz grade, the compact derivative and the ECC derivative are register-to-register paths inside the block. The constraints hold every input with a minimum input delay of 0 ps from the mean clock arrival, so a neighbour whose data can change earlier than that needs its own hold margin at the inputs.
+* Every layout but the ECN revision's fills its outline more than the plan allows since the one-step DWRR rounds (base and metal fix 53.9%, 1 GHz 54.0%, compact 58.0%, low-power 58.5%, ECC 60.8%, by the plan's definition; ECN 55.8%, within its 56%), so a metal fix has less room around it than the plan assumed. The ECC derivative's least reset assertion slack is +25.1 ps at SS, and its error counters run up to 0xFFFF only in the project's saturation cases (``make ecc-saturation``), not in the bench that sign-off runs.
+* The low-power revision's power on the workload, 47.19 mW, is 0.31 mW under its goal. Its clock tree took the smaller of the two forms that the builder has given this netlist, and a rebuild with another thread count or tool version can take the other, which moved the compact derivative's figure by 0.80 mW.
+* Hold at FF has 11.3 ps of margin or less at sign-off in every configuration (9.0 to 11.3 ps, README), and the worst port had 6.0 ps in the hand-off run of the base revision on release 1.6's layouts.
+* The models' delay arcs leave out the block's derate, which you add (section Derate), and the models leave out what the table under Left out lists. Reset assertion to the cleared outputs is timed by ``make reset-paths``, not by sign-off or the models, and the least slack of these paths on the present layouts is the 1 GHz grade's core_rst_n to deq_valid at SS, +10.4 ps (the metal fix +10.8 ps, the base +10.9 ps, the ECN revision +12.0 ps); the section Reset assertion gives each configuration's.
+* Two or three mutants of the RTL's draw of 30 survive the testbench in each revision, and one of the control draw of 20 in the low-power revision and the ECC derivative (README, Status). One, the scheduler's fresh flags held at 1, turns off the DWRR rounds that a queue keeps when a round passes it; the testbench does not see it, and the project's fault cases do.

@@ -74,3 +74,22 @@ ECC            11,064         60.8%       +10.9 ps      +9.4 ps     60.9%
 =============  =============  ==========  ============  ==========  ======================
 
 Sign-off's power check alone on that low-power layout gave 47.189 mW, under the revision's 47.5 mW. The ECN revision stays within its 56%; the other six stay over their targets, and their rows stay in signoff/pending. At 55.8% the ECN layout lay within the half point that ``check-final-fails`` used to show the check failing, so its two ECN cases now use 0.05 points (commit efd4052). The metal fix's connection list was written again from the new base layout (commit 2b8ef8a).
+
+Clean-checkout run
+------------------
+
+``make signoff RECORD=1`` ran in a fresh clone of commit 2b8ef8a with an empty build folder and HOME, inside the workspace so that sign-off judged lock, from 19:21 to 21:39 UTC on 2026-12-25 (``runs/dwrr_kept_rounds_steps.txt``). 85 of its 92 steps passed, and all seven configurations ended in SIGNOFF PASS. The seven failures are the six floorplan checks on utilization and ``released-layouts``, since every layout has changed since release 1.6. Each layout's cell area equals that of its trial above.
+
+=============  ===========  ==========  =========  ============  =========  ===================  ===================
+Configuration  setup, SS    hold, FF    power      utilization   skew, SS   reset, least at SS   mutants (30; 20)
+=============  ===========  ==========  =========  ============  =========  ===================  ===================
+base           +51.5 ps     +9.1 ps     48.02 mW   53.9%         29.6 ps    +10.9 ps             27; 20
+metal fix      +51.4 ps     +9.1 ps     48.03 mW   53.9%         29.6 ps    +10.8 ps             27; 20
+ECN            +42.1 ps     +10.8 ps    50.14 mW   55.8%, met    30.2 ps    +12.0 ps             28; 20
+1 GHz          +36.2 ps     +9.8 ps     53.61 mW   54.0%         16.4 ps    +10.4 ps             27; 20
+compact        +39.0 ps     +9.0 ps     49.11 mW   58.0%         24.3 ps    +15.7 ps             28; 20
+low-power      +50.2 ps     +11.3 ps    47.19 mW   58.5%         20.8 ps    +16.4 ps             28; 19
+ECC            +23.0 ps     +9.3 ps     60.29 mW   60.8%         20.4 ps    +25.1 ps             28; 19
+=============  ===========  ==========  =========  ============  =========  ===================  ===================
+
+In every configuration one new mutant survives the locked testbench: the deficit unit's fresh flag with the reset term of its set inverted, so that the flag is set in every cycle and no queue keeps passed rounds. The locked testbench does not need kept rounds. On a copy of the RTL with that change, ``dwrr_default``, ``dwrr_busy``, ``dwrr_slow_link`` and ``dwrr_full_load`` fail (39.998, 310.000, 42.070 and 300.000 rounds apart, the last in its first run). CI (``.ci/run`` with an empty HOME, in a fresh clone of commit 2b8ef8a at the lowest scheduling priority beside this run) passed all 20 steps in 1,161 s.

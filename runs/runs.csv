@@ -158,3 +158,10 @@ kept-1-1ghz,51854,final,191.4x127.4,10.4,0.0,10.2,,,10031,54.0,"the same RTL and
 kept-1-compact,53426,final,188.4x125.3,15.7,0.0,9.8,,,10313,58.0,"the same RTL and build"
 kept-1-lowpower,53215,final,188.4x125.3,16.4,0.0,11.4,,,10398,58.5,"the same RTL and build; sign-off's power check alone 47.189 mW"
 kept-1-ecc,56764,final,191.4x127.4,10.9,0.0,9.4,,,11064,60.8,"the same RTL and build"
+clean-2b8ef8a-base,51877,final,191.4x127.4,,0.0,,0,0,10000,53.9,"make signoff RECORD=1 in a fresh clone of commit 2b8ef8a (the mended DWRR scheduler); cell area equal to kept-1-base; SIGNOFF PASS, setup +51.5 ps, hold +9.1 ps, 48.02 mW; utilization over 52%"
+clean-2b8ef8a-metal_fix,51887,final,191.4x127.4,,0.0,,0,0,10000,53.9,"the same run; connection list of commit 2b8ef8a; SIGNOFF PASS, setup +51.4 ps, hold +9.1 ps, 48.03 mW; utilization over 52%"
+clean-2b8ef8a-ecn,53265,final,191.4x127.4,,0.0,,0,0,10359,55.8,"the same run; SIGNOFF PASS, setup +42.1 ps, hold +10.8 ps, 50.14 mW; utilization within 56%"
+clean-2b8ef8a-1ghz,51844,final,191.4x127.4,,0.0,,0,0,10031,54.0,"the same run; SIGNOFF PASS, setup +36.2 ps at 1,000 ps, hold +9.8 ps, 53.61 mW; skew 16.4 ps; utilization over 52%"
+clean-2b8ef8a-compact,53416,final,188.4x125.3,,0.0,,0,0,10313,58.0,"the same run; SIGNOFF PASS, setup +39.0 ps, hold +9.0 ps, 49.11 mW; utilization over 56% within half a point"
+clean-2b8ef8a-lowpower,53205,final,188.4x125.3,,0.0,,0,0,10398,58.5,"the same run; SIGNOFF PASS, setup +50.2 ps, hold +11.3 ps, 47.19 mW; utilization over 56.5%"
+clean-2b8ef8a-ecc,56746,final,191.4x127.4,,0.0,,0,0,11064,60.8,"the same run; SIGNOFF PASS, setup +23.0 ps, hold +9.3 ps, 60.29 mW; utilization over 56% within half a point"
