@@ -157,7 +157,7 @@ total                                                              17
 
 A DWRR queue may be picked while its deficit is not negative, and one packet may overdraw it. Each port counts its rounds (17 bits, modulo 2^17). A charge that overdraws its queue by a debt of D bytes sets the queue's finish round to a base round plus ceil(D / Q), Q the queue's quantum (a quantum of 0 counts as 1 byte), and keeps the rest of the last quantum, ceil(D / Q) x Q - D, as the deficit that the queue will hold once that round is reached. The base is the port's round count, or the queue's own finish round where rounds have passed it (below). ceil(D / Q) comes from a division of two bits a row, seven rows over four cycles from the charge, so the finish round is known at the cycle in which the queue's next head is back from its refill; until then the queue is settling. When no eligible queue of the port fits, the port's pick is a round pick: its count goes in one step to the earliest finish round among the eligible waiting queues, and that queue is picked. Every waiting queue gets the same rounds up to its own finish round, so the quanta alone set the shares whatever the packet lengths.
 
-A round pick can find a queue of the port that can't be picked yet but would rank first or keeps deficit: a queue whose next head is being read, or one whose division ends in this cycle beside other eligible queues. The round then waits a cycle, and the port makes no request, where that costs no dequeue: while another port requests without waiting, or while three or more picked words wait in the egress. Otherwise the port picks its earliest eligible queue, and rounds may pass the queue that could not be picked. That queue keeps them. Its next finish round counts on from its own finish round rather than from the count, for up to 2^(14 - m) rounds behind the count with a quantum of 2^m to 2^(m+1) - 1 bytes, about one longest packet (16 to 32 KB). While its division runs it stays fit, so it can be picked again as soon as its head is back. Where that division ends ahead of the count, the pick was made without deficit, and the next finish round counts on from there, so the pick is charged to the queue. A queue held for its downstream credit or a blocked bank with deficit left, or emptied by a pick, takes none of the rounds that pass it and starts again from the count. A queue whose division ends in the cycle in which it becomes eligible again is picked alone when it is the port's only eligible queue. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
+A round pick can find a queue of the port that can't be picked yet: a queue whose next head is being read and that ranks first, fits, or is being charged or in its division, or an eligible queue whose division ends in this cycle beside other eligible queues. The round then waits a cycle, and the port makes no request, where that costs no dequeue: while another port requests without waiting, or while three or more picked words wait in the egress. Otherwise the port picks its earliest eligible queue, and rounds may pass the queue that could not be picked. That queue keeps them. Its next finish round counts on from its own finish round rather than from the count, for up to 2^(14 - m) rounds behind the count with a quantum of 2^m to 2^(m+1) - 1 bytes, about one longest packet (16 to 32 KB). While its division runs it stays fit, so it can be picked again as soon as its head is back. Where that division ends ahead of the count, the pick was made without deficit, and the next finish round counts on from there, so the pick is charged to the queue. A queue held for its downstream credit or a blocked bank with deficit left, or emptied by a pick, takes none of the rounds that pass it and starts again from the count. A queue whose division ends in the cycle in which it becomes eligible again is picked alone when it is the port's only eligible queue. A DWRR queue alone on its port is served without its deficit and leaves it at zero.
 
 The order of each port's finish rounds is kept in registers, one a pair of the port's queues, rewritten for the queue whose division ends, so the pick loop finds the earliest waiting queue from registers in a few gates. The waits decide no more than whether a port requests, from its queues' registered state and the egress count, so they add a term to each port's request ahead of the round robin over the ports.
 
