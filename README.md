@@ -123,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the seventeen fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. It has 20 steps. In a fresh clone of commit 2b8ef8a with an empty HOME it passed all 20 in 19.4 minutes at the lowest scheduling priority beside the clean-checkout run of that commit, of which the base revision's bench, coverage and mutants took 193 s, the fault cases 68 s and the port comparison 41 s. With the corrected locked testbench the base revision's coverage and mutants are measured again in CI (about 2.5 minutes more, from their times in the clean-checkout run), and in a fresh clone of commit 5571ed8 with an empty HOME it passed all 20 in 16.5 minutes beside the clean-checkout run of that commit, of which the base revision's bench, coverage and mutants took 168 s, the fault cases 74 s and the port comparison 80 s; in a fresh clone of commit 57ed53a with an empty HOME it passed all 20 in 13.4 minutes on an otherwise idle machine, of which the base revision's bench, coverage and mutants took 154 s, the fault cases 55 s and the port comparison 48 s. In a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s, with coverage and mutants not measured then. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
+It lints the RTL, runs `signoff run signoff/balingen_mmu.toml --only lock,design,bench,coverage,mutants` on the base revision and `signoff run --only lock,design,bench` on the metal-fix and ECN revisions, the 1 GHz grade, the compact derivative, the low-power revision and the ECC derivative, compares the low-power revision's ports with the compact derivative's and the ECC derivative's with the low-power revision's at every clock edge, builds the base layout through synthesis, floorplan and placement with the flow's own checks, proves the placed netlist equal to the RTL, runs `signoff run --early` on the placed design, and holds the placed design to the floorplan, scan, SLVT and four-state targets. It also runs the seventeen fault cases on every configuration (`make fault-cases`). Each step prints PASS or FAIL and the run ends with a count. It has 20 steps. In a fresh clone of commit e2f5f52 with an empty HOME it passed all 20 in 12.7 minutes on an otherwise idle machine, of which the base revision's bench, coverage and mutants took 164 s, the fault cases 64 s and the port comparison 46 s; in a fresh clone of commit 2b8ef8a it passed all 20 in 19.4 minutes at the lowest scheduling priority beside the clean-checkout run of that commit. With the corrected locked testbench the base revision's coverage and mutants are measured again in CI (about 2.5 minutes more, from their times in the clean-checkout run), and in a fresh clone of commit 5571ed8 with an empty HOME it passed all 20 in 16.5 minutes beside the clean-checkout run of that commit, of which the base revision's bench, coverage and mutants took 168 s, the fault cases 74 s and the port comparison 80 s; in a fresh clone of commit 57ed53a with an empty HOME it passed all 20 in 13.4 minutes on an otherwise idle machine, of which the base revision's bench, coverage and mutants took 154 s, the fault cases 55 s and the port comparison 48 s. In a fresh clone of commit 7fe0126 with an empty HOME it passed all 20 in 11.7 minutes, beside nothing but document work, of which the fault cases took 50 s and the port comparison 53 s, with coverage and mutants not measured then. With the ECC derivative's saturation run (`make ecc-saturation`) it had 19 steps: in a fresh clone of commit 91fa4d8 with an empty HOME it passed all 19 in 9.7 minutes on an otherwise idle machine, right after the release 1.6 run, of which the ECC derivative's lock, design and bench took 29 s and its saturation run 30 s (run record "Release 1.6"). With the ECC derivative's step (its lock, design and bench) it had 18 steps. In a fresh clone of commit c8251c5 with an empty HOME it passed all 18 in 14.0 minutes at the lowest scheduling priority beside the release 1.5 run, of which the ECC derivative's step took 36 s and the port comparison of both pairs 38 s; the clone of commit 4ef2c74 before it failed the port comparison (run record "ECC derivative", section Port comparison in CI). Before that, with the low-power revision's steps (its lock, design and bench, and `make port-compare`) it has 17 steps. In a fresh clone of commit e5b7027 with an empty HOME it passed all 17 in 26.8 minutes at the lowest scheduling priority beside a whole sign-off of the revision, of which the revision's step took 53 s and the port comparison 67 s, and the base revision's bench, coverage and mutants 10.6 minutes. It was not timed on an idle machine. In a fresh clone of commit dbdb57c it passed the 15 steps of that time in 12.5 minutes on an otherwise idle machine. The aim is 20 minutes.
 
 | Target | What it does |
 | --- | --- |
