@@ -55,7 +55,7 @@ A heavier stream in ``dwrr_full_load`` (a packet to each of ports 1 to 3 every 6
 Area
 ----
 
-The deficit unit synthesized alone (slow corner, RVT, without scan) grew from 928.0 to 972.0 um2 with the kept rounds (a flag a queue, the base select and its limit), and the scheduler from 2,960.2 to 2,995.5 um2; the scheduler before the one-step rounds (commit 933aa05) took 2,494.1 um2. The deficit unit holds 1,490 registers: a finish round (17 bits) and a deficit (14 bits) a queue, three flags a queue, the order registers, the ports' counts and the division's stages. A finish round and a deficit are what a one-step round needs of each queue, so the unit cannot come down to the one-a-cycle rounds' 16 bits a queue without giving up the one-step rounds. Of its logic before the mend, the order compares took about 88 um2 and the division's rows about 95 um2 (each by synthesizing the unit with that part made constant). The deficits without their reset and strict-class clear, with the fresh flag masking the deficit read at a charge instead, saved nothing at synthesis (980.0 um2). Routing every charge's new deficit through the division's stages, so that a deficit has one write source, was weighed at about 20 um2 less and not tried.
+The deficit unit synthesized alone (slow corner, RVT, without scan) grew from 928.0 to 972.0 um2 with the kept rounds (a flag a queue, the base select and its limit), and the scheduler from 2,960.2 to 2,995.5 um2; the scheduler before the one-step rounds (commit 933aa05) took 2,494.1 um2. The deficit unit holds 1,490 registers: a finish round (17 bits) and a deficit (14 bits) a queue, three flags a queue, the order registers, the ports' counts and the division's stages. A finish round and a deficit are what a one-step round needs of each queue, so the unit cannot come down to the one-a-cycle rounds' 16 bits a queue without giving up the one-step rounds. Of its logic before the mend, the order compares took about 88 um2 and the division's rows about 95 um2 (each by synthesizing the unit with that part made constant). The deficits without their reset and strict-class clear, with the fresh flag masking the deficit read at a charge instead, saved nothing at synthesis (980.0 um2). Routing every charge's new deficit through the division's stages, so that a deficit has one write source, was weighed at about 20 um2 less and not tried. Synthesis of the whole base revision without the policy that keeps every register (a trial outside the flow, at commit a81d9d0) dropped or joined 691 registers that are constant or equal from reset on, 13,680 against 14,371, for 13,697.6 against 13,927.5 um2; sign-off's register pairing needs those registers, so that route was not laid out.
 
 Layouts
 -------
